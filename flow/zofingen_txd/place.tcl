@@ -1,0 +1,31 @@
+# Top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_design 2_floorplan
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_placement_padding -global -left $pad_left -right $pad_right
+
+# Place once for wire length, then stitch the scan chains by location
+global_placement -density $place_density
+source $scan_stitch_script
+
+# Place again for timing, then repair slew and load
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report setup at the slow corner with the constraints' derates and uncertainty
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def

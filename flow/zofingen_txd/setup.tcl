@@ -1,0 +1,155 @@
+# Top settings
+
+set design_name zofingen_txd
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set_thread_count [setting NUM_CORES 4]
+
+# Inputs and results
+set results_dir [setting RESULTS_DIR build/zofingen_txd]
+set netlist_file [setting NETLIST $results_dir/1_synth.v]
+set sdc_file [setting SDC_FILE $results_dir/1_synth.sdc]
+set scan_swap_script [setting SCAN_SWAP_TCL flow/common/scan_swap.tcl]
+set scan_stitch_script [setting SCAN_STITCH_TCL flow/common/scan_stitch.tcl]
+file mkdir $results_dir
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt [setting VT_FLAVOURS {L R}] {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set mac_master rx_mac_quad
+set partition_master txd_port
+set bank_master fakeram_256x64
+set macro_lefs [list \
+  [setting MAC_LEF views/rx_mac_quad.lef] \
+  [setting PARTITION_LEF build/txd_port/views/txd_port.lef] \
+  $platform_dir/lef/$bank_master.lef]
+set macro_libs [setting MACRO_LIBS [list \
+  views/rx_mac_quad_ss.lib \
+  build/txd_port/views/txd_port_ss.lib \
+  $platform_dir/lib/NLDM/$bank_master.lib]]
+
+# Floorplan
+set site asap7sc7p5t
+set die_width 560
+set band_height 40
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_pitch 0.096
+
+# Blocks: origins on the M5 and M7 tracks, mirrored copies east of the centre
+set mac_origin {200.064 0}
+set partition_y 91.968
+set partition_places {
+  {10.032 R0}
+  {148.032 R0}
+  {286.000 MY}
+  {424.000 MY}
+}
+set bank_places {
+  {178.344 0 R0}
+  {178.344 42 R0}
+  {365.064 0 MY}
+  {365.064 42 MY}
+}
+
+# Halos on the west, south, east and north sides
+set mac_halo {5 0 5 5}
+set partition_halo {1 1 1 1}
+set bank_halo {1 1 1 1}
+
+# Pin sides: ports, edge, and span along the edge in microns
+# The SerDes pins are placed under the MAC pins that they feed.
+set pin_sides {
+  {{fab_*} top 230 330}
+  {{core_clk mgmt_clk core_rst_n mgmt_rst_n scan_* reg_*} left 4 88}
+  {{serdes_*} bottom 200 360}
+}
+
+# Floorplan targets
+set utilization_band {0 70}
+set macro_halos [dict create \
+  $mac_master $mac_halo \
+  $partition_master $partition_halo \
+  $bank_master $bank_halo]
+set macro_orientations [dict create \
+  $mac_master {R0 R0} \
+  $partition_master {R0 MY} \
+  $bank_master {R0 MY}]
+set pin_edge_masters [list $bank_master]
+set pin_channel_min 5.5
+set block_masters [list $mac_master $partition_master]
+set block_channel_max 12
+set scan_chain_count 39
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m7_width 0.544
+set m7_spacing 0.512
+set m7_pitch 10.8
+set m7_offset 2.0
+set m8_width 1.6
+set m8_spacing 1.6
+set m8_pitch 20.0
+set m8_offset 4.0
+set m9_width 1.6
+set m9_spacing 4.65
+set m9_pitch 12.5
+set m9_offset 3.125
+set bank_m5_pitch 2.4
+set bank_m6_pitch 5.4
+
+# Bumps, one grid a rail
+set bump_pitch_logic 40
+set bump_pitch_mac 25
+set bump_size 10
+set supply_voltage 0.70
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set place_density 0.65
+set pad_left 1
+set pad_right 1
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set global_route_adjustment 0.25
+
+proc load_design {stage} {
+  global tech_lef cell_lefs macro_lefs slow_libs macro_libs results_dir
+  global netlist_file sdc_file design_name platform_dir
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
+  if {$stage eq "netlist"} {
+    puts "reading netlist $netlist_file"
+    read_verilog $netlist_file
+    link_design $design_name
+  } else {
+    puts "reading $results_dir/$stage.odb"
+    read_db $results_dir/$stage.odb
+  }
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
