@@ -2,16 +2,16 @@ Zofingen-TXD specification
 ==========================
 
 Zofingen-TXD is the receive transaction decoder of the accelerator's Ethernet
-endpoint. It takes 512-bit words from the quad-port receive MAC, finds the
-read, atomic and write requests packed behind each frame's compact header,
+endpoint. It takes 512-bit words from the quad-port receive MAC and finds the
+read, atomic and write requests packed behind each frame's compact header. It
 holds them in per-type SRAM queues until the frame is known to be good and in
-sequence, and merges the four ports onto the fabric's three request streams.
+sequence, and then merges the four ports onto the fabric's three request
+streams.
 
-The block is built on ASAP7 at 1.47 GHz (680 ps) as one top level,
-``zofingen_txd``, with one hardened partition, ``txd_port``, placed four times,
-and the MAC as a black box, ``rx_mac_quad``. The plan has about 310,000 cells
-and 76 SRAMs: 70,000 cells and 18 SRAMs per partition, 30,000 cells and
-4 SRAMs at the top.
+The block is built on ASAP7 at 1.47 GHz as one top level, ``zofingen_txd``,
+with one hardened partition, ``txd_port``, placed four times, and the MAC as a
+black box, ``rx_mac_quad``. The plan has about 310,000 cells and 76 SRAMs:
+70,000 cells and 18 SRAMs per partition, 30,000 cells and 4 SRAMs at the top.
 
 Levels and units
 ----------------
@@ -54,27 +54,27 @@ Frame format
 A frame is one or more words from a word with ``sop`` to a word with ``eop``
 (both on a one-word frame). Slot 0 of the first word is the compact header.
 
-==========  ======  =======================================================
-Bits        Field   Rule
-==========  ======  =======================================================
-``[9:0]``   src     source ID, 0 to 1023
-``[19:10]`` dst     must equal ``NODE_ID``
-``[23:20]`` vc      virtual channel, carried for the link and not used here
-``[39:24]`` seq     sequence number of the frame in its source's stream
-``[63:40]`` rsvd    must be zero
-==========  ======  =======================================================
+===========  ======  =======================================================
+Bits         Field   Rule
+===========  ======  =======================================================
+``[9:0]``    src     source ID, 0 to 1023
+``[19:10]``  dst     must equal ``NODE_ID``
+``[23:20]``  vc      virtual channel, carried for the link and not used here
+``[39:24]``  seq     sequence number of the frame in its source's stream
+``[63:40]``  rsvd    must be zero
+===========  ======  =======================================================
 
 Requests follow from slot 1 without gaps. The first slot of a request is its
-command slot:
+command slot.
 
-==========  =======  ====================================================
-Bits        Field    Rule
-==========  =======  ====================================================
-``[3:0]``   opcode   see the opcode table
-``[8:4]``   dlen     write data length in slots minus one; zero otherwise
-``[15:9]``  rsvd     must be zero
-``[63:16]`` attr     passed to the fabric unchanged
-==========  =======  ====================================================
+===========  =======  ====================================================
+Bits         Field    Rule
+===========  =======  ====================================================
+``[3:0]``    opcode   see the opcode table
+``[8:4]``    dlen     write data length in slots minus one, zero otherwise
+``[15:9]``   rsvd     must be zero
+``[63:16]``  attr     passed to the fabric unchanged
+===========  =======  ====================================================
 
 =======  ==============  =========================  ======================
 Opcode   Request         Length in slots            Queue
@@ -95,8 +95,9 @@ end exactly on the last valid slot.
 Frame rules
 -----------
 
-A frame that breaks a rule is dropped whole, counted, and none of its requests
-leaves the block. The rules and their drop causes, in priority order:
+A frame that breaks a rule is dropped whole and counted, and none of its
+requests leaves the block. The rules and their drop causes, in priority order,
+are these:
 
 =====  ==========  ==============================================================
 Code   Cause       Condition
@@ -130,12 +131,13 @@ and the data stays stable until the transfer, except at a core reset.
 Stream      Payload
 ==========  ==================================================================
 ``fab_ra``  ``fab_ra_data[255:0]`` holds a read or atomic request, slot ``k``
-            in bits ``[64*k+63:64*k]``, unused slots zero; ``fab_ra_port``
-``fab_wh``  ``fab_wh_data[127:0]`` holds a write's command and address slots;
-            ``fab_wh_port``
+            in bits ``[64*k+63:64*k]``, unused slots zero, and
+            ``fab_ra_port`` gives the port
+``fab_wh``  ``fab_wh_data[127:0]`` holds a write's command and address slots,
+            and ``fab_wh_port`` gives the port
 ``fab_wd``  ``fab_wd_data[511:0]`` holds data slots ``8*b`` to ``8*b+7`` of
-            beat ``b``, slots past the data length zero; ``fab_wd_last`` marks
-            the last beat; ``fab_wd_port``
+            beat ``b``, slots past the data length zero, ``fab_wd_last``
+            marks the last beat, and ``fab_wd_port`` gives the port
 ==========  ==================================================================
 
 A write of ``n`` data slots has ``ceil(n/8)`` beats, sent as one burst with no
@@ -143,43 +145,45 @@ other port's beat in between. The ``k``-th header on ``fab_wh`` and the
 ``k``-th burst on ``fab_wd`` belong to the same write, for every ``k``. A
 burst's first beat is sent at the earliest in the cycle after its header.
 
-Order:
+The order of requests follows these rules:
 
 - Within one port and one stream, requests leave in frame order and, within a
   frame, in the order in which they stand in the frame.
 - Between ``fab_ra`` and ``fab_wh`` of one port, the order is free.
 - Between ports, ``fab_ra`` and ``fab_wh`` each grant in round robin, one
   transfer per grant. ``fab_wd`` grants whole bursts in the order of the
-  ``fab_wh`` grants.
+  ``fab_wh`` grants, which it keeps in a FIFO of 16 port numbers. While that
+  FIFO is full, ``fab_wh`` grants nothing.
 
 Each stream moves one transfer per cycle. Together the four ports can offer
-more than that, and the queues then fill. A full queue stalls its partition's
-input FIFO, the credits stop, and the MAC holds the words.
+more than that (see section Capacity), and the queues then fill. A full queue
+stalls its partition's input FIFO, the credits stop, and the MAC holds the
+words.
 
 Partition pipeline
 ------------------
 
 A partition accepts at most one word per cycle from its input FIFO. The stage
 of a frame's last word, counted from the cycle in which it is valid on the MAC
-pins, is:
+pins, is given below.
 
-=======  ===================================================================
-Cycle    Stage
-=======  ===================================================================
-1        station register at the top
-2        partition input register, parity and status decoded
-3        slot decode for all eight offsets
-4        offset loop, start buffer, lane assignment
-5        lane select and rotate
-6        lane check, local verdict, window request registered
-7 to 8   window cache or bank read, verdict, update
-9        verdict at the partition, commit
-10       queue read register
-11       merge register
-12       fabric output register
-13 to 15 remaining beats of a 256-byte write
-16 to 18 margin
-=======  ===================================================================
+========  ===================================================================
+Cycle     Stage
+========  ===================================================================
+1         station register at the top
+2         partition input register, parity and status decoded
+3         slot decode for all eight offsets
+4         offset loop, start buffer, lane assignment
+5         lane select and rotate
+6         lane check, local verdict, window request registered
+7 to 8    window cache or bank read, verdict, update
+9         verdict at the partition, commit
+10        queue read register
+11        merge register
+12        fabric output register
+13 to 15  remaining beats of a 256-byte write
+16 to 18  margin
+========  ===================================================================
 
 The input FIFO is bypassed when it is empty, so an idle partition adds no
 cycle for it.
@@ -188,11 +192,11 @@ Slot decode computes, for each slot, the length of a request that would start
 there. For each of the eight offsets at which the word's first request could
 start, it follows the chain of starts through the word and gives the start
 mask and the number of slots that the last request carries into later words.
-The offset loop holds only the remaining slot count of the running request:
-if it is 8 or more, the word has no start and the count drops by 8;
-otherwise the word's first start is at that offset, and the next count is the
-precomputed carry for it. A frame's first word starts with a count of 1,
-past the header.
+The offset loop holds only the remaining slot count of the running request. If
+the count is 8 or more, the word has no start and the count drops by 8.
+Otherwise the word's first start is at that offset, and the next count is the
+precomputed carry for it. A frame's first word starts with a count of 1, past
+the header.
 
 The starts of each word enter a start buffer that holds four words. Each
 start goes to a lane in frame order. A lane takes the first four slots of its
@@ -211,18 +215,18 @@ Queues and commit
 =================  ================================  =====  =================================
 Queue              Macro                             Count  Organisation
 =================  ================================  =====  =================================
-write data         ``fakeregfile_128x64``            8      128 rows of 512 bits; macro ``k``
-                                                             holds slot ``k`` of every row
-write headers      ``fakeregfile_128x64``            4      512 slots in a ring; slot ``i``
-                                                             in macro ``i mod 4``; 2 per header
-reads and atomics  ``fakeregfile_128x64``            6      768 slots in a ring; slot ``i``
-                                                             in macro ``i mod 6``; 2 to 4 per
-                                                             request
+write data         ``fakeregfile_128x64``            8      128 rows of 512 bits, macro ``k``
+                                                            holds slot ``k`` of every row
+write headers      ``fakeregfile_128x64``            4      512 slots in a ring, slot ``i``
+                                                            in macro ``i mod 4``, 2 per header
+reads and atomics  ``fakeregfile_128x64``            6      768 slots in a ring, slot ``i``
+                                                            in macro ``i mod 6``, 2 to 4 per
+                                                            request
 =================  ================================  =====  =================================
 
 The queues take 8, 4 and 6 slots per cycle. A staging buffer ahead of each
-queue holds a word's worth of requests, and the input FIFO stalls while any
-staging buffer is too full to take another word.
+queue holds two groups of a word's worth of requests, and the input FIFO
+stalls while any staging buffer is too full to take another word.
 
 Queue writes are speculative. Each queue has a write pointer and a committed
 pointer. When a frame's last request has been written, the partition stores a
@@ -230,7 +234,7 @@ record of the three write pointers in its frame FIFO, which holds 16 frames.
 A frame that broke a local rule is decided at once. Any other frame sends a
 request with its source ID, sequence number and 4-bit frame tag to the window
 unit, whose verdict returns with the same tag. Records retire strictly in
-frame order: only the oldest record, once decided, moves the committed
+frame order. Only the oldest record, once decided, moves the committed
 pointers to its ends (accepted) or marks its entries for the read side to
 skip (rejected). A later frame can be written behind a rejected one. A frame
 with no request of a type leaves that queue's pointer unchanged.
@@ -244,21 +248,22 @@ enable bit, the lowest sequence number not yet received (``base``), and a
 
 For a frame from an enabled entry, let ``d = seq - base`` modulo 2^16.
 
-- ``d = 0`` is accepted, and ``base`` advances past the received run: it
+- ``d = 0`` is accepted, and ``base`` advances past the received run. It
   becomes ``base + 1 + t``, where ``t`` is the number of consecutive set map
   bits from bit 0, and the map shifts right by ``1 + t``.
 - ``1 <= d <= 15`` is accepted if map bit ``d - 1`` is clear, and sets it.
-- Everything else is rejected: a duplicate, or a number beyond the window.
+- Everything else is rejected, which covers a duplicate and a number beyond
+  the window.
 
 Only accepted frames change an enabled entry, so a dropped frame never uses up
 a sequence number. A disabled entry rejects every frame, and the first
 rejected sequence number after the entry was disabled is recorded in its
 ``base`` field with the ``seen`` bit.
 
-The recorded number is diagnostic. It must never be used as the new ``base``:
-after a core reset, a frame with that number may already have executed (its
-replay would execute it twice) or may have been lost with the queues. Before
-it enables an entry, software must stop the source, settle the source's
+The recorded number is diagnostic. It must never be used as the new ``base``,
+because after a core reset a frame with that number may already have executed
+(its replay would execute it twice) or may have been lost with the queues.
+Before it enables an entry, software must stop the source, settle the source's
 outstanding frames with it at the link layer, and agree a new starting
 sequence number, which it writes as ``base`` with the map cleared.
 
@@ -272,7 +277,7 @@ and the dirty row that it evicts is written in the same cycle to the other
 bank of the pair, whose location bit then moves. Each pair therefore decides
 one check per cycle whatever the sources, two per cycle for the block.
 
-Order and collisions:
+Order and collisions follow these rules:
 
 - Each port's verdicts return in the order of its requests.
 - Checks of one source, from one or several ports, are decided one at a time
@@ -292,33 +297,31 @@ Credits
 
 Credits are in words. The MAC holds no credit after its reset. Each partition
 sends one credit a cycle, as a one-cycle pulse on ``credit``, until it has
-returned its input FIFO's depth (8 words), starting once its reset has ended
-and the window table is initialised. After that it returns one credit for each
-word that leaves its input FIFO. The MAC sends a word only against a credit.
-The FIFO depth covers the credit round trip of 6 cycles (partition credit
-register, station, MAC, station, partition input register, FIFO write), so one
-word per cycle is sustained.
+returned its input FIFO's depth (8 words). It starts once its reset has ended
+and the window table is initialised. After that it returns one credit for
+each word that leaves its input FIFO. The MAC sends a word only against a
+credit.
 
 Registers
 ---------
 
 Registers are 32 bits wide, at word addresses on ``reg_addr[15:0]``.
 
-===================  ==============  ====  =========================================================
-Address              Name            Kind  Content
-===================  ==============  ====  =========================================================
-``0x0000``           ``ID``          RO    ``0x5A54_0001``
-``0x0001``           ``NODE_ID``     RW    ``[9:0]`` this node's destination ID, reset 0
-``0x0002``           ``STATUS``      RO    ``[0]`` window table initialised
-``0x0100 + 16p + n`` ``PORTp_CNTn``  RO    counters of port ``p``, see below
-``0x0200`` to        ``MAC_CFG``     RW    MAC configuration register ``reg_addr[7:0]`` on its
-``0x02FF``                                 ``cfg`` pins
-``0x1000 + s``       ``WINDOW[s]``   RW    window entry of source ``s``: ``[15:0]`` base,
-                                           ``[30:16]`` map, ``[31]`` enable; while disabled,
-                                           ``[16]`` is ``seen``
-===================  ==============  ====  =========================================================
+====================  ==============  ====  =========================================================
+Address               Name            Kind  Content
+====================  ==============  ====  =========================================================
+``0x0000``            ``ID``          RO    ``0x5A54_0001``
+``0x0001``            ``NODE_ID``     RW    ``[9:0]`` this node's destination ID, reset 0
+``0x0002``            ``STATUS``      RO    ``[0]`` window table initialised
+``0x0100 + 16p + n``  ``PORTp_CNTn``  RO    counters of port ``p``, see below
+``0x0200`` to         ``MAC_CFG``     RW    MAC configuration register ``reg_addr[7:0]`` on its
+``0x02FF``                                  ``cfg`` pins
+``0x1000 + s``        ``WINDOW[s]``   RW    window entry of source ``s``, with ``[15:0]`` base,
+                                            ``[30:16]`` map and ``[31]`` enable, and while
+                                            disabled ``[16]`` is ``seen``
+====================  ==============  ====  =========================================================
 
-Port counters, 32 bits, wrapping, cleared by a core reset:
+The port counters are 32 bits wide, wrap, and are cleared by a core reset.
 
 ===  ==========================================================
 n    Counter
@@ -344,15 +347,15 @@ and ``reg_err`` are valid while ``reg_ack`` is high. The master then lowers
 Clocks, resets and modes
 ------------------------
 
-===========  ======  ===========================================================
-Clock        Period  Domain
-===========  ======  ===========================================================
-``core_clk`` 680 ps  everything but the register port's front end, the MAC too
-``mgmt_clk`` 4.0 ns  register port front end, asynchronous to ``core_clk``
-===========  ======  ===========================================================
+============  ======  ===========================================================
+Clock         Period  Domain
+============  ======  ===========================================================
+``core_clk``  680 ps  everything but the register port's front end, the MAC too
+``mgmt_clk``  4.0 ns  register port front end, asynchronous to ``core_clk``
+============  ======  ===========================================================
 
 ``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low at the pins.
-Each is synchronized by two flops into its own domain and the logic resets
+Each is synchronized by two flops into its own domain, and the logic resets
 synchronously. A reset pulse must last at least two cycles of its clock. A
 reset takes effect two cycles of its clock after the pin falls and ends two
 cycles after it rises.
@@ -364,25 +367,61 @@ cycle after the reset ends, and the fabric discards any write of which it holds
 only the header or part of the data. Queued requests are lost. The window
 table initialises as described above, and the partitions return their credits
 afterwards. The core reset reaches the management side as a sticky flag, so a
-pulse of any width is seen there: a register access that overlaps a core reset
-completes with ``reg_err`` and changes nothing.
+pulse of any width is seen there. A register access that overlaps a core
+reset completes with ``reg_err`` and changes nothing.
 
 Management reset alone. The register port's management side returns to idle
 and ``reg_ack`` falls. A core-side access already started completes and its
 result is discarded. The port takes no new ``reg_req`` until the core side
 reports idle.
 
-No port accepts a transfer while the logic behind it is in reset: fabric
+No port accepts a transfer while the logic behind it is in reset. The fabric
 ``ready`` inputs are ignored, ``reg_req`` is not taken, and no credit is sent.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5.0 ns,
-``scan_en`` and ``scan_mode`` are 1, and every chain shifts. Scan is full scan
-with ``SDFH`` flops, inserted after the floorplan and stitched by location.
-Chains never mix clock domains. Each partition has 8 chains on
-``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 39 chains: chain ``8p+c``
-is chain ``c`` of partition ``p``, chains 32 to 37 are the top's own
-``core_clk`` chains and chain 38 its ``mgmt_clk`` chain. Clock gates are
-``ICG`` cells behind ``clock_gate``, with the test enable on ``scan_en``.
+The block has two modes, ``func`` for operation and ``shift`` for loading and
+unloading the scan chains.
+
+=========  ============  ============  ===========  =============
+Mode       ``core_clk``  ``mgmt_clk``  ``scan_en``  ``scan_mode``
+=========  ============  ============  ===========  =============
+``func``   680 ps        4.0 ns        0            0
+``shift``  5.0 ns        5.0 ns        1            1
+=========  ============  ============  ===========  =============
+
+Scan and test
+-------------
+
+The block has full scan. Every flop outside the SRAMs and the MAC becomes an
+``SDFH`` scan flop after the floorplan, and the chains are stitched by
+location after global placement. A chain never mixes clock domains.
+
+=========  ======  ============  =========================================
+Level      Chains  Clock         Ports
+=========  ======  ============  =========================================
+partition  8       ``core_clk``  ``scan_in[7:0]``, ``scan_out[7:0]``
+top        32      ``core_clk``  ``scan_in[8p+c]`` is chain ``c`` of
+                                 partition ``p``, passed through
+top        6       ``core_clk``  ``scan_in[37:32]``, the top's own
+top        1       ``mgmt_clk``  ``scan_in[38]``, the top's own
+=========  ======  ============  =========================================
+
+``scan_out`` is numbered as ``scan_in``.
+
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate. The clock gates are ``ICG`` cells behind ``clock_gate`` with their test
+enable on ``scan_en``, so every register takes the shift clock whatever its
+functional enable. In a capture cycle, with ``scan_en`` at 0, each gate
+follows its functional enable.
+
+``scan_mode`` is 1 for the whole of a test and 0 in operation. The block needs
+no other test control, because every reset is synchronous and its synchronizer
+flops are on the chains, and the clock gates open on ``scan_en``. ``scan_mode``
+therefore reaches each partition and drives no logic.
+
+The SRAMs and the MAC have no scan. Their outputs are unknown to a test
+pattern (the SRAMs' until the pattern writes them), so the registers that
+capture them, such as the stations and the queue read registers, see unknown
+values in a capture cycle.
 
 Latency and throughput
 ----------------------
@@ -391,7 +430,256 @@ Latency is counted from the cycle in which a frame's last word is valid on the
 MAC pins to the cycle in which the last transfer of the frame's last request is
 accepted at a fabric output, with every ready high and no other traffic. It is
 measured on the frame's last request where no earlier request of the same
-stream is still waiting. The bound is 18 cycles.
+stream is still waiting. The bound is 18 cycles. The stage table puts the last
+transfer of a read at cycle 12 and the last beat of a 256-byte write at cycle
+15, which leaves 3 cycles of margin.
 
-Throughput is one word per cycle per partition for any request mix, as long as
-the queues drain.
+A partition takes one word per cycle for any request mix, as long as the
+queues drain. You measure this with the throughput mix, which has the
+following properties:
+
+- Frames of 4 to 30 requests follow back to back, and a frame is closed
+  early when its next request would take it past 2,048 bytes.
+- Reads, atomics and writes are equally likely, and an atomic is equally
+  likely to be a fetch-and-add, a swap or a compare-swap.
+- Write data lengths are uniform over 8 to 256 bytes in 8-byte steps.
+
+The mix averages about 7.9 slots per request and 0.97 starts per word. Offered
+one word per cycle on one port, with the other ports idle and every fabric
+ready high, each port must take at least 990 words per 1,000 cycles and drop
+no frame.
+
+Capacity
+--------
+
+Each merged stream moves one transfer per cycle, which is one request or one
+64-byte data beat. For the four ports together that is 753 Gb/s of write data
+on ``fab_wd`` and 1.47 G requests per second on each of ``fab_ra`` and
+``fab_wh``.
+
+A port at its 400 Gb/s line rate delivers 0.531 words per cycle, so four ports
+deliver 2.12. With the throughput mix that is 2.06 requests per cycle. Two
+thirds of them are reads or atomics, which need 1.37 transfers per cycle on
+``fab_ra``. A third are writes of 2.5 data beats on average, which need 1.71
+beats per cycle on ``fab_wd``. Both streams are oversubscribed, so the queues
+fill and the credits throttle the MAC to about 58% of line rate on every
+port. This is the designed backpressure, and no request is lost.
+
+Each bank pair of the window decides one check per cycle, so the window
+decides two per cycle while the sources spread over both pairs. Four ports of
+64-byte frames at line rate need 2.12 checks per cycle. From random sources
+each pair receives 1.06 checks per cycle, so such traffic is throttled by
+about 6%. One source striped over all four ports uses one pair and is held to
+one frame per cycle in total, which is the peak of one partition.
+
+Buffer sizes
+------------
+
+Input FIFO, 8 words. A credit that the partition returns comes back as a word
+6 cycles later (partition credit register, station, MAC, station, partition
+input register, FIFO write). The partition must therefore keep 6 credits out
+to take a word every cycle. The FIFO covers them with 2 words to spare.
+
+Start buffer, 4 words. A word holds at most four starts, because the shortest
+request is two slots. At the smallest ``LANES`` of 2, a word with four starts
+takes two cycles, and a run of such words grows the backlog by half a word a
+cycle. Four words absorb a run of about eight dense words before the input
+stalls, and light words drain the backlog. The throughput mix, at 0.97 starts
+per word, stays far below any ``LANES``.
+
+Staging buffers, two groups each. The worst word carries 8 read slots or 3
+write headers (6 slots), more than the read and header queues write in a
+cycle. Its surplus stays in the older group for a second cycle while the next
+word fills the other group, so the input stalls only on a run of dense words.
+
+Frame FIFO, 16 frames. A record waits from the write of its frame's last
+request until it retires. With one-word frames back to back, the window round
+trip from cycle 6 to cycle 9 keeps 3 to 4 records waiting. The FIFO holds as
+many records as the 4-bit tag can number, which leaves 12 for waits at a bank
+pair shared with the other ports. While the FIFO is full, the partition takes
+no word.
+
+Queues, 128 rows each. Each queue is as deep as its macros, which gives 8 KiB
+of write data (32 writes of 256 bytes), 256 write headers, and 768 read and
+atomic slots (384 reads or 192 compare-swaps). A queue stops taking requests
+while fewer than three cycles of its input remain free, to cover its
+registered stall. A queue full of uncommitted requests cannot deadlock,
+because verdicts never wait for queue space.
+
+Floorplan
+---------
+
+The die is 560 x 302 um. The MAC sits centred on the south edge in R0, with
+its SerDes pins on the die edge and a 5 um cell-free halo on its west, east
+and north sides. Its receive, credit, register and clock pins are on its north
+side on M5 and M7, in port order from west to east, with ports 0 and 3 at the
+outer ends. The four partitions stand in one row, port 0 westmost, 12 um above
+the MAC's edge (halo included). Copies 0 and 1 are R0, and copies 2 and 3 are
+MY, so that each partition's receive pins, near the east end of its south
+edge, face its part of the MAC's pin row. Its fabric outputs take most of its
+north edge, from the same end, which faces the die's centre line.
+
+========================  ===================  ===========================================
+Region                    Size (um)            Contents
+========================  ===================  ===========================================
+partition                 126 x 170            one port, 18 SRAMs in two rows at the north
+channel above the MAC     160 x 12             stations 1 and 2
+channels between blocks   12 wide at most      wiring, and the feedthrough of ports 0 and 3
+corner areas              195 x 92 each        stations 0 and 3, window banks and check
+                                               logic, and in the west the register port
+fabric band               560 x 40             the three merges
+========================  ===================  ===========================================
+
+Die size. The width is four partitions of 126 um, three channels of 12 um and
+10 um at each side (4 x 126 + 3 x 12 + 2 x 10 = 560). The height is 80 um of
+MAC, 12 um to the partitions, 170 um of partition and 40 um of fabric band.
+The corner areas are (560 - 160 - 2 x 5) / 2 = 195 um wide beside the MAC halo
+and 92 um tall up to the partitions.
+
+Partition size. Each pair of back-to-back SRAMs is 16.7 um wide, and the upper
+row of five pairs with six channels of about 7 um for pin access and hold
+buffers sets the width of 126 um. The 18 macros of 8.36 x 33.6 um take
+5,060 um2. The estimated 70,000 cells at about 0.15 um2 each take 10,500 um2,
+which at the starting utilization of 63% need 16,700 um2 of free rows. The
+total of 21,700 um2 is 172 um tall at 126 um, and the plan takes 170 um, where
+the estimate reaches 64%. The cell count of the first synthesis recorded under
+``runs/`` replaces this estimate. The lanes, packer and input stage fill the
+south side, below the SRAM rows.
+
+Fabric band. The top routes sideways only on M2, M4 and M6, because M7 is
+vertical and the partitions block M1 to M6. Every east-west wire at the
+partitions' height therefore runs in the band. M4 and M6 give about 36
+horizontal tracks per um. About 905 wires cross each cut of the band between
+neighbouring partitions, which is one port's three streams with their
+handshakes, or a merged pair's. With about three quarters of the tracks usable
+beside the merge cells and power straps, 40 um give about 1,090 tracks, 20%
+above the need. A 30 um band gives only about 820. The first top global route
+confirms the band.
+
+Corner areas. Ports 0 and 3 leave the outer ends of the MAC's pin row into
+the corner areas, where their stations sit. The window banks stand against the
+MAC halo, banks 0 and 1 in the west and 2 and 3 in the east, with their check
+logic beside them. The register port and its pins, with the clocks, resets and
+scan, are in the west corner on the west edge. The longest window request
+path, from copy 3 to the west pair, is about 300 um. At the planning figures
+of Constraints and budgets, section Planning figures, that path takes about
+390 ps of repeated wire and fits one cycle between registers with about
+170 ps to spare.
+
+Feedthrough. Every wire between the corner areas and the middle of the die
+that stays below the fabric band crosses the 12 um channel above the MAC, at
+the cuts x = 200 um and x = 360 um. That channel gives about 432 tracks on M4
+and M6, against a port's 532 receive wires and the other wires that cross it.
+Half of the receive data of ports 0 and 3 (``rx0_data[511:256]`` and
+``rx3_data[511:256]``) therefore passes through partition 1 or 2 as a
+buffered feedthrough, from ``ft_in`` over the MAC's pins on the south edge to
+``ft_out`` on the edge that faces the outer partition, and then down the
+channel between them to the station. The feedthrough's timing budget is in
+Constraints and budgets, section Partition budgets.
+
+The other wires at each cut are not yet counted against the 432 tracks. At
+x = 200 um they include the 75 ``cfg`` pins of the MAC, the window requests and
+verdicts that cross between the corners, and the register bus and scan chains
+of partitions 2 and 3. An estimate from the port widths gives 280 to 360 such
+wires, and about 75 fewer at x = 360 um. With the 276 receive wires that stay
+in the channel, both cuts exceed their tracks. The first top global route
+decides whether more of the receive data, or the register and window wires,
+must pass through the partitions.
+
+========  ====================  =====================================
+Level     Signal layers         Supply
+========  ====================  =====================================
+txd_port  M2 to M6              M1 and M2 rails, M5 and M6 straps,
+                                supply pins on M6
+top       M2 to M7              M7, M8 and M9 straps
+========  ====================  =====================================
+
+M1 is left to the cells' own pins at both levels. Clock nets route on M4 and
+above. The MAC blocks M1 to M7 over its outline, and M8 and M9 carry only
+power.
+
+Clock tree
+----------
+
+Insertion from ``core_clk`` to every flop, the MAC's internal flops included,
+is at most 640 ps at SS, and skew across partitions, top and MAC is at most
+120 ps, in both modes. The MAC adds 200 ps behind its clock pin at SS and
+120 ps at FF.
+
+==============================================  ===============
+Planned figure at SS                            Value
+==============================================  ===============
+top tree to the partition clock pins            250 ps
+partition internal insertion                    250 ps
+mean register arrival                           about 500 ps
+MAC clock pin                                   150 ps before the mean
+MAC internal flops                              50 ps after the mean
+==============================================  ===============
+
+Every partition copy has the same internal tree, and the top balances the four
+partition clock pins to one arrival. The MAC flops at 550 ps leave 90 ps
+below the insertion limit, and within the skew limit they hold every other
+register to 430 ps or later.
+
+The MAC clock lead. The top tree reaches the MAC clock pin 150 ps before the
+mean register arrival, which puts the MAC flops 50 ps late and its latest
+output 80 ps after the mean. The stations capture at the next edge less 20 ps
+of uncertainty and 32 ps of setup, which leaves 548 ps for the receive wires,
+or about 530 ps once the 5% late derate on the clock path to the MAC pin is
+counted. The lead is buffer delay, so it shrinks to about 90 ps at FF.
+
+Hold at the stations is checked with the 90 ps minimum MAC output at both
+corners. The earliest output change then comes 60 ps before the station's
+clock at SS and about level with it at FF. A receive path therefore needs a
+minimum delay of the lead less 90 ps, plus the station's hold time and 8 ps of
+uncertainty, at each corner. The paths to the stations of ports 1 and 2,
+straight above the MAC, are the shortest and miss hold at SS without help.
+Delay cells are added on the receive bus wherever either corner needs them,
+sized so that both corners pass, and the setup margin above pays for them. The
+plan's estimate is two small delay buffers a bit, about 4,300 cells at the
+top, and the first flat timing run at both corners replaces it.
+
+The fabric neighbours are balanced to 640 ps from their clock pins, 140 ps
+after this block's mean register arrival. The fabric budgets count that
+offset, which holds only while the mean arrival stays at or below 500 ps at
+SS (Constraints and budgets, section Top-level budgets).
+
+Power grid and IR drop
+----------------------
+
+Each partition has M1 and M2 rails along its rows and M5 and M6 straps, with
+its supply pins on M6. Each SRAM gets M5 straps of its own down to its supply
+bars on M4. The top has M7 straps, which join the partitions' M6 pins, and M8
+and M9 straps above them. The top's M9 straps cross every one of the MAC's M8
+supply stripes, and the window banks get M5 and M6 straps down to their supply
+bars. The die has no supply pins. Bumps feed each rail on a 40 um grid over
+the logic and a 25 um grid over the MAC, with VDD and VSS interleaved, and
+land on the M9 straps.
+
+Static IR drop is at most 3% per rail, measured from the bumps, and the levels
+share it because their drops add.
+
+==========================================  =====  ===============
+Share                                       Limit  At 0.70 V
+==========================================  =====  ===============
+top, from the bumps to the partition, MAC   2.0%   14 mV
+and top cell pins
+partition, from its pins to its cells       1.0%   7 mV
+==========================================  =====  ===============
+
+IR runs use the following loads, with the logic's power taken from the
+activity of the workload run.
+
+======================  ==============  =====  =========
+Load                    Each            Count  Total
+======================  ==============  =====  =========
+``fakeregfile_128x64``  1.2 mW          72     86.4 mW
+``fakeram_256x64``      1.5 mW          4      6.0 mW
+``rx_mac_quad``         98 mW           1      98 mW
+======================  ==============  =====  =========
+
+The MAC's 98 mW is its 140 mA at the typical 0.70 V. Over its 160 x 80 um that
+is 7.7 W/mm2, where the SRAMs of a partition add about 1.0 W/mm2, so the MAC
+pins decide the bump pitch. A 25 um grid gives each bump of a rail about
+625 um2 of the MAC and 6.8 mA, where a 40 um grid would give it 17.5 mA. A
+static IR run with the 140 mA of the MAC comes before the floorplan is frozen.
