@@ -9,4 +9,22 @@ module credit_ctrl #(
   output logic credit
 );
 
+  localparam int OWED_BITS = $clog2(DEPTH + 1);
+
+  logic [OWED_BITS-1:0] owed;
+  logic                 send;
+
+  // one credit a cycle while any is owed
+  assign send = init_done && (owed != '0 || fifo_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= OWED_BITS'(DEPTH);
+      credit <= 1'b0;
+    end else begin
+      owed <= owed + OWED_BITS'(fifo_pop) - OWED_BITS'(send);
+      credit <= send;
+    end
+  end
+
 endmodule
