@@ -31,8 +31,9 @@ package txd_pkg;
   // receive bits of one port: data, parity, valid, sop, eop, mty, status
   localparam int RX_BITS = 532;
 
-  // feedthrough of an outer port's receive data through an inner partition
-  localparam int FEEDTHROUGH_BITS = 256;
+  // An outer port's whole receive bus passes through an inner partition,
+  // packed as {status, mty, eop, sop, valid, par, data}.
+  localparam int FEEDTHROUGH_BITS = 532;
 
   // register map
   localparam logic [31:0] BLOCK_ID = 32'h5A54_0001;

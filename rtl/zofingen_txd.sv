@@ -39,4 +39,555 @@ module zofingen_txd (
   output logic         reg_err
 );
 
+  // synchronized resets
+  logic                  core_reset_n;
+  logic                  mgmt_reset_n;
+  logic                  flush_hold;
+
+  // MAC receive words and credits
+  logic [3:0][511:0]     mac_data;
+  logic [3:0][7:0]       mac_par;
+  logic [3:0]            mac_valid;
+  logic [3:0]            mac_sop;
+  logic [3:0]            mac_eop;
+  logic [3:0][5:0]       mac_mty;
+  logic [3:0][2:0]       mac_status;
+  logic [3:0]            mac_credit;
+
+  // receive buses packed as {status, mty, eop, sop, valid, par, data}
+  logic [3:0][531:0]     mac_bus;
+  logic [3:0][531:0]     station_bus;
+  logic [531:0]          feedthrough_west;
+  logic [531:0]          feedthrough_east;
+
+  // receive words and credits at the partitions
+  logic [3:0][511:0]     rx_data;
+  logic [3:0][7:0]       rx_par;
+  logic [3:0]            rx_valid;
+  logic [3:0]            rx_sop;
+  logic [3:0]            rx_eop;
+  logic [3:0][5:0]       rx_mty;
+  logic [3:0][2:0]       rx_status;
+  logic [3:0]            credit;
+
+  // source window
+  logic [3:0]            win_req_valid;
+  logic [3:0]            win_req_ready;
+  logic [3:0][9:0]       win_req_src;
+  logic [3:0][15:0]      win_req_seq;
+  logic [3:0][3:0]       win_req_tag;
+  logic [3:0]            win_rsp_valid;
+  logic [3:0]            win_rsp_accept;
+  logic [3:0][3:0]       win_rsp_tag;
+  logic                  init_done;
+
+  // registers
+  logic [9:0]            node_id;
+  logic [3:0]            csr_req;
+  logic [2:0]            csr_addr;
+  logic [3:0]            csr_ack;
+  logic [3:0][31:0]      csr_rdata;
+  logic                  cfg_req;
+  logic                  cfg_we;
+  logic [7:0]            cfg_addr;
+  logic [31:0]           cfg_wdata;
+  logic                  cfg_ack;
+  logic [31:0]           cfg_rdata;
+  logic                  window_req;
+  logic                  window_we;
+  logic [9:0]            window_index;
+  logic [31:0]           window_wdata;
+  logic                  window_ack;
+  logic [31:0]           window_rdata;
+
+  // partition queue outputs
+  logic [3:0]            wh_valid;
+  logic [3:0]            wh_ready;
+  logic [3:0][127:0]     wh_data;
+  logic [3:0]            wd_valid;
+  logic [3:0]            wd_ready;
+  logic [3:0][511:0]     wd_data;
+  logic [3:0]            wd_last;
+  logic [3:0]            ra_valid;
+  logic [3:0]            ra_ready;
+  logic [3:0][255:0]     ra_data;
+
+  // write header order
+  logic                  header_grant;
+  logic [1:0]            header_port;
+  logic                  header_sent;
+  logic                  order_full;
+
+  // synchronize the resets
+  sync_cell u_core_reset_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_reset_n)
+  );
+
+  sync_cell u_mgmt_reset_sync (
+    .clk (mgmt_clk),
+    .d   (mgmt_rst_n),
+    .q   (mgmt_reset_n)
+  );
+
+  // receive MAC
+  rx_mac_quad u_mac (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .serdes_rx_p (serdes_rx_p),
+    .serdes_rx_n (serdes_rx_n),
+    .rx0_data    (mac_data[0]),
+    .rx0_par     (mac_par[0]),
+    .rx0_valid   (mac_valid[0]),
+    .rx0_sop     (mac_sop[0]),
+    .rx0_eop     (mac_eop[0]),
+    .rx0_mty     (mac_mty[0]),
+    .rx0_status  (mac_status[0]),
+    .rx1_data    (mac_data[1]),
+    .rx1_par     (mac_par[1]),
+    .rx1_valid   (mac_valid[1]),
+    .rx1_sop     (mac_sop[1]),
+    .rx1_eop     (mac_eop[1]),
+    .rx1_mty     (mac_mty[1]),
+    .rx1_status  (mac_status[1]),
+    .rx2_data    (mac_data[2]),
+    .rx2_par     (mac_par[2]),
+    .rx2_valid   (mac_valid[2]),
+    .rx2_sop     (mac_sop[2]),
+    .rx2_eop     (mac_eop[2]),
+    .rx2_mty     (mac_mty[2]),
+    .rx2_status  (mac_status[2]),
+    .rx3_data    (mac_data[3]),
+    .rx3_par     (mac_par[3]),
+    .rx3_valid   (mac_valid[3]),
+    .rx3_sop     (mac_sop[3]),
+    .rx3_eop     (mac_eop[3]),
+    .rx3_mty     (mac_mty[3]),
+    .rx3_status  (mac_status[3]),
+    .credit0     (mac_credit[0]),
+    .credit1     (mac_credit[1]),
+    .credit2     (mac_credit[2]),
+    .credit3     (mac_credit[3]),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata)
+  );
+
+  // Ports 0 and 3 reach their stations through the inner partitions, as the floorplan routes them.
+  for (genvar port = 0; port < 4; port++) begin : g_mac_bus
+    assign mac_bus[port] = {mac_status[port], mac_mty[port], mac_eop[port], mac_sop[port], mac_valid[port], mac_par[port], mac_data[port]};
+  end
+
+  assign station_bus[0] = feedthrough_west;
+  assign station_bus[1] = mac_bus[1];
+  assign station_bus[2] = mac_bus[2];
+  assign station_bus[3] = feedthrough_east;
+
+  rx_station u_station0 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .mac_data    (station_bus[0][511:0]),
+    .mac_par     (station_bus[0][519:512]),
+    .mac_valid   (station_bus[0][520]),
+    .mac_sop     (station_bus[0][521]),
+    .mac_eop     (station_bus[0][522]),
+    .mac_mty     (station_bus[0][528:523]),
+    .mac_status  (station_bus[0][531:529]),
+    .mac_credit  (mac_credit[0]),
+    .port_data   (rx_data[0]),
+    .port_par    (rx_par[0]),
+    .port_valid  (rx_valid[0]),
+    .port_sop    (rx_sop[0]),
+    .port_eop    (rx_eop[0]),
+    .port_mty    (rx_mty[0]),
+    .port_status (rx_status[0]),
+    .port_credit (credit[0])
+  );
+
+  rx_station u_station1 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .mac_data    (station_bus[1][511:0]),
+    .mac_par     (station_bus[1][519:512]),
+    .mac_valid   (station_bus[1][520]),
+    .mac_sop     (station_bus[1][521]),
+    .mac_eop     (station_bus[1][522]),
+    .mac_mty     (station_bus[1][528:523]),
+    .mac_status  (station_bus[1][531:529]),
+    .mac_credit  (mac_credit[1]),
+    .port_data   (rx_data[1]),
+    .port_par    (rx_par[1]),
+    .port_valid  (rx_valid[1]),
+    .port_sop    (rx_sop[1]),
+    .port_eop    (rx_eop[1]),
+    .port_mty    (rx_mty[1]),
+    .port_status (rx_status[1]),
+    .port_credit (credit[1])
+  );
+
+  rx_station u_station2 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .mac_data    (station_bus[2][511:0]),
+    .mac_par     (station_bus[2][519:512]),
+    .mac_valid   (station_bus[2][520]),
+    .mac_sop     (station_bus[2][521]),
+    .mac_eop     (station_bus[2][522]),
+    .mac_mty     (station_bus[2][528:523]),
+    .mac_status  (station_bus[2][531:529]),
+    .mac_credit  (mac_credit[2]),
+    .port_data   (rx_data[2]),
+    .port_par    (rx_par[2]),
+    .port_valid  (rx_valid[2]),
+    .port_sop    (rx_sop[2]),
+    .port_eop    (rx_eop[2]),
+    .port_mty    (rx_mty[2]),
+    .port_status (rx_status[2]),
+    .port_credit (credit[2])
+  );
+
+  rx_station u_station3 (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .mac_data    (station_bus[3][511:0]),
+    .mac_par     (station_bus[3][519:512]),
+    .mac_valid   (station_bus[3][520]),
+    .mac_sop     (station_bus[3][521]),
+    .mac_eop     (station_bus[3][522]),
+    .mac_mty     (station_bus[3][528:523]),
+    .mac_status  (station_bus[3][531:529]),
+    .mac_credit  (mac_credit[3]),
+    .port_data   (rx_data[3]),
+    .port_par    (rx_par[3]),
+    .port_valid  (rx_valid[3]),
+    .port_sop    (rx_sop[3]),
+    .port_eop    (rx_eop[3]),
+    .port_mty    (rx_mty[3]),
+    .port_status (rx_status[3]),
+    .port_credit (credit[3])
+  );
+
+  // partitions
+  txd_port u_port0 (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in[7:0]),
+    .scan_out          (scan_out[7:0]),
+    .rx_data           (rx_data[0]),
+    .rx_par            (rx_par[0]),
+    .rx_valid          (rx_valid[0]),
+    .rx_sop            (rx_sop[0]),
+    .rx_eop            (rx_eop[0]),
+    .rx_mty            (rx_mty[0]),
+    .rx_status         (rx_status[0]),
+    .credit            (credit[0]),
+    .win_req_valid     (win_req_valid[0]),
+    .win_req_ready     (win_req_ready[0]),
+    .win_req_src       (win_req_src[0]),
+    .win_req_seq       (win_req_seq[0]),
+    .win_req_tag       (win_req_tag[0]),
+    .win_rsp_valid     (win_rsp_valid[0]),
+    .win_rsp_accept    (win_rsp_accept[0]),
+    .win_rsp_tag       (win_rsp_tag[0]),
+    .win_rsp_init_done (init_done),
+    .csr_req           (csr_req[0]),
+    .csr_addr          (csr_addr),
+    .csr_ack           (csr_ack[0]),
+    .csr_rdata         (csr_rdata[0]),
+    .csr_node_id       (node_id),
+    .wh_valid          (wh_valid[0]),
+    .wh_ready          (wh_ready[0]),
+    .wh_data           (wh_data[0]),
+    .wd_valid          (wd_valid[0]),
+    .wd_ready          (wd_ready[0]),
+    .wd_data           (wd_data[0]),
+    .wd_last           (wd_last[0]),
+    .ra_valid          (ra_valid[0]),
+    .ra_ready          (ra_ready[0]),
+    .ra_data           (ra_data[0]),
+    .ft_in             ('0),
+    .ft_out            ()
+  );
+
+  txd_port u_port1 (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in[15:8]),
+    .scan_out          (scan_out[15:8]),
+    .rx_data           (rx_data[1]),
+    .rx_par            (rx_par[1]),
+    .rx_valid          (rx_valid[1]),
+    .rx_sop            (rx_sop[1]),
+    .rx_eop            (rx_eop[1]),
+    .rx_mty            (rx_mty[1]),
+    .rx_status         (rx_status[1]),
+    .credit            (credit[1]),
+    .win_req_valid     (win_req_valid[1]),
+    .win_req_ready     (win_req_ready[1]),
+    .win_req_src       (win_req_src[1]),
+    .win_req_seq       (win_req_seq[1]),
+    .win_req_tag       (win_req_tag[1]),
+    .win_rsp_valid     (win_rsp_valid[1]),
+    .win_rsp_accept    (win_rsp_accept[1]),
+    .win_rsp_tag       (win_rsp_tag[1]),
+    .win_rsp_init_done (init_done),
+    .csr_req           (csr_req[1]),
+    .csr_addr          (csr_addr),
+    .csr_ack           (csr_ack[1]),
+    .csr_rdata         (csr_rdata[1]),
+    .csr_node_id       (node_id),
+    .wh_valid          (wh_valid[1]),
+    .wh_ready          (wh_ready[1]),
+    .wh_data           (wh_data[1]),
+    .wd_valid          (wd_valid[1]),
+    .wd_ready          (wd_ready[1]),
+    .wd_data           (wd_data[1]),
+    .wd_last           (wd_last[1]),
+    .ra_valid          (ra_valid[1]),
+    .ra_ready          (ra_ready[1]),
+    .ra_data           (ra_data[1]),
+    .ft_in             (mac_bus[0]),
+    .ft_out            (feedthrough_west)
+  );
+
+  txd_port u_port2 (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in[23:16]),
+    .scan_out          (scan_out[23:16]),
+    .rx_data           (rx_data[2]),
+    .rx_par            (rx_par[2]),
+    .rx_valid          (rx_valid[2]),
+    .rx_sop            (rx_sop[2]),
+    .rx_eop            (rx_eop[2]),
+    .rx_mty            (rx_mty[2]),
+    .rx_status         (rx_status[2]),
+    .credit            (credit[2]),
+    .win_req_valid     (win_req_valid[2]),
+    .win_req_ready     (win_req_ready[2]),
+    .win_req_src       (win_req_src[2]),
+    .win_req_seq       (win_req_seq[2]),
+    .win_req_tag       (win_req_tag[2]),
+    .win_rsp_valid     (win_rsp_valid[2]),
+    .win_rsp_accept    (win_rsp_accept[2]),
+    .win_rsp_tag       (win_rsp_tag[2]),
+    .win_rsp_init_done (init_done),
+    .csr_req           (csr_req[2]),
+    .csr_addr          (csr_addr),
+    .csr_ack           (csr_ack[2]),
+    .csr_rdata         (csr_rdata[2]),
+    .csr_node_id       (node_id),
+    .wh_valid          (wh_valid[2]),
+    .wh_ready          (wh_ready[2]),
+    .wh_data           (wh_data[2]),
+    .wd_valid          (wd_valid[2]),
+    .wd_ready          (wd_ready[2]),
+    .wd_data           (wd_data[2]),
+    .wd_last           (wd_last[2]),
+    .ra_valid          (ra_valid[2]),
+    .ra_ready          (ra_ready[2]),
+    .ra_data           (ra_data[2]),
+    .ft_in             (mac_bus[3]),
+    .ft_out            (feedthrough_east)
+  );
+
+  txd_port u_port3 (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in[31:24]),
+    .scan_out          (scan_out[31:24]),
+    .rx_data           (rx_data[3]),
+    .rx_par            (rx_par[3]),
+    .rx_valid          (rx_valid[3]),
+    .rx_sop            (rx_sop[3]),
+    .rx_eop            (rx_eop[3]),
+    .rx_mty            (rx_mty[3]),
+    .rx_status         (rx_status[3]),
+    .credit            (credit[3]),
+    .win_req_valid     (win_req_valid[3]),
+    .win_req_ready     (win_req_ready[3]),
+    .win_req_src       (win_req_src[3]),
+    .win_req_seq       (win_req_seq[3]),
+    .win_req_tag       (win_req_tag[3]),
+    .win_rsp_valid     (win_rsp_valid[3]),
+    .win_rsp_accept    (win_rsp_accept[3]),
+    .win_rsp_tag       (win_rsp_tag[3]),
+    .win_rsp_init_done (init_done),
+    .csr_req           (csr_req[3]),
+    .csr_addr          (csr_addr),
+    .csr_ack           (csr_ack[3]),
+    .csr_rdata         (csr_rdata[3]),
+    .csr_node_id       (node_id),
+    .wh_valid          (wh_valid[3]),
+    .wh_ready          (wh_ready[3]),
+    .wh_data           (wh_data[3]),
+    .wd_valid          (wd_valid[3]),
+    .wd_ready          (wd_ready[3]),
+    .wd_data           (wd_data[3]),
+    .wd_last           (wd_last[3]),
+    .ra_valid          (ra_valid[3]),
+    .ra_ready          (ra_ready[3]),
+    .ra_data           (ra_data[3]),
+    .ft_in             ('0),
+    .ft_out            ()
+  );
+
+  // the top's own chains are stitched after the floorplan
+  assign scan_out[38:32] = 7'd0;
+
+  // source window
+  window_table u_window (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
+    .req_valid  (win_req_valid),
+    .req_ready  (win_req_ready),
+    .req_src    (win_req_src),
+    .req_seq    (win_req_seq),
+    .req_tag    (win_req_tag),
+    .rsp_valid  (win_rsp_valid),
+    .rsp_accept (win_rsp_accept),
+    .rsp_tag    (win_rsp_tag),
+    .init_done  (init_done),
+    .csr_req    (window_req),
+    .csr_we     (window_we),
+    .csr_index  (window_index),
+    .csr_wdata  (window_wdata),
+    .csr_ack    (window_ack),
+    .csr_rdata  (window_rdata)
+  );
+
+  // write headers, round robin
+  merge_arbiter #(
+    .WIDTH   (128),
+    .ORDERED (1'b0)
+  ) u_merge_wh (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .in_valid    (wh_valid),
+    .in_ready    (wh_ready),
+    .in_data     (wh_data),
+    .in_last     (4'hf),
+    .out_valid   (fab_wh_valid),
+    .out_ready   (fab_wh_ready),
+    .out_data    (fab_wh_data),
+    .out_last    (),
+    .out_port    (fab_wh_port),
+    .grant_valid (header_grant),
+    .grant_port  (header_port),
+    .grant_hold  (order_full),
+    .order_push  (1'b0),
+    .order_port  (2'd0),
+    .order_sent  (1'b0),
+    .order_full  ()
+  );
+
+  assign header_sent = fab_wh_valid & fab_wh_ready;
+
+  // write data, whole bursts in header order
+  merge_arbiter #(
+    .WIDTH      (512),
+    .ORDERED    (1'b1),
+    .ORDER_BITS (4)
+  ) u_merge_wd (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .in_valid    (wd_valid),
+    .in_ready    (wd_ready),
+    .in_data     (wd_data),
+    .in_last     (wd_last),
+    .out_valid   (fab_wd_valid),
+    .out_ready   (fab_wd_ready),
+    .out_data    (fab_wd_data),
+    .out_last    (fab_wd_last),
+    .out_port    (fab_wd_port),
+    .grant_valid (),
+    .grant_port  (),
+    .grant_hold  (1'b0),
+    .order_push  (header_grant),
+    .order_port  (header_port),
+    .order_sent  (header_sent),
+    .order_full  (order_full)
+  );
+
+  // reads and atomics, round robin
+  merge_arbiter #(
+    .WIDTH   (256),
+    .ORDERED (1'b0)
+  ) u_merge_ra (
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .in_valid    (ra_valid),
+    .in_ready    (ra_ready),
+    .in_data     (ra_data),
+    .in_last     (4'hf),
+    .out_valid   (fab_ra_valid),
+    .out_ready   (fab_ra_ready),
+    .out_data    (fab_ra_data),
+    .out_last    (),
+    .out_port    (fab_ra_port),
+    .grant_valid (),
+    .grant_port  (),
+    .grant_hold  (1'b0),
+    .order_push  (1'b0),
+    .order_port  (2'd0),
+    .order_sent  (1'b0),
+    .order_full  ()
+  );
+
+  // hold flush for the cycle after the reset
+  always_ff @(posedge core_clk) begin
+    flush_hold <= ~core_reset_n;
+  end
+
+  assign fab_flush = ~core_reset_n | flush_hold;
+
+  // register port
+  reg_port u_regs (
+    .mgmt_clk     (mgmt_clk),
+    .mgmt_rst_n   (mgmt_reset_n),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .reg_err      (reg_err),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_reset_n),
+    .init_done    (init_done),
+    .node_id      (node_id),
+    .csr_req      (csr_req),
+    .csr_addr     (csr_addr),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .window_req   (window_req),
+    .window_we    (window_we),
+    .window_index (window_index),
+    .window_wdata (window_wdata),
+    .window_ack   (window_ack),
+    .window_rdata (window_rdata)
+  );
+
 endmodule

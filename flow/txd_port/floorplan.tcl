@@ -113,6 +113,18 @@ if {[llength $offsets] != 1} {
 odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 make_tracks M5 -x_offset [lindex $offsets 0] -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 
+# Name the MAC pin that feeds a feedthrough bit, packed as
+# {status, mty, eop, sop, valid, par, data} of the outer port
+proc feedthrough_source {bit} {
+  foreach {field width} {data 512 par 8 valid 1 sop 1 eop 1 mty 6 status 3} {
+    if {$bit < $width} {
+      return [expr {$width == 1 ? "rx0_$field" : "rx0_$field\[$bit\]"}]
+    }
+    set bit [expr {$bit - $width}]
+  }
+  error "feedthrough bit beyond the receive bus"
+}
+
 # Place the receive and feedthrough pins over the MAC pins
 # A MAC group wider than its span on this edge is spread evenly over the
 # span in the MAC order, since the station registers stand between the two.
@@ -123,7 +135,7 @@ foreach group {ft_in rx} {
     if {$group eq "rx" && [regexp {^rx_(.*)$} $name -> field]} {
       set mac_name rx1_$field
     } elseif {$group eq "ft_in" && [regexp {^ft_in\[(\d+)\]$} $name -> bit]} {
-      set mac_name "rx0_data\[[expr {$bit + 256}]\]"
+      set mac_name [feedthrough_source $bit]
     } else {
       continue
     }

@@ -63,7 +63,7 @@ set pin_sides {
   {{ft_in*} bottom 52 92}
   {{rx_* credit} bottom 92 126.144}
   {{wh_* wd_* ra_*} top 30 125}
-  {{ft_out*} left 1 40}
+  {{ft_out*} left 1 60}
 }
 
 # Floorplan targets

@@ -1,0 +1,278 @@
+// Fabric stream merge
+module merge_arbiter #(
+  parameter int WIDTH = 128,
+  parameter bit ORDERED = 1'b0,
+  parameter int ORDER_BITS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // streams from the partitions
+  input  logic [3:0]            in_valid,
+  output logic [3:0]            in_ready,
+  input  logic [3:0][WIDTH-1:0] in_data,
+  input  logic [3:0]            in_last,
+
+  // fabric stream
+  output logic                  out_valid,
+  input  logic                  out_ready,
+  output logic [WIDTH-1:0]      out_data,
+  output logic                  out_last,
+  output logic [1:0]            out_port,
+
+  // grants into the output register
+  output logic                  grant_valid,
+  output logic [1:0]            grant_port,
+  input  logic                  grant_hold,
+
+  // header order for the write data
+  input  logic                  order_push,
+  input  logic [1:0]            order_port,
+  input  logic                  order_sent,
+  output logic                  order_full
+);
+
+  localparam int ORDER_DEPTH = 2 ** ORDER_BITS;
+
+  logic [3:0]            head_valid;
+  logic [3:0][WIDTH-1:0] head_data;
+  logic [3:0]            head_last;
+  logic                  request_any;
+  logic [1:0]            select_port;
+  logic                  select_last;
+  logic [1:0][WIDTH-1:0] pair_data;
+  logic [WIDTH-1:0]      select_data;
+  logic                  release_now;
+  logic                  load;
+  logic                  transfer;
+  logic                  fill;
+  logic                  show;
+  logic [1:0]            out_full;
+  logic [1:0]            out_shown;
+
+  // Two output registers take turns, so that the fabric's late ready only moves their flags and the
+  // next grant never waits for it.
+  assign load = rst_n & request_any & ~out_full[fill];
+  assign transfer = out_valid & out_ready;
+
+  // merge registers, two words per port
+  for (genvar port = 0; port < 4; port++) begin : gen_input
+    logic [1:0] count;
+    logic       write_slot;
+    logic       read_slot;
+    logic       push;
+    logic       pop;
+
+    assign in_ready[port] = rst_n & ~count[1];
+    assign push = in_valid[port] & in_ready[port];
+    assign pop = load & (select_port == 2'(port));
+
+    // track fill and slots
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= 2'd0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+      end else begin
+        count <= count + {1'b0, push} - {1'b0, pop};
+        write_slot <= write_slot ^ push;
+        read_slot <= read_slot ^ pop;
+      end
+    end
+
+    // store a word in the free slot
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+      logic             slot_clk;
+      logic [WIDTH-1:0] data_q;
+      logic             last_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push & (write_slot == 1'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        data_q <= in_data[port];
+      end
+
+      if (ORDERED) begin : gen_last
+        always_ff @(posedge slot_clk) begin
+          last_q <= in_last[port];
+        end
+      end else begin : gen_single
+        assign last_q = 1'b1;
+      end
+    end
+
+    assign head_valid[port] = count != 2'd0;
+    assign head_data[port] = read_slot ? gen_slot[1].data_q : gen_slot[0].data_q;
+    assign head_last[port] = read_slot ? gen_slot[1].last_q : gen_slot[0].last_q;
+  end
+
+  if (ORDERED) begin : gen_order
+    logic [ORDER_DEPTH-1:0][1:0] order_entry;
+    logic [ORDER_BITS-1:0]       order_write;
+    logic [ORDER_BITS-1:0]       order_read;
+    logic [ORDER_BITS-1:0]       next_read;
+    logic [ORDER_BITS:0]         header_lead;
+    logic [ORDER_BITS:0]         order_count;
+    logic [ORDER_BITS:0]         count_next;
+    logic [1:0]                  head_port;
+    logic [1:0]                  current_port;
+    logic [1:0]                  following_port;
+    logic                        order_pop;
+
+    // A burst may load while its header still waits at the header output, and its beats are shown
+    // from the cycle after that header's transfer. The lead of sent headers over loaded bursts then
+    // stays within -1 and ORDER_DEPTH, and at -1 the head burst waits for the previous header.
+    assign request_any = (order_count != '0) & ~(&header_lead) & head_valid[head_port] & ~grant_hold;
+    assign select_port = head_port;
+    assign order_pop = load & select_last;
+    assign count_next = order_count + (ORDER_BITS + 1)'(order_push) - (ORDER_BITS + 1)'(order_pop);
+    assign release_now = (header_lead != '0) | order_sent;
+
+    // keep the header order
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        order_write <= '0;
+        order_read <= '0;
+        order_count <= '0;
+        order_full <= 1'b0;
+        header_lead <= '0;
+      end else begin
+        order_write <= order_write + ORDER_BITS'(order_push);
+        order_read <= order_read + ORDER_BITS'(order_pop);
+        order_count <= count_next;
+        order_full <= (order_full & ~order_pop) | (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH - 1) & order_push & ~order_pop);
+        header_lead <= header_lead + (ORDER_BITS + 1)'(order_sent) - (ORDER_BITS + 1)'(order_pop);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (order_push) begin
+        order_entry[order_write] <= order_port;
+      end
+    end
+
+    // hold the head port in a register, with a push into the slot being read passed straight on
+    assign next_read = order_read + ORDER_BITS'(1);
+    assign current_port = (order_push && order_count == '0) ? order_port : head_port;
+    assign following_port = (order_push && order_count == (ORDER_BITS + 1)'(1)) ? order_port : order_entry[next_read];
+
+    always_ff @(posedge clk) begin
+      head_port <= order_pop ? following_port : current_port;
+    end
+  end else begin : gen_round_robin
+    logic [3:0] request;
+    logic [1:0] last_port;
+    logic       found;
+    logic [1:0] winner;
+
+    assign request = head_valid;
+
+    // pick the first requesting port after the last grant
+    always_comb begin
+      found = 1'b0;
+      winner = last_port;
+      for (int offset = 1; offset <= 4; offset++) begin
+        if (!found && request[2'(last_port + 2'(offset))]) begin
+          found = 1'b1;
+          winner = 2'(last_port + 2'(offset));
+        end
+      end
+    end
+
+    // hold only stops the load, so that the wide select does not wait for it
+    assign request_any = found & ~grant_hold;
+    assign select_port = winner;
+    assign release_now = 1'b1;
+    assign order_full = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_port <= 2'd3;
+      end else if (load) begin
+        last_port <= winner;
+      end
+    end
+  end
+
+  assign select_last = head_last[select_port];
+
+  // combine neighbouring ports, then the halves
+  assign pair_data[0] = select_port[0] ? head_data[1] : head_data[0];
+  assign pair_data[1] = select_port[0] ? head_data[3] : head_data[2];
+  assign select_data = select_port[1] ? pair_data[1] : pair_data[0];
+
+  assign grant_valid = load;
+  assign grant_port = select_port;
+
+  // fabric output registers, filled and shown in turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 1'b0;
+      show <= 1'b0;
+    end else begin
+      fill <= fill ^ load;
+      show <= show ^ transfer;
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_output
+    logic                slot_clk;
+    logic                load_slot;
+    logic                take_slot;
+    logic [WIDTH-1:0]    data_q;
+    logic                last_q;
+    logic [1:0]          port_q;
+
+    assign load_slot = load & (fill == 1'(slot));
+    assign take_slot = transfer & (show == 1'(slot));
+
+    // A full register is shown once the header of its burst has gone, which is the next header sent.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_full[slot] <= 1'b0;
+        out_shown[slot] <= 1'b0;
+      end else if (load_slot) begin
+        out_full[slot] <= 1'b1;
+        out_shown[slot] <= release_now;
+      end else if (take_slot) begin
+        out_full[slot] <= 1'b0;
+        out_shown[slot] <= 1'b0;
+      end else if (out_full[slot]) begin
+        out_shown[slot] <= out_shown[slot] | order_sent;
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_slot),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= select_data;
+      port_q <= select_port;
+    end
+
+    if (ORDERED) begin : gen_last
+      always_ff @(posedge slot_clk) begin
+        last_q <= select_last;
+      end
+    end else begin : gen_single
+      assign last_q = 1'b1;
+    end
+  end
+
+  // drop valid in the first reset cycle
+  assign out_valid = (show ? out_shown[1] : out_shown[0]) & rst_n;
+  assign out_data = show ? gen_output[1].data_q : gen_output[0].data_q;
+  assign out_last = show ? gen_output[1].last_q : gen_output[0].last_q;
+  assign out_port = show ? gen_output[1].port_q : gen_output[0].port_q;
+
+endmodule

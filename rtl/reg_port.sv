@@ -1,0 +1,409 @@
+// Register port
+module reg_port
+  import txd_pkg::*;
+(
+  // management side
+  input  logic             mgmt_clk,
+  input  logic             mgmt_rst_n,
+  input  logic             reg_req,
+  input  logic             reg_we,
+  input  logic [15:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic             reg_err,
+
+  // core side
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             init_done,
+  output logic [9:0]       node_id,
+
+  // port counters
+  output logic [3:0]       csr_req,
+  output logic [2:0]       csr_addr,
+  input  logic [3:0]       csr_ack,
+  input  logic [3:0][31:0] csr_rdata,
+
+  // MAC configuration
+  output logic             cfg_req,
+  output logic             cfg_we,
+  output logic [7:0]       cfg_addr,
+  output logic [31:0]      cfg_wdata,
+  input  logic             cfg_ack,
+  input  logic [31:0]      cfg_rdata,
+
+  // window entries
+  output logic             window_req,
+  output logic             window_we,
+  output logic [9:0]       window_index,
+  output logic [31:0]      window_wdata,
+  input  logic             window_ack,
+  input  logic [31:0]      window_rdata
+);
+
+  typedef enum logic [2:0] {
+    FRONT_SETTLE,
+    FRONT_IDLE,
+    FRONT_CLEAR,
+    FRONT_ACCESS,
+    FRONT_ACK
+  } front_state_t;
+
+  typedef enum logic [2:0] {
+    CORE_IDLE,
+    CORE_DECODE,
+    CORE_INIT,
+    CORE_WAIT,
+    CORE_DONE
+  } core_state_t;
+
+  typedef enum logic [1:0] {
+    TARGET_COUNTER,
+    TARGET_MAC,
+    TARGET_WINDOW
+  } target_t;
+
+  // management side state
+  front_state_t front_state;
+  logic [1:0]   settle_count;
+  logic         front_req;
+  logic         front_clear;
+  logic         front_we;
+  logic [15:0]  front_addr;
+  logic [31:0]  front_wdata;
+  logic         front_err;
+  logic         done_sync;
+  logic         busy_sync;
+  logic         flag_sync;
+
+  // core side state
+  core_state_t  core_state;
+  target_t      target;
+  logic         core_busy;
+  logic         core_done;
+  logic         core_flag;
+  logic         core_we;
+  logic [15:0]  core_addr;
+  logic [31:0]  core_wdata;
+  logic [31:0]  core_rdata;
+  logic         core_err;
+  logic         req_sync;
+  logic         clear_sync;
+
+  // address decode
+  logic         hit_id;
+  logic         hit_node;
+  logic         hit_status;
+  logic         hit_counter;
+  logic         hit_mac;
+  logic         hit_window;
+  logic         mapped;
+  logic         writable;
+  logic         target_ack;
+  logic [31:0]  target_rdata;
+  logic         answer_ack;
+  logic [31:0]  answer_rdata;
+
+  // bring core status into the management domain
+  sync_cell u_done_sync (
+    .clk (mgmt_clk),
+    .d   (core_done),
+    .q   (done_sync)
+  );
+
+  sync_cell u_busy_sync (
+    .clk (mgmt_clk),
+    .d   (core_busy),
+    .q   (busy_sync)
+  );
+
+  sync_cell u_flag_sync (
+    .clk (mgmt_clk),
+    .d   (core_flag),
+    .q   (flag_sync)
+  );
+
+  assign front_err = core_err | flag_sync;
+
+  // management front end
+  // After its own reset the front end waits four cycles before it trusts the busy flag, because a request cut
+  // short by the reset can still be in the core side's synchronizer and start an access there.
+  always_ff @(posedge mgmt_clk) begin
+    if (!mgmt_rst_n) begin
+      front_state <= FRONT_SETTLE;
+      settle_count <= 2'd0;
+      front_req <= 1'b0;
+      front_clear <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_err <= 1'b0;
+    end else begin
+      case (front_state)
+        FRONT_SETTLE: begin
+          settle_count <= settle_count + 2'd1;
+          if (settle_count == 2'd3) begin
+            front_state <= FRONT_IDLE;
+          end
+        end
+
+        // A request that meets the reset flag overlaps a core reset, or follows one too closely to tell,
+        // so it is refused at once. The flag is cleared only while no request waits.
+        FRONT_IDLE: begin
+          if (reg_req && flag_sync) begin
+            reg_ack <= 1'b1;
+            reg_err <= 1'b1;
+            front_state <= FRONT_ACK;
+          end else if (flag_sync) begin
+            front_clear <= 1'b1;
+            front_state <= FRONT_CLEAR;
+          end else if (reg_req && !busy_sync && !done_sync) begin
+            front_req <= 1'b1;
+            front_state <= FRONT_ACCESS;
+          end
+        end
+
+        FRONT_CLEAR: begin
+          if (!flag_sync || reg_req) begin
+            front_clear <= 1'b0;
+            front_state <= FRONT_IDLE;
+          end
+        end
+
+        FRONT_ACCESS: begin
+          if (done_sync) begin
+            front_req <= 1'b0;
+            reg_ack <= 1'b1;
+            reg_err <= front_err;
+            front_state <= FRONT_ACK;
+          end
+        end
+
+        FRONT_ACK: begin
+          if (!reg_req) begin
+            reg_ack <= 1'b0;
+            front_state <= FRONT_IDLE;
+          end
+        end
+
+        default: begin
+          front_state <= FRONT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // hold the request for the core side
+  always_ff @(posedge mgmt_clk) begin
+    if (front_state == FRONT_IDLE && !flag_sync && reg_req && !busy_sync && !done_sync) begin
+      front_we <= reg_we;
+      front_addr <= reg_addr;
+      front_wdata <= reg_wdata;
+    end
+  end
+
+  // take the result while the core side holds it
+  always_ff @(posedge mgmt_clk) begin
+    if (front_state == FRONT_IDLE && reg_req && flag_sync) begin
+      reg_rdata <= 32'd0;
+    end else if (front_state == FRONT_ACCESS && done_sync) begin
+      reg_rdata <= front_err ? 32'd0 : core_rdata;
+    end
+  end
+
+  // bring the request into the core domain
+  sync_cell u_req_sync (
+    .clk (core_clk),
+    .d   (front_req),
+    .q   (req_sync)
+  );
+
+  sync_cell u_clear_sync (
+    .clk (core_clk),
+    .d   (front_clear),
+    .q   (clear_sync)
+  );
+
+  // Every core reset sets the flag, and only the front end clears it, so that a reset of any width is seen there.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_flag <= 1'b1;
+    end else if (clear_sync && !req_sync) begin
+      core_flag <= 1'b0;
+    end
+  end
+
+  // decode the held address
+  assign hit_id = core_addr == 16'h0000;
+  assign hit_node = core_addr == 16'h0001;
+  assign hit_status = core_addr == 16'h0002;
+  assign hit_counter = core_addr[15:6] == 10'h004 && core_addr[3:0] < 4'd6;
+  assign hit_mac = core_addr[15:8] == 8'h02;
+  assign hit_window = core_addr[15:10] == 6'h04;
+  assign mapped = hit_id | hit_node | hit_status | hit_counter | hit_mac | hit_window;
+  assign writable = hit_node | hit_mac | hit_window;
+
+  // select the answering unit
+  always_comb begin
+    case (target)
+      TARGET_COUNTER: begin
+        target_ack = csr_ack[core_addr[5:4]];
+        target_rdata = csr_rdata[core_addr[5:4]];
+      end
+      TARGET_MAC: begin
+        target_ack = cfg_ack;
+        target_rdata = cfg_rdata;
+      end
+      default: begin
+        target_ack = window_ack;
+        target_rdata = window_rdata;
+      end
+    endcase
+  end
+
+  // register the answer, which comes from across the die
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      answer_ack <= 1'b0;
+    end else begin
+      answer_ack <= target_ack;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    answer_rdata <= target_rdata;
+  end
+
+  // core side access
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_state <= CORE_IDLE;
+      core_busy <= 1'b0;
+      core_done <= 1'b0;
+      node_id <= 10'd0;
+      csr_req <= 4'd0;
+      cfg_req <= 1'b0;
+      window_req <= 1'b0;
+    end else begin
+      csr_req <= 4'd0;
+      cfg_req <= 1'b0;
+      window_req <= 1'b0;
+
+      case (core_state)
+        CORE_IDLE: begin
+          if (req_sync) begin
+            core_busy <= 1'b1;
+            if (core_flag) begin
+              core_done <= 1'b1;
+              core_state <= CORE_DONE;
+            end else begin
+              core_state <= CORE_DECODE;
+            end
+          end
+        end
+
+        CORE_DECODE: begin
+          if (!mapped || (core_we && !writable)) begin
+            core_done <= 1'b1;
+            core_state <= CORE_DONE;
+          end else if (hit_id || hit_node || hit_status) begin
+            if (hit_node && core_we) begin
+              node_id <= core_wdata[9:0];
+            end
+            core_done <= 1'b1;
+            core_state <= CORE_DONE;
+          end else if (hit_counter) begin
+            csr_req[core_addr[5:4]] <= 1'b1;
+            core_state <= CORE_WAIT;
+          end else if (hit_mac) begin
+            cfg_req <= 1'b1;
+            core_state <= CORE_WAIT;
+          end else if (init_done) begin
+            window_req <= 1'b1;
+            core_state <= CORE_WAIT;
+          end else begin
+            core_state <= CORE_INIT;
+          end
+        end
+
+        CORE_INIT: begin
+          if (init_done) begin
+            window_req <= 1'b1;
+            core_state <= CORE_WAIT;
+          end
+        end
+
+        CORE_WAIT: begin
+          if (answer_ack) begin
+            core_done <= 1'b1;
+            core_state <= CORE_DONE;
+          end
+        end
+
+        CORE_DONE: begin
+          if (!req_sync) begin
+            core_busy <= 1'b0;
+            core_done <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+
+        default: begin
+          core_state <= CORE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // take the request while the front end holds it
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && req_sync) begin
+      core_we <= front_we;
+      core_addr <= front_addr;
+      core_wdata <= front_wdata;
+    end
+  end
+
+  // record the unit that will answer
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_DECODE) begin
+      if (hit_counter) begin
+        target <= TARGET_COUNTER;
+      end else if (hit_mac) begin
+        target <= TARGET_MAC;
+      end else begin
+        target <= TARGET_WINDOW;
+      end
+    end
+  end
+
+  // result for the front end
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && req_sync && core_flag) begin
+      core_rdata <= 32'd0;
+      core_err <= 1'b1;
+    end else if (core_state == CORE_DECODE) begin
+      core_err <= !mapped || (core_we && !writable);
+      if (hit_id) begin
+        core_rdata <= BLOCK_ID;
+      end else if (hit_node) begin
+        core_rdata <= {22'd0, core_we ? core_wdata[9:0] : node_id};
+      end else if (hit_status) begin
+        core_rdata <= {31'd0, init_done};
+      end else begin
+        core_rdata <= 32'd0;
+      end
+    end else if (core_state == CORE_WAIT && answer_ack) begin
+      core_rdata <= answer_rdata;
+    end
+  end
+
+  // request to the units
+  assign csr_addr = core_addr[2:0];
+  assign cfg_we = core_we;
+  assign cfg_addr = core_addr[7:0];
+  assign cfg_wdata = core_wdata;
+  assign window_we = core_we;
+  assign window_index = core_addr[9:0];
+  assign window_wdata = core_wdata;
+
+endmodule
