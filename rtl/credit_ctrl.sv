@@ -13,9 +13,19 @@ module credit_ctrl #(
 
   logic [OWED_BITS-1:0] owed;
   logic                 send;
+  logic                 started;
+
+  // Register init_done at the pin, where it arrives late from the window unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= init_done;
+    end
+  end
 
   // one credit a cycle while any is owed
-  assign send = init_done && (owed != '0 || fifo_pop);
+  assign send = started && (owed != '0 || fifo_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,9 +15,12 @@ module frame_commit #(
   input  logic [2:0]             frame_cause,
   input  logic [9:0]             frame_src,
   input  logic [15:0]            frame_seq,
+
+  // frame closes and queue write pointers
+  input  logic                   close_valid,
+  input  logic [WD_PTR_BITS-1:0] close_wd_ptr,
   input  logic [RA_PTR_BITS-1:0] ra_wr_ptr,
   input  logic [WH_PTR_BITS-1:0] wh_wr_ptr,
-  input  logic [WD_PTR_BITS-1:0] wd_wr_ptr,
 
   // source window
   output logic                   win_req_valid,
@@ -80,25 +83,50 @@ module frame_commit #(
   logic [31:0] stray_words;
   logic [2:0]  last_cause;
 
+  // Register the window verdicts at the pins
+  // They arrive late from the window unit, and the commit behind them fans
+  // out to all three queues.
+  logic                  rsp_valid;
+  logic                  rsp_accept;
+  logic [INDEX_BITS-1:0] rsp_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= win_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_accept <= win_rsp_accept;
+    rsp_tag <= win_rsp_tag;
+  end
+
   // frame FIFO occupancy
   index_t used;
-  index_t used_next;
+  index_t used_up;
+  index_t used_down;
 
   assign push = frame_valid && frame_ready;
-  assign used_next = used + index_t'(push) - index_t'(commit_valid);
+  assign used_up = used + index_t'(push);
+  assign used_down = used_up - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
       frame_ready <= 1'b0;
     end else begin
-      used <= used_next;
-      frame_ready <= used_next != index_t'(FRAMES);
+      used <= commit_valid ? used_down : used_up;
+      frame_ready <= commit_valid ? used_down != index_t'(FRAMES) : used_up != index_t'(FRAMES);
     end
   end
 
-  // The queues' write pointers include a cycle's entries two cycles later, so
-  // records take them then, and a record cannot retire before.
+  // A frame closes with its last heads and rows at the queue inputs, after its
+  // end. The queues' write pointers include a cycle's entries two cycles
+  // later, so records take them then, and a record cannot retire before.
+  index_t                closed;
+  index_t                filled;
   logic                  fill_first;
   logic                  filling;
   logic [INDEX_BITS-1:0] fill_first_index;
@@ -106,16 +134,24 @@ module frame_commit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      closed <= '0;
+      filled <= '0;
       fill_first <= 1'b0;
       filling <= 1'b0;
     end else begin
-      fill_first <= push;
+      if (close_valid) begin
+        closed <= closed + 1'b1;
+      end
+      if (filling) begin
+        filled <= filled + 1'b1;
+      end
+      fill_first <= close_valid;
       filling <= fill_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_first_index <= tail[INDEX_BITS-1:0];
+    fill_first_index <= closed[INDEX_BITS-1:0];
     fill_index <= fill_first_index;
   end
 
@@ -123,6 +159,7 @@ module frame_commit #(
   for (genvar i = 0; i < FRAMES; i++) begin : g_record
     logic                   frame_clk;
     logic                   pointer_clk;
+    logic                   close_clk;
     logic [RA_PTR_BITS-1:0] ra_end;
     logic [WH_PTR_BITS-1:0] wh_end;
     logic [WD_PTR_BITS-1:0] wd_end;
@@ -148,10 +185,20 @@ module frame_commit #(
       seq <= frame_seq;
     end
 
+    clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (close_valid && closed[INDEX_BITS-1:0] == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk)
+    );
+
     always_ff @(posedge pointer_clk) begin
       ra_end <= ra_wr_ptr;
       wh_end <= wh_wr_ptr;
-      wd_end <= wd_wr_ptr;
+    end
+
+    always_ff @(posedge close_clk) begin
+      wd_end <= close_wd_ptr;
     end
 
     assign record_ra[i] = ra_end;
@@ -162,9 +209,15 @@ module frame_commit #(
   end
 
   // window requests in frame order
+  logic                  request_valid;
+  logic [9:0]            request_src;
+  logic [15:0]           request_seq;
+  logic [INDEX_BITS-1:0] request_tag;
+  logic                  request_ready;
+
   assign pending = next_request != tail;
   assign pending_index = next_request[INDEX_BITS-1:0];
-  assign request_free = !win_req_valid || win_req_ready;
+  assign request_free = !request_valid || request_ready;
   assign skip_pending = pending && decided[pending_index];
   assign send_pending = pending && !skip_pending && request_free;
   assign skip_new = !pending && push && !frame_local_ok;
@@ -172,25 +225,56 @@ module frame_commit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      win_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else if (send_pending || send_new) begin
-      win_req_valid <= 1'b1;
-    end else if (win_req_ready) begin
-      win_req_valid <= 1'b0;
+      request_valid <= 1'b1;
+    end else if (request_ready) begin
+      request_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (send_pending) begin
-      win_req_src <= record_src[pending_index];
-      win_req_seq <= record_seq[pending_index];
-      win_req_tag <= pending_index;
+      request_src <= record_src[pending_index];
+      request_seq <= record_seq[pending_index];
+      request_tag <= pending_index;
     end else if (send_new) begin
-      win_req_src <= frame_src;
-      win_req_seq <= frame_seq;
-      win_req_tag <= tail[INDEX_BITS-1:0];
+      request_src <= frame_src;
+      request_seq <= frame_seq;
+      request_tag <= tail[INDEX_BITS-1:0];
     end
   end
+
+  // Request skid buffer
+  // win_req_ready only loads skid_valid, so the request logic runs on the
+  // skid register's registered room.
+  logic                  skid_valid;
+  logic [9:0]            skid_src;
+  logic [15:0]           skid_seq;
+  logic [INDEX_BITS-1:0] skid_tag;
+
+  assign request_ready = !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || request_valid) && !win_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_src <= request_src;
+      skid_seq <= request_seq;
+      skid_tag <= request_tag;
+    end
+  end
+
+  assign win_req_valid = skid_valid || request_valid;
+  assign win_req_src = skid_valid ? skid_src : request_src;
+  assign win_req_seq = skid_valid ? skid_seq : request_seq;
+  assign win_req_tag = skid_valid ? skid_tag : request_tag;
 
   // verdicts
   always_ff @(posedge clk) begin
@@ -202,21 +286,18 @@ module frame_commit #(
         decided[tail[INDEX_BITS-1:0]] <= !frame_local_ok;
         accepted[tail[INDEX_BITS-1:0]] <= 1'b0;
       end
-      if (win_rsp_valid) begin
-        decided[win_rsp_tag] <= 1'b1;
-        accepted[win_rsp_tag] <= win_rsp_accept;
+      if (rsp_valid) begin
+        decided[rsp_tag] <= 1'b1;
+        accepted[rsp_tag] <= rsp_accept;
       end
     end
   end
 
   // in-order retirement of the oldest record
   assign head_index = head[INDEX_BITS-1:0];
-  assign response_now = win_rsp_valid && win_rsp_tag == head_index;
-  assign commit_valid = head != tail
-                        && !(fill_first && fill_first_index == head_index)
-                        && !(filling && fill_index == head_index)
-                        && (decided[head_index] || response_now);
-  assign commit_accept = decided[head_index] ? accepted[head_index] : win_rsp_accept;
+  assign response_now = rsp_valid && rsp_tag == head_index;
+  assign commit_valid = head != filled && (decided[head_index] || response_now);
+  assign commit_accept = decided[head_index] ? accepted[head_index] : rsp_accept;
   assign ra_commit_ptr = record_ra[head_index];
   assign wh_commit_ptr = record_wh[head_index];
   assign wd_commit_ptr = record_wd[head_index];
@@ -254,8 +335,8 @@ module frame_commit #(
       count_word <= 1'b0;
       count_stray <= 1'b0;
     end else begin
-      count_accepted <= win_rsp_valid && win_rsp_accept;
-      count_rejected <= win_rsp_valid && !win_rsp_accept;
+      count_accepted <= rsp_valid && rsp_accept;
+      count_rejected <= rsp_valid && !rsp_accept;
       count_dropped <= push && !frame_local_ok;
       count_word <= word_seen;
       count_stray <= stray_seen;
@@ -292,15 +373,33 @@ module frame_commit #(
     end
   end
 
-  // counter reads, answered one cycle later
+  // Register the counter requests at the pins
+  // They arrive late from the register port, so a read is answered two
+  // cycles after its request.
+  logic       read_req;
+  logic [2:0] read_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_req <= 1'b0;
+    end else begin
+      read_req <= csr_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= csr_addr;
+  end
+
+  // counter reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       csr_ack <= 1'b0;
       csr_rdata <= '0;
     end else begin
-      csr_ack <= csr_req;
-      if (csr_req) begin
-        case (csr_addr)
+      csr_ack <= read_req;
+      if (read_req) begin
+        case (read_addr)
           3'd0: csr_rdata <= frames_accepted;
           3'd1: csr_rdata <= frames_dropped;
           3'd2: csr_rdata <= frames_rejected;

@@ -23,6 +23,7 @@ module port_input (
   output logic         out_oversize,
   output logic [3:0]   out_last_slots,
   output logic [4:0]   out_error,
+  output logic [7:0]   out_par,
   output logic [9:0]   out_src,
   output logic [15:0]  out_seq,
 
@@ -132,7 +133,6 @@ module port_input (
   assign entry_out = empty ? entry_in : storage[read_ptr];
 
   // input register
-  logic [7:0] out_par;
   logic       out_mac_error;
   logic       out_framing_error;
   logic       output_clk;
@@ -163,22 +163,14 @@ module port_input (
     out_data <= entry_out[511:0];
   end
 
-  // parity and header checks, behind the register to keep them off the receive pins
-  logic [7:0] slot_parity;
-  logic       parity_error;
-  logic       header_error;
+  // Header check, behind the register to keep it off the receive pins. The
+  // parity check follows over the next two stages.
+  logic header_error;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      slot_parity[k] = ^out_data[64*k +: 64];
-    end
-  end
-
-  assign parity_error = |(slot_parity ^ out_par);
   assign header_error = out_sop & ((out_data[19:10] != node_id) | (out_data[63:40] != 24'd0));
 
   // error bits from the highest priority: mac, parity, framing, oversize, header
-  assign out_error = {header_error, out_oversize, out_framing_error, parity_error, out_mac_error};
+  assign out_error = {header_error, out_oversize, out_framing_error, 1'b0, out_mac_error};
 
   // header fields of a first word
   assign out_src = out_data[9:0];

@@ -197,6 +197,10 @@ module req_queue #(
   logic                                present;
   logic                                load;
   logic                                transfer;
+  logic                                queue_valid;
+  logic                                queue_ready;
+  logic [ENTRY_BITS-1:0]               queue_data;
+  logic                                queue_last;
   logic                                out_loaded;
   logic [LEN_BITS-1:0]                 out_length;
   logic [COUNT_BITS-1:0]               total;
@@ -423,7 +427,12 @@ module req_queue #(
 
   assign drain_next = step(drain_pos, row_count);
   assign bypass = row_valid && fetch_pos == drain_pos && room;
-  assign write_enable = drain_active & {MACROS{!bypass}};
+
+  // Write the macros also when the row bypasses them. Nothing reads those
+  // places before the drain writes them again, and no read is enabled while
+  // the fetch stands at the drain position, so the write only keeps the
+  // bypass decision off the long wires to the macros.
+  assign write_enable = drain_active;
 
   // fetch of up to MACROS stored slots
   assign fetch_same_row = fetch_pos.row == drain_pos.row;
@@ -616,7 +625,7 @@ module req_queue #(
     end
   end
 
-  assign transfer = out_valid && out_ready;
+  assign transfer = queue_valid && queue_ready;
 
   // Commits that the read side cannot apply at once pass a register on the
   // way into the FIFO, where they merge while a rejected frame waits.
@@ -629,7 +638,23 @@ module req_queue #(
   assign direct = event_new && commit_accept && commit_empty;
   assign head_end = commit_end[commit_read];
   assign pop_accept = commit_count != '0 && commit_kind[commit_read];
-  assign reject_apply = commit_count != '0 && !commit_kind[commit_read] && !skipping && head_pos == limit && !out_valid;
+  // A rejected frame at the head is skipped a cycle after the read side has
+  // reached it. Nothing but the skip itself can change the condition in
+  // between: the oldest commit waits for it, no entry is valid, and head_pos
+  // moves only with a transfer.
+  logic reject_ready;
+  logic reject_armed;
+
+  assign reject_ready = commit_count != '0 && !commit_kind[commit_read] && !skipping && head_pos == limit && !queue_valid;
+  assign reject_apply = reject_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reject_armed <= 1'b0;
+    end else begin
+      reject_armed <= reject_ready && !reject_apply;
+    end
+  end
   assign pop = pop_accept || reject_apply;
   assign merge = event_held && commit_count > (COMMIT_BITS + 1)'(1) && tail_kind == held_kind;
   assign push_event = event_held && !merge;
@@ -751,7 +776,6 @@ module req_queue #(
       next_pos <= '0;
       next_hot <= BUFFER'(1);
       out_loaded <= 1'b0;
-      out_valid <= 1'b0;
       out_length <= '0;
       consumed_q <= '0;
     end else begin
@@ -795,19 +819,41 @@ module req_queue #(
 
       if (reject_apply) begin
         out_loaded <= 1'b0;
-        out_valid <= 1'b0;
         out_length <= '0;
       end else if (load) begin
         out_loaded <= 1'b1;
-        out_valid <= next_pos != limit || direct;
         out_length <= next_length;
       end else if (transfer) begin
         out_loaded <= 1'b0;
-        out_valid <= 1'b0;
         out_length <= '0;
-      end else if (out_loaded) begin
-        out_valid <= out_valid || head_pos != limit || direct;
       end
+    end
+  end
+
+  // Output valid, with a copy that drives only the pin
+  logic queue_valid_next;
+  logic queue_shown;
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    if (reject_apply) begin
+      queue_valid_next = 1'b0;
+    end else if (load) begin
+      queue_valid_next = next_pos != limit || direct;
+    end else if (transfer) begin
+      queue_valid_next = 1'b0;
+    end else if (out_loaded) begin
+      queue_valid_next = queue_valid || head_pos != limit || direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
+      queue_shown <= 1'b0;
+    end else begin
+      queue_valid <= queue_valid_next;
+      queue_shown <= queue_valid_next;
     end
   end
 
@@ -823,12 +869,94 @@ module req_queue #(
 
   always_ff @(posedge out_clk) begin
     for (int k = 0; k < ENTRY_SLOTS; k++) begin
-      out_data[64*k +: 64] <= LEN_BITS'(k) < next_length ? entry_slot[k] : '0;
+      queue_data[64*k +: 64] <= LEN_BITS'(k) < next_length ? entry_slot[k] : '0;
     end
-    out_last <= ROW_MODE && buffer_last[next_pos.row[BUF_ROW_BITS-1:0]];
+    queue_last <= ROW_MODE && buffer_last[next_pos.row[BUF_ROW_BITS-1:0]];
   end
 
-  // occupancy and input ready
+  // Output skid buffer
+  // The merge's ready arrives late in the cycle, so it only loads skid_valid.
+  // The queue advances on the registered room of the skid register, which
+  // takes an entry that the merge refused and presents it until the transfer.
+  // Each slot of the output mux has its own copy of skid_valid, to keep the
+  // select off a wide fan-out.
+  logic                  skid_valid;
+  logic                  skid_shown;
+  logic [ENTRY_SLOTS-1:0] skid_select;
+  logic [ENTRY_BITS-1:0] skid_data;
+  logic                  skid_last;
+  logic                  skid_clk;
+
+  assign queue_ready = !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_shown <= 1'b0;
+      skid_select <= '0;
+    end else begin
+      skid_valid <= (skid_valid || queue_valid) && !out_ready;
+      skid_shown <= (skid_valid || queue_valid) && !out_ready;
+      skid_select <= {ENTRY_SLOTS{(skid_valid || queue_valid) && !out_ready}};
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (queue_valid && !skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= queue_data;
+    skid_last <= queue_last;
+  end
+
+  assign out_valid = skid_shown || queue_shown;
+  assign out_last = skid_valid ? skid_last : queue_last;
+
+  always_comb begin
+    for (int k = 0; k < ENTRY_SLOTS; k++) begin
+      out_data[64*k +: 64] = skid_select[k] ? skid_data[64*k +: 64] : queue_data[64*k +: 64];
+    end
+  end
+
+  // Occupancy, added in two parts
+  // The low four bits take the slots in and out, and their carry or borrow
+  // selects the upper bits, plus or minus one, which are ready from the
+  // register. A full-width adder of three operands misses the cycle.
+  localparam int LOW_BITS = 4;
+
+  logic signed [LOW_BITS+1:0]       low_sum;
+  logic [COUNT_BITS-LOW_BITS-1:0]   high;
+  logic [COUNT_BITS-1:0]            total_next;
+
+  assign high = total[COUNT_BITS-1:LOW_BITS];
+  assign low_sum = (LOW_BITS + 2)'(total[LOW_BITS-1:0]) + (LOW_BITS + 2)'(accepted_slots_q) - (LOW_BITS + 2)'(consumed_q);
+
+  always_comb begin
+    total_next[LOW_BITS-1:0] = low_sum[LOW_BITS-1:0];
+    if (low_sum < 0) begin
+      total_next[COUNT_BITS-1:LOW_BITS] = high - 1'b1;
+    end else if (low_sum >= (1 << LOW_BITS)) begin
+      total_next[COUNT_BITS-1:LOW_BITS] = high + 1'b1;
+    end else begin
+      total_next[COUNT_BITS-1:LOW_BITS] = high;
+    end
+  end
+
+  // Staging room for each number of entries taken this cycle, from the
+  // registers, so that the late accepts only select the result
+  logic [IN_ENTRIES:0] stage_room;
+
+  always_comb begin
+    for (int a = 0; a <= IN_ENTRIES; a++) begin
+      stage_room[a] = stage_count + STAGE_BITS'(a) - STAGE_BITS'(has_first) <= STAGE_BITS'(STAGE - IN_ENTRIES);
+    end
+  end
+
+  // input ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pos <= '0;
@@ -838,8 +966,8 @@ module req_queue #(
     end else begin
       write_pos <= write_next;
       accepted_slots_q <= accepted_slots;
-      total <= total + COUNT_BITS'(accepted_slots_q) - COUNT_BITS'(consumed_q);
-      in_ready <= stage_count + accepted_entries - STAGE_BITS'(has_first) <= STAGE_BITS'(STAGE - IN_ENTRIES)
+      total <= total_next;
+      in_ready <= stage_room[accepted_entries]
                   && total <= COUNT_BITS'(TOTAL_LIMIT)
                   && commit_count <= (COMMIT_BITS + 1)'(COMMIT_LIMIT);
     end

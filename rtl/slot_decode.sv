@@ -15,6 +15,7 @@ module slot_decode
   input  logic                in_oversize,
   input  logic [3:0]          in_last_slots,
   input  logic [4:0]          in_error,
+  input  logic [7:0]          in_par,
   input  logic [9:0]          in_src,
   input  logic [15:0]         in_seq,
 
@@ -25,6 +26,7 @@ module slot_decode
   output logic                out_eop,
   output logic [3:0]          out_last_slots,
   output logic [4:0]          out_error,
+  output logic [7:0][4:0]     out_parity,
   output logic [9:0]          out_src,
   output logic [15:0]         out_seq,
   output logic [7:0][2:0]     out_count,
@@ -33,6 +35,7 @@ module slot_decode
   output logic [7:0]          out_length_ok,
   output logic [7:0]          out_cross_last,
   output logic [7:0][1:0]     out_keep,
+  output logic [7:0]          out_command_ok,
   output logic [7:0][1:0]     out_write_count,
   output logic [7:0][2:0][8:0] out_write_list
 );
@@ -118,6 +121,31 @@ module slot_decode
     end
   end
 
+  // Command slot check of every slot, so that a frame's request errors are
+  // known when its starts are dispatched
+  logic [7:0] command_ok;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      command_ok[k] = opcode[k] inside {OP_READ, OP_FETCH_ADD, OP_SWAP, OP_CMP_SWAP, OP_WRITE}
+                      && in_data[64*k+9 +: 7] == 7'd0 && (is_write[k] || dlen[k] == 5'd0);
+    end
+  end
+
+  // Parity of each quarter slot, with the slot's parity bit
+  // A whole slot's parity does not fit behind the input register, so the
+  // lane stage finishes it.
+  logic [7:0][4:0] parity;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        parity[k][q] = ^in_data[64*k+16*q +: 16];
+      end
+      parity[k][4] = in_par[k];
+    end
+  end
+
   // registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,6 +171,8 @@ module slot_decode
     out_eop <= in_eop;
     out_last_slots <= in_last_slots;
     out_error <= in_error;
+    out_parity <= parity;
+    out_command_ok <= command_ok;
     out_src <= in_src;
     out_seq <= in_seq;
     out_count <= count;

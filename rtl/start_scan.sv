@@ -4,7 +4,8 @@ module start_scan #(
   parameter int WORDS = 4,
   parameter int INDEX_BITS = $clog2(WORDS),
   parameter int SEQ_BITS = INDEX_BITS + 1,
-  parameter int TAG_BITS = 3
+  parameter int TAG_BITS = 3,
+  parameter int ROW_BITS = 7
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -19,6 +20,7 @@ module start_scan #(
   input  logic                              in_eop,
   input  logic [3:0]                        in_last_slots,
   input  logic [4:0]                        in_error,
+  input  logic [7:0][4:0]                   in_parity,
   input  logic [9:0]                        in_src,
   input  logic [15:0]                       in_seq,
   input  logic [7:0][2:0]                   in_count,
@@ -27,6 +29,7 @@ module start_scan #(
   input  logic [7:0]                        in_length_ok,
   input  logic [7:0]                        in_cross_last,
   input  logic [7:0][1:0]                   in_keep,
+  input  logic [7:0]                        in_command_ok,
   input  logic [7:0][1:0]                   in_write_count,
   input  logic [7:0][2:0][8:0]              in_write_list,
 
@@ -37,6 +40,7 @@ module start_scan #(
   output logic [LANES-1:0]                  lane_valid,
   output logic [LANES-1:0][WORDS*8-1:0]     lane_command,
   output logic [LANES-1:0][2:0][15:0]       lane_select,
+  output logic                              lane_error,
   output logic [511:0]                      word_first,
   output logic [511:0]                      word_second,
   output logic [511:0]                      word_third,
@@ -47,6 +51,10 @@ module start_scan #(
   output logic [9:0]                        end_src,
   output logic [15:0]                       end_seq,
 
+  // frame close once the packer has emitted its last row, registered
+  output logic                              close_valid,
+  output logic [ROW_BITS-1:0]               close_row,
+
   // writes towards the packer
   output logic                              write_push,
   output logic [TAG_BITS-1:0]               write_tag,
@@ -56,6 +64,7 @@ module start_scan #(
   input  logic                              packer_busy,
   input  logic                              packer_need_valid,
   input  logic [SEQ_BITS-1:0]               packer_need,
+  input  logic [ROW_BITS-1:0]               packer_end_row,
 
   // buffer directory for the packer
   output logic [SEQ_BITS-1:0]               head_seq,
@@ -70,6 +79,7 @@ module start_scan #(
 );
 
   // error bits: mac, parity, framing, oversize, header, request, length
+  localparam int ERROR_PARITY = 1;
   localparam int ERROR_FRAMING = 2;
   localparam int ERROR_LENGTH = 6;
 
@@ -80,6 +90,7 @@ module start_scan #(
     logic [3:0][2:0] position;
     logic            cross_last;
     logic [7:0][1:0] keep;
+    logic [7:0]      command_ok;
     logic [6:0]      end_error;
     logic [9:0]      src;
     logic [15:0]     seq;
@@ -136,8 +147,18 @@ module start_scan #(
   assign any_so_far = ~in_sop & frame_any;
   assign tag_now = in_sop ? scan_tag + TAG_BITS'(1) : scan_tag;
 
+  logic parity_error;
+
+  always_comb begin
+    parity_error = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      parity_error = parity_error | (^in_parity[k]);
+    end
+  end
+
   always_comb begin
     error_now = error_so_far | {2'd0, in_error};
+    error_now[ERROR_PARITY] = error_now[ERROR_PARITY] | parity_error;
     if (in_eop && (!length_ok || (!any_so_far && count_in == 3'd0))) begin
       error_now[ERROR_LENGTH] = 1'b1;
     end
@@ -178,6 +199,7 @@ module start_scan #(
     incoming.position = in_position[offset];
     incoming.cross_last = start_here & in_cross_last[offset];
     incoming.keep = in_keep;
+    incoming.command_ok = in_command_ok;
     incoming.end_error = error_now;
     incoming.src = in_sop ? in_src : frame_src;
     incoming.seq = in_sop ? in_seq : frame_seq;
@@ -278,9 +300,17 @@ module start_scan #(
   assign take_second = !usable_second ? 3'd0 : (avail_second > room_second) ? room_second : avail_second;
   assign done_second = usable_second & (take_second == second.total);
 
-  assign end_abort = present[0] & ~match & ~packer_busy;
-  assign end_first = done_first & first.eop & ~packer_busy;
-  assign end_second = done_second & second.eop & ~packer_busy;
+  // A frame ends for the lanes and the window request when its last start
+  // is dispatched, and closes when the packer has also emitted its last row.
+  // Until then the frame tag holds, so the lanes take no start of the next
+  // frame. A frame cut short ends and closes at once.
+  logic waiting;
+  logic close;
+
+  assign end_abort = present[0] & ~match & ~packer_busy & ~waiting;
+  assign end_first = done_first & first.eop & ~waiting;
+  assign end_second = done_second & second.eop & ~waiting;
+  assign close = end_abort | ((end_first | end_second | waiting) & ~packer_busy);
 
   always_comb begin
     if (end_abort) begin
@@ -305,9 +335,17 @@ module start_scan #(
       frame_tag <= TAG_BITS'(1);
     end else if (!hold) begin
       dispatch <= dispatch + SEQ_BITS'(advance);
-      if (end_abort || end_first || end_second) begin
+      if (close) begin
         frame_tag <= frame_tag + TAG_BITS'(1);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else if (!hold) begin
+      waiting <= (end_first | end_second | waiting) & packer_busy;
     end
   end
 
@@ -315,18 +353,22 @@ module start_scan #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
+      lane_error <= 1'b0;
       end_valid <= 1'b0;
+      close_valid <= 1'b0;
     end else if (!hold) begin
-      for (int i = 0; i < LANES; i++) begin
-        lane_valid[i] <= (3'(i) < take_first + take_second);
-      end
+      lane_valid <= dispatched;
+      lane_error <= |(dispatched & ~base_ok);
       end_valid <= end_abort | end_first | end_second;
+      close_valid <= close;
     end
   end
 
   logic [LANES-1:0][3:0] base_index;
   logic [LANES-1:0][INDEX_BITS+2:0] command_index;
   logic [LANES-1:0][1:0] base_keep;
+  logic [LANES-1:0]      base_ok;
+  logic [LANES-1:0]      dispatched;
   logic [2:0][WORDS-1:0] word_select;
 
   always_comb begin
@@ -337,12 +379,20 @@ module start_scan #(
         base_index[i] = {1'b0, slot};
         command_index[i] = {candidate[0][INDEX_BITS-1:0], slot};
         base_keep[i] = first.keep[slot];
+        base_ok[i] = first.command_ok[slot];
       end else begin
         slot = second.position[2'(3'(i) - take_first)];
         base_index[i] = {1'b1, slot};
         command_index[i] = {candidate[1][INDEX_BITS-1:0], slot};
         base_keep[i] = second.keep[slot];
+        base_ok[i] = second.command_ok[slot];
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      dispatched[i] = 3'(i) < take_first + take_second;
     end
   end
 
@@ -366,6 +416,7 @@ module start_scan #(
       end else begin
         end_error <= second.end_error;
       end
+      close_row <= packer_end_row;
       end_src <= first.eop ? first.src : second.src;
       end_seq <= first.eop ? first.seq : second.seq;
     end

@@ -50,8 +50,8 @@ module txd_port #(
   output logic [255:0] ra_data,
 
   // feedthrough of an outer port's receive data
-  input  logic [255:0] ft_in,
-  output logic [255:0] ft_out
+  input  logic [531:0] ft_in,
+  output logic [531:0] ft_out
 );
 
   import txd_pkg::*;
@@ -99,6 +99,7 @@ module txd_port #(
   logic         input_oversize;
   logic [3:0]   input_last_slots;
   logic [4:0]   input_error;
+  logic [7:0]   input_par;
   logic [9:0]   input_src;
   logic [15:0]  input_seq;
 
@@ -122,6 +123,7 @@ module txd_port #(
     .out_oversize   (input_oversize),
     .out_last_slots (input_last_slots),
     .out_error      (input_error),
+    .out_par        (input_par),
     .out_src        (input_src),
     .out_seq        (input_seq),
     .pop            (pop),
@@ -136,6 +138,7 @@ module txd_port #(
   logic                 decode_eop;
   logic [3:0]           decode_last_slots;
   logic [4:0]           decode_error;
+  logic [7:0][4:0]      decode_parity;
   logic [9:0]           decode_src;
   logic [15:0]          decode_seq;
   logic [7:0][2:0]      decode_count;
@@ -144,6 +147,7 @@ module txd_port #(
   logic [7:0]           decode_length_ok;
   logic [7:0]           decode_cross_last;
   logic [7:0][1:0]      decode_keep;
+  logic [7:0]           decode_command_ok;
   logic [7:0][1:0]      decode_write_count;
   logic [7:0][2:0][8:0] decode_write_list;
 
@@ -159,6 +163,7 @@ module txd_port #(
     .in_oversize    (input_oversize),
     .in_last_slots  (input_last_slots),
     .in_error       (input_error),
+    .in_par         (input_par),
     .in_src         (input_src),
     .in_seq         (input_seq),
     .out_valid      (decode_valid),
@@ -167,6 +172,7 @@ module txd_port #(
     .out_eop        (decode_eop),
     .out_last_slots (decode_last_slots),
     .out_error      (decode_error),
+    .out_parity     (decode_parity),
     .out_src        (decode_src),
     .out_seq        (decode_seq),
     .out_count      (decode_count),
@@ -175,6 +181,7 @@ module txd_port #(
     .out_length_ok  (decode_length_ok),
     .out_cross_last (decode_cross_last),
     .out_keep        (decode_keep),
+    .out_command_ok  (decode_command_ok),
     .out_write_count (decode_write_count),
     .out_write_list  (decode_write_list)
   );
@@ -184,6 +191,7 @@ module txd_port #(
   logic [LANES-1:0]          lane_valid;
   logic [LANES-1:0][WORDS*8-1:0] lane_command;
   logic [LANES-1:0][2:0][15:0] lane_select;
+  logic                      lane_error;
   logic [511:0]              word_first;
   logic [511:0]              word_second;
   logic [511:0]              word_third;
@@ -191,6 +199,9 @@ module txd_port #(
   logic [6:0]                end_error;
   logic [9:0]                end_src;
   logic [15:0]               end_seq;
+  logic                      close_valid;
+  logic [WD_PTR_BITS-1:0]    close_row;
+  logic [WD_PTR_BITS-1:0]    packer_end_row;
   logic                      write_push;
   logic [TAG_BITS-1:0]       write_tag;
   logic [1:0]                write_count;
@@ -212,7 +223,8 @@ module txd_port #(
   start_scan #(
     .LANES    (LANES),
     .WORDS    (WORDS),
-    .TAG_BITS (TAG_BITS)
+    .TAG_BITS (TAG_BITS),
+    .ROW_BITS (WD_PTR_BITS)
   ) u_scan (
     .clk               (core_clk),
     .rst_n             (rst_n),
@@ -225,6 +237,7 @@ module txd_port #(
     .in_eop            (decode_eop),
     .in_last_slots     (decode_last_slots),
     .in_error          (decode_error),
+    .in_parity         (decode_parity),
     .in_src            (decode_src),
     .in_seq            (decode_seq),
     .in_count          (decode_count),
@@ -233,12 +246,14 @@ module txd_port #(
     .in_length_ok      (decode_length_ok),
     .in_cross_last     (decode_cross_last),
     .in_keep           (decode_keep),
+    .in_command_ok     (decode_command_ok),
     .in_write_count    (decode_write_count),
     .in_write_list     (decode_write_list),
     .word_data         (word_data),
     .lane_valid        (lane_valid),
     .lane_command      (lane_command),
     .lane_select       (lane_select),
+    .lane_error        (lane_error),
     .word_first        (word_first),
     .word_second       (word_second),
     .word_third        (word_third),
@@ -246,6 +261,8 @@ module txd_port #(
     .end_error         (end_error),
     .end_src           (end_src),
     .end_seq           (end_seq),
+    .close_valid       (close_valid),
+    .close_row         (close_row),
     .write_push        (write_push),
     .write_tag         (write_tag),
     .write_count       (write_count),
@@ -254,6 +271,7 @@ module txd_port #(
     .packer_busy       (packer_busy),
     .packer_need_valid (packer_need_valid),
     .packer_need       (packer_need),
+    .packer_end_row    (packer_end_row),
     .head_seq          (head_seq),
     .tail_seq          (tail_seq),
     .word_count        (word_count),
@@ -302,7 +320,8 @@ module txd_port #(
 
   write_packer #(
     .WORDS    (WORDS),
-    .TAG_BITS (TAG_BITS)
+    .TAG_BITS (TAG_BITS),
+    .ROW_BITS (WD_PTR_BITS)
   ) u_packer (
     .clk            (core_clk),
     .rst_n          (rst_n),
@@ -316,6 +335,7 @@ module txd_port #(
     .busy           (packer_busy),
     .need_valid     (packer_need_valid),
     .need           (packer_need),
+    .end_row        (packer_end_row),
     .word_data      (word_data),
     .head_seq       (head_seq),
     .tail_seq       (tail_seq),
@@ -331,25 +351,34 @@ module txd_port #(
     .row_last       (row_last)
   );
 
-  // frame end, aligned with the lane heads
+  // Frame end with the dispatch of the last start, a cycle ahead of the lane
+  // heads, since the window request needs only the header fields and the
+  // command checks from slot decode
   logic        frame_end;
   logic [6:0]  frame_error;
   logic [9:0]  frame_src;
   logic [15:0] frame_seq;
 
+  assign frame_end = end_valid;
+  assign frame_error = end_error;
+  assign frame_src = end_src;
+  assign frame_seq = end_seq;
+
+  // frame close, aligned with the lane heads and the packer rows
+  logic                   frame_close;
+  logic [WD_PTR_BITS-1:0] frame_close_row;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      frame_end <= 1'b0;
+      frame_close <= 1'b0;
     end else if (!hold) begin
-      frame_end <= end_valid;
+      frame_close <= close_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!hold) begin
-      frame_error <= end_error;
-      frame_src <= end_src;
-      frame_seq <= end_seq;
+      frame_close_row <= close_row;
     end
   end
 
@@ -357,15 +386,12 @@ module txd_port #(
   logic [LANES-1:0]        ra_valid_in;
   logic [LANES-1:0]        wh_valid_in;
   logic [LANES-1:0][127:0] wh_data_in;
-  logic                    request_error;
 
   always_comb begin
-    request_error = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       ra_valid_in[i] = head_valid[i] & head_ok[i] & ~head_write[i] & ~hold;
       wh_valid_in[i] = head_valid[i] & head_ok[i] & head_write[i] & ~hold;
       wh_data_in[i] = head_data[i][127:0];
-      request_error = request_error | (head_valid[i] & ~head_ok[i]);
     end
   end
 
@@ -378,13 +404,13 @@ module txd_port #(
     if (!rst_n) begin
       request_seen <= 1'b0;
     end else if (!hold) begin
-      request_seen <= ~frame_end & (request_seen | request_error);
+      request_seen <= ~frame_end & (request_seen | lane_error);
     end
   end
 
   always_comb begin
     frame_flags = frame_error;
-    frame_flags[ERROR_REQUEST] = request_seen | request_error;
+    frame_flags[ERROR_REQUEST] = request_seen | lane_error;
     frame_cause = CAUSE_NONE;
     for (int b = 6; b >= 0; b--) begin
       if (frame_flags[b]) begin
@@ -497,7 +523,8 @@ module txd_port #(
     .frame_seq      (frame_seq),
     .ra_wr_ptr      (ra_wr_ptr),
     .wh_wr_ptr      (wh_wr_ptr),
-    .wd_wr_ptr      (wd_wr_ptr),
+    .close_valid    (frame_close & ~hold),
+    .close_wd_ptr   (frame_close_row),
     .win_req_valid  (win_req_valid),
     .win_req_ready  (win_req_ready),
     .win_req_src    (win_req_src),

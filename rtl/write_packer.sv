@@ -4,7 +4,8 @@ module write_packer #(
   parameter int INDEX_BITS = $clog2(WORDS),
   parameter int SEQ_BITS = INDEX_BITS + 1,
   parameter int TAG_BITS = 3,
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 8,
+  parameter int ROW_BITS = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -20,6 +21,7 @@ module write_packer #(
   output logic                    busy,
   output logic                    need_valid,
   output logic [SEQ_BITS-1:0]     need,
+  output logic [ROW_BITS-1:0]     end_row,
 
   // start buffer
   input  logic [WORDS-1:0][511:0] word_data,
@@ -156,6 +158,22 @@ module write_packer #(
   assign busy = (have_current & (current.tag == dispatch_tag)
                  & ~(entry_done & ~(have_following & (fifo[1].tag == dispatch_tag))))
               | (write_push & (write_tag == dispatch_tag));
+
+  // Count the rows, which gives the write data queue's row position behind
+  // the last row of the cycle
+  logic [ROW_BITS-1:0] rows;
+  logic [ROW_BITS-1:0] rows_up;
+
+  assign rows_up = rows + 1'b1;
+  assign end_row = emit ? rows_up : rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows <= '0;
+    end else if (emit) begin
+      rows <= rows_up;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
