@@ -272,7 +272,8 @@ module merge_arbiter #(
   // drop valid in the first reset cycle
   assign out_valid = (show ? out_shown[1] : out_shown[0]) & rst_n;
   assign out_data = show ? gen_output[1].data_q : gen_output[0].data_q;
-  assign out_last = show ? gen_output[1].last_q : gen_output[0].last_q;
+  // Hold out_last low while nothing is offered, since its registers load only with data.
+  assign out_last = out_valid & (show ? gen_output[1].last_q : gen_output[0].last_q);
   assign out_port = show ? gen_output[1].port_q : gen_output[0].port_q;
 
 endmodule

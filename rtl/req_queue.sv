@@ -914,7 +914,8 @@ module req_queue #(
   end
 
   assign out_valid = skid_shown || queue_shown;
-  assign out_last = skid_valid ? skid_last : queue_last;
+  // Hold out_last low while nothing is offered, since its registers load only with data.
+  assign out_last = out_valid && (skid_valid ? skid_last : queue_last);
 
   always_comb begin
     for (int k = 0; k < ENTRY_SLOTS; k++) begin
