@@ -26,7 +26,7 @@ model = ["views/fakeregfile_128x64.v"]
 name = "rx_mac_quad"
 lef = "views/rx_mac_quad.lef"
 lib = { slow = "views/rx_mac_quad_ss.lib", typical = "views/rx_mac_quad_tt.lib", fast = "views/rx_mac_quad_ff.lib" }
-model = ["tb/rx_mac_quad_model.sv"]
+model = ["model/txd_ref_pkg.sv", "tb/txd_tb_pkg.sv", "tb/rx_mac_quad_model.sv"]
 
 [[macro]]
 name = "txd_port"

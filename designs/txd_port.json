@@ -1,0 +1,89 @@
+{
+  "top": "txd_port",
+  "files": [
+    "rtl/txd_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/port_input.sv",
+    "rtl/slot_decode.sv",
+    "rtl/start_scan.sv",
+    "rtl/request_lane.sv",
+    "rtl/write_packer.sv",
+    "rtl/req_queue.sv",
+    "rtl/frame_commit.sv",
+    "rtl/credit_ctrl.sv",
+    "rtl/txd_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "txd_tb",
+    "files": [
+      "rtl/sram_1p_256x64.sv",
+      "rtl/rx_station.sv",
+      "rtl/window_rule.sv",
+      "rtl/window_pair.sv",
+      "rtl/window_table.sv",
+      "rtl/merge_arbiter.sv",
+      "rtl/reg_port.sv",
+      "rtl/zofingen_txd.sv",
+      "views/fakeram_256x64.v",
+      "views/fakeregfile_128x64.v",
+      "views/icg_cell.v",
+      "model/txd_ref_pkg.sv",
+      "tb/txd_tb_pkg.sv",
+      "tb/rx_mac_quad_model.sv",
+      "tb/txd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=malformed +seed=3",
+      "+test=window +seed=4",
+      "+test=window_rate +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=mgmt_reset +seed=7",
+      "+test=registers +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=frame_order +seed=10",
+      "+test=mixed +seed=11"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txd_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/txd_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

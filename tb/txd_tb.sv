@@ -1,0 +1,2153 @@
+// Zofingen-TXD top-level testbench
+module txd_tb;
+
+  import txd_ref_pkg::*;
+  import txd_tb_pkg::*;
+
+  localparam int REGISTER_TIMEOUT = 400;
+  localparam int LATENCY_BOUND = 18;
+  localparam int FEED_DEPTH = 48;
+
+  // clocks and resets
+  real core_period_ns = 0.68;
+  real mgmt_period_ns = 4.0;
+  logic core_clk = 1'b0;
+  logic mgmt_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic mgmt_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.68;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #1.13;
+    forever #(mgmt_period_ns / 2.0) mgmt_clk = ~mgmt_clk;
+  end
+
+  // design pins
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [38:0] scan_in = '0;
+  logic [38:0] scan_out;
+  logic [15:0] serdes_rx_p = 16'hA5C3;
+  logic [15:0] serdes_rx_n = 16'h5A3C;
+
+  logic fab_wh_valid;
+  logic fab_wh_ready = 1'b0;
+  logic [127:0] fab_wh_data;
+  logic [1:0] fab_wh_port;
+  logic fab_wd_valid;
+  logic fab_wd_ready = 1'b0;
+  logic [511:0] fab_wd_data;
+  logic fab_wd_last;
+  logic [1:0] fab_wd_port;
+  logic fab_ra_valid;
+  logic fab_ra_ready = 1'b0;
+  logic [255:0] fab_ra_data;
+  logic [1:0] fab_ra_port;
+  logic fab_flush;
+
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_err;
+
+  zofingen_txd dut (
+    .core_clk     (core_clk),
+    .mgmt_clk     (mgmt_clk),
+    .core_rst_n   (core_rst_n),
+    .mgmt_rst_n   (mgmt_rst_n),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .serdes_rx_p  (serdes_rx_p),
+    .serdes_rx_n  (serdes_rx_n),
+    .fab_wh_valid (fab_wh_valid),
+    .fab_wh_ready (fab_wh_ready),
+    .fab_wh_data  (fab_wh_data),
+    .fab_wh_port  (fab_wh_port),
+    .fab_wd_valid (fab_wd_valid),
+    .fab_wd_ready (fab_wd_ready),
+    .fab_wd_data  (fab_wd_data),
+    .fab_wd_last  (fab_wd_last),
+    .fab_wd_port  (fab_wd_port),
+    .fab_ra_valid (fab_ra_valid),
+    .fab_ra_ready (fab_ra_ready),
+    .fab_ra_data  (fab_ra_data),
+    .fab_ra_port  (fab_ra_port),
+    .fab_flush    (fab_flush),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .reg_err      (reg_err)
+  );
+
+  // reference state
+  scoreboard board = new;
+  window_table window = new;
+  port_tracker trackers [4];
+  logic [9:0] node_id = '0;
+  logic [9:0] configured_node_id = '0;
+  int next_sequence [SOURCES];
+  tracked_frame last_record [4];
+  int words_seen [4];
+  int sop_cycle [4];
+  string test_name = "workload";
+  int seed = 1;
+  int watchdog_cycles = 200000;
+
+  // groups of frames whose window outcome depends on a free grant order
+  int one_of_group [int];
+  bit one_of_checked [int];
+  int prefix_group = -1;
+  int prefix_source = -1;
+  int next_group = 0;
+  int history_source = -1;
+  logic [31:0] history [$];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      trackers[p] = new(p);
+      words_seen[p] = 0;
+    end
+    foreach (next_sequence[s])
+      next_sequence[s] = 0;
+  end
+
+  // progress and failure
+  function automatic void note(string message);
+    $display("[%t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // core reset as the design sees it, two flops behind the pin
+  int cycle = 0;
+  logic core_sync1 = 1'b1;
+  logic core_sync2 = 1'b1;
+  logic mgmt_sync1 = 1'b1;
+  logic mgmt_sync2 = 1'b1;
+  bit monitors_on = 0;
+  bit reset_flushed = 0;
+  int cycles_since_reset = 0;
+  int core_resets = 0;
+  int core_reset_end_cycle = 0;
+  realtime core_reset_end_time = 0;
+
+  always @(posedge core_clk) begin
+    core_sync1 <= core_rst_n;
+    core_sync2 <= core_sync1;
+  end
+
+  always @(posedge mgmt_clk) begin
+    mgmt_sync1 <= mgmt_rst_n;
+    mgmt_sync2 <= mgmt_sync1;
+  end
+
+  // fabric monitor
+  logic previous_ra_valid = 0;
+  logic previous_ra_ready = 0;
+  logic [257:0] previous_ra = '0;
+  logic previous_wh_valid = 0;
+  logic previous_wh_ready = 0;
+  logic [129:0] previous_wh = '0;
+  logic previous_wd_valid = 0;
+  logic previous_wd_ready = 0;
+  logic [514:0] previous_wd = '0;
+  bit previous_in_reset = 1;
+  int stream_busy [3] = '{0, 0, 0};
+  bit trace_frames = 0;
+  bit trace_fabric = 0;
+  bit burst_started = 0;
+  tracked_frame prefix_records [$];
+
+  function automatic void flush_reference();
+    board.clear();
+    for (int p = 0; p < 4; p++) begin
+      trackers[p].clear();
+      last_record[p] = null;
+    end
+    window.clear();
+    node_id = '0;
+    one_of_group.delete();
+    one_of_checked.delete();
+    prefix_group = -1;
+    prefix_source = -1;
+    history.delete();
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit in_reset;
+    in_reset = !core_sync2;
+
+    if (in_reset) begin
+      if (!monitors_on)
+        note("first core reset cycle, monitors on");
+      monitors_on = 1;
+      if (!reset_flushed) begin
+        flush_reference();
+        reset_flushed = 1;
+        core_resets++;
+      end
+      if (fab_ra_valid || fab_wh_valid || fab_wd_valid)
+        bench_error($sformatf("valid high in a core reset cycle (ra %0d wh %0d wd %0d)",
+                              fab_ra_valid, fab_wh_valid, fab_wd_valid));
+      if (!fab_flush)
+        bench_error("fab_flush low in a core reset cycle");
+      cycles_since_reset = 0;
+    end
+    else if (monitors_on) begin
+      if (reset_flushed) begin
+        core_reset_end_cycle = cycle;
+        core_reset_end_time = $realtime;
+      end
+      reset_flushed = 0;
+      cycles_since_reset++;
+      if (fab_flush && cycles_since_reset > 2)
+        bench_error($sformatf("fab_flush high %0d cycles after the core reset ended", cycles_since_reset));
+
+      // valid holds with its payload until the transfer
+      if (!previous_in_reset) begin
+        if (previous_ra_valid && !previous_ra_ready &&
+            (!fab_ra_valid || {fab_ra_port, fab_ra_data} != previous_ra))
+          bench_error("fab_ra valid or payload changed before the transfer");
+        if (previous_wh_valid && !previous_wh_ready &&
+            (!fab_wh_valid || {fab_wh_port, fab_wh_data} != previous_wh))
+          bench_error("fab_wh valid or payload changed before the transfer");
+        if (previous_wd_valid && !previous_wd_ready &&
+            (!fab_wd_valid || {fab_wd_port, fab_wd_last, fab_wd_data} != previous_wd))
+          bench_error("fab_wd valid or payload changed before the transfer");
+      end
+
+      // transfers
+      if (trace_fabric) begin
+        if (fab_ra_valid && fab_ra_ready)
+          note($sformatf("fab_ra port %0d tag %0d request %0d", fab_ra_port, fab_ra_data[63:40], fab_ra_data[39:32]));
+        if (fab_wh_valid && fab_wh_ready)
+          note($sformatf("fab_wh port %0d tag %0d request %0d", fab_wh_port, fab_wh_data[63:40], fab_wh_data[39:32]));
+        if (fab_wd_valid && fab_wd_ready)
+          note($sformatf("fab_wd port %0d last %0d", fab_wd_port, fab_wd_last));
+      end
+      if (fab_ra_valid && fab_ra_ready) begin
+        stream_busy[0]++;
+        board.on_ra(int'(fab_ra_port), fab_ra_data, cycle);
+      end
+      if (fab_wh_valid && fab_wh_ready) begin
+        stream_busy[1]++;
+        board.on_wh(int'(fab_wh_port), fab_wh_data, cycle);
+      end
+      if (fab_wd_valid && fab_wd_ready) begin
+        if (board.wd_open_port < 0 && board.bursts.size() > 0 && board.bursts[0].item.beats() >= 4)
+          burst_started = 1;
+        stream_busy[2]++;
+        board.on_wd(int'(fab_wd_port), fab_wd_data, fab_wd_last, cycle);
+      end
+    end
+
+    previous_ra_valid = fab_ra_valid;
+    previous_ra_ready = fab_ra_ready;
+    previous_ra = {fab_ra_port, fab_ra_data};
+    previous_wh_valid = fab_wh_valid;
+    previous_wh_ready = fab_wh_ready;
+    previous_wh = {fab_wh_port, fab_wh_data};
+    previous_wd_valid = fab_wd_valid;
+    previous_wd_ready = fab_wd_ready;
+    previous_wd = {fab_wd_port, fab_wd_last, fab_wd_data};
+    previous_in_reset = in_reset || !monitors_on;
+
+    if (cycle > watchdog_cycles) begin
+      bench_error($sformatf("watchdog: %0d cycles", cycle));
+      $finish;
+    end
+    cycle++;
+  end
+
+  // local rules, then the window verdict of a frame that passed them
+  function automatic void close_frame(int port, frame item);
+    int key;
+    bit accepted;
+    tracked_frame record;
+
+    item.judge(node_id);
+    if (trace_frames)
+      note($sformatf("port %0d closes frame %0d (tag %0d): %0d words, cause %0d, source %0d, sequence %0d",
+                     port, item.serial, item.slot(1)[63:40], item.words.size(), item.cause, item.source,
+                     item.sequence_number));
+    if (item.cause != CAUSE_NONE) begin
+      board.counters[port].local_drop(item.cause);
+      return;
+    end
+
+    key = {6'h0, item.source, item.sequence_number};
+    if (prefix_group >= 0 && int'(item.source) == prefix_source) begin
+      record = board.add(item, 0, prefix_group, GROUP_PREFIX, cycle);
+      prefix_records.push_back(record);
+    end
+    else if (one_of_group.exists(key)) begin
+      if (!one_of_checked.exists(key)) begin
+        accepted = window.check(item.source, item.sequence_number);
+        one_of_checked[key] = 1;
+        if (!accepted)
+          one_of_group.delete(key);
+        record = board.add(item, accepted, accepted ? one_of_group[key] : -1, GROUP_ONE_OF, cycle);
+      end
+      else
+        record = board.add(item, 0, one_of_group[key], GROUP_ONE_OF, cycle);
+    end
+    else begin
+      accepted = window.check(item.source, item.sequence_number);
+      record = board.add(item, accepted, -1, GROUP_ONE_OF, cycle);
+    end
+    if (trace_frames)
+      note($sformatf("port %0d frame %0d: %s", port, item.serial, record.state.name()));
+    if (int'(item.source) == history_source)
+      history.push_back(window.read(item.source));
+    record.word_span = cycle - sop_cycle[port] + 1;
+    last_record[port] = record;
+  endfunction
+
+  // words at the MAC pins, taken half a cycle after the edge that drove them
+  always @(negedge core_clk) begin
+    word_t word;
+    frame closed[$];
+    bit stray;
+    for (int p = 0; p < 4; p++) begin
+      while (mac_presented[p].size() > 0) begin
+        word = mac_presented[p].pop_front();
+        if (!core_sync2 || !monitors_on)
+          continue;
+        words_seen[p]++;
+        if (word.sop)
+          sop_cycle[p] = cycle;
+        board.counters[p].value[COUNT_WORDS]++;
+        closed.delete();
+        trackers[p].push(word, closed, stray);
+        if (stray)
+          board.counters[p].value[COUNT_STRAYS]++;
+        foreach (closed[f])
+          close_frame(p, closed[f]);
+      end
+    end
+    if (mac_errors > 0 && bench_errors == 0)
+      bench_error("the MAC model reported a protocol error");
+  end
+
+  // fabric ready
+  int ready_percent [3] = '{100, 100, 100};
+
+  always @(posedge core_clk) begin
+    fab_ra_ready <= random_chance(ready_percent[0]);
+    fab_wh_ready <= random_chance(ready_percent[1]);
+    fab_wd_ready <= random_chance(ready_percent[2]);
+  end
+
+  function automatic void set_ready(int ra, int wh, int wd);
+    ready_percent[0] = ra;
+    ready_percent[1] = wh;
+    ready_percent[2] = wd;
+  endfunction
+
+  // register port master
+  bit register_abort = 0;
+  int register_accesses = 0;
+  int register_errors_seen = 0;
+
+  // the master drives and samples at the falling edge, half a cycle from the port's own edge
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] result, output bit error_flag, output bit completed);
+    int waited;
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    completed = 0;
+    result = '0;
+    error_flag = 0;
+    while (1) begin
+      @(negedge mgmt_clk);
+      waited++;
+      if (register_abort)
+        break;
+      if (reg_ack) begin
+        completed = 1;
+        result = reg_rdata;
+        error_flag = reg_err;
+        break;
+      end
+      if (waited > REGISTER_TIMEOUT) begin
+        bench_error($sformatf("register %s of %h: no reg_ack after %0d mgmt cycles",
+                              write ? "write" : "read", address, waited));
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    if (completed) begin
+      register_accesses++;
+      if (error_flag)
+        register_errors_seen++;
+      waited = 0;
+      while (reg_ack && !register_abort) begin
+        @(negedge mgmt_clk);
+        if (++waited > REGISTER_TIMEOUT) begin
+          bench_error($sformatf("register access to %h: reg_ack stays high", address));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit error_flag;
+    bit completed;
+    register_access(1, address, data, result, error_flag, completed);
+    if (completed && error_flag)
+      bench_error($sformatf("register write %h = %h ended with reg_err", address, data));
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] result);
+    bit error_flag;
+    bit completed;
+    register_access(0, address, 0, result, error_flag, completed);
+    if (completed && error_flag)
+      bench_error($sformatf("register read %h ended with reg_err", address));
+  endtask
+
+  task automatic register_check(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] result;
+    register_read(address, result);
+    if (result !== expected)
+      bench_error($sformatf("register %s (%h) reads %h, expected %h", name, address, result, expected));
+  endtask
+
+  task automatic register_expect_error(input bit write, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit error_flag;
+    bit completed;
+    register_access(write, address, data, result, error_flag, completed);
+    if (completed && !error_flag)
+      bench_error($sformatf("register %s of %h completed without reg_err", write ? "write" : "read", address));
+  endtask
+
+  // register handshake monitor
+  logic previous_ack = 1'b0;
+  logic previous_req = 1'b0;
+  int mgmt_reset_cycles = 0;
+
+  bit trace_registers = 0;
+
+  always @(posedge mgmt_clk) begin
+    if (trace_registers)
+      $display("[%t] reg_req %0d reg_we %0d reg_addr %h reg_ack %0d reg_err %0d reg_rdata %h", $realtime,
+               reg_req, reg_we, reg_addr, reg_ack, reg_err, reg_rdata);
+    if (!mgmt_sync2) begin
+      mgmt_reset_cycles++;
+      if (mgmt_reset_cycles >= 2 && reg_ack && monitors_on)
+        bench_error("reg_ack high during a management reset");
+    end
+    else begin
+      if (monitors_on && mgmt_reset_cycles == 0 && mgmt_rst_n && mgmt_sync1 && !register_abort) begin
+        if (reg_ack && !previous_ack && !previous_req)
+          bench_error("reg_ack rose with no reg_req");
+        if (!reg_ack && previous_ack && previous_req)
+          bench_error("reg_ack fell while reg_req was high");
+      end
+      mgmt_reset_cycles = 0;
+    end
+    previous_ack = reg_ack;
+    previous_req = reg_req;
+  end
+
+  // window entries and node ID through the register port
+  task automatic write_node_id(logic [9:0] value);
+    register_write(ADDR_NODE_ID, {22'h0, value});
+    node_id = value;
+  endtask
+
+  task automatic write_window(int source, logic [31:0] value);
+    register_write(ADDR_WINDOW + 16'(source), value);
+    window.write(source, value);
+  endtask
+
+  task automatic enable_source(int source, int base);
+    write_window(source, window_value(1, 16'(base), 15'h0));
+    next_sequence[source] = base;
+  endtask
+
+  task automatic check_window(int source);
+    register_check(ADDR_WINDOW + 16'(source), window.read(source), $sformatf("WINDOW[%0d]", source));
+  endtask
+
+  // an access that starts within ten mgmt cycles of a core reset may still see the sticky flag
+  localparam int STICKY_WINDOW = 10;
+
+  task automatic wait_table_ready();
+    logic [31:0] status;
+    bit error_flag;
+    bit completed;
+    realtime started;
+    int polls;
+    polls = 0;
+    do begin
+      started = $realtime;
+      register_access(0, ADDR_STATUS, 0, status, error_flag, completed);
+      if (completed && error_flag) begin
+        if (started - core_reset_end_time > STICKY_WINDOW * mgmt_period_ns)
+          bench_error($sformatf("STATUS read %0.1f ns after the core reset ended returns reg_err",
+                                started - core_reset_end_time));
+        else
+          note("STATUS read right after the core reset returns reg_err");
+        status = '0;
+      end
+      if (status[31:1] != 0)
+        bench_error($sformatf("STATUS reads %h, bits 31:1 must be zero", status));
+      if (!status[0] && cycle - core_reset_end_cycle > 600)
+        bench_error($sformatf("window table not initialised %0d cycles after the core reset",
+                              cycle - core_reset_end_cycle));
+      polls++;
+    end while (!status[0] && polls < 40);
+  endtask
+
+  // resets, each pin changed half a cycle away from its clock edge
+  int core_reset_ends = 0;
+  int mgmt_reset_ends = 0;
+  logic core_sync2_seen = 1'b1;
+  logic mgmt_sync2_seen = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (core_sync2 && !core_sync2_seen)
+      core_reset_ends++;
+    core_sync2_seen = core_sync2;
+  end
+
+  always @(negedge mgmt_clk) begin
+    if (mgmt_sync2 && !mgmt_sync2_seen)
+      mgmt_reset_ends++;
+    mgmt_sync2_seen = mgmt_sync2;
+  end
+
+  task automatic core_reset_pulse(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // returns half a cycle into the first cycle after the reset
+  task automatic wait_core_reset_end(int ends_before);
+    while (core_reset_ends == ends_before)
+      @(negedge core_clk);
+  endtask
+
+  task automatic mgmt_reset_pulse(int cycles);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (cycles) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_mgmt_reset_end(int ends_before);
+    while (mgmt_reset_ends == ends_before)
+      @(negedge mgmt_clk);
+  endtask
+
+  // first bring-up of a run
+  task automatic start_run();
+    int ends;
+    ends = core_reset_ends;
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    repeat (4) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core_reset_end(ends);
+    note("resets released");
+    wait_table_ready();
+    configured_node_id = 10'(random_range(1, 1023));
+    write_node_id(configured_node_id);
+    note($sformatf("table initialised, NODE_ID %0d", node_id));
+  endtask
+
+  // frame feeders
+  typedef enum int {
+    FEED_NONE,
+    FEED_MIX,
+    FEED_SMALL,
+    FEED_MIXED_SHORT,
+    FEED_LONG_WRITES,
+    FEED_DENSE,
+    FEED_HOSTILE
+  } feed_mode_t;
+
+  typedef enum int {
+    PICK_CYCLE,
+    PICK_RANDOM,
+    PICK_STRIPE
+  } pick_t;
+
+  feed_mode_t feed_mode [4] = '{FEED_NONE, FEED_NONE, FEED_NONE, FEED_NONE};
+  pick_t feed_pick [4] = '{PICK_CYCLE, PICK_CYCLE, PICK_CYCLE, PICK_CYCLE};
+  int feed_sources [4][$];
+  int feed_count [4] = '{0, 0, 0, 0};
+  int feed_position [4] = '{0, 0, 0, 0};
+  int stripe_base = 0;
+
+  function automatic frame_builder next_frame(int port, feed_mode_t mode);
+    int source;
+    int sequence_number;
+    frame_builder frame;
+
+    case (feed_pick[port])
+      PICK_RANDOM: source = feed_sources[port][random_range(0, feed_sources[port].size() - 1)];
+      default: begin
+        source = feed_sources[port][feed_position[port]];
+        feed_position[port] = (feed_position[port] + 1) % feed_sources[port].size();
+      end
+    endcase
+    if (feed_pick[port] == PICK_STRIPE)
+      sequence_number = stripe_base + 4 * feed_count[port] + port;
+    else
+      sequence_number = next_sequence[source]++;
+    feed_count[port]++;
+
+    frame = new(source, node_id, sequence_number);
+    case (mode)
+      FEED_MIX: frame.add_mix(random_range(4, 30));
+      FEED_SMALL: begin
+        // 64-byte frames of one write of five data slots, or of a read and a write of two
+        if (random_chance(50))
+          frame.add_write(5);
+        else begin
+          frame.add_read();
+          frame.add_write(2);
+        end
+      end
+      FEED_LONG_WRITES: begin
+        frame.add_write(32);
+        frame.add_write(random_range(1, 32));
+      end
+      FEED_DENSE: begin
+        // short writes and atomics, past the queues' slots per cycle
+        for (int r = random_range(10, 30); r > 0; r--)
+          if (random_chance(70))
+            frame.add_write(1);
+          else
+            frame.add_random_atomic();
+      end
+      default: begin
+        for (int r = random_range(1, 6); r > 0; r--)
+          case (random_range(0, 3))
+            0: frame.add_read();
+            1: frame.add_random_atomic();
+            default: frame.add_write(random_range(1, 32));
+          endcase
+      end
+    endcase
+    return frame;
+  endfunction
+
+  // good frames among duplicates, late and early numbers, malformed frames and stray words
+  function automatic void push_hostile(int port);
+    mac_word_t words[$];
+    int intended;
+    int source;
+    string label;
+    source = 300 + port;
+    case (random_range(0, 19))
+      0, 1: label = malformed_case(random_range(0, MALFORMED_KINDS - 1), port, words, intended);
+      2: push_frame(port, read_frame(source, next_sequence[source] - random_range(1, 3)));
+      3: push_frame(port, small_frame(source, next_sequence[source] + random_range(16, 40), 2));
+      4: begin
+        push_frame(port, small_frame(source, next_sequence[source] + 1, 2));
+        push_frame(port, small_frame(source, next_sequence[source] + 1, 1));
+        push_frame(port, small_frame(source, next_sequence[source], 1));
+        next_sequence[source] += 2;
+      end
+      default: push_frame(port, next_frame(port, FEED_MIXED_SHORT));
+    endcase
+    push_words(port, words);
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : feeders
+    always @(posedge core_clk) begin
+      if (feed_mode[p] == FEED_HOSTILE && mac_queue[p].size() < FEED_DEPTH)
+        push_hostile(p);
+      else if (feed_mode[p] != FEED_NONE && mac_queue[p].size() < FEED_DEPTH)
+        push_frame(p, next_frame(p, feed_mode[p]));
+    end
+  end
+
+  function automatic void stop_feeds();
+    for (int p = 0; p < 4; p++)
+      feed_mode[p] = FEED_NONE;
+  endfunction
+
+  function automatic void feed(int port, feed_mode_t mode, pick_t pick, int sources[$]);
+    feed_sources[port] = sources;
+    feed_pick[port] = pick;
+    feed_position[port] = 0;
+    feed_count[port] = 0;
+    feed_mode[port] = mode;
+  endfunction
+
+  // wait until every queued word has left the MAC and every expected transfer has come
+  task automatic drain(string label, int limit = 20000);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge core_clk);
+      waited++;
+      if (mac_queue[0].size() + mac_queue[1].size() + mac_queue[2].size() + mac_queue[3].size() == 0 &&
+          board.must_outstanding() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (waited > limit) begin
+        bench_error($sformatf("%s: not drained after %0d cycles (MAC words %0d %0d %0d %0d, transfers %0d)",
+                              label, limit, mac_queue[0].size(), mac_queue[1].size(), mac_queue[2].size(),
+                              mac_queue[3].size(), board.must_outstanding()));
+        break;
+      end
+    end
+    board.settle();
+    board.report_outstanding();
+    note($sformatf("%s drained in %0d cycles", label, waited));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++)
+      for (int n = 0; n < COUNTERS; n++) begin
+        register_read(ADDR_COUNTERS + 16'(16 * p + n), value);
+        if (value !== board.counters[p].value[n])
+          bench_error($sformatf("PORT%0d_CNT%0d reads %0d, expected %0d", p, n, value, board.counters[p].value[n]));
+      end
+    note($sformatf("counters match: accepted %0d %0d %0d %0d, local drops %0d %0d %0d %0d, window rejects %0d %0d %0d %0d",
+                   board.counters[0].value[0], board.counters[1].value[0], board.counters[2].value[0],
+                   board.counters[3].value[0], board.counters[0].value[1], board.counters[1].value[1],
+                   board.counters[2].value[1], board.counters[3].value[1], board.counters[0].value[2],
+                   board.counters[1].value[2], board.counters[2].value[2], board.counters[3].value[2]));
+  endtask
+
+  function automatic int total_words();
+    return words_seen[0] + words_seen[1] + words_seen[2] + words_seen[3];
+  endfunction
+
+  // workload, throughput per port, then four ports at line rate for power
+  task automatic run_workload();
+    int words [4];
+    int lowest;
+    int start_words;
+    int busy_start [3];
+    realtime power_from;
+    realtime power_to;
+
+    watchdog_cycles = 60000;
+    start_run();
+    for (int p = 0; p < 4; p++)
+      enable_source(100 + p, random_range(0, 65535));
+    set_ready(100, 100, 100);
+
+    lowest = 1 << 30;
+    for (int p = 0; p < 4; p++) begin
+      feed(p, FEED_MIX, PICK_CYCLE, '{100 + p});
+      repeat (300) @(posedge core_clk);
+      start_words = words_seen[p];
+      repeat (2000) @(posedge core_clk);
+      words[p] = (words_seen[p] - start_words) / 2;
+      feed_mode[p] = FEED_NONE;
+      note($sformatf("port %0d alone: %0d words per 1000 cycles", p, words[p]));
+      if (words[p] < lowest)
+        lowest = words[p];
+      drain($sformatf("port %0d throughput", p));
+    end
+    $display("FIGURE port_words_per_kcycle %0d", lowest);
+    if (lowest < 990)
+      bench_error($sformatf("lowest port takes %0d words per 1000 cycles, below one word per cycle", lowest));
+
+    // all ports at 400 Gb/s with random fabric ready
+    set_ready(80, 80, 80);
+    for (int p = 0; p < 4; p++) begin
+      mac_rate_milli[p] = 531;
+      feed(p, FEED_MIX, PICK_CYCLE, '{100 + p});
+    end
+    repeat (300) @(posedge core_clk);
+    busy_start = stream_busy;
+    start_words = total_words();
+    power_from = $realtime;
+    repeat (2000) @(posedge core_clk);
+    power_to = $realtime;
+    $display("FIGURE power_from_ns %0d", $rtoi(power_from));
+    $display("FIGURE power_to_ns %0d", $rtoi(power_to));
+    note($sformatf("four ports: %0d words in 2000 cycles; transfers per 1000 cycles ra %0d wh %0d wd %0d",
+                   total_words() - start_words, (stream_busy[0] - busy_start[0]) / 2,
+                   (stream_busy[1] - busy_start[1]) / 2, (stream_busy[2] - busy_start[2]) / 2));
+    stop_feeds();
+    for (int p = 0; p < 4; p++)
+      mac_rate_milli[p] = 1000;
+    set_ready(100, 100, 100);
+    drain("four ports");
+    check_counters();
+    for (int p = 0; p < 4; p++)
+      if (board.counters[p].value[COUNT_LOCAL_DROPS] != 0 || board.counters[p].value[COUNT_WINDOW_REJECTS] != 0)
+        bench_error($sformatf("port %0d dropped frames in the workload", p));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // latency of single frames on an idle block, every ready high
+  task automatic run_latency();
+    int worst;
+    int steady_worst;
+    int stalled_worst;
+    int latency;
+    int port;
+    frame_builder frame;
+    string shape;
+
+    watchdog_cycles = 40000;
+    start_run();
+    for (int p = 0; p < 4; p++)
+      enable_source(200 + p, random_range(0, 65535));
+    set_ready(100, 100, 100);
+
+    worst = 0;
+    steady_worst = 0;
+    stalled_worst = 0;
+    for (int s = 0; s < 48; s++) begin
+      port = s % 4;
+      frame = new(200 + port, node_id, next_sequence[200 + port]++);
+      case (s / 4)
+        0: begin shape = "one read"; frame.add_read(); end
+        1: begin shape = "fetch-and-add"; frame.add_atomic(OP_FETCH_ADD); end
+        2: begin shape = "swap"; frame.add_atomic(OP_SWAP); end
+        3: begin shape = "compare-swap"; frame.add_atomic(OP_COMPARE_SWAP); end
+        4: begin shape = "write of 8 bytes"; frame.add_write(1); end
+        5: begin shape = "write of 64 bytes"; frame.add_write(8); end
+        6: begin shape = "write of 72 bytes"; frame.add_write(9); end
+        7: begin shape = "write of 256 bytes"; frame.add_write(32); end
+        8: begin
+          shape = "three reads, then a 256-byte write";
+          for (int r = 0; r < 3; r++)
+            frame.add_read();
+          frame.add_write(32);
+        end
+        9: begin
+          shape = "writes, then a read";
+          frame.add_write(8);
+          frame.add_write(32);
+          frame.add_read();
+        end
+        10: begin
+          shape = "29 writes of 8 bytes, then a compare-swap";
+          for (int r = 0; r < 29; r++)
+            frame.add_write(1);
+          frame.add_atomic(OP_COMPARE_SWAP);
+        end
+        default: begin
+          shape = "24 atomics, then a 256-byte write";
+          for (int r = 0; r < 24; r++)
+            frame.add_random_atomic();
+          frame.add_write(32);
+        end
+      endcase
+      push_frame(port, frame);
+      drain($sformatf("latency frame %0d", s));
+      if (last_record[port] == null || !last_record[port].last_request_done) begin
+        bench_error($sformatf("latency frame %0d (%s) on port %0d did not complete", s, shape, port));
+        continue;
+      end
+      latency = last_record[port].done_cycle - last_record[port].last_word_cycle + 1;
+      if (last_record[port].word_span > last_record[port].item.words.size()) begin
+        stalled_worst = (latency > stalled_worst) ? latency : stalled_worst;
+        note($sformatf("port %0d, %s: %0d cycles, its %0d words took %0d cycles at the MAC pins", port, shape,
+                       latency, last_record[port].item.words.size(), last_record[port].word_span));
+      end
+      else begin
+        steady_worst = (latency > steady_worst) ? latency : steady_worst;
+        note($sformatf("port %0d, %s: %0d cycles", port, shape, latency));
+      end
+      if (latency > worst)
+        worst = latency;
+      repeat (8) @(posedge core_clk);
+    end
+    note($sformatf("largest latency %0d cycles for frames taken at one word per cycle, %0d for frames whose words were held by credits",
+                   steady_worst, stalled_worst));
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_BOUND)
+      bench_error($sformatf("latency %0d cycles, above the bound of %0d", worst, LATENCY_BOUND));
+    check_counters();
+  endtask
+
+  // one malformed case, with the cause that the local rules must give
+  function automatic frame_builder small_frame(int source, int sequence_number, int requests);
+    frame_builder frame;
+    frame = new(source, node_id, sequence_number);
+    for (int r = 0; r < requests; r++)
+      case (random_range(0, 2))
+        0: frame.add_read();
+        1: frame.add_random_atomic();
+        default: frame.add_write(random_range(1, 12));
+      endcase
+    return frame;
+  endfunction
+
+  // a well-formed frame of 33 words (oversize) or 32 words (the largest legal frame)
+  function automatic frame_builder large_frame(int source, int sequence_number, bit oversize);
+    frame_builder frame;
+    frame = new(source, node_id, sequence_number);
+    for (int r = 0; r < 7; r++)
+      frame.add_write(32);
+    frame.add_write(oversize ? 18 : 15);
+    return frame;
+  endfunction
+
+  localparam int MALFORMED_KINDS = 28;
+
+  function automatic string malformed_case(int kind, int port, ref mac_word_t words[$], output int intended);
+    int source;
+    int sequence_number;
+    int last;
+    int position;
+    frame_builder frame;
+    frame_builder next;
+    string label;
+
+    source = 300 + port;
+    sequence_number = next_sequence[source];
+    intended = CAUSE_NONE;
+    words.delete();
+    case (kind)
+      0: begin
+        label = "status on the eop word";
+        frame = small_frame(source, sequence_number, random_range(2, 6));
+        frame.words(words);
+        words[words.size()-1].word.status = 3'(random_range(1, 7));
+        intended = CAUSE_MAC;
+      end
+      1: begin
+        label = "status on a one-word frame";
+        frame = new(source, node_id, sequence_number);
+        frame.add_read();
+        frame.words(words);
+        words[0].word.status = 3'(random_range(1, 7));
+        intended = CAUSE_MAC;
+      end
+      2: begin
+        label = "status on a word before eop only";
+        frame = new(source, node_id, sequence_number);
+        frame.add_write(20);
+        frame.words(words);
+        words[0].word.status = 3'(random_range(1, 7));
+      end
+      3: begin
+        label = "parity in the first word";
+        frame = small_frame(source, sequence_number, random_range(1, 6));
+        frame.words(words);
+        words[0].parity_flip = 8'(1 << random_range(0, 7));
+        intended = CAUSE_PARITY;
+      end
+      4: begin
+        label = "parity in a middle word";
+        frame = new(source, node_id, sequence_number);
+        frame.add_write(24);
+        frame.add_read();
+        frame.words(words);
+        words[1].parity_flip = 8'(1 << random_range(0, 7));
+        intended = CAUSE_PARITY;
+      end
+      5: begin
+        label = "parity in an unused slot of the last word";
+        frame = new(source, node_id, sequence_number);
+        frame.add_read();
+        frame.words(words);
+        words[0].parity_flip = 8'h80;
+        intended = CAUSE_PARITY;
+      end
+      6: begin
+        label = "status and parity";
+        frame = small_frame(source, sequence_number, 3);
+        frame.words(words);
+        words[0].parity_flip = 8'h01;
+        words[words.size()-1].word.status = 3'd1;
+        intended = CAUSE_MAC;
+      end
+      7: begin
+        label = "mty not a multiple of 8";
+        frame = small_frame(source, sequence_number, random_range(1, 4));
+        frame.words(words);
+        last = words.size() - 1;
+        words[last].word.mty = words[last].word.mty | 6'(random_range(1, 7));
+        intended = CAUSE_FRAMING;
+      end
+      8: begin
+        label = "sop inside a frame";
+        frame = new(source, node_id, sequence_number);
+        frame.add_write(20);
+        frame.add_read();
+        frame.words(words);
+        void'(words.pop_back());
+        next = small_frame(source, sequence_number, 2);
+        next.words(words);
+        intended = CAUSE_FRAMING;
+      end
+      9: begin
+        label = "parity and mty";
+        frame = small_frame(source, sequence_number, 2);
+        frame.words(words);
+        last = words.size() - 1;
+        words[last].word.mty = words[last].word.mty | 6'd4;
+        words[last].parity_flip = 8'h02;
+        intended = CAUSE_PARITY;
+      end
+      10: begin
+        label = "33 words";
+        frame = large_frame(source, sequence_number, 1);
+        frame.words(words);
+        intended = CAUSE_OVERSIZE;
+      end
+      11: begin
+        label = "32 words, the largest legal frame";
+        frame = large_frame(source, sequence_number, 0);
+        frame.words(words);
+      end
+      12: begin
+        label = "33 words cut by a sop";
+        frame = large_frame(source, sequence_number, 1);
+        frame.words(words);
+        last = words.size() - 1;
+        words[last].word.eop = 1'b0;
+        words[last].word.mty = '0;
+        next = small_frame(source, sequence_number, 1);
+        next.words(words);
+        intended = CAUSE_FRAMING;
+      end
+      13: begin
+        label = "wrong destination";
+        frame = new(source, 10'(node_id ^ 10'(random_range(1, 1023))), sequence_number);
+        frame.add_read();
+        frame.add_write(3);
+        frame.words(words);
+        intended = CAUSE_HEADER;
+      end
+      14: begin
+        label = "header reserved bit";
+        frame = small_frame(source, sequence_number, 2);
+        frame.slots[0][random_range(40, 63)] = 1'b1;
+        frame.words(words);
+        intended = CAUSE_HEADER;
+      end
+      15: begin
+        label = "unknown opcode";
+        frame = small_frame(source, sequence_number, random_range(1, 5));
+        position = frame.commands[random_range(0, frame.commands.size() - 1)];
+        case (random_range(0, 5))
+          0: frame.slots[position][3:0] = 4'h0;
+          1: frame.slots[position][3:0] = 4'h5;
+          2: frame.slots[position][3:0] = 4'h7;
+          3: frame.slots[position][3:0] = 4'h9;
+          4: frame.slots[position][3:0] = 4'hC;
+          default: frame.slots[position][3:0] = 4'hF;
+        endcase
+        frame.words(words);
+        intended = CAUSE_REQUEST;
+      end
+      16: begin
+        label = "command reserved bit";
+        frame = small_frame(source, sequence_number, random_range(1, 5));
+        position = frame.commands[random_range(0, frame.commands.size() - 1)];
+        frame.slots[position][random_range(9, 15)] = 1'b1;
+        frame.words(words);
+        intended = CAUSE_REQUEST;
+      end
+      17: begin
+        label = "dlen on a read";
+        frame = new(source, node_id, sequence_number);
+        frame.add_write(2);
+        frame.add_read();
+        frame.slots[frame.commands[1]][8:4] = 5'(random_range(1, 31));
+        frame.words(words);
+        intended = CAUSE_REQUEST;
+      end
+      18: begin
+        label = "dlen on an atomic";
+        frame = new(source, node_id, sequence_number);
+        frame.add_random_atomic();
+        frame.slots[frame.commands[0]][8:4] = 5'(random_range(1, 31));
+        frame.words(words);
+        intended = CAUSE_REQUEST;
+      end
+      19: begin
+        label = "wrong destination and unknown opcode";
+        frame = new(source, 10'(node_id ^ 10'h200), sequence_number);
+        frame.add_read();
+        frame.slots[frame.commands[0]][3:0] = 4'h6;
+        frame.words(words);
+        intended = CAUSE_HEADER;
+      end
+      20: begin
+        label = "last request runs past the end";
+        frame = new(source, node_id, sequence_number);
+        frame.add_read();
+        frame.add_write(random_range(3, 20));
+        for (int k = random_range(1, 3); k > 0; k--)
+          void'(frame.slots.pop_back());
+        frame.words(words);
+        intended = CAUSE_LENGTH;
+      end
+      21: begin
+        label = "header with no request";
+        frame = new(source, node_id, sequence_number);
+        frame.words(words);
+        intended = CAUSE_LENGTH;
+      end
+      22: begin
+        label = "frame ends after a command slot";
+        frame = new(source, node_id, sequence_number);
+        frame.add_read();
+        frame.add_read();
+        void'(frame.slots.pop_back());
+        frame.words(words);
+        intended = CAUSE_LENGTH;
+      end
+      23: begin
+        label = "bad command that also runs past the end";
+        frame = new(source, node_id, sequence_number);
+        frame.add_read();
+        frame.add_atomic(OP_COMPARE_SWAP);
+        frame.slots[frame.commands[1]][12] = 1'b1;
+        void'(frame.slots.pop_back());
+        frame.words(words);
+        intended = CAUSE_REQUEST;
+      end
+      24: begin
+        label = "33 words with a wrong destination";
+        frame = large_frame(source, sequence_number, 1);
+        frame.slots[0][19:10] = ~node_id;
+        frame.words(words);
+        intended = CAUSE_OVERSIZE;
+      end
+      25: begin
+        label = "stray words";
+        for (int k = random_range(1, 3); k > 0; k--) begin
+          words.push_back(stray_word());
+          words[words.size()-1].word.eop = 1'b0;
+        end
+      end
+      26: begin
+        label = "stray word with eop";
+        words.push_back(stray_word());
+        words[0].word.eop = 1'b1;
+      end
+      default: begin
+        label = "status on a 33-word frame";
+        frame = large_frame(source, sequence_number, 1);
+        frame.words(words);
+        words[words.size()-1].word.status = 3'd5;
+        intended = CAUSE_MAC;
+      end
+    endcase
+
+    // a frame that must pass takes its sequence number, a dropped one never does
+    if (intended == CAUSE_NONE && kind != 25 && kind != 26)
+      next_sequence[source]++;
+    if (kind == 8 || kind == 12)
+      next_sequence[source]++;
+    return label;
+  endfunction
+
+  task automatic push_good(int port);
+    int source;
+    source = 300 + port;
+    push_frame(port, small_frame(source, next_sequence[source]++, random_range(1, 5)));
+  endtask
+
+  task automatic run_malformed();
+    mac_word_t words[$];
+    int intended;
+    int port;
+    int drops;
+    int strays;
+    logic [31:0] value;
+    string label;
+
+    watchdog_cycles = 80000;
+    start_run();
+    for (int p = 0; p < 4; p++)
+      enable_source(300 + p, random_range(0, 65535));
+    set_ready(100, 100, 100);
+
+    // each case alone between good frames, with the cause read back
+    for (int kind = 0; kind < MALFORMED_KINDS; kind++) begin
+      port = kind % 4;
+      drops = board.counters[port].value[COUNT_LOCAL_DROPS];
+      strays = board.counters[port].value[COUNT_STRAYS];
+      push_good(port);
+      label = malformed_case(kind, port, words, intended);
+      push_words(port, words);
+      push_good(port);
+      drain(label);
+
+      if (intended != CAUSE_NONE) begin
+        if (board.counters[port].value[COUNT_LOCAL_DROPS] != drops + 1 ||
+            board.counters[port].value[COUNT_LAST_CAUSE] != intended)
+          bench_error($sformatf("bench: reference model disagrees on case '%s' (cause %0d, intended %0d)",
+                                label, board.counters[port].value[COUNT_LAST_CAUSE], intended));
+      end
+      else if (board.counters[port].value[COUNT_LOCAL_DROPS] != drops)
+        bench_error($sformatf("bench: reference model drops case '%s'", label));
+      if ((kind == 25 || kind == 26) && board.counters[port].value[COUNT_STRAYS] == strays)
+        bench_error($sformatf("bench: reference model counts no stray word in case '%s'", label));
+
+      register_read(ADDR_COUNTERS + 16'(16 * port + COUNT_LAST_CAUSE), value);
+      if (value !== board.counters[port].value[COUNT_LAST_CAUSE])
+        bench_error($sformatf("case '%s' on port %0d: PORT%0d_CNT5 reads %0d, expected %0d",
+                              label, port, port, value, board.counters[port].value[COUNT_LAST_CAUSE]));
+      register_read(ADDR_COUNTERS + 16'(16 * port + COUNT_LOCAL_DROPS), value);
+      if (value !== board.counters[port].value[COUNT_LOCAL_DROPS])
+        bench_error($sformatf("case '%s' on port %0d: PORT%0d_CNT1 reads %0d, expected %0d",
+                              label, port, port, value, board.counters[port].value[COUNT_LOCAL_DROPS]));
+      note($sformatf("case '%s' on port %0d: cause %0d", label, port, board.counters[port].value[COUNT_LAST_CAUSE]));
+    end
+
+    // every case back to back on all ports at once
+    for (int round = 0; round < 3; round++)
+      for (int kind = 0; kind < MALFORMED_KINDS; kind++) begin
+        port = random_range(0, 3);
+        label = malformed_case(kind, port, words, intended);
+        push_words(port, words);
+        if (random_chance(50))
+          push_good(port);
+      end
+    for (int p = 0; p < 4; p++)
+      push_good(p);
+    drain("malformed mix", 40000);
+    check_counters();
+  endtask
+
+  // one frame with a single read from a given source and sequence number
+  function automatic frame_builder read_frame(int source, int sequence_number);
+    frame_builder frame;
+    frame = new(source, node_id, sequence_number);
+    frame.add_read();
+    return frame;
+  endfunction
+
+  // source window with duplicates, window edges, disabled entries, striping and wrap-around
+  task automatic run_window();
+    int source;
+    int base;
+    int distance;
+    int sequence_number;
+    int accepted [$];
+    int sources [$];
+    int group;
+    frame_builder frame;
+    window_table predictor = new;
+    int wrap_order [16] = '{65533, 65531, 65530, 65532, 1, 65535, 65534, 0, 2, 3, 5, 4, 65535, 6, 21, 20};
+
+    watchdog_cycles = 80000;
+    start_run();
+    set_ready(100, 100, 100);
+
+    // every distance class on one source of each pair and half, with duplicates and the map run
+    sources = '{404, 405, 406, 407};
+    foreach (sources[k]) begin
+      enable_source(sources[k], 10 + 1000 * k);
+      predictor.write(sources[k], window.read(sources[k]));
+    end
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int f = 0; f < 30; f++)
+        foreach (sources[k]) begin
+          source = sources[k];
+          base = predictor.read(source)[15:0];
+          case (random_range(0, 9))
+            0, 1: distance = 0;
+            2, 3: distance = random_range(1, 6);
+            4, 5: distance = random_range(7, 15);
+            6: distance = 15;
+            7: distance = 16 + random_range(0, 2);
+            8: distance = (random_chance(50)) ? 65535 : 32768;
+            default: distance = (accepted.size() > 0) ? accepted[random_range(0, accepted.size() - 1)] - base : 0;
+          endcase
+          sequence_number = (base + distance) & 16'hFFFF;
+          void'(predictor.check(source, 16'(sequence_number)));
+          accepted.push_back(sequence_number);
+          push_frame(k, read_frame(source, sequence_number));
+        end
+      drain($sformatf("every distance, batch %0d", batch));
+      foreach (sources[k])
+        check_window(sources[k]);
+    end
+    source = 404;
+
+    // a frame dropped by a local rule never uses up its sequence number
+    base = window.read(source)[15:0];
+    frame = read_frame(source, base);
+    frame.slots[0][45] = 1'b1;
+    push_frame(0, frame);
+    push_frame(0, read_frame(source, base));
+    drain("dropped frame keeps its number");
+    check_window(source);
+
+    // a disabled entry records the first rejected number
+    source = 401;
+    push_frame(1, read_frame(source, 500));
+    push_frame(1, read_frame(source, 501));
+    push_frame(1, read_frame(source, 7));
+    drain("never-enabled source");
+    check_window(source);
+    enable_source(source, 502);
+    for (int s = 502; s < 506; s++)
+      push_frame(1, read_frame(source, s));
+    drain("source enabled");
+    check_window(source);
+    write_window(source, window_value(0, 16'h1234, 15'h0));
+    push_frame(1, read_frame(source, 600));
+    push_frame(1, read_frame(source, 601));
+    drain("source disabled");
+    check_window(source);
+    write_window(source, {15'h0, 1'b1, 16'h0777});
+    push_frame(1, read_frame(source, 602));
+    drain("disabled with seen already set");
+    check_window(source);
+
+    // sequence wrap-around at 2^16, in and out of order
+    source = 402;
+    enable_source(source, 65530);
+    foreach (wrap_order[k])
+      push_frame(2, read_frame(source, wrap_order[k]));
+    drain("wrap-around");
+    check_window(source);
+
+    // one source striped over four ports, with duplicates across ports
+    source = 403;
+    base = random_range(0, 65535);
+    enable_source(source, base);
+    for (int k = 0; k < 24; k++)
+      for (int p = 0; p < 4; p++) begin
+        push_frame(p, read_frame(source, base + 4 * k + p));
+        if (k % 6 == 3 && p == 0) begin
+          group = next_group++;
+          one_of_group[{6'h0, 10'(source), 16'(base + 4 * k)}] = group;
+          push_frame(2, read_frame(source, base + 4 * k));
+        end
+      end
+    drain("striped source");
+    check_window(source);
+
+    // many sources, more rows than a pair caches, each source on one port
+    sources.delete();
+    for (int r = 0; r < 12; r++)
+      for (int h = 0; h < 4; h++)
+        sources.push_back(4 * (r * 7 + 30) + h);
+    foreach (sources[s])
+      enable_source(sources[s], random_range(0, 65535));
+    for (int f = 0; f < 400; f++) begin
+      source = sources[random_range(0, sources.size() - 1)];
+      base = next_sequence[source];
+      sequence_number = random_chance(80) ? base : base + random_range(-2, 17);
+      if (sequence_number == base)
+        next_sequence[source]++;
+      push_frame(source % 4, read_frame(source, sequence_number & 16'hFFFF));
+    end
+    drain("many sources", 40000);
+    foreach (sources[s])
+      check_window(sources[s]);
+    check_counters();
+  endtask
+
+  // window rate of 64-byte frames against the one check per cycle of each pair
+  task automatic measure_words(int cycles, output int counts [4]);
+    int start [4];
+    for (int p = 0; p < 4; p++)
+      start[p] = words_seen[p];
+    repeat (cycles) @(posedge core_clk);
+    for (int p = 0; p < 4; p++)
+      counts[p] = words_seen[p] - start[p];
+  endtask
+
+  task automatic run_window_rate();
+    int counts [4];
+    int sources [$];
+    int total;
+    int per_port [4][$];
+
+    watchdog_cycles = 60000;
+    start_run();
+    set_ready(100, 100, 100);
+
+    // one source striped over four ports, one frame per cycle through its pair
+    enable_source(404, 0);
+    stripe_base = 0;
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_SMALL, PICK_STRIPE, '{404});
+    repeat (60) @(posedge core_clk);
+    measure_words(400, counts);
+    stop_feeds();
+    total = counts[0] + counts[1] + counts[2] + counts[3];
+    note($sformatf("one source on four ports: %0d frames in 400 cycles (%0d %0d %0d %0d)",
+                   total, counts[0], counts[1], counts[2], counts[3]));
+    if (total < 380)
+      bench_error($sformatf("one source on four ports: %0d checks in 400 cycles, below one per cycle", total));
+    drain("striped source");
+
+    // random sources on one port at one word per cycle
+    sources.delete();
+    for (int k = 0; k < 64; k++) begin
+      sources.push_back(random_range(0, 1023));
+      if (window.read(sources[k])[31] == 0)
+        enable_source(sources[k], random_range(0, 65535));
+    end
+    feed(1, FEED_SMALL, PICK_RANDOM, sources);
+    repeat (60) @(posedge core_clk);
+    measure_words(400, counts);
+    stop_feeds();
+    note($sformatf("random sources on port 1: %0d words in 400 cycles", counts[1]));
+    if (counts[1] < 395)
+      bench_error($sformatf("random sources on port 1: %0d words in 400 cycles, below one per cycle", counts[1]));
+    drain("random sources, one port");
+
+    // sources 0, 4, 8 to 60 cycled from one port, so every check misses a pair cache of 8 rows
+    sources.delete();
+    for (int k = 0; k < 16; k++) begin
+      sources.push_back(4 * k);
+      enable_source(4 * k, random_range(0, 65535));
+    end
+    feed(2, FEED_SMALL, PICK_CYCLE, sources);
+    repeat (60) @(posedge core_clk);
+    measure_words(400, counts);
+    stop_feeds();
+    note($sformatf("sources 0 to 60 cycled on port 2: %0d words in 400 cycles", counts[2]));
+    if (counts[2] < 395)
+      bench_error($sformatf("cycled sources on port 2: %0d words in 400 cycles, below one per cycle", counts[2]));
+    drain("cycled sources");
+
+    // random sources owned by each of the four ports, against two checks per cycle
+    for (int p = 0; p < 4; p++) begin
+      per_port[p].delete();
+      for (int k = 0; k < 16; k++) begin
+        per_port[p].push_back(16 * random_range(0, 63) + 4 * p + random_range(0, 3));
+        if (window.read(per_port[p][k])[31] == 0)
+          enable_source(per_port[p][k], random_range(0, 65535));
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_SMALL, PICK_RANDOM, per_port[p]);
+    repeat (60) @(posedge core_clk);
+    measure_words(300, counts);
+    stop_feeds();
+    total = counts[0] + counts[1] + counts[2] + counts[3];
+    note($sformatf("random sources on four ports: %0d frames in 300 cycles (%0d %0d %0d %0d)",
+                   total, counts[0], counts[1], counts[2], counts[3]));
+    if (total < 450)
+      bench_error($sformatf("random sources on four ports: %0d checks in 300 cycles, below 1.5 per cycle", total));
+    drain("random sources, four ports", 40000);
+    check_counters();
+  endtask
+
+  // core reset alone, in traffic and in a burst, with the entries disabled afterwards
+  task automatic reinitialise(int sources [$]);
+    wait_table_ready();
+    write_node_id(configured_node_id);
+    foreach (sources[s])
+      enable_source(sources[s], next_sequence[sources[s]]);
+  endtask
+
+  task automatic reset_in_traffic(int cycles);
+    int ends;
+    ends = core_reset_ends;
+    @(negedge core_clk);
+    stop_feeds();
+    for (int p = 0; p < 4; p++)
+      mac_queue[p].delete();
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core_reset_end(ends);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    int resets;
+    int ends;
+    int own [$];
+    int crowd [$];
+
+    watchdog_cycles = 120000;
+    start_run();
+    own = '{500, 501, 502, 503};
+    foreach (own[p])
+      enable_source(own[p], random_range(0, 65535));
+    set_ready(100, 100, 100);
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < 4; f++)
+        push_frame(p, small_frame(own[p], next_sequence[own[p]]++, random_range(1, 4)));
+    drain("before the reset");
+    check_counters();
+
+    // alone, with an access in the first cycle after it ends
+    resets = core_resets;
+    ends = core_reset_ends;
+    fork
+      core_reset_pulse(2);
+      begin
+        wait_core_reset_end(ends);
+        register_access(0, ADDR_ID, 0, value, error_flag, completed);
+        if (completed && !error_flag && value !== BLOCK_ID)
+          bench_error($sformatf("ID read in the first cycle after a core reset returns %h", value));
+        if (error_flag)
+          note("ID read in the first cycle after the core reset ends with reg_err");
+        else
+          note("ID read in the first cycle after the core reset completes");
+      end
+    join
+    if (core_resets != resets + 1)
+      bench_error("a two-cycle core reset pulse was not seen");
+
+    // every entry comes up disabled and rejects until software writes it
+    wait_table_ready();
+    register_check(ADDR_NODE_ID, 32'h0, "NODE_ID after a core reset");
+    foreach (own[p])
+      check_window(own[p]);
+    write_node_id(configured_node_id);
+    push_frame(0, read_frame(500, 77));
+    push_frame(0, read_frame(500, 78));
+    drain("frames before the entry is written");
+    check_window(500);
+    enable_source(500, 79);
+    push_frame(0, read_frame(500, 79));
+    push_frame(0, read_frame(500, 3));
+    push_frame(0, read_frame(500, 80));
+    drain("frames after the entry is written");
+    check_window(500);
+    next_sequence[500] = 81;
+    for (int p = 1; p < 4; p++)
+      enable_source(own[p], next_sequence[own[p]]);
+    check_counters();
+
+    // in the middle of traffic, then with every output stalled, then with checks queued at one pair
+    crowd = '{520, 522, 524, 526};
+    foreach (crowd[p])
+      enable_source(crowd[p], random_range(0, 65535));
+    for (int round = 0; round < 3; round++) begin
+      set_ready(60, 60, 60);
+      for (int p = 0; p < 4; p++)
+        if (round == 2)
+          feed(p, FEED_SMALL, PICK_CYCLE, '{crowd[p]});
+        else
+          feed(p, FEED_MIX, PICK_CYCLE, '{own[p]});
+      repeat (random_range(200, 600)) @(posedge core_clk);
+      if (round == 1) begin
+        set_ready(0, 0, 0);
+        repeat (100) @(posedge core_clk);
+      end
+      note("core reset in traffic");
+      reset_in_traffic(random_range(2, 8));
+      set_ready(100, 100, 100);
+
+      // no check from before the reset may reach the new table
+      wait_table_ready();
+      foreach (crowd[p])
+        check_window(crowd[p]);
+      reinitialise(own);
+      foreach (crowd[p])
+        enable_source(crowd[p], next_sequence[crowd[p]]);
+      for (int p = 0; p < 4; p++)
+        feed(p, FEED_MIXED_SHORT, PICK_CYCLE, '{own[p]});
+      repeat (400) @(posedge core_clk);
+      stop_feeds();
+      drain("traffic after the reset");
+      check_counters();
+    end
+
+    // in the middle of a burst on fab_wd
+    for (int round = 0; round < 2; round++) begin
+      set_ready(100, 100, 100);
+      feed(1, FEED_LONG_WRITES, PICK_CYCLE, '{own[1]});
+      feed(3, FEED_LONG_WRITES, PICK_CYCLE, '{own[3]});
+      burst_started = 0;
+      while (!burst_started)
+        @(posedge core_clk);
+      ready_percent[2] = 0;
+      note("core reset in a burst");
+      reset_in_traffic(3);
+      set_ready(100, 100, 100);
+      reinitialise(own);
+      feed(1, FEED_LONG_WRITES, PICK_CYCLE, '{own[1]});
+      feed(3, FEED_LONG_WRITES, PICK_CYCLE, '{own[3]});
+      set_ready(100, 100, 50);
+      repeat (500) @(posedge core_clk);
+      stop_feeds();
+      set_ready(100, 100, 100);
+      drain("writes after the reset");
+      check_counters();
+    end
+
+    // an access that overlaps a core reset ends with reg_err and changes nothing
+    ends = core_reset_ends;
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (40) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge core_clk);
+        register_access(1, ADDR_NODE_ID, {22'h0, ~node_id}, value, error_flag, completed);
+        if (completed && !error_flag)
+          bench_error("NODE_ID write during a core reset completed without reg_err");
+      end
+    join
+    wait_core_reset_end(ends);
+    wait_table_ready();
+    register_check(ADDR_NODE_ID, 32'h0, "NODE_ID after a write that overlapped a core reset");
+
+    // a request already waiting when a two-cycle reset pulse arrives
+    fork
+      register_access(0, ADDR_WINDOW + 16'(own[2]), 0, value, error_flag, completed);
+      begin
+        @(posedge reg_req);
+        core_reset_pulse(2);
+      end
+    join
+    if (completed && !error_flag)
+      bench_error("WINDOW read that overlapped a two-cycle core reset completed without reg_err");
+    wait_table_ready();
+    register_check(ADDR_ID, BLOCK_ID, "ID after the overlapped access");
+    note($sformatf("%0d core resets, %0d words of cut frames dropped by the MAC", core_resets, mac_reset_drops));
+    reinitialise(own);
+    for (int p = 0; p < 4; p++)
+      push_frame(p, small_frame(own[p], next_sequence[own[p]]++, 3));
+    drain("after the overlapped access");
+    check_counters();
+  endtask
+
+  // management reset alone, in an access and with the request held, while the core runs traffic
+  task automatic cut_access(bit write, logic [15:0] address, logic [31:0] data, int offset, int cycles);
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    int ends;
+    ends = mgmt_reset_ends;
+    fork
+      register_access(write, address, data, value, error_flag, completed);
+      begin
+        repeat (offset) @(posedge mgmt_clk);
+        @(negedge mgmt_clk);
+        register_abort = 1;
+        mgmt_rst_n = 1'b0;
+        repeat (cycles) @(negedge mgmt_clk);
+        mgmt_rst_n = 1'b1;
+      end
+    join
+    register_abort = 0;
+    wait_mgmt_reset_end(ends);
+  endtask
+
+  task automatic run_mgmt_reset();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int waited;
+    int ends;
+
+    watchdog_cycles = 120000;
+    start_run();
+    for (int p = 0; p < 4; p++)
+      enable_source(600 + p, random_range(0, 65535));
+    set_ready(90, 90, 90);
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_MIXED_SHORT, PICK_CYCLE, '{600 + p});
+
+    // alone, then an access in its first cycle after
+    ends = mgmt_reset_ends;
+    mgmt_reset_pulse(3);
+    wait_mgmt_reset_end(ends);
+    register_check(ADDR_NODE_ID, {22'h0, node_id}, "NODE_ID right after a management reset");
+
+    // a read cut at each point of the handshake, whose result the next read must not take
+    for (int offset = 1; offset <= 8; offset++) begin
+      write_window(610, window_value(1, 16'(random_range(0, 65535)), 15'(random_range(0, 32767))));
+      cut_access(0, ADDR_WINDOW + 16'd610, 0, offset, random_range(2, 4));
+      register_check(ADDR_NODE_ID, {22'h0, node_id}, $sformatf("NODE_ID after a read cut at mgmt cycle %0d", offset));
+      check_window(610);
+    end
+
+    // a write cut at each point lands whole or not at all
+    for (int offset = 1; offset <= 6; offset++) begin
+      old_value = window.read(611);
+      new_value = window_value(1, 16'(random_range(0, 65535)), 15'(random_range(0, 32767)));
+      cut_access(1, ADDR_WINDOW + 16'd611, new_value, offset, 2);
+      register_read(ADDR_WINDOW + 16'd611, value);
+      if (value !== old_value && value !== new_value)
+        bench_error($sformatf("WINDOW[611] reads %h after a cut write, neither old %h nor new %h",
+                              value, old_value, new_value));
+      window.write(611, value);
+
+      old_value = mac_cfg_expected(8'h05);
+      new_value = 32'(random64());
+      cut_access(1, ADDR_MAC_CFG + 16'h05, new_value, offset, 2);
+      register_read(ADDR_MAC_CFG + 16'h05, value);
+      if (value !== old_value && value !== new_value)
+        bench_error($sformatf("MAC_CFG[5] reads %h after a cut write, neither old %h nor new %h",
+                              value, old_value, new_value));
+    end
+
+    // a request held high through a management reset is served after it
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    ends = mgmt_reset_ends;
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (3) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    wait_mgmt_reset_end(ends);
+    waited = 0;
+    do begin
+      @(negedge mgmt_clk);
+      waited++;
+    end while (!reg_ack && waited < REGISTER_TIMEOUT);
+    if (!reg_ack)
+      bench_error("request held through a management reset was never acknowledged");
+    else if (reg_err || reg_rdata !== BLOCK_ID)
+      bench_error($sformatf("request held through a management reset returns %h, reg_err %0d", reg_rdata, reg_err));
+    reg_req = 1'b0;
+    do
+      @(negedge mgmt_clk);
+    while (reg_ack);
+
+    stop_feeds();
+    set_ready(100, 100, 100);
+    drain("traffic through management resets", 40000);
+    check_counters();
+  endtask
+
+  // every register, reg_err, accesses during the sweep and accesses racing checks
+  function automatic logic [31:0] expected_read(logic [15:0] address);
+    if (address == ADDR_ID)
+      return BLOCK_ID;
+    if (address == ADDR_NODE_ID)
+      return {22'h0, node_id};
+    if (address == ADDR_STATUS)
+      return 32'h1;
+    if (address[15:8] == ADDR_COUNTERS[15:8])
+      return board.counters[address[5:4]].value[address[3:0]];
+    if (address[15:8] == ADDR_MAC_CFG[15:8])
+      return mac_cfg_expected(address[7:0]);
+    return window.read(int'(address[9:0]));
+  endfunction
+
+  function automatic logic [31:0] random_entry();
+    if (random_chance(60))
+      return window_value(1, 16'(random64()), 15'(random64()));
+    return {15'h0, 1'(random64()), 16'(random64())};
+  endfunction
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] entry;
+    logic [15:0] address;
+    bit found;
+    int ends;
+    int sources [$];
+    int order [$];
+    int source;
+    int first_rejected;
+    int accepted_count;
+    logic [15:0] sweep [$];
+    bit writable;
+    mac_word_t words[$];
+    int intended;
+    string label;
+
+    watchdog_cycles = 120000;
+
+    // accesses while the table is still being swept
+    ends = core_reset_ends;
+    core_rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    repeat (4) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core_reset_end(ends);
+    repeat (60) @(posedge core_clk);
+    register_read(ADDR_STATUS, value);
+    if (value[0] && cycle - core_reset_end_cycle < 256)
+      bench_error($sformatf("STATUS shows the table initialised %0d cycles after the reset",
+                            cycle - core_reset_end_cycle));
+    note($sformatf("STATUS %h at %0d cycles after the reset", value, cycle - core_reset_end_cycle));
+    configured_node_id = 10'(random_range(1, 1023));
+    write_node_id(configured_node_id);
+    entry = window_value(1, 16'h1111, 15'h0005);
+    write_window(700, entry);
+    if (cycle - core_reset_end_cycle < 256)
+      bench_error($sformatf("WINDOW write acknowledged %0d cycles after the reset, inside the sweep",
+                            cycle - core_reset_end_cycle));
+    check_window(700);
+    check_window(701);
+    wait_table_ready();
+    set_ready(100, 100, 100);
+
+    // read-only registers
+    register_check(ADDR_ID, BLOCK_ID, "ID");
+    register_expect_error(1, ADDR_ID, 32'hFFFF_FFFF);
+    register_check(ADDR_ID, BLOCK_ID, "ID after a write");
+    register_check(ADDR_STATUS, 32'h1, "STATUS");
+    register_expect_error(1, ADDR_STATUS, 32'h0);
+    register_check(ADDR_STATUS, 32'h1, "STATUS after a write");
+
+    // NODE_ID holds ten bits
+    for (int k = 0; k < 4; k++) begin
+      value = 32'(random64());
+      register_write(ADDR_NODE_ID, value);
+      register_check(ADDR_NODE_ID, {22'h0, value[9:0]}, "NODE_ID");
+    end
+    write_node_id(configured_node_id);
+
+    // counters after good, dropped, rejected and stray traffic
+    for (int p = 0; p < 4; p++)
+      enable_source(300 + p, random_range(0, 65535));
+    for (int k = 0; k < 40; k++) begin
+      label = malformed_case(random_range(0, MALFORMED_KINDS - 1), k % 4, words, intended);
+      push_words(k % 4, words);
+      push_good(k % 4);
+    end
+    for (int p = 0; p < 4; p++)
+      push_frame(p, read_frame(300 + p, next_sequence[300 + p] + 40));
+    drain("counter traffic");
+    check_counters();
+    for (int p = 0; p < 4; p++)
+      register_expect_error(1, ADDR_COUNTERS + 16'(16 * p + random_range(0, COUNTERS - 1)), 32'h0);
+    check_counters();
+
+    // boundaries of every region and random addresses, decided by the register map
+    sweep = '{16'h0000, 16'h0002, 16'h0003, 16'h00FF, 16'h0100, 16'h0105, 16'h0106, 16'h010F, 16'h0110,
+              16'h0135, 16'h0136, 16'h013F, 16'h0140, 16'h01FF, 16'h0200, 16'h02FF, 16'h0300, 16'h0FFF,
+              16'h1000, 16'h13FF, 16'h1400, 16'h2000, 16'h8000, 16'hFFFF};
+    for (int k = 0; k < 24; k++)
+      sweep.push_back(16'(random64()));
+    foreach (sweep[k]) begin
+      address = sweep[k];
+      if (register_exists(address, writable)) begin
+        register_check(address, expected_read(address), "sweep");
+        if (!writable) begin
+          register_expect_error(1, address, 32'(random64()));
+          register_check(address, expected_read(address), "sweep after a write to a read-only register");
+        end
+      end
+      else begin
+        register_expect_error(0, address, 32'h0);
+        register_expect_error(1, address, 32'(random64()));
+      end
+    end
+    register_check(ADDR_NODE_ID, {22'h0, node_id}, "NODE_ID after writes to unknown addresses");
+
+    // MAC configuration through to the MAC
+    for (int a = 0; a < MAC_CFG_REGISTERS; a++) begin
+      value = 32'(random64());
+      register_write(ADDR_MAC_CFG + 16'(a), value);
+    end
+    for (int a = 0; a < MAC_CFG_REGISTERS; a++)
+      register_check(ADDR_MAC_CFG + 16'(a), mac_cfg_expected(8'(a)), $sformatf("MAC_CFG[%0d]", a));
+    register_check(ADDR_MAC_CFG + 16'hFF, MAC_CFG_ID, "MAC_CFG[255]");
+    register_write(ADDR_MAC_CFG + 16'hFF, 32'h0);
+    register_check(ADDR_MAC_CFG + 16'hFF, MAC_CFG_ID, "MAC_CFG[255] after a write");
+    register_check(ADDR_MAC_CFG + 16'h80, 32'h0, "MAC_CFG[128]");
+
+    // window entries over every bank, with more rows than a pair caches
+    sources.delete();
+    for (int r = 0; r < 12; r++)
+      for (int h = 0; h < 4; h++)
+        sources.push_back(4 * (r * 19 + 40) + h);
+    for (int k = 0; k < 16; k++)
+      sources.push_back(random_range(0, 1023));
+    sources.push_back(0);
+    sources.push_back(1023);
+    for (int round = 0; round < 2; round++) begin
+      foreach (sources[s])
+        write_window(sources[s], random_entry());
+      order = sources;
+      order.shuffle();
+      foreach (order[s])
+        check_window(order[s]);
+    end
+
+    // a read racing checks of the same entry returns a state some check left
+    source = 720;
+    enable_source(source, random_range(0, 65535));
+    history_source = source;
+    history.delete();
+    history.push_back(window.read(source));
+    feed(0, FEED_SMALL, PICK_CYCLE, '{source});
+    repeat (30) @(posedge core_clk);
+    for (int k = 0; k < 24; k++) begin
+      register_read(ADDR_WINDOW + 16'(source), value);
+      found = 0;
+      foreach (history[h])
+        if (history[h] === value)
+          found = 1;
+      if (!found)
+        bench_error($sformatf("WINDOW[%0d] read during checks returns %h, which no check left", source, value));
+    end
+    stop_feeds();
+    drain("read race");
+    history_source = -1;
+    check_window(source);
+
+    // a write racing checks, whose later checks see the new entry
+    source = 721;
+    enable_source(source, random_range(0, 65535));
+    prefix_group = next_group++;
+    prefix_source = source;
+    prefix_records.delete();
+    feed(1, FEED_SMALL, PICK_CYCLE, '{source});
+    repeat (150) @(posedge core_clk);
+    register_write(ADDR_WINDOW + 16'(source), {15'h0, 1'b0, 16'h4321});
+    repeat (100) @(posedge core_clk);
+    stop_feeds();
+    drain("write race");
+    first_rejected = -1;
+    accepted_count = 0;
+    foreach (prefix_records[k]) begin
+      if (prefix_records[k].state == FRAME_REJECTED && first_rejected < 0)
+        first_rejected = int'(prefix_records[k].item.sequence_number);
+      if (prefix_records[k].state == FRAME_ACCEPTED)
+        accepted_count++;
+    end
+    note($sformatf("write race: %0d of %0d frames accepted before the write", accepted_count, prefix_records.size()));
+    if (first_rejected >= 0)
+      window.write(source, {15'h0, 1'b1, 16'(first_rejected)});
+    else
+      window.write(source, {15'h0, 1'b0, 16'h4321});
+    prefix_group = -1;
+    prefix_source = -1;
+    check_window(source);
+    check_counters();
+  endtask
+
+  // random ready, long stalls, and writes of every length from every port
+  task automatic run_backpressure();
+    int busy_start [3];
+    watchdog_cycles = 120000;
+    start_run();
+    for (int p = 0; p < 4; p++)
+      enable_source(800 + p, random_range(0, 65535));
+    feed(0, FEED_MIXED_SHORT, PICK_CYCLE, '{800});
+    feed(1, FEED_LONG_WRITES, PICK_CYCLE, '{801});
+    feed(2, FEED_MIXED_SHORT, PICK_CYCLE, '{802});
+    feed(3, FEED_MIX, PICK_CYCLE, '{803});
+    busy_start = stream_busy;
+
+    set_ready(50, 50, 50);
+    repeat (1500) @(posedge core_clk);
+    note("ready: reads always, headers 30%, data 20%");
+    set_ready(100, 30, 20);
+    repeat (1000) @(posedge core_clk);
+    note("ready low on every stream");
+    set_ready(0, 0, 0);
+    repeat (300) @(posedge core_clk);
+    note("ready 10%");
+    set_ready(10, 10, 10);
+    repeat (800) @(posedge core_clk);
+    set_ready(90, 60, 40);
+    repeat (800) @(posedge core_clk);
+    note("dense short writes and atomics on every port");
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_DENSE, PICK_CYCLE, '{800 + p});
+    set_ready(100, 100, 100);
+    repeat (400) @(posedge core_clk);
+    set_ready(70, 50, 50);
+    repeat (600) @(posedge core_clk);
+    stop_feeds();
+    set_ready(100, 100, 100);
+    drain("backpressure", 60000);
+    note($sformatf("transfers: ra %0d, wh %0d, wd %0d", stream_busy[0] - busy_start[0],
+                   stream_busy[1] - busy_start[1], stream_busy[2] - busy_start[2]));
+    check_counters();
+  endtask
+
+  // rejected and dropped frames among good ones under backpressure, with register reads
+  task automatic run_mixed();
+    int own [$];
+    logic [31:0] value;
+    watchdog_cycles = 120000;
+    start_run();
+    own = '{300, 301, 302, 303};
+    foreach (own[p]) begin
+      enable_source(own[p], random_range(0, 65535));
+      feed(p, FEED_HOSTILE, PICK_CYCLE, '{own[p]});
+    end
+
+    fork
+      begin
+        set_ready(60, 60, 60);
+        repeat (1200) @(posedge core_clk);
+        set_ready(20, 40, 10);
+        repeat (800) @(posedge core_clk);
+        set_ready(0, 0, 0);
+        repeat (250) @(posedge core_clk);
+        set_ready(100, 100, 100);
+        repeat (800) @(posedge core_clk);
+        stop_feeds();
+      end
+      begin
+        // register reads that meet checks in the window pipeline
+        for (int k = 0; k < 30; k++) begin
+          register_check(ADDR_ID, BLOCK_ID, "ID during traffic");
+          register_check(ADDR_WINDOW + 16'(random_range(900, 1023)), 32'h0, "unused WINDOW entry during traffic");
+          register_read(ADDR_WINDOW + 16'(own[random_range(0, 3)]), value);
+          if (!value[31])
+            bench_error($sformatf("WINDOW entry of a source in use reads %h, disabled", value));
+        end
+      end
+    join
+    set_ready(100, 100, 100);
+    drain("mixed traffic", 60000);
+    foreach (own[p])
+      check_window(own[p]);
+    check_counters();
+  endtask
+
+  // a frame held at the window while the next frame of its port is decided
+  function automatic frame_builder order_frame(int source, int sequence_number);
+    return random_chance(50) ? read_frame(source, sequence_number) : small_frame(source, sequence_number, random_range(1, 3));
+  endfunction
+
+  task automatic run_frame_order();
+    int contenders [4][$];
+    frame_builder frame;
+    mac_word_t words[$];
+
+    watchdog_cycles = 100000;
+    start_run();
+    set_ready(100, 100, 100);
+
+    // every port keeps pair 0 busy with sources of its own while another port is tested
+    for (int p = 0; p < 4; p++) begin
+      contenders[p] = '{896 + 8 * p, 898 + 8 * p};
+      foreach (contenders[p][k])
+        enable_source(contenders[p][k], random_range(0, 65535));
+    end
+    enable_source(940, random_range(0, 65535));
+    enable_source(942, random_range(0, 65535));
+    enable_source(944, random_range(0, 65535));
+
+    for (int victim = 0; victim < 4; victim++) begin
+      for (int p = 0; p < 4; p++)
+        if (p != victim)
+          feed(p, FEED_SMALL, PICK_CYCLE, contenders[p]);
+      repeat (50) @(posedge core_clk);
+
+      for (int round = 0; round < 16; round++) begin
+        // first frame, checked at the window in order, behind the base, as a duplicate in the map,
+        // beyond the window, from a disabled source, or a long frame dropped by a local rule
+        case (random_range(0, 5))
+          0: frame = order_frame(940, next_sequence[940]++);
+          1: frame = order_frame(940, next_sequence[940] - 1);
+          2: begin
+            push_frame(victim, order_frame(940, next_sequence[940] + 2));
+            frame = order_frame(940, next_sequence[940] + 2);
+          end
+          3: frame = order_frame(940, next_sequence[940] + 20);
+          4: frame = order_frame(950, random_range(0, 65535));
+          default: begin
+            frame = new(940, node_id, next_sequence[940]);
+            for (int r = 0; r < 24; r++)
+              frame.add_write(1);
+            frame.slots[0][19:10] = ~node_id;
+          end
+        endcase
+        push_frame(victim, frame);
+
+        // second frame, decided at once or checked behind the first
+        frame = order_frame(942, next_sequence[942]);
+        words.delete();
+        case (random_range(0, 4))
+          0: begin
+            frame.words(words);
+            words[words.size()-1].word.status = 3'(random_range(1, 7));
+          end
+          1: begin
+            frame.words(words);
+            words[0].parity_flip = 8'h04;
+          end
+          2: begin
+            frame.slots[0][19:10] = ~node_id;
+            frame.words(words);
+          end
+          3: begin
+            next_sequence[942]++;
+            frame.words(words);
+          end
+          default: begin
+            frame = order_frame(940, next_sequence[940]++);
+            frame.words(words);
+          end
+        endcase
+        push_words(victim, words);
+
+        push_frame(victim, order_frame(944, next_sequence[944]++));
+        repeat (random_range(0, 12)) @(posedge core_clk);
+      end
+      repeat (100) @(posedge core_clk);
+      stop_feeds();
+      drain($sformatf("frame order on port %0d", victim), 40000);
+    end
+    check_counters();
+  endtask
+
+  // run selection
+  initial begin
+    $timeformat(-9, 2, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    trace_registers = $test$plusargs("trace_registers");
+    trace_frames = $test$plusargs("trace_frames");
+    trace_fabric = $test$plusargs("trace_fabric");
+    note($sformatf("seed %0d, core_clk %0.3f ns, mgmt_clk %0.3f ns", seed, core_period_ns, mgmt_period_ns));
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "malformed": run_malformed();
+      "window": run_window();
+      "window_rate": run_window_rate();
+      "core_reset": run_core_reset();
+      "mgmt_reset": run_mgmt_reset();
+      "registers": run_registers();
+      "backpressure": run_backpressure();
+      "frame_order": run_frame_order();
+      "mixed": run_mixed();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    note($sformatf("%0d cycles, %0d words, %0d register accesses of which %0d ended with reg_err",
+                   cycle, total_words(), register_accesses, register_errors_seen));
+    if (bench_errors == 0 && mac_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
