@@ -2,9 +2,9 @@ include = "signoff/txd_port.limits.toml"
 design = "designs/txd_port.json"
 
 [files]
-synth = "build/txd_port/synth.v"
-def = "build/txd_port/final.def"
-gds = "build/txd_port/final.gds"
+synth = "build/txd_port/1_synth.v"
+def = "build/txd_port/6_final.def"
+gds = "build/txd_port/6_final.gds"
 
 [[mode]]
 name = "func"

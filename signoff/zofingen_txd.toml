@@ -2,9 +2,9 @@ include = "signoff/zofingen_txd.limits.toml"
 design = "designs/zofingen_txd.json"
 
 [files]
-synth = "build/zofingen_txd/synth.v"
-def = "build/zofingen_txd/final.def"
-gds = "build/zofingen_txd/final.gds"
+synth = "build/zofingen_txd/1_synth.v"
+def = "build/zofingen_txd/6_final.def"
+gds = "build/zofingen_txd/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +30,9 @@ model = ["model/txd_ref_pkg.sv", "tb/txd_tb_pkg.sv", "tb/rx_mac_quad_model.sv"]
 
 [[macro]]
 name = "txd_port"
-lef = "build/txd_port/txd_port.lef"
-gds = "build/txd_port/final.gds"
-lib = { slow = "build/txd_port/txd_port_ss.lib", typical = "build/txd_port/txd_port_tt.lib", fast = "build/txd_port/txd_port_ff.lib" }
+lef = "build/txd_port/views/txd_port.lef"
+gds = "build/txd_port/6_final.gds"
+lib = { slow = "build/txd_port/views/txd_port_ss.lib", typical = "build/txd_port/views/txd_port_tt.lib", fast = "build/txd_port/views/txd_port_ff.lib" }
 
 [[timing.analog_port]]
 name = ["serdes_rx_p*", "serdes_rx_n*"]
