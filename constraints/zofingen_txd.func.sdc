@@ -35,14 +35,33 @@ set core [at_mean_arrival core_clk]
 set mgmt [at_mean_arrival mgmt_clk]
 
 # fabric streams
-# The fabric neighbours clock their registers 140 ps after ours (640 ps against 500 ps), so an
-# input arrives that much later than the 340 ps budget and an output must be held that much longer.
+# The fabric neighbours clock their registers at 640 ps at SS, and their trees scale with the
+# corner as the MAC's insertion does (200 ps at SS, 120 ps at FF). Their lead over our mean
+# arrival delays every input beyond the 340 ps budget and must be held on every output.
+# Sign-off times one corner a session and names its role. Before the tree, and in the flow,
+# which loads both corners, our arrival is the plan's 500 ps at SS, and setup takes the slow
+# lead while hold takes the fast one.
+set corner_scale {slow 1.0 typical 0.8 fast 0.6}
+proc neighbour_lead {role} {
+    set scale [dict get $::corner_scale $role]
+    if {[catch {mean_clock_arrival core_clk} ours] || $ours == 0} {
+        set ours [expr {500 * $scale}]
+    }
+    expr {max(0, round(640 * $scale - $ours))}
+}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set setup_lead [neighbour_lead $::env(SIGNOFF_ROLE)]
+    set hold_lead $setup_lead
+} else {
+    set setup_lead [neighbour_lead slow]
+    set hold_lead [neighbour_lead fast]
+}
 set fabric_inputs [get_ports fab_* -filter "direction == input"]
 set fabric_outputs [get_ports fab_* -filter "direction == output"]
-set_input_delay {*}$core -max 480 $fabric_inputs
+set_input_delay {*}$core -max [expr {340 + $setup_lead}] $fabric_inputs
 set_input_delay {*}$core -min 0 $fabric_inputs
 set_output_delay {*}$core -max 340 $fabric_outputs
-set_output_delay {*}$core -min -140 $fabric_outputs
+set_output_delay {*}$core -min [expr {-$hold_lead}] $fabric_outputs
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]

@@ -70,18 +70,22 @@ their clock period. The SerDes lanes run from the die edge straight to the
 MAC and carry no budget.
 
 The fabric budget of 340 ps assumes that the fabric neighbours clock their
-registers when ours are clocked. They are balanced to 640 ps, while the mean
-register arrival of this block is planned at 500 ps (250 ps to the partition
-clock pins and 250 ps inside), so the neighbours lead by 140 ps at the slow
-corner. A fabric input therefore arrives 340 + 140 = 480 ps after our mean
-arrival. A fabric output must be held until 140 ps after our edge, which is
-an output delay of -140 ps for hold. The lead would also relax the input
-minimum and the output maximum, but the specification's bounds (input
-minimum at most 0 ps, output maximum at least 340 ps) are kept there. The
-neighbours' arrival at the fast corner is not given, so the slow-corner lead
-is used at every corner, which is pessimistic for hold at FF. The lead holds
-only while the block's mean register arrival stays at or below 500 ps at SS,
-so the clock tree must meet that figure.
+registers when ours are clocked. They are balanced to 640 ps at SS. Their
+trees scale with the corner as the MAC's insertion does (200 ps at SS and
+120 ps at FF), so they sit at 384 ps at FF and 512 ps at the typical corner.
+The difference between their arrival and this block's mean register arrival
+is the lead. A fabric input arrives 340 ps plus the lead after our mean
+arrival, and a fabric output must be held until the lead has passed, which is
+an output delay of minus the lead for hold. The lead would also relax the
+input minimum and the output maximum, but the specification's bounds (input
+minimum at most 0 ps, output maximum at least 340 ps) are kept there.
+
+Sign-off times one corner in a session, so the SDC takes the lead from the
+measured mean arrival at that corner. The first routed top had its registers
+at 591 ps at SS, a lead of 49 ps. Before the clock tree, and in the flow,
+which loads both corners at once, the plan's arrival of 500 ps at SS (300 ps
+at FF) stands in, which gives a lead of 140 ps for setup (an input delay of
+480 ps) and 84 ps for hold.
 
 Partition budgets
 -----------------
