@@ -34,6 +34,7 @@ module merge_arbiter #(
 );
 
   localparam int ORDER_DEPTH = 2 ** ORDER_BITS;
+  localparam int SHOW_COPIES = WIDTH / 32;
 
   logic [3:0]            head_valid;
   logic [3:0][WIDTH-1:0] head_data;
@@ -41,20 +42,31 @@ module merge_arbiter #(
   logic                  request_any;
   logic [1:0]            select_port;
   logic                  select_last;
-  logic [1:0][WIDTH-1:0] pair_data;
-  logic [WIDTH-1:0]      select_data;
   logic                  release_now;
   logic                  load;
-  logic                  transfer;
+  logic                  drain;
+  logic                  offer_show;
   logic                  fill;
   logic                  show;
   logic [1:0]            out_full;
   logic [1:0]            out_shown;
+  logic [SHOW_COPIES-1:0] show_copy;
 
-  // Two output registers take turns, so that the fabric's late ready only moves their flags and the
-  // next grant never waits for it.
-  assign load = rst_n & request_any & ~out_full[fill];
-  assign transfer = out_valid & out_ready;
+  // pair stage
+  logic                  stage_full;
+  logic                  stage_shown;
+  logic [1:0]            stage_port;
+  logic                  stage_last;
+  logic [1:0][WIDTH-1:0] pair_data;
+  logic [1:0]            pair_pick;
+
+  // A grant moves its word into the register of its port pair, and the word moves on to an output
+  // register in a later cycle. Ports 0 and 1 share one pair register and ports 2 and 3 the other, so
+  // that each pair can be placed at the boundary between its partitions and only one bus a side runs
+  // to the centre. One word at a time waits in the pair stage, which keeps the grant order.
+  assign drain = stage_full & ~out_full[fill];
+  assign load = rst_n & request_any & (~stage_full | drain);
+  assign offer_show = show ^ out_valid;
 
   // merge registers, two words per port
   for (genvar port = 0; port < 4; port++) begin : gen_input
@@ -63,8 +75,15 @@ module merge_arbiter #(
     logic       read_slot;
     logic       push;
     logic       pop;
+    logic       accept;
 
-    assign in_ready[port] = rst_n & ~count[1];
+    // A registered copy of the reset gates ready, because the partition enters and leaves reset a
+    // cycle after the merge.
+    always_ff @(posedge clk) begin
+      accept <= rst_n;
+    end
+
+    assign in_ready[port] = accept & ~count[1];
     assign push = in_valid[port] & in_ready[port];
     assign pop = load & (select_port == 2'(port));
 
@@ -130,6 +149,7 @@ module merge_arbiter #(
     // stays within -1 and ORDER_DEPTH, and at -1 the head burst waits for the previous header.
     assign request_any = (order_count != '0) & ~(&header_lead) & head_valid[head_port] & ~grant_hold;
     assign select_port = head_port;
+    assign pair_pick = {2{head_port[0]}};
     assign order_pop = load & select_last;
     assign count_next = order_count + (ORDER_BITS + 1)'(order_push) - (ORDER_BITS + 1)'(order_pop);
     assign release_now = (header_lead != '0) | order_sent;
@@ -147,7 +167,8 @@ module merge_arbiter #(
         order_read <= order_read + ORDER_BITS'(order_pop);
         order_count <= count_next;
         order_full <= (order_full & ~order_pop) | (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH - 1) & order_push & ~order_pop);
-        header_lead <= header_lead + (ORDER_BITS + 1)'(order_sent) - (ORDER_BITS + 1)'(order_pop);
+        header_lead <= order_sent ? header_lead + (ORDER_BITS + 1)'(1) - (ORDER_BITS + 1)'(order_pop)
+                                  : header_lead - (ORDER_BITS + 1)'(order_pop);
       end
     end
 
@@ -188,6 +209,12 @@ module merge_arbiter #(
     // hold only stops the load, so that the wide select does not wait for it
     assign request_any = found & ~grant_hold;
     assign select_port = winner;
+
+    // The odd port of a pair comes first only right after the even one, so the data select of each
+    // pair needs neither the other pair nor the full search.
+    for (genvar pair = 0; pair < 2; pair++) begin : gen_pick
+      assign pair_pick[pair] = request[2 * pair + 1] & (~request[2 * pair] | (last_port == 2'(2 * pair)));
+    end
     assign release_now = 1'b1;
     assign order_full = 1'b0;
 
@@ -202,13 +229,45 @@ module merge_arbiter #(
 
   assign select_last = head_last[select_port];
 
-  // combine neighbouring ports, then the halves
-  assign pair_data[0] = select_port[0] ? head_data[1] : head_data[0];
-  assign pair_data[1] = select_port[0] ? head_data[3] : head_data[2];
-  assign select_data = select_port[1] ? pair_data[1] : pair_data[0];
-
   assign grant_valid = load;
   assign grant_port = select_port;
+
+  // pair registers, one a port pair
+  for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
+    logic             pair_clk;
+    logic [WIDTH-1:0] data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load & (select_port[1] == 1'(pair))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      data_q <= pair_pick[pair] ? head_data[2 * pair + 1] : head_data[2 * pair];
+    end
+
+    assign pair_data[pair] = data_q;
+  end
+
+  // track the waiting word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_full <= 1'b0;
+      stage_shown <= 1'b0;
+    end else begin
+      stage_full <= load | (stage_full & ~drain);
+      stage_shown <= order_sent | (load ? release_now : stage_shown);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      stage_port <= select_port;
+      stage_last <= select_last;
+    end
+  end
 
   // fabric output registers, filled and shown in turn
   always_ff @(posedge clk) begin
@@ -216,35 +275,53 @@ module merge_arbiter #(
       fill <= 1'b0;
       show <= 1'b0;
     end else begin
-      fill <= fill ^ load;
-      show <= show ^ transfer;
+      fill <= fill ^ drain;
+      show <= out_ready ? offer_show : show;
+    end
+  end
+
+  // Copies of the show pointer select the output data, one for each 32 bits, so that the output
+  // paths carry no wide fanout.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      show_copy <= '0;
+    end else begin
+      show_copy <= out_ready ? show_copy ^ {SHOW_COPIES{out_valid}} : show_copy;
     end
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_output
     logic                slot_clk;
     logic                load_slot;
-    logic                take_slot;
+    logic                offered;
+    logic                full_idle;
+    logic                full_taken;
+    logic [1:0]          shown_idle;
+    logic [1:0]          shown_taken;
     logic [WIDTH-1:0]    data_q;
     logic                last_q;
     logic [1:0]          port_q;
 
-    assign load_slot = load & (fill == 1'(slot));
-    assign take_slot = transfer & (show == 1'(slot));
+    assign load_slot = drain & (fill == 1'(slot));
+    assign offered = out_valid & (show == 1'(slot));
 
     // A full register is shown once the header of its burst has gone, which is the next header sent.
+    // The fabric's ready and the header transfer arrive late, so the flags are formed for each of
+    // their values and selected by them last. Index 1 of the shown values is for a header sent.
+    assign full_idle = load_slot | out_full[slot];
+    assign full_taken = load_slot | (out_full[slot] & ~offered);
+    assign shown_idle[0] = load_slot ? stage_shown : out_shown[slot];
+    assign shown_idle[1] = load_slot | out_full[slot];
+    assign shown_taken[0] = load_slot ? stage_shown : out_shown[slot] & ~offered;
+    assign shown_taken[1] = load_slot | (out_full[slot] & ~offered);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_full[slot] <= 1'b0;
         out_shown[slot] <= 1'b0;
-      end else if (load_slot) begin
-        out_full[slot] <= 1'b1;
-        out_shown[slot] <= release_now;
-      end else if (take_slot) begin
-        out_full[slot] <= 1'b0;
-        out_shown[slot] <= 1'b0;
-      end else if (out_full[slot]) begin
-        out_shown[slot] <= out_shown[slot] | order_sent;
+      end else begin
+        out_full[slot] <= out_ready ? full_taken : full_idle;
+        out_shown[slot] <= out_ready ? shown_taken[order_sent] : shown_idle[order_sent];
       end
     end
 
@@ -256,13 +333,13 @@ module merge_arbiter #(
     );
 
     always_ff @(posedge slot_clk) begin
-      data_q <= select_data;
-      port_q <= select_port;
+      data_q <= stage_port[1] ? pair_data[1] : pair_data[0];
+      port_q <= stage_port;
     end
 
     if (ORDERED) begin : gen_last
       always_ff @(posedge slot_clk) begin
-        last_q <= select_last;
+        last_q <= stage_last;
       end
     end else begin : gen_single
       assign last_q = 1'b1;
@@ -271,7 +348,10 @@ module merge_arbiter #(
 
   // drop valid in the first reset cycle
   assign out_valid = (show ? out_shown[1] : out_shown[0]) & rst_n;
-  assign out_data = show ? gen_output[1].data_q : gen_output[0].data_q;
+  for (genvar part = 0; part < SHOW_COPIES; part++) begin : gen_show
+    assign out_data[32 * part +: 32] = show_copy[part] ? gen_output[1].data_q[32 * part +: 32]
+                                                       : gen_output[0].data_q[32 * part +: 32];
+  end
   // Hold out_last low while nothing is offered, since its registers load only with data.
   assign out_last = out_valid & (show ? gen_output[1].last_q : gen_output[0].last_q);
   assign out_port = show ? gen_output[1].port_q : gen_output[0].port_q;

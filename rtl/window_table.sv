@@ -27,30 +27,27 @@ module window_table (
   localparam int PORTS = 4;
   localparam int HELD_BITS = 30;
 
+  // Each bank pair keeps its own copy of the port buffers, the held register access and the sweep,
+  // so that its grant stage reads only registers beside its banks. Both copies take every request
+  // and drop every grant, so they always agree, and copy 0 drives the outputs.
+  logic [1:0][PORTS-1:0][1:0]           copy_fill;
+  logic [1:0][PORTS-1:0][HELD_BITS-1:0] copy_first;
+  logic [1:0]                           copy_csr_pending;
+  logic [1:0]                           copy_csr_we;
+  logic [1:0][9:0]                      copy_csr_index;
+  logic [1:0][31:0]                     copy_csr_wdata;
+  logic [1:0][7:0]                      copy_sweep_row;
+  logic [1:0]                           copy_init_done;
+
   // two requests held per port, in arrival order
   logic [PORTS-1:0][1:0]           fill;
   logic [PORTS-1:0][HELD_BITS-1:0] first;
-  logic [PORTS-1:0][1:0]           fill_next;
   logic [PORTS-1:0]                push;
   logic [PORTS-1:0]                pop;
-  logic [PORTS-1:0]                load_first;
-  logic [PORTS-1:0]                load_second;
-  logic [PORTS-1:0]                first_clk;
-  logic [PORTS-1:0]                second_clk;
-  logic [PORTS-1:0]                head_valid;
   logic [PORTS-1:0][9:0]           head_src;
   logic [PORTS-1:0][15:0]          head_seq;
   logic [PORTS-1:0][3:0]           head_tag;
-
-  // register access held until granted
   logic                            csr_pending;
-  logic                            csr_held_we;
-  logic [9:0]                      csr_held_index;
-  logic [31:0]                     csr_held_wdata;
-  logic                            csr_clk;
-
-  // sweep after reset
-  logic [7:0]                      sweep_row;
 
   // pairs
   logic [1:0][3:0]                 pair_port_valid;
@@ -62,97 +59,144 @@ module window_table (
   logic [1:0][3:0]                 done_tag;
   logic [1:0]                      done_accept;
   logic [1:0][31:0]                done_entry;
+  logic [1:0]                      verdict_valid;
+  logic [1:0]                      verdict_csr;
+  logic [1:0][1:0]                 verdict_port;
+  logic [1:0][3:0]                 verdict_tag;
+  logic [1:0]                      verdict_accept;
+  logic [1:0][31:0]                verdict_entry;
   logic [1:0][PORTS-1:0]           done_for_port;
   logic                            ack_next;
   logic                            rdata_clk;
 
-  // port buffers
+  // requests taken and granted
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [1:0] fill_next;
+
     assign push[p] = req_valid[p] && req_ready[p];
     assign pop[p] = pair_port_grant[0][p] || pair_port_grant[1][p];
-    assign load_first[p] = (push[p] && (fill[p] == 2'd0 || (fill[p] == 2'd1 && pop[p])))
-                        || (pop[p] && fill[p] == 2'd2);
-    assign load_second[p] = push[p] && ((fill[p] == 2'd1 && !pop[p]) || (fill[p] == 2'd2 && pop[p]));
-
-    assign fill_next[p] = fill[p] + 2'(push[p]) - 2'(pop[p]);
+    assign fill_next = fill[p] + 2'(push[p]) - 2'(pop[p]);
 
     // ready is a register, low in reset
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        fill[p] <= 2'd0;
         req_ready[p] <= 1'b0;
       end else begin
-        fill[p] <= fill_next[p];
-        req_ready[p] <= fill_next[p] != 2'd2;
+        req_ready[p] <= fill_next != 2'd2;
       end
     end
 
-    clock_gate u_first_gate (
-      .clk         (clk),
-      .enable      (load_first[p]),
-      .test_enable (scan_en),
-      .gated_clk   (first_clk[p])
-    );
-
-    clock_gate u_second_gate (
-      .clk         (clk),
-      .enable      (load_second[p]),
-      .test_enable (scan_en),
-      .gated_clk   (second_clk[p])
-    );
-
-    logic [HELD_BITS-1:0] first_held;
-    logic [HELD_BITS-1:0] second_held;
-
-    always_ff @(posedge first_clk[p]) begin
-      first_held <= fill[p] == 2'd2 ? second_held : {req_src[p], req_seq[p], req_tag[p]};
-    end
-
-    always_ff @(posedge second_clk[p]) begin
-      second_held <= {req_src[p], req_seq[p], req_tag[p]};
-    end
-
-    assign first[p] = first_held;
-
-    assign head_valid[p] = fill[p] != 2'd0;
+    assign fill[p] = copy_fill[0][p];
+    assign first[p] = copy_first[0][p];
     assign {head_src[p], head_seq[p], head_tag[p]} = first[p];
-    assign pair_port_valid[0][p] = head_valid[p] && !head_src[p][0];
-    assign pair_port_valid[1][p] = head_valid[p] && head_src[p][0];
   end
 
-  // register access
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      csr_pending <= 1'b0;
-    end else if (csr_req) begin
-      csr_pending <= 1'b1;
-    end else if (pair_csr_grant != 2'd0) begin
-      csr_pending <= 1'b0;
+  assign csr_pending = copy_csr_pending[0];
+  assign init_done = copy_init_done[0];
+
+  for (genvar k = 0; k < 2; k++) begin : g_copy
+    logic [PORTS-1:0][9:0]  copy_src;
+    logic [PORTS-1:0][15:0] copy_seq;
+    logic [PORTS-1:0][3:0]  copy_tag;
+    logic                   csr_clk;
+    logic                   csr_pending_q;
+    logic                   csr_we_q;
+    logic [9:0]             csr_index_q;
+    logic [31:0]            csr_wdata_q;
+    logic [7:0]             sweep_row_q;
+    logic                   init_done_q;
+
+    // port buffers
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      logic [1:0]           fill_q;
+      logic                 load_first;
+      logic                 load_second;
+      logic                 first_clk;
+      logic                 second_clk;
+      logic [HELD_BITS-1:0] first_held;
+      logic [HELD_BITS-1:0] second_held;
+
+      assign load_first = (push[p] && (fill_q == 2'd0 || (fill_q == 2'd1 && pop[p]))) || (pop[p] && fill_q == 2'd2);
+      assign load_second = push[p] && ((fill_q == 2'd1 && !pop[p]) || (fill_q == 2'd2 && pop[p]));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          fill_q <= 2'd0;
+        end else begin
+          fill_q <= fill_q + 2'(push[p]) - 2'(pop[p]);
+        end
+      end
+
+      clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (load_first),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+      );
+
+      clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (load_second),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_held <= fill_q == 2'd2 ? second_held : {req_src[p], req_seq[p], req_tag[p]};
+      end
+
+      always_ff @(posedge second_clk) begin
+        second_held <= {req_src[p], req_seq[p], req_tag[p]};
+      end
+
+      assign copy_fill[k][p] = fill_q;
+      assign copy_first[k][p] = first_held;
+      assign {copy_src[p], copy_seq[p], copy_tag[p]} = first_held;
+      assign pair_port_valid[k][p] = fill_q != 2'd0 && copy_src[p][0] == 1'(k);
     end
-  end
 
-  clock_gate u_csr_gate (
-    .clk         (clk),
-    .enable      (csr_req),
-    .test_enable (scan_en),
-    .gated_clk   (csr_clk)
-  );
-
-  always_ff @(posedge csr_clk) begin
-    csr_held_we <= csr_we;
-    csr_held_index <= csr_index;
-    csr_held_wdata <= csr_wdata;
-  end
-
-  // sweep of every row after reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_row <= '0;
-      init_done <= 1'b0;
-    end else if (!init_done) begin
-      sweep_row <= sweep_row + 8'd1;
-      init_done <= sweep_row == 8'd255;
+    // register access for this pair, held until granted
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        csr_pending_q <= 1'b0;
+      end else if (csr_req) begin
+        csr_pending_q <= csr_index[0] == 1'(k);
+      end else if (pair_csr_grant[k]) begin
+        csr_pending_q <= 1'b0;
+      end
     end
+
+    clock_gate u_csr_gate (
+      .clk         (clk),
+      .enable      (csr_req),
+      .test_enable (scan_en),
+      .gated_clk   (csr_clk)
+    );
+
+    always_ff @(posedge csr_clk) begin
+      csr_we_q <= csr_we;
+      csr_index_q <= csr_index;
+      csr_wdata_q <= csr_wdata;
+    end
+
+    assign copy_csr_pending[k] = csr_pending_q;
+    assign copy_csr_we[k] = csr_we_q;
+    assign copy_csr_index[k] = csr_index_q;
+    assign copy_csr_wdata[k] = csr_wdata_q;
+
+    // sweep of every row after reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sweep_row_q <= '0;
+        init_done_q <= 1'b0;
+      end else if (!init_done_q) begin
+        sweep_row_q <= sweep_row_q + 8'd1;
+        init_done_q <= sweep_row_q == 8'd255;
+      end
+    end
+
+    assign copy_sweep_row[k] = sweep_row_q;
+    assign copy_init_done[k] = init_done_q;
   end
 
   // bank pairs, by source bit 0
@@ -161,17 +205,17 @@ module window_table (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .init_done   (init_done),
-      .sweep_row   (sweep_row),
+      .init_done   (copy_init_done[k]),
+      .sweep_row   (copy_sweep_row[k]),
       .port_valid  (pair_port_valid[k]),
-      .port_entry  ({head_src[3][9:1], head_src[2][9:1], head_src[1][9:1], head_src[0][9:1]}),
-      .port_seq    (head_seq),
-      .port_tag    (head_tag),
+      .port_entry  ({g_copy[k].copy_src[3][9:1], g_copy[k].copy_src[2][9:1], g_copy[k].copy_src[1][9:1], g_copy[k].copy_src[0][9:1]}),
+      .port_seq    (g_copy[k].copy_seq),
+      .port_tag    (g_copy[k].copy_tag),
       .port_grant  (pair_port_grant[k]),
-      .csr_valid   (csr_pending && csr_held_index[0] == 1'(k)),
-      .csr_we      (csr_held_we),
-      .csr_entry   (csr_held_index[9:1]),
-      .csr_wdata   (csr_held_wdata),
+      .csr_valid   (copy_csr_pending[k]),
+      .csr_we      (copy_csr_we[k]),
+      .csr_entry   (copy_csr_index[k][9:1]),
+      .csr_wdata   (copy_csr_wdata[k]),
       .csr_grant   (pair_csr_grant[k]),
       .done_valid  (done_valid[k]),
       .done_csr    (done_csr[k]),
@@ -181,12 +225,39 @@ module window_table (
       .done_entry  (done_entry[k])
     );
 
+    // The decision is registered beside its pair before it crosses the die to the ports and the
+    // register port, which puts every verdict four cycles after its grant.
+    logic verdict_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        verdict_valid[k] <= 1'b0;
+      end else begin
+        verdict_valid[k] <= done_valid[k];
+      end
+    end
+
+    clock_gate u_verdict_gate (
+      .clk         (clk),
+      .enable      (done_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (verdict_clk)
+    );
+
+    always_ff @(posedge verdict_clk) begin
+      verdict_csr[k] <= done_csr[k];
+      verdict_port[k] <= done_port[k];
+      verdict_tag[k] <= done_tag[k];
+      verdict_accept[k] <= done_accept[k];
+      verdict_entry[k] <= done_entry[k];
+    end
+
     for (genvar p = 0; p < PORTS; p++) begin : g_done
-      assign done_for_port[k][p] = done_valid[k] && !done_csr[k] && done_port[k] == 2'(p);
+      assign done_for_port[k][p] = verdict_valid[k] && !verdict_csr[k] && verdict_port[k] == 2'(p);
     end
   end
 
-  // verdicts, three cycles after the grant
+  // verdicts at the ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= '0;
@@ -197,13 +268,13 @@ module window_table (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      rsp_accept[p] <= done_for_port[0][p] ? done_accept[0] : done_accept[1];
-      rsp_tag[p] <= done_for_port[0][p] ? done_tag[0] : done_tag[1];
+      rsp_accept[p] <= done_for_port[0][p] ? verdict_accept[0] : verdict_accept[1];
+      rsp_tag[p] <= done_for_port[0][p] ? verdict_tag[0] : verdict_tag[1];
     end
   end
 
   // register result
-  assign ack_next = (done_valid[0] && done_csr[0]) || (done_valid[1] && done_csr[1]);
+  assign ack_next = (verdict_valid[0] && verdict_csr[0]) || (verdict_valid[1] && verdict_csr[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +292,7 @@ module window_table (
   );
 
   always_ff @(posedge rdata_clk) begin
-    csr_rdata <= (done_valid[0] && done_csr[0]) ? done_entry[0] : done_entry[1];
+    csr_rdata <= (verdict_valid[0] && verdict_csr[0]) ? verdict_entry[0] : verdict_entry[1];
   end
 
 endmodule

@@ -43,6 +43,9 @@ module zofingen_txd (
   logic                  core_reset_n;
   logic                  mgmt_reset_n;
   logic                  flush_hold;
+  logic                  mac_reset_n;
+  logic                  window_reset_n;
+  logic                  regs_reset_n;
 
   // MAC receive words and credits
   logic [3:0][511:0]     mac_data;
@@ -70,6 +73,13 @@ module zofingen_txd (
   logic [3:0][2:0]       rx_status;
   logic [3:0]            credit;
 
+  // partition side of the window requests
+  logic [3:0]            port_req_valid;
+  logic [3:0]            port_req_ready;
+  logic [3:0][9:0]       port_req_src;
+  logic [3:0][15:0]      port_req_seq;
+  logic [3:0][3:0]       port_req_tag;
+
   // source window
   logic [3:0]            win_req_valid;
   logic [3:0]            win_req_ready;
@@ -80,6 +90,15 @@ module zofingen_txd (
   logic [3:0]            win_rsp_accept;
   logic [3:0][3:0]       win_rsp_tag;
   logic                  init_done;
+
+  // resets, registers and table state at each partition
+  logic [3:0]            port_reset_n;
+  logic [3:0]            port_init_done;
+  logic [3:0]            port_csr_req;
+  logic [3:0][2:0]       port_csr_addr;
+  logic [3:0][9:0]       port_node_id;
+  logic [3:0]            port_csr_ack;
+  logic [3:0][31:0]      port_csr_rdata;
 
   // registers
   logic [9:0]            node_id;
@@ -97,6 +116,10 @@ module zofingen_txd (
   logic                  window_we;
   logic [9:0]            window_index;
   logic [31:0]           window_wdata;
+  logic                  window_req_q;
+  logic                  window_we_q;
+  logic [9:0]            window_index_q;
+  logic [31:0]           window_wdata_q;
   logic                  window_ack;
   logic [31:0]           window_rdata;
 
@@ -131,10 +154,18 @@ module zofingen_txd (
     .q   (mgmt_reset_n)
   );
 
+  // The merges take the synchronizer's output, so that the fabric sees the reset two cycles after
+  // the pin. Every other unit takes a register of its own, placed near it, and follows a cycle later.
+  always_ff @(posedge core_clk) begin
+    mac_reset_n <= core_reset_n;
+    window_reset_n <= core_reset_n;
+    regs_reset_n <= core_reset_n;
+  end
+
   // receive MAC
   rx_mac_quad u_mac (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (mac_reset_n),
     .serdes_rx_p (serdes_rx_p),
     .serdes_rx_n (serdes_rx_n),
     .rx0_data    (mac_data[0]),
@@ -189,7 +220,7 @@ module zofingen_txd (
 
   rx_station u_station0 (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (port_reset_n[0]),
     .mac_data    (station_bus[0][511:0]),
     .mac_par     (station_bus[0][519:512]),
     .mac_valid   (station_bus[0][520]),
@@ -210,7 +241,7 @@ module zofingen_txd (
 
   rx_station u_station1 (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (port_reset_n[1]),
     .mac_data    (station_bus[1][511:0]),
     .mac_par     (station_bus[1][519:512]),
     .mac_valid   (station_bus[1][520]),
@@ -231,7 +262,7 @@ module zofingen_txd (
 
   rx_station u_station2 (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (port_reset_n[2]),
     .mac_data    (station_bus[2][511:0]),
     .mac_par     (station_bus[2][519:512]),
     .mac_valid   (station_bus[2][520]),
@@ -252,7 +283,7 @@ module zofingen_txd (
 
   rx_station u_station3 (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (port_reset_n[3]),
     .mac_data    (station_bus[3][511:0]),
     .mac_par     (station_bus[3][519:512]),
     .mac_valid   (station_bus[3][520]),
@@ -274,7 +305,7 @@ module zofingen_txd (
   // partitions
   txd_port u_port0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (port_reset_n[0]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .scan_in           (scan_in[7:0]),
@@ -287,20 +318,20 @@ module zofingen_txd (
     .rx_mty            (rx_mty[0]),
     .rx_status         (rx_status[0]),
     .credit            (credit[0]),
-    .win_req_valid     (win_req_valid[0]),
-    .win_req_ready     (win_req_ready[0]),
-    .win_req_src       (win_req_src[0]),
-    .win_req_seq       (win_req_seq[0]),
-    .win_req_tag       (win_req_tag[0]),
+    .win_req_valid     (port_req_valid[0]),
+    .win_req_ready     (port_req_ready[0]),
+    .win_req_src       (port_req_src[0]),
+    .win_req_seq       (port_req_seq[0]),
+    .win_req_tag       (port_req_tag[0]),
     .win_rsp_valid     (win_rsp_valid[0]),
     .win_rsp_accept    (win_rsp_accept[0]),
     .win_rsp_tag       (win_rsp_tag[0]),
-    .win_rsp_init_done (init_done),
-    .csr_req           (csr_req[0]),
-    .csr_addr          (csr_addr),
-    .csr_ack           (csr_ack[0]),
-    .csr_rdata         (csr_rdata[0]),
-    .csr_node_id       (node_id),
+    .win_rsp_init_done (port_init_done[0]),
+    .csr_req           (port_csr_req[0]),
+    .csr_addr          (port_csr_addr[0]),
+    .csr_ack           (port_csr_ack[0]),
+    .csr_rdata         (port_csr_rdata[0]),
+    .csr_node_id       (port_node_id[0]),
     .wh_valid          (wh_valid[0]),
     .wh_ready          (wh_ready[0]),
     .wh_data           (wh_data[0]),
@@ -317,7 +348,7 @@ module zofingen_txd (
 
   txd_port u_port1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (port_reset_n[1]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .scan_in           (scan_in[15:8]),
@@ -330,20 +361,20 @@ module zofingen_txd (
     .rx_mty            (rx_mty[1]),
     .rx_status         (rx_status[1]),
     .credit            (credit[1]),
-    .win_req_valid     (win_req_valid[1]),
-    .win_req_ready     (win_req_ready[1]),
-    .win_req_src       (win_req_src[1]),
-    .win_req_seq       (win_req_seq[1]),
-    .win_req_tag       (win_req_tag[1]),
+    .win_req_valid     (port_req_valid[1]),
+    .win_req_ready     (port_req_ready[1]),
+    .win_req_src       (port_req_src[1]),
+    .win_req_seq       (port_req_seq[1]),
+    .win_req_tag       (port_req_tag[1]),
     .win_rsp_valid     (win_rsp_valid[1]),
     .win_rsp_accept    (win_rsp_accept[1]),
     .win_rsp_tag       (win_rsp_tag[1]),
-    .win_rsp_init_done (init_done),
-    .csr_req           (csr_req[1]),
-    .csr_addr          (csr_addr),
-    .csr_ack           (csr_ack[1]),
-    .csr_rdata         (csr_rdata[1]),
-    .csr_node_id       (node_id),
+    .win_rsp_init_done (port_init_done[1]),
+    .csr_req           (port_csr_req[1]),
+    .csr_addr          (port_csr_addr[1]),
+    .csr_ack           (port_csr_ack[1]),
+    .csr_rdata         (port_csr_rdata[1]),
+    .csr_node_id       (port_node_id[1]),
     .wh_valid          (wh_valid[1]),
     .wh_ready          (wh_ready[1]),
     .wh_data           (wh_data[1]),
@@ -360,7 +391,7 @@ module zofingen_txd (
 
   txd_port u_port2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (port_reset_n[2]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .scan_in           (scan_in[23:16]),
@@ -373,20 +404,20 @@ module zofingen_txd (
     .rx_mty            (rx_mty[2]),
     .rx_status         (rx_status[2]),
     .credit            (credit[2]),
-    .win_req_valid     (win_req_valid[2]),
-    .win_req_ready     (win_req_ready[2]),
-    .win_req_src       (win_req_src[2]),
-    .win_req_seq       (win_req_seq[2]),
-    .win_req_tag       (win_req_tag[2]),
+    .win_req_valid     (port_req_valid[2]),
+    .win_req_ready     (port_req_ready[2]),
+    .win_req_src       (port_req_src[2]),
+    .win_req_seq       (port_req_seq[2]),
+    .win_req_tag       (port_req_tag[2]),
     .win_rsp_valid     (win_rsp_valid[2]),
     .win_rsp_accept    (win_rsp_accept[2]),
     .win_rsp_tag       (win_rsp_tag[2]),
-    .win_rsp_init_done (init_done),
-    .csr_req           (csr_req[2]),
-    .csr_addr          (csr_addr),
-    .csr_ack           (csr_ack[2]),
-    .csr_rdata         (csr_rdata[2]),
-    .csr_node_id       (node_id),
+    .win_rsp_init_done (port_init_done[2]),
+    .csr_req           (port_csr_req[2]),
+    .csr_addr          (port_csr_addr[2]),
+    .csr_ack           (port_csr_ack[2]),
+    .csr_rdata         (port_csr_rdata[2]),
+    .csr_node_id       (port_node_id[2]),
     .wh_valid          (wh_valid[2]),
     .wh_ready          (wh_ready[2]),
     .wh_data           (wh_data[2]),
@@ -403,7 +434,7 @@ module zofingen_txd (
 
   txd_port u_port3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (port_reset_n[3]),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .scan_in           (scan_in[31:24]),
@@ -416,20 +447,20 @@ module zofingen_txd (
     .rx_mty            (rx_mty[3]),
     .rx_status         (rx_status[3]),
     .credit            (credit[3]),
-    .win_req_valid     (win_req_valid[3]),
-    .win_req_ready     (win_req_ready[3]),
-    .win_req_src       (win_req_src[3]),
-    .win_req_seq       (win_req_seq[3]),
-    .win_req_tag       (win_req_tag[3]),
+    .win_req_valid     (port_req_valid[3]),
+    .win_req_ready     (port_req_ready[3]),
+    .win_req_src       (port_req_src[3]),
+    .win_req_seq       (port_req_seq[3]),
+    .win_req_tag       (port_req_tag[3]),
     .win_rsp_valid     (win_rsp_valid[3]),
     .win_rsp_accept    (win_rsp_accept[3]),
     .win_rsp_tag       (win_rsp_tag[3]),
-    .win_rsp_init_done (init_done),
-    .csr_req           (csr_req[3]),
-    .csr_addr          (csr_addr),
-    .csr_ack           (csr_ack[3]),
-    .csr_rdata         (csr_rdata[3]),
-    .csr_node_id       (node_id),
+    .win_rsp_init_done (port_init_done[3]),
+    .csr_req           (port_csr_req[3]),
+    .csr_addr          (port_csr_addr[3]),
+    .csr_ack           (port_csr_ack[3]),
+    .csr_rdata         (port_csr_rdata[3]),
+    .csr_node_id       (port_node_id[3]),
     .wh_valid          (wh_valid[3]),
     .wh_ready          (wh_ready[3]),
     .wh_data           (wh_data[3]),
@@ -444,13 +475,99 @@ module zofingen_txd (
     .ft_out            ()
   );
 
+  // The reset, the register requests, the node ID and the table state reach each partition and
+  // its station through registers of its own, and the register answers return through two
+  // registers, one at the partition, which drives them late, and one on the way to the register
+  // port. The relays need no reset, because their sources hold their idle values throughout a reset.
+  for (genvar port = 0; port < 4; port++) begin : g_relay
+    logic        reset_q;
+    logic        init_q;
+    logic        req_q;
+    logic [2:0]  addr_q;
+    logic [9:0]  node_q;
+    logic        ack_q;
+    logic [31:0] rdata_q;
+    logic        ack_return;
+    logic [31:0] rdata_return;
+
+    always_ff @(posedge core_clk) begin
+      reset_q <= core_reset_n;
+      init_q <= init_done;
+      req_q <= csr_req[port];
+      addr_q <= csr_addr;
+      node_q <= node_id;
+      ack_q <= port_csr_ack[port];
+      rdata_q <= port_csr_rdata[port];
+      ack_return <= ack_q;
+      rdata_return <= rdata_q;
+    end
+
+    assign port_reset_n[port] = reset_q;
+    assign port_init_done[port] = init_q;
+    assign port_csr_req[port] = req_q;
+    assign port_csr_addr[port] = addr_q;
+    assign port_node_id[port] = node_q;
+    assign csr_ack[port] = ack_return;
+    assign csr_rdata[port] = rdata_return;
+  end
+
+  // Each partition's window requests enter a two-entry buffer beside it, whose ready is a register,
+  // because the partition drives them late in the cycle and the table stands far away.
+  for (genvar port = 0; port < 4; port++) begin : g_request
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+    logic             write_slot;
+    logic             read_slot;
+    logic             push;
+    logic             pop;
+    logic             ready_q;
+    logic [1:0][29:0] entry;
+
+    assign push = port_req_valid[port] & ready_q;
+    assign port_req_ready[port] = ready_q;
+    assign pop = win_req_valid[port] & win_req_ready[port];
+    assign count_next = count + 2'(push) - 2'(pop);
+
+    always_ff @(posedge core_clk) begin
+      if (!window_reset_n) begin
+        count <= 2'd0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        count <= count_next;
+        write_slot <= write_slot ^ push;
+        read_slot <= read_slot ^ pop;
+        ready_q <= count_next != 2'd2;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (push) begin
+        entry[write_slot] <= {port_req_src[port], port_req_seq[port], port_req_tag[port]};
+      end
+    end
+
+    assign win_req_valid[port] = count != 2'd0;
+    assign {win_req_src[port], win_req_seq[port], win_req_tag[port]} = entry[read_slot];
+  end
+
   // the top's own chains are stitched after the floorplan
   assign scan_out[38:32] = 7'd0;
+
+  // A window register access crosses the die to the far bank pair, so it is registered on the way.
+  // The register port waits for the acknowledge, which absorbs the cycle.
+  always_ff @(posedge core_clk) begin
+    window_req_q <= window_req;
+    window_we_q <= window_we;
+    window_index_q <= window_index;
+    window_wdata_q <= window_wdata;
+  end
 
   // source window
   window_table u_window (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (window_reset_n),
     .scan_en    (scan_en),
     .req_valid  (win_req_valid),
     .req_ready  (win_req_ready),
@@ -461,10 +578,10 @@ module zofingen_txd (
     .rsp_accept (win_rsp_accept),
     .rsp_tag    (win_rsp_tag),
     .init_done  (init_done),
-    .csr_req    (window_req),
-    .csr_we     (window_we),
-    .csr_index  (window_index),
-    .csr_wdata  (window_wdata),
+    .csr_req    (window_req_q),
+    .csr_we     (window_we_q),
+    .csr_index  (window_index_q),
+    .csr_wdata  (window_wdata_q),
     .csr_ack    (window_ack),
     .csr_rdata  (window_rdata)
   );
@@ -569,7 +686,7 @@ module zofingen_txd (
     .reg_rdata    (reg_rdata),
     .reg_err      (reg_err),
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (regs_reset_n),
     .init_done    (init_done),
     .node_id      (node_id),
     .csr_req      (csr_req),

@@ -10,17 +10,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $globa
 # Route with the overflow that remains left in place for the report
 global_route -allow_congestion -congestion_report_file $results_dir/congestion.rpt
 
-# Count the nets that cross each cut and the tracks that it offers
-# A cut is a vertical line through the channel between the MAC and the partitions.
-set mac [lindex [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq $mac_master ? $inst : [continue]}
-}] 0]
-set mac_box [$mac getBBox]
-set cut_low [$mac_box yMax]
-set cut_high [ord::microns_to_dbu $partition_y]
-set tech [ord::get_db_tech]
-set overflow 0
-foreach cut_x [list [$mac_box xMin] [$mac_box xMax]] {
+# Count the nets that cross a cut and the tracks that it offers
+# A cut is a vertical line from y_low to y_high. A net counts once a layer.
+proc count_cut {block cut_x cut_low cut_high label} {
+  set tech [ord::get_db_tech]
   set crossing [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -33,6 +26,8 @@ foreach cut_x [list [$mac_box xMin] [$mac_box xMax]] {
       }
     }
   }
+  set all_nets 0
+  set all_tracks 0
   foreach layer_name {M2 M4 M6} {
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
@@ -43,9 +38,38 @@ foreach cut_x [list [$mac_box xMin] [$mac_box xMax]] {
       }
     }
     set nets [expr {[dict exists $crossing $layer_name] ? [dict size [dict get $crossing $layer_name]] : 0}]
-    puts [format "cut x %.3f um, y %.3f to %.3f um, %s: %d nets on %d tracks" \
-      [ord::dbu_to_microns $cut_x] [ord::dbu_to_microns $cut_low] $partition_y $layer_name $nets $tracks]
+    incr all_nets $nets
+    incr all_tracks $tracks
+    puts [format "cut %s x %.3f um, y %.3f to %.3f um, %s: %d nets on %d tracks" $label \
+      [ord::dbu_to_microns $cut_x] [ord::dbu_to_microns $cut_low] [ord::dbu_to_microns $cut_high] $layer_name $nets $tracks]
   }
+  puts [format "cut %s x %.3f um: %d nets on %d tracks" $label [ord::dbu_to_microns $cut_x] $all_nets $all_tracks]
+}
+
+# Count the cuts through the channel above the MAC, at its west and east edges
+set mac [lindex [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $mac_master ? $inst : [continue]}
+}] 0]
+set mac_box [$mac getBBox]
+set cut_low [$mac_box yMax]
+set cut_high [ord::microns_to_dbu $partition_y]
+set overflow 0
+foreach cut_x [list [$mac_box xMin] [$mac_box xMax]] {
+  count_cut $block $cut_x $cut_low $cut_high channel
+}
+
+# Count the cuts through the fabric band, at the same places and between the partitions
+set partitions [lsort -real -index 0 [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition_master ? [list [[$inst getBBox] xMin] $inst] : [continue]}
+}]]
+set band_cuts [list [$mac_box xMin] [$mac_box xMax]]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set west_box [[lindex $west 1] getBBox]
+  lappend band_cuts [expr {([$west_box xMax] + [lindex $east 0]) / 2}]
+}
+set band_box [[lindex $partitions 0 1] getBBox]
+foreach cut_x [lsort -integer $band_cuts] {
+  count_cut $block $cut_x [$band_box yMax] [[$block getDieArea] yMax] band
 }
 
 # Report the overflow near the cuts and in the fabric band

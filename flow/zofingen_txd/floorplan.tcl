@@ -125,7 +125,7 @@ foreach side $pin_sides {
     set_io_pin_constraint -region $edge:$begin-$end -pin_names $free
   }
 }
-foreach bus {fab_wh_* fab_wd_* fab_ra_* reg_* scan_in* scan_out*} {
+foreach bus {{fab_wh_data* fab_wh_port*} {fab_wd_data* fab_wd_port*} {fab_ra_data* fab_ra_port*} reg_* scan_in* scan_out*} {
   set_io_pin_constraint -group -order -pin_names [get_ports $bus]
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_pitch

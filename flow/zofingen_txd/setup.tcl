@@ -73,9 +73,12 @@ set partition_halo {1 1 1 1}
 set bank_halo {1 1 1 1}
 
 # Pin sides: ports, edge, and span along the edge in microns
-# The SerDes pins are placed under the MAC pins that they feed.
+# The SerDes pins are placed under the MAC pins that they feed. The fabric
+# handshakes stand together at the centre, because the late ready inputs must
+# reach the merges' flags there.
 set pin_sides {
-  {{fab_*} top 230 330}
+  {{fab_*_valid fab_*_ready fab_wd_last fab_flush} top 276 284}
+  {{fab_*_data* fab_*_port*} top 230 330}
   {{core_clk mgmt_clk core_rst_n mgmt_rst_n scan_* reg_*} left 4 88}
   {{serdes_*} bottom 200 360}
 }
@@ -125,6 +128,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set place_density 0.65
 set pad_left 1
 set pad_right 1
+
+# Placement regions: name, instance patterns and box in microns
+# Each window bank pair keeps its logic beside its banks, on the side that
+# faces its pins.
+set place_regions {
+  {window_west {{u_window.g_pair\[0\].*} {u_window.g_copy\[0\].*}} {135 0 177 90}}
+  {window_east {{u_window.g_pair\[1\].*} {u_window.g_copy\[1\].*}} {383 0 425 90}}
+}
 
 # Routing
 set min_routing_layer M2
