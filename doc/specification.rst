@@ -163,27 +163,38 @@ words.
 Partition pipeline
 ------------------
 
-A partition accepts at most one word per cycle from its input FIFO. The stage
-of a frame's last word, counted from the cycle in which it is valid on the MAC
-pins, is given below.
+A partition accepts at most one word per cycle from its input FIFO. The table
+gives the cycle in which each stage holds a frame's last word or its last
+request, counted from cycle 1, in which the word is valid on the MAC pins. It
+was traced on a read and on a 256-byte write of port 0 in the latency run
+(``test=latency,seed=2``), each alone on an idle block with every ready high.
 
-========  ===================================================================
+========  ====================================================================
 Cycle     Stage
-========  ===================================================================
-1         station register at the top
-2         partition input register, parity and status decoded
-3         slot decode for all eight offsets
-4         offset loop, start buffer, lane assignment
-5         lane select and rotate
-6         lane check, local verdict, window request registered
-7 to 8    window cache or bank read, verdict, update
-9         verdict at the partition, commit
-10        queue read register
-11        merge register
-12        fabric output register
-13 to 15  remaining beats of a 256-byte write
-16 to 18  margin
-========  ===================================================================
+========  ====================================================================
+1         last word on the MAC pins
+2         station register at the top
+3         partition input register, parity and status decoded
+4         slot decode for all eight offsets
+5         offset loop, start buffer and lane select, frame end
+6         lane check and local verdict, window request registered at the
+          partition pins, frame close
+7         window request buffer at the top
+8         window grant
+9         window bank or cache read
+10        window decide and update
+11        verdict register in the window unit
+12        verdict at the window unit's outputs
+13        verdict registered at the partition pins, commit
+14        queue output register
+15        merge register
+16        merge pair register
+17        fabric output register, read or write header transferred
+18 to 21  beats of a 256-byte write, from the cycle after its header
+========  ====================================================================
+
+The write packer writes a write's data rows from cycle 3 on, so they wait in
+the write-data queue before the commit.
 
 The input FIFO is bypassed when it is empty, so an idle partition adds no
 cycle for it.
@@ -224,9 +235,21 @@ reads and atomics  ``fakeregfile_128x64``            6      768 slots in a ring,
                                                             request
 =================  ================================  =====  =================================
 
-The queues take 8, 4 and 6 slots per cycle. A staging buffer ahead of each
-queue holds two groups of a word's worth of requests, and the input FIFO
-stalls while any staging buffer is too full to take another word.
+The queues take 8, 4 and 6 slots per cycle. A staging FIFO ahead of each
+queue takes a word's entries, and the input FIFO stalls while any staging FIFO
+cannot take another word. A queue position is a row and a macro number, which
+is 10 bits for the reads and atomics and 9 bits for the write headers. The
+write-data queue holds whole rows, and its position is the row alone.
+
+=================  =========================  ===================================
+Queue              Staging FIFO               Reason
+=================  =========================  ===================================
+reads and atomics  ``3 * LANES`` entries      up to four arrive in a word and one
+                                              or two drain per cycle
+write headers      ``2 * LANES`` entries      one cycle of input beside the one
+                                              draining
+write data         2 rows                     the packer writes one row per cycle
+=================  =========================  ===================================
 
 Queue writes are speculative. Each queue has a write pointer and a committed
 pointer. When a frame's last request has been written, the partition stores a
@@ -238,6 +261,15 @@ frame order. Only the oldest record, once decided, moves the committed
 pointers to its ends (accepted) or marks its entries for the read side to
 skip (rejected). A later frame can be written behind a rejected one. A frame
 with no request of a type leaves that queue's pointer unchanged.
+
+A queue's write pointer includes the entries that it took up to two cycles
+before, so a record takes the three pointers two cycles after its frame
+closes and cannot retire earlier. Each queue keeps the commits that its read
+side cannot apply at once in a FIFO of 32. Commits keep arriving after a
+queue stops taking entries, one for each frame that already has entries in
+it: the 16 records, the open frame, one behind the registered stall and one
+held at the frame FIFO's input. A queue therefore stops taking entries while
+fewer than 20 places of its commit FIFO are free.
 
 Source window
 -------------
@@ -292,6 +324,25 @@ Order and collisions follow these rules:
   (disabled) and clears the location bits, which takes 256 cycles. Checks and
   register accesses to the table wait until this has ended.
 
+Each pair decides in three stages: grant, bank read and decide. The grant
+stage takes the register access ahead of the ports and the ports in round
+robin. Only one register access is in flight at a time, so a port loses at
+most one grant to each. A verdict leaves the unit four cycles after
+its grant, for a hit and a miss alike, which keeps each port's verdicts in
+request order across the two pairs. A register write returns the entry as it
+was before the write on ``reg_rdata``.
+
+The cache follows these rules:
+
+- A miss takes the slot under a rotating victim pointer, which skips the
+  slots held by the read and decide stages. The cache therefore needs at
+  least 3 slots, and its 8 leave room.
+- A dirty victim is written in the miss's cycle to the bank of the pair that
+  the miss does not read. Its location bit is written a cycle later, and a
+  lookup in that cycle takes the bit from the pending update.
+- A hit on the slot that the decide stage is updating takes the row from the
+  decide stage, because the cache is written only at the end of the cycle.
+
 Credits
 -------
 
@@ -344,6 +395,12 @@ and ``reg_err`` are valid while ``reg_ack`` is high. The master then lowers
 ``reg_req``, and the port lowers ``reg_ack``. The next request may start once
 ``reg_ack`` is low.
 
+MAC configuration. An access to ``MAC_CFG`` drives ``cfg_req`` high for one
+``core_clk`` cycle, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` valid in
+that cycle. The MAC answers with ``cfg_ack`` high for one cycle and
+``cfg_rdata`` valid in it, and the port raises no new ``cfg_req`` before that
+answer.
+
 Clocks, resets and modes
 ------------------------
 
@@ -361,14 +418,29 @@ reset takes effect two cycles of its clock after the pin falls and ends two
 cycles after it rises.
 
 Core reset alone. The partitions, stations, window unit, merges, the register
-port's core side and the MAC reset. The fabric outputs drop ``valid`` in the
-first reset cycle. ``fab_flush`` is high from the first reset cycle until the
-cycle after the reset ends, and the fabric discards any write of which it holds
-only the header or part of the data. Queued requests are lost. The window
-table initialises as described above, and the partitions return their credits
-afterwards. The core reset reaches the management side as a sticky flag, so a
-pulse of any width is seen there. A register access that overlaps a core
-reset completes with ``reg_err`` and changes nothing.
+port's core side and the MAC reset. The merges take the reset at the time
+given above. The MAC, the stations, the window unit and the register port's
+core side take it a cycle later, and the partitions a cycle after that, each
+through registers of its own. The fabric outputs drop ``valid`` in the first
+reset cycle. ``fab_flush`` is high in every reset cycle and in the first cycle
+after the reset ends, and low from the second. The fabric discards any write
+of which it holds only the header or part of the data. Queued requests are
+lost. The window table initialises as described above, and the partitions
+return their credits afterwards. The stations and the MAC enter reset in the
+same cycle, so the MAC can see a credit in its first reset cycle, which a
+partition returned before the reset reached it. The MAC's reset discards it,
+and ``credit`` is low in every later reset cycle.
+
+The core reset reaches the management side as a sticky flag, so a pulse of
+any width is seen there. A register access that overlaps a core reset
+completes with ``reg_err`` and changes nothing. The flag takes up to 4
+``mgmt_clk`` cycles from the start of the reset to cross. It is cleared in the
+first ``mgmt_clk`` cycle in which the register port is idle, once the reset
+has ended and the flag has crossed. An access that starts less than 2
+``mgmt_clk`` cycles after that idle cycle can still meet the flag and complete
+with ``reg_err``, and so can any access that starts earlier. The port is idle
+in a cycle in which ``reg_req`` and ``reg_ack`` are low, and not before the
+fifth cycle after a management reset ends. You retry such an access.
 
 Management reset alone. The register port's management side returns to idle
 and ``reg_ack`` falls. A core-side access already started completes and its
@@ -426,13 +498,37 @@ values in a capture cycle.
 Latency and throughput
 ----------------------
 
-Latency is counted from the cycle in which a frame's last word is valid on the
-MAC pins to the cycle in which the last transfer of the frame's last request is
-accepted at a fabric output, with every ready high and no other traffic. It is
-measured on the frame's last request where no earlier request of the same
-stream is still waiting. The bound is 18 cycles. The stage table puts the last
-transfer of a read at cycle 12 and the last beat of a 256-byte write at cycle
-15, which leaves 3 cycles of margin.
+Latency is counted in cycles from the cycle in which a frame's last word is
+valid on the MAC pins, which is cycle 1, to the cycle in which the last
+transfer of the frame's last request is accepted at a fabric output, with every
+ready high and no other traffic. The bound is 18 cycles. It covers every frame
+that the partition takes at one word per cycle, which is a frame in which:
+
+- no word holds more than ``LANES`` request starts, and
+- the write data needs no more 512-bit rows than the frame has words, where a
+  write of ``n`` data slots takes ``ceil(n/8)`` rows.
+
+The bound is measured on the frame's last request with no earlier request of
+its stream waiting. That request is therefore the only read or atomic of the
+frame, or its only write. ``txd_port`` is built with ``LANES`` of 2, and the
+testbench classifies frames with that value.
+
+Denser frames are throttled inside the partition by design. The lanes take
+``LANES`` starts per cycle, and the starts of a word with more wait in the
+start buffer. The write packer writes one row per cycle, and a frame whose
+writes need more rows than the frame has words is held at the write-data
+queue. The requests of one frame that share a stream also leave one per
+cycle, behind each other. Such frames are not held to the bound.
+
+The latency run sends single frames of many shapes on an idle block. Among
+them are each request type alone and last, a lone 256-byte write, a write that
+ends the frame, frames that end with a full word and frames at the limits
+above. It prints the largest latency of the frames under the bound as
+``FIGURE latency_cycles`` and fails if it exceeds 18. The largest latency of
+the dense frames is printed as ``FIGURE latency_dense_cycles`` and is not
+judged. The stage table in section Partition pipeline puts the last transfer
+of a read at cycle 17 and the last beat of a 256-byte write at cycle 21, which
+is 3 cycles above the bound.
 
 A partition takes one word per cycle for any request mix, as long as the
 queues drain. You measure this with the throughput mix, which has the
@@ -472,6 +568,29 @@ each pair receives 1.06 checks per cycle, so such traffic is throttled by
 about 6%. One source striped over all four ports uses one pair and is held to
 one frame per cycle in total, which is the peak of one partition.
 
+The window-rate run measures the window with one-word frames, every port that
+it uses offering one word per cycle and every ready high. It counts the words
+taken at the MAC pins after the queues settle. Each frame of the four-port case
+carries a single read or a single write, so that neither fabric stream limits
+it, and every frame of the other cases carries one write.
+
+==========================================  =====================  ======================
+Case                                        Rate                   Testbench limit
+==========================================  =====================  ======================
+one source striped over four ports          1 check per cycle      995 in 1,000 cycles
+random sources on one port                  1 word per cycle       995 in 1,000 cycles
+sources 0, 4, 8 to 60 in turn on one port   1 word per cycle       995 in 1,000 cycles
+random sources on four ports                1.75 checks per cycle  3,400 in 2,000 cycles
+==========================================  =====================  ======================
+
+The first three limits allow 5 words per 1,000 cycles for the edges of the
+counting window. In the third case every check misses the cache and every
+eviction is dirty. In the four-port case, half of each port's sources fall in
+each pair. Each port's checks wait in order, and a port whose next check is
+for a busy pair waits for it. That gives 1.75 checks per cycle on average, and
+the limit of 1.70 lies seven standard deviations of a 2,000-cycle count below
+it.
+
 Buffer sizes
 ------------
 
@@ -487,17 +606,18 @@ cycle. Four words absorb a run of about eight dense words before the input
 stalls, and light words drain the backlog. The throughput mix, at 0.97 starts
 per word, stays far below any ``LANES``.
 
-Staging buffers, two groups each. The worst word carries 8 read slots or 3
-write headers (6 slots), more than the read and header queues write in a
-cycle. Its surplus stays in the older group for a second cycle while the next
-word fills the other group, so the input stalls only on a run of dense words.
+Staging FIFOs. The worst word carries 8 read slots or 3 write headers
+(6 slots), more than the read and header queues write in a cycle. Its surplus
+waits in the staging FIFO while the next word's entries join it behind, and the
+input stalls only on a run of dense words. The sizes are in section Queues and
+commit.
 
 Frame FIFO, 16 frames. A record waits from the write of its frame's last
 request until it retires. With one-word frames back to back, the window round
-trip from cycle 6 to cycle 9 keeps 3 to 4 records waiting. The FIFO holds as
-many records as the 4-bit tag can number, which leaves 12 for waits at a bank
-pair shared with the other ports. While the FIFO is full, the partition takes
-no word.
+trip from cycle 6 to cycle 13 of the stage table keeps 7 to 8 records waiting.
+The FIFO holds as many records as the 4-bit tag can number, which leaves 8 for
+waits at a bank pair shared with the other ports. While the FIFO is full, the
+partition takes no word.
 
 Queues, 128 rows each. Each queue is as deep as its macros, which gives 8 KiB
 of write data (32 writes of 256 bytes), 256 write headers, and 768 read and

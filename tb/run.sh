@@ -3,7 +3,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${TB_OUT:-build/tb}
 period_ns=0.68
 mkdir -p "$out"
 

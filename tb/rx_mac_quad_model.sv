@@ -118,11 +118,14 @@ module rx_mac_quad (
 
     for (int p = 0; p < 4; p++) begin
       if (!rst_n) begin
-        // A credit registered on the edge that brought the reset is dropped. A later one is an error.
+        // The station and the MAC enter reset together, so a credit that the station registered on that
+        // edge reaches the MAC in its first reset cycle and is dropped. A later one is an error.
         if (credit[p] && reset_cycles > 0) begin
           mac_errors++;
           $error("MAC port %0d: credit in reset cycle %0d", p, reset_cycles + 1);
         end
+        else if (credit[p])
+          mac_reset_credits++;
         credits[p] = 0;
         pace[p] = 0;
         drop_open_frame(p);

@@ -114,6 +114,9 @@ module txd_tb;
   int next_group = 0;
   int history_source = -1;
   logic [31:0] history [$];
+  // frames of a raced source closed at the MAC pins, by port, with striped sequence numbers
+  int race_source = -1;
+  int race_closed [4] = '{0, 0, 0, 0};
 
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -140,7 +143,7 @@ module txd_tb;
   int cycles_since_reset = 0;
   int core_resets = 0;
   int core_reset_end_cycle = 0;
-  realtime core_reset_end_time = 0;
+  realtime core_reset_start_time = 0;
 
   always @(posedge core_clk) begin
     core_sync1 <= core_rst_n;
@@ -169,7 +172,107 @@ module txd_tb;
   bit burst_started = 0;
   tracked_frame prefix_records [$];
 
+  // Round robin on fab_ra and fab_wh, checked after a stall of 32 cycles or more with few requests
+  // waiting. A port that then holds six or more requests has two words in its merge registers. Once the three words granted
+  // before the stall ended have left, no grant may pass such a port until both words are gone.
+  localparam int STALL_CYCLES = 32;
+  localparam int STALL_BACKLOG = 6;
+  localparam int STALL_GRANTED = 3;
+  localparam int REQUEST_AGE = 32;
+  int stall_length [2] = '{0, 0};
+  int rotation_skip [2] = '{0, 0};
+  int known_words [2][4];
+  int previous_grant [2] = '{-1, -1};
+  int rotation_checks [2] = '{0, 0};
+
+  function automatic bit any_known(int stream);
+    for (int p = 0; p < 4; p++)
+      if (known_words[stream][p] > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void forget_words(int stream);
+    for (int p = 0; p < 4; p++)
+      known_words[stream][p] = 0;
+  endfunction
+
+  function automatic int old_requests(int stream, int port);
+    int count;
+    count = 0;
+    if (stream == 0) begin
+      foreach (board.ra_expect[port][k])
+        if (board.ra_expect[port][k].owner.state != FRAME_MAYBE &&
+            board.ra_expect[port][k].owner.last_word_cycle + REQUEST_AGE <= cycle)
+          count++;
+    end
+    else begin
+      foreach (board.wh_expect[port][k])
+        if (board.wh_expect[port][k].owner.state != FRAME_MAYBE &&
+            board.wh_expect[port][k].owner.last_word_cycle + REQUEST_AGE <= cycle)
+          count++;
+    end
+    return count;
+  endfunction
+
+  // no word waits at the MAC and every queue is far from its limits, so that no partition is stalled
+  function automatic bit quiet_ports();
+    for (int p = 0; p < 4; p++)
+      if (mac_queue[p].size() != 0 || board.ra_expect[p].size() + board.wh_expect[p].size() > 24)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void track_stall(int stream, bit ready);
+    int backlogged;
+    if (!ready) begin
+      stall_length[stream]++;
+      return;
+    end
+    if (stall_length[stream] >= STALL_CYCLES && quiet_ports()) begin
+      backlogged = 0;
+      for (int p = 0; p < 4; p++) begin
+        known_words[stream][p] = (old_requests(stream, p) >= STALL_BACKLOG) ? 2 : 0;
+        backlogged += (known_words[stream][p] > 0);
+      end
+      rotation_skip[stream] = (backlogged >= 2) ? STALL_GRANTED : 0;
+      if (backlogged < 2)
+        forget_words(stream);
+    end
+    stall_length[stream] = 0;
+  endfunction
+
+  function automatic void check_rotation(int stream, int port);
+    int candidate;
+    if (rotation_skip[stream] > 0) begin
+      rotation_skip[stream]--;
+      previous_grant[stream] = port;
+      return;
+    end
+    if (any_known(stream)) begin
+      for (int step = 1; step < 4; step++) begin
+        candidate = (previous_grant[stream] + step) % 4;
+        if (candidate == port)
+          break;
+        if (known_words[stream][candidate] > 0) begin
+          bench_error($sformatf("%s: grant to port %0d after port %0d, passing port %0d, which waits",
+                                stream == 0 ? "fab_ra" : "fab_wh", port, previous_grant[stream], candidate));
+          forget_words(stream);
+          break;
+        end
+      end
+      rotation_checks[stream]++;
+      if (known_words[stream][port] > 0)
+        known_words[stream][port]--;
+    end
+    previous_grant[stream] = port;
+  endfunction
+
   function automatic void flush_reference();
+    stall_length = '{0, 0};
+    rotation_skip = '{0, 0};
+    forget_words(0);
+    forget_words(1);
     board.clear();
     for (int p = 0; p < 4; p++) begin
       trackers[p].clear();
@@ -196,6 +299,7 @@ module txd_tb;
         flush_reference();
         reset_flushed = 1;
         core_resets++;
+        core_reset_start_time = $realtime;
       end
       if (fab_ra_valid || fab_wh_valid || fab_wd_valid)
         bench_error($sformatf("valid high in a core reset cycle (ra %0d wh %0d wd %0d)",
@@ -207,11 +311,13 @@ module txd_tb;
     else if (monitors_on) begin
       if (reset_flushed) begin
         core_reset_end_cycle = cycle;
-        core_reset_end_time = $realtime;
       end
       reset_flushed = 0;
       cycles_since_reset++;
-      if (fab_flush && cycles_since_reset > 2)
+      // fab_flush stays high for exactly the first cycle after the reset
+      if (!fab_flush && cycles_since_reset == 1)
+        bench_error("fab_flush low in the first cycle after the core reset ended");
+      if (fab_flush && cycles_since_reset > 1)
         bench_error($sformatf("fab_flush high %0d cycles after the core reset ended", cycles_since_reset));
 
       // valid holds with its payload until the transfer
@@ -228,6 +334,8 @@ module txd_tb;
       end
 
       // transfers
+      track_stall(0, fab_ra_ready);
+      track_stall(1, fab_wh_ready);
       if (trace_fabric) begin
         if (fab_ra_valid && fab_ra_ready)
           note($sformatf("fab_ra port %0d tag %0d request %0d", fab_ra_port, fab_ra_data[63:40], fab_ra_data[39:32]));
@@ -238,10 +346,12 @@ module txd_tb;
       end
       if (fab_ra_valid && fab_ra_ready) begin
         stream_busy[0]++;
+        check_rotation(0, int'(fab_ra_port));
         board.on_ra(int'(fab_ra_port), fab_ra_data, cycle);
       end
       if (fab_wh_valid && fab_wh_ready) begin
         stream_busy[1]++;
+        check_rotation(1, int'(fab_wh_port));
         board.on_wh(int'(fab_wh_port), fab_wh_data, cycle);
       end
       if (fab_wd_valid && fab_wd_ready) begin
@@ -310,6 +420,8 @@ module txd_tb;
       note($sformatf("port %0d frame %0d: %s", port, item.serial, record.state.name()));
     if (int'(item.source) == history_source)
       history.push_back(window.read(item.source));
+    if (int'(item.source) == race_source)
+      race_closed[port]++;
     record.word_span = cycle - sop_cycle[port] + 1;
     last_record[port] = record;
   endfunction
@@ -362,9 +474,11 @@ module txd_tb;
 
   // the master drives and samples at the falling edge, half a cycle from the port's own edge
   task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                                 output logic [31:0] result, output bit error_flag, output bit completed);
+                                 output logic [31:0] result, output bit error_flag, output bit completed,
+                                 input bit align = 1);
     int waited;
-    @(negedge mgmt_clk);
+    if (align)
+      @(negedge mgmt_clk);
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = address;
@@ -474,8 +588,17 @@ module txd_tb;
     node_id = value;
   endtask
 
+  // a window write returns the entry as it was before the write
   task automatic write_window(int source, logic [31:0] value);
-    register_write(ADDR_WINDOW + 16'(source), value);
+    logic [31:0] result;
+    bit error_flag;
+    bit completed;
+    register_access(1, ADDR_WINDOW + 16'(source), value, result, error_flag, completed);
+    if (completed && error_flag)
+      bench_error($sformatf("WINDOW[%0d] write of %h ended with reg_err", source, value));
+    else if (completed && result !== window.read(source))
+      bench_error($sformatf("WINDOW[%0d] write returns %h, the entry before it was %h", source, result,
+                            window.read(source)));
     window.write(source, value);
   endtask
 
@@ -488,8 +611,43 @@ module txd_tb;
     register_check(ADDR_WINDOW + 16'(source), window.read(source), $sformatf("WINDOW[%0d]", source));
   endtask
 
-  // an access that starts within ten mgmt cycles of a core reset may still see the sticky flag
-  localparam int STICKY_WINDOW = 10;
+  // The reset flag clears in the first idle mgmt cycle after the core reset has ended and at least four
+  // mgmt cycles after it began, when the flag has crossed. An access that starts less than two mgmt
+  // cycles after that may still meet it and end with reg_err. The port counts as idle from the fifth
+  // cycle after a management reset, when it has left its settling cycles.
+  localparam int FLAG_CYCLES = 2;
+  localparam int FLAG_CROSSING = 4;
+  localparam int SETTLE_EDGES = 5;
+  realtime register_idle_time = 0;
+  int register_idle_reset = -1;
+  int mgmt_run_edges = 0;
+  real flag_error_latest = -1.0;
+
+  always @(posedge mgmt_clk) begin
+    mgmt_run_edges = mgmt_sync2 ? mgmt_run_edges + 1 : 0;
+    if (monitors_on && core_sync2 && mgmt_run_edges >= SETTLE_EDGES && register_idle_reset != core_resets &&
+        $realtime >= core_reset_start_time + FLAG_CROSSING * mgmt_period_ns && !reg_req && !reg_ack) begin
+      register_idle_time = $realtime;
+      register_idle_reset = core_resets;
+    end
+  end
+
+  // check a reg_err on an access that started at a given time and that no reset overlapped
+  function automatic void check_flag_error(realtime started, string name);
+    real after;
+    if (register_idle_reset != core_resets || started < register_idle_time) begin
+      note($sformatf("%s before the reset flag could clear returns reg_err", name));
+      return;
+    end
+    after = (started - register_idle_time) / mgmt_period_ns;
+    if (after > flag_error_latest)
+      flag_error_latest = after;
+    if (after >= FLAG_CYCLES)
+      bench_error($sformatf("%s %0.2f mgmt cycles after the port was idle after the core reset returns reg_err",
+                            name, after));
+    else
+      note($sformatf("%s %0.2f mgmt cycles after the port was idle after the core reset returns reg_err", name, after));
+  endfunction
 
   task automatic wait_table_ready();
     logic [31:0] status;
@@ -499,14 +657,11 @@ module txd_tb;
     int polls;
     polls = 0;
     do begin
+      @(negedge mgmt_clk);
       started = $realtime;
-      register_access(0, ADDR_STATUS, 0, status, error_flag, completed);
+      register_access(0, ADDR_STATUS, 0, status, error_flag, completed, 0);
       if (completed && error_flag) begin
-        if (started - core_reset_end_time > STICKY_WINDOW * mgmt_period_ns)
-          bench_error($sformatf("STATUS read %0.1f ns after the core reset ended returns reg_err",
-                                started - core_reset_end_time));
-        else
-          note("STATUS read right after the core reset returns reg_err");
+        check_flag_error(started, "STATUS read");
         status = '0;
       end
       if (status[31:1] != 0)
@@ -584,6 +739,7 @@ module txd_tb;
     FEED_NONE,
     FEED_MIX,
     FEED_SMALL,
+    FEED_SINGLE,
     FEED_MIXED_SHORT,
     FEED_LONG_WRITES,
     FEED_DENSE,
@@ -602,6 +758,30 @@ module txd_tb;
   int feed_count [4] = '{0, 0, 0, 0};
   int feed_position [4] = '{0, 0, 0, 0};
   int stripe_base = 0;
+
+
+  function automatic bit race_sent(logic [15:0] sequence_number);
+    int offset;
+    offset = int'(sequence_number - 16'(stripe_base));
+    return offset / 4 < race_closed[offset % 4];
+  endfunction
+
+  // an enabled entry whose base and map name only sent numbers
+  function automatic bit race_state_possible(logic [31:0] value);
+    int below;
+    if (!value[31])
+      return 0;
+    below = int'(value[15:0] - 16'(stripe_base));
+    if (below > race_closed[0] + race_closed[1] + race_closed[2] + race_closed[3])
+      return 0;
+    for (int n = 0; n < below; n++)
+      if (!race_sent(16'(stripe_base + n)))
+        return 0;
+    for (int i = 0; i < 15; i++)
+      if (value[16 + i] && !race_sent(value[15:0] + 16'(1 + i)))
+        return 0;
+    return 1;
+  endfunction
 
   function automatic frame_builder next_frame(int port, feed_mode_t mode);
     int source;
@@ -632,6 +812,13 @@ module txd_tb;
           frame.add_read();
           frame.add_write(2);
         end
+      end
+      FEED_SINGLE: begin
+        // one-word frames of one request, a read or a write, so that neither fabric stream limits them
+        if (random_chance(50))
+          frame.add_write(5);
+        else
+          frame.add_read();
       end
       FEED_LONG_WRITES: begin
         frame.add_write(32);
@@ -807,87 +994,208 @@ module txd_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // Frames that the latency bound covers, for the partition's LANES of 2: every word holds at most
+  // LANES request starts, the write data needs no more rows than the frame has words, and no other
+  // request of the frame shares the last request's stream.
+  localparam int LANES = 2;
+
+  function automatic int most_starts(frame_builder frame);
+    int starts [int];
+    int most;
+    most = 0;
+    foreach (frame.commands[c]) begin
+      if (!starts.exists(frame.commands[c] / 8))
+        starts[frame.commands[c] / 8] = 0;
+      starts[frame.commands[c] / 8]++;
+      if (starts[frame.commands[c] / 8] > most)
+        most = starts[frame.commands[c] / 8];
+    end
+    return most;
+  endfunction
+
+  function automatic int data_rows(frame_builder frame);
+    int rows;
+    logic [63:0] command;
+    rows = 0;
+    foreach (frame.commands[c]) begin
+      command = frame.slots[frame.commands[c]];
+      if (command[3:0] == OP_WRITE)
+        rows += (int'(command[8:4]) + 1 + 7) / 8;
+    end
+    return rows;
+  endfunction
+
+  function automatic bit last_alone_in_stream(frame_builder frame);
+    bit last_write;
+    last_write = frame.slots[frame.commands[frame.commands.size() - 1]][3:0] == OP_WRITE;
+    for (int c = 0; c < frame.commands.size() - 1; c++)
+      if ((frame.slots[frame.commands[c]][3:0] == OP_WRITE) == last_write)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit dense_frame(frame_builder frame);
+    return most_starts(frame) > LANES || data_rows(frame) > frame.word_count();
+  endfunction
+
+  function automatic void add_request(frame_builder frame, int kind, int data_slots);
+    case (kind)
+      0: frame.add_read();
+      1: frame.add_atomic(OP_FETCH_ADD);
+      2: frame.add_atomic(OP_SWAP);
+      3: frame.add_atomic(OP_COMPARE_SWAP);
+      default: frame.add_write(data_slots);
+    endcase
+  endfunction
+
+  // Fixed shapes first, the worst that the bound covers among them, then random frames whose last
+  // request is alone in its stream.
+  localparam int LATENCY_SHAPES = 22;
+  localparam int LATENCY_FRAMES = 200;
+
+  function automatic string latency_frame(int index, frame_builder frame);
+    int kind;
+    int earlier;
+    case (index)
+      0: begin frame.add_read(); return "one read"; end
+      1: begin frame.add_atomic(OP_FETCH_ADD); return "fetch-and-add"; end
+      2: begin frame.add_atomic(OP_SWAP); return "swap"; end
+      3: begin frame.add_atomic(OP_COMPARE_SWAP); return "compare-swap"; end
+      4: begin frame.add_write(1); return "write of 8 bytes"; end
+      5: begin frame.add_write(8); return "write of 64 bytes"; end
+      6: begin frame.add_write(9); return "write of 72 bytes"; end
+      7: begin frame.add_write(32); return "write of 256 bytes"; end
+      8: begin frame.add_write(29); return "write of 232 bytes filling four words"; end
+      9: begin frame.add_read(); frame.add_write(32); return "read, then a 256-byte write"; end
+      10: begin
+        for (int r = 0; r < 6; r++)
+          frame.add_atomic(OP_COMPARE_SWAP);
+        frame.add_write(32);
+        return "six compare-swaps, then a 256-byte write";
+      end
+      11: begin frame.add_write(1); frame.add_atomic(OP_COMPARE_SWAP); return "write, then a compare-swap filling one word"; end
+      12: begin frame.add_write(25); frame.add_atomic(OP_COMPARE_SWAP); return "write, then a compare-swap filling four words"; end
+      13: begin frame.add_write(26); frame.add_atomic(OP_SWAP); return "write, then a swap filling four words"; end
+      14: begin frame.add_write(27); frame.add_read(); return "write, then a read filling four words"; end
+      15: begin
+        for (int r = 0; r < 4; r++)
+          frame.add_write(16);
+        frame.add_read();
+        return "four 128-byte writes, then a read";
+      end
+      16: begin frame.add_write(8); frame.add_write(32); frame.add_read(); return "two writes, then a read"; end
+      17: begin frame.add_atomic(OP_SWAP); frame.add_atomic(OP_SWAP); frame.add_write(31); return "two swaps, then a write filling five words"; end
+      18: begin
+        for (int r = 0; r < 3; r++)
+          frame.add_read();
+        frame.add_write(32);
+        return "three reads, then a 256-byte write";
+      end
+      19: begin
+        for (int r = 0; r < 29; r++)
+          frame.add_write(1);
+        frame.add_atomic(OP_COMPARE_SWAP);
+        return "29 writes of 8 bytes, then a compare-swap";
+      end
+      20: begin
+        for (int r = 0; r < 24; r++)
+          frame.add_random_atomic();
+        frame.add_write(32);
+        return "24 atomics, then a 256-byte write";
+      end
+      21: begin
+        for (int r = 0; r < 3; r++)
+          frame.add_write(9);
+        frame.add_read();
+        return "three 72-byte writes, then a read";
+      end
+      default: begin
+        // earlier requests of one stream, then one request of the other
+        earlier = random_range(0, 10);
+        if (random_chance(50)) begin
+          for (int r = 0; r < earlier; r++)
+            add_request(frame, random_range(0, 3), 0);
+          frame.add_write(random_range(1, 32));
+        end
+        else begin
+          for (int r = 0; r < earlier; r++)
+            frame.add_write(random_range(1, 32));
+          add_request(frame, random_range(0, 3), 0);
+        end
+        if (frame.slots.size() > 256)
+          return "";
+        return $sformatf("random frame of %0d requests", earlier + 1);
+      end
+    endcase
+  endfunction
+
   // latency of single frames on an idle block, every ready high
   task automatic run_latency();
     int worst;
-    int steady_worst;
-    int stalled_worst;
+    int dense_worst;
     int latency;
     int port;
+    int covered;
+    int dense;
     frame_builder frame;
     string shape;
+    string worst_shape;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_run();
     for (int p = 0; p < 4; p++)
       enable_source(200 + p, random_range(0, 65535));
     set_ready(100, 100, 100);
 
     worst = 0;
-    steady_worst = 0;
-    stalled_worst = 0;
-    for (int s = 0; s < 48; s++) begin
+    dense_worst = 0;
+    covered = 0;
+    dense = 0;
+    worst_shape = "none";
+    for (int s = 0; s < LATENCY_FRAMES; s++) begin
       port = s % 4;
-      frame = new(200 + port, node_id, next_sequence[200 + port]++);
-      case (s / 4)
-        0: begin shape = "one read"; frame.add_read(); end
-        1: begin shape = "fetch-and-add"; frame.add_atomic(OP_FETCH_ADD); end
-        2: begin shape = "swap"; frame.add_atomic(OP_SWAP); end
-        3: begin shape = "compare-swap"; frame.add_atomic(OP_COMPARE_SWAP); end
-        4: begin shape = "write of 8 bytes"; frame.add_write(1); end
-        5: begin shape = "write of 64 bytes"; frame.add_write(8); end
-        6: begin shape = "write of 72 bytes"; frame.add_write(9); end
-        7: begin shape = "write of 256 bytes"; frame.add_write(32); end
-        8: begin
-          shape = "three reads, then a 256-byte write";
-          for (int r = 0; r < 3; r++)
-            frame.add_read();
-          frame.add_write(32);
-        end
-        9: begin
-          shape = "writes, then a read";
-          frame.add_write(8);
-          frame.add_write(32);
-          frame.add_read();
-        end
-        10: begin
-          shape = "29 writes of 8 bytes, then a compare-swap";
-          for (int r = 0; r < 29; r++)
-            frame.add_write(1);
-          frame.add_atomic(OP_COMPARE_SWAP);
-        end
-        default: begin
-          shape = "24 atomics, then a 256-byte write";
-          for (int r = 0; r < 24; r++)
-            frame.add_random_atomic();
-          frame.add_write(32);
-        end
-      endcase
+      frame = new(200 + port, node_id, next_sequence[200 + port]);
+      shape = latency_frame((s < 4 * LATENCY_SHAPES) ? s / 4 : LATENCY_SHAPES, frame);
+      if (shape == "" || !last_alone_in_stream(frame))
+        continue;
+      next_sequence[200 + port]++;
       push_frame(port, frame);
       drain($sformatf("latency frame %0d", s));
       if (last_record[port] == null || !last_record[port].last_request_done) begin
         bench_error($sformatf("latency frame %0d (%s) on port %0d did not complete", s, shape, port));
         continue;
       end
+
+      // from the last word at the MAC pins to the last transfer, both cycles counted
       latency = last_record[port].done_cycle - last_record[port].last_word_cycle + 1;
-      if (last_record[port].word_span > last_record[port].item.words.size()) begin
-        stalled_worst = (latency > stalled_worst) ? latency : stalled_worst;
-        note($sformatf("port %0d, %s: %0d cycles, its %0d words took %0d cycles at the MAC pins", port, shape,
-                       latency, last_record[port].item.words.size(), last_record[port].word_span));
+      if (dense_frame(frame)) begin
+        dense++;
+        if (latency > dense_worst)
+          dense_worst = latency;
+        if (s < 4 * LATENCY_SHAPES)
+          note($sformatf("port %0d, %s: %0d cycles, dense (%0d starts in a word, %0d rows in %0d words)", port,
+                         shape, latency, most_starts(frame), data_rows(frame), frame.word_count()));
+        continue;
       end
-      else begin
-        steady_worst = (latency > steady_worst) ? latency : steady_worst;
+
+      covered++;
+      if (last_record[port].word_span != frame.word_count())
+        bench_error($sformatf("port %0d, %s: its %0d words took %0d cycles at the MAC pins, not one word per cycle",
+                              port, shape, frame.word_count(), last_record[port].word_span));
+      if (s < 4 * LATENCY_SHAPES)
         note($sformatf("port %0d, %s: %0d cycles", port, shape, latency));
-      end
-      if (latency > worst)
+      if (latency > worst) begin
         worst = latency;
-      repeat (8) @(posedge core_clk);
+        worst_shape = shape;
+      end
+      repeat (random_range(0, 8)) @(posedge core_clk);
     end
-    note($sformatf("largest latency %0d cycles for frames taken at one word per cycle, %0d for frames whose words were held by credits",
-                   steady_worst, stalled_worst));
+    note($sformatf("%0d frames under the bound, largest latency %0d cycles (%s); %0d dense frames, largest %0d cycles",
+                   covered, worst, worst_shape, dense, dense_worst));
     $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE latency_dense_cycles %0d", dense_worst);
     if (worst > LATENCY_BOUND)
-      bench_error($sformatf("latency %0d cycles, above the bound of %0d", worst, LATENCY_BOUND));
+      bench_error($sformatf("latency %0d cycles (%s), above the bound of %0d", worst, worst_shape, LATENCY_BOUND));
     check_counters();
   endtask
 
@@ -1348,6 +1656,50 @@ module txd_tb;
     drain("striped source");
     check_window(source);
 
+    // both sources of a row from all four ports at once, so that checks of one row follow each other
+    // through the pair and each takes the row from the stage ahead of it
+    enable_source(409, random_range(0, 65535));
+    enable_source(411, random_range(0, 65535));
+    for (int k = 0; k < 24; k++)
+      for (int p = 0; p < 4; p++) begin
+        source = (p % 2 == 0) ? 409 : 411;
+        push_frame(p, read_frame(source, next_sequence[source]++));
+      end
+    drain("both sources of a row");
+    check_window(409);
+    check_window(411);
+
+    // a hit followed at once by a miss and by the same hit again, over ten rows of one pair
+    sources.delete();
+    for (int r = 0; r < 10; r++) begin
+      sources.push_back(4 * (200 + r));
+      enable_source(sources[r], random_range(0, 65535));
+    end
+    for (int k = 0; k < 60; k++) begin
+      source = sources[k % 10];
+      push_frame(3, read_frame(source, next_sequence[source]++));
+      push_frame(3, read_frame(sources[(k + 5) % 10], next_sequence[sources[(k + 5) % 10]]++));
+      push_frame(3, read_frame(source, next_sequence[source]++));
+    end
+    drain("hits around misses");
+    foreach (sources[r])
+      check_window(sources[r]);
+
+    // Nine rows of one pair in turn from one port: each miss evicts the row that comes next, whose
+    // check then follows the eviction by one cycle, while its location bit is still being written.
+    sources.delete();
+    for (int r = 0; r < 9; r++) begin
+      sources.push_back(4 * (220 + r) + 1);
+      enable_source(sources[r], random_range(0, 65535));
+    end
+    for (int k = 0; k < 180; k++) begin
+      source = sources[k % 9];
+      push_frame(1, read_frame(source, next_sequence[source]++));
+    end
+    drain("nine rows in turn");
+    foreach (sources[r])
+      check_window(sources[r]);
+
     // many sources, more rows than a pair caches, each source on one port
     sources.delete();
     for (int r = 0; r < 12; r++)
@@ -1379,6 +1731,14 @@ module txd_tb;
       counts[p] = words_seen[p] - start[p];
   endtask
 
+  // Each pair decides one check per cycle. The single-port and striped cases allow 5 per 1,000 cycles for the
+  // edges of the window. Random sources on four ports average 1.75, because a port's checks wait in order
+  // behind one for a busy pair, and 1.70 over 2,000 cycles is seven standard deviations below that.
+  localparam int RATE_CYCLES = 1000;
+  localparam int RATE_EDGE = 5;
+  localparam int SHARED_CYCLES = 2000;
+  localparam int SHARED_MILLI = 1700;
+
   task automatic run_window_rate();
     int counts [4];
     int sources [$];
@@ -1395,13 +1755,15 @@ module txd_tb;
     for (int p = 0; p < 4; p++)
       feed(p, FEED_SMALL, PICK_STRIPE, '{404});
     repeat (60) @(posedge core_clk);
-    measure_words(400, counts);
+    measure_words(RATE_CYCLES, counts);
     stop_feeds();
     total = counts[0] + counts[1] + counts[2] + counts[3];
-    note($sformatf("one source on four ports: %0d frames in 400 cycles (%0d %0d %0d %0d)",
-                   total, counts[0], counts[1], counts[2], counts[3]));
-    if (total < 380)
-      bench_error($sformatf("one source on four ports: %0d checks in 400 cycles, below one per cycle", total));
+    note($sformatf("one source on four ports: %0d frames in %0d cycles (%0d %0d %0d %0d)",
+                   total, RATE_CYCLES, counts[0], counts[1], counts[2], counts[3]));
+    $display("FIGURE window_striped_per_kcycle %0d", total * 1000 / RATE_CYCLES);
+    if (total < RATE_CYCLES - RATE_EDGE)
+      bench_error($sformatf("one source on four ports: %0d checks in %0d cycles, below one per cycle",
+                            total, RATE_CYCLES));
     drain("striped source");
 
     // random sources on one port at one word per cycle
@@ -1413,11 +1775,12 @@ module txd_tb;
     end
     feed(1, FEED_SMALL, PICK_RANDOM, sources);
     repeat (60) @(posedge core_clk);
-    measure_words(400, counts);
+    measure_words(RATE_CYCLES, counts);
     stop_feeds();
-    note($sformatf("random sources on port 1: %0d words in 400 cycles", counts[1]));
-    if (counts[1] < 395)
-      bench_error($sformatf("random sources on port 1: %0d words in 400 cycles, below one per cycle", counts[1]));
+    note($sformatf("random sources on port 1: %0d words in %0d cycles", counts[1], RATE_CYCLES));
+    if (counts[1] < RATE_CYCLES - RATE_EDGE)
+      bench_error($sformatf("random sources on port 1: %0d words in %0d cycles, below one per cycle",
+                            counts[1], RATE_CYCLES));
     drain("random sources, one port");
 
     // sources 0, 4, 8 to 60 cycled from one port, so every check misses a pair cache of 8 rows
@@ -1428,32 +1791,36 @@ module txd_tb;
     end
     feed(2, FEED_SMALL, PICK_CYCLE, sources);
     repeat (60) @(posedge core_clk);
-    measure_words(400, counts);
+    measure_words(RATE_CYCLES, counts);
     stop_feeds();
-    note($sformatf("sources 0 to 60 cycled on port 2: %0d words in 400 cycles", counts[2]));
-    if (counts[2] < 395)
-      bench_error($sformatf("cycled sources on port 2: %0d words in 400 cycles, below one per cycle", counts[2]));
+    note($sformatf("sources 0 to 60 cycled on port 2: %0d words in %0d cycles", counts[2], RATE_CYCLES));
+    if (counts[2] < RATE_CYCLES - RATE_EDGE)
+      bench_error($sformatf("cycled sources on port 2: %0d words in %0d cycles, below one per cycle",
+                            counts[2], RATE_CYCLES));
     drain("cycled sources");
 
-    // random sources owned by each of the four ports, against two checks per cycle
+    // random sources owned by each of the four ports, half of each port's in each pair, against two
+    // checks per cycle
     for (int p = 0; p < 4; p++) begin
       per_port[p].delete();
       for (int k = 0; k < 16; k++) begin
-        per_port[p].push_back(16 * random_range(0, 63) + 4 * p + random_range(0, 3));
+        per_port[p].push_back(16 * random_range(0, 63) + 4 * p + 2 * random_range(0, 1) + k % 2);
         if (window.read(per_port[p][k])[31] == 0)
           enable_source(per_port[p][k], random_range(0, 65535));
       end
     end
     for (int p = 0; p < 4; p++)
-      feed(p, FEED_SMALL, PICK_RANDOM, per_port[p]);
+      feed(p, FEED_SINGLE, PICK_RANDOM, per_port[p]);
     repeat (60) @(posedge core_clk);
-    measure_words(300, counts);
+    measure_words(SHARED_CYCLES, counts);
     stop_feeds();
     total = counts[0] + counts[1] + counts[2] + counts[3];
-    note($sformatf("random sources on four ports: %0d frames in 300 cycles (%0d %0d %0d %0d)",
-                   total, counts[0], counts[1], counts[2], counts[3]));
-    if (total < 450)
-      bench_error($sformatf("random sources on four ports: %0d checks in 300 cycles, below 1.5 per cycle", total));
+    note($sformatf("random sources on four ports: %0d frames in %0d cycles (%0d %0d %0d %0d)",
+                   total, SHARED_CYCLES, counts[0], counts[1], counts[2], counts[3]));
+    $display("FIGURE window_shared_per_kcycle %0d", total * 1000 / SHARED_CYCLES);
+    if (total * 1000 < SHARED_MILLI * SHARED_CYCLES)
+      bench_error($sformatf("random sources on four ports: %0d checks in %0d cycles, below %0d per 1,000",
+                            total, SHARED_CYCLES, SHARED_MILLI));
     drain("random sources, four ports", 40000);
     check_counters();
   endtask
@@ -1480,6 +1847,9 @@ module txd_tb;
   endtask
 
   task automatic run_core_reset();
+    realtime started;
+    int replay;
+    int fresh;
     logic [31:0] value;
     bit error_flag;
     bit completed;
@@ -1500,18 +1870,24 @@ module txd_tb;
     drain("before the reset");
     check_counters();
 
-    // alone, with an access in the first cycle after it ends
+    // alone, with an access in the first cycle after it ends, and a new frame and the replay of an
+    // accepted one waiting at the MAC from that cycle on
+    replay = next_sequence[500] - 1;
     resets = core_resets;
     ends = core_reset_ends;
     fork
       core_reset_pulse(2);
       begin
         wait_core_reset_end(ends);
-        register_access(0, ADDR_ID, 0, value, error_flag, completed);
+        push_frame(0, read_frame(500, next_sequence[500]));
+        push_frame(0, read_frame(500, replay));
+        @(negedge mgmt_clk);
+        started = $realtime;
+        register_access(0, ADDR_ID, 0, value, error_flag, completed, 0);
         if (completed && !error_flag && value !== BLOCK_ID)
           bench_error($sformatf("ID read in the first cycle after a core reset returns %h", value));
-        if (error_flag)
-          note("ID read in the first cycle after the core reset ends with reg_err");
+        if (completed && error_flag)
+          check_flag_error(started, "ID read in the first cycle after the core reset");
         else
           note("ID read in the first cycle after the core reset completes");
       end
@@ -1521,10 +1897,26 @@ module txd_tb;
 
     // every entry comes up disabled and rejects until software writes it
     wait_table_ready();
+    drain("frames held through the sweep");
+    if (last_record[0] == null || last_record[0].last_word_cycle - core_reset_end_cycle < 256)
+      bench_error("a frame waiting at the MAC reached the block before the window table was initialised");
     register_check(ADDR_NODE_ID, 32'h0, "NODE_ID after a core reset");
     foreach (own[p])
       check_window(own[p]);
     write_node_id(configured_node_id);
+
+    // a frame and its replay on two ports before the source is enabled, then a fresh base
+    fresh = next_sequence[501] + 3;
+    push_frame(1, read_frame(501, fresh));
+    push_frame(2, read_frame(501, fresh));
+    drain("a frame and its replay on two ports before the entry is written");
+    check_window(501);
+    enable_source(501, fresh + 1);
+    push_frame(2, read_frame(501, fresh));
+    push_frame(1, read_frame(501, fresh + 1));
+    drain("the replay after the entry is written");
+    check_window(501);
+    next_sequence[501] = fresh + 2;
     push_frame(0, read_frame(500, 77));
     push_frame(0, read_frame(500, 78));
     drain("frames before the entry is written");
@@ -1630,7 +2022,8 @@ module txd_tb;
       bench_error("WINDOW read that overlapped a two-cycle core reset completed without reg_err");
     wait_table_ready();
     register_check(ADDR_ID, BLOCK_ID, "ID after the overlapped access");
-    note($sformatf("%0d core resets, %0d words of cut frames dropped by the MAC", core_resets, mac_reset_drops));
+    note($sformatf("%0d core resets, %0d words of cut frames dropped by the MAC, %0d credits in its first reset cycle",
+                   core_resets, mac_reset_drops, mac_reset_credits));
     reinitialise(own);
     for (int p = 0; p < 4; p++)
       push_frame(p, small_frame(own[p], next_sequence[own[p]]++, 3));
@@ -1913,6 +2306,27 @@ module txd_tb;
     history_source = -1;
     check_window(source);
 
+    // reads racing checks of one entry from every port, whose striped numbers are accepted in any grant
+    // order, so that a read must show the entry of some set of the frames sent so far
+    source = 722;
+    enable_source(source, random_range(0, 65535));
+    stripe_base = next_sequence[source];
+    race_source = source;
+    race_closed = '{0, 0, 0, 0};
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_SMALL, PICK_STRIPE, '{source});
+    repeat (30) @(posedge core_clk);
+    for (int k = 0; k < 24; k++) begin
+      register_read(ADDR_WINDOW + 16'(source), value);
+      if (!race_state_possible(value))
+        bench_error($sformatf("WINDOW[%0d] read during checks from four ports returns %h, which no set of sent frames leaves",
+                              source, value));
+    end
+    stop_feeds();
+    drain("read race on four ports");
+    race_source = -1;
+    check_window(source);
+
     // a write racing checks, whose later checks see the new entry
     source = 721;
     enable_source(source, random_range(0, 65535));
@@ -1947,6 +2361,7 @@ module txd_tb;
   // random ready, long stalls, and writes of every length from every port
   task automatic run_backpressure();
     int busy_start [3];
+    frame_builder frame;
     watchdog_cycles = 120000;
     start_run();
     for (int p = 0; p < 4; p++)
@@ -1970,6 +2385,26 @@ module txd_tb;
     repeat (800) @(posedge core_clk);
     set_ready(90, 60, 40);
     repeat (800) @(posedge core_clk);
+    note("stalls with a few frames waiting on some ports, for the round robin after each");
+    stop_feeds();
+    set_ready(100, 100, 100);
+    drain("before the stalls", 60000);
+    for (int round = 0; round < 8; round++) begin
+      set_ready(0, 0, 0);
+      for (int p = 0; p < 4; p++)
+        if (random_chance(75))
+          for (int f = 0; f < 4; f++) begin
+            frame = new(800 + p, node_id, next_sequence[800 + p]++);
+            frame.add_read();
+            frame.add_read();
+            frame.add_write(random_range(1, 8));
+            frame.add_write(1);
+            push_frame(p, frame);
+          end
+      repeat (80) @(posedge core_clk);
+      set_ready(100, 100, 100);
+      drain("after a stall");
+    end
     note("dense short writes and atomics on every port");
     for (int p = 0; p < 4; p++)
       feed(p, FEED_DENSE, PICK_CYCLE, '{800 + p});
@@ -2050,6 +2485,7 @@ module txd_tb;
     enable_source(940, random_range(0, 65535));
     enable_source(942, random_range(0, 65535));
     enable_source(944, random_range(0, 65535));
+    enable_source(945, random_range(0, 65535));
 
     for (int victim = 0; victim < 4; victim++) begin
       for (int p = 0; p < 4; p++)
@@ -2105,7 +2541,11 @@ module txd_tb;
         endcase
         push_words(victim, words);
 
-        push_frame(victim, order_frame(944, next_sequence[944]++));
+        // third frame, to the busy pair or to the other one
+        if (random_chance(50))
+          push_frame(victim, order_frame(944, next_sequence[944]++));
+        else
+          push_frame(victim, order_frame(945, next_sequence[945]++));
         repeat (random_range(0, 12)) @(posedge core_clk);
       end
       repeat (100) @(posedge core_clk);
@@ -2143,6 +2583,11 @@ module txd_tb;
 
     note($sformatf("%0d cycles, %0d words, %0d register accesses of which %0d ended with reg_err",
                    cycle, total_words(), register_accesses, register_errors_seen));
+    note($sformatf("round robin checked on %0d fab_ra and %0d fab_wh transfers after stalls",
+                   rotation_checks[0], rotation_checks[1]));
+    if (flag_error_latest >= 0)
+      note($sformatf("latest reg_err from the reset flag: access started %0.2f mgmt cycles after the port was idle",
+                     flag_error_latest));
     if (bench_errors == 0 && mac_errors == 0)
       $display("BENCH PASS");
     else

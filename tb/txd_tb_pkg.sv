@@ -16,6 +16,7 @@ package txd_tb_pkg;
   bit mac_idle_noise = 1;
   int mac_errors = 0;
   int mac_reset_drops = 0;
+  int mac_reset_credits = 0;
 
   // MAC configuration registers 0x00 to 0x0F, and the MAC's own ID at 0xFF
   localparam logic [31:0] MAC_CFG_ID = 32'h4D41_4331;
