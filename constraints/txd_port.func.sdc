@@ -38,7 +38,7 @@ set window_inputs [get_ports {win_req_ready win_rsp_*}]
 set window_outputs [get_ports {win_req_valid win_req_src* win_req_seq* win_req_tag*}]
 set_input_delay {*}$core -max 460 $window_inputs
 set_input_delay {*}$core -min 0 $window_inputs
-set_output_delay {*}$core -max 430 $window_outputs
+set_output_delay {*}$core -max 400 $window_outputs
 set_output_delay {*}$core -min 0 $window_outputs
 
 # counters and configuration from the register port
@@ -54,7 +54,7 @@ set merge_inputs [get_ports {wh_ready wd_ready ra_ready}]
 set merge_outputs [get_ports {wh_valid wh_data* wd_valid wd_data* wd_last ra_valid ra_data*}]
 set_input_delay {*}$core -max 360 $merge_inputs
 set_input_delay {*}$core -min 0 $merge_inputs
-set_output_delay {*}$core -max 340 $merge_outputs
+set_output_delay {*}$core -max 280 $merge_outputs
 set_output_delay {*}$core -min 0 $merge_outputs
 
 # scan ports, 40% of the period
@@ -73,13 +73,18 @@ set_max_delay 3000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # reset from the synchronizer at the top
 # The partition only registers it at the pin, so the top keeps most of the cycle.
-set_input_delay {*}$core -max 560 [get_ports core_rst_n]
+set_input_delay {*}$core -max 480 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # feedthrough of an outer port's upper receive half
-set_input_delay {*}$core 0 [get_ports ft_in*]
-set_output_delay {*}$core 0 [get_ports ft_out*]
+# These delays count from the clock's source, not from the mean register arrival, because no
+# register of the partition launches or captures the crossing.
+set_input_delay -clock core_clk 0 [get_ports ft_in*]
+set_output_delay -clock core_clk 0 [get_ports ft_out*]
 
 # The upper half of port 0 or 3 crosses this partition on its way from the MAC to the station
-# register. The top keeps the rest of that cycle, so the crossing gets 250 ps.
-set_max_delay 250 -from [get_ports ft_in*] -to [get_ports ft_out*]
+# register. The top keeps the rest of that cycle, so the crossing gets 250 ps of buffers and wire.
+# Setup and hold of the whole path from the MAC pins to the station register are timed at the
+# top.
+set_max_delay 250 -ignore_clock_latency -from [get_ports ft_in*] -to [get_ports ft_out*]
+set_min_delay 0 -ignore_clock_latency -from [get_ports ft_in*] -to [get_ports ft_out*]

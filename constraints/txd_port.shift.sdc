@@ -42,8 +42,12 @@ set_output_delay {*}$core -max 2000 $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # feedthrough of an outer port's upper receive half
-set_input_delay {*}$core 0 [get_ports ft_in*]
-set_output_delay {*}$core 0 [get_ports ft_out*]
+# These delays count from the clock's source, not from the mean register arrival, because no
+# register of the partition launches or captures the crossing.
+set_input_delay -clock core_clk 0 [get_ports ft_in*]
+set_output_delay -clock core_clk 0 [get_ports ft_out*]
 
-# The crossing keeps its functional budget, because the wires are the same in both modes.
-set_max_delay 250 -from [get_ports ft_in*] -to [get_ports ft_out*]
+# The crossing keeps its functional budget, because the wires are the same in both modes. As
+# in the functional mode, the bounds leave the clock out, since the crossing holds no register.
+set_max_delay 250 -ignore_clock_latency -from [get_ports ft_in*] -to [get_ports ft_out*]
+set_min_delay 0 -ignore_clock_latency -from [get_ports ft_in*] -to [get_ports ft_out*]

@@ -96,22 +96,29 @@ every placement. The top's share is the clock to output or setup of the
 register at the top, plus the farthest wire at 1.3 ps/um. The partition
 keeps the rest of the 680 ps cycle less 20 ps of uncertainty.
 
+Two shares were moved after the first global route of the partition, where
+the queue outputs missed by up to 73 ps and the window request outputs by
+17 ps, mostly because their registers are clocked up to 70 ps after the mean.
+The placed top had 148 ps to spare on the merge inputs and 300 ps on the
+window inputs, so the merge outputs went from 340 to 280 ps at the top and
+the window request outputs from 430 to 400 ps.
+
 ======================================  ====  ===================================  =========  =========
 Ports                                   Dir   Far end at the top                   Top share  Partition
 ======================================  ====  ===================================  =========  =========
 ``rx_*``                                in    station register, up to 180 um       300 ps     360 ps
 ``credit``                              out   station register, up to 180 um       300 ps     360 ps
-``win_req_valid``, ``_src``, ``_seq``,  out   window input register, up to 300 um  430 ps     230 ps
+``win_req_valid``, ``_src``, ``_seq``,  out   window input register, up to 300 um  400 ps     260 ps
 ``_tag``
 ``win_req_ready``, ``win_rsp_*``        in    window unit register, up to 300 um   460 ps     200 ps
 ``csr_req``, ``csr_addr``,              in    register at the top, up to 300 um    460 ps     200 ps
 ``csr_node_id``
 ``csr_ack``, ``csr_rdata``              out   register at the top, up to 300 um    430 ps     230 ps
-``wh_*``, ``wd_*``, ``ra_*`` outputs    out   merge register at the band centre,   340 ps     320 ps
+``wh_*``, ``wd_*``, ``ra_*`` outputs    out   merge register at the band centre,   280 ps     380 ps
                                               200 um and two mux levels
 ``wh_ready``, ``wd_ready``,             in    merge grant register, 200 um         360 ps     300 ps
 ``ra_ready``
-``core_rst_n``                          in    reset register at the top            560 ps     100 ps
+``core_rst_n``                          in    reset register at the top            480 ps     180 ps
 ``scan_in``, ``scan_out``               both  top port                             272 ps     388 ps
 ``ft_in`` to ``ft_out``                 thr   see below                                       250 ps
 ======================================  ====  ===================================  =========  =========
@@ -161,8 +168,12 @@ and ``scan_mode``
 and the crossings
 ``set_false_path -hold`` between the    both    hold has no meaning between unrelated clocks
 clocks
-``set_max_delay 250`` from ``ft_in``    both    partition share of the feedthrough cycle
-to ``ft_out``
+``set_max_delay 250`` and               both    partition share of the feedthrough cycle,
+``set_min_delay 0`` from ``ft_in`` to           counted from the clock's source without its
+``ft_out``, ``-ignore_clock_latency``           latency, because no partition register takes
+                                                part. The top's flat timing checks setup and
+                                                hold of the whole path from the MAC pins to
+                                                the station register.
 ======================================  ======  ==============================================
 
 No clock groups are used, so every crossing keeps its bound.

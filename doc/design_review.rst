@@ -66,3 +66,21 @@ S4    high      After a core reset, software enables a source with     The recor
 S5    medium    The slow MAC view had only the 230 ps clock-to-output, Every MAC output has a 90 ps minimum and a      Flat timing at SS and FF
                 so station hold at SS was not checked against 90 ps.   230 ps maximum arc at every corner.             on every MAC path
 ====  ========  =====================================================  ==============================================  ==========================
+
+Findings during implementation
+------------------------------
+
+====  ========  =====================================================  ==============================================  ==========================
+ID    Severity  Failing case                                           Fix                                             Covered by
+====  ========  =====================================================  ==============================================  ==========================
+I1    medium    A frame of 29 eight-byte writes and an atomic took     The bound covers the frames that a partition    ``latency`` (judged on
+                34 cycles: more starts in a word than ``LANES``, or    takes at one word per cycle. Denser frames are  those frames, with the
+                more write-data rows than words, are throttled         reported apart and not judged.                  dense figure printed)
+                inside the partition by design.
+I2    high      The retimed top put a 256-byte write's last beat at    Still open: see signoff/pending.                ``latency``
+                cycle 21, above the 18-cycle bound.
+I3    high      Stations 1 and 2 clocked at the mean need about        Still open: see signoff/pending.                Top global route
+                100 ps of hold delay on each of 1,064 receive bits,
+                and the delay cells crowd the channel over the MAC
+                until global routing fails there.
+====  ========  =====================================================  ==============================================  ==========================

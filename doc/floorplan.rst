@@ -45,7 +45,7 @@ H is the partition height, derived below. The die is 560 um wide: four
 partitions of 126.144 um, three channels of 11.82 to 11.86 um and margins of
 about 10 um at the west and east edges. The die height is the MAC (80 um),
 the MAC channel (11.968 um), the partition height and the fabric band (40 um).
-With the present netlist that is 367.138 um, where the plan had about 302 um
+With the present netlist that is 369.028 um, where the plan had about 302 um
 for partitions of 170 um.
 
 Copies 0 and 1 are R0 and copies 2 and 3 are MY. Each partition's receive
@@ -74,18 +74,18 @@ scan swap, taps left out) over the core less the SRAMs:
 =================================  ============
 Quantity                           Value
 =================================  ============
-cells after the scan swap          15,418 um2
+cells after the scan swap          15,562 um2
 18 ``fakeregfile_128x64``          5,056 um2
 core width                         125.928 um
-core height at 63%                 234.63 um (869 rows)
-die                                126.144 x 235.170 um
+core height at 63%                 236.52 um (876 rows)
+die                                126.144 x 237.060 um
 =================================  ============
 
 ``floorplan.tcl`` computes this on every run, so the partition and with it the
 top follow the netlist. The plan's 126 x 170 um held 70,000 cells. The
-present netlist has 85,979 cells and 22,320 registers at ``LANES`` = 4, and
-at 170 um it would start at 94%. A smaller ``LANES`` shrinks the height
-without any change to the scripts.
+present netlist has 83,452 cells and 23,965 registers at ``LANES`` = 2, and
+at 170 um it would start at about 96%. A change of ``LANES`` changes the
+height without any change to the scripts.
 
 Channels
 --------
@@ -189,8 +189,12 @@ Memories
 --------
 
 The 18 ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on the west edge on M4)
-stand in two rows along the partition's north edge, the upper row flush with
-the core. Each pair is a R0 macro with its pins to the west beside a MY macro
+stand in two rows below a 24 um band along the partition's north edge. The
+band holds the queue output registers and their multiplexers beside the
+fabric pins. With the rows flush with the core instead, the 903 queue outputs
+left the macros southwards and climbed back over both rows to the pins, and
+the router left 1,630 violations on M5 and M6 at the macro edges. With the
+band it left none. Each pair is a R0 macro with its pins to the west beside a MY macro
 with its pins to the east, back to back, so every pin edge faces a channel.
 Five pairs fill the upper row, and the channels between them and at both ends
 are (126.144 - 5 x 16.72) / 6 = 7.09 um wide, 6.09 um of rows inside the

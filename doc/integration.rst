@@ -1,7 +1,7 @@
 Zofingen-TXD integration
 ========================
 
-``zofingen_txd`` is a hard block of 560 x 302 um on ASAP7. It contains the
+``zofingen_txd`` is a hard block of 560 x 369 um on ASAP7. It contains the
 four ``txd_port`` partitions and the receive MAC, ``rx_mac_quad``, as a black
 box centred on its south edge. You place it with the SerDes pins of the MAC on
 the die edge, feed its grid from bumps, bring ``core_clk`` to its west edge

@@ -629,7 +629,7 @@ because verdicts never wait for queue space.
 Floorplan
 ---------
 
-The die is 560 x 302 um. The MAC sits centred on the south edge in R0, with
+The die is 560 x 369 um. The MAC sits centred on the south edge in R0, with
 its SerDes pins on the die edge and a 5 um cell-free halo on its west, east
 and north sides. Its receive, credit, register and clock pins are on its north
 side on M5 and M7, in port order from west to east, with ports 0 and 3 at the
@@ -642,7 +642,8 @@ north edge, from the same end, which faces the die's centre line.
 ========================  ===================  ===========================================
 Region                    Size (um)            Contents
 ========================  ===================  ===========================================
-partition                 126 x 170            one port, 18 SRAMs in two rows at the north
+partition                 126 x 237            one port, 18 SRAMs in two rows below a
+                                               24 um band of queue outputs at the north
 channel above the MAC     160 x 12             stations 1 and 2
 channels between blocks   12 wide at most      wiring, and the feedthrough of ports 0 and 3
 corner areas              195 x 92 each        stations 0 and 3, window banks and check
@@ -664,7 +665,8 @@ which at the starting utilization of 63% need 16,700 um2 of free rows. The
 total of 21,700 um2 is 172 um tall at 126 um, and the plan takes 170 um, where
 the estimate reaches 64%. The cell count of the first synthesis recorded under
 ``runs/`` replaces this estimate. The lanes, packer and input stage fill the
-south side, below the SRAM rows.
+south side, below the SRAM rows, and the queue output stage fills a 24 um band
+above them, along the fabric pins.
 
 Fabric band. The top routes sideways only on M2, M4 and M6, because M7 is
 vertical and the partitions block M1 to M6. Every east-west wire at the

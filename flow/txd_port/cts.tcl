@@ -205,8 +205,11 @@ proc report_corners {title} {
 report_corners "after the tree"
 
 # Repair setup, then hold at both corners
+# Setup keeps a margin for global routing, which read 50 ps worse than
+# placement parasitics on the queue outputs.
 repair_design
-repair_timing -setup -setup_margin 0
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin 30
 
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold

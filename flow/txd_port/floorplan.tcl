@@ -35,50 +35,6 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Place the SRAMs in two rows along the north edge
-# Each pair stands back to back, so every pin edge faces a channel.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend srams [list [$inst getName] $inst]
-  }
-}
-set srams [lmap entry [lsort -dictionary -index 0 $srams] {lindex $entry 1}]
-set sram_count [expr {2 * ($sram_pairs_upper + $sram_pairs_lower)}]
-if {[llength $srams] != $sram_count} {
-  error "found [llength $srams] $sram_master instances, the floorplan has $sram_count places"
-}
-set master [[lindex $srams 0] getMaster]
-set sram_width [ord::dbu_to_microns [$master getWidth]]
-set sram_height [ord::dbu_to_microns [$master getHeight]]
-set pair_width [expr {2 * $sram_width}]
-set channel [expr {($die_width - $sram_pairs_upper * $pair_width) / ($sram_pairs_upper + 1)}]
-set upper_y [expr {floor(($die_height - $core_margin_y - $sram_height) / 0.048) * 0.048}]
-set lower_y [expr {$upper_y - $sram_height}]
-puts [format "SRAM pairs: %d upper, %d lower, channels %.2f um" $sram_pairs_upper $sram_pairs_lower $channel]
-
-set slots {}
-for {set pair 0} {$pair < $sram_pairs_upper} {incr pair} {
-  lappend slots [list $pair $upper_y]
-}
-for {set pair [expr {$sram_pairs_upper - $sram_pairs_lower}]} {$pair < $sram_pairs_upper} {incr pair} {
-  lappend slots [list $pair $lower_y]
-}
-set index 0
-foreach slot $slots {
-  lassign $slot pair y
-  set x [expr {$channel + $pair * ($pair_width + $channel)}]
-  set x [expr {round($x / 0.054) * 0.054}]
-  set west [lindex $srams $index]
-  set east [lindex $srams [expr {$index + 1}]]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0
-  place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width}] $y] -orientation MY
-  incr index 2
-}
-foreach inst $srams {
-  $inst setPlacementStatus FIRM
-}
-
 # Read the MAC pin centres from its abstract
 set mac_pins [dict create]
 set name ""
@@ -112,6 +68,95 @@ if {[llength $offsets] != 1} {
 }
 odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 make_tracks M5 -x_offset [lindex $offsets 0] -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
+# Place the SRAMs in two rows below a band along the north edge
+# Each pair stands back to back, so every pin edge faces a channel. The band
+# holds the queue output stage next to the fabric pins, so that the queue
+# outputs leave through the pin channels once and do not cross the macros.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [list [$inst getName] $inst]
+  }
+}
+set srams [lmap entry [lsort -dictionary -index 0 $srams] {lindex $entry 1}]
+set sram_count [expr {2 * ($sram_pairs_upper + $sram_pairs_lower)}]
+if {[llength $srams] != $sram_count} {
+  error "found [llength $srams] $sram_master instances, the floorplan has $sram_count places"
+}
+set master [[lindex $srams 0] getMaster]
+set sram_width [ord::dbu_to_microns [$master getWidth]]
+set sram_height [ord::dbu_to_microns [$master getHeight]]
+set pair_width [expr {2 * $sram_width}]
+set channel [expr {($die_width - $sram_pairs_upper * $pair_width) / ($sram_pairs_upper + 1)}]
+set upper_y [expr {floor(($die_height - $core_margin_y - $sram_top_band - $sram_height) / 0.048) * 0.048}]
+set lower_y [expr {$upper_y - $sram_height}]
+puts [format "SRAM pairs: %d upper, %d lower, channels %.2f um" $sram_pairs_upper $sram_pairs_lower $channel]
+
+set slots {}
+for {set pair 0} {$pair < $sram_pairs_upper} {incr pair} {
+  lappend slots [list $pair $upper_y]
+}
+for {set pair [expr {$sram_pairs_upper - $sram_pairs_lower}]} {$pair < $sram_pairs_upper} {incr pair} {
+  lappend slots [list $pair $lower_y]
+}
+
+# Tracks of a vertical layer as {origin pitch} in microns
+proc vertical_tracks {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set xs [$grid getGridX]
+  list [ord::dbu_to_microns [lindex $xs 0]] [ord::dbu_to_microns [expr {[lindex $xs 1] - [lindex $xs 0]}]]
+}
+
+# Check that a track of the layer gives a pin edge a clean via: its M4 pad
+# lands on the pins and ends within them
+proc clean_landing {layer edge inward} {
+  global sram_pin_depth sram_via_reach
+  lassign [vertical_tracks $layer] origin pitch
+  set reach [dict get $sram_via_reach $layer]
+  set first [expr {floor(($edge - $origin) / $pitch) - 1}]
+  for {set step 0} {$step < 4} {incr step} {
+    set offset [expr {$inward * ($origin + ($first + $step) * $pitch - $edge)}]
+    if {$offset + $reach > 0.0005 && $offset + $reach < $sram_pin_depth + 0.0005} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Place each pair on the nearest site where both pin edges have a clean via
+# on an M3 and an M5 track
+# The supply bars start 24 nm behind the pins, closer than the wide-metal
+# spacing. A via whose pad reaches past a pin is marked by the router, and
+# where no track gives a clean one the router takes such a via on most pins.
+set index 0
+foreach slot $slots {
+  lassign $slot pair y
+  set ideal [expr {$channel + $pair * ($pair_width + $channel)}]
+  set site [expr {round($ideal / 0.054)}]
+  set x ""
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set candidate [expr {($site + $step) * 0.054}]
+    if {[clean_landing M3 $candidate 1] && [clean_landing M5 $candidate 1] &&
+        [clean_landing M3 [expr {$candidate + $pair_width}] -1] &&
+        [clean_landing M5 [expr {$candidate + $pair_width}] -1]} {
+      set x $candidate
+      break
+    }
+  }
+  if {$x eq ""} {
+    error [format "no site within 0.432 um of %.3f gives the pair at y %.3f clean pin vias" $ideal $y]
+  }
+  puts [format "SRAM pair at x %.3f, y %.3f, %.3f um from the even spacing" $x $y [expr {$x - $ideal}]]
+  set west [lindex $srams $index]
+  set east [lindex $srams [expr {$index + 1}]]
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width}] $y] -orientation MY
+  incr index 2
+}
+foreach inst $srams {
+  $inst setPlacementStatus FIRM
+}
 
 # Name the MAC pin that feeds a feedthrough bit, packed as
 # {status, mty, eop, sop, valid, par, data} of the outer port

@@ -12,9 +12,17 @@ global_placement -density $place_density
 source $scan_stitch_script
 
 # Place again for timing, then repair slew and load
+# Each output gets a buffer at its pin, so that the queue output muxes do
+# not drive the wire to the north edge themselves.
 global_placement -timing_driven -incremental -density $place_density
+buffer_ports -outputs
 estimate_parasitics -placement
 repair_design
+
+# Repair setup with a margin
+# Placement parasitics miss the detours of long nets: a block that met
+# timing here read 60 ps short at global route.
+repair_timing -setup -setup_margin 40
 
 # Legalize
 detailed_placement

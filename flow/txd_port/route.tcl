@@ -45,6 +45,7 @@ report_corners "global route"
 # Repair on the global routes
 global_route -start_incremental
 repair_design
+set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 0
 
 # Free the delay cells for hold

@@ -46,8 +46,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_pairs_upper 5
 set sram_pairs_lower 4
+set sram_top_band 24
 set sram_halo 0.5
 set sram_grid_halo_y 0.2
+set sram_pin_depth 0.024
+set sram_via_reach {M3 0.020 M5 0.023}
 set pin_pitch 0.096
 
 # Copy 1 stands this far west of the MAC origin at the top, and copy 2 is its

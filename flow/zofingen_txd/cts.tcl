@@ -46,6 +46,8 @@ foreach inst [instances_of $block $bank_master] {
 }
 puts "cts: [llength $bank_clocks] bank clock pins taken off the tree"
 
+
+
 # Build the trees
 # Clock wires are estimated on M5, where the trees are routed, in place of
 # the platform's average over all layers, which is 2.7 times as resistive.
@@ -196,20 +198,23 @@ foreach corner {slow fast} {
     $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [dict get $means $corner]]
 }
 
-# Set the MAC clock pin 150 ps ahead of the mean register arrival
+# Set the MAC clock pin about 150 ps ahead of the mean register arrival
 # The MAC flops then stand 50 ps behind the registers at SS, and its outputs
 # (90 to 230 ps after its pin) reach the stations with most of the cycle
-# left. A pin that the tree reached too early gets delay buffers ahead of it.
-# One reached too late is moved a level up the tree.
+# left. The lead grows where the MAC's 200 ps inside would otherwise put its
+# flops past the 640 ps insertion cap, less 8 ps for routing. A pin that the
+# tree reached too early gets delay buffers ahead of it. One reached too late
+# is moved a level up the tree.
 set mac_pin [get_pins [$mac getName]/clk]
 set mean [dict get $means slow]
-set mac_lead 150
-set mac_tolerance 12
+set mac_lead [expr {max(150.0, $mean + 200.0 - (640.0 - 8.0))}]
+set mac_tolerance 24
+puts [format "cts: MAC clock lead aimed at %.1f ps" $mac_lead]
 for {set step 0} {$step < 10} {incr step} {
   set arrival [pin_arrival $mac_pin slow]
   set lead [expr {$mean - $arrival}]
   puts [format "cts: MAC clock pin at %.1f ps, mean register arrival %.1f ps, lead %.1f ps" $arrival $mean $lead]
-  if {abs($lead - $mac_lead) <= $mac_tolerance} {
+  if {$lead >= $mac_lead && $lead <= $mac_lead + $mac_tolerance} {
     break
   }
   set iterm [$mac findITerm clk]

@@ -1,0 +1,59 @@
+Partition clock tree and routing
+================================
+
+These runs took the present partition netlist (83,452 cells at synthesis,
+``LANES`` = 2) from placement through the clock tree and global and detailed
+routing. Each row changed one cause. Setup is at SS with the SDC's derates,
+on placement parasitics up to the tree and on global-route parasitics after.
+
+=====  =====================================  =========  =========  ============  ==========  ========
+Run    Change                                 Placed     After      Global route  Global      Router
+                                              WNS (ps)   tree (ps)  (ps)          route after violations
+                                                                                  repair (ps)
+=====  =====================================  =========  =========  ============  ==========  ========
+pr1    first run                              +1.9       -178.1     stopped       n/a         n/a
+pr2    feedthrough counted from the source    +1.9       +0.4       -60.6         -60.2       n/a
+pr3    setup margins, output buffers,         +20.6      -1.3       -92.1         -72.0       n/a
+       reset budget
+pr4    merge and window output budgets        +20.6      -1.3       -59.0         -23.2       1,630
+pr5    band of queue outputs above the        +28.6      +0.1       -35.8         -27.6       0
+       SRAM rows
+=====  =====================================  =========  =========  ============  ==========  ========
+
+Feedthrough (pr1). The ``ft_in`` to ``ft_out`` crossing had its input and
+output delays at the mean register arrival, so once the tree was built the
+input carried 320 ps of clock latency into a 250 ps ``set_max_delay``. All 532
+bits failed by 178 ps, and repair upsized 4,175 cells on them. The delays now
+count from the clock's source with ``-ignore_clock_latency`` on both bounds,
+since no register of the partition takes part. The crossing then has 110 ps
+to spare. The tree figure of pr1 is after repair.
+
+Placement parasitics (pr2, pr3). The worst paths after the tree were the queue
+outputs, the reset and the write-data queue's drain pointer, which met at
+placement and missed by 40 to 60 ps at global route, where the long nets
+detour. Placement now repairs setup with a 40 ps margin and buffers every
+output at its pin, the tree repair keeps 30 ps, and the reset keeps 180 ps of
+the cycle in place of 100 (the top's share drops from 560 to 480 ps).
+
+Budgets (pr4). At global route 579 of the 622 failing endpoints were the
+``wh``, ``wd`` and ``ra`` outputs, and most of the rest the window request
+outputs. Their registers sit on the deeper branches of the tree, up to 70 ps
+after the mean, against budgets counted from the mean::
+
+    u_ra_queue.skid_select[2]$_DFF_P_/CLK   339.6  (launch clock)
+    u_decode.out_data[101]$_DFF_P_/CLK      268.0  (reference register, mean)
+    ra_data[175] (out)                      -73.1  slack (VIOLATED)
+
+The placed top had 148 ps to spare on the merge inputs and 300 ps on the
+window inputs, so the top's shares went from 340 to 280 ps and from 430 to
+400 ps (Constraints and budgets, section Partition budgets).
+
+Router violations (pr4, pr5). The 1,630 violations of pr4 lay on M5, M6 and
+V5 at the edges of the SRAM rows, 745 of them along the lower row's south
+edge. The rows stood flush with the north edge, so the 903 queue outputs left
+the macros southwards to their output registers and climbed back over both
+rows to the pins. A 24 um band between the rows and the north edge now holds
+the output stage, and the router finished pr5 with no violation in 66 s.
+
+Not run here: extraction, sign-off timing and hold at FF after routing, which
+the final stage and ``signoff`` report.
