@@ -12,5 +12,10 @@ PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
 EQUIV = bash tools/equiv.sh
 EQUIV_WALL ?= 3600
 
-# simulation
+# Simulation in four states, compiled and run at once: $(call SIM_RUN,TOP,FILES)
+# for RTL, $(call SIM_NETLIST,TOP,FILES) for netlists, whose cell timing is
+# left out. The seed is fixed so that a rerun repeats.
 SIM = poppy
+SIM_SEED ?= 1
+SIM_RUN = poppy sim --top $(1) --seed $(SIM_SEED) --threads $(THREADS) $(2)
+SIM_NETLIST = poppy sim --top $(1) --seed $(SIM_SEED) --threads $(THREADS) -nospecify $(2)
