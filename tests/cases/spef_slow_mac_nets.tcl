@@ -4,6 +4,10 @@
 # input whose name matches PIN, by FACTOR.
 set pattern $::env(PIN)
 set factor $::env(FACTOR)
+if {![file readable $::env(IN)]} {
+  puts "spef_case: $::env(IN) is missing"
+  exit 1
+}
 set in [open $::env(IN)]
 set out [open $::env(OUT) w]
 
