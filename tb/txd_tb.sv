@@ -355,7 +355,7 @@ module txd_tb;
         board.on_wh(int'(fab_wh_port), fab_wh_data, cycle);
       end
       if (fab_wd_valid && fab_wd_ready) begin
-        if (board.wd_open_port < 0 && board.bursts.size() > 0 && board.bursts[0].item.beats() >= 4)
+        if (board.wd_open_port < 0 && !fab_wd_last && board.opening_burst_beats(int'(fab_wd_port)) >= 4)
           burst_started = 1;
         stream_busy[2]++;
         board.on_wd(int'(fab_wd_port), fab_wd_data, fab_wd_last, cycle);
@@ -2361,6 +2361,8 @@ module txd_tb;
   // random ready, long stalls, and writes of every length from every port
   task automatic run_backpressure();
     int busy_start [3];
+    int early_start;
+    int paired_start;
     frame_builder frame;
     watchdog_cycles = 120000;
     start_run();
@@ -2371,6 +2373,8 @@ module txd_tb;
     feed(2, FEED_MIXED_SHORT, PICK_CYCLE, '{802});
     feed(3, FEED_MIX, PICK_CYCLE, '{803});
     busy_start = stream_busy;
+    early_start = board.early_beats;
+    paired_start = board.paired_beats;
 
     set_ready(50, 50, 50);
     repeat (1500) @(posedge core_clk);
@@ -2385,6 +2389,11 @@ module txd_tb;
     repeat (800) @(posedge core_clk);
     set_ready(90, 60, 40);
     repeat (800) @(posedge core_clk);
+    note("headers held or slow, data always ready");
+    set_ready(100, 0, 100);
+    repeat (300) @(posedge core_clk);
+    set_ready(100, 10, 100);
+    repeat (500) @(posedge core_clk);
     note("stalls with a few frames waiting on some ports, for the round robin after each");
     stop_feeds();
     set_ready(100, 100, 100);
@@ -2417,6 +2426,8 @@ module txd_tb;
     drain("backpressure", 60000);
     note($sformatf("transfers: ra %0d, wh %0d, wd %0d", stream_busy[0] - busy_start[0],
                    stream_busy[1] - busy_start[1], stream_busy[2] - busy_start[2]));
+    note($sformatf("%0d of %0d paired beats came before their header", board.early_beats - early_start,
+                   board.paired_beats - paired_start));
     check_counters();
   endtask
 

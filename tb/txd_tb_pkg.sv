@@ -263,6 +263,13 @@ package txd_tb_pkg;
     int header_cycle;
   endclass
 
+  class beat_record;
+    int port;
+    logic [511:0] data;
+    bit last;
+    int cycle;
+  endclass
+
   class frame_group;
     group_kind_t kind;
     tracked_frame members[$];
@@ -272,15 +279,20 @@ package txd_tb_pkg;
     expected_transfer ra_expect [4][$];
     expected_transfer wh_expect [4][$];
     burst_record bursts[$];
+    beat_record beats[$];
     frame_group groups[int];
     port_counters counters [4];
     tracked_frame done_frames[$];
     int wd_open_port;
+    int early_beats;
+    int paired_beats;
 
     function new();
       for (int p = 0; p < 4; p++)
         counters[p] = new;
       wd_open_port = -1;
+      early_beats = 0;
+      paired_beats = 0;
     endfunction
 
     function void clear();
@@ -290,13 +302,14 @@ package txd_tb_pkg;
         counters[p].clear();
       end
       bursts.delete();
+      beats.delete();
       groups.delete();
       wd_open_port = -1;
     endfunction
 
     function int outstanding();
       int count;
-      count = bursts.size();
+      count = bursts.size() + beats.size();
       for (int p = 0; p < 4; p++)
         count += ra_expect[p].size() + wh_expect[p].size();
       return count;
@@ -304,7 +317,7 @@ package txd_tb_pkg;
 
     function int must_outstanding();
       int count;
-      count = bursts.size();
+      count = bursts.size() + beats.size();
       for (int p = 0; p < 4; p++) begin
         foreach (ra_expect[p][k])
           if (ra_expect[p][k].owner.state != FRAME_MAYBE)
@@ -500,37 +513,68 @@ package txd_tb_pkg;
       burst.beat = 0;
       burst.header_cycle = cycle;
       bursts.push_back(burst);
+      pair(cycle);
     endfunction
 
     function void on_wd(int port, logic [511:0] data, bit last, int cycle);
-      burst_record burst;
-      bit want_last;
+      beat_record beat;
       if (wd_open_port >= 0 && port != wd_open_port)
         bench_error($sformatf("fab_wd: port %0d beat inside the burst of port %0d", port, wd_open_port));
-      if (bursts.size() == 0) begin
-        bench_error($sformatf("fab_wd port %0d: beat with no header before it", port));
-        return;
-      end
-      burst = bursts[0];
-      if (burst.beat == 0 && cycle <= burst.header_cycle)
-        bench_error($sformatf("fab_wd port %0d: first beat of tag %0d in the cycle of its header",
-                              port, burst.item.slots[0][63:40]));
-      if (port != burst.port)
-        bench_error($sformatf("fab_wd: beat from port %0d, header order expects port %0d (tag %0d)",
-                              port, burst.port, burst.item.slots[0][63:40]));
-      if (data != burst.item.wd_data(burst.beat))
-        bench_error($sformatf("fab_wd port %0d: data of beat %0d of tag %0d request %0d differs",
-                              port, burst.beat, burst.item.slots[0][63:40], burst.item.index));
-      want_last = (burst.beat == burst.item.beats() - 1);
-      if (last != want_last)
-        bench_error($sformatf("fab_wd port %0d: last is %0d on beat %0d of %0d (tag %0d)",
-                              port, last, burst.beat, burst.item.beats(), burst.item.slots[0][63:40]));
-      burst.beat++;
       wd_open_port = last ? -1 : port;
-      if (burst.beat == burst.item.beats() || last) begin
-        void'(bursts.pop_front());
-        request_done(burst.owner, burst.item, cycle);
+      beat = new;
+      beat.port = port;
+      beat.data = data;
+      beat.last = last;
+      beat.cycle = cycle;
+      beats.push_back(beat);
+      pair(cycle);
+    endfunction
+
+    // Headers and bursts pair by order alone, and beats can arrive before their header, so each
+    // beat waits here until the header of its burst has arrived.
+    function void pair(int cycle);
+      burst_record burst;
+      beat_record beat;
+      int tag;
+      bit want_last;
+      while (bursts.size() > 0 && beats.size() > 0) begin
+        burst = bursts[0];
+        beat = beats.pop_front();
+        tag = int'(burst.item.slots[0][63:40]);
+        paired_beats++;
+        if (beat.cycle < burst.header_cycle)
+          early_beats++;
+
+        // compare with the header's write
+        if (beat.port != burst.port)
+          bench_error($sformatf("fab_wd: beat from port %0d, header order expects port %0d (tag %0d)",
+                                beat.port, burst.port, tag));
+        if (beat.data != burst.item.wd_data(burst.beat))
+          bench_error($sformatf("fab_wd port %0d: data of beat %0d of tag %0d request %0d differs (cycle %0d, header %0d)",
+                                beat.port, burst.beat, tag, burst.item.index, beat.cycle, burst.header_cycle));
+        want_last = (burst.beat == burst.item.beats() - 1);
+        if (beat.last != want_last)
+          bench_error($sformatf("fab_wd port %0d: last is %0d on beat %0d of %0d (tag %0d)",
+                                beat.port, beat.last, burst.beat, burst.item.beats(), tag));
+
+        // a write is done once its header and every beat have been transferred
+        burst.beat++;
+        if (burst.beat == burst.item.beats() || beat.last) begin
+          void'(bursts.pop_front());
+          request_done(burst.owner, burst.item, cycle);
+        end
       end
+    endfunction
+
+    // length of the burst that a first beat on the port opens, 0 where it is not yet known
+    function int opening_burst_beats(int port);
+      if (beats.size() > 0)
+        return 0;
+      if (bursts.size() > 0)
+        return bursts[0].item.beats();
+      if (wh_expect[port].size() > 0)
+        return wh_expect[port][0].item.beats();
+      return 0;
     endfunction
 
     // settle what never came as rejected, then check each group
@@ -568,6 +612,9 @@ package txd_tb_pkg;
       end
       if (bursts.size() > 0)
         bench_error($sformatf("fab_wd: %0d bursts unfinished, first of port %0d", bursts.size(), bursts[0].port));
+      if (beats.size() > 0)
+        bench_error($sformatf("fab_wd: %0d beats with no header, first of port %0d in cycle %0d", beats.size(),
+                              beats[0].port, beats[0].cycle));
     endfunction
   endclass
 
