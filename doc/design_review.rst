@@ -77,8 +77,11 @@ I1    medium    A frame of 29 eight-byte writes and an atomic took     The bound
                 34 cycles: more starts in a word than ``LANES``, or    takes at one word per cycle. Denser frames are  those frames, with the
                 more write-data rows than words, are throttled         reported apart and not judged.                  dense figure printed)
                 inside the partition by design.
-I2    high      The retimed top put a 256-byte write's last beat at    Still open: see signoff/pending.                ``latency``
-                cycle 21, above the 18-cycle bound.
+I2    high      The retimed top put a 256-byte write's last beat at    The window's verdict output register and the    ``latency``, and
+                cycle 21, above the 18-cycle bound.                    top's window request buffer are gone, and a     ``backpressure`` for beats
+                                                                       write's first beat leaves with its header,      ahead of their header
+                                                                       which pairs headers and bursts by order
+                                                                       alone: 18 cycles.
 I3    high      Stations 1 and 2 clocked at the mean need about        Still open: see signoff/pending.                Top global route
                 100 ps of hold delay on each of 1,064 receive bits,
                 and the delay cells crowd the channel over the MAC

@@ -103,8 +103,12 @@ offered, with stable data, until it is taken. A core reset is the only
 exception: the ``valid`` outputs drop in the first reset cycle.
 
 A write is sent as its header on ``fab_wh`` and its data as one burst of
-``ceil(n/8)`` beats on ``fab_wd``, the last with ``fab_wd_last``. The first beat
-follows the header by at least one cycle. No other burst is interleaved.
+``ceil(n/8)`` beats on ``fab_wd``, the last with ``fab_wd_last``. No other
+burst is interleaved. Headers and bursts pair by order alone: the ``k``-th
+burst belongs to the ``k``-th header. A burst's first beat is usually
+transferred in the same cycle as its header. While ``fab_wh_ready`` is low,
+beats of the burst can be transferred before the header, so you must not
+wait for a header to take its data.
 
 Where requests meet
 -------------------

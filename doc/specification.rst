@@ -179,18 +179,17 @@ Cycle     Stage
 5         offset loop, start buffer and lane select, frame end
 6         lane check and local verdict, window request registered at the
           partition pins, frame close
-7         window request buffer at the top
-8         window grant
-9         window bank or cache read
-10        window decide and update
-11        verdict register in the window unit
-12        verdict at the window unit's outputs
-13        verdict registered at the partition pins, commit
-14        queue output register
-15        merge register
-16        merge pair register
-17        fabric output register, read or write header transferred
-18 to 21  beats of a 256-byte write, from the cycle after its header
+7         window grant
+8         window bank or cache read
+9         window decide and update
+10        verdict register beside the bank pair
+11        verdict registered at the partition pins, commit
+12        queue output register
+13        merge register
+14        merge pair register
+15        fabric output register, read or write header transferred, with
+          the first beat of a write
+16 to 18  remaining beats of a 256-byte write
 ========  ====================================================================
 
 The write packer writes a write's data rows from cycle 3 on, so they wait in
@@ -327,7 +326,7 @@ Order and collisions follow these rules:
 Each pair decides in three stages: grant, bank read and decide. The grant
 stage takes the register access ahead of the ports and the ports in round
 robin. Only one register access is in flight at a time, so a port loses at
-most one grant to each. A verdict leaves the unit four cycles after
+most one grant to each. A verdict leaves the unit three cycles after
 its grant, for a hit and a miss alike, which keeps each port's verdicts in
 request order across the two pairs. A register write returns the entry as it
 was before the write on ``reg_rdata``.
@@ -527,8 +526,10 @@ above. It prints the largest latency of the frames under the bound as
 ``FIGURE latency_cycles`` and fails if it exceeds 18. The largest latency of
 the dense frames is printed as ``FIGURE latency_dense_cycles`` and is not
 judged. The stage table in section Partition pipeline puts the last transfer
-of a read at cycle 17 and the last beat of a 256-byte write at cycle 21, which
-is 3 cycles above the bound.
+of a read at cycle 15 and the last beat of a 256-byte write at cycle 18, which
+meets the bound. A write's header and its first beat load the fabric output
+registers in the same cycle, because the write-data merge takes the header
+merge's grant as it is made.
 
 A partition takes one word per cycle for any request mix, as long as the
 queues drain. You measure this with the throughput mix, which has the
@@ -614,8 +615,8 @@ commit.
 
 Frame FIFO, 16 frames. A record waits from the write of its frame's last
 request until it retires. With one-word frames back to back, the window round
-trip from cycle 6 to cycle 13 of the stage table keeps 7 to 8 records waiting.
-The FIFO holds as many records as the 4-bit tag can number, which leaves 8 for
+trip from cycle 6 to cycle 11 of the stage table keeps 5 to 6 records waiting.
+The FIFO holds as many records as the 4-bit tag can number, which leaves 10 for
 waits at a bank pair shared with the other ports. While the FIFO is full, the
 partition takes no word.
 

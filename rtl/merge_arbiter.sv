@@ -21,15 +21,16 @@ module merge_arbiter #(
   output logic                  out_last,
   output logic [1:0]            out_port,
 
-  // grants into the output register
+  // grants into the pair stage
   output logic                  grant_valid,
   output logic [1:0]            grant_port,
+  output logic [1:0]            grant_pick,
   input  logic                  grant_hold,
 
   // header order for the write data
   input  logic                  order_push,
   input  logic [1:0]            order_port,
-  input  logic                  order_sent,
+  input  logic [1:0]            order_pick,
   output logic                  order_full
 );
 
@@ -42,19 +43,16 @@ module merge_arbiter #(
   logic                  request_any;
   logic [1:0]            select_port;
   logic                  select_last;
-  logic                  release_now;
   logic                  load;
   logic                  drain;
   logic                  offer_show;
   logic                  fill;
   logic                  show;
   logic [1:0]            out_full;
-  logic [1:0]            out_shown;
   logic [SHOW_COPIES-1:0] show_copy;
 
   // pair stage
   logic                  stage_full;
-  logic                  stage_shown;
   logic [1:0]            stage_port;
   logic                  stage_last;
   logic [1:0][WIDTH-1:0] pair_data;
@@ -136,23 +134,24 @@ module merge_arbiter #(
     logic [ORDER_BITS-1:0]       order_write;
     logic [ORDER_BITS-1:0]       order_read;
     logic [ORDER_BITS-1:0]       next_read;
-    logic [ORDER_BITS:0]         header_lead;
     logic [ORDER_BITS:0]         order_count;
     logic [ORDER_BITS:0]         count_next;
+    logic                        order_empty;
+    logic                        bypass;
     logic [1:0]                  head_port;
     logic [1:0]                  current_port;
     logic [1:0]                  following_port;
     logic                        order_pop;
 
-    // A burst may load while its header still waits at the header output, and its beats are shown
-    // from the cycle after that header's transfer. The lead of sent headers over loaded bursts then
-    // stays within -1 and ORDER_DEPTH, and at -1 the head burst waits for the previous header.
-    assign request_any = (order_count != '0) & ~(&header_lead) & head_valid[head_port] & ~grant_hold;
-    assign select_port = head_port;
-    assign pair_pick = {2{head_port[0]}};
+    // A header granted while no burst waits passes its port straight to the select, so that the
+    // first beat loads in the same cycle as the header and leaves with it. The header merge's own
+    // pair pick steers the wide data select, which keeps its full search off that path.
+    assign bypass = order_empty & order_push;
+    assign select_port = bypass ? order_port : head_port;
+    assign pair_pick = bypass ? order_pick : {2{head_port[0]}};
+    assign request_any = (~order_empty | order_push) & head_valid[select_port] & ~grant_hold;
     assign order_pop = load & select_last;
     assign count_next = order_count + (ORDER_BITS + 1)'(order_push) - (ORDER_BITS + 1)'(order_pop);
-    assign release_now = (header_lead != '0) | order_sent;
 
     // keep the header order
     always_ff @(posedge clk) begin
@@ -160,15 +159,14 @@ module merge_arbiter #(
         order_write <= '0;
         order_read <= '0;
         order_count <= '0;
+        order_empty <= 1'b1;
         order_full <= 1'b0;
-        header_lead <= '0;
       end else begin
         order_write <= order_write + ORDER_BITS'(order_push);
         order_read <= order_read + ORDER_BITS'(order_pop);
         order_count <= count_next;
+        order_empty <= count_next == '0;
         order_full <= (order_full & ~order_pop) | (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH - 1) & order_push & ~order_pop);
-        header_lead <= order_sent ? header_lead + (ORDER_BITS + 1)'(1) - (ORDER_BITS + 1)'(order_pop)
-                                  : header_lead - (ORDER_BITS + 1)'(order_pop);
       end
     end
 
@@ -180,7 +178,7 @@ module merge_arbiter #(
 
     // hold the head port in a register, with a push into the slot being read passed straight on
     assign next_read = order_read + ORDER_BITS'(1);
-    assign current_port = (order_push && order_count == '0) ? order_port : head_port;
+    assign current_port = (order_push && order_empty) ? order_port : head_port;
     assign following_port = (order_push && order_count == (ORDER_BITS + 1)'(1)) ? order_port : order_entry[next_read];
 
     always_ff @(posedge clk) begin
@@ -215,7 +213,6 @@ module merge_arbiter #(
     for (genvar pair = 0; pair < 2; pair++) begin : gen_pick
       assign pair_pick[pair] = request[2 * pair + 1] & (~request[2 * pair] | (last_port == 2'(2 * pair)));
     end
-    assign release_now = 1'b1;
     assign order_full = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -231,6 +228,7 @@ module merge_arbiter #(
 
   assign grant_valid = load;
   assign grant_port = select_port;
+  assign grant_pick = pair_pick;
 
   // pair registers, one a port pair
   for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
@@ -255,10 +253,8 @@ module merge_arbiter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_full <= 1'b0;
-      stage_shown <= 1'b0;
     end else begin
       stage_full <= load | (stage_full & ~drain);
-      stage_shown <= order_sent | (load ? release_now : stage_shown);
     end
   end
 
@@ -296,8 +292,6 @@ module merge_arbiter #(
     logic                offered;
     logic                full_idle;
     logic                full_taken;
-    logic [1:0]          shown_idle;
-    logic [1:0]          shown_taken;
     logic [WIDTH-1:0]    data_q;
     logic                last_q;
     logic [1:0]          port_q;
@@ -305,23 +299,16 @@ module merge_arbiter #(
     assign load_slot = drain & (fill == 1'(slot));
     assign offered = out_valid & (show == 1'(slot));
 
-    // A full register is shown once the header of its burst has gone, which is the next header sent.
-    // The fabric's ready and the header transfer arrive late, so the flags are formed for each of
-    // their values and selected by them last. Index 1 of the shown values is for a header sent.
+    // The fabric's ready arrives late, so the flag is formed for each of its values and selected
+    // by it last.
     assign full_idle = load_slot | out_full[slot];
     assign full_taken = load_slot | (out_full[slot] & ~offered);
-    assign shown_idle[0] = load_slot ? stage_shown : out_shown[slot];
-    assign shown_idle[1] = load_slot | out_full[slot];
-    assign shown_taken[0] = load_slot ? stage_shown : out_shown[slot] & ~offered;
-    assign shown_taken[1] = load_slot | (out_full[slot] & ~offered);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_full[slot] <= 1'b0;
-        out_shown[slot] <= 1'b0;
       end else begin
         out_full[slot] <= out_ready ? full_taken : full_idle;
-        out_shown[slot] <= out_ready ? shown_taken[order_sent] : shown_idle[order_sent];
       end
     end
 
@@ -347,7 +334,7 @@ module merge_arbiter #(
   end
 
   // drop valid in the first reset cycle
-  assign out_valid = (show ? out_shown[1] : out_shown[0]) & rst_n;
+  assign out_valid = (show ? out_full[1] : out_full[0]) & rst_n;
   for (genvar part = 0; part < SHOW_COPIES; part++) begin : gen_show
     assign out_data[32 * part +: 32] = show_copy[part] ? gen_output[1].data_q[32 * part +: 32]
                                                        : gen_output[0].data_q[32 * part +: 32];

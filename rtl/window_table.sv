@@ -225,8 +225,8 @@ module window_table (
       .done_entry  (done_entry[k])
     );
 
-    // The decision is registered beside its pair before it crosses the die to the ports and the
-    // register port, which puts every verdict four cycles after its grant.
+    // The decision is registered beside its pair and crosses the die from there to the ports'
+    // own pin registers, which puts every verdict three cycles after its grant.
     logic verdict_clk;
 
     always_ff @(posedge clk) begin
@@ -258,18 +258,12 @@ module window_table (
   end
 
   // verdicts at the ports
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_valid <= '0;
-    end else begin
-      rsp_valid <= done_for_port[0] | done_for_port[1];
-    end
-  end
+  assign rsp_valid = done_for_port[0] | done_for_port[1];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      rsp_accept[p] <= done_for_port[0][p] ? verdict_accept[0] : verdict_accept[1];
-      rsp_tag[p] <= done_for_port[0][p] ? verdict_tag[0] : verdict_tag[1];
+      rsp_accept[p] = done_for_port[0][p] ? verdict_accept[0] : verdict_accept[1];
+      rsp_tag[p] = done_for_port[0][p] ? verdict_tag[0] : verdict_tag[1];
     end
   end
 

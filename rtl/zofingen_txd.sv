@@ -73,13 +73,6 @@ module zofingen_txd (
   logic [3:0][2:0]       rx_status;
   logic [3:0]            credit;
 
-  // partition side of the window requests
-  logic [3:0]            port_req_valid;
-  logic [3:0]            port_req_ready;
-  logic [3:0][9:0]       port_req_src;
-  logic [3:0][15:0]      port_req_seq;
-  logic [3:0][3:0]       port_req_tag;
-
   // source window
   logic [3:0]            win_req_valid;
   logic [3:0]            win_req_ready;
@@ -138,7 +131,7 @@ module zofingen_txd (
   // write header order
   logic                  header_grant;
   logic [1:0]            header_port;
-  logic                  header_sent;
+  logic [1:0]            header_pick;
   logic                  order_full;
 
   // synchronize the resets
@@ -318,11 +311,11 @@ module zofingen_txd (
     .rx_mty            (rx_mty[0]),
     .rx_status         (rx_status[0]),
     .credit            (credit[0]),
-    .win_req_valid     (port_req_valid[0]),
-    .win_req_ready     (port_req_ready[0]),
-    .win_req_src       (port_req_src[0]),
-    .win_req_seq       (port_req_seq[0]),
-    .win_req_tag       (port_req_tag[0]),
+    .win_req_valid     (win_req_valid[0]),
+    .win_req_ready     (win_req_ready[0]),
+    .win_req_src       (win_req_src[0]),
+    .win_req_seq       (win_req_seq[0]),
+    .win_req_tag       (win_req_tag[0]),
     .win_rsp_valid     (win_rsp_valid[0]),
     .win_rsp_accept    (win_rsp_accept[0]),
     .win_rsp_tag       (win_rsp_tag[0]),
@@ -361,11 +354,11 @@ module zofingen_txd (
     .rx_mty            (rx_mty[1]),
     .rx_status         (rx_status[1]),
     .credit            (credit[1]),
-    .win_req_valid     (port_req_valid[1]),
-    .win_req_ready     (port_req_ready[1]),
-    .win_req_src       (port_req_src[1]),
-    .win_req_seq       (port_req_seq[1]),
-    .win_req_tag       (port_req_tag[1]),
+    .win_req_valid     (win_req_valid[1]),
+    .win_req_ready     (win_req_ready[1]),
+    .win_req_src       (win_req_src[1]),
+    .win_req_seq       (win_req_seq[1]),
+    .win_req_tag       (win_req_tag[1]),
     .win_rsp_valid     (win_rsp_valid[1]),
     .win_rsp_accept    (win_rsp_accept[1]),
     .win_rsp_tag       (win_rsp_tag[1]),
@@ -404,11 +397,11 @@ module zofingen_txd (
     .rx_mty            (rx_mty[2]),
     .rx_status         (rx_status[2]),
     .credit            (credit[2]),
-    .win_req_valid     (port_req_valid[2]),
-    .win_req_ready     (port_req_ready[2]),
-    .win_req_src       (port_req_src[2]),
-    .win_req_seq       (port_req_seq[2]),
-    .win_req_tag       (port_req_tag[2]),
+    .win_req_valid     (win_req_valid[2]),
+    .win_req_ready     (win_req_ready[2]),
+    .win_req_src       (win_req_src[2]),
+    .win_req_seq       (win_req_seq[2]),
+    .win_req_tag       (win_req_tag[2]),
     .win_rsp_valid     (win_rsp_valid[2]),
     .win_rsp_accept    (win_rsp_accept[2]),
     .win_rsp_tag       (win_rsp_tag[2]),
@@ -447,11 +440,11 @@ module zofingen_txd (
     .rx_mty            (rx_mty[3]),
     .rx_status         (rx_status[3]),
     .credit            (credit[3]),
-    .win_req_valid     (port_req_valid[3]),
-    .win_req_ready     (port_req_ready[3]),
-    .win_req_src       (port_req_src[3]),
-    .win_req_seq       (port_req_seq[3]),
-    .win_req_tag       (port_req_tag[3]),
+    .win_req_valid     (win_req_valid[3]),
+    .win_req_ready     (win_req_ready[3]),
+    .win_req_src       (win_req_src[3]),
+    .win_req_seq       (win_req_seq[3]),
+    .win_req_tag       (win_req_tag[3]),
     .win_rsp_valid     (win_rsp_valid[3]),
     .win_rsp_accept    (win_rsp_accept[3]),
     .win_rsp_tag       (win_rsp_tag[3]),
@@ -511,47 +504,6 @@ module zofingen_txd (
     assign csr_rdata[port] = rdata_return;
   end
 
-  // Each partition's window requests enter a two-entry buffer beside it, whose ready is a register,
-  // because the partition drives them late in the cycle and the table stands far away.
-  for (genvar port = 0; port < 4; port++) begin : g_request
-    logic [1:0]       count;
-    logic [1:0]       count_next;
-    logic             write_slot;
-    logic             read_slot;
-    logic             push;
-    logic             pop;
-    logic             ready_q;
-    logic [1:0][29:0] entry;
-
-    assign push = port_req_valid[port] & ready_q;
-    assign port_req_ready[port] = ready_q;
-    assign pop = win_req_valid[port] & win_req_ready[port];
-    assign count_next = count + 2'(push) - 2'(pop);
-
-    always_ff @(posedge core_clk) begin
-      if (!window_reset_n) begin
-        count <= 2'd0;
-        write_slot <= 1'b0;
-        read_slot <= 1'b0;
-        ready_q <= 1'b0;
-      end else begin
-        count <= count_next;
-        write_slot <= write_slot ^ push;
-        read_slot <= read_slot ^ pop;
-        ready_q <= count_next != 2'd2;
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (push) begin
-        entry[write_slot] <= {port_req_src[port], port_req_seq[port], port_req_tag[port]};
-      end
-    end
-
-    assign win_req_valid[port] = count != 2'd0;
-    assign {win_req_src[port], win_req_seq[port], win_req_tag[port]} = entry[read_slot];
-  end
-
   // the top's own chains are stitched after the floorplan
   assign scan_out[38:32] = 7'd0;
 
@@ -605,14 +557,13 @@ module zofingen_txd (
     .out_port    (fab_wh_port),
     .grant_valid (header_grant),
     .grant_port  (header_port),
+    .grant_pick  (header_pick),
     .grant_hold  (order_full),
     .order_push  (1'b0),
     .order_port  (2'd0),
-    .order_sent  (1'b0),
+    .order_pick  (2'd0),
     .order_full  ()
   );
-
-  assign header_sent = fab_wh_valid & fab_wh_ready;
 
   // write data, whole bursts in header order
   merge_arbiter #(
@@ -634,10 +585,11 @@ module zofingen_txd (
     .out_port    (fab_wd_port),
     .grant_valid (),
     .grant_port  (),
+    .grant_pick  (),
     .grant_hold  (1'b0),
     .order_push  (header_grant),
     .order_port  (header_port),
-    .order_sent  (header_sent),
+    .order_pick  (header_pick),
     .order_full  (order_full)
   );
 
@@ -660,10 +612,11 @@ module zofingen_txd (
     .out_port    (fab_ra_port),
     .grant_valid (),
     .grant_port  (),
+    .grant_pick  (),
     .grant_hold  (1'b0),
     .order_push  (1'b0),
     .order_port  (2'd0),
-    .order_sent  (1'b0),
+    .order_pick  (2'd0),
     .order_full  ()
   );
 

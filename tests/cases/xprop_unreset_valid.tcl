@@ -3,13 +3,13 @@
 set out $::env(OUT)
 file mkdir $out
 
-# Reset the shown flag of the output registers to x in a copy of the RTL
+# Reset the full flag of the output registers to x in a copy of the RTL
 set source [open rtl/merge_arbiter.sv]
 set text [read $source]
 close $source
-set count [regsub {out_shown\[slot\] <= 1'b0;} $text {out_shown[slot] <= 1'bx;} text]
+set count [regsub {out_full\[slot\] <= 1'b0;} $text {out_full[slot] <= 1'bx;} text]
 if {$count != 1} {
-  puts "xprop_case: the reset of out_shown was not found in rtl/merge_arbiter.sv"
+  puts "xprop_case: the reset of out_full was not found in rtl/merge_arbiter.sv"
   exit 1
 }
 set copy [open $out/merge_arbiter.sv w]
