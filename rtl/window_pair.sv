@@ -6,19 +6,21 @@ module window_pair (
   input  logic             init_done,
   input  logic [7:0]       sweep_row,
 
-  // port requests for this pair, source bits [9:1]
-  input  logic [3:0]       port_valid,
+  // port requests for this pair, source bits [9:1], and the grant to one of them
   input  logic [3:0][8:0]  port_entry,
   input  logic [3:0][15:0] port_seq,
   input  logic [3:0][3:0]  port_tag,
-  output logic [3:0]       port_grant,
+  input  logic [3:0][15:0] port_low_select,
+  input  logic [3:0][15:0] port_high_select,
+  input  logic [3:0]       port_grant,
 
-  // register access for this pair
-  input  logic             csr_valid,
+  // register access for this pair, and its grant
   input  logic             csr_we,
   input  logic [8:0]       csr_entry,
   input  logic [31:0]      csr_wdata,
-  output logic             csr_grant,
+  input  logic [15:0]      csr_low_select,
+  input  logic [15:0]      csr_high_select,
+  input  logic             csr_grant,
 
   // decide stage
   output logic             done_valid,
@@ -38,21 +40,20 @@ module window_pair (
   logic [SLOTS-1:0][63:0]    slot_data;
   logic [SLOTS-1:0]          slot_clk;
   logic [2:0]                victim_pointer;
-  logic [255:0]              location;
+  logic [1:0][255:0]         location;
   logic                      location_update;
   logic [7:0]                location_row;
   logic                      location_bank;
 
   // grant stage
-  logic [1:0]                last_port;
-  logic [3:0]                request;
-  logic                      csr_go;
-  logic [3:0]                port_pick;
   logic [1:0]                pick_index;
   logic                      granted;
   logic [4:0][7:0]           candidate_row;
   logic [4:0][SLOTS-1:0]     candidate_hit;
   logic [4:0]                candidate_near;
+  logic [4:0][15:0]          low_select;
+  logic [4:0][15:0]          high_select;
+  logic [4:0]                location_match;
   logic [4:0]                select;
   logic [7:0]                row;
   logic                      half;
@@ -62,6 +63,8 @@ module window_pair (
   logic                      hit;
   logic [2:0]                hit_slot;
   logic                      near;
+  logic [1:0]                holds;
+  logic [1:0]                reads;
   logic [2:0]                victim;
   logic                      miss;
   logic                      evict;
@@ -112,47 +115,44 @@ module window_pair (
   logic                      decide_changed;
   logic [63:0]               new_row;
 
-  // register access first, then round robin over the ports
-  assign request = port_valid & {4{init_done}};
-  assign csr_go = csr_valid && init_done;
-
-  always_comb begin
-    logic found;
-    logic [1:0] index;
-    port_pick = '0;
-    found = 1'b0;
-    for (int i = 1; i <= 4; i++) begin
-      index = last_port + 2'(i);
-      if (!found && request[index]) begin
-        port_pick[index] = 1'b1;
-        found = 1'b1;
-      end
-    end
-  end
-
+  // granted port
   always_comb begin
     pick_index = '0;
     for (int p = 0; p < 4; p++) begin
-      pick_index = pick_index | (port_pick[p] ? 2'(p) : 2'd0);
+      pick_index = pick_index | (port_grant[p] ? 2'(p) : 2'd0);
     end
   end
 
-  assign port_grant = csr_go ? 4'd0 : port_pick;
-  assign csr_grant = csr_go;
-  assign granted = csr_go || request != 4'd0;
-  assign select = csr_go ? 5'b10000 : {1'b0, port_pick};
+  assign granted = csr_grant || port_grant != 4'd0;
+  assign select = {csr_grant, port_grant};
 
   // cache lookup and location for every requester
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       candidate_row[c] = port_entry[c][8:1];
+      low_select[c] = port_low_select[c];
+      high_select[c] = port_high_select[c];
     end
     candidate_row[4] = csr_entry[8:1];
+    low_select[4] = csr_low_select;
+    high_select[4] = csr_high_select;
     for (int c = 0; c < 5; c++) begin
       for (int k = 0; k < SLOTS; k++) begin
         candidate_hit[c][k] = slot_valid[k] && slot_row[k] == candidate_row[c];
       end
-      candidate_near[c] = (location_update && location_row == candidate_row[c]) ? location_bank : location[candidate_row[c]];
+      location_match[c] = location_update && location_row == candidate_row[c];
+    end
+  end
+
+  // The location bit is read with both halves of the row decoded as it was registered, so that
+  // no row bit drives the whole 256-way select.
+  always_comb begin
+    logic [15:0] column;
+    for (int c = 0; c < 5; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        column[i] = (low_select[c] & location[c / 2 == 0 ? 0 : 1][16*i +: 16]) != 16'd0;
+      end
+      candidate_near[c] = location_match[c] ? location_bank : (high_select[c] & column) != 16'd0;
     end
   end
 
@@ -160,14 +160,15 @@ module window_pair (
   always_comb begin
     row = '0;
     hit_vector = '0;
-    near = 1'b0;
-    half = csr_go && csr_entry[0];
+    holds = '0;
+    half = csr_grant && csr_entry[0];
     seq = '0;
     tag = '0;
     for (int c = 0; c < 5; c++) begin
       row = row | (select[c] ? candidate_row[c] : 8'd0);
       hit_vector = hit_vector | (select[c] ? candidate_hit[c] : '0);
-      near = near | (select[c] && candidate_near[c]);
+      holds[0] = holds[0] | (select[c] && !candidate_near[c]);
+      holds[1] = holds[1] | (select[c] && candidate_near[c]);
     end
     for (int p = 0; p < 4; p++) begin
       half = half | (select[p] && port_entry[p][0]);
@@ -177,6 +178,12 @@ module window_pair (
   end
 
   assign hit = hit_vector != '0;
+  assign near = holds[1];
+
+  // Each bank takes its own copy of near == b, which halves the load on the latest signal of the
+  // stage. Without a grant both holds bits are low, and bank 0 is set to read as for near low.
+  assign reads[0] = holds[0] || !granted;
+  assign reads[1] = holds[1];
 
   always_comb begin
     hit_slot = '0;
@@ -207,20 +214,20 @@ module window_pair (
   assign victim_row = slot_row[victim];
   assign victim_data = slot_data[victim];
 
-  // miss read from the holding bank, eviction write to the other one
+  // Miss read from the holding bank, eviction write to the other one. Each bank's inputs are
+  // formed for both values of near, which selects last because it settles last.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (!init_done) begin
-        bank_ce[b] = 1'b1;
-        bank_we[b] = 1'b1;
-        bank_addr[b] = sweep_row;
-        bank_wdata[b] = '0;
+      if (reads[b]) begin
+        bank_ce[b] = !init_done || miss;
+        bank_we[b] = !init_done;
+        bank_addr[b] = init_done ? row : sweep_row;
       end else begin
-        bank_ce[b] = (miss && near == 1'(b)) || (evict && near != 1'(b));
-        bank_we[b] = evict && near != 1'(b);
-        bank_addr[b] = near == 1'(b) ? row : victim_row;
-        bank_wdata[b] = victim_data;
+        bank_ce[b] = !init_done || evict;
+        bank_we[b] = !init_done || evict;
+        bank_addr[b] = init_done ? victim_row : sweep_row;
       end
+      bank_wdata[b] = init_done ? victim_data : 64'd0;
     end
   end
 
@@ -258,12 +265,15 @@ module window_pair (
     location_bank <= !near;
   end
 
-  // location bits, cleared by the sweep
+  // Location bits, cleared by the sweep. They are held twice, for ports 0 and 1 and for the rest,
+  // which halves the load on each bit of the read.
   always_ff @(posedge clk) begin
-    if (!init_done) begin
-      location[sweep_row] <= 1'b0;
-    end else if (location_update) begin
-      location[location_row] <= location_bank;
+    for (int copy = 0; copy < 2; copy++) begin
+      if (!init_done) begin
+        location[copy][sweep_row] <= 1'b0;
+      end else if (location_update) begin
+        location[copy][location_row] <= location_bank;
+      end
     end
   end
 
@@ -273,7 +283,6 @@ module window_pair (
       slot_valid <= '0;
       slot_dirty <= '0;
       victim_pointer <= '0;
-      last_port <= 2'd3;
     end else begin
       if (miss) begin
         slot_valid[victim] <= 1'b1;
@@ -282,9 +291,6 @@ module window_pair (
       end
       if (decide_valid && decide_changed) begin
         slot_dirty[decide_slot] <= 1'b1;
-      end
-      if (port_grant != 4'd0) begin
-        last_port <= pick_index;
       end
     end
   end
@@ -314,7 +320,7 @@ module window_pair (
   );
 
   always_ff @(posedge read_clk) begin
-    read_csr <= csr_go;
+    read_csr <= csr_grant;
     read_we <= csr_we;
     read_port <= pick_index;
     read_tag <= tag;

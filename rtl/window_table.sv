@@ -27,9 +27,9 @@ module window_table (
   localparam int PORTS = 4;
   localparam int HELD_BITS = 30;
 
-  // Each bank pair keeps its own copy of the port buffers, the held register access and the sweep,
-  // so that its grant stage reads only registers beside its banks. Both copies take every request
-  // and drop every grant, so they always agree, and copy 0 drives the outputs.
+  // Each bank pair keeps its own copy of the port buffers, the arbiters, the held register access
+  // and the sweep, so that its grant stage reads only registers beside its banks. Both copies take
+  // every request and drop every grant, so they always agree, and copy 0 drives the outputs.
   logic [1:0][PORTS-1:0][1:0]           copy_fill;
   logic [1:0][PORTS-1:0][HELD_BITS-1:0] copy_first;
   logic [1:0]                           copy_csr_pending;
@@ -50,7 +50,6 @@ module window_table (
   logic                            csr_pending;
 
   // pairs
-  logic [1:0][3:0]                 pair_port_valid;
   logic [1:0][3:0]                 pair_port_grant;
   logic [1:0]                      pair_csr_grant;
   logic [1:0]                      done_valid;
@@ -74,7 +73,7 @@ module window_table (
     logic [1:0] fill_next;
 
     assign push[p] = req_valid[p] && req_ready[p];
-    assign pop[p] = pair_port_grant[0][p] || pair_port_grant[1][p];
+    assign pop[p] = g_copy[0].port_pop[p];
     assign fill_next = fill[p] + 2'(push[p]) - 2'(pop[p]);
 
     // ready is a register, low in reset
@@ -97,12 +96,17 @@ module window_table (
   for (genvar k = 0; k < 2; k++) begin : g_copy
     logic [PORTS-1:0][9:0]  copy_src;
     logic [PORTS-1:0][15:0] copy_seq;
+    logic [PORTS-1:0][15:0] copy_low_select;
+    logic [PORTS-1:0][15:0] copy_high_select;
     logic [PORTS-1:0][3:0]  copy_tag;
+    logic [PORTS-1:0]       port_pop;
     logic                   csr_clk;
-    logic                   csr_pending_q;
+    logic [1:0]             csr_pending_q;
     logic                   csr_we_q;
     logic [9:0]             csr_index_q;
     logic [31:0]            csr_wdata_q;
+    logic [15:0]            csr_low_select_q;
+    logic [15:0]            csr_high_select_q;
     logic [7:0]             sweep_row_q;
     logic                   init_done_q;
 
@@ -115,15 +119,17 @@ module window_table (
       logic                 second_clk;
       logic [HELD_BITS-1:0] first_held;
       logic [HELD_BITS-1:0] second_held;
+      logic [15:0]          first_low_select;
+      logic [15:0]          first_high_select;
 
-      assign load_first = (push[p] && (fill_q == 2'd0 || (fill_q == 2'd1 && pop[p]))) || (pop[p] && fill_q == 2'd2);
-      assign load_second = push[p] && ((fill_q == 2'd1 && !pop[p]) || (fill_q == 2'd2 && pop[p]));
+      assign load_first = (push[p] && (fill_q == 2'd0 || (fill_q == 2'd1 && port_pop[p]))) || (port_pop[p] && fill_q == 2'd2);
+      assign load_second = push[p] && ((fill_q == 2'd1 && !port_pop[p]) || (fill_q == 2'd2 && port_pop[p]));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           fill_q <= 2'd0;
         end else begin
-          fill_q <= fill_q + 2'(push[p]) - 2'(pop[p]);
+          fill_q <= fill_q + 2'(push[p]) - 2'(port_pop[p]);
         end
       end
 
@@ -141,8 +147,11 @@ module window_table (
         .gated_clk   (second_clk)
       );
 
+      // The row is also held decoded, for the location read alone.
       always_ff @(posedge first_clk) begin
         first_held <= fill_q == 2'd2 ? second_held : {req_src[p], req_seq[p], req_tag[p]};
+        first_low_select <= 16'd1 << (fill_q == 2'd2 ? second_held[25:22] : req_src[p][5:2]);
+        first_high_select <= 16'd1 << (fill_q == 2'd2 ? second_held[29:26] : req_src[p][9:6]);
       end
 
       always_ff @(posedge second_clk) begin
@@ -152,19 +161,66 @@ module window_table (
       assign copy_fill[k][p] = fill_q;
       assign copy_first[k][p] = first_held;
       assign {copy_src[p], copy_seq[p], copy_tag[p]} = first_held;
-      assign pair_port_valid[k][p] = fill_q != 2'd0 && copy_src[p][0] == 1'(k);
+      assign copy_low_select[p] = first_low_select;
+      assign copy_high_select[p] = first_high_select;
     end
 
-    // register access for this pair, held until granted
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        csr_pending_q <= 1'b0;
-      end else if (csr_req) begin
-        csr_pending_q <= csr_index[0] == 1'(k);
-      end else if (pair_csr_grant[k]) begin
-        csr_pending_q <= 1'b0;
+    // Each copy runs the arbiters of both pairs on its own registers, so that the grants that empty
+    // its buffers never come from the far pair. Every copy of an arbiter sees the same requests, so
+    // they agree, and a pair takes its grants from the copy beside it.
+    for (genvar j = 0; j < 2; j++) begin : g_arbiter
+      logic [PORTS-1:0] request;
+      logic [PORTS-1:0] pick;
+      logic [PORTS-1:0] grant;
+      logic             csr_go;
+      logic [1:0]       last_port_q;
+
+      // register access first, then round robin over the ports
+      always_comb begin
+        logic found;
+        logic [1:0] index;
+        for (int p = 0; p < PORTS; p++) begin
+          request[p] = copy_fill[k][p] != 2'd0 && copy_src[p][0] == 1'(j) && init_done_q;
+        end
+        pick = '0;
+        found = 1'b0;
+        for (int i = 1; i <= PORTS; i++) begin
+          index = last_port_q + 2'(i);
+          if (!found && request[index]) begin
+            pick[index] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+
+      assign csr_go = csr_pending_q[j] && init_done_q;
+      assign grant = csr_go ? '0 : pick;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          last_port_q <= 2'd3;
+        end else begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (grant[p]) begin
+              last_port_q <= 2'(p);
+            end
+          end
+        end
+      end
+
+      // register access for this pair, held until granted
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          csr_pending_q[j] <= 1'b0;
+        end else if (csr_req) begin
+          csr_pending_q[j] <= csr_index[0] == 1'(j);
+        end else if (csr_go) begin
+          csr_pending_q[j] <= 1'b0;
+        end
       end
     end
+
+    assign port_pop = g_arbiter[0].grant | g_arbiter[1].grant;
 
     clock_gate u_csr_gate (
       .clk         (clk),
@@ -176,10 +232,12 @@ module window_table (
     always_ff @(posedge csr_clk) begin
       csr_we_q <= csr_we;
       csr_index_q <= csr_index;
+      csr_low_select_q <= 16'd1 << csr_index[5:2];
+      csr_high_select_q <= 16'd1 << csr_index[9:6];
       csr_wdata_q <= csr_wdata;
     end
 
-    assign copy_csr_pending[k] = csr_pending_q;
+    assign copy_csr_pending[k] = csr_pending_q[k];
     assign copy_csr_we[k] = csr_we_q;
     assign copy_csr_index[k] = csr_index_q;
     assign copy_csr_wdata[k] = csr_wdata_q;
@@ -201,21 +259,26 @@ module window_table (
 
   // bank pairs, by source bit 0
   for (genvar k = 0; k < 2; k++) begin : g_pair
+    assign pair_port_grant[k] = g_copy[k].g_arbiter[k].grant;
+    assign pair_csr_grant[k] = g_copy[k].g_arbiter[k].csr_go;
+
     window_pair u_pair (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .init_done   (copy_init_done[k]),
       .sweep_row   (copy_sweep_row[k]),
-      .port_valid  (pair_port_valid[k]),
       .port_entry  ({g_copy[k].copy_src[3][9:1], g_copy[k].copy_src[2][9:1], g_copy[k].copy_src[1][9:1], g_copy[k].copy_src[0][9:1]}),
       .port_seq    (g_copy[k].copy_seq),
       .port_tag    (g_copy[k].copy_tag),
+      .port_low_select  (g_copy[k].copy_low_select),
+      .port_high_select (g_copy[k].copy_high_select),
       .port_grant  (pair_port_grant[k]),
-      .csr_valid   (copy_csr_pending[k]),
       .csr_we      (copy_csr_we[k]),
       .csr_entry   (copy_csr_index[k][9:1]),
       .csr_wdata   (copy_csr_wdata[k]),
+      .csr_low_select  (g_copy[k].csr_low_select_q),
+      .csr_high_select (g_copy[k].csr_high_select_q),
       .csr_grant   (pair_csr_grant[k]),
       .done_valid  (done_valid[k]),
       .done_csr    (done_csr[k]),
