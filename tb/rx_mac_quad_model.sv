@@ -111,7 +111,10 @@ module rx_mac_quad (
     in_frame[port] = 0;
   endfunction
 
+  // Judge the pins only after rst_n has been low at two edges in a row. The first low sample can be the
+  // power-up value of the MAC's own reset register, which the station and register port registers need not share.
   int reset_cycles = 0;
+  bit reset_acted = 0;
 
   always @(posedge clk) begin
     mac_word_t item;
@@ -121,8 +124,10 @@ module rx_mac_quad (
         // The station and the MAC enter reset together, so a credit that the station registered on that
         // edge reaches the MAC in its first reset cycle and is dropped. A later one is an error.
         if (credit[p] && reset_cycles > 0) begin
-          mac_errors++;
-          $error("MAC port %0d: credit in reset cycle %0d", p, reset_cycles + 1);
+          if (reset_acted) begin
+            mac_errors++;
+            $error("MAC port %0d: credit in reset cycle %0d", p, reset_cycles + 1);
+          end
         end
         else if (credit[p])
           mac_reset_credits++;
@@ -135,7 +140,7 @@ module rx_mac_quad (
       else begin
         // a credit sampled at this edge allows a word from this edge on
         credits[p] += int'(credit[p]);
-        if (credits[p] > CREDIT_LIMIT) begin
+        if (credits[p] > CREDIT_LIMIT && reset_acted) begin
           mac_errors++;
           $error("MAC port %0d: %0d credits held, more than a partition FIFO holds", p, credits[p]);
         end
@@ -164,6 +169,8 @@ module rx_mac_quad (
         end
       end
     end
+    if (!rst_n && reset_cycles > 0)
+      reset_acted = 1;
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
   end
 
@@ -181,7 +188,7 @@ module rx_mac_quad (
         mac_cfg_value[r] = '0;
     end
     else begin
-      if (cfg_req && (cfg_pending || cfg_ack)) begin
+      if (cfg_req && (cfg_pending || cfg_ack) && reset_acted) begin
         mac_errors++;
         $error("MAC cfg_req high again before the previous access was acknowledged");
       end

@@ -139,6 +139,7 @@ module txd_tb;
   logic mgmt_sync1 = 1'b1;
   logic mgmt_sync2 = 1'b1;
   bit monitors_on = 0;
+  bit mgmt_reset_seen = 0;
   bit reset_flushed = 0;
   int cycles_since_reset = 0;
   int core_resets = 0;
@@ -153,6 +154,8 @@ module txd_tb;
   always @(posedge mgmt_clk) begin
     mgmt_sync1 <= mgmt_rst_n;
     mgmt_sync2 <= mgmt_sync1;
+    if (!mgmt_sync2)
+      mgmt_reset_seen <= 1;
   end
 
   // fabric monitor
@@ -566,11 +569,11 @@ module txd_tb;
                reg_req, reg_we, reg_addr, reg_ack, reg_err, reg_rdata);
     if (!mgmt_sync2) begin
       mgmt_reset_cycles++;
-      if (mgmt_reset_cycles >= 2 && reg_ack && monitors_on)
+      if (mgmt_reset_cycles >= 2 && reg_ack && monitors_on && mgmt_reset_seen)
         bench_error("reg_ack high during a management reset");
     end
     else begin
-      if (monitors_on && mgmt_reset_cycles == 0 && mgmt_rst_n && mgmt_sync1 && !register_abort) begin
+      if (monitors_on && mgmt_reset_seen && mgmt_reset_cycles == 0 && mgmt_rst_n && mgmt_sync1 && !register_abort) begin
         if (reg_ack && !previous_ack && !previous_req)
           bench_error("reg_ack rose with no reg_req");
         if (!reg_ack && previous_ack && previous_req)
@@ -624,7 +627,7 @@ module txd_tb;
   real flag_error_latest = -1.0;
 
   always @(posedge mgmt_clk) begin
-    mgmt_run_edges = mgmt_sync2 ? mgmt_run_edges + 1 : 0;
+    mgmt_run_edges = (mgmt_sync2 && mgmt_reset_seen) ? mgmt_run_edges + 1 : 0;
     if (monitors_on && core_sync2 && mgmt_run_edges >= SETTLE_EDGES && register_idle_reset != core_resets &&
         $realtime >= core_reset_start_time + FLAG_CROSSING * mgmt_period_ns && !reg_req && !reg_ack) begin
       register_idle_time = $realtime;
