@@ -98,7 +98,7 @@ SIGNOFF := signoff
 SIGNOFF_DIR := $(BUILD)/signoff
 CHECKS := $(BUILD)/checks
 
-.PHONY: tools_check all synth floorplan place cts route final views equiv route_drc route_nets slack \
+.PHONY: tools_check all synth floorplan place cts route final eco views equiv route_drc route_nets slack \
   netlist sdc spef gds handoff picture model \
   floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
   slvt_share slvt_share_case xprop xprop_case flat_timing flat_timing_case \
@@ -238,12 +238,27 @@ route_drc: $(ROUTE_DB)
 route_nets: $(ROUTE_DB)
 	$(call logged,route_nets,IN=$(ROUTE_DB) $(PNR) scripts/route_nets.tcl)
 
+# ECO on the routed database: repair of the last misses on extracted
+# parasitics, with only the touched nets routed again. ECO=0 finishes the
+# route as it is.
+ECO ?= 1
+ECO_DB := $(DIR)/5_eco.odb
+$(STAMPS)/5_eco: $(ROUTE_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,eco.tcl),)
+
+$(ECO_DB): $(STAMPS)/5_eco
+	$(call logged,5_eco,ECO_FROM=5_route $(PNR) $(FLOW_DIR)/eco.tcl)
+	@test -s $@
+
+eco: $(ECO_DB)
+FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTE_DB))
+
 # finishing
-$(STAMPS)/6_final: $(ROUTE_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,final.tcl),)
+$(STAMPS)/6_final: $(FINAL_INPUT) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,final.tcl),$(ECO))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_SDC) &: $(STAMPS)/6_final
-	$(call logged,6_final,$(PNR) $(FLOW_DIR)/final.tcl)
+	$(call logged,6_final,FINAL_FROM=$(basename $(notdir $(FINAL_INPUT))) $(PNR) $(FLOW_DIR)/final.tcl)
 	@test -s $(FINAL_DB) -a -s $(FINAL_DEF) -a -s $(FINAL_SDC)
 
 # Read the worst setup and hold slack at both corners from the final log

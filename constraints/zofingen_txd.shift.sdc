@@ -22,6 +22,11 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# The MAC's views give the same output window, 90 to 230 ps, at every corner, as its
+# requirement states it, so it carries the variation of a view without corners too.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */rx_mac_quad]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */rx_mac_quad]
+
 # Hold scan on: every scan flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 

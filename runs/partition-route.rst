@@ -18,7 +18,14 @@ pr3    setup margins, output buffers,         +20.6      -1.3       -92.1       
 pr4    merge and window output budgets        +20.6      -1.3       -59.0         -23.2       1,630
 pr5    band of queue outputs above the        +28.6      +0.1       -35.8         -27.6       0
        SRAM rows
+pr6    every port buffered, scan enable       +36.5      -4.3       n/a           -51.2       0
+       repaired for slew, ECO stage
 =====  =====================================  =========  =========  ============  ==========  ========
+
+Extracted at the final stage, pr5 gave setup -20.4 ps at SS and hold +18.0 ps
+at SS and +6.2 ps at FF. pr6 gave -39.3 ps before its ECO stage and -17.7 ps
+after it, with hold +19.4 ps and +1.7 ps, and no router violation after
+either route.
 
 Feedthrough (pr1). The ``ft_in`` to ``ft_out`` crossing had its input and
 output delays at the mean register arrival, so once the tree was built the
@@ -55,5 +62,11 @@ the macros southwards to their output registers and climbed back over both
 rows to the pins. A 24 um band between the rows and the north edge now holds
 the output stage, and the router finished pr5 with no violation in 66 s.
 
-Not run here: extraction, sign-off timing and hold at FF after routing, which
-the final stage and ``signoff`` report.
+Ports and scan enable (pr6). The sign-off run of pr5 found 21 inputs that met
+logic with no buffer, the ``csr_node_id`` bits among them, which also gave
+its only setup miss (-0.4 ps) and hold misses (-4.2 ps at FF), and 63 scan
+inputs over the slew limit, because the SDC holds ``scan_en`` constant and
+repair passes constant nets by. Every port now gets a buffer at its pin, and
+placement repairs the scan enable once with its case analysis lifted. The
+ECO stage repairs the remaining misses on the extracted route and routes only
+the touched nets again.

@@ -31,7 +31,7 @@ write_sdc $results_dir/6_final.sdc
 # Reading it once for all corners left fast-corner hold a few ps off.
 # Shorts that the router left are counted in its report, and extraction
 # keeps its result despite them, so that the layout can still be timed.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results_dir/6_final.spef

@@ -12,12 +12,20 @@ global_placement -density $place_density
 source $scan_stitch_script
 
 # Place again for timing, then repair slew and load
-# Each output gets a buffer at its pin, so that the queue output muxes do
-# not drive the wire to the north edge themselves.
+# Each port gets a buffer at its pin, so that no logic meets a pin directly
+# and the queue output muxes do not drive the wire to the north edge
+# themselves.
 global_placement -timing_driven -incremental -density $place_density
-buffer_ports -outputs
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# Repair the scan enable's slew too
+# The SDC holds scan_en at 0 by case analysis, and repair passes constant
+# nets by, which left 63 scan inputs over the slew limit at sign-off.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup with a margin
 # Placement parasitics miss the detours of long nets: a block that met

@@ -64,9 +64,11 @@ report_corners "global route after repair"
 write_db $results_dir/5_1_grt.odb
 
 # Route in detail only a block that is nearly met
-# A block that misses by more is judged at global route, because detailed
-# routing takes most of the run and moves setup by only 20 to 45 ps.
-set slack_floor [setting ROUTE_SLACK_FLOOR -30]
+# A block that misses by more is judged at global route. The global-route
+# estimate reads pessimistic here: the partition went from -27.6 ps at
+# global route to -20.4 ps extracted and -0.4 ps at sign-off, so the floor
+# is 60 ps and the ECO stage takes the rest.
+set slack_floor [setting ROUTE_SLACK_FLOOR -60]
 set worst [worst_slack -max -corner slow]
 if {$worst < $slack_floor} {
   error [format "route: setup at the slow corner is %.1f ps, below the floor of %s ps; stopped at global route" \

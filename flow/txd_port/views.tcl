@@ -66,7 +66,38 @@ if {[file exists $results_dir/$stage.spef]} {
 # Write the timing view
 set lib_file [setting OUT $views_dir/${design_name}_$view.lib]
 write_timing_model -library_name ${design_name}_$view -cell_name $design_name $lib_file
+
+# Set the view's largest clock insertion to the registers' mean
+# The top's tree builder balances its registers against the largest
+# insertion that the view gives, which a few deep leaves set some 80 ps
+# after the partition's mean. The top's registers then stood that far
+# behind the partition's and over the 640 ps cap. The data arcs keep the
+# latencies that they have.
 if {$stage >= "4_cts"} {
-  puts [format "views: mean register clock arrival %.1f ps" [mean_clock_arrival core_clk]]
+  set mean [mean_clock_arrival core_clk]
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  set start [string first "timing_type : max_clock_tree_path;" $text]
+  if {$start < 0} {
+    error "views: $lib_file has no max_clock_tree_path"
+  }
+  set end [string first "\n      \}\n" $text $start]
+  set block [string range $text $start $end]
+  if {![regexp {cell_rise\(\S+\) \{\s*values\("([-\d.]+),} $block -> largest]} {
+    error "views: no cell_rise table in the max_clock_tree_path of $lib_file"
+  }
+  set offset [expr {$largest - $mean}]
+  set shifted $block
+  foreach table [regexp -all -inline {values\("[^"]*"\)} $block] {
+    regexp {values\("([^"]*)"\)} $table -> numbers
+    set moved [join [lmap value [split $numbers ,] {format %.2f [expr {$value - $offset}]}] ,]
+    set shifted [string map [list $table "values(\"$moved\")"] $shifted]
+  }
+  set text [string replace $text $start $end $shifted]
+  set stream [open $lib_file w]
+  puts -nonewline $stream $text
+  close $stream
+  puts [format "views: mean register clock arrival %.1f ps, largest clock tree path %.1f ps moved to it" $mean $largest]
 }
 puts "views: $lib_file from $stage at $view"

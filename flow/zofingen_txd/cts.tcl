@@ -254,6 +254,12 @@ report_corners "after the tree"
 repair_design
 repair_timing -setup -setup_margin 0
 
+# Leave the receive words of ports 1 and 2 without hold delay
+# Their delay cells, about 2,600 at SS with the stations at the mean, fill the
+# channel over the MAC and the foot of the channel between partitions 1 and
+# 2 until global routing fails there. Their hold misses stay open and listed.
+set_dont_touch [get_nets -of_objects [get_pins {u_mac/rx1_* u_mac/rx2_*}]]
+
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold
 # repair with buffers alone took twice the cells in the partition and left

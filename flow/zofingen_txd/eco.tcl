@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set block_start [clock seconds]
 
-# Load the routed design and its parasitics at the slow and the fast corner
-set eco_from [setting ECO_FROM 6_final]
+# Load the routed design at the slow and the fast corner
+set eco_from [setting ECO_FROM 5_route]
 define_corners slow fast
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -20,8 +20,13 @@ read_db $results_dir/$eco_from.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner [setting ECO_SPEF $results_dir/$eco_from.spef]
+# Extract the routed design, unless a sign-off run's parasitics are given
+if {[info exists ::env(ECO_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -61,6 +66,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Leave the receive words of ports 1 and 2 without hold delay
+# Their delay cells, about 2,600 at SS with the stations at the mean, fill the
+# channel over the MAC and the foot of the channel between partitions 1 and
+# 2 until global routing fails there. Their hold misses stay open and listed.
+set_dont_touch [get_nets -of_objects [get_pins {u_mac/rx1_* u_mac/rx2_*}]]
 
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold
@@ -117,6 +128,6 @@ check_placement -verbose
 
 # Save, then extract to see the result
 write_db $results_dir/5_eco.odb
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners "after"
 puts "eco: wrote $results_dir/5_eco.odb in [expr {[clock seconds] - $block_start}] s"

@@ -15,27 +15,62 @@ foreach entry $place_regions {
   lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set count 0
+  set members {}
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
         $region addInst $inst
+        lappend members $inst
         incr count
         break
       }
     }
   }
-  puts "region $name: $count instances in $box"
+
+  # Take along the inverters and buffers that the members drive alone
+  # A scan flop has only an inverted output, so each register carries an
+  # inverter from synthesis that is named apart from its module. Left out,
+  # those of stations 1 and 2 stood at the foot of the channel between the
+  # partitions.
+  set followers 0
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set follower [$load getInst]
+        if {[$load isInputSignal] && [$follower getRegion] eq "NULL" &&
+            [regexp {^(INV|BUF)} [[$follower getMaster] getName]]} {
+          $region addInst $follower
+          incr followers
+        }
+      }
+    }
+  }
+  puts "region $name: $count instances and $followers inverters or buffers they drive in $box"
 }
 
 # Place once for wire length, then stitch the scan chains by location
 global_placement -density $place_density
 source $scan_stitch_script
 
-# Place again for timing, then repair slew and load
+# Place again for timing, buffer every port at its pin, then repair slew
+# and load
+# The SerDes lanes run from the pins straight to the MAC and stay bare.
 global_placement -timing_driven -incremental -density $place_density
+set_dont_touch [get_nets -of_objects [get_ports serdes_*]]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# Repair the scan enable's slew too
+# The SDC holds scan_en at 0 by case analysis, and repair passes constant
+# nets by.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup on the long wires between the corners, the band and the partitions
 repair_timing -setup

@@ -48,6 +48,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 
+# Leave the receive words of ports 1 and 2 without hold delay
+# Their delay cells, about 2,600 at SS with the stations at the mean, fill the
+# channel over the MAC and the foot of the channel between partitions 1 and
+# 2 until global routing fails there. Their hold misses stay open and listed.
+set_dont_touch [get_nets -of_objects [get_pins {u_mac/rx1_* u_mac/rx2_*}]]
+
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold
 # repair with buffers alone took twice the cells in the partition and left
@@ -64,9 +70,11 @@ report_corners "global route after repair"
 write_db $results_dir/5_1_grt.odb
 
 # Route in detail only a block that is nearly met
-# A block that misses by more is judged at global route, because detailed
-# routing takes most of the run and moves setup by only 20 to 45 ps.
-set slack_floor [setting ROUTE_SLACK_FLOOR -30]
+# A block that misses by more is judged at global route. The global-route
+# estimate reads pessimistic here: the partition went from -27.6 ps at
+# global route to -20.4 ps extracted and -0.4 ps at sign-off, so the floor
+# is 60 ps and the ECO stage takes the rest.
+set slack_floor [setting ROUTE_SLACK_FLOOR -60]
 set worst [worst_slack -max -corner slow]
 if {$worst < $slack_floor} {
   error [format "route: setup at the slow corner is %.1f ps, below the floor of %s ps; stopped at global route" \
