@@ -100,7 +100,7 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: tools_check all synth floorplan place cts route final eco views equiv route_drc route_nets slack \
   netlist sdc spef gds handoff picture model \
-  floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
+  mac_views floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
   slvt_share slvt_share_case xprop xprop_case flat_timing flat_timing_case \
   clock_insertion clock_insertion_case mac_ir mac_ir_case \
   early signoff signoff_run bench test ci clean FORCE
@@ -332,7 +332,7 @@ handoff:
 # layout picture of a stage, drawn by OpenROAD from the DEF, with its
 # longer side in pixels
 PICTURE_STAGE ?= 6_final
-PICTURE_SIZE ?= 1000
+PICTURE_SIZE ?= 2400
 
 picture: $(DIR)/$(PICTURE_STAGE).def
 	@mkdir -p runs/pictures
@@ -412,6 +412,12 @@ scan_sim_case: $(CHECK_V) $(CELL_MODELS)
 	$(call logged,scan_cut,IN=$(CHECK_V) OUT=$(CASES)/scan_cut.v tclsh tests/cases/scan_cut_link.tcl)
 	$(call expect_failure,scan_sim,$(LOGS)/scan_cut_sim.log,scan: FAIL,\
 	  $(call SIM_NETLIST,scan_tb,$(SCAN_FILES) $(CASES)/scan_cut.v))
+
+# The MAC's views against requirement 1's figures, each corner in a
+# session of its own, and a copy with one arc removed, which must fail
+mac_views:
+	$(call logged,mac_views,MAC_CHECK_DIR=$(CHECKS)/mac_views sta -no_init -exit views/check_mac_views.tcl,$(CHECKS)/logs)
+	@grep -q "^rx_mac_quad views: all checks passed" $(CHECKS)/logs/mac_views.log || { echo "[make] mac_views: no pass line"; exit 1; }
 
 # Control outputs after reset in four states, on the RTL
 xprop:
@@ -526,9 +532,9 @@ signoff:
 	@echo "[make] signoff: $$(grep -c ' passed$$' $(RUN_LOGS)/summary) passed, $$(grep -vc ' passed$$' $(RUN_LOGS)/summary) failed or not run"
 	@! grep -qv ' passed$$' $(RUN_LOGS)/summary
 
-# the README's test command, for both levels; mutants join the checks once
-# the testbench passes
-TEST_CHECKS ?= lock,design,bench
+# the README's test command, for both levels, with the mutants since the
+# testbench passes
+TEST_CHECKS ?= lock,design,bench,mutants
 
 test: $(addprefix test_,$(BLOCKS))
 

@@ -42,10 +42,14 @@ set_output_delay {*}$core -max 400 $window_outputs
 set_output_delay {*}$core -min 0 $window_outputs
 
 # counters and configuration from the register port
-set csr_inputs [get_ports {csr_req csr_addr* csr_node_id*}]
+set csr_inputs [get_ports {csr_req csr_addr*}]
 set csr_outputs [get_ports {csr_ack csr_rdata*}]
 set_input_delay {*}$core -max 460 $csr_inputs
 set_input_delay {*}$core -min 0 $csr_inputs
+
+# node ID from the relay register beside the partition
+set_input_delay {*}$core -max 300 [get_ports csr_node_id*]
+set_input_delay {*}$core -min 0 [get_ports csr_node_id*]
 set_output_delay {*}$core -max 430 $csr_outputs
 set_output_delay {*}$core -min 0 $csr_outputs
 

@@ -101,7 +101,10 @@ the queue outputs missed by up to 73 ps and the window request outputs by
 17 ps, mostly because their registers are clocked up to 70 ps after the mean.
 The placed top had 148 ps to spare on the merge inputs and 300 ps on the
 window inputs, so the merge outputs went from 340 to 280 ps at the top and
-the window request outputs from 430 to 400 ps.
+the window request outputs from 430 to 400 ps. The first sign-off run of the
+partition then missed setup by 18 ps on ``csr_node_id``, which comes from the
+relay register beside each partition, so it took the stations' 300 ps in
+place of the register port's 460 ps.
 
 ======================================  ====  ===================================  =========  =========
 Ports                                   Dir   Far end at the top                   Top share  Partition
@@ -111,8 +114,8 @@ Ports                                   Dir   Far end at the top                
 ``win_req_valid``, ``_src``, ``_seq``,  out   window input register, up to 300 um  400 ps     260 ps
 ``_tag``
 ``win_req_ready``, ``win_rsp_*``        in    window unit register, up to 300 um   460 ps     200 ps
-``csr_req``, ``csr_addr``,              in    register at the top, up to 300 um    460 ps     200 ps
-``csr_node_id``
+``csr_req``, ``csr_addr``               in    register at the top, up to 300 um    460 ps     200 ps
+``csr_node_id``                         in    relay register beside the partition  300 ps     360 ps
 ``csr_ack``, ``csr_rdata``              out   register at the top, up to 300 um    430 ps     230 ps
 ``wh_*``, ``wd_*``, ``ra_*`` outputs    out   merge register at the band centre,   280 ps     380 ps
                                               200 um and two mux levels

@@ -14,6 +14,7 @@ Hand-off views
 
 Every view is built from this repository by ``make`` with ``B`` set to the
 level, ``txd_port`` or ``zofingen_txd``, and lands under ``build/B/``.
+``make handoff`` builds all of them for both levels.
 
 =======================  ==================  ======================================
 View                     Level               Source
@@ -21,6 +22,7 @@ View                     Level               Source
 GDS                      block, partition    ``make final``
 netlist (Verilog)        block, partition    ``make final``
 DEF                      block, partition    ``make final``
+SPEF at SS, TT, FF       block, partition    ``make spef``
 LEF                      partition           ``make views B=txd_port``
 Liberty at SS, TT, FF    partition           ``make views B=txd_port``
 SDC for ``func`` and     block, partition    ``constraints/B.func.sdc`` and
@@ -35,9 +37,11 @@ behavioural model        MAC                 ``tb/rx_mac_quad_model.sv``
 The block's GDS leaves the MAC's outline empty. The MAC's own layout is the
 Ethernet team's, and you merge it into the block at the MAC's place.
 
-The Makefile does not yet build the SPEF of either level, the block's own LEF
-and Liberty (its timing model), or the block GDS with the partitions merged in.
-Until it does, these views are not part of the hand-off.
+The block's GDS has the partitions' layouts merged in. The Makefile does not
+build the block's own LEF and Liberty (its timing model), so these views are
+not part of the hand-off. No view of the block exists yet in any case,
+because the block does not route yet (run record Top clock tree and global
+route).
 
 MAC black box
 -------------

@@ -63,6 +63,7 @@ figures() {
 
 step tools make tools_check
 step test make -k test THREADS=$threads
+step mac-views make mac_views
 
 # Each level runs stage by stage as far as the flow goes. The top takes the
 # partition's views from the last partition stage that was reached.

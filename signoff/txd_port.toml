@@ -36,6 +36,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
+name = ["csr_node_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
 name = ["credit"]
 modes = ["func"]
 output_ns = [0.0, 0.30]
@@ -43,7 +50,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = ["win_req_ready", "win_rsp_*", "csr_req", "csr_addr*", "csr_node_id*"]
+name = ["win_req_ready", "win_rsp_*", "csr_req", "csr_addr*"]
 modes = ["func"]
 input_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_L"

@@ -45,6 +45,13 @@ report_corners "global route"
 # Repair on the global routes
 global_route -start_incremental
 repair_design
+
+# Repair the scan enable's slew as well, with its case analysis lifted
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair setup
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 0
 

@@ -252,6 +252,13 @@ report_corners "after the tree"
 
 # Repair setup, then hold at both corners
 repair_design
+
+# Repair the scan enable's slew as well, with its case analysis lifted
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair setup
 repair_timing -setup -setup_margin 0
 
 # Leave the receive words of ports 1 and 2 without hold delay
