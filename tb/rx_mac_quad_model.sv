@@ -48,6 +48,7 @@ module rx_mac_quad (
   import txd_tb_pkg::*;
 
   localparam int CREDIT_LIMIT = 8;
+  localparam int SWEEP_CYCLES = 256;
 
   logic [3:0] credit;
   txd_ref_pkg::word_t out_word [4];
@@ -116,6 +117,10 @@ module rx_mac_quad (
   int reset_cycles = 0;
   bit reset_acted = 0;
 
+  // The window table sweeps its 256 rows after the reset, and a partition sends no credit before
+  // the sweep has ended.
+  int run_cycles = 0;
+
   always @(posedge clk) begin
     mac_word_t item;
 
@@ -138,6 +143,12 @@ module rx_mac_quad (
         out_word[p] <= idle_word();
       end
       else begin
+        if (credit[p] && run_cycles < SWEEP_CYCLES && reset_acted) begin
+          mac_errors++;
+          $error("MAC port %0d: credit %0d cycles after the reset, before the window table can be initialised",
+                 p, run_cycles + 1);
+        end
+
         // a credit sampled at this edge allows a word from this edge on
         credits[p] += int'(credit[p]);
         if (credits[p] > CREDIT_LIMIT && reset_acted) begin
@@ -172,6 +183,7 @@ module rx_mac_quad (
     if (!rst_n && reset_cycles > 0)
       reset_acted = 1;
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    run_cycles = rst_n ? run_cycles + 1 : 0;
   end
 
   // configuration registers, acknowledged two cycles after the request pulse
