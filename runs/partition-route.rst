@@ -20,12 +20,15 @@ pr5    band of queue outputs above the        +28.6      +0.1       -35.8       
        SRAM rows
 pr6    every port buffered, scan enable       +36.5      -4.3       n/a           -51.2       0
        repaired for slew, ECO stage
+pr7    node ID budget, scan enable repaired   +38.4      -15.3      -50.6         -27.1       0
+       at every stage
 =====  =====================================  =========  =========  ============  ==========  ========
 
 Extracted at the final stage, pr5 gave setup -20.4 ps at SS and hold +18.0 ps
 at SS and +6.2 ps at FF. pr6 gave -39.3 ps before its ECO stage and -17.7 ps
 after it, with hold +19.4 ps and +1.7 ps, and no router violation after
-either route.
+either route. pr7 gave -15.3 ps before its ECO stage and -1.3 ps after it
+(one endpoint), with hold +10.9 ps at SS and +3.5 ps at FF.
 
 Feedthrough (pr1). The ``ft_in`` to ``ft_out`` crossing had its input and
 output delays at the mean register arrival, so once the tree was built the

@@ -21,6 +21,8 @@ tr4    wider station fences                        -68.6     572         -207.6 
                                                                                       3,421 tracks, 14 times capacity at the
                                                                                       MAC's north-west corner
 tr5    fences taken back (committed state)         -72.3     n/a         n/a          not run
+tr6    station fences of 60 um, clear of the       n/a       n/a         n/a          6,524 nets across the strip from the
+       MAC channel's ends (scratch copy)                                              MAC to partition 3, 5,828 tracks
 =====  ==========================================  ========  ==========  ===========  ==========================================
 
 Hold figures are after hold repair. From tr2 on, the receive words of ports 1
