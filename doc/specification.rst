@@ -143,7 +143,9 @@ Stream      Payload
 A write of ``n`` data slots has ``ceil(n/8)`` beats, sent as one burst with no
 other port's beat in between. The ``k``-th header on ``fab_wh`` and the
 ``k``-th burst on ``fab_wd`` belong to the same write, for every ``k``. A
-burst's first beat is sent at the earliest in the cycle after its header.
+burst's first beat is loaded into the fabric output register with its header,
+so it leaves in the same cycle as the header, or before it while
+``fab_wh_ready`` is low.
 
 The order of requests follows these rules:
 
