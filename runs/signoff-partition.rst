@@ -1,0 +1,47 @@
+Partition sign-off
+==================
+
+Two full sign-off runs judged the partition: one on the layout of pr5
+(866fdb4) and one on the layout of pr7 (41c0f43). The second also had the
+testbench that judges nothing before reset has acted.
+
+=============  =========================================  ===========================================
+Check          pr5                                        pr7
+=============  =========================================  ===========================================
+bench          13 of 14 (latency 21 cycles)               14 of 14
+coverage       error (latency run fails)                  3 of 3
+gatesim        0 of 22 (MAC model judged before reset)    22 of 22
+mutants        error (latency run fails)                  25 of 30, needs 26; control 1 survivor
+rtl            pass                                       error, the RTL read ran out of memory
+                                                          beside another sign-off run
+slack          setup -0.4 ps at SS, hold -4.2 ps at FF    setup met; hold -2.2 ps at FF, 4 endpoints
+               (``csr_node_id`` to ``u_decode``)          (``csr_addr`` to ``u_commit.read_addr``)
+electrical     63 scan inputs over the slew limit, 21     13 of 13
+               inputs without a buffer
+lvs, drc       pass                                       pass
+ir             pass                                       VDD 0.87%, VSS 0.89% (limit 1%)
+=============  =========================================  ===========================================
+
+pr7 in the sign-off's words::
+
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002201 ns (at least 0), csr_addr[1] to
+              u_commit.read_addr[1]$_DFF_P_/D; 4 of 49343 endpoints miss
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  ir           2 of 2 items passed
+
+The fixes between the two runs are in the record Partition clock tree and
+routing (pr6 and pr7). An ECO pass with a 12 ps hold margin, tried after pr7,
+added 3,560 hold cells and left the failing register-port path at +3.5 ps in
+the flow's own timing, because a longer input path there costs the setup
+that the port budget leaves. It was taken back.

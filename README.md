@@ -1,0 +1,98 @@
+# Zofingen-TXD
+
+Zofingen-TXD is the receive transaction decoder of an accelerator's Ethernet
+endpoint. It takes 512-bit words from a quad-port receive MAC, finds the
+reads, atomics and writes packed behind each frame's compact header, holds
+them in per-type SRAM queues until the frame is known to be good and in
+sequence, and merges the four ports onto the fabric's three request streams.
+It is built on ASAP7 at 1.47 GHz (680 ps at SS) as one top, `zofingen_txd`,
+with the MAC as a black box and one hardened partition, `txd_port`, placed
+four times.
+
+![zofingen_txd placed](runs/pictures/zofingen_txd_3_place.png)
+
+**The design is not signed off.** The open items are listed under Open items
+below and, with their figures, in `signoff/pending`.
+
+## Targets and results
+
+Figures name the run that gave them (table Runs) and the commit of
+their RTL and scripts. Partition figures are for one `txd_port`; the top's
+for `zofingen_txd` with its partitions as views.
+
+| Target | Requirement | Measured | Run, commit |
+|---|---|---|---|
+| MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes at SS, TT and FF | own check, 01e1f0e |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at SS and TT; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | placed -72.3 ps; after the tree -163.5 ps setup, -207.6 ps hold at SS (receive words of ports 1 and 2 unrepaired); not routed | tr4, tr5, 01e1f0e |
+| Insertion delay, every flop and the MAC's | at most 640 ps | top mean register arrival 572 ps at SS, MAC pin 397 to 413 ps (MAC flops about 600 ps); the own check needs the routed top and has not run | tr4, 01e1f0e |
+| Skew across partitions, top and MAC | at most 120 ps | partition pins 266 to 283 ps at SS (tr2); not measured across levels | tr2 |
+| Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass | early run on tr5, 01e1f0e |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`, held by the SDC; PARTSDC | pr7 sign-off, 41c0f43 |
+| Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr5 |
+| SLVT share | at most 32% | 0.0% at both levels | pr6, tr4 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top not run | pr7 sign-off, 41c0f43 |
+| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
+| Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
+| Flat timing across both levels | SS and FF, every MAC path | not run: the top is not routed | |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; 27 of 30 and 17 of 20 caught | function run, cca355c |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
+
+
+## Open items
+
+- **The top does not route.** Global routing fails over the MAC: the station
+  registers of ports 1 and 2, their output inverters and relay registers
+  crowd the channel over the MAC and the foot of the channel between
+  partitions 1 and 2 (run record Top clock tree and global route). With no routed top, its sign-off,
+  flat timing, the clock-insertion check and the MAC IR check have not run.
+- **Receive hold of ports 1 and 2.** Each of their 1,064 receive bits needs
+  about 100 ps of hold delay at SS, which does not fit over the MAC. The flow
+  leaves those paths unrepaired, and their hold misses stand.
+- **Top timing.** Placed WNS -72.3 ps at SS, on the window's bank address and
+  on the partitions' window requests that cross the die.
+- **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
+  the register-port inputs, 5 of the partition's 30 mutants survive (25
+  caught, 26 needed), and the sign-off's RTL read ran out of memory in that
+  run; the rest of its checks pass (signoff/pending).
+- The RTL is not frozen, because the top's open items may need RTL changes.
+
+
+## Using the repository
+
+The sign-off command `signoff` is required: it is the project's sign-off, and
+`make test` and `make signoff` run it. The synthesis, layout, simulation and
+equivalence tools are named only in `tools/`, whose `README.rst` gives their
+versions and the step that each one runs. OpenROAD draws the pictures and
+writes the hand-off SPEF, KLayout merges the GDS, Verilator runs the
+testbench, and Rumur (Debian package `rumur`) runs the window models.
+
+| Command | What it does |
+|---|---|
+| `make test` | the test command: `signoff run --only lock,design,bench,mutants` at both levels |
+| `make place B=txd_port` | synthesis, floorplan, power grid, scan and placement of a level (`B=zofingen_txd` for the top) |
+| `make final B=txd_port` | clock tree, routing, fill, netlist and GDS of a level |
+| `make views B=txd_port` | the partition's LEF and its Liberty at SS, TT and FF |
+| `make handoff` | the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | rebuilds both levels, then runs `signoff` and the project's own checks |
+| `make model` | the Murphi models of the source window (outside CI) |
+| `make ci` | what `.ci/run` runs |
+
+Generated files land in `build/`, which you may make a link to a folder
+outside the checkout. A stage is redone when the content of its inputs
+changes, not their dates. Thread counts are pinned by `THREADS` (default 4),
+because a layout run repeats exactly only at a fixed count.
+
+## Documents
+
+The documents are in `doc/` and the run records in `runs/`:
+
+- Zofingen-TXD specification: function, pipeline, window, clocks and
+  resets, floorplan, power grid and the derived sizes.
+- Zofingen-TXD interface: ports, registers and the outcome where requests
+  meet.
+- Zofingen-TXD integration: hand-off views and how to place the block.
+- Floorplan, and Constraints and budgets.
+- Design review: the review findings, their fixes and the tests that cover
+  them.
+- Runs: the table of runs and a record of each run that decided something.
