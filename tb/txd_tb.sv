@@ -746,6 +746,7 @@ module txd_tb;
     FEED_MIXED_SHORT,
     FEED_LONG_WRITES,
     FEED_DENSE,
+    FEED_PACKED,
     FEED_HOSTILE
   } feed_mode_t;
 
@@ -834,6 +835,16 @@ module txd_tb;
             frame.add_write(1);
           else
             frame.add_random_atomic();
+      end
+      FEED_PACKED: begin
+        // Short writes, mostly of even lengths and two in most words, keep the packer's descriptor
+        // FIFO several entries deep. Odd lengths alone would hide a wrong low bit of a stored slot count.
+        for (int r = random_range(8, 30); r > 0; r--)
+          case (random_range(0, 9))
+            0, 1: frame.add_write(random_range(1, 2) * 2 - 1);
+            2, 3: frame.add_write(random_range(3, 4) * 2);
+            default: frame.add_write(random_range(1, 2) * 2);
+          endcase
       end
       default: begin
         for (int r = random_range(1, 6); r > 0; r--)
@@ -1037,6 +1048,16 @@ module txd_tb;
     return 1;
   endfunction
 
+  // Cycle of the last transfer in the stage table: a read or atomic and a write's first beat in cycle 15,
+  // each further row of a write one cycle later
+  function automatic int table_latency(frame_builder frame);
+    logic [63:0] command;
+    command = frame.slots[frame.commands[frame.commands.size() - 1]];
+    if (command[3:0] != OP_WRITE)
+      return 15;
+    return 14 + (int'(command[8:4]) + 1 + 7) / 8;
+  endfunction
+
   function automatic bit dense_frame(frame_builder frame);
     return most_starts(frame) > LANES || data_rows(frame) > frame.word_count();
   endfunction
@@ -1187,6 +1208,9 @@ module txd_tb;
                               port, shape, frame.word_count(), last_record[port].word_span));
       if (s < 4 * LATENCY_SHAPES)
         note($sformatf("port %0d, %s: %0d cycles", port, shape, latency));
+      if (latency != table_latency(frame))
+        bench_error($sformatf("port %0d, %s: last transfer in cycle %0d, the stage table gives cycle %0d",
+                              port, shape, latency, table_latency(frame)));
       if (latency > worst) begin
         worst = latency;
         worst_shape = shape;
@@ -2425,6 +2449,40 @@ module txd_tb;
     set_ready(70, 50, 50);
     repeat (600) @(posedge core_clk);
     stop_feeds();
+    set_ready(100, 100, 100);
+    drain("dense writes", 60000);
+
+    note("packed short writes, data held, then slow, then free");
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_PACKED, PICK_CYCLE, '{800 + p});
+    for (int round = 0; round < 4; round++) begin
+      set_ready(100, 100, 0);
+      repeat (150) @(posedge core_clk);
+      set_ready(100, 100, 25);
+      repeat (250) @(posedge core_clk);
+      set_ready(100, 100, 100);
+      repeat (200) @(posedge core_clk);
+    end
+    stop_feeds();
+    set_ready(100, 100, 100);
+    drain("packed writes", 60000);
+
+    // Alternate accepted frames and duplicates, each with write data, while the data stream is slow.
+    // Every verdict then passes the commit FIFO of the write-data queue and none merges with the one
+    // before, so its write position wraps through all 32 places.
+    note("accepted and duplicate frames in turn, data slow");
+    set_ready(100, 100, 30);
+    for (int round = 0; round < 80; round++)
+      for (int p = 0; p < 4; p++) begin
+        frame = new(800 + p, node_id, next_sequence[800 + p]++);
+        frame.add_write(random_range(1, 24));
+        push_frame(p, frame);
+        frame = new(800 + p, node_id, next_sequence[800 + p] - 1);
+        frame.add_write(random_range(1, 24));
+        frame.add_read();
+        push_frame(p, frame);
+      end
+    repeat (1500) @(posedge core_clk);
     set_ready(100, 100, 100);
     drain("backpressure", 60000);
     note($sformatf("transfers: ra %0d, wh %0d, wd %0d", stream_busy[0] - busy_start[0],
