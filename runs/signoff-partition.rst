@@ -11,15 +11,21 @@ Check          pr5                                        pr7
 bench          13 of 14 (latency 21 cycles)               14 of 14
 coverage       error (latency run fails)                  3 of 3
 gatesim        0 of 22 (MAC model judged before reset)    22 of 22
-mutants        error (latency run fails)                  25 of 30, needs 26; control 1 survivor
+mutants        error (latency run fails)                  25 of 30, needs 26; with the testbench of
+                                                          ded0d8c 27 of 30 and 19 of 20
+                                                          (``--only mutants``)
 rtl            pass                                       error, the RTL read ran out of memory
-                                                          beside another sign-off run
+                                                          beside another sign-off run; 6 of 6 when
+                                                          run alone (``--only rtl``)
 slack          setup -0.4 ps at SS, hold -4.2 ps at FF    setup met; hold -2.2 ps at FF, 4 endpoints
                (``csr_node_id`` to ``u_decode``)          (``csr_addr`` to ``u_commit.read_addr``)
 electrical     63 scan inputs over the slew limit, 21     13 of 13
                inputs without a buffer
 lvs, drc       pass                                       pass
 ir             pass                                       VDD 0.87%, VSS 0.89% (limit 1%)
+sdc, clocks,   not reached (run stopped)                  error: the timing audit had not finished
+constrained,                                              after its 60-minute time-out
+exceptions
 =============  =========================================  ===========================================
 
 pr7 in the sign-off's words::

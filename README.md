@@ -28,14 +28,14 @@ for `zofingen_txd` with its partitions as views.
 | Insertion delay, every flop and the MAC's | at most 640 ps | top mean register arrival 572 ps at SS, MAC pin 397 to 413 ps (MAC flops about 600 ps); the own check needs the routed top and has not run | tr4, 01e1f0e |
 | Skew across partitions, top and MAC | at most 120 ps | partition pins 266 to 283 ps at SS (tr2); not measured across levels | tr2 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass | early run on tr5, 01e1f0e |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`, held by the SDC; PARTSDC | pr7 sign-off, 41c0f43 |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; not judged: the sign-off's timing audit of the routed partition did not finish within its 60-minute time-out | pr7 sign-off, 41c0f43 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr5 |
 | SLVT share | at most 32% | 0.0% at both levels | pr6, tr4 |
 | Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top not run | pr7 sign-off, 41c0f43 |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
 | Flat timing across both levels | SS and FF, every MAC path | not run: the top is not routed | |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; 27 of 30 and 17 of 20 caught | function run, cca355c |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught (5005c16), partition 27 of 30 and 19 of 20 (ded0d8c) | function runs |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
 
 
@@ -52,9 +52,10 @@ for `zofingen_txd` with its partitions as views.
 - **Top timing.** Placed WNS -72.3 ps at SS, on the window's bank address and
   on the partitions' window requests that cross the die.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
-  the register-port inputs, 5 of the partition's 30 mutants survive (25
-  caught, 26 needed), and the sign-off's RTL read ran out of memory in that
-  run; the rest of its checks pass (signoff/pending).
+  the register-port inputs. Its timing audit did not finish
+  within its time-out, so sdc, clocks, constrained and exceptions are not
+  judged, and no run has recorded its figures yet. The rest of its checks
+  pass (signoff/pending).
 - The RTL is not frozen, because the top's open items may need RTL changes.
 
 
