@@ -23,7 +23,7 @@ for `zofingen_txd` with its partitions as views.
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes at SS, TT and FF | own check, 01e1f0e |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at SS and TT; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner (+6.3 ps worst); hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | placed -72.3 ps; after the tree -163.5 ps setup, -207.6 ps hold at SS (receive words of ports 1 and 2 unrepaired); not routed | tr4, tr5, 01e1f0e |
 | Insertion delay, every flop and the MAC's | at most 640 ps | top mean register arrival 572 ps at SS, MAC pin 397 to 413 ps (MAC flops about 600 ps); the own check needs the routed top and has not run | tr4, 01e1f0e |
 | Skew across partitions, top and MAC | at most 120 ps | partition pins 266 to 283 ps at SS (tr2); not measured across levels | tr2 |
@@ -44,8 +44,9 @@ for `zofingen_txd` with its partitions as views.
 - **The top does not route.** Global routing fails over the MAC: the station
   registers of ports 1 and 2, their output inverters and relay registers
   crowd the channel over the MAC and the foot of the channel between
-  partitions 1 and 2 (run record Top clock tree and global route). With no routed top, its sign-off,
-  flat timing, the clock-insertion check and the MAC IR check have not run.
+  partitions 1 and 2 (run record Top clock tree and global route). With no
+  routed top, its layout sign-off, flat timing, the clock-insertion check
+  and the MAC IR check have not run.
 - **Receive hold of ports 1 and 2.** Each of their 1,064 receive bits needs
   about 100 ps of hold delay at SS, which does not fit over the MAC. The flow
   leaves those paths unrepaired, and their hold misses stand.
