@@ -55,8 +55,9 @@ for `zofingen_txd` with its partitions as views.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
   the register-port inputs. Its timing audit did not finish
   within its time-out, so sdc, clocks, constrained and exceptions are not
-  judged, and no run has recorded its figures yet. The rest of its checks
-  pass (signoff/pending).
+  judged, and no run has recorded its figures yet. The early run on the
+  placed partition found `core_clk` without a driving cell in the SDC. The
+  rest of its checks pass (signoff/pending).
 - The RTL is not frozen, because the top's open items may need RTL changes.
 
 
