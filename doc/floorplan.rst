@@ -7,10 +7,12 @@ SerDes pins on the die edge. The corner areas beside the MAC hold the outer
 stations, the window banks and the register port. A fabric band along the
 north edge holds the merges and the fabric pins. Partitions 1 and 2 stand over
 the MAC, so ports 1 and 2 reach their partitions straight up through the
-channel between the MAC and the partitions. Ports 0 and 3 leave the outer ends
-of the MAC pin row into the corners, and half of their data (``data[511:256]``)
-runs through partitions 1 and 2 as a feedthrough (``ft_in`` to ``ft_out``), so
-that only the other half crosses the channel sideways.
+channel between the MAC and the partitions. The receive words of ports 0 and
+3 (all 532 bits) run through partitions 1 and 2 as a feedthrough (``ft_in``
+on the south edge, over the MAC's pins, to ``ft_out`` on the edge that faces
+the outer partition), down the channel between the partitions and into the
+corner area, where their stations stand under the outer partitions' receive
+pins. No receive word crosses the channel over the MAC sideways.
 
 The layout scripts are in ``flow/txd_port/`` and ``flow/zofingen_txd/``. Each
 level has ``setup.tcl`` with its settings, then ``floorplan.tcl``,
@@ -103,29 +105,42 @@ window bank to partition 1     7.968
 =============================  ============
 
 The MAC channel carries the stations of ports 1 and 2, between the MAC halo
-(up to y = 85 um) and the partitions' halos (from y = 90.968 um). Its
-horizontal capacity at the cuts x = 200.064 and 360.064 um (the MAC's west
-and east edges, y 80 to 91.968 um) is 311 M2, 249 M4 and 187 M6 tracks.
-Every net from the MAC pin row to the west corner crosses the first cut: the
-lower half of port 0 (276 bits with its control), the 75 ``cfg`` pins at the
-MAC's west end, the ``csr`` buses of partitions 2 and 3, and the window
-requests and verdicts between the ports and the far bank pair. The east cut
-carries the same for port 3, without ``cfg``.
+(up to y = 85 um) and the partitions' south edges (y = 91.968 um), which keep
+no halo on that side: 25 rows. Its horizontal capacity at the cuts
+x = 200.064 and 360.064 um (the MAC's west and east edges, y 80 to 91.968 um)
+is 311 M2, 249 M4 and 187 M6 tracks. The channels between the partitions
+hold no cells: a placement blockage covers each from the partitions' south
+to their north edges, tap cells included. The outer two carry the 532
+feedthrough wires of port 0 or 3 each down to the corner, through 11.8 um
+(about 750 vertical tracks on M3, M5 and M7).
 
-``congestion.tcl`` routes the placed top globally (capacity cut by 0.25 on
-M2 to M7) and counts the nets whose route guides cross each cut:
+Receive stations
+----------------
 
-========  =============  =============  =============
-Cut       M2             M4             M6
-========  =============  =============  =============
-x = 200   305 of 311     282 of 249     211 of 187
-x = 360   286 of 311     254 of 249     172 of 187
-========  =============  =============  =============
+``stations.tcl`` lays out the four stations bit by bit before global
+placement, and they stay fixed through it. For each register it finds, by
+connectivity, the MAC pin that feeds it and the partition pin that its
+output inverter drives. The bits of a station are sorted by the mean
+position of those pins and placed in columns, one bit a row, each register
+with its inverter beside it, at a column pitch of 1.836 um (82% of the row),
+which leaves room for the clock leaves and the hold cells.
 
-Both cuts overflow on M4, and the west cut on M6: 1,333 gcells of the MAC
-channel are over capacity. Part of the count is repair buffers that the
-placer stood in the channel on both sides of a cut, so that one net crosses
-twice. The cut is therefore not yet shown to route, and this is open below.
+- Stations 1 and 2 fill the 25 rows of the MAC channel, starting 0.55 um on
+  either side of the MAC's clock pin (x = 279.07 um) and running west and
+  east: 22 columns, about 40 um, against a pin row of 37.7 um. Each wire runs
+  nearly straight up from its MAC pin to its register and on to the
+  partition.
+- Stations 0 and 3 stand in the corner areas under their partitions'
+  receive pins, from the inner end of the pin row outwards, in 80 rows
+  (y 70 to 91.968 um) and 7 columns. The feedthrough words come down the
+  channels beside partitions 1 and 2 and turn into the columns over 22 um of
+  height.
+
+Left to the placer, the 1,066 registers and inverters of stations 1 and 2
+spread into the channel between partitions 1 and 2, whose foot then had to
+carry 2,031 nets against 1,058 tracks (run tr2); fences in the MAC channel
+moved the crowding to the strip over the MAC (tr4, tr6). The run record Top
+clock tree and global route has the runs with this layout.
 
 Fabric band
 -----------
@@ -155,16 +170,16 @@ Ports                                  Edge    Span         Layer  Placement
 ``core_clk``, ``core_rst_n``,          south   2 to 20      M5     by the placer
 ``scan_*``
 ``win_*``, ``csr_*``                   south   20 to 50     M5     by the placer
-``ft_in[255:0]``                       south   52 to 92     M5     over the MAC
+``ft_in[531:0]``                       south   57 to 92     M5     over the MAC
 ``rx_*``, ``credit``                   south   92 to 126    M5     over the MAC
 ``wh_*``, ``wd_*``, ``ra_*``           north   30 to 125    M5     in bus order
-``ft_out[255:0]``                      west    1 to 40      M4     in bus order
+``ft_out[531:0]``                      west    1 to 52      M4     in bus order
 ``VDD``, ``VSS``                       M6      every strap  M6     by the grid
 =====================================  ======  ===========  =====  ================
 
-``ft_in[i]`` stands over ``rx0_data[256+i]`` of the MAC as seen by copy 1,
-and by the MAC's symmetry over ``rx3_data[256+i]`` for copy 2 (master x 75.0
-to 91.4 um). ``rx_*`` follows the MAC's port 1 row, but that row is 37.4 um
+``ft_in`` stands over the MAC's port 0 row as seen by copy 1, bit by bit, and
+by the MAC's symmetry over its port 3 row for copy 2 (master x 57.6 to
+91.5 um). ``rx_*`` follows the MAC's port 1 row, but that row is 37.4 um
 wide and the partition's span 34 um, so the pins keep the MAC's order and are
 spread evenly over the span (scale 0.909, at most 3.85 um from the MAC pin).
 The station registers stand between the two rows, so the offset costs only a

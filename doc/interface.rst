@@ -218,6 +218,6 @@ Port                     Dir  Width  Edge   Function
 ``wh_valid/ready/data``  io   128    north  write headers
 ``wd_valid/ready/data``  io   512    north  write data beats, with ``wd_last``
 ``ra_valid/ready/data``  io   256    north  reads and atomics
-``ft_in``                in   256    south  receive data of the outer port, passed through
-``ft_out``               out  256    west   ``ft_in`` buffered, towards the outer station
+``ft_in``                in   532    south  receive word of the outer port, passed through
+``ft_out``               out  532    west   ``ft_in`` buffered, towards the outer station
 =======================  ===  =====  =====  ===================================================

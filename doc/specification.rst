@@ -695,21 +695,17 @@ Feedthrough. Every wire between the corner areas and the middle of the die
 that stays below the fabric band crosses the 12 um channel above the MAC, at
 the cuts x = 200 um and x = 360 um. That channel gives about 432 tracks on M4
 and M6, against a port's 532 receive wires and the other wires that cross it.
-Half of the receive data of ports 0 and 3 (``rx0_data[511:256]`` and
-``rx3_data[511:256]``) therefore passes through partition 1 or 2 as a
-buffered feedthrough, from ``ft_in`` over the MAC's pins on the south edge to
-``ft_out`` on the edge that faces the outer partition, and then down the
-channel between them to the station. The feedthrough's timing budget is in
-Constraints and budgets, section Partition budgets.
-
-The other wires at each cut are not yet counted against the 432 tracks. At
-x = 200 um they include the 75 ``cfg`` pins of the MAC, the window requests and
-verdicts that cross between the corners, and the register bus and scan chains
-of partitions 2 and 3. An estimate from the port widths gives 280 to 360 such
-wires, and about 75 fewer at x = 360 um. With the 276 receive wires that stay
-in the channel, both cuts exceed their tracks. The first top global route
-decides whether more of the receive data, or the register and window wires,
-must pass through the partitions.
+The whole receive word of ports 0 and 3 (532 bits each) therefore passes
+through partition 1 or 2 as a buffered feedthrough, from ``ft_in`` over the
+MAC's pins on the south edge to ``ft_out`` on the edge that faces the outer
+partition, and then down the channel between them to the station, which
+stands in the corner area under the outer partition's receive pins. The
+feedthrough's timing budget is in Constraints and budgets, section Partition
+budgets. The channel over the MAC then carries the stations of ports 1 and 2,
+each bit straight up from its MAC pin to its partition pin, and the wires
+that cross between the corners: the ``cfg`` pins, the window requests and
+verdicts, and the register bus and scan chains of partitions 2 and 3
+(Floorplan, section Receive stations).
 
 ========  ====================  =====================================
 Level     Signal layers         Supply
@@ -754,15 +750,23 @@ or about 530 ps once the 5% late derate on the clock path to the MAC pin is
 counted. The lead is buffer delay, so it shrinks to about 90 ps at FF.
 
 Hold at the stations is checked with the 90 ps minimum MAC output at both
-corners. The earliest output change then comes 60 ps before the station's
-clock at SS and about level with it at FF. A receive path therefore needs a
-minimum delay of the lead less 90 ps, plus the station's hold time and 8 ps of
-uncertainty, at each corner. The paths to the stations of ports 1 and 2,
-straight above the MAC, are the shortest and miss hold at SS without help.
-Delay cells are added on the receive bus wherever either corner needs them,
-sized so that both corners pass, and the setup margin above pays for them. The
-plan's estimate is two small delay buffers a bit, about 4,300 cells at the
-top, and the first flat timing run at both corners replaces it.
+corners. With the stations at the mean, the earliest output change comes 60
+ps or more before their clock at SS, and the receive words of ports 1 and 2,
+straight above the MAC, would each need about 100 ps of delay cells: about
+2,600 cells at SS, which filled the channel over the MAC until it could not
+be routed. Stations 1 and 2 therefore have a clock tree of their own: one
+root buffer at the MAC clock pin and leaf buffers of 32 registers each in
+the middle of the channel, hung on the top tree so that they are clocked
+about 45 ps after the MAC clock pin at SS. Their words from the MAC then meet
+hold without delay cells at both corners. Their words to the partitions
+leave that much earlier than the mean, which the partitions' input hold
+covers at SS; at FF, where the tree's delays shrink and the MAC's 90 ps does
+not, they take delay cells, one or two a bit. The MAC clock lead is aimed at
+120 ps, the largest lead for which both sides of stations 1 and 2 can meet
+hold at SS, but the 640 ps cap sets it higher wherever the mean register
+arrival exceeds 512 ps. Stations 0 and 3 stay on the top tree at the mean,
+and the feedthrough delay through partitions 1 and 2, with delay cells in
+the corners where needed, covers their hold.
 
 The fabric neighbours are balanced to 640 ps from their clock pins, 140 ps
 after this block's mean register arrival. The fabric budgets count that

@@ -63,3 +63,63 @@ meet hold on 1,064 bits without crowding the channel over the MAC. Timing at
 the top is also open: placed WNS -72.3 ps (window bank address from the
 victim pointer, and the partitions' window requests that now run straight
 across the die to the window's port buffers).
+
+Receive stations laid out bit by bit
+------------------------------------
+
+From tr7 on, ``stations.tcl`` places every station register with its output
+inverter before global placement (Floorplan, section Receive stations), and
+stations 1 and 2 get a clock tree of their own, hung on the top tree after
+the MAC clock pin (Specification, section Clock tree). These runs use the
+RTL of 8149854 and the partition of pr7 (41c0f43), at 8 threads.
+
+=====  ==========================================  ========  =============  ============  ==========================================
+Run    Change                                      Placed    Setup after    Hold after    Global route
+                                                   WNS (ps)  tree (ps)      tree (ps)
+=====  ==========================================  ========  =============  ============  ==========================================
+tr7    stations 1 and 2 in 21 rows of the MAC      -211.9    -147.0         +13.1 SS,     1,462 nets across the channel between
+       channel at a 2.052 um pitch; own clock                                0.0 FF        partitions 0 and 1, 1,074 tracks
+       67 ps after the MAC pin
+tr8    stations 0 and 3 under their partitions     -89.2     -108.9         -8.6 SS,      1,387 nets across the same channel
+       (10 rows); partitions without a south                                -36.2 FF
+       halo (25 rows in the MAC channel)
+tr9    channels between partitions blocked to      -148.5    -157.1         +1.6 SS,      1,961 nets across x = 239.4 um (MAC
+       cells; station clock 40 to 55 ps after                               0.0 FF        channel and band), 1,709 tracks; 4,773
+       the MAC pin                                                                        gcell edges short
+tr10   fabric leads measured per corner in the     n/a       -207.4         -82.9 SS,     stopped: the hold lead at FF came to
+       SDC (scratch change)                                                 -130.8 FF     171 ps; the SDC change was taken back
+tr11   pitch 1.836 um; stations 0 and 3 in 80      -97.6     -143.9         -0.3 SS,      1,897 nets across x = 273.6 um, 1,605
+       rows; no hold delay on the MAC words;                                -46.4 FF      tracks; 596 gcell edges short, by 1.2
+       smaller horizontal reserve in the MAC                                              tracks each, all in the MAC channel
+       channel (M2 0.20, M4 and M6 0.05)
+=====  ==========================================  ========  =============  ============  ==========================================
+
+What each run showed:
+
+- tr7. Stations 1 and 2 no longer spread, and the MAC channel's crowding
+  fell, but the placer pulled the register port and the relays of
+  partitions 1 and 2 up the channels between the partitions (register
+  answer paths at -211.9 ps). The channel between partitions 0 and 1 then
+  had the 532 feedthrough wires of port 0, the station 0 registers the
+  placer stood in it, and those cells' wires. The station clock at 67 ps
+  after the MAC pin left the MAC words 14 to 18 ps short of hold at SS once
+  the OCV derates and the MAC view's 10% derate were counted, and about
+  1,000 delay cells went into the MAC channel for them.
+- tr8. Station 0 and 3 laid out under their partitions; 1,387 nets still
+  crossed the channel between partitions 0 and 1, of them 512 feedthrough
+  wires and the rest the cells that the placer stood in the channel.
+- tr9. With the channels free of cells only the feedthrough wires cross
+  them, and the congestion moved back to the MAC channel: 2,271 delay cells
+  and 1,709 setup buffers stood in it beside the stations. Across x = 250
+  um, 203 of 539 nets were station wires, from the registers' offset against
+  their pins (a 2.052 um pitch spreads 37.7 um of pins over 53 um); the rest
+  were wires between the corners (window requests and verdicts of all four
+  ports, the window's register write data, the relays' answers, the scan
+  chains of partitions 2 and 3).
+- tr10. Measuring our mean arrival per corner in the SDC gave a hold lead of
+  171 ps at FF and thousands more delay cells; the SDC of 01e1f0e stays.
+- tr11. A pitch of 1.836 um cut the registers' offset; the MAC words, which
+  meet hold by the clock's aim (worst +0.6 ps), get no delay cells; the
+  words to the partitions take about 1,100 at FF. Stations 0 and 3 in 80 rows
+  let the feedthrough wires turn into their columns over 22 um. Global
+  routing fell to 596 short gcell edges, all in the MAC channel.

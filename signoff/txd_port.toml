@@ -1,6 +1,9 @@
 include = "signoff/txd_port.limits.toml"
 design = "designs/txd_port.json"
 
+# The timing audit of the routed partition ran past its time-out (run pr7)
+patience = 3
+
 [files]
 synth = "build/txd_port/1_synth.v"
 def = "build/txd_port/6_final.def"

@@ -46,6 +46,25 @@ foreach inst [instances_of $block $bank_master] {
 }
 puts "cts: [llength $bank_clocks] bank clock pins taken off the tree"
 
+# Take the clock pins of stations 1 and 2 off the tree as well
+# They get a tree of their own ahead of the registers, built below.
+set station_clocks {}
+foreach station $early_stations {
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match "$station.*" $name] && [[$inst getMaster] isSequential]} {
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "cts: $name has no clock"
+      }
+      lappend station_clocks [list $iterm [$net getName] $station]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $station_clocks] station clock pins taken off the tree"
+
 
 
 # Build the trees
@@ -198,17 +217,23 @@ foreach corner {slow fast} {
     $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [dict get $means $corner]]
 }
 
-# Set the MAC clock pin about 150 ps ahead of the mean register arrival
-# The MAC flops then stand 50 ps behind the registers at SS, and its outputs
+# Set the MAC clock pin about 120 ps ahead of the mean register arrival
+# The MAC flops then stand 80 ps behind the registers at SS, and its outputs
 # (90 to 230 ps after its pin) reach the stations with most of the cycle
-# left. The lead grows where the MAC's 200 ps inside would otherwise put its
-# flops past the 640 ps insertion cap, less 8 ps for routing. A pin that the
-# tree reached too early gets delay buffers ahead of it. One reached too late
-# is moved a level up the tree.
+# left. The lead is kept under 130 ps because the outputs may change 90 ps
+# after the pin at SS as well: stations 1 and 2 must then be clocked no later
+# than about 77 ps after the pin for hold, and no earlier than about 60 ps
+# before the mean, since their words reach the partitions a clock-to-output
+# and an inverter later and the partitions hold their inputs from the mean.
+# With the planned 150 ps lead that window closes. The lead grows where the
+# MAC's 200 ps inside would otherwise put its flops past the 640 ps
+# insertion cap, less 8 ps for routing. A pin that the tree reached too
+# early gets delay buffers ahead of it. One reached too late is moved a
+# level up the tree.
 set mac_pin [get_pins [$mac getName]/clk]
 set mean [dict get $means slow]
-set mac_lead [expr {max(150.0, $mean + 200.0 - (640.0 - 8.0))}]
-set mac_tolerance 24
+set mac_lead [expr {max($mac_clock_lead, $mean + 200.0 - (640.0 - 8.0))}]
+set mac_tolerance 12
 puts [format "cts: MAC clock lead aimed at %.1f ps" $mac_lead]
 for {set step 0} {$step < 10} {incr step} {
   set arrival [pin_arrival $mac_pin slow]
@@ -238,6 +263,110 @@ for {set step 0} {$step < 10} {incr step} {
   estimate_parasitics -placement
 }
 
+# Clock stations 1 and 2 a fixed time after the MAC clock pin
+# Each station's registers are split by position into groups, each behind a
+# leaf buffer in the middle of the channel; one root buffer at the MAC clock
+# pin drives the leaves. The root hangs on the tree net that, with the two
+# buffers and the wire to it, promises to come nearest to the aim; the four
+# best nets are tried in turn and the one measured nearest is kept.
+set mac_arrival [pin_arrival $mac_pin slow]
+set station_aim [expr {$mac_arrival + $station_clock_after_mac}]
+puts [format "cts: stations 1 and 2 aimed at %.1f ps, %.1f ps after the MAC clock pin" \
+  $station_aim $station_clock_after_mac]
+set leaf_master [[ord::get_db] findMaster $station_leaf_buffer]
+set root_master [[ord::get_db] findMaster $station_root_buffer]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lassign [lmap value $station_rows {ord::microns_to_dbu $value}] low high
+  if {[$box yMin] >= $low && [$box yMax] <= $high} {
+    lappend rows [$box yMin]
+  }
+}
+set rows [lsort -integer -unique $rows]
+set middle_row [lindex $rows [expr {[llength $rows] / 2}]]
+set station_root [odb::dbInst_create $block $root_master clkbuf_station_root]
+set station_spine [odb::dbNet_create $block clknet_station_spine]
+$station_spine setSigType CLOCK
+[$station_root findITerm Y] connect $station_spine
+set mac_box [[$mac findITerm clk] getBBox]
+$station_root setLocation [$mac_box xCenter] $middle_row
+$station_root setPlacementStatus PLACED
+set leaf_index 0
+foreach station $early_stations {
+  set pins [lmap entry $station_clocks {
+    expr {[lindex $entry 2] eq $station ? [lindex $entry 0] : [continue]}
+  }]
+  set pins [lmap pin $pins {list [lindex [[$pin getInst] getLocation] 0] $pin}]
+  set pins [lsort -integer -index 0 $pins]
+  set groups [expr {int(ceil([llength $pins] / double($station_leaf_fanout)))}]
+  set size [expr {int(ceil([llength $pins] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs [lmap member $members {lindex $member 0}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set leaf [odb::dbInst_create $block $leaf_master clkbuf_station_$leaf_index]
+    set net [odb::dbNet_create $block clknet_station_$leaf_index]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $station_spine
+    [$leaf findITerm Y] connect $net
+    foreach member $members {
+      [lindex $member 1] connect $net
+    }
+    $leaf setLocation $x $middle_row
+    $leaf setPlacementStatus PLACED
+    incr leaf_index
+  }
+}
+puts "cts: stations 1 and 2 behind $leaf_index leaf buffers and one root buffer"
+
+# Rank the tree nets by the arrival that they promise at the registers
+set root_input [$station_root findITerm A]
+lassign [$station_root getLocation] root_x root_y
+set scored {}
+foreach candidate [tree_nets [$block findNet [lindex $station_clocks 0 1]]] {
+  lassign $candidate net location arrival
+  lassign $location x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+  set error [expr {abs($arrival + $station_buffer_delay + $wire_delay * $distance - $station_aim)}]
+  if {$distance > $reach} {
+    set error [expr {$error + 1000 + $distance}]
+  }
+  lappend scored [list $error $net]
+}
+set choices [lmap item [lrange [lsort -real -index 0 $scored] 0 3] {lindex $item 1}]
+proc station_arrivals {} {
+  set arrivals {}
+  foreach entry $::station_clocks {
+    lappend arrivals [pin_arrival [pin_of [lindex $entry 0]] slow]
+  }
+  return $arrivals
+}
+set tried {}
+foreach net $choices {
+  if {[$root_input getNet] ne "NULL"} {
+    $root_input disconnect
+  }
+  $root_input connect $net
+  estimate_parasitics -placement
+  set arrivals [station_arrivals]
+  set station_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "cts: station root on %s: %.1f to %.1f ps, mean %.1f ps" [$net getName] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $station_mean]
+  lappend tried [list [expr {abs($station_mean - $station_aim)}] $net]
+}
+set best [lindex [lsort -real -index 0 $tried] 0 1]
+$root_input disconnect
+$root_input connect $best
+global_connect
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set arrivals [lmap entry $station_clocks {pin_arrival [pin_of [lindex $entry 0]] $corner}]
+  puts [format "cts: %s: stations 1 and 2 clocked %.1f to %.1f ps, MAC clock pin %.1f ps, mean register arrival %.1f ps" \
+    $corner [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [pin_arrival $mac_pin $corner] [mean_clock_arrival core_clk $corner]]
+}
+
 proc report_corners {title} {
   foreach corner {slow fast} {
     puts [format "cts: %s, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $title $corner \
@@ -261,11 +390,17 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair setup
 repair_timing -setup -setup_margin 0
 
-# Leave the receive words of ports 1 and 2 without hold delay
-# Their delay cells, about 2,600 at SS with the stations at the mean, fill the
-# channel over the MAC and the foot of the channel between partitions 1 and
-# 2 until global routing fails there. Their hold misses stay open and listed.
-set_dont_touch [get_nets -of_objects [get_pins {u_mac/rx1_* u_mac/rx2_*}]]
+# No hold delay on the receive words of ports 1 and 2 from the MAC
+# With the stations at the mean, their delay cells (about 2,600 at SS) filled
+# the channel over the MAC until global routing failed there. Clocked after
+# the MAC pin as above, the words meet hold by the clock's aim; a miss is
+# reported here and listed. Their words to the partitions take delay cells
+# at FF, where the tree's lead shrinks.
+set station_words [get_pins {u_mac/rx1_* u_mac/rx2_*}]
+set station_inputs [get_pins -of_objects [get_nets -of_objects $station_words] -filter "direction == input"]
+set station_hold [tcl::mathfunc::min {*}[lmap pin $station_inputs {get_property $pin slack_min}]]
+puts [format "cts: worst hold slack of the receive words of ports 1 and 2: %.1f ps" $station_hold]
+set_dont_touch [get_nets -of_objects $station_words]
 
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold

@@ -136,4 +136,34 @@ source $scan_swap_script
 # Insert taps, keeping each block halo free of rows
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
+# Keep cells out of the channels between the partitions, tap cells too
+# The outer channels carry the feedthrough words of ports 0 and 3 down from
+# partitions 1 and 2 to their stations, 532 wires through 11.8 um, which
+# leaves their vertical tracks no room for cells that the placer would stand
+# there, and their wires. The middle channel carries only what the fabric
+# band needs from below.
+set boxes [lsort -integer -index 0 [lmap inst $partitions {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+  lassign [lindex $boxes [expr {$index - 1}]] - y0 x0 -
+  lassign [lindex $boxes $index] x1 - - y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match PHY_EDGE* [$inst getName]] ||
+        [[$inst getMaster] getName] eq $tap_master} {
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  puts "removed $removed tap cells from the channel"
+  puts [format "placement blockage in the channel %.3f to %.3f um, y %.3f to %.3f um" \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+}
+
 write_db $results_dir/2_1_floorplan.odb

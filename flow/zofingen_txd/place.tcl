@@ -7,6 +7,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $pad_left -right $pad_right
 
+# Lay out the receive stations of ports 1 and 2 first
+source [file join [file dirname [info script]] stations.tcl]
+
 # Keep each region's instances in its box
 set block [ord::get_db_block]
 foreach entry $place_regions {
@@ -60,6 +63,9 @@ source $scan_stitch_script
 # and load
 # The SerDes lanes run from the pins straight to the MAC and stay bare.
 global_placement -timing_driven -incremental -density $place_density
+foreach inst $station_cells {
+  $inst setPlacementStatus PLACED
+}
 set_dont_touch [get_nets -of_objects [get_ports serdes_*]]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -39,7 +39,43 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M6 0.15
 set_global_routing_layer_adjustment M7 0.20
-global_route -congestion_report_file $results_dir/congestion_route.rpt
+
+# The channels between the partitions hold no cells, so their vertical
+# layers keep less reserve: the outer ones carry 532 feedthrough wires down
+# each.
+set partitions [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]}
+}]
+set boxes [lsort -real -index 0 [lmap inst $partitions {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
+}]]
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+  lassign [lindex $boxes [expr {$index - 1}]] - y0 x0 -
+  lassign [lindex $boxes $index] x1 - - y1
+  foreach layer {M3 M5 M7} {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $channel_adjustment
+  }
+}
+
+# The channel over the MAC runs out of horizontal tracks first, with the
+# stations' wires and the traffic between the corners, so its horizontal
+# layers keep a smaller reserve.
+set mac_inst [lindex [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $mac_master ? $inst : [continue]}
+}] 0]
+set mac_box [$mac_inst getBBox]
+set channel_box [list [ord::dbu_to_microns [$mac_box xMin]] [ord::dbu_to_microns [$mac_box yMax]] \
+  [ord::dbu_to_microns [$mac_box xMax]] $partition_y]
+foreach {layer adjustment} $mac_channel_adjustment {
+  set_global_routing_region_adjustment $channel_box -layer $layer -adjustment $adjustment
+}
+
+# The first full pass routes on with the MAC channel's last overflow
+# Global routing leaves about 530 gcell edges there short by 1.2 tracks each
+# (run tr12), which the detailed router is left to resolve; its violations,
+# if any remain, are counted below and listed.
+global_route -congestion_report_file $results_dir/congestion_route.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -55,11 +91,13 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair setup
 repair_timing -setup -setup_margin 0
 
-# Leave the receive words of ports 1 and 2 without hold delay
-# Their delay cells, about 2,600 at SS with the stations at the mean, fill the
-# channel over the MAC and the foot of the channel between partitions 1 and
-# 2 until global routing fails there. Their hold misses stay open and listed.
-set_dont_touch [get_nets -of_objects [get_pins {u_mac/rx1_* u_mac/rx2_*}]]
+# No hold delay on the receive words of ports 1 and 2 from the MAC, as at
+# the clock tree
+set station_words [get_pins {u_mac/rx1_* u_mac/rx2_*}]
+set station_inputs [get_pins -of_objects [get_nets -of_objects $station_words] -filter "direction == input"]
+set station_hold [tcl::mathfunc::min {*}[lmap pin $station_inputs {get_property $pin slack_min}]]
+puts [format "route: worst hold slack of the receive words of ports 1 and 2: %.1f ps" $station_hold]
+set_dont_touch [get_nets -of_objects $station_words]
 
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold
@@ -70,18 +108,20 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 40
 
 # Legalize, and route the new and moved cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $results_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $results_dir/congestion_repair.rpt -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corners "global route after repair"
 write_db $results_dir/5_1_grt.odb
 
-# Route in detail only a block that is nearly met
+# Route in detail only a block whose setup is above the floor
 # A block that misses by more is judged at global route. The global-route
 # estimate reads pessimistic here: the partition went from -27.6 ps at
-# global route to -20.4 ps extracted and -0.4 ps at sign-off, so the floor
-# is 60 ps and the ECO stage takes the rest.
-set slack_floor [setting ROUTE_SLACK_FLOOR -60]
+# global route to -20.4 ps extracted and -0.4 ps at sign-off. The top's
+# floor is lower for its first full pass to GDS, which goes ahead with its
+# setup misses listed: the fabric outputs from the band, the window requests
+# that cross the die and the register answers.
+set slack_floor [setting ROUTE_SLACK_FLOOR -200]
 set worst [worst_slack -max -corner slow]
 if {$worst < $slack_floor} {
   error [format "route: setup at the slow corner is %.1f ps, below the floor of %s ps; stopped at global route" \

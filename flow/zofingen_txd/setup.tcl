@@ -68,8 +68,10 @@ set bank_places {
 }
 
 # Halos on the west, south, east and north sides
+# The partitions keep none on their south sides, where the stations stand
+# against their receive pins.
 set mac_halo {5 0 5 5}
-set partition_halo {1 1 1 1}
+set partition_halo {1 0 1 1}
 set bank_halo {1 1 1 1}
 
 # Pin sides: ports, edge, and span along the edge in microns
@@ -123,6 +125,38 @@ set bump_pitch_mac 25
 set bump_size 10
 set supply_voltage 0.70
 
+# Receive stations, laid out bit by bit: the column pitch of one register
+# and its inverter, with room for the clock and hold cells; the gap left at
+# the MAC clock pin; and each station with its partition, its direction, where
+# it starts (at the MAC clock pin, or at the inner end of the partition's
+# receive pins) and the span of rows it takes. Stations 1 and 2 fill the
+# channel over the MAC; stations 0 and 3 stand in the corner areas under
+# their partitions' receive pins.
+set station_pitch 1.836
+set station_mac u_mac
+set station_clock_pin clk
+set station_split 1.1
+set station_layout {
+  {u_station0 u_port0 -1 pins {70.0 91.968}}
+  {u_station1 u_port1 -1 clock {85.0 91.968}}
+  {u_station2 u_port2 1 clock {85.0 91.968}}
+  {u_station3 u_port3 1 pins {70.0 91.968}}
+}
+
+# Clock: the MAC clock pin's lead on the mean register arrival at SS, and
+# stations 1 and 2 on a tree of their own, clocked a fixed time after the
+# MAC pin, with leaf buffers of a given fanout and the delay expected of
+# their root and leaf. Their receive words from the MAC get no hold delay:
+# the clock's aim sets their margin, and a miss is listed.
+set mac_clock_lead 120.0
+set early_stations {u_station1 u_station2}
+set station_rows {85.0 91.968}
+set station_clock_after_mac 48.0
+set station_leaf_buffer BUFx6f_ASAP7_75t_L
+set station_root_buffer BUFx12f_ASAP7_75t_L
+set station_leaf_fanout 32
+set station_buffer_delay 80.0
+
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set place_density 0.65
@@ -142,6 +176,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set global_route_adjustment 0.25
+set channel_adjustment 0.10
+set mac_channel_adjustment {M2 0.10 M4 0.0 M6 0.0}
 
 proc load_design {stage} {
   global tech_lef cell_lefs macro_lefs slow_libs macro_libs results_dir
