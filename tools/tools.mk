@@ -19,3 +19,7 @@ SIM = poppy
 SIM_SEED ?= 1
 SIM_RUN = poppy sim --top $(1) --seed $(SIM_SEED) --threads $(THREADS) $(2)
 SIM_NETLIST = poppy sim --top $(1) --seed $(SIM_SEED) --threads $(THREADS) -nospecify $(2)
+
+# Extraction of a layout that the router left with shorts keeps its result,
+# so that a dirty layout can still be timed; the router's report counts them.
+export EXTRACT_OPTIONS := -allow_connection_faults
