@@ -240,8 +240,8 @@ route_nets: $(ROUTE_DB)
 
 # ECO on the routed database: repair of the last misses on extracted
 # parasitics, with only the touched nets routed again. ECO=0 finishes the
-# route as it is.
-ECO ?= 1
+# route as it is, which the top does for its first full pass.
+ECO ?= $(if $(filter zofingen_txd,$(B)),0,1)
 ECO_DB := $(DIR)/5_eco.odb
 $(STAMPS)/5_eco: $(ROUTE_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,eco.tcl),)
@@ -534,7 +534,7 @@ signoff:
 
 # the README's test command, for both levels, with the mutants since the
 # testbench passes
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 
 test: $(addprefix test_,$(BLOCKS))
 

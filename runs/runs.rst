@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. WNS and TNS are setup at SS with the
 SDC's derates; hold is the worst hold slack at SS and FF; overflow is in
-gcells at global route; DRC is the router's violation count. A run on RTL
+gcells at global route (from tr9 on, gcell edges short of tracks); DRC is
+the router's violation count. A run on RTL
 that was later changed names the commit whose RTL it led to. The records
 beside this table give the paths, causes and fixes.
 
@@ -27,6 +28,11 @@ pr4     partition route    83,452      -23.2     -0.23       +15.8 / +2.5  0    
 pr5     partition final    83,452      -20.4     -0.02       +18.0 / +6.2  0         0       partition-route, 866fdb4
 pr6     partition final    83,452      -17.7     -0.09       +19.4 / +1.7  0         0       partition-route, ports buffered, ECO
 pr7     partition final    83,452      -1.3      -0.001      +10.9 / +3.5  0         0       partition-route, 41c0f43
+tr7     top       cts      41,911      -147.0    n/a         +13.1 / 0.0   failed    n/a     top-route, 8149854
+tr8     top       cts      41,911      -108.9    n/a         -8.6 / -36.2  failed    n/a     top-route, 8149854
+tr9     top       cts      41,911      -157.1    -148.3      +1.6 / 0.0    4,773     n/a     top-route, 8149854
+tr11    top       cts      41,911      -143.9    -141.9      -0.3 / -46.4  596       n/a     top-route, 8149854
+tr12    top       route    41,911      -517.0    -391.3      -250 / -210   638       TBD     top-route, 8149854
 ======  ========  =======  ==========  ========  ==========  ============  ========  ======  ==========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed

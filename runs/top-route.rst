@@ -123,3 +123,40 @@ What each run showed:
   words to the partitions take about 1,100 at FF. Stations 0 and 3 in 80 rows
   let the feedthrough wires turn into their columns over 22 um. Global
   routing fell to 596 short gcell edges, all in the MAC channel.
+
+tr12: the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr12 is tr11 with the MAC channel's horizontal reserve cut further (M2 0.10,
+M4 and M6 none). Global routing still left 638 gcell edges short, by 1.3
+tracks each, all in the MAC channel (up to 165% at x = 239.4 um, the west
+end of station 1), and 1,897 nets across x = 273.6 um against 1,605 tracks.
+For the first full pass the top routes on with that overflow
+(``-allow_congestion``). On the global routes the top read -517.0 ps setup
+at SS and -250.3 ps hold at SS, -209.9 ps at FF, far below its -143.9 ps and
+-0.3 ps after the clock tree: the detours of the crowded channel reach the
+clock and data nets alike. The repair on the global routes was stopped after
+17 minutes without finishing its first pass over the 71,678 nets, so the top
+goes from global to detailed routing without it, and finishes without the
+ECO stage.
+
+The detailed router started at 51,979 violations and fell to about 14,500
+by its eighth iteration, then stayed between 13,700 and 16,900: it does not
+converge in the MAC channel. It stopped itself after 36 minutes with 14,494
+violations: 6,094 end-of-line keep-outs, 3,706 shorts, 2,374 end-of-line
+spacings, 1,014 cut spacings and 900 metal spacings, mostly on M4 (6,129)
+and M2 (4,159). About 9,000 of them lie in the MAC channel (x 200 to 360 um,
+y 80 to 100 um), about 3,600 in the west corner around the window pair and
+station 0 (x 120 to 160 um) and about 900 in the east corner.
+
+What the MAC channel needs, from these runs: its horizontal demand is about
+600 nets at any cut (station wires offset from their pins, and the wires
+between the corners) against 664 tracks after the reserve, plus the local
+wiring of 1,066 station registers, their inverters, about 1,100 delay cells
+for the partitions' inputs at FF and about 1,700 setup buffers on the wires
+between the corners. Next steps, in order: send the window requests and
+verdicts and the register bus between the corners through the partitions or
+the band rather than over the MAC; leave the channel to the stations (a
+placement region that keeps other cells out); and give the words to the
+partitions their FF hold inside the partitions' input stage, where there is
+room.

@@ -30,8 +30,9 @@ write_sdc $results_dir/6_final.sdc
 # The kit has one set of extraction rules, so both corners share the file.
 # Reading it once for all corners left fast-corner hold a few ps off.
 # Shorts that the router left are counted in its report, and extraction
-# keeps its result despite them, so that the layout can still be timed.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# keeps its result despite them, with the options that the tool layer gives,
+# so that the layout can still be timed.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[setting EXTRACT_OPTIONS ""]
 write_spef $results_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results_dir/6_final.spef

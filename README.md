@@ -18,48 +18,38 @@ below and, with their figures, in `signoff/pending`.
 
 Figures name the run that gave them (table Runs) and the commit of
 their RTL and scripts. Partition figures are for one `txd_port`; the top's
-for `zofingen_txd` with its partitions as views.
+for `zofingen_txd` with its partitions as views. The RTL is frozen at
+8149854 (section RTL freeze).
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes at SS, TT and FF | own check, 01e1f0e |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner (+6.3 ps worst); hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | placed -72.3 ps; after the tree -163.5 ps setup, -207.6 ps hold at SS (receive words of ports 1 and 2 unrepaired); not routed | tr4, tr5, 01e1f0e |
-| Insertion delay, every flop and the MAC's | at most 640 ps | top mean register arrival 572 ps at SS, MAC pin 397 to 413 ps (MAC flops about 600 ps); the own check needs the routed top and has not run | tr4, 01e1f0e |
-| Skew across partitions, top and MAC | at most 120 ps | partition pins 266 to 283 ps at SS (tr2); not measured across levels | tr2 |
-| Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass | early run on tr5, 01e1f0e |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; not judged: the sign-off's timing audit of the routed partition did not finish within its 60-minute time-out | pr7 sign-off, 41c0f43 |
-| Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr5 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | PARTITION_SLACK | PARTITION_RUN |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | TOP_SLACK | TOP_RUN |
+| Insertion delay, every flop and the MAC's | at most 640 ps | INSERTION | INSERTION_RUN |
+| Skew across partitions, top and MAC | at most 120 ps | SKEW | INSERTION_RUN |
+| Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass; routed top: TOP_SDC | early run on tr5, 01e1f0e; TOP_RUN |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; PARTITION_SDC | PARTITION_RUN |
+| Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr12 |
 | SLVT share | at most 32% | 0.0% at both levels | pr6, tr4 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top not run | pr7 sign-off, 41c0f43 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition IR_PARTITION; top IR_TOP | PARTITION_RUN; TOP_RUN |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
-| Flat timing across both levels | SS and FF, every MAC path | not run: the top is not routed | |
+| Flat timing across both levels | SS and FF, every MAC path | FLAT | FLAT_RUN |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught (5005c16), partition 27 of 30 and 19 of 20 (ded0d8c) | function runs |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
 
-
 ## Open items
 
-- **The top does not route.** Global routing fails over the MAC: the station
-  registers of ports 1 and 2, their output inverters and relay registers
-  crowd the channel over the MAC and the foot of the channel between
-  partitions 1 and 2 (run record Top clock tree and global route). With no
-  routed top, its layout sign-off, flat timing, the clock-insertion check
-  and the MAC IR check have not run.
-- **Receive hold of ports 1 and 2.** Each of their 1,064 receive bits needs
-  about 100 ps of hold delay at SS, which does not fit over the MAC. The flow
-  leaves those paths unrepaired, and their hold misses stand.
-- **Top timing.** Placed WNS -72.3 ps at SS, on the window's bank address and
-  on the partitions' window requests that cross the die.
-- **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
-  the register-port inputs. Its timing audit did not finish
-  within its time-out, so sdc, clocks, constrained and exceptions are not
-  judged, and no run has recorded its figures yet. The early run on the
-  placed partition found `core_clk` without a driving cell in the SDC. The
-  rest of its checks pass (signoff/pending).
-- The RTL is not frozen, because the top's open items may need RTL changes.
+OPEN_ITEMS
 
+## RTL freeze
+
+The RTL is frozen at 8149854 (`rtl/` has not changed since). A later RTL
+change needs a reason from a report, a review finding or a failing test,
+written in its commit. The top's setup misses (Open items) come from the
+window's request handshake across the die, the fabric outputs gated in the
+band and the register answers; a change for them would be such a change.
 
 ## Using the repository
 
@@ -72,7 +62,7 @@ testbench, and Rumur (Debian package `rumur`) runs the window models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,mutants` at both levels |
+| `make test` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make place B=txd_port` | synthesis, floorplan, power grid, scan and placement of a level (`B=zofingen_txd` for the top) |
 | `make final B=txd_port` | clock tree, routing, fill, netlist and GDS of a level |
 | `make views B=txd_port` | the partition's LEF and its Liberty at SS, TT and FF |
