@@ -1,4 +1,4 @@
-include = "signoff/zofingen_txd.limits.toml"
+include = ["signoff/zofingen_txd.limits.toml", "signoff/zofingen_txd.bumps.toml"]
 design = "designs/zofingen_txd.json"
 
 [files]
@@ -70,9 +70,10 @@ reason = "read data and error held by the core side while core_done is high; the
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "mgmt_rst_n", "u_regs.front_req", "u_regs.front_clear", "u_regs.front_we", "u_regs.front_addr", "u_regs.front_wdata", "u_regs.core_done", "u_regs.core_busy", "u_regs.core_flag", "u_regs.core_rdata", "u_regs.core_err"]
-modes = ["shift"]
-reason = "in shift every synchronizer flop is a scan flop taking its chain input, so the functional crossings are cut by the scan muxes"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan chain inputs passed straight to the partitions' chains; in func scan_en holds every scan flop on its data input, so nothing functional crosses"
 
 [[inserted]]
 hold = { scan_en = 0 }
