@@ -26,8 +26,8 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes at SS, TT and FF | own check, 01e1f0e |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | first full pass, routed with 14,494 router violations: setup -317.0 ps at SS, hold -58.9 ps at SS and -50.4 ps at FF (flow extraction) | tr12, 1887bfa |
-| Insertion delay, every flop and the MAC's | at most 640 ps | 711.8 ps at SS (partition 3), 442.7 ps at FF; MAC flops 662 ps at SS | 711.8 ps at SS (partition 3), 442.7 ps at FF; MAC flops 662 ps at SS_RUN |
-| Skew across partitions, top and MAC | at most 120 ps | 202.5 ps at SS, 127.6 ps at FF, in both modes | 711.8 ps at SS (partition 3), 442.7 ps at FF; MAC flops 662 ps at SS_RUN |
+| Insertion delay, every flop and the MAC's | at most 640 ps | 711.8 ps at SS (partition 3), 442.7 ps at FF; MAC flops 662 ps at SS | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
+| Skew across partitions, top and MAC | at most 120 ps | 202.5 ps at SS, 127.6 ps at FF, in both modes | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
 | Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass; routed top: see the top sign-off below | early run on tr5, 01e1f0e; tr12, 1887bfa |
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; not judged: the sign-off's timing audit of the routed partition did not finish within its 60-minute time-out (pr7) | pr7 sign-off, 41c0f43 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr12 |
@@ -35,7 +35,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top: see the top sign-off | pr7 sign-off, 41c0f43; tr12, 1887bfa |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
-| Flat timing across both levels | SS and FF, every MAC path | SS: setup -307.1 ps, hold -62.0 ps, MAC output hold -21.1 ps on 753 pins; FF: setup -140.8 ps, hold -52.5 ps | SS: setup -307.1 ps, hold -62.0 ps, MAC output hold -21.1 ps on 753 pins; FF: setup -140.8 ps, hold -52.5 ps_RUN |
+| Flat timing across both levels | SS and FF, every MAC path | SS: setup -307.1 ps, hold -62.0 ps, MAC output hold -21.1 ps on 753 pins; FF: setup -140.8 ps, hold -52.5 ps | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught (5005c16), partition 27 of 30 and 19 of 20 (ded0d8c) | function runs |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
 
@@ -58,8 +58,12 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 - **Clock insertion and skew.** The extracted top tree reaches the four
   partitions 72 ps apart, so partition 3's latest flops stand at 711.8 ps
   (limit 640 ps) and skew is 202.5 ps at SS (limit 120 ps).
-- **Top sign-off.** Its checks and misses are in runs/signoff-top.rst and
-  signoff/pending.
+- **Top sign-off.** Its first full run, on the first full pass, passes
+  function, equivalence, structure and placement and lists grid, IR,
+  crossings, LVS (the partition's GDS cell against its library view),
+  electrical, parasitics and slack (run record Top sign-off and
+  `signoff/pending`). The bump points are now its power sources and the
+  crossing entries are mended, neither rerun yet.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
   the register-port inputs. Its timing audit did not finish within its
   time-out, so sdc, clocks, constrained and exceptions are not judged, and no
