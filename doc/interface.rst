@@ -12,32 +12,32 @@ Top-level ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  ===  =====  ====  ===================================================
-Port                Dir  Width  Edge  Function
-==================  ===  =====  ====  ===================================================
-``core_clk``        in   1      west  core clock, 680 ps; 5.0 ns in ``shift``
-``mgmt_clk``        in   1      west  register-port clock, 4.0 ns; 5.0 ns in ``shift``
-``core_rst_n``      in   1      west  core reset, asynchronous, active low, at least
-                                      two ``core_clk`` cycles
-``mgmt_rst_n``      in   1      west  management reset, asynchronous, active low, at
-                                      least two ``mgmt_clk`` cycles
-``scan_en``         in   1      west  scan shift enable, 0 in ``func``
-``scan_mode``       in   1      west  test mode, 0 in ``func``
-``scan_in``         in   39     west  chain inputs: ``8p+c`` is chain ``c`` of port ``p``,
-                                      32 to 37 the top's ``core_clk`` chains, 38 its
-                                      ``mgmt_clk`` chain
-``scan_out``        out  39     west  chain outputs, numbered as ``scan_in``
-``serdes_rx_p/n``   in   16     south SerDes lanes, straight to the MAC, no budget
-==================  ===  =====  ====  ===================================================
+==================  ===  =====  =====  ====================================================
+Port                Dir  Width  Edge   Function
+==================  ===  =====  =====  ====================================================
+``core_clk``        in   1      west   core clock, 680 ps; 5.0 ns in ``shift``
+``mgmt_clk``        in   1      west   register-port clock, 4.0 ns; 5.0 ns in ``shift``
+``core_rst_n``      in   1      west   core reset, asynchronous, active low, at least
+                                       two ``core_clk`` cycles
+``mgmt_rst_n``      in   1      west   management reset, asynchronous, active low, at
+                                       least two ``mgmt_clk`` cycles
+``scan_en``         in   1      west   scan shift enable, 0 in ``func``
+``scan_mode``       in   1      west   test mode, 0 in ``func``
+``scan_in``         in   39     west   chain inputs: ``8p+c`` is chain ``c`` of port ``p``,
+                                       32 to 37 the top's ``core_clk`` chains, 38 its
+                                       ``mgmt_clk`` chain
+``scan_out``        out  39     west   chain outputs, numbered as ``scan_in``
+``serdes_rx_p/n``   in   16     south  SerDes lanes, straight to the MAC, no budget
+==================  ===  =====  =====  ====================================================
 
 Fabric streams
 ~~~~~~~~~~~~~~
 
 All fabric ports are on ``core_clk`` on the north edge.
 
-==================  ===  =====  ======================================================
+==================  ===  =====  =======================================================
 Port                Dir  Width  Function
-==================  ===  =====  ======================================================
+==================  ===  =====  =======================================================
 ``fab_ra_valid``    out  1      a read or atomic request is offered
 ``fab_ra_ready``    in   1      the fabric takes it in this cycle
 ``fab_ra_data``     out  256    request slots 0 to 3, unused slots zero
@@ -54,7 +54,7 @@ Port                Dir  Width  Function
 ``fab_wd_port``     out  2      receiving port of the write
 ``fab_flush``       out  1      a core reset is in progress or ended in the previous
                                 cycle: discard partly received writes
-==================  ===  =====  ======================================================
+==================  ===  =====  =======================================================
 
 Register port
 ~~~~~~~~~~~~~
@@ -113,9 +113,9 @@ wait for a header to take its data.
 Where requests meet
 -------------------
 
-=====================================  =====================================================
+=====================================  =======================================================
 Case                                   Outcome
-=====================================  =====================================================
+=====================================  =======================================================
 Requests of one port on one stream     Leave in frame order, and in the order in which they
                                        stand in the frame.
 Reads or atomics and writes of one     The order between ``fab_ra`` and the write streams is
@@ -140,14 +140,14 @@ A frame that waits at the window and   The later frame is decided but waits. Fra
 a later frame of the same port         order, so its requests never pass the earlier frame's.
 A dropped frame between good ones      Skipped. The frames behind it are unaffected, and its
                                        sequence number is not used up.
-=====================================  =====================================================
+=====================================  =======================================================
 
 Resets
 ------
 
-=====================================  =====================================================
+=====================================  ======================================================
 Event                                  Outcome
-=====================================  =====================================================
+=====================================  ======================================================
 Core reset alone                       Two cycles after ``core_rst_n`` falls, the fabric
                                        ``valid`` outputs drop and ``fab_flush`` rises. Queued
                                        requests, partly sent writes and counters are lost.
@@ -165,7 +165,7 @@ Management reset alone                 ``reg_ack`` falls, the port returns to id
                                        side is idle. Traffic is not affected.
 Register access in the first cycle     Taken once the core side is idle, as after any
 after a management reset ends          access.
-=====================================  =====================================================
+=====================================  ======================================================
 
 Restarting a source after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

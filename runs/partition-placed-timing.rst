@@ -7,15 +7,15 @@ with the port budgets of the constraints description, the SDC's 5% derates,
 ran repair_design but no repair_timing, so each figure is what the RTL and the
 floorplan give.
 
-=====  ===========  ===============  ========  ==========  =========================================================
-Run    Synth cells  Placed instances WNS (ps)  TNS (ps)    Worst path
-=====  ===========  ===============  ========  ==========  =========================================================
-p0     81,027       94,929           -239.0    -41,057.2   ``win_rsp_tag[3]`` to ``u_commit.frame_ready``
-p1     83,181       97,823           -39.7     -1,065.1    ``u_ra_queue.skid_valid`` to ``ra_data[130]``
-p2     83,419       97,616           -33.2     -91.8       ``u_wd_queue.fetch_pos[1]`` to an SRAM ``wen_in``
-p3     83,611       97,494           +3.6      0.0         ``u_ra_queue.next_hot[21]`` to ``u_ra_queue.queue_data[75]``
-p4     83,391       97,745           -19.3     -33.3       ``u_ra_queue.queue_data[45]`` to ``ra_data[45]``
-=====  ===========  ===============  ========  ==========  =========================================================
+=====  ===========  ================  ========  ==========  ============================================================
+Run    Synth cells  Placed instances  WNS (ps)  TNS (ps)    Worst path
+=====  ===========  ================  ========  ==========  ============================================================
+p0     81,027       94,929            -239.0    -41,057.2   ``win_rsp_tag[3]`` to ``u_commit.frame_ready``
+p1     83,181       97,823            -39.7     -1,065.1    ``u_ra_queue.skid_valid`` to ``ra_data[130]``
+p2     83,419       97,616            -33.2     -91.8       ``u_wd_queue.fetch_pos[1]`` to an SRAM ``wen_in``
+p3     83,611       97,494            +3.6      0.0         ``u_ra_queue.next_hot[21]`` to ``u_ra_queue.queue_data[75]``
+p4     83,391       97,745            -19.3     -33.3       ``u_ra_queue.queue_data[45]`` to ``ra_data[45]``
+=====  ===========  ================  ========  ==========  ============================================================
 
 Cause and fix
 -------------

@@ -6,23 +6,23 @@ These runs took the present partition netlist (83,452 cells at synthesis,
 routing. Each row changed one cause. Setup is at SS with the SDC's derates,
 on placement parasitics up to the tree and on global-route parasitics after.
 
-=====  =====================================  =========  =========  ============  ==========  ========
-Run    Change                                 Placed     After      Global route  Global      Router
-                                              WNS (ps)   tree (ps)  (ps)          route after violations
+=====  =====================================  =========  =========  ============  ===========  ==========
+Run    Change                                 Placed     After      Global route  Global       Router
+                                              WNS (ps)   tree (ps)  (ps)          route after  violations
                                                                                   repair (ps)
-=====  =====================================  =========  =========  ============  ==========  ========
-pr1    first run                              +1.9       -178.1     stopped       n/a         n/a
-pr2    feedthrough counted from the source    +1.9       +0.4       -60.6         -60.2       n/a
-pr3    setup margins, output buffers,         +20.6      -1.3       -92.1         -72.0       n/a
+=====  =====================================  =========  =========  ============  ===========  ==========
+pr1    first run                              +1.9       -178.1     stopped       n/a          n/a
+pr2    feedthrough counted from the source    +1.9       +0.4       -60.6         -60.2        n/a
+pr3    setup margins, output buffers,         +20.6      -1.3       -92.1         -72.0        n/a
        reset budget
-pr4    merge and window output budgets        +20.6      -1.3       -59.0         -23.2       1,630
-pr5    band of queue outputs above the        +28.6      +0.1       -35.8         -27.6       0
+pr4    merge and window output budgets        +20.6      -1.3       -59.0         -23.2        1,630
+pr5    band of queue outputs above the        +28.6      +0.1       -35.8         -27.6        0
        SRAM rows
-pr6    every port buffered, scan enable       +36.5      -4.3       n/a           -51.2       0
+pr6    every port buffered, scan enable       +36.5      -4.3       n/a           -51.2        0
        repaired for slew, ECO stage
-pr7    node ID budget, scan enable repaired   +38.4      -15.3      -50.6         -27.1       0
+pr7    node ID budget, scan enable repaired   +38.4      -15.3      -50.6         -27.1        0
        at every stage
-=====  =====================================  =========  =========  ============  ==========  ========
+=====  =====================================  =========  =========  ============  ===========  ==========
 
 Extracted at the final stage, pr5 gave setup -20.4 ps at SS and hold +18.0 ps
 at SS and +6.2 ps at FF. pr6 gave -39.3 ps before its ECO stage and -17.7 ps

@@ -8,33 +8,33 @@ the router's violation count. A run on RTL
 that was later changed names the commit whose RTL it led to. The records
 beside this table give the paths, causes and fixes.
 
-======  ========  =======  ==========  ========  ==========  ============  ========  ======  ==========================================
-Run     Level     Stage    Cells       WNS (ps)  TNS (ns)    Hold (ps)     Overflow  DRC     Record, RTL
-======  ========  =======  ==========  ========  ==========  ============  ========  ======  ==========================================
-s1      partition synth    102,226     -41       n/a         n/a           n/a       n/a     four lanes; LANES set to 2 in d022a19
-s2      partition synth    81,213      -39       n/a         n/a           n/a       n/a     two lanes, d022a19
-p0      partition place    81,027      -239.0    -41.1       not run       not run   n/a     partition-placed-timing, d022a19
-p4      partition place    83,391      -19.3     -0.033      not run       not run   n/a     partition-placed-timing, c03c889
-c1      partition route    older RTL   -288      -754        +8.6 / +2.9   0         1,977   clock-tree-and-route
-t1      top       place    62,495      -332.5    -143.1      not run       12,806    n/a     top-placed-timing, 2bf3ec6
-t10     top       place    66,824      -99.7     -4.8        not run       12,383    n/a     top-placed-timing, f8cbee4
-c2      top       cts      older RTL   -308      n/a         -69 / -104    29,746    n/a     clock-tree-and-route
-tr2     top       cts      41,911      -94.9     -103.2      -140 / -52    failed    n/a     top-route, 8149854
-tr4     top       cts      41,911      -163.5    -67.5       -208 / -116   failed    n/a     top-route, 8149854
-tr5     top       place    41,911      -72.3     -13.1       not run       not run   n/a     top-route, 01e1f0e
-pr1     partition cts      83,452      -178.1    n/a         not run       n/a       n/a     partition-route, 0d40fdc
-pr2     partition route    83,452      -60.2     -2.4        +19.8 / -5.3  0         n/a     partition-route, 0d40fdc
-pr4     partition route    83,452      -23.2     -0.23       +15.8 / +2.5  0         1,630   partition-route, 0d40fdc
-pr5     partition final    83,452      -20.4     -0.02       +18.0 / +6.2  0         0       partition-route, 866fdb4
-pr6     partition final    83,452      -17.7     -0.09       +19.4 / +1.7  0         0       partition-route, ports buffered, ECO
-pr7     partition final    83,452      -1.3      -0.001      +10.9 / +3.5  0         0       partition-route, 41c0f43
-tr7     top       cts      41,911      -147.0    n/a         +13.1 / 0.0   failed    n/a     top-route, 8149854
-tr8     top       cts      41,911      -108.9    n/a         -8.6 / -36.2  failed    n/a     top-route, 8149854
-tr9     top       cts      41,911      -157.1    -148.3      +1.6 / 0.0    4,773     n/a     top-route, 8149854
-tr11    top       cts      41,911      -143.9    -141.9      -0.3 / -46.4  596       n/a     top-route, 8149854
-tr12    top       route    41,911      -517.0    -391.3      -250 / -210   638       14,494  top-route, global-route parasitics, 8149854
-tr12    top       final    63,091      -317.0    -162.3      -58.9 / -50.4 638       14,494  top-route, flow extraction, 1887bfa
-======  ========  =======  ==========  ========  ==========  ============  ========  ======  ==========================================
+======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
+Run     Level      Stage    Cells       WNS (ps)  TNS (ns)    Hold (ps)      Overflow  DRC     Record, RTL
+======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
+s1      partition  synth    102,226     -41       n/a         n/a            n/a       n/a     four lanes; LANES set to 2 in d022a19
+s2      partition  synth    81,213      -39       n/a         n/a            n/a       n/a     two lanes, d022a19
+p0      partition  place    81,027      -239.0    -41.1       not run        not run   n/a     partition-placed-timing, d022a19
+p4      partition  place    83,391      -19.3     -0.033      not run        not run   n/a     partition-placed-timing, c03c889
+c1      partition  route    older RTL   -288      -754        +8.6 / +2.9    0         1,977   clock-tree-and-route
+t1      top        place    62,495      -332.5    -143.1      not run        12,806    n/a     top-placed-timing, 2bf3ec6
+t10     top        place    66,824      -99.7     -4.8        not run        12,383    n/a     top-placed-timing, f8cbee4
+c2      top        cts      older RTL   -308      n/a         -69 / -104     29,746    n/a     clock-tree-and-route
+tr2     top        cts      41,911      -94.9     -103.2      -140 / -52     failed    n/a     top-route, 8149854
+tr4     top        cts      41,911      -163.5    -67.5       -208 / -116    failed    n/a     top-route, 8149854
+tr5     top        place    41,911      -72.3     -13.1       not run        not run   n/a     top-route, 01e1f0e
+pr1     partition  cts      83,452      -178.1    n/a         not run        n/a       n/a     partition-route, 0d40fdc
+pr2     partition  route    83,452      -60.2     -2.4        +19.8 / -5.3   0         n/a     partition-route, 0d40fdc
+pr4     partition  route    83,452      -23.2     -0.23       +15.8 / +2.5   0         1,630   partition-route, 0d40fdc
+pr5     partition  final    83,452      -20.4     -0.02       +18.0 / +6.2   0         0       partition-route, 866fdb4
+pr6     partition  final    83,452      -17.7     -0.09       +19.4 / +1.7   0         0       partition-route, ports buffered, ECO
+pr7     partition  final    83,452      -1.3      -0.001      +10.9 / +3.5   0         0       partition-route, 41c0f43
+tr7     top        cts      41,911      -147.0    n/a         +13.1 / 0.0    failed    n/a     top-route, 8149854
+tr8     top        cts      41,911      -108.9    n/a         -8.6 / -36.2   failed    n/a     top-route, 8149854
+tr9     top        cts      41,911      -157.1    -148.3      +1.6 / 0.0     4,773     n/a     top-route, 8149854
+tr11    top        cts      41,911      -143.9    -141.9      -0.3 / -46.4   596       n/a     top-route, 8149854
+tr12    top        route    41,911      -517.0    -391.3      -250 / -210    638       14,494  top-route, global-route parasitics, 8149854
+tr12    top        final    63,091      -317.0    -162.3      -58.9 / -50.4  638       14,494  top-route, flow extraction, 1887bfa
+======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed
 figures use placement parasitics and ideal clocks, route figures global-route
