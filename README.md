@@ -28,7 +28,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | first full pass, routed with 14,494 router violations: setup -317.0 ps at SS, hold -58.9 ps at SS and -50.4 ps at FF (flow extraction) | tr12, 1887bfa |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 711.8 ps at SS (partition 3), 442.7 ps at FF; MAC flops 662 ps at SS | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
 | Skew across partitions, top and MAC | at most 120 ps | 202.5 ps at SS, 127.6 ps at FF, in both modes | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
-| Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass; routed top: see the top sign-off below | early run on tr5, 01e1f0e; tr12, 1887bfa |
+| Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass; routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 75.2 ps at SS | early run on tr5, 01e1f0e; tr12, 1887bfa |
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; not judged: the sign-off's timing audit of the routed partition did not finish within its 60-minute time-out (pr7) | pr7 sign-off, 41c0f43 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr12 |
 | SLVT share | at most 32% | 0.0% at both levels | pr6, tr4 |
@@ -59,8 +59,9 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   partitions 72 ps apart, so partition 3's latest flops stand at 711.8 ps
   (limit 640 ps) and skew is 202.5 ps at SS (limit 120 ps).
 - **Top sign-off.** Its first full run, on the first full pass, passes
-  function, equivalence, structure and placement and lists grid, IR,
-  crossings, LVS (the partition's GDS cell against its library view),
+  function, equivalence, structure, placement, the SDC audit and the macros,
+  and lists grid, IR, crossings, LVS and DRC (the partition's GDS cell
+  against its library view, and the router's violations), clocks,
   electrical, parasitics and slack (run record Top sign-off and
   `signoff/pending`). The bump points are now its power sources and the
   crossing entries are mended, neither rerun yet.
