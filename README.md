@@ -58,13 +58,15 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 - **Clock insertion and skew.** The extracted top tree reaches the four
   partitions 72 ps apart, so partition 3's latest flops stand at 711.8 ps
   (limit 640 ps) and skew is 202.5 ps at SS (limit 120 ps).
-- **Top sign-off.** Its first full run, on the first full pass, passes
-  function, equivalence, structure, placement, the SDC audit and the macros,
-  and lists grid, IR, crossings, LVS and DRC (the partition's GDS cell
-  against its library view, and the router's violations), clocks,
-  electrical, parasitics and slack (run record Top sign-off and
-  `signoff/pending`). The bump points are now its power sources and the
-  crossing entries are mended, neither rerun yet.
+- **Top sign-off.** Its first full run, on the first full pass, ended
+  SIGNOFF FAIL: function, equivalence, structure, placement, the SDC audit,
+  the macros and power pass; LVS and DRC (the partition's GDS cell against
+  its library view, and the router's violations), routing (one open net and
+  the router's rule violations), clocks (one clock pin 4 ps over its slew
+  limit at TT), electrical, parasitics, levels and slack are listed (run
+  record Top sign-off and `signoff/pending`). With the bump points as power
+  sources and mended crossing entries, grid and crossings pass in a second
+  run.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
   the register-port inputs. Its timing audit did not finish within its
   time-out, so sdc, clocks, constrained and exceptions are not judged, and no
