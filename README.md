@@ -32,7 +32,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; not judged: the sign-off's timing audit of the routed partition did not finish within its 60-minute time-out (pr7) | pr7 sign-off, 41c0f43 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr12 |
 | SLVT share | at most 32% | 0.0% at both levels | pr6, tr4 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top: see the top sign-off | pr7 sign-off, 41c0f43; tr12, 1887bfa |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top 4.57% on VDD and 4.43% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr7 sign-off, 41c0f43; tr12, 1887bfa |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
 | Flat timing across both levels | SS and FF, every MAC path | SS: setup -307.1 ps, hold -62.0 ps, MAC output hold -21.1 ps on 753 pins; FF: setup -140.8 ps, hold -52.5 ps | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
