@@ -15,6 +15,7 @@ set out [open $::env(OUT) w]
 set mac u_mac
 set block {}
 set slowed 0
+set scaled 0
 while {[gets $in line] >= 0} {
   if {[regexp {^(\*[0-9]+) u_mac$} $line -> index]} {
     set mac $index
@@ -42,8 +43,10 @@ while {[gets $in line] >= 0} {
   set section ""
   foreach item $block {
     regexp {^\*(CONN|CAP|RES)$} $item -> section
-    if {$slow && $section eq "RES" && [regexp {^(\d+ \S+ \S+) ([0-9.eE+-]+)$} $item -> head value]} {
+    # A resistor line may end in a space
+    if {$slow && $section eq "RES" && [regexp {^(\d+ \S+ \S+) ([0-9.eE+-]+)\s*$} $item -> head value]} {
       set item "$head [expr {$factor * $value}]"
+      incr scaled
     }
     puts $out $item
   }
@@ -52,7 +55,8 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-puts "spef_case: $slowed nets into $mac pins matching $pattern, resistance times $factor"
-if {$slowed == 0} {
+puts "spef_case: $slowed nets into $mac pins matching $pattern, $scaled resistors times $factor"
+if {$slowed == 0 || $scaled == 0} {
+  puts "spef_case: nothing was slowed"
   exit 1
 }
