@@ -489,7 +489,11 @@ follows its functional enable.
 ``scan_mode`` is 1 for the whole of a test and 0 in operation. The block needs
 no other test control, because every reset is synchronous and its synchronizer
 flops are on the chains, and the clock gates open on ``scan_en``. ``scan_mode``
-therefore reaches each partition and drives no logic.
+therefore reaches each partition and drives no logic. At the top it runs from
+the west edge to the four partitions' pins through a chain of repeaters, one
+under each pin and more between pins that lie over 100 um apart, because
+repair passes by a port that is held constant and the partitions' views give
+its pins no timing arcs.
 
 The SRAMs and the MAC have no scan. Their outputs are unknown to a test
 pattern (the SRAMs' until the pattern writes them), so the registers that
@@ -653,6 +657,10 @@ corner areas              195 x 92 each        stations 0 and 3, window banks an
                                                logic, and in the west the register port
 fabric band               560 x 40             the three merges
 ========================  ===================  ===========================================
+
+The channels between the partitions hold no rows, so no cell, tap or rail
+stands in them: they carry wires only, among them the feedthrough words of
+ports 0 and 3, 532 wires in each outer channel.
 
 Die size. The width is four partitions of 126 um, three channels of 12 um and
 10 um at each side (4 x 126 + 3 x 12 + 2 x 10 = 560). The height is 80 um of

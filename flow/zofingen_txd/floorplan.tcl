@@ -136,7 +136,7 @@ source $scan_swap_script
 # Insert taps, keeping each block halo free of rows
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# Keep cells out of the channels between the partitions, tap cells too
+# Keep cells out of the channels between the partitions, tap cells and rows too
 # The outer channels carry the feedthrough words of ports 0 and 3 down from
 # partitions 1 and 2 to their stations, 532 wires through 11.8 um, which
 # leaves their vertical tracks no room for cells that the placer would stand
@@ -162,6 +162,17 @@ for {set index 1} {$index < [llength $boxes]} {incr index} {
     }
   }
   puts "removed $removed tap cells from the channel"
+  # The rows in the channel hold no cells and get no taps, so they go too,
+  # and with them the rails that would follow them
+  set rows_removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      incr rows_removed
+    }
+  }
+  puts "removed $rows_removed rows from the channel"
   puts [format "placement blockage in the channel %.3f to %.3f um, y %.3f to %.3f um" \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }

@@ -68,6 +68,50 @@ foreach inst $station_cells {
 }
 set_dont_touch [get_nets -of_objects [get_ports serdes_*]]
 buffer_ports -inputs -outputs
+
+# Drive scan_mode through a chain of repeaters along the partitions' pins
+# The SDC holds scan_mode at 0 by case analysis, so the port buffering above
+# passes it by, and the partitions' views give its pins no timing arcs for
+# repair to judge: after routing, the bare net from the west edge to
+# partition 3 had a slew of 2.78 ns at SS (run tr12). One repeater stands
+# under each partition's pin, and more stand between pins that lie over
+# scan_mode_hop um apart.
+proc chain_repeaters {block port_name master_name hop} {
+  set master [[ord::get_db] findMaster $master_name]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set sinks [lsort -integer -index 1 [lmap iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    list $iterm $x $y
+  }]]
+  lassign [$port getFirstPinLocation] - from_x from_y
+  set step [ord::microns_to_dbu $hop]
+  set driver_net $net
+  set count 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set stops [expr {max(1, int(ceil(hypot($x - $from_x, $y - $from_y) / double($step))))}]
+    for {set stop 1} {$stop <= $stops} {incr stop} {
+      set stop_x [expr {$from_x + ($x - $from_x) * $stop / $stops}]
+      set stop_y [expr {$from_y + ($y - $from_y) * $stop / $stops}]
+      set name "${port_name}_repeater_$count"
+      set buffer [odb::dbInst_create $block $master "${name}_buf"]
+      set out_net [odb::dbNet_create $block $name]
+      $buffer setLocation [expr {int($stop_x)}] [expr {int($stop_y) - [$master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $out_net
+      set driver_net $out_net
+      incr count
+    }
+    $iterm disconnect
+    $iterm connect $driver_net
+    lassign [list $x $y] from_x from_y
+  }
+  puts "chain_repeaters: $port_name reaches [llength $sinks] pins through $count repeaters"
+}
+chain_repeaters $block scan_mode $scan_mode_buffer $scan_mode_hop
+
 estimate_parasitics -placement
 repair_design
 
