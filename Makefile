@@ -267,18 +267,31 @@ slack: $(FINAL_DB)
 
 # GDS of a DEF, with the cells' and the partition's layouts merged in. The
 # SRAMs and the MAC have no layout of their own.
-GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The flow's stream script reads a block's GDS into the cells already read,
+# so the kit's cells that the partition's GDS carries too were drawn twice,
+# and the top's txd_port no longer matched the partition's own GDS (sign-off
+# of runs tr12 and tr13, lvs and drc). The top is therefore merged by
+# scripts/gds_merge.py, which takes the kit's cells once and the partition's
+# layout whole; the partition keeps the flow's stream script.
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS :=
 ifeq ($(B),zofingen_txd)
-  GDS_FILES += $(BUILD)/txd_port/6_final.gds
+  BLOCK_GDS := $(BUILD)/txd_port/6_final.gds
 endif
 export GDS_ALLOW_EMPTY := (fake|rx_mac_quad).*
 
-$(DIR)/%.gds: $(DIR)/%.def $(filter $(BUILD)/%,$(GDS_FILES))
+$(DIR)/%.gds: $(DIR)/%.def $(BLOCK_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(DIR)/klayout.lyt --reference-dir $(DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-	$(call logged,$*_gds,klayout -zz -rd design_name=$(B) -rd in_def=$< -rd in_files="$(GDS_FILES)" \
+ifeq ($(B),zofingen_txd)
+	$(call logged,$*_gds,klayout -zz -rd design_name=$(B) -rd in_def=$< -rd cell_files="$(CELL_GDS)" \
+	  -rd block_files="$(BLOCK_GDS)" -rd out_file=$(@:.gds=.tmp.gds) -rd tech_file=$(DIR)/klayout.lyt \
+	  -r scripts/gds_merge.py)
+else
+	$(call logged,$*_gds,klayout -zz -rd design_name=$(B) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd out_file=$(@:.gds=.tmp.gds) -rd tech_file=$(DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
+endif
 	mv -f $(@:.gds=.tmp.gds) $@
 
 # netlist of a saved stage

@@ -34,6 +34,9 @@ def merge(design_name, in_def, tech_file, cell_files, block_files, out_file, all
     # A block's GDS holds its own copies of the kit's cells, which would add
     # every shape a second time to the kit's cells. Cells that exist are
     # skipped, and the block cell, marked as a ghost, alone takes new content.
+    # The block's vias are its own: a via of the same name may be drawn
+    # otherwise at the top (VIA_VIA45_1_2_58_58 of txd_port is 0.104 um tall,
+    # the top's 0.096), so they take the block's name first and come in whole.
     options = pya.LoadLayoutOptions()
     options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
     for path in block_files:
@@ -45,9 +48,17 @@ def merge(design_name, in_def, tech_file, cell_files, block_files, out_file, all
             print(f"gds_merge: {path} holds {block_name}, which {in_def} does not place")
             errors += 1
             continue
+        renamed = 0
+        for cell in block.each_cell():
+            if cell.name.startswith("VIA_"):
+                cell.name = f"{block_name}_{cell.name}"
+                renamed += 1
+        renamed_file = f"{out_file}.{block_name}.gds"
+        block.write(renamed_file)
         target.ghost_cell = True
-        print(f"gds_merge: block {block_name} from {path}")
-        layout.read(path, options)
+        print(f"gds_merge: block {block_name} from {path}, its {renamed} vias renamed")
+        layout.read(renamed_file, options)
+        os.remove(renamed_file)
         if target.is_empty():
             print(f"gds_merge: block {block_name} is still empty after reading {path}")
             errors += 1
