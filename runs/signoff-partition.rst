@@ -51,3 +51,31 @@ routing (pr6 and pr7). An ECO pass with a 12 ps hold margin, tried after pr7,
 added 3,560 hold cells and left the failing register-port path at +3.5 ps in
 the flow's own timing, because a longer input path there costs the setup
 that the port budget leaves. It was taken back.
+
+Timing audit of the routed partition
+------------------------------------
+
+``signoff run signoff/txd_port.toml --only sdc,clocks,constrained,exceptions``
+on the pr7 layout as rebuilt by the scripts of 0b85745 (same flow figures as
+pr7), in a run of its own with the time-out tripled (``patience = 3``). It
+finished in 5,680 s::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+            note: timed by set_max_delay alone, with no port budget:
+              ft_in[0], ft_in[100] and 1062 more
+    OPEN  clocks       8 of 10 items passed
+            fail port_skew/func/SS/core_clk: 0.060509 ns (at most 0.034),
+              u_wd_queue.skid_shown$_SDFF_PP0_/CLK at 0.3463, mean 0.2858;
+              6 of 6740 port registers over
+            fail port_skew/func/TT/core_clk: 0.043395 ns (at most 0.034)
+    OPEN  sdc          18 of 20 items passed
+            fail driver/func: core_clk: no set_driving_cell for both edges
+            fail driver/shift: the same
+    figures: timed_endpoints=1.017e+05 exceptions=8 excepted_endpoints=2144
+
+The two rows that had held exceptions and constrained open are removed.
+The clock paths of the six late port registers are not yet examined. The SDC
+leaves ``core_clk`` without a driving cell, which the timing views once
+needed and no longer do. Both wait for the partition's next layout, which
+the top's views then follow.
