@@ -34,6 +34,7 @@ tr9     top        cts      41,911      -157.1    -148.3      +1.6 / 0.0     4,7
 tr11    top        cts      41,911      -143.9    -141.9      -0.3 / -46.4   596       n/a     top-route, 8149854
 tr12    top        route    41,911      -517.0    -391.3      -250 / -210    638       14,494  top-route, global-route parasitics, 8149854
 tr12    top        final    63,091      -317.0    -162.3      -58.9 / -50.4  638       14,494  top-route, flow extraction, 1887bfa
+tr13    top        final    60,706      -278.5    -130.0      -24.6 / -8.1   see text  13,729  top-route, flow extraction, e64bd9b
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed

@@ -160,3 +160,47 @@ the band rather than over the MAC; leave the channel to the stations (a
 placement region that keeps other cells out); and give the words to the
 partitions their FF hold inside the partitions' input stage, where there is
 room.
+
+tr13: rows out of the channels, repeaters on scan_mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr13 is tr12 with two mends from its sign-off and CI (scripts of e64bd9b,
+same RTL and partition views). The early sign-off on the placed top had
+failed its tap item: 10.57% of the rows lay over 30 um from a tap, all of
+them the row segments, about 9.8 um wide, in the three channels between the
+partitions, which hold no cells and so had lost their taps. The floorplan
+now removes those 2,631 segments, and the early run on the placed top of
+tr13 passes (placement 2 of 2, sdc 21 of 21, constrained 19 of 19,
+exceptions 3 of 3). The sign-off had read 2.78 ns of slew at SS on the
+partitions' ``scan_mode`` pins, which the port's net reached bare from the
+west edge; placement now drives it through eight repeaters, at most 100 um
+apart.
+
+Figures, with tr12's in brackets: placed WNS -105.4 ps (-97.6); after the
+clock tree and repair -188.3 ps setup and -1.3 ps hold at SS, +0.2 ps hold
+at FF (-143.9, -0.3, -46.4); on the global routes -499.6 ps setup, -25.4
+ps hold at SS and -29.0 ps at FF (-517.0, -250.3, -209.9). The global
+router's congestion report lists 10,563 gcells over capacity (11,675), and
+its summary of short gcell edges, printed for tr12 (638 edges), was not
+printed for tr13, whose crowding stayed under the router's threshold for
+it. The detailed router ran 40 minutes and stopped at 13,729 violations
+(14,494): 9,226 in the MAC channel, 3,177 in the west corner, 1,223 in the
+east corner and 80 elsewhere; its worst places are the top rows of the MAC
+channel under partitions 1 and 2 (x = 249 to 326 um, y = 89 to 92 um).
+Final, with the flow's extraction: setup -278.5 ps at SS, TNS -130.0 ns
+(-317.0, -162.3); hold -24.6 ps at SS and -8.1 ps at FF (-58.9, -50.4);
+60,706 cells (63,091).
+
+The worst setup path runs from the east window pair's verdict register to
+partition 1's ``win_rsp_tag`` input: its clock comes 634 ps after the root,
+behind the verdict clock gate, and the 680 ps of data path end in a
+196 ps OA222 that drives the wire across the MAC channel to the partition.
+
+The MAC channel (x 200 to 360 um, y 80 to 92 um) holds 6,346 cells besides
+fill in tr13: 1,066 station registers and 1,206 inverters, 1,746 hold delay
+cells, 1,630 setup buffers and 259 slew buffers on the wires that cross it,
+243 other registers (relays, window and register port), 133 other gates and
+63 clock buffers. The delay cells and buffers, more than half of the cells,
+are what the next runs take out of it (Top clock tree and global route,
+section tr12).
+
