@@ -1,8 +1,66 @@
 Top sign-off
 ============
 
-Full run on the first full pass
--------------------------------
+Full run on tr13
+----------------
+
+``signoff run signoff/zofingen_txd.toml --record`` on the routed top of run
+tr13 (scripts of e64bd9b, RTL of 8149854), with the bump points as power
+sources and the partition's views and GDS of pr7 as rebuilt. It ran every
+check in both modes in 8,426 s and ended SIGNOFF FAIL, on the clocks row of
+tr12 alone, which nothing fails under any more (the row is removed). Its
+figures are in runs/signoff.csv::
+
+    PASS  lock, size, structure, design, bench (15 of 15), coverage, equiv
+          (6 of 6), rtl (6 of 6), placement (4 of 4), gatesim (22 of 22),
+          mutants (27 of 30, 18 of 20), power, grid (7 of 7), corners (11
+          of 11), crossings (8 of 8), macros (15 of 15), exceptions,
+          constrained (19 of 19), sdc (21 of 21), goals; clocks 16 of 17
+          (only the stale row failed)
+    OPEN  slack        29 of 36:
+            setup/func/SS -250.7 ps, u_window.verdict_tag[5] to
+              u_port1/win_rsp_tag[1]; 1,133 of 37,474 endpoints
+            output_setup/func/SS -89.7 ps, fab_wd_data[49]; 303 of 980
+            setup/func/TT -25.0 ps, fab_wd_ready into the write-data
+              merge; 16 endpoints
+            hold/func/SS -21.4 ps, u_mac/rx2_data[66] to station 2; 883
+              endpoints
+            hold/func/FF -0.1 ps on 1 endpoint; the same in shift
+    OPEN  electrical   7 of 13: slew up to 0.90 ns at SS on 129 pins, the
+                       scan_en tree's second level and the scan enables of
+                       the west window copy
+    OPEN  ir           drop/VDD 4.58% (limit 2%) at window bank pair 1,
+                       drop/VSS 4.38% in the MAC channel
+    OPEN  parasitics   0 of 3: the 32 SerDes lanes, which meet the MAC pins
+                       by abutment
+    OPEN  routing      4 of 45: 0 of 69,293 nets open; 3,353 shorts and the
+                       router's rule violations
+    OPEN  lvs          1 of 3: txd_port is not drawn as in its library, so
+                       the connections were not traced
+    OPEN  drc          2 of 15 (415 of 2,072 windows): txd_port's GDS cell,
+                       and 12 rules: M4 widths (12,636), bends (5,389) and
+                       spacings (5,778 and 1,741) at partition 1's west
+                       edge and in the west corner, V6 spacing (63,114, at
+                       the power grid's stacked vias all over the die), M5
+                       (442), M6 (262), V4 (201) and V5 (133) spacings, a
+                       few M2, M3 and M7 spacings
+    OPEN  levels       0 of 1: no complete run of the partition has judged
+                       its GDS
+
+Against tr12: hold at SS from -55.7 to -21.4 ps, at FF from -51.2 to -0.1
+ps; setup at SS from -306.3 to -250.7 ps; the open net and the clock slew
+miss are gone, and the slew misses fall from 2.78 ns on 163 pins to 0.90 ns
+on 129. The fabric outputs miss by more (-89.7 ps against -75.2) on fewer
+endpoints (303 against 895).
+
+The V6 spacing markers sit on the vias that join the M2 rails to the M7
+straps: the grid's connection from M2 to M7 is made without a cut pitch, and
+its V6 cuts stand closer than the deck's 45 nm. The fix, a cut pitch on that
+connection as the M6 to M7 connections over the partitions and the banks
+have, needs a new top layout.
+
+Full run on the first full pass (tr12)
+--------------------------------------
 
 ``signoff run signoff/zofingen_txd.toml --record`` on the routed top of run
 tr12 (scripts of 1887bfa, RTL of 8149854), with the partition's views and

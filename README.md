@@ -25,56 +25,52 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes at SS, TT and FF | own check, 01e1f0e |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | first full pass, routed with 14,494 router violations: setup -317.0 ps at SS, hold -58.9 ps at SS and -50.4 ps at FF (flow extraction) | tr12, 1887bfa |
-| Insertion delay, every flop and the MAC's | at most 640 ps | 711.8 ps at SS (partition 3), 442.7 ps at FF; MAC flops 662 ps at SS | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
-| Skew across partitions, top and MAC | at most 120 ps | 202.5 ps at SS, 127.6 ps at FF, in both modes | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
-| Fabric and register port budgets | 340 ps, 1.6 ns | top SDC audited by `signoff --early`: sdc 21 of 21 items pass; routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 75.2 ps at SS | early run on tr5, 01e1f0e; tr12, 1887bfa |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; not judged: the sign-off's timing audit of the routed partition did not finish within its 60-minute time-out (pr7) | pr7 sign-off, 41c0f43 |
-| Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr12 |
-| SLVT share | at most 32% | 0.0% at both levels | pr6, tr4 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top 4.57% on VDD and 4.43% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr7 sign-off, 41c0f43; tr12, 1887bfa |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 13,729 router violations: sign-off setup -250.7 ps at SS on 1,133 endpoints, hold -21.4 ps at SS (MAC words into station 2) and -0.1 ps at FF; flow extraction -278.5, -24.6 and -8.1 ps | tr13, e64bd9b |
+| Insertion delay, every flop and the MAC's | at most 640 ps | 692.8 ps at SS (partition 2), 435.5 ps at FF; MAC flops 649.7 ps at SS | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
+| Skew across partitions, top and MAC | at most 120 ps | 196.0 ps at SS, 137.8 ps at FF, in both modes | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
+| Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: constrained 19 of 19 and exceptions pass, port skew 60.5 ps at SS on 6 of 6,740 port registers (limit 34 ps), `core_clk` without a driving cell | audit run on the pr7 layout, 0b85745 |
+| Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
+| SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top 4.58% on VDD and 4.38% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr7 sign-off, 41c0f43; tr13, e64bd9b |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
-| Flat timing across both levels | SS and FF, every MAC path | SS: setup -307.1 ps, hold -62.0 ps, MAC output hold -21.1 ps on 753 pins; FF: setup -140.8 ps, hold -52.5 ps | own check on the tr12 and pr7 sign-off layouts, 1887bfa |
+| Flat timing across both levels | SS and FF, every MAC path | SS: setup -274.9 ps, hold -21.2 ps, MAC output hold -21.2 ps on 897 pins, MAC inputs met; FF: setup -174.0 ps, hold -0.1 ps, every MAC path met | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught (5005c16), partition 27 of 30 and 19 of 20 (ded0d8c) | function runs |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
 
 ## Open items
 
-- **The top routes, but not clean.** Its first full pass (run tr12) reached
-  GDS with 14,494 router violations, about 9,000 of them in the channel over
-  the MAC, where global routing had left 638 gcell edges short by 1.3 tracks.
-  The channel carries the stations of ports 1 and 2 with their delay cells
-  and the wires between the corner areas (window requests and verdicts,
-  register bus, scan chains of partitions 2 and 3). Next: route those wires
-  through the partitions or the band, and keep the channel to the stations
-  (run record Top clock tree and global route).
-- **Top timing.** Setup -317.0 ps at SS and hold -58.9 ps at SS and -50.4 ps
-  at FF after extraction; flat timing across both levels agrees (SS -307.1
-  ps setup, -62.0 ps hold; 753 MAC output pins of ports 0 and 3 short of hold
-  by up to 21.1 ps). The setup misses are the fabric outputs gated in the
-  band, the window requests across the die and the register answers; the
-  detours of the crowded channel add to them.
-- **Clock insertion and skew.** The extracted top tree reaches the four
-  partitions 72 ps apart, so partition 3's latest flops stand at 711.8 ps
-  (limit 640 ps) and skew is 202.5 ps at SS (limit 120 ps).
-- **Top sign-off.** Its first full run, on the first full pass, ended
-  SIGNOFF FAIL: function, equivalence, structure, placement, the SDC audit,
-  the macros and power pass; LVS and DRC (the partition's GDS cell against
-  its library view, and the router's violations), routing (one open net and
-  the router's rule violations), clocks (one clock pin 4 ps over its slew
-  limit at TT), electrical, parasitics, levels and slack are listed (run
-  record Top sign-off and `signoff/pending`). With the bump points as power
-  sources and mended crossing entries, grid and crossings pass in a second
-  run.
+- **The top routes, but not clean.** Run tr13 reached GDS with 13,729
+  router violations, 9,226 of them in the channel over the MAC and 3,177 in
+  the west corner; sign-off counts 3,353 shorts and no open net. The
+  channel carries the stations of ports 1 and 2 and, beside them, 1,746
+  hold delay cells, 1,630 setup buffers and the wires between the corner
+  areas (window requests and verdicts, register bus, scan chains of
+  partitions 2 and 3). Next: route those wires through the partitions or
+  the band, and keep the channel to the stations (run record Top clock tree
+  and global route).
+- **Top timing.** Sign-off setup -250.7 ps at SS (the east window's verdicts
+  into partition 1, across the MAC channel), fabric outputs -89.7 ps; hold
+  -21.4 ps at SS on the MAC words of port 2 into station 2 and -0.1 ps at
+  FF. Flat timing across both levels agrees (SS -274.9 ps setup, -21.2 ps
+  hold; FF hold -0.1 ps).
+- **Clock insertion and skew.** The partitions' registers average 591 to
+  632 ps at SS, so partition 2's latest flops stand at 692.8 ps (limit 640
+  ps), and skew from station 1 to partition 2 is 196.0 ps (limit 120 ps).
+- **Top sign-off.** Its full run on tr13 passes function, equivalence,
+  structure, placement, grid, power, crossings, corners, the SDC audit and
+  the macros; LVS and DRC, routing, electrical (the scan_en tree, up to 0.90
+  ns of slew), IR (4.58%), parasitics (the SerDes lanes), levels and slack
+  are listed (run record Top sign-off and `signoff/pending`). The power
+  grid's M2 to M7 vias break V6 spacing all over the die (63,114 markers),
+  which a cut pitch on that connection mends in the next layout.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
-  the register-port inputs. Its timing audit did not finish within its
-  time-out, so sdc, clocks, constrained and exceptions are not judged, and no
-  run has recorded its figures yet: a rerun with a longer time-out was
-  stopped in that audit after an hour to free the machine for the top's
-  sign-off (every other check passed in it, mutants included). The early run
-  on the placed partition found `core_clk` without a driving cell in the
-  SDC.
+  the register-port inputs. Its timing audit, run on its own, passes
+  constrained and exceptions, and misses port skew (60.5 ps on 6 port
+  registers) and the driving cell of `core_clk`. No single run has judged
+  the whole partition and recorded its figures, so the top's levels check
+  stays open.
 
 ## RTL freeze
 
