@@ -53,6 +53,19 @@ miss are gone, and the slew misses fall from 2.78 ns on 163 pins to 0.90 ns
 on 129. The fabric outputs miss by more (-89.7 ps against -75.2) on fewer
 endpoints (303 against 895).
 
+LVS and DRC again on the GDS merged by ``scripts/gds_merge.py`` (a6c3de5),
+which draws txd_port as its own GDS does, in a run of their own
+(``--only lvs,drc``). LVS now traces every connection::
+
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 655 shorts: fab_ra_data[159] to fab_ra_data[160]
+              to fab_ra_data[161], ... and 650 more
+            pass gds/wires, gds/cells, wells, devices, ports (0 of 1110
+              without their label), opens (0 of 69295 nets open)
+
+The 655 shorts are the router's: its 3,407 short markers join them, most
+in the MAC channel, a few on the fabric pins at the north edge.
+
 The V6 spacing markers sit on the vias that join the M2 rails to the M7
 straps: the grid's connection from M2 to M7 is made without a cut pitch, and
 its V6 cuts stand closer than the deck's 45 nm. The fix, a cut pitch on that
