@@ -70,7 +70,11 @@ The V6 spacing markers sit on the vias that join the M2 rails to the M7
 straps: the grid's connection from M2 to M7 is made without a cut pitch, and
 its V6 cuts stand closer than the deck's 45 nm. The fix, a cut pitch on that
 connection as the M6 to M7 connections over the partitions and the banks
-have, needs a new top layout.
+have, needs a new top layout. Tried on the tr13 floorplan alone (a scratch
+copy of the grid script, not committed), a cut pitch of 0.078 um gives V6
+arrays of 7 cuts at 46 nm spacing, against 8 at 34 nm in tr13; the pads on
+M2 to M6 keep their sizes, and the stacks below V6 get fewer cuts (V2 7
+against 15), whose effect on the IR drop is not yet measured.
 
 Full run on the first full pass (tr12)
 --------------------------------------

@@ -60,7 +60,8 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   ps), and skew from station 1 to partition 2 is 196.0 ps (limit 120 ps).
 - **Top sign-off.** Its full run on tr13 passes function, equivalence,
   structure, placement, grid, power, crossings, corners, the SDC audit and
-  the macros; LVS and DRC, routing, electrical (the scan_en tree, up to 0.90
+  the macros; LVS traces every connection on the GDS merged whole and finds
+  the router's 655 shorts; DRC, routing, electrical (the scan_en tree, up to 0.90
   ns of slew), IR (4.58%), parasitics (the SerDes lanes), levels and slack
   are listed (run record Top sign-off and `signoff/pending`). The power
   grid's M2 to M7 vias break V6 spacing all over the die (63,114 markers),
