@@ -66,6 +66,20 @@ which draws txd_port as its own GDS does, in a run of their own
 The 655 shorts are the router's: its 3,407 short markers join them, most
 in the MAC channel, a few on the fabric pins at the north edge.
 
+DRC on the same GDS, on the same 415 windows::
+
+    OPEN  drc          3 of 12 items passed
+            pass gds/wires, gds/cells, deck
+            fail rule/V6.S.1-2-3: 63114, the grid's M2 to M7 vias
+            fail rule/M4.S.2: 1740; M5.S.2: 442; M6.S.2: 262;
+              V4.S.1-2-3: 201; V5.S.1-2-3: 133, most in the west corner
+              (x 130 to 136 um)
+            fail rule/M2.S.6: 4; M3.S.6: 1; M7.S.2: 4
+
+The M4 width, bend and vertical spacing markers of the full run (12,636,
+5,389 and 5,778 at partition 1's west edge) are gone: they came from the
+top's drawing of the partition's via.
+
 The V6 spacing markers sit on the vias that join the M2 rails to the M7
 straps: the grid's connection from M2 to M7 is made without a cut pitch, and
 its V6 cuts stand closer than the deck's 45 nm. The fix, a cut pitch on that
