@@ -64,8 +64,9 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   the router's 655 shorts; DRC, routing, electrical (the scan_en tree, up to 0.90
   ns of slew), IR (4.58%), parasitics (the SerDes lanes), levels and slack
   are listed (run record Top sign-off and `signoff/pending`). The power
-  grid's M2 to M7 vias break V6 spacing all over the die (63,114 markers),
-  which a cut pitch on that connection mends in the next layout.
+  grid's M2 to M7 vias break V6 spacing all over the die (63,114 markers);
+  a cut pitch of 0.078 um on that connection gives 46 nm spacing on the
+  tr13 floorplan, and waits for the next layout.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
   the register-port inputs. Its timing audit, run on its own, passes
   constrained and exceptions, and misses port skew (60.5 ps on 6 port
