@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at RTL freeze: 126.144 x 237.060 um, from 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29910

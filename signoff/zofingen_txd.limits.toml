@@ -71,3 +71,8 @@ min = 990
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline at RTL freeze: 560 x 369.028 um, partitions at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 206660
