@@ -699,21 +699,65 @@ of Constraints and budgets, section Planning figures, that path takes about
 390 ps of repeated wire and fits one cycle between registers with about
 170 ps to spare.
 
-Feedthrough. Every wire between the corner areas and the middle of the die
-that stays below the fabric band crosses the 12 um channel above the MAC, at
-the cuts x = 200 um and x = 360 um. That channel gives about 432 tracks on M4
-and M6, against a port's 532 receive wires and the other wires that cross it.
-The whole receive word of ports 0 and 3 (532 bits each) therefore passes
+Feedthrough. The whole receive word of ports 0 and 3 (532 bits each) passes
 through partition 1 or 2 as a buffered feedthrough, from ``ft_in`` over the
 MAC's pins on the south edge to ``ft_out`` on the edge that faces the outer
 partition, and then down the channel between them to the station, which
 stands in the corner area under the outer partition's receive pins. The
 feedthrough's timing budget is in Constraints and budgets, section Partition
-budgets. The channel over the MAC then carries the stations of ports 1 and 2,
-each bit straight up from its MAC pin to its partition pin, and the wires
-that cross between the corners: the ``cfg`` pins, the window requests and
-verdicts, and the register bus and scan chains of partitions 2 and 3
-(Floorplan, section Receive stations).
+budgets. No receive word crosses the channel over the MAC sideways.
+
+Channel over the MAC. The channel between the MAC and partitions 1 and 2
+(x 200 to 360 um, y 80 to 92 um) holds stations 1 and 2 and nothing else:
+their registers, output inverters, the one delay cell that each word from
+the MAC takes (section Clock tree) and their clock leaf buffers. A placement
+region keeps every other cell out of it, repair buffers included. Its lower
+5 um is the MAC's halo and holds no rows.
+
+Wires between the corners. The top routes sideways only on M2, M4 and M6,
+and the partitions block those layers, so every wire between the west and
+east corners passes either over the MAC or through the fabric band, about
+1,000 um round. The window's round trip and the register relays must close
+in one cycle each, so they pass over the MAC, on tracks that the stations
+leave free: the 5 um halo strip, which has no cells and so no pins or vias
+of theirs (about 138 M2, 104 M4 and 78 M6 tracks), and M6 above the station
+rows (about 109 tracks). The stations' own wires run up on M5 and M7 and
+turn on M2 and M4 within their rows. Each group below leaves a register in
+one corner and reaches a register, or a multiplexer whose select is a local
+register, in the other, and its repeaters stand at the channel's ends in
+the corners, so that the 160 um over the MAC run bare on M4 or M6 (about
+60 to 90 ps from a BUFx4 driver at SS).
+
+==========================================  =====  ====================================
+Group                                       Wires  Between
+==========================================  =====  ====================================
+window requests to the far bank pair        124    partitions 0 and 1 to the east pair,
+                                                   2 and 3 to the west pair
+window request readies                      4      each copy to the far partitions
+window verdicts, one register a port        24     each pair to the far partitions
+window register access, east pair           44     register port to the east pair
+register relays to partitions 2 and 3       17     register port to the east relays
+register answers, east side combined        33     east relays and pair to the west
+scan chains of partitions 2 and 3           32     west edge pins to the east corner
+scan enable, scan mode, resets              4      west edge to the east corner
+clock trunk                                 1      root to the east corner (NDR)
+total                                       283    against about 429 tracks
+==========================================  =====  ====================================
+
+The counts follow the RTL: each crossing wire is counted once, however many
+loads it has in the far corner. The register answers of partitions 2 and 3
+and of the east pair share one registered return bus, since the register
+port has one access outstanding at a time and waits for the acknowledge. At
+283 wires on about 429 tracks the groups take two thirds of the channel's
+free horizontal tracks. The first global route of this plan confirms the
+counts and the channel's overflow, which must be none.
+
+Two other paths were set aside. A feedthrough inside partitions 1 and 2
+would need inputs on a partition's east or west edge, where the
+partitions take none, or would return to the channel over the MAC between
+them. The fabric band carries about 905 wires at each cut between the
+merges, and a corner-to-corner path through it is about 1,000 um, over one
+cycle for the window and the relays.
 
 ========  ====================  =====================================
 Level     Signal layers         Supply
@@ -733,53 +777,61 @@ Clock tree
 Insertion from ``core_clk`` to every flop, the MAC's internal flops included,
 is at most 640 ps at SS, and skew across partitions, top and MAC is at most
 120 ps, in both modes. The MAC adds 200 ps behind its clock pin at SS and
-120 ps at FF.
+120 ps at FF, so at SS its flops bound the window: every other flop must be
+clocked no earlier than 80 ps after the MAC clock pin. The tree is built to
+the budget below, and ``scripts/clock_insertion.tcl`` measures it on the
+routed layout.
 
-==============================================  ===============
-Planned figure at SS                            Value
-==============================================  ===============
-top tree to the partition clock pins            250 ps
-partition internal insertion                    250 ps
-mean register arrival                           about 500 ps
-MAC clock pin                                   150 ps before the mean
-MAC internal flops                              50 ps after the mean
-==============================================  ===============
+Budget at SS. Write A for the arrival at the partitions' clock pins and X
+for the MAC clock pin. Each partition's own tree clocks its flops between
+A + 260 and A + 335 ps, its port registers within 30 ps of their mean
+(A + 285 ps). The stations of every port take their words from the MAC, whose
+outputs change 90 to 230 ps after X, and pass them a clock-to-output
+(about 40 ps) later to the partitions' receive registers, which are clocked
+by A + 300 ps at the latest. Hold at the partitions' receive registers
+without delay cells therefore needs the stations at A + 278 ps or later,
+and the window then needs the MAC flops at A + 380 ps or earlier. With the
+MAC pin at X = A + 177 ps, the stations are clocked about 100 ps after it,
+10 ps past the MAC's earliest output, so each word from the MAC takes one
+delay cell of about 30 ps (with the 8 ps hold uncertainty and the 5%
+derates), placed beside its station register. The latest flop is the
+MAC's, at A + 377 ps, under the 640 ps cap for A up to 263 ps.
 
-Every partition copy has the same internal tree, and the top balances the four
-partition clock pins to one arrival. The MAC flops at 550 ps leave 90 ps
-below the insertion limit, and within the skew limit they hold every other
-register to 430 ps or later.
+==========================================  ===========  ==========  ==========
+Clock pin or flop                           From A (ps)  SS (ps)     FF (ps)
+==========================================  ===========  ==========  ==========
+partition clock pins, all four              0            250         155
+MAC clock pin                               177          427         265
+partition flops                             260 to 335   510 to 585  316 to 363
+stations, all four ports                    278          528         327
+top registers                               265 to 370   515 to 620  319 to 385
+MAC internal flops                          377          627         385
+window of all flops                                      510 to 627  316 to 385
+==========================================  ===========  ==========  ==========
 
-The MAC clock lead. The top tree reaches the MAC clock pin 150 ps before the
-mean register arrival, which puts the MAC flops 50 ps late and its latest
-output 80 ps after the mean. The stations capture at the next edge less 20 ps
-of uncertainty and 32 ps of setup, which leaves 548 ps for the receive wires,
-or about 530 ps once the 5% late derate on the clock path to the MAC pin is
-counted. The lead is buffer delay, so it shrinks to about 90 ps at FF.
+The FF column scales the tree's buffer delays by 0.62 and takes the MAC's
+120 ps. At FF the MAC's earliest output (90 ps after its pin, at every
+corner) comes 28 ps after the stations' clock, so the words from the MAC
+meet hold there without their delay cells, and the stations' words reach
+the partitions about 10 ps after the latest receive register is clocked, a
+few picoseconds short of hold with its uncertainty. What the receive words
+still miss at either corner is repaired in the partition's input stage,
+which has room for delay cells, and never in the channel over the MAC.
 
-Hold at the stations is checked with the 90 ps minimum MAC output at both
-corners. With the stations at the mean, the earliest output change comes 60
-ps or more before their clock at SS, and the receive words of ports 1 and 2,
-straight above the MAC, would each need about 100 ps of delay cells: about
-2,600 cells at SS, which filled the channel over the MAC until it could not
-be routed. Stations 1 and 2 therefore have a clock tree of their own: one
-root buffer at the MAC clock pin and leaf buffers of 32 registers each in
-the middle of the channel, hung on the top tree so that they are clocked
-about 45 ps after the MAC clock pin at SS. Their words from the MAC then meet
-hold without delay cells at both corners. Their words to the partitions
-leave that much earlier than the mean, which the partitions' input hold
-covers at SS; at FF, where the tree's delays shrink and the MAC's 90 ps does
-not, they take delay cells, one or two a bit. The MAC clock lead is aimed at
-120 ps, the largest lead for which both sides of stations 1 and 2 can meet
-hold at SS, but the 640 ps cap sets it higher wherever the mean register
-arrival exceeds 512 ps. Stations 0 and 3 stay on the top tree at the mean,
-and the feedthrough delay through partitions 1 and 2, with delay cells in
-the corners where needed, covers their hold.
-
-The fabric neighbours are balanced to 640 ps from their clock pins, 140 ps
-after this block's mean register arrival. The fabric budgets count that
-offset, which holds only while the mean arrival stays at or below 500 ps at
-SS (Constraints and budgets, section Top-level budgets).
+Structure. The root buffer stands at the ``core_clk`` pin on the west edge.
+A trunk of placed buffers runs east through the west corner, over the MAC
+channel on M6 with a double-width, double-spacing rule, and through the east
+corner. It has four taps under the partitions' clock pins (x about 20, 160,
+400 and 540 um at the partitions' south edges), each padded with delay
+buffers so that all four reach one arrival A within 5 ps. A branch from the
+trunk's middle feeds the MAC clock pin through a chain of delay buffers set
+to A + 177 ps, and the station leaf buffers hang after it at A + 278 ps.
+The top's own registers (window, register port, relays and merges) hang on
+a tree built by the tree builder below further taps, bounded by a
+maximum skew so that they fall between A + 265 and A + 370 ps. The
+fabric neighbours are balanced to 640 ps from their clock pins, and the
+fabric budgets count the block's mean register arrival of about 570 ps
+(Constraints and budgets, section Top-level budgets).
 
 Power grid and IR drop
 ----------------------
