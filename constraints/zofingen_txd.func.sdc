@@ -44,13 +44,13 @@ set mgmt [at_mean_arrival mgmt_clk]
 # corner as the MAC's insertion does (200 ps at SS, 120 ps at FF). Their lead over our mean
 # arrival delays every input beyond the 340 ps budget and must be held on every output.
 # Sign-off times one corner a session and names its role. Before the tree, and in the flow,
-# which loads both corners, our arrival is the plan's 500 ps at SS, and setup takes the slow
+# which loads both corners, our arrival is the clock budget's 570 ps at SS, and setup takes the slow
 # lead while hold takes the fast one.
 set corner_scale {slow 1.0 typical 0.8 fast 0.6}
 proc neighbour_lead {role} {
     set scale [dict get $::corner_scale $role]
     if {[catch {mean_clock_arrival core_clk} ours] || $ours == 0} {
-        set ours [expr {500 * $scale}]
+        set ours [expr {570 * $scale}]
     }
     expr {max(0, round(640 * $scale - $ours))}
 }

@@ -83,9 +83,19 @@ minimum at most 0 ps, output maximum at least 340 ps) are kept there.
 Sign-off times one corner in a session, so the SDC takes the lead from the
 measured mean arrival at that corner. The first routed top had its registers
 at 591 ps at SS, a lead of 49 ps. Before the clock tree, and in the flow,
-which loads both corners at once, the plan's arrival of 500 ps at SS (300 ps
-at FF) stands in, which gives a lead of 140 ps for setup (an input delay of
-480 ps) and 84 ps for hold.
+which loads both corners at once, the clock budget's mean arrival of 570 ps
+at SS (342 ps at FF, specification, section Clock tree) stands in, which
+gives a lead of 70 ps for setup (an input delay of 410 ps) and 42 ps for
+hold.
+
+Requirement 4 puts the fabric switch 340 ps from the pins, counted from
+the neighbours' registers at 640 ps. Counted that way, an output would
+have 340 ps less the lead outside, and an input could change no earlier
+than the lead after our mean arrival. The specification's limits count
+every port budget from our own mean arrival and bound it (output maximum
+at least 340 ps, input minimum at most 0 ps), so the SDC keeps 340 ps on
+the outputs and 0 ps on the input minimum. Both are the tighter reading, by
+one lead, and the sign-off's SDC audit holds the SDC to them.
 
 Partition budgets
 -----------------
