@@ -207,7 +207,7 @@ $(FLOORPLAN_DB): $(STAMPS)/2_floorplan
 
 # placement
 $(STAMPS)/3_place: $(FLOORPLAN_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,place.tcl $(if $(filter zofingen_txd,$(B)),stations.tcl channel.tcl)) \
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,place.tcl $(if $(filter zofingen_txd,$(B)),stations.tcl)) \
 	  flow/common/scan_stitch.tcl flow/common/scan_domains.tcl,)
 
 $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/3_place
@@ -216,7 +216,7 @@ $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/3_place
 
 # clock tree
 $(STAMPS)/4_cts: $(PLACE_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,cts.tcl $(if $(filter zofingen_txd,$(B)),channel.tcl)),)
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,cts.tcl),)
 
 $(CTS_DB): $(STAMPS)/4_cts
 	$(call logged,4_cts,$(PNR) $(FLOW_DIR)/cts.tcl)

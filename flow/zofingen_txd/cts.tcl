@@ -65,20 +65,6 @@ foreach station $early_stations {
 }
 puts "cts: [llength $station_clocks] station clock pins taken off the tree"
 
-# Take the partitions' and the MAC's clock pins off as well
-# They hang on the trunk built below, at the arrivals of the clock budget.
-set clock_port_net [[$block findBTerm core_clk] getNet]
-set block_clocks {}
-foreach inst [concat $partitions [list $mac]] {
-  set pin_name [expr {$inst eq $mac ? "clk" : "core_clk"}]
-  set iterm [$inst findITerm $pin_name]
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  lappend block_clocks $iterm
-}
-puts "cts: [llength $block_clocks] partition and MAC clock pins taken off the tree"
-
 
 
 # Build the trees
@@ -124,10 +110,6 @@ proc tree_nets {root_net} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[string match clkbuf_trunk_* $name] || [string match clkbuf_tap_* $name] || [string match *_pad_* $name]} {
-        continue
-      }
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
@@ -146,153 +128,6 @@ proc connect_feeds {buffers feeds} {
   }
 }
 
-# Clock arrival at a set of pins: mean, earliest and latest, in ps
-proc arrivals_of {pins corner} {
-  set values [lmap pin $pins {
-    expr {[catch {pin_arrival $pin $corner} arrival] ? [continue] : $arrival}
-  }]
-  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
-}
-
-# Clock pins of the top's own registers, every eighth that the tree reaches
-proc top_register_pins {block} {
-  set pins {}
-  set index 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![$master isSequential] || [incr index] % 8 != 0} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend pins [pin_of $iterm]
-    }
-  }
-  return $pins
-}
-
-# Delay a pin by buffers ahead of it until it comes within tolerance of an aim
-# Each buffer adds about 20 ps at SS. A pin already later than its aim is
-# left as it is and reported.
-proc pad_to {pin aim tolerance master prefix} {
-  set count 0
-  while {1} {
-    set arrival [pin_arrival $pin slow]
-    if {$arrival >= $aim - $tolerance || $count == 30} {
-      break
-    }
-    insert_buffer -load_pins [list $pin] -buffer_cell $master \
-      -buffer_name ${prefix}_pad_$count -net_name ${prefix}_padded_$count
-    lappend ::pad_buffers ${prefix}_pad_$count
-    estimate_parasitics -placement
-    incr count
-  }
-  puts [format "cts: %s at %.1f ps, aim %.1f ps, %d delay buffers" [get_full_name $pin] $arrival $aim $count]
-  return $arrival
-}
-set pad_buffers {}
-
-# Build the partition clock trunk
-# Buffers stand every trunk_hop um along the partitions' south edges, with a
-# node under each partition's clock pin. No buffer stands over the MAC: the
-# trunk crosses the channel there as one wire. Each node drives a tap buffer
-# beside its partition's clock pin.
-set trunk_master [[ord::get_db] findMaster $trunk_buffer]
-set tap_master [[ord::get_db] findMaster $trunk_tap_buffer]
-lassign [lmap value $channel_region {ord::microns_to_dbu $value}] channel_x0 - channel_x1 -
-set trunk_row [ord::microns_to_dbu $trunk_y]
-set hop [ord::microns_to_dbu $trunk_hop]
-set taps [lsort -integer -index 0 [lmap inst $partitions {
-  list [[[$inst findITerm core_clk] getBBox] xCenter] $inst
-}]]
-lassign [[$block findBTerm core_clk] getFirstPinLocation] - from_x from_y
-set driver_net $clock_port_net
-set nodes 0
-set trunk_nodes {}
-foreach tap $taps {
-  lassign $tap tap_x inst
-  set stops [list $tap_x]
-  set x [expr {$tap_x - $hop}]
-  while {$x > $from_x + $hop / 2} {
-    if {$x <= $channel_x0 || $x >= $channel_x1} {
-      set stops [linsert $stops 0 $x]
-    }
-    set x [expr {$x - $hop}]
-  }
-  if {$tap_x > $channel_x1 && $from_x < $channel_x0} {
-    set stops [lsort -integer -unique [concat $stops [list $channel_x0 $channel_x1]]]
-    set stops [lmap stop $stops {expr {$stop > $from_x ? $stop : [continue]}}]
-  }
-  foreach x $stops {
-    set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$nodes]
-    set net [odb::dbNet_create $block clknet_trunk_$nodes]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
-    set place_x [expr {$x <= $channel_x0 ? $x - [$trunk_master getWidth] : $x}]
-    $buffer setLocation $place_x $trunk_row
-    $buffer setPlacementStatus PLACED
-    lappend trunk_nodes $buffer
-    set driver_net $net
-    incr nodes
-  }
-  set tap [odb::dbInst_create $block $tap_master clkbuf_tap_[$inst getName]]
-  set tap_net [odb::dbNet_create $block clknet_tap_[$inst getName]]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $driver_net
-  [$tap findITerm Y] connect $tap_net
-  [$inst findITerm core_clk] connect $tap_net
-  $tap setLocation $tap_x [expr {$trunk_row + [$tap_master getHeight]}]
-  $tap setPlacementStatus PLACED
-  set from_x $tap_x
-}
-global_connect
-estimate_parasitics -placement
-puts "cts: partition trunk of $nodes buffers and [llength $taps] taps"
-
-# Pad the early partition clock pins to the latest
-set partition_pins [lmap inst $partitions {get_pins [$inst getName]/core_clk}]
-lassign [arrivals_of $partition_pins slow] - earliest latest
-puts [format "cts: partition clock pins %.1f to %.1f ps before padding" $earliest $latest]
-foreach pin $partition_pins {
-  set name [string map {/ _} [get_full_name $pin]]
-  pad_to $pin $latest $partition_pin_tolerance $trunk_pad_buffer $name
-}
-
-# Place the top's registers at their budget from the partition pins
-# The tree built above sets the top's mean. Where it comes early, delay
-# buffers go ahead of the tree's root; where late, all four partition pins
-# are padded alike.
-set register_pins [top_register_pins $block]
-for {set round 0} {$round < 3} {incr round} {
-  lassign [arrivals_of $partition_pins slow] partition_arrival
-  lassign [arrivals_of $register_pins slow] top_mean top_min top_max
-  set error [expr {$top_mean - ($partition_arrival + $top_after_partition)}]
-  puts [format "cts: round %d: partition pins %.1f ps, top registers %.1f to %.1f ps, mean %.1f ps (%+.1f ps from the budget)" \
-    $round $partition_arrival $top_min $top_max $top_mean $error]
-  if {abs($error) <= 10} {
-    break
-  }
-  if {$error < 0} {
-    set roots [lmap iterm [$clock_port_net getITerms] {
-      set inst [$iterm getInst]
-      expr {[string match clkbuf_trunk_* [$inst getName]] || ![$iterm isInputSignal] ? [continue] : [pin_of $iterm]}
-    }]
-    foreach root $roots {
-      set name [string map {/ _} [get_full_name $root]]
-      pad_to $root [expr {[pin_arrival $root slow] - $error}] 10 $trunk_pad_buffer tree_$round
-    }
-  } else {
-    foreach pin $partition_pins {
-      set name [string map {/ _} [get_full_name $pin]]
-      pad_to $pin [expr {$partition_arrival + $error}] $partition_pin_tolerance $trunk_pad_buffer ${name}_$round
-    }
-  }
-}
-lassign [arrivals_of $partition_pins slow] partition_arrival partition_min partition_max
-puts [format "cts: budget base A: partition clock pins %.1f to %.1f ps at SS" $partition_min $partition_max]
-
 # Hang each bank clock pin on the register tree
 # Each pin gets a buffer of its own beside it, fed from a tree net ahead of
 # any clock gate. The four nets whose arrival, plus the buffer and the wire
@@ -300,7 +135,7 @@ puts [format "cts: budget base A: partition clock pins %.1f to %.1f ps at SS" $p
 # tried in turn, and the one measured nearest is kept. Nets that end over
 # 40 um away come last, because the wire to them grows slow quickly. Only
 # buffers are followed, so the polarity is kept.
-set mean [lindex [arrivals_of $register_pins slow] 0]
+set mean [mean_clock_arrival core_clk slow]
 set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_delay 80.0
 set wire_delay 0.2
@@ -382,34 +217,62 @@ foreach corner {slow fast} {
     $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [dict get $means $corner]]
 }
 
-# Clock the MAC at its budget
-# A root buffer beside the MAC clock pin hangs on the trunk node nearest to
-# it, and delay buffers ahead of the pin bring it to A + mac_after_partition.
+# Set the MAC clock pin about 120 ps ahead of the mean register arrival
+# The MAC flops then stand 80 ps behind the registers at SS, and its outputs
+# (90 to 230 ps after its pin) reach the stations with most of the cycle
+# left. The lead is kept under 130 ps because the outputs may change 90 ps
+# after the pin at SS as well: stations 1 and 2 must then be clocked no later
+# than about 77 ps after the pin for hold, and no earlier than about 60 ps
+# before the mean, since their words reach the partitions a clock-to-output
+# and an inverter later and the partitions hold their inputs from the mean.
+# With the planned 150 ps lead that window closes. The lead grows where the
+# MAC's 200 ps inside would otherwise put its flops past the 640 ps
+# insertion cap, less 8 ps for routing. A pin that the tree reached too
+# early gets delay buffers ahead of it. One reached too late is moved a
+# level up the tree.
 set mac_pin [get_pins [$mac getName]/clk]
-set mac_box [[$mac findITerm clk] getBBox]
-set nearest [lindex [lsort -integer -index 0 [lmap node $trunk_nodes {
-  list [expr {abs([lindex [$node getLocation] 0] - [$mac_box xCenter])}] $node
-}]] 0 1]
-set mac_root [odb::dbInst_create $block $tap_master clkbuf_mac_root]
-set mac_net [odb::dbNet_create $block clknet_mac]
-$mac_net setSigType CLOCK
-[$mac_root findITerm A] connect [[$nearest findITerm Y] getNet]
-[$mac_root findITerm Y] connect $mac_net
-[$mac findITerm clk] connect $mac_net
-$mac_root setLocation [$mac_box xCenter] [ord::microns_to_dbu [lindex $station_rows 0]]
-$mac_root setPlacementStatus PLACED
-global_connect
-estimate_parasitics -placement
-set mac_aim [expr {$partition_arrival + $mac_after_partition}]
-set mac_arrival [pad_to $mac_pin $mac_aim 5 $trunk_pad_buffer mac_clock]
+set mean [dict get $means slow]
+set mac_lead [expr {max($mac_clock_lead, $mean + 200.0 - (640.0 - 8.0))}]
+set mac_tolerance 12
+puts [format "cts: MAC clock lead aimed at %.1f ps" $mac_lead]
+for {set step 0} {$step < 10} {incr step} {
+  set arrival [pin_arrival $mac_pin slow]
+  set lead [expr {$mean - $arrival}]
+  puts [format "cts: MAC clock pin at %.1f ps, mean register arrival %.1f ps, lead %.1f ps" $arrival $mean $lead]
+  if {$lead >= $mac_lead && $lead <= $mac_lead + $mac_tolerance} {
+    break
+  }
+  set iterm [$mac findITerm clk]
+  if {$lead > $mac_lead} {
+    insert_buffer -load_pins [list $mac_pin] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -buffer_name mac_clock_delay -net_name mac_clock
+  } else {
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      error "cts: the MAC clock pin is late and its driver [$driver getName] is no buffer"
+    }
+    set upper [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+}
 
-# Clock stations 1 and 2 at their budget
+# Clock stations 1 and 2 a fixed time after the MAC clock pin
 # Each station's registers are split by position into groups, each behind a
 # leaf buffer in the middle of the channel; one root buffer at the MAC clock
-# pin, fed from the MAC's root, drives the leaves, and delay buffers ahead of
-# it bring the registers to A + station_after_partition.
-set station_aim [expr {$partition_arrival + $station_after_partition}]
-puts [format "cts: stations 1 and 2 aimed at %.1f ps, MAC clock pin at %.1f ps" $station_aim $mac_arrival]
+# pin drives the leaves. The root hangs on the tree net that, with the two
+# buffers and the wire to it, promises to come nearest to the aim; the four
+# best nets are tried in turn and the one measured nearest is kept.
+set mac_arrival [pin_arrival $mac_pin slow]
+set station_aim [expr {$mac_arrival + $station_clock_after_mac}]
+puts [format "cts: stations 1 and 2 aimed at %.1f ps, %.1f ps after the MAC clock pin" \
+  $station_aim $station_clock_after_mac]
 set leaf_master [[ord::get_db] findMaster $station_leaf_buffer]
 set root_master [[ord::get_db] findMaster $station_root_buffer]
 set rows {}
@@ -457,7 +320,21 @@ foreach station $early_stations {
 }
 puts "cts: stations 1 and 2 behind $leaf_index leaf buffers and one root buffer"
 
-# Hang the station root on the MAC's root and pad it to the aim
+# Rank the tree nets by the arrival that they promise at the registers
+set root_input [$station_root findITerm A]
+lassign [$station_root getLocation] root_x root_y
+set scored {}
+foreach candidate [tree_nets [$block findNet [lindex $station_clocks 0 1]]] {
+  lassign $candidate net location arrival
+  lassign $location x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+  set error [expr {abs($arrival + $station_buffer_delay + $wire_delay * $distance - $station_aim)}]
+  if {$distance > $reach} {
+    set error [expr {$error + 1000 + $distance}]
+  }
+  lappend scored [list $error $net]
+}
+set choices [lmap item [lrange [lsort -real -index 0 $scored] 0 3] {lindex $item 1}]
 proc station_arrivals {} {
   set arrivals {}
   foreach entry $::station_clocks {
@@ -465,35 +342,22 @@ proc station_arrivals {} {
   }
   return $arrivals
 }
-set root_input [$station_root findITerm A]
-$root_input connect $mac_net
-global_connect
-estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
+set tried {}
+foreach net $choices {
+  if {[$root_input getNet] ne "NULL"} {
+    $root_input disconnect
+  }
+  $root_input connect $net
+  estimate_parasitics -placement
   set arrivals [station_arrivals]
   set station_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "cts: stations 1 and 2 at %.1f to %.1f ps, mean %.1f ps, aim %.1f ps" \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $station_mean $station_aim]
-  if {$station_mean >= $station_aim - 5} {
-    break
-  }
-  set root_pin [pin_of $root_input]
-  pad_to $root_pin [expr {[pin_arrival $root_pin slow] + $station_aim - $station_mean}] 5 \
-    $trunk_pad_buffer station_clock_$round
+  puts [format "cts: station root on %s: %.1f to %.1f ps, mean %.1f ps" [$net getName] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $station_mean]
+  lappend tried [list [expr {abs($station_mean - $station_aim)}] $net]
 }
-
-# Keep the clock buffers of the MAC and the stations in the channel's region
-set channel [$block findRegion mac_channel]
-set kept 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_station_* $name] || [string match clkbuf_mac_root $name] ||
-      [string match mac_clock_pad_* $name] || [string match station_clock_*_pad_* $name]} {
-    $channel addInst $inst
-    incr kept
-  }
-}
-puts "cts: $kept clock buffers of the MAC and the stations kept in the channel's region"
+set best [lindex [lsort -real -index 0 $tried] 0 1]
+$root_input disconnect
+$root_input connect $best
 global_connect
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -529,22 +393,17 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair setup
 repair_timing -setup -setup_margin 0
 
-# Leave the stations of ports 1 and 2 to their budget
-# Hold repair would put its delay cells into the channel over the MAC, which
-# keeps them out, so the legalizer would move them to the corners. The words
-# from the MAC have their delay cells beside the registers, and the words to
-# the partitions meet hold by the clock's budget; a miss on either side is
-# reported here and listed, and one at the partitions' inputs is mended in
-# the partition's input stage.
-set station_registers [get_cells -filter "ref_name =~ SDF*" {u_station1.* u_station2.*}]
-set station_data [get_pins -of_objects $station_registers -filter "direction == input && name == D"]
-set station_outputs [get_nets -of_objects [get_pins -of_objects $station_registers -filter "direction == output"]]
-set station_loads [get_pins -of_objects $station_outputs -filter "direction == input"]
-set station_nets [concat [get_nets -of_objects $station_data] $station_outputs \
-  [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $station_loads] -filter "direction == output"]]]
-set worst_in [tcl::mathfunc::min {*}[lmap pin $station_data {get_property $pin slack_min}]]
-puts [format "cts: worst hold slack at the data pins of stations 1 and 2: %.1f ps" $worst_in]
-set_dont_touch $station_nets
+# No hold delay on the receive words of ports 1 and 2 from the MAC
+# With the stations at the mean, their delay cells (about 2,600 at SS) filled
+# the channel over the MAC until global routing failed there. Clocked after
+# the MAC pin as above, the words meet hold by the clock's aim; a miss is
+# reported here and listed. Their words to the partitions take delay cells
+# at FF, where the tree's lead shrinks.
+set station_words [get_pins {u_mac/rx1_* u_mac/rx2_*}]
+set station_inputs [get_pins -of_objects [get_nets -of_objects $station_words] -filter "direction == input"]
+set station_hold [tcl::mathfunc::min {*}[lmap pin $station_inputs {get_property $pin slack_min}]]
+puts [format "cts: worst hold slack of the receive words of ports 1 and 2: %.1f ps" $station_hold]
+set_dont_touch [get_nets -of_objects $station_words]
 
 # Free the delay cells for hold
 # The platform bars every xp cell, the HB delay cells among them. Hold
@@ -557,8 +416,6 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40
 
 # Legalize
-source [file join [file dirname [info script]] channel.tcl]
-keep_in_channel $block
 detailed_placement
 check_placement -verbose
 global_connect
@@ -566,15 +423,14 @@ global_connect
 # Report and save
 estimate_parasitics -placement
 report_corners "after repair"
-# Report the clock budget as built
-set station_pins [lmap entry $station_clocks {pin_of [lindex $entry 0]}]
-set register_pins [top_register_pins $block]
 foreach corner {slow fast} {
-  lassign [arrivals_of $partition_pins $corner] - partition_min partition_max
-  lassign [arrivals_of $station_pins $corner] - station_min station_max
-  lassign [arrivals_of $register_pins $corner] top_mean top_min top_max
-  puts [format "cts: %s: budget as built: partition clock pins %.1f to %.1f ps, MAC clock pin %.1f ps, stations 1 and 2 %.1f to %.1f ps, top registers %.1f to %.1f ps (mean %.1f ps)" \
-    $corner $partition_min $partition_max [pin_arrival $mac_pin $corner] $station_min $station_max $top_min $top_max $top_mean]
+  set mean [mean_clock_arrival core_clk $corner]
+  puts [format "cts: %s: mean register arrival %.1f ps, MAC clock pin %.1f ps" \
+    $corner $mean [pin_arrival $mac_pin $corner]]
+  foreach inst $partitions {
+    puts [format "cts: %s: %s clock pin %.1f ps" $corner [$inst getName] \
+      [pin_arrival [get_pins [$inst getName]/core_clk] $corner]]
+  }
 }
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1

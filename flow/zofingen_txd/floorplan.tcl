@@ -114,11 +114,6 @@ foreach term [$block getBTerms] {
 }
 puts "placed $placed SerDes pins under the MAC"
 
-# Place the core clock pin at the height of the partition clock trunk
-# The trunk runs east along the partitions' south edges, so the pin stands
-# on the west edge just below them.
-place_pin -pin_name core_clk -layer M4 -location [list 0 $clock_pin_y] -force_to_die_boundary
-
 # Place the other pins by side
 foreach side $pin_sides {
   lassign $side patterns edge begin end

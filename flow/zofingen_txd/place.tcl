@@ -10,16 +10,8 @@ set_placement_padding -global -left $pad_left -right $pad_right
 # Lay out the receive stations of ports 1 and 2 first
 source [file join [file dirname [info script]] stations.tcl]
 
-# Leave the stations' delay cells and their nets as laid out
-set block [ord::get_db_block]
-foreach inst $station_delays {
-  $inst setDoNotTouch 1
-}
-foreach net $station_held_nets {
-  $net setDoNotTouch 1
-}
-
 # Keep each region's instances in its box
+set block [ord::get_db_block]
 foreach entry $place_regions {
   lassign $entry name patterns box
   set region [odb::dbRegion_create $block $name]
@@ -63,45 +55,14 @@ foreach entry $place_regions {
   puts "region $name: $count instances and $followers inverters or buffers they drive in $box"
 }
 
-# Keep the placer out of the channel over the MAC
-# Its cells are laid out and fixed already. A blockage stands in for the
-# region during global placement, which the region follows after it.
-source [file join [file dirname [info script]] channel.tcl]
-lassign [lmap value $channel_region {ord::microns_to_dbu $value}] x0 y0 x1 y1
-set channel_blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-
 # Place once for wire length, then stitch the scan chains by location
 global_placement -density $place_density
 source $scan_stitch_script
-
-# Put repeaters at the channel's ends on the wires that cross it
-mouth_repeaters $block $mouth_buffer
 
 # Place again for timing, buffer every port at its pin, then repair slew
 # and load
 # The SerDes lanes run from the pins straight to the MAC and stay bare.
 global_placement -timing_driven -incremental -density $place_density
-odb::dbBlockage_destroy $channel_blockage
-
-# Keep every cell but the stations' out of the channel over the MAC
-# Repair buffers and delay cells of the wires that pass over the MAC join no
-# region, so legalizing moves them out to the corners. The region is made
-# after global placement, because the global placer stops on a region whose
-# cells are all fixed.
-set channel [odb::dbRegion_create $block mac_channel]
-$channel setRegionType EXCLUSIVE
-lassign [lmap value $channel_region {ord::microns_to_dbu $value}] x0 y0 x1 y1
-odb::dbBox_create $channel $x0 $y0 $x1 $y1
-set channel_members 0
-foreach inst $station_cells {
-  lassign [$inst getLocation] x y
-  if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-    $channel addInst $inst
-    incr channel_members
-  }
-}
-puts "region mac_channel: $channel_members station cells in $channel_region, exclusive"
-
 foreach inst $station_cells {
   $inst setPlacementStatus PLACED
 }
@@ -133,9 +94,6 @@ proc chain_repeaters {block port_name master_name hop} {
     for {set stop 1} {$stop <= $stops} {incr stop} {
       set stop_x [expr {$from_x + ($x - $from_x) * $stop / $stops}]
       set stop_y [expr {$from_y + ($y - $from_y) * $stop / $stops}]
-      if {$stop < $stops && [channel_side $stop_x $stop_y] eq "channel"} {
-        continue
-      }
       set name "${port_name}_repeater_$count"
       set buffer [odb::dbInst_create $block $master "${name}_buf"]
       set out_net [odb::dbNet_create $block $name]
@@ -168,7 +126,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 
 # Legalize
-keep_in_channel $block
 detailed_placement
 improve_placement
 
@@ -176,7 +133,6 @@ improve_placement
 # the repair
 estimate_parasitics -placement
 repair_timing -setup
-keep_in_channel $block
 detailed_placement
 check_placement -verbose
 

@@ -132,7 +132,7 @@ set supply_voltage 0.70
 # receive pins) and the span of rows it takes. Stations 1 and 2 fill the
 # channel over the MAC; stations 0 and 3 stand in the corner areas under
 # their partitions' receive pins.
-set station_pitch 1.944
+set station_pitch 1.836
 set station_mac u_mac
 set station_clock_pin clk
 set station_split 1.1
@@ -143,38 +143,15 @@ set station_layout {
   {u_station3 u_port3 1 pins {70.0 91.968}}
 }
 
-# Each word of stations 1 and 2 that comes straight from the MAC passes one
-# delay cell beside its register (specification, section Clock tree)
-set delayed_stations {u_station1 u_station2}
-set station_delay_cell HB2xp67_ASAP7_75t_R
-
-# Channel over the MAC: the stations' cells alone, and a repeater at each
-# end of every wire that crosses it
-set channel_region {195.064 85.0 365.064 91.968}
-set mouth_buffer BUFx6f_ASAP7_75t_L
-
-# Clock budget at SS, from the arrival A at the partitions' clock pins: the
-# MAC clock pin, the stations of ports 1 and 2 and the mean of the top's own
-# registers, in ps after A
-set mac_after_partition 177.0
-set station_after_partition 278.0
-set top_after_partition 318.0
-set partition_pin_tolerance 5.0
-
-# Partition clock trunk: buffers placed along the partitions' south edges,
-# a tap buffer under each partition's clock pin, and delay buffers that pad
-# the early taps to the latest
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_tap_buffer BUFx8_ASAP7_75t_L
-set trunk_pad_buffer BUFx4f_ASAP7_75t_L
-set trunk_y 88.0
-set trunk_hop 120.0
-set clock_pin_y 86.016
-
-# Stations 1 and 2 on a tree of their own, leaf buffers of a given fanout
-# and the delay expected of their root and leaf
+# Clock: the MAC clock pin's lead on the mean register arrival at SS, and
+# stations 1 and 2 on a tree of their own, clocked a fixed time after the
+# MAC pin, with leaf buffers of a given fanout and the delay expected of
+# their root and leaf. Their receive words from the MAC get no hold delay:
+# the clock's aim sets their margin, and a miss is listed.
+set mac_clock_lead 120.0
 set early_stations {u_station1 u_station2}
 set station_rows {85.0 91.968}
+set station_clock_after_mac 48.0
 set station_leaf_buffer BUFx6f_ASAP7_75t_L
 set station_root_buffer BUFx12f_ASAP7_75t_L
 set station_leaf_fanout 32

@@ -122,40 +122,13 @@ proc station_bits {block station mac partition} {
       error "stations: $name reaches neither the MAC nor [$partition getName]"
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set mac_net NULL
-    set data_net [[$inst findITerm D] getNet]
-    if {$data_net ne "NULL"} {
-      set driver [$data_net getFirstOutput]
-      if {$driver ne "NULL" && [$driver getInst] eq $mac} {
-        set mac_net $data_net
-      }
-    }
-    lappend bits [list $x $inst $follower $partition_xs $mac_net]
+    lappend bits [list $x $inst $follower $partition_xs]
   }
   return $bits
 }
 
-# Put a delay cell ahead of a register whose data comes straight from the MAC
-# The stations are clocked about 100 ps after the MAC clock pin, 10 ps past
-# the MAC's earliest output change, so each such word needs about 30 ps more
-# for hold at SS (specification, section Clock tree). The cell stands just
-# west of its register, in the register's column.
-proc add_delay {block inst mac_net} {
-  set master [[ord::get_db] findMaster $::station_delay_cell]
-  set name [string map {\\ "" . _ \[ _ \] _ \$ _} [$inst getName]]
-  set delay [odb::dbInst_create $block $master ${name}_hold]
-  set net [odb::dbNet_create $block ${name}_held]
-  [$inst findITerm D] disconnect
-  [$delay findITerm A] connect $mac_net
-  [$delay findITerm Y] connect $net
-  [$inst findITerm D] connect $net
-  lappend ::station_delays $delay
-  lappend ::station_held_nets $mac_net $net
-  return $delay
-}
-
 # Lay out one station from a start x towards east (1) or west (-1)
-proc place_station {block bits start direction rows delays} {
+proc place_station {bits start direction rows} {
   upvar #0 site_width site_width occupied occupied
   set pitch [ord::microns_to_dbu $::station_pitch]
   set order [expr {$direction > 0 ? "-increasing" : "-decreasing"}]
@@ -165,14 +138,9 @@ proc place_station {block bits start direction rows delays} {
   set low {}
   set high {}
   foreach bit $bits {
-    lassign $bit target inst follower - mac_net
+    lassign $bit target inst follower
     set y [lindex $rows $row]
-    set delay NULL
-    if {$delays && $mac_net ne "NULL"} {
-      set delay [add_delay $block $inst $mac_net]
-    }
-    set lead [expr {$delay eq "NULL" ? 0 : [[$delay getMaster] getWidth]}]
-    set width [expr {$lead + [[$inst getMaster] getWidth]}]
+    set width [[$inst getMaster] getWidth]
     if {$follower ne "NULL"} {
       set width [expr {$width + [[$follower getMaster] getWidth]}]
     }
@@ -184,20 +152,13 @@ proc place_station {block bits start direction rows delays} {
     }
     set x [expr {($x / $site_width) * $site_width}]
     set x [free_x $y $x $width]
-    if {$delay ne "NULL"} {
-      $delay setOrient [expr {$row % 2 ? "MX" : "R0"}]
-      $delay setLocation $x $y
-      $delay setPlacementStatus FIRM
-      lappend ::station_cells $delay
-    }
-    set register_x [expr {$x + $lead}]
     $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
-    $inst setLocation $register_x $y
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend ::station_cells $inst
     if {$follower ne "NULL"} {
       $follower setOrient [expr {$row % 2 ? "MX" : "R0"}]
-      $follower setLocation [expr {$register_x + [[$inst getMaster] getWidth]}] $y
+      $follower setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
       $follower setPlacementStatus FIRM
       lappend ::station_cells $follower
     }
@@ -217,8 +178,6 @@ proc place_station {block bits start direction rows delays} {
 # Stations 1 and 2 start at the MAC clock pin and run west and east;
 # stations 0 and 3 start at the inner end of their partitions' receive pins
 set station_cells {}
-set station_delays {}
-set station_held_nets {}
 set mac_inst [$block findInst $station_mac]
 set clock_x [pin_x [$mac_inst findITerm $station_clock_pin]]
 set gap [ord::microns_to_dbu [expr {$station_split / 2.0}]]
@@ -233,11 +192,9 @@ foreach entry $station_layout {
     set start [expr {$direction < 0 ? [tcl::mathfunc::max {*}$targets] : [tcl::mathfunc::min {*}$targets]}]
   }
   set rows [span_rows $block $span]
-  set delays [expr {$station in $delayed_stations}]
-  lassign [place_station $block $bits $start $direction $rows $delays] low high columns
+  lassign [place_station $bits $start $direction $rows] low high columns
   puts [format "stations: %s, %d registers in %d columns of %d rows from %.2f to %.2f um" \
     $station [llength $bits] $columns [llength $rows] $low $high]
   set followers [llength [lmap bit $bits {expr {[lindex $bit 2] ne "NULL" ? 1 : [continue]}}]]
   puts "stations: $station, $followers output inverters beside their registers"
 }
-puts "stations: [llength $station_delays] delay cells ahead of registers fed by the MAC"
