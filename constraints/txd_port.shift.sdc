@@ -20,8 +20,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Hold scan on: every scan flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
-# Drive data inputs only. A driver on core_clk would enter every arc of the timing views.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports * -filter "direction == input && full_name != core_clk"]
+# drivers and loads
+# The view script drops this line, since write_timing_model would count the clock's driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -23,9 +23,10 @@ shift  5000 ps       5000 ps       1 by case analysis          ``*.shift.sdc``
 Every clock has 20 ps of setup and 8 ps of hold uncertainty. Cells and nets
 are derated by 5% early and late. The SRAM macros have a typical view only,
 so their cells are derated by 10% (``fakeregfile_128x64`` in the partition,
-``fakeram_256x64`` at the top). The clock port of the partition gets no
-driving cell, because a driver there would enter every arc of the
-partition's timing views.
+``fakeram_256x64`` at the top). Every input of the partition, ``core_clk``
+included, is driven by ``BUFx4_ASAP7_75t_L``. The partition's timing views
+are written from a copy of the SDC without the driving cell, because the
+view writer would add the clock port's driver to every arc.
 
 Planning figures
 ----------------
