@@ -371,15 +371,16 @@ ruleset row0: row_t; new0: boolean; new1: boolean; new_csr: 0..2 do
 
     -- The sweep writes one row of both banks a cycle. Nothing reads the
     -- banks until it ends, so the model writes every row in its last cycle.
+    -- Every location bit then names bank 0, so the bank 1 copies are dead
+    -- and stay undefined, as every copy that a location bit does not name.
     if !initialized then
       sweep_count := sweep_count + 1;
       if sweep_count = ROWS then
         for r: row_t do
-          for b: bank_t do
-            for h: half_t do
-              bank[b][r][h] := 0;
-            endfor;
+          for h: half_t do
+            bank[0][r][h] := 0;
           endfor;
+          undefine bank[1][r];
           location[r] := 0;
         endfor;
       endif;
