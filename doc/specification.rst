@@ -344,6 +344,61 @@ The cache follows these rules:
 - A hit on the slot that the decide stage is updating takes the row from the
   decide stage, because the cache is written only at the end of the cycle.
 
+Models of the window
+~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models check the window. You run them with ``make model``, which
+is not part of CI and needs Rumur (Debian package ``rumur``). Each verifier is
+compiled with ``-O2 -mcx16`` and passes only if it reports no error and its
+state count within 300 seconds. A time-out or a crash fails. Their sizes and
+the mutations that each must catch are given in full in Source-window models.
+
+The message model follows frames, window requests, verdicts and register
+writes between two partitions and the window. It has two sources of two
+frames each, a sequence space of 8 that wraps, two map bits, two frame
+records per port, two replays, one locally dropped frame and one core reset
+with its sweep. It checks that no frame executes twice, that no frame from
+before the latest enable executes, that a verdict comes only for a waiting
+tag and in request order, and that, once everything has drained, every
+enabled entry describes exactly the frames executed since its enable. A
+state with work left and no step possible is a deadlock. It leaves out the
+map bits past the first two, runs of more than one received number, a third
+frame per source, register reads, writes to an enabled entry, a second core
+reset and the bank pairs. Because it decides each check in one step, the
+order of verdicts across the two pairs rests on their equal latency, which no
+test checks on its own.
+
+The pipeline model follows one bank pair cycle by cycle, with its arbiter,
+cache, location bits, banks, read-stage bypass and sweep, against a reference
+table that is updated in grant order. Two ports and the register path meet on
+one tracked row. It checks that every check and register access sees the
+reference value at its grant, that every row outside the pipeline holds its
+reference value in its cache slot or in the bank that its location bit
+names, and that a pair with a request waiting grants in that cycle. Dead data
+are undefined, so that a design that read a dirty row's bank copy, a copy
+that the location bit does not name, a slot before its fill or the read data
+of an idle bank stops the verifier. It leaves out the two further ports,
+register accesses to other rows, the values of other sources, the window
+rule itself and a bound on a port's wait for its grant. It has 3 of the 8
+cache slots and 4 of the 256 rows.
+
+The figures come from ``bash model/run.sh --threads 2 --mutants`` with the
+models of commit f2849be, on a shared 15-core machine.
+
+=====================  ==========  ======================  ======
+Model                  States      Time at 2 threads       Result
+=====================  ==========  ======================  ======
+message model          11,280,791  169 s                   pass
+pipeline model         521,813     76 s                    pass
+=====================  ==========  ======================  ======
+
+Every mutation was caught in 6 s or less. The pipeline model had 2,197,613
+states and reached the 300 s limit at 2 threads before the copies in bank 1
+were left undefined after the sweep. Those copies are dead, because every
+location bit then names bank 0, and the design never reads a copy that its
+location bit does not name. The cut therefore leaves out nothing that the
+design does.
+
 Credits
 -------
 
