@@ -1,65 +1,86 @@
 Zofingen-TXD interface
 ======================
 
-This page gives what you see at the ports and registers of ``zofingen_txd``
-and of its partition ``txd_port``. Frame and request formats, drop causes and
-the source window's rules are in the specification, sections Frame format,
-Frame rules and Source window. All times are at the pins.
+``zofingen_txd`` takes the receive words of four Ethernet ports from its MAC
+and hands the requests in them to the fabric on three valid/ready streams. You
+configure it and read its counters through a request/acknowledge register
+port on ``mgmt_clk``. Frame and request formats, drop
+causes and the window rule are in the Zofingen-TXD specification, sections
+Frame format, Frame rules and Source window. Timing budgets are in
+Constraints and budgets.
 
-Top-level ports
----------------
+Cycles are ``core_clk`` cycles unless they name ``mgmt_clk``. Bench runs are
+named by their ``+test`` plusarg, and a case within a run by the comment
+above it in the testbench.
 
-Clocks, resets and test
-~~~~~~~~~~~~~~~~~~~~~~~
+Ports
+-----
 
-==================  ===  =====  =====  ====================================================
+Clocks, resets, test and SerDes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  =====  ======================================================
 Port                Dir  Width  Edge   Function
-==================  ===  =====  =====  ====================================================
-``core_clk``        in   1      west   core clock, 680 ps; 5.0 ns in ``shift``
-``mgmt_clk``        in   1      west   register-port clock, 4.0 ns; 5.0 ns in ``shift``
-``core_rst_n``      in   1      west   core reset, asynchronous, active low, at least
-                                       two ``core_clk`` cycles
-``mgmt_rst_n``      in   1      west   management reset, asynchronous, active low, at
-                                       least two ``mgmt_clk`` cycles
-``scan_en``         in   1      west   scan shift enable, 0 in ``func``
-``scan_mode``       in   1      west   test mode, 0 in ``func``
-``scan_in``         in   39     west   chain inputs: ``8p+c`` is chain ``c`` of port ``p``,
-                                       32 to 37 the top's ``core_clk`` chains, 38 its
-                                       ``mgmt_clk`` chain
+==================  ===  =====  =====  ======================================================
+``core_clk``        in   1      west   core clock, 680 ps in ``func``, 5.0 ns in ``shift``
+``mgmt_clk``        in   1      west   register-port clock, 4.0 ns in ``func``, 5.0 ns in
+                                       ``shift``, asynchronous to ``core_clk``
+``core_rst_n``      in   1      west   core reset, asynchronous, active low, at least two
+                                       ``core_clk`` cycles
+``mgmt_rst_n``      in   1      west   management reset, asynchronous, active low, at least
+                                       two ``mgmt_clk`` cycles
+``scan_en``         in   1      west   1 selects the scan input of every scan flop and opens
+                                       every clock gate, 0 in ``func``
+``scan_mode``       in   1      west   1 for the whole of a test, 0 in ``func``, drives no
+                                       logic
+``scan_in``         in   39     west   chain inputs, bit ``8p+c`` is chain ``c`` of partition
+                                       ``p``, bits 32 to 37 the top's ``core_clk`` chains and
+                                       bit 38 its ``mgmt_clk`` chain
 ``scan_out``        out  39     west   chain outputs, numbered as ``scan_in``
-``serdes_rx_p/n``   in   16     south  SerDes lanes, straight to the MAC, no budget
-==================  ===  =====  =====  ====================================================
+``serdes_rx_p``     in   16     south  SerDes receive lanes, positive, straight to the MAC
+``serdes_rx_n``     in   16     south  SerDes receive lanes, negative, straight to the MAC
+==================  ===  =====  =====  ======================================================
+
+The chains are stitched after the floorplan, so the RTL drives ``scan_out`` to
+zero and only the netlist carries them. Scan is described in the
+specification, section Scan and test. The SerDes lanes end at the MAC and have
+no timing budget in this block.
 
 Fabric streams
 ~~~~~~~~~~~~~~
 
-All fabric ports are on ``core_clk`` on the north edge.
+Every fabric port is on ``core_clk`` on the north edge.
 
-==================  ===  =====  =======================================================
+==================  ===  =====  =========================================================
 Port                Dir  Width  Function
-==================  ===  =====  =======================================================
+==================  ===  =====  =========================================================
 ``fab_ra_valid``    out  1      a read or atomic request is offered
-``fab_ra_ready``    in   1      the fabric takes it in this cycle
-``fab_ra_data``     out  256    request slots 0 to 3, unused slots zero
+``fab_ra_ready``    in   1      the fabric takes the offered request in this cycle
+``fab_ra_data``     out  256    request slots 0 to 3, slot ``k`` in bits
+                                ``[64k+63:64k]``, unused slots zero
 ``fab_ra_port``     out  2      receiving port of the request
 ``fab_wh_valid``    out  1      a write header is offered
-``fab_wh_ready``    in   1      the fabric takes it in this cycle
-``fab_wh_data``     out  128    command and address slots of the write
+``fab_wh_ready``    in   1      the fabric takes the offered header in this cycle
+``fab_wh_data``     out  128    command slot in ``[63:0]``, address slot in ``[127:64]``
 ``fab_wh_port``     out  2      receiving port of the write
 ``fab_wd_valid``    out  1      a write data beat is offered
-``fab_wd_ready``    in   1      the fabric takes it in this cycle
-``fab_wd_data``     out  512    data slots ``8b`` to ``8b+7`` of beat ``b``, slots past
-                                the data length zero
-``fab_wd_last``     out  1      last beat of the write
+``fab_wd_ready``    in   1      the fabric takes the offered beat in this cycle
+``fab_wd_data``     out  512    data slots ``8b`` to ``8b+7`` of beat ``b``, slot
+                                ``8b+j`` in bits ``[64j+63:64j]``, slots past the data
+                                length zero
+``fab_wd_last``     out  1      last beat of the write, low while ``fab_wd_valid`` is low
 ``fab_wd_port``     out  2      receiving port of the write
-``fab_flush``       out  1      a core reset is in progress or ended in the previous
-                                cycle: discard partly received writes
-==================  ===  =====  =======================================================
+``fab_flush``       out  1      the fabric streams are in reset or left it in the
+                                previous cycle, see section Resets
+==================  ===  =====  =========================================================
+
+While a ``valid`` output is low, the data and port outputs of its stream hold
+no meaning and can change.
 
 Register port
 ~~~~~~~~~~~~~
 
-All register ports are on ``mgmt_clk`` on the west edge.
+Every register-port signal is on ``mgmt_clk`` on the west edge.
 
 ==================  ===  =====  ======================================================
 Port                Dir  Width  Function
@@ -68,122 +89,388 @@ Port                Dir  Width  Function
 ``reg_we``          in   1      1 for a write, stable while ``reg_req`` is high
 ``reg_addr``        in   16     word address, stable while ``reg_req`` is high
 ``reg_wdata``       in   32     write data, stable while ``reg_req`` is high
-``reg_ack``         out  1      access done; held until ``reg_req`` falls
-``reg_rdata``       out  32     read data, valid while ``reg_ack`` is high
-``reg_err``         out  1      the access failed and changed nothing, valid while
-                                ``reg_ack`` is high
+``reg_ack``         out  1      access done, held until ``reg_req`` falls
+``reg_rdata``       out  32     result, valid while ``reg_ack`` is high
+``reg_err``         out  1      the access failed, valid while ``reg_ack`` is high
 ==================  ===  =====  ======================================================
+
+Fabric transfers
+----------------
+
+A transfer happens in a cycle in which ``valid`` and ``ready`` of a stream are
+both high, and each stream moves at most one transfer a cycle. Once ``valid``
+is high, it stays high, with data, port and ``fab_wd_last`` unchanged, until
+the transfer. A core reset is the only exception. ``valid`` never waits for
+``ready``, so your ``ready`` may depend on ``valid`` in the same cycle.
+
+A write of ``n`` data slots is sent as its header on ``fab_wh`` and one burst
+of ``ceil(n/8)`` beats on ``fab_wd``, the last beat with ``fab_wd_last``. No
+beat of another burst comes between the beats of a burst. Headers and bursts
+pair by order alone. Counted from the end of the last core reset, the ``k``-th
+burst on ``fab_wd`` belongs to the ``k``-th header on ``fab_wh``, and its
+``fab_wd_port`` equals that header's ``fab_wh_port``. With every ``ready``
+high and no earlier burst waiting, a burst's first beat is transferred in the
+same cycle as its header.
+
+Requests leave in this order:
+
+- Within one port and one stream, in frame order and, within a frame, in the
+  order in which they stand in the frame.
+- Between ``fab_ra`` and the write streams of one port, in any order. If you
+  need an order between a read and a write, keep it in the fabric.
+- Between ports, ``fab_ra`` and ``fab_wh`` each grant in round robin, one
+  transfer per grant, starting after the port granted last. ``fab_wd`` sends
+  whole bursts in the order of the ``fab_wh`` grants.
+
+The two write streams run on their own. While ``fab_wh_ready`` is low, whole
+bursts can be transferred on ``fab_wd`` before their headers. While
+``fab_wd_ready`` is low, headers run ahead of their data, and the block stops
+granting headers while 16 of them wait for their bursts (specification,
+section Requests at the fabric). Your fabric may make the
+``ready`` of one write stream wait for a transfer on the other, for example
+hold ``fab_wd_ready`` until the header of the next burst has been taken, or
+hold ``fab_wh_ready`` until the previous burst's last beat has been taken. No
+deadlock follows, because the block grants header ``k`` no later than it
+loads the first beat of burst ``k``, and it never holds a burst back for a
+later header. Do not make one stream's ``ready`` wait
+for the other stream's ``valid``. When no header is left to send, such a
+fabric never takes the last burst.
+
+Each stream moves one transfer per cycle, and the four ports together can
+offer more (specification, section Capacity). The queues then fill, the
+block takes fewer words from the MAC, and no request is lost.
+
+Register accesses
+-----------------
 
 An access runs as follows:
 
 1. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` set.
 2. The port raises ``reg_ack``, with ``reg_rdata`` and ``reg_err`` valid.
 3. You lower ``reg_req``.
-4. The port lowers ``reg_ack``. You may start the next access in the next
-   cycle.
+4. The port lowers ``reg_ack`` at the first ``mgmt_clk`` edge that samples
+   ``reg_req`` low.
+
+Between two accesses, ``reg_req`` must stay low until at least one
+``mgmt_clk`` edge has seen both ``reg_req`` and ``reg_ack`` low. The port
+clears its core-reset flag only at such an edge (section Resets), so a master
+that raises ``reg_req`` again in the cycle in which ``reg_ack`` falls gets
+``reg_err`` on every access after a core reset.
 
 An access crosses into the core domain and back, so it takes a few
-``mgmt_clk`` cycles. A window-table access also waits for the table's
-initialisation after a core reset.
+``mgmt_clk`` cycles. An access to ``WINDOW[s]`` also waits until the window
+table is initialised after a core reset, and an access to ``MAC_CFG`` waits
+for the MAC's answer. The port has no time-out. Only one access is in flight
+at a time.
+
+============================================  =======  ==============================
+Access                                        reg_err  reg_rdata
+============================================  =======  ==============================
+read of a mapped register                     0        its value
+write to ``NODE_ID``                          0        the new value, bits ``[9:0]``
+write to ``WINDOW[s]``                        0        the entry before the write
+read or write of ``MAC_CFG``                  0        the MAC's ``cfg_rdata``
+write to ``ID``, ``STATUS`` or a counter      1        0
+read or write of an unmapped address          1        0
+access that meets the core-reset flag         1        0
+============================================  =======  ==============================
+
+An access that ends with ``reg_err`` changes no register.
 
 Registers
 ---------
 
-The register map is in the specification, section Registers. Reading a
-counter has no side effect. A write to ``WINDOW[s]`` replaces the whole entry:
-write ``base`` with the map cleared and the enable bit set to start a source,
-and zero to stop it.
+Registers are 32 bits wide, at word addresses. Bits that a field does not name
+read as zero and are ignored on a write, except in ``WINDOW[s]``, which stores
+all 32 bits. The registers are kept in the core domain, so a core reset sets
+them to their reset values and a management reset leaves them unchanged. The
+``MAC_CFG`` registers are the MAC's own and follow its reset.
 
-Fabric transfers
-----------------
+===========================  ===============  ======  ===============  ===================================
+Address                      Name             Access  Reset            Content
+===========================  ===============  ======  ===============  ===================================
+``0x0000``                   ``ID``           RO      ``0x5A54_0001``  block identifier
+``0x0001``                   ``NODE_ID``      RW      0                ``[9:0]`` destination ID of this
+                                                                       node
+``0x0002``                   ``STATUS``       RO      0                ``[0]`` window table initialised
+``0x0100 + 16p + n``         ``PORTp_CNTn``   RO      0                counter ``n`` (0 to 5) of port
+                                                                       ``p``
+``0x0200`` to ``0x02FF``     ``MAC_CFG``      RW      the MAC's        MAC configuration register
+                                                                       ``reg_addr[7:0]``
+``0x1000 + s``               ``WINDOW[s]``    RW      0                window entry of source ``s``
+===========================  ===============  ======  ===============  ===================================
 
-Each stream follows the usual valid/ready rules: a transfer happens in a cycle
-in which ``valid`` and ``ready`` are both high, and an offered transfer stays
-offered, with stable data, until it is taken. A core reset is the only
-exception: the ``valid`` outputs drop in the first reset cycle.
+Every other address, including ``0x0100 + 16p + n`` for ``n`` of 6 to 15 and
+``0x0140`` to ``0x01FF``, is unmapped.
 
-A write is sent as its header on ``fab_wh`` and its data as one burst of
-``ceil(n/8)`` beats on ``fab_wd``, the last with ``fab_wd_last``. No other
-burst is interleaved. Headers and bursts pair by order alone: the ``k``-th
-burst belongs to the ``k``-th header. A burst's first beat is usually
-transferred in the same cycle as its header. While ``fab_wh_ready`` is low,
-beats of the burst can be transferred before the header, so you must not
-wait for a header to take its data.
+Side effects. ``NODE_ID`` is compared with the ``dst`` field of every frame
+header as the header enters its partition. A frame on its way when you write
+``NODE_ID`` is checked against the old or the new value. An access to
+``MAC_CFG`` makes one request on the MAC's configuration port and returns its
+answer, and what the MAC register does is the MAC's. Reading a counter or an
+entry has no side effect.
 
-Where requests meet
--------------------
+Counters
+~~~~~~~~
 
-=====================================  =======================================================
-Case                                   Outcome
-=====================================  =======================================================
-Requests of one port on one stream     Leave in frame order, and in the order in which they
-                                       stand in the frame.
-Reads or atomics and writes of one     The order between ``fab_ra`` and the write streams is
-port                                   free. If you need it, order them in the fabric.
-Several ports offering on one stream   Round robin among the ports with a request, one
-                                       transfer per grant, on ``fab_ra`` and ``fab_wh``.
-Write headers and data                 The ``k``-th header on ``fab_wh`` and the ``k``-th
-                                       burst on ``fab_wd`` always belong to the same write,
-                                       whatever the ports.
-The same source on several ports       Its checks are decided one at a time in grant order.
-                                       Which port wins the first grant is free. Each frame is
-                                       accepted or rejected as if the frames had arrived in
-                                       that order on one port.
-The same sequence number twice         The first frame granted at the window is accepted, and
-                                       the other is a duplicate and is dropped, on the same
-                                       or another port.
-A register access to an entry racing   Ordered by the window's grant. A read returns the entry
-a check of the same source             after every check granted before it. A write replaces
-                                       the entry for every check granted after it, and a
-                                       check granted before it is lost from the written value.
-A frame that waits at the window and   The later frame is decided but waits. Frames retire in
-a later frame of the same port         order, so its requests never pass the earlier frame's.
-A dropped frame between good ones      Skipped. The frames behind it are unaffected, and its
-                                       sequence number is not used up.
-=====================================  =======================================================
+The counters are 32 bits wide, wrap, and are cleared by a core reset. A read
+returns the value of one cycle during the access.
+
+===  ==========================================================
+n    Counter
+===  ==========================================================
+0    frames accepted
+1    frames dropped by a local rule
+2    frames rejected by the window
+3    words received, stray words and words of dropped frames
+     included
+4    stray words
+5    cause code of the last frame dropped by a local rule,
+     ``[2:0]``, 0 before the first
+===  ==========================================================
+
+Window entries
+~~~~~~~~~~~~~~
+
+===========  ==========  ==============================  ==================================
+Bits         Field       Enabled entry (``[31]`` = 1)    Disabled entry (``[31]`` = 0)
+===========  ==========  ==============================  ==================================
+``[31]``     enable      1                               0
+``[30:17]``  map         bit ``i`` set: ``base+1+i``     stored, no effect
+                         has been received
+``[16]``     map, seen   bit 0 of the map                1: a rejected number is recorded
+``[15:0]``   base        lowest number not yet received  the recorded number while ``[16]``
+                                                         is 1
+===========  ==========  ==============================  ==================================
+
+A write replaces the whole entry, and the rule of the specification, section
+Source window, then works on the value as written. To start a source, write
+``base`` with the map cleared and ``[31]`` set. To stop it, write zero, and
+the next rejected number is recorded. A disabled entry written with ``[16]``
+set records nothing. After a core reset every entry reads zero.
 
 Resets
 ------
 
-=====================================  ======================================================
-Event                                  Outcome
-=====================================  ======================================================
-Core reset alone                       Two cycles after ``core_rst_n`` falls, the fabric
-                                       ``valid`` outputs drop and ``fab_flush`` rises. Queued
-                                       requests, partly sent writes and counters are lost.
-                                       ``fab_flush`` falls one cycle after the reset ends.
-                                       The window table is then cleared to disabled (256
-                                       cycles) and the credits go back to the MAC. Every
-                                       source rejects until software enables it again.
-Core reset during a register access    The access completes with ``reg_err`` and changes
-                                       nothing, however short the reset pulse was.
-Register access in the first cycle     Accepted. An access to the window table waits until
-after a core reset ends                the initialisation has ended.
-Management reset alone                 ``reg_ack`` falls, the port returns to idle, and a
-                                       core-side access already started completes and is
-                                       discarded. ``reg_req`` is not taken until the core
-                                       side is idle. Traffic is not affected.
-Register access in the first cycle     Taken once the core side is idle, as after any
-after a management reset ends          access.
-=====================================  ======================================================
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties the block. Queued requests, partly sent writes and the
+counters are lost, ``NODE_ID`` returns to 0, and the window table is written
+to disabled entries, which takes 256 cycles from the end of the reset. The MAC
+is reset with the block, and it sends the block no word until the partitions
+return their credits, which they do once the table is initialised. Every
+frame after the reset is therefore checked against the new table, and every
+source rejects until you enable it again.
+
+With the present RTL, the fabric streams are in reset from the second
+``core_clk`` edge that samples ``core_rst_n`` low to the second edge that
+samples it high.
+
+=========================  ==================================  ==========================================
+Port                       During the reset                    After the reset
+=========================  ==================================  ==========================================
+``fab_*_valid``            low from the first reset cycle      low until a request of a frame received
+                                                               after the table was initialised is ready
+``fab_*_ready``            ignored                             used as usual
+``fab_*_data``, ``_port``  no meaning                          no meaning until ``valid`` rises
+``fab_wd_last``            low                                 low until ``fab_wd_valid`` rises
+``fab_flush``              high in every reset cycle           high in the first cycle after the reset,
+                                                               low from the second
+``reg_*``                  an access ends with ``reg_err``     as during the reset until the core-reset
+                           and reaches no register             flag is cleared, then as usual
+``serdes_rx_*``            the MAC is in reset, as the MAC     the MAC sends the block no word until the
+                           defines                             table is initialised
+``scan_out``               unaffected                          unaffected
+=========================  ==================================  ==========================================
+
+``fab_flush`` tells the fabric to drop every write that it does not hold
+whole. Because bursts can run ahead of their headers, this covers a header
+without all of its beats and beats without their header. Requests
+transferred whole before the reset stand.
+
+The core-reset flag. Every core reset, however short, sets a flag that
+reaches the register port within 4 ``mgmt_clk`` cycles of the start of the
+reset. While the flag is set, every access ends with ``reg_err``. The port
+clears the flag at the first ``mgmt_clk`` edge at which it is idle, once the
+reset has ended and the flag has crossed. An access that starts less than 2
+``mgmt_clk`` cycles after that edge can still meet the flag. You retry such an
+access, and you read ``STATUS`` until bit 0 is set before you rely on the
+table.
+
+An access that overlaps a core reset ends with ``reg_err``, with one exception
+in the present RTL. If the reset reaches the register port after its core side
+has finished the access but before its management side has taken the result,
+a window of about three ``mgmt_clk`` cycles, the access can end without
+``reg_err``. A write is then reported done although the reset undoes it, and
+a read can return a result that changed while it was being taken. The
+specification, section Clocks, resets and modes, requires ``reg_err`` for
+every access that overlaps a core reset.
+
+Management reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A management reset returns the register port's management side to idle. It
+changes no register, and traffic on the fabric streams goes on.
+
+===============  ==========================================  ==========================================
+Port             During the reset                            After the reset
+===============  ==========================================  ==========================================
+``reg_ack``      low from the third ``mgmt_clk`` edge        low until the next access ends
+                 that samples ``mgmt_rst_n`` low
+``reg_err``      low                                         valid with ``reg_ack``
+``reg_rdata``    keeps its last value                        valid with ``reg_ack``
+``reg_req``      not taken                                   taken after four settling cycles, once
+                                                             the core side of an access cut by the
+                                                             reset has finished
+``fab_*``        unaffected                                  unaffected
+===============  ==========================================  ==========================================
+
+An access cut by a management reset either completes in the core domain or
+never reaches it, so a cut write is made whole or not at all, and a cut read
+gives no answer. A request that you still hold high after the reset is taken
+as a new access. Lower ``reg_req`` during a management reset, because a cut
+write that has already reached the core domain is otherwise made a second
+time. A ``WINDOW[s]`` write made twice puts back the ``base`` of the first
+write and undoes every frame accepted in between, which can then be accepted
+again.
+
+No transfer in reset
+~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. The fabric
+``ready`` inputs are ignored and every ``valid`` is low during a core reset.
+An access during a core reset ends with ``reg_err`` and reaches no register,
+and ``reg_req`` is not taken during a management reset.
 
 Restarting a source after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset you cannot tell from the block which frames of a source
-were executed before the reset. The sequence number that a disabled entry
-records is the first one rejected after the reset, and it is diagnostic only:
-a frame with that number may have executed before the reset, so enabling the
-entry with it as ``base`` would execute the frame a second time. Before you
-enable the entry, stop the source, settle its outstanding frames with it at
-the link layer, and write the new starting sequence number that both sides
-agreed as ``base``.
+were executed before the reset. The number that a disabled entry records is
+the first one rejected after the reset, and it is diagnostic only. A frame
+with that number may have executed before the reset, so enabling the entry
+with it as ``base`` would execute the frame a second time. Before you enable
+the entry, stop the source, settle its outstanding frames with it at the link
+layer, and write the starting number that both sides agreed as ``base``.
+
+Where requests meet
+-------------------
+
+The first table gives the outcome where two requests meet on one address or
+resource, and the bench run and case that exercises it. The bench checks the
+outcome in every run named. Where the table says that a meeting is not
+forced, the run makes it likely but does not check that it happened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Meeting
+     - Outcome
+     - Test
+   * - Frames of two ports on one window entry in one cycle
+     - Decided one at a time in the grant order of the entry's bank pair,
+       round robin from the port after the one granted last. Which frame goes
+       first is free. Each frame is accepted or rejected as if both had
+       arrived on one port in that order. Of two frames with one sequence
+       number, the first granted is accepted and the other is rejected as a
+       duplicate.
+     - ``window``, one source striped over four ports, and both sources of a
+       row from all four ports at once. ``window_rate``, one source striped.
+       Not forced.
+   * - Register write to an entry in the cycle that a frame's check updates it
+     - The write and the check are ordered by their grant at the bank pair,
+       and a waiting register access is granted ahead of the ports. A check
+       granted before the write is decided and its verdict stands, but its
+       update is overwritten. The write returns the entry with that update. A
+       check granted after the write is decided on the written value.
+     - ``registers``, a write racing checks. Not forced to the cycle.
+   * - Register read of an entry racing checks of it
+     - Returns the entry as left by every check granted before the read.
+     - ``registers``, a read racing checks, and reads racing checks from
+       every port. ``mixed``.
+   * - Register access in the first cycle after a core reset ends
+     - Ends with ``reg_err``, because the core-reset flag is cleared only at
+       an idle ``mgmt_clk`` edge after the reset has ended. An access that
+       starts 2 ``mgmt_clk`` cycles or more after that edge is done as usual,
+       and a ``WINDOW`` access then waits until the table is initialised.
+     - ``core_reset``, access in the first cycle after the reset (an ``ID``
+       read, which ends with ``reg_err``). ``registers``, accesses while the
+       table is still being swept, 60 cycles after the reset. No test starts
+       a ``WINDOW`` access in the first cycle.
+   * - Register access in the first cycle after a management reset ends
+     - Waits for the four settling cycles and for the core side to be idle,
+       then is done as usual.
+     - ``mgmt_reset``, access in the first cycle after the reset.
+   * - Register access overlapping a core reset
+     - Ends with ``reg_err`` and a ``reg_rdata`` of 0, and changes no register
+       that the reset does not set anyway. The exception in section Core
+       reset alone is open.
+     - ``core_reset``, an access that overlaps a core reset (a ``NODE_ID``
+       write in a 40-cycle reset), and a request already waiting when a
+       two-cycle pulse arrives (a ``WINDOW`` read). No test resets after the
+       core side has finished the access.
+   * - A full queue
+     - The partition takes no word from the MAC until room returns, and the
+       MAC holds the port's words. No request is lost, the order at the fabric
+       is unchanged, and window verdicts never wait for room.
+     - ``workload``, four ports at line rate, and ``backpressure``.
+   * - Frame received while the table initialises after a core reset
+     - No frame reaches the window before the table is initialised, because
+       the MAC sends the block no word until then. The frame is then checked
+       against the disabled entry and rejected.
+     - ``core_reset``, a new frame and the replay of an accepted one waiting
+       at the MAC from the first cycle after the reset.
+   * - ``fab_wh`` and ``fab_wd`` under backpressure
+     - Header ``k`` and burst ``k`` pair by order for every ``k``, whichever
+       stream is held. Either stream can run ahead of the other.
+     - ``backpressure``, random ready, headers held with data ready, and data
+       held with headers ready. ``core_reset``, in the middle of a burst. No
+       test has a fabric whose ``ready`` waits for the other stream.
+   * - Core reset during a burst
+     - ``fab_flush`` marks the reset, and the fabric drops every write that it
+       does not hold whole.
+     - ``core_reset``, in the middle of a burst on ``fab_wd``, with data
+       held. No test forces a reset while beats are ahead of their header.
+
+The next table gives the order between requests that do not meet on one entry
+or register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Case
+     - Outcome
+     - Test
+   * - Requests of one port on one stream
+     - In frame order, and in the order in which they stand in the frame.
+     - Every run, at the fabric.
+   * - Reads or atomics and writes of one port
+     - Free.
+     - None needed.
+   * - Several ports on one stream
+     - Round robin, one transfer per grant, on ``fab_ra`` and ``fab_wh``.
+       Whole bursts in header order on ``fab_wd``.
+     - ``backpressure``, stalls with a few frames waiting on some ports.
+   * - A frame waiting at the window and a later frame of its port
+     - The later frame is decided but waits. Frames retire in order, so its
+       requests never pass the earlier frame's.
+     - ``frame_order``.
+   * - A dropped frame between good ones
+     - Skipped. The frames behind it are unaffected, and its sequence number
+       is not used up.
+     - ``window``, a frame dropped by a local rule. ``malformed``.
+   * - ``NODE_ID`` write while frames arrive
+     - Each frame on its way is checked against the old or the new value.
+     - None.
 
 Partition ports
 ---------------
 
 ``txd_port`` is hardened once and placed four times, copies 2 and 3 mirrored.
-Its budgets are in the constraints description.
+Its budgets are in Constraints and budgets.
 
 =======================  ===  =====  =====  ===================================================
 Port                     Dir  Width  Edge   Function
