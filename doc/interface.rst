@@ -299,13 +299,14 @@ access, and you read ``STATUS`` until bit 0 is set before you rely on the
 table.
 
 An access that overlaps a core reset ends with ``reg_err``, with one exception
-in the present RTL. If the reset reaches the register port after its core side
-has finished the access but before its management side has taken the result,
-a window of about three ``mgmt_clk`` cycles, the access can end without
-``reg_err``. A write is then reported done although the reset undoes it, and
-a read can return a result that changed while it was being taken. The
-specification, section Clocks, resets and modes, requires ``reg_err`` for
-every access that overlaps a core reset.
+in the present RTL. The management side takes the result of an access from
+the core side at the ``mgmt_clk`` edge at which ``reg_ack`` rises. If
+``core_rst_n`` falls less than about five ``core_clk`` cycles before that
+edge, the reset has not yet reached the result, and the access ends without
+``reg_err``. A write is then reported done although the reset undoes it. If
+the reset changes the result at that edge, a read can return a mix of the old
+value and zero. The specification, section Clocks, resets and modes,
+requires ``reg_err`` for every access that overlaps a core reset.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
