@@ -113,8 +113,10 @@ The documents are in `doc/` and the run records in `runs/`:
 
 - Zofingen-TXD specification: function, pipeline, window, clocks and
   resets, floorplan, power grid and the derived sizes.
-- Zofingen-TXD interface: ports, registers and the outcome where requests
-  meet.
+- Zofingen-TXD interface: ports, registers, resets and the outcome where
+  requests meet, with the bench run that exercises each meeting.
+- Source-window models (`model/`): what the two Murphi models check and
+  leave out, their run times and mutations.
 - Zofingen-TXD integration: hand-off views and how to place the block.
 - Floorplan, and Constraints and budgets.
 - Design review: the review findings, their fixes and the tests that cover
