@@ -224,7 +224,9 @@ repair_timing -setup -setup_margin 30
 # the top's stations 110 ps short at SS. Hold keeps a margin for the few
 # picoseconds that flat timing of the top loses against this block alone.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 6
+# Sign-off read input-port hold (csr_addr into the commit stage's read address)
+# 8 ps worse at FF than this repair, which kept 6 ps: the margin is 12.
+repair_timing -hold -hold_margin 12
 
 # Legalize
 detailed_placement

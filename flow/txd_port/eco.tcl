@@ -79,7 +79,9 @@ repair_timing -setup -setup_margin 0
 # repair with buffers alone took twice the cells in the partition and left
 # the top's stations 110 ps short at SS.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 6
+# Sign-off read input-port hold (csr_addr into the commit stage's read address)
+# 8 ps worse at FF than this repair, which kept 6 ps: the margin is 12.
+repair_timing -hold -hold_margin 12
 
 # Legalize with the unchanged cells locked, so that only new and resized
 # cells move
