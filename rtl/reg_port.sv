@@ -22,8 +22,6 @@ module reg_port
   // port counters
   output logic [3:0]       csr_req,
   output logic [2:0]       csr_addr,
-  input  logic [3:0]       csr_ack,
-  input  logic [3:0][31:0] csr_rdata,
 
   // MAC configuration
   output logic             cfg_req,
@@ -38,8 +36,13 @@ module reg_port
   output logic             window_we,
   output logic [9:0]       window_index,
   output logic [31:0]      window_wdata,
-  input  logic             window_ack,
-  input  logic [31:0]      window_rdata
+
+  // Answers of the counters and the window, zero while idle. The west ones come from beside the
+  // port, and the east ones on a registered bus from the far corner.
+  input  logic             west_ack,
+  input  logic [31:0]      west_rdata,
+  input  logic             east_ack,
+  input  logic [31:0]      east_rdata
 );
 
   typedef enum logic [2:0] {
@@ -58,12 +61,6 @@ module reg_port
     CORE_DONE
   } core_state_t;
 
-  typedef enum logic [1:0] {
-    TARGET_COUNTER,
-    TARGET_MAC,
-    TARGET_WINDOW
-  } target_t;
-
   // management side state
   front_state_t front_state;
   logic [1:0]   settle_count;
@@ -79,7 +76,6 @@ module reg_port
 
   // core side state
   core_state_t  core_state;
-  target_t      target;
   logic         core_busy;
   logic         core_done;
   logic         core_flag;
@@ -100,8 +96,8 @@ module reg_port
   logic         hit_window;
   logic         mapped;
   logic         writable;
-  logic         target_ack;
-  logic [31:0]  target_rdata;
+  logic         east_ack_q;
+  logic [31:0]  east_rdata_q;
   logic         answer_ack;
   logic [31:0]  answer_rdata;
 
@@ -242,35 +238,31 @@ module reg_port
   assign mapped = hit_id | hit_node | hit_status | hit_counter | hit_mac | hit_window;
   assign writable = hit_node | hit_mac | hit_window;
 
-  // select the answering unit
-  always_comb begin
-    case (target)
-      TARGET_COUNTER: begin
-        target_ack = csr_ack[core_addr[5:4]];
-        target_rdata = csr_rdata[core_addr[5:4]];
-      end
-      TARGET_MAC: begin
-        target_ack = cfg_ack;
-        target_rdata = cfg_rdata;
-      end
-      default: begin
-        target_ack = window_ack;
-        target_rdata = window_rdata;
-      end
-    endcase
-  end
-
-  // register the answer, which comes from across the die
+  // register the east answers as they arrive from across the die
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      answer_ack <= 1'b0;
+      east_ack_q <= 1'b0;
     end else begin
-      answer_ack <= target_ack;
+      east_ack_q <= east_ack;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    answer_rdata <= target_rdata;
+    east_rdata_q <= east_rdata;
+  end
+
+  // Only one access is outstanding and every unit but the MAC holds its answer at zero while
+  // idle, so the answers are ORed. The MAC's read data is qualified by its acknowledge.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      answer_ack <= 1'b0;
+    end else begin
+      answer_ack <= west_ack | east_ack_q | cfg_ack;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    answer_rdata <= west_rdata | east_rdata_q | (cfg_ack ? cfg_rdata : 32'd0);
   end
 
   // core side access
@@ -360,19 +352,6 @@ module reg_port
       core_we <= front_we;
       core_addr <= front_addr;
       core_wdata <= front_wdata;
-    end
-  end
-
-  // record the unit that will answer
-  always_ff @(posedge core_clk) begin
-    if (core_state == CORE_DECODE) begin
-      if (hit_counter) begin
-        target <= TARGET_COUNTER;
-      end else if (hit_mac) begin
-        target <= TARGET_MAC;
-      end else begin
-        target <= TARGET_WINDOW;
-      end
     end
   end
 

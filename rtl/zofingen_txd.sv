@@ -44,7 +44,6 @@ module zofingen_txd (
   logic                  mgmt_reset_n;
   logic                  flush_hold;
   logic                  mac_reset_n;
-  logic                  window_reset_n;
   logic                  regs_reset_n;
 
   // MAC receive words and credits
@@ -82,7 +81,7 @@ module zofingen_txd (
   logic [3:0]            win_rsp_valid;
   logic [3:0]            win_rsp_accept;
   logic [3:0][3:0]       win_rsp_tag;
-  logic                  init_done;
+  logic [1:0]            init_done;
 
   // resets, registers and table state at each partition
   logic [3:0]            port_reset_n;
@@ -99,6 +98,10 @@ module zofingen_txd (
   logic [2:0]            csr_addr;
   logic [3:0]            csr_ack;
   logic [3:0][31:0]      csr_rdata;
+  logic                  west_ack;
+  logic [31:0]           west_rdata;
+  logic                  east_ack;
+  logic [31:0]           east_rdata;
   logic                  cfg_req;
   logic                  cfg_we;
   logic [7:0]            cfg_addr;
@@ -109,12 +112,8 @@ module zofingen_txd (
   logic                  window_we;
   logic [9:0]            window_index;
   logic [31:0]           window_wdata;
-  logic                  window_req_q;
-  logic                  window_we_q;
-  logic [9:0]            window_index_q;
-  logic [31:0]           window_wdata_q;
-  logic                  window_ack;
-  logic [31:0]           window_rdata;
+  logic [1:0]            window_ack;
+  logic [1:0][31:0]      window_rdata;
 
   // partition queue outputs
   logic [3:0]            wh_valid;
@@ -149,9 +148,9 @@ module zofingen_txd (
 
   // The merges take the synchronizer's output, so that the fabric sees the reset two cycles after
   // the pin. Every other unit takes a register of its own, placed near it, and follows a cycle later.
+  // The window's bank pairs and copies hold theirs inside the table.
   always_ff @(posedge core_clk) begin
     mac_reset_n <= core_reset_n;
-    window_reset_n <= core_reset_n;
     regs_reset_n <= core_reset_n;
   end
 
@@ -469,9 +468,10 @@ module zofingen_txd (
   );
 
   // The reset, the register requests, the node ID and the table state reach each partition and
-  // its station through registers of its own, and the register answers return through two
-  // registers, one at the partition, which drives them late, and one on the way to the register
-  // port. The relays need no reset, because their sources hold their idle values throughout a reset.
+  // its station through registers of its own, beside the partition's pins. The table state comes
+  // from the window copy on the partition's side. The answer is registered there as well, zero
+  // unless the partition acknowledges. The relays need no reset, because their sources hold
+  // their idle values throughout a reset.
   for (genvar port = 0; port < 4; port++) begin : g_relay
     logic        reset_q;
     logic        init_q;
@@ -480,19 +480,15 @@ module zofingen_txd (
     logic [9:0]  node_q;
     logic        ack_q;
     logic [31:0] rdata_q;
-    logic        ack_return;
-    logic [31:0] rdata_return;
 
     always_ff @(posedge core_clk) begin
       reset_q <= core_reset_n;
-      init_q <= init_done;
+      init_q <= init_done[port / 2];
       req_q <= csr_req[port];
       addr_q <= csr_addr;
       node_q <= node_id;
       ack_q <= port_csr_ack[port];
-      rdata_q <= port_csr_rdata[port];
-      ack_return <= ack_q;
-      rdata_return <= rdata_q;
+      rdata_q <= port_csr_ack[port] ? port_csr_rdata[port] : 32'd0;
     end
 
     assign port_reset_n[port] = reset_q;
@@ -500,26 +496,29 @@ module zofingen_txd (
     assign port_csr_req[port] = req_q;
     assign port_csr_addr[port] = addr_q;
     assign port_node_id[port] = node_q;
-    assign csr_ack[port] = ack_return;
-    assign csr_rdata[port] = rdata_return;
+    assign csr_ack[port] = ack_q;
+    assign csr_rdata[port] = rdata_q;
+  end
+
+  // register answers of the west corner, beside the register port
+  assign west_ack = csr_ack[0] | csr_ack[1] | window_ack[0];
+  assign west_rdata = csr_rdata[0] | csr_rdata[1] | window_rdata[0];
+
+  // The east corner merges the answers of partitions 2 and 3 and of the east pair into one bus,
+  // registered there, so that one return bus crosses the die. Only one access is outstanding, and
+  // every source is zero while idle.
+  always_ff @(posedge core_clk) begin
+    east_ack <= csr_ack[2] | csr_ack[3] | window_ack[1];
+    east_rdata <= csr_rdata[2] | csr_rdata[3] | window_rdata[1];
   end
 
   // the top's own chains are stitched after the floorplan
   assign scan_out[38:32] = 7'd0;
 
-  // A window register access crosses the die to the far bank pair, so it is registered on the way.
-  // The register port waits for the acknowledge, which absorbs the cycle.
-  always_ff @(posedge core_clk) begin
-    window_req_q <= window_req;
-    window_we_q <= window_we;
-    window_index_q <= window_index;
-    window_wdata_q <= window_wdata;
-  end
-
   // source window
   window_table u_window (
     .clk        (core_clk),
-    .rst_n      (window_reset_n),
+    .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .req_valid  (win_req_valid),
     .req_ready  (win_req_ready),
@@ -530,10 +529,10 @@ module zofingen_txd (
     .rsp_accept (win_rsp_accept),
     .rsp_tag    (win_rsp_tag),
     .init_done  (init_done),
-    .csr_req    (window_req_q),
-    .csr_we     (window_we_q),
-    .csr_index  (window_index_q),
-    .csr_wdata  (window_wdata_q),
+    .csr_req    (window_req),
+    .csr_we     (window_we),
+    .csr_index  (window_index),
+    .csr_wdata  (window_wdata),
     .csr_ack    (window_ack),
     .csr_rdata  (window_rdata)
   );
@@ -640,12 +639,10 @@ module zofingen_txd (
     .reg_err      (reg_err),
     .core_clk     (core_clk),
     .core_rst_n   (regs_reset_n),
-    .init_done    (init_done),
+    .init_done    (init_done[0]),
     .node_id      (node_id),
     .csr_req      (csr_req),
     .csr_addr     (csr_addr),
-    .csr_ack      (csr_ack),
-    .csr_rdata    (csr_rdata),
     .cfg_req      (cfg_req),
     .cfg_we       (cfg_we),
     .cfg_addr     (cfg_addr),
@@ -656,8 +653,10 @@ module zofingen_txd (
     .window_we    (window_we),
     .window_index (window_index),
     .window_wdata (window_wdata),
-    .window_ack   (window_ack),
-    .window_rdata (window_rdata)
+    .west_ack     (west_ack),
+    .west_rdata   (west_rdata),
+    .east_ack     (east_ack),
+    .east_rdata   (east_rdata)
   );
 
 endmodule
