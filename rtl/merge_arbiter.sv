@@ -35,7 +35,6 @@ module merge_arbiter #(
 );
 
   localparam int ORDER_DEPTH = 2 ** ORDER_BITS;
-  localparam int SHOW_COPIES = WIDTH / 32;
 
   logic [3:0]            head_valid;
   logic [3:0][WIDTH-1:0] head_data;
@@ -45,11 +44,20 @@ module merge_arbiter #(
   logic                  select_last;
   logic                  load;
   logic                  drain;
-  logic                  offer_show;
-  logic                  fill;
-  logic                  show;
-  logic [1:0]            out_full;
-  logic [SHOW_COPIES-1:0] show_copy;
+
+  // fabric output register and skid register
+  logic                  offer_full;
+  logic                  offer_free;
+  logic                  load_offer;
+  logic                  offer_clk;
+  logic [WIDTH-1:0]      offer_data;
+  logic [1:0]            offer_port;
+  logic                  offer_last;
+  logic                  skid_full;
+  logic                  skid_clk;
+  logic [WIDTH-1:0]      skid_data;
+  logic [1:0]            skid_port;
+  logic                  skid_last;
 
   // pair stage
   logic                  stage_full;
@@ -57,14 +65,14 @@ module merge_arbiter #(
   logic                  stage_last;
   logic [1:0][WIDTH-1:0] pair_data;
   logic [1:0]            pair_pick;
+  logic [WIDTH-1:0]      stage_data;
 
   // A grant moves its word into the register of its port pair, and the word moves on to an output
   // register in a later cycle. Ports 0 and 1 share one pair register and ports 2 and 3 the other, so
   // that each pair can be placed at the boundary between its partitions and only one bus a side runs
   // to the centre. One word at a time waits in the pair stage, which keeps the grant order.
-  assign drain = stage_full & ~out_full[fill];
+  assign drain = stage_full & ~(offer_full & skid_full);
   assign load = rst_n & request_any & (~stage_full | drain);
-  assign offer_show = show ^ out_valid;
 
   // merge registers, two words per port
   for (genvar port = 0; port < 4; port++) begin : gen_input
@@ -265,82 +273,65 @@ module merge_arbiter #(
     end
   end
 
-  // fabric output registers, filled and shown in turn
+  assign stage_data = stage_port[1] ? pair_data[1] : pair_data[0];
+
+  // The fabric output register drives the pins with nothing behind it. The fabric's ready only
+  // decides whether it loads, through one clock gate and the two fill flags, which all stand at the
+  // ready pin. A word that drains while the output register is held waits in the skid register,
+  // so the merge itself never sees ready.
+  assign offer_free = ~offer_full | out_ready;
+  assign load_offer = offer_free & (skid_full | drain);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 1'b0;
-      show <= 1'b0;
+      offer_full <= 1'b0;
+      skid_full <= 1'b0;
     end else begin
-      fill <= fill ^ drain;
-      show <= out_ready ? offer_show : show;
+      offer_full <= ~offer_free | skid_full | drain;
+      skid_full <= offer_free ? skid_full & drain : skid_full | drain;
     end
   end
 
-  // Copies of the show pointer select the output data, one for each 32 bits, so that the output
-  // paths carry no wide fanout.
+  // skid register, loaded with every word that drains
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (drain),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= stage_data;
+    skid_port <= stage_port;
+    skid_last <= stage_last;
+  end
+
+  // output register, from the skid register while it holds a word
+  clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (load_offer),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_data <= skid_full ? skid_data : stage_data;
+    offer_port <= skid_full ? skid_port : stage_port;
+  end
+
+  // Clear last while nothing is offered, since it has no meaning then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      show_copy <= '0;
-    end else begin
-      show_copy <= out_ready ? show_copy ^ {SHOW_COPIES{out_valid}} : show_copy;
+      offer_last <= 1'b0;
+    end else if (offer_free) begin
+      offer_last <= ORDERED & (skid_full ? skid_last : drain & stage_last);
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : gen_output
-    logic                slot_clk;
-    logic                load_slot;
-    logic                offered;
-    logic                full_idle;
-    logic                full_taken;
-    logic [WIDTH-1:0]    data_q;
-    logic                last_q;
-    logic [1:0]          port_q;
-
-    assign load_slot = drain & (fill == 1'(slot));
-    assign offered = out_valid & (show == 1'(slot));
-
-    // The fabric's ready arrives late, so the flag is formed for each of its values and selected
-    // by it last.
-    assign full_idle = load_slot | out_full[slot];
-    assign full_taken = load_slot | (out_full[slot] & ~offered);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        out_full[slot] <= 1'b0;
-      end else begin
-        out_full[slot] <= out_ready ? full_taken : full_idle;
-      end
-    end
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load_slot),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      data_q <= stage_port[1] ? pair_data[1] : pair_data[0];
-      port_q <= stage_port;
-    end
-
-    if (ORDERED) begin : gen_last
-      always_ff @(posedge slot_clk) begin
-        last_q <= stage_last;
-      end
-    end else begin : gen_single
-      assign last_q = 1'b1;
-    end
-  end
-
-  // drop valid in the first reset cycle
-  assign out_valid = (show ? out_full[1] : out_full[0]) & rst_n;
-  for (genvar part = 0; part < SHOW_COPIES; part++) begin : gen_show
-    assign out_data[32 * part +: 32] = show_copy[part] ? gen_output[1].data_q[32 * part +: 32]
-                                                       : gen_output[0].data_q[32 * part +: 32];
-  end
-  // Hold out_last low while nothing is offered, since its registers load only with data.
-  assign out_last = out_valid & (show ? gen_output[1].last_q : gen_output[0].last_q);
-  assign out_port = show ? gen_output[1].port_q : gen_output[0].port_q;
+  // Valid drops in the first reset cycle, which only the synchronized reset can give.
+  assign out_valid = offer_full & rst_n;
+  assign out_data = offer_data;
+  assign out_port = offer_port;
+  assign out_last = offer_last;
 
 endmodule
