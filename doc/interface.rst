@@ -102,6 +102,10 @@ in which ``valid`` and ``ready`` are both high, and an offered transfer stays
 offered, with stable data, until it is taken. A core reset is the only
 exception: the ``valid`` outputs drop in the first reset cycle.
 
+Every ``fab_*`` output except ``valid`` and ``fab_flush`` comes straight from
+a register. ``fab_wd_last`` has a meaning only while ``fab_wd_valid`` is high.
+It is low while nothing is offered, except in the first reset cycle.
+
 A write is sent as its header on ``fab_wh`` and its data as one burst of
 ``ceil(n/8)`` beats on ``fab_wd``, the last with ``fab_wd_last``. No other
 burst is interleaved. Headers and bursts pair by order alone: the ``k``-th

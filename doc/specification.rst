@@ -184,7 +184,7 @@ Cycle     Stage
 7         window grant
 8         window bank or cache read
 9         window decide and update
-10        verdict register beside the bank pair
+10        verdict registers beside the bank pair, one for each port
 11        verdict registered at the partition pins, commit
 12        queue output register
 13        merge register
@@ -333,6 +333,31 @@ its grant, for a hit and a miss alike, which keeps each port's verdicts in
 request order across the two pairs. A register write returns the entry as it
 was before the write on ``reg_rdata``.
 
+Copies and crossings. Each pair has a copy of the port buffers, the arbiters
+of both pairs, the held register access and the sweep (``g_copy[0]`` beside
+pair 0 in the west, ``g_copy[1]`` beside pair 1 in the east), so that its
+grant stage reads only registers beside its banks. Both copies take every
+request and drop every grant in the same cycle, so they always agree. Every
+wire that runs between the west and the east corner leaves a register and
+reaches a register, with the following rules:
+
+- A port buffer holds two requests. It loads whenever a slot is open, takes
+  the valid bit with the request, and counts the request once it is
+  registered. A request from the far side therefore passes only the select of
+  the buffer's head before its register. Its row is decoded for the location
+  read after that register, where a near copy keeps it decoded.
+- The copy on a port's side drives the port's ready, so ready never crosses.
+  Ready is low in the first cycle after the reset.
+- Each pair registers its verdict once for each port, zero unless the
+  verdict is that port's. A port ORs the registers of the two pairs. A port
+  has at most one verdict in a cycle, because its buffer's head is granted by
+  one pair at a time.
+- A register access to the table is registered as it arrives in each copy,
+  one cycle before it can be granted. Each pair returns its answer on a bus
+  of its own, zero while idle.
+- Each pair and each copy loads a reset register of its own from the
+  synchronizer, all in the same cycle.
+
 The cache follows these rules:
 
 - A miss takes the slot under a rotating victim pointer, which skips the
@@ -422,7 +447,8 @@ Core reset alone. The partitions, stations, window unit, merges, the register
 port's core side and the MAC reset. The merges take the reset at the time
 given above. The MAC, the stations, the window unit and the register port's
 core side take it a cycle later, and the partitions a cycle after that, each
-through registers of its own. The fabric outputs drop ``valid`` in the first
+through registers of its own. In the window unit, each bank pair and each copy
+has its own reset register. The fabric outputs drop ``valid`` in the first
 reset cycle. ``fab_flush`` is high in every reset cycle and in the first cycle
 after the reset ends, and low from the second. The fabric discards any write
 of which it holds only the header or part of the data. Queued requests are
@@ -714,6 +740,53 @@ each bit straight up from its MAC pin to its partition pin, and the wires
 that cross between the corners: the ``cfg`` pins, the window requests and
 verdicts, and the register bus and scan chains of partitions 2 and 3
 (Floorplan, section Receive stations).
+
+Corner crossings. The wires that run between the west corner (x < 200 um) and
+the east corner (x > 360 um) cross 160 to 350 um, and each of them leaves a
+register and reaches a register, except the scan chains, which only shift
+mode times. The table counts them from the RTL in each direction together.
+
+==================================================  =====  =========================================
+Group                                               Wires  Registers at the two ends
+==================================================  =====  =========================================
+window requests of every port to the far copy       124    partition request register, far copy's
+                                                           port buffer (31 a port)
+window readies                                      0      driven by the copy on the port's side
+verdicts to the ports on the far side               24     far pair's verdict register of the port
+                                                           (6 a port), partition pin register
+window register access, to the east copy            44     register port, east copy's arrival
+                                                           register
+window register read data                           0      in the east return bus
+relay requests to partitions 2 and 3                15     register port, relay
+register answers of the east corner                 33     east return bus, the register port's
+                                                           arrival register
+resets and ``init_done``                            1      reset synchronizer, reset registers of
+                                                           relays 2 and 3, copy 1 and pair 1
+scan chains of partitions 2 and 3                   32     top port, partition
+==================================================  =====  =========================================
+
+The registers of the crossings must be placed as follows:
+
+=====================================================  =============================================
+Registers                                              Place
+=====================================================  =============================================
+``u_window.g_copy[k].*``: reset, port buffers, ready,  copy ``k``'s corner beside pair ``k`` (k = 0
+register access arrival                                west, 1 east)
+``u_window.g_pair[k].reset_n``,                        beside pair ``k``
+``u_window.g_pair[k].g_verdict[p].*``,
+``u_window.g_pair[k].answer_*``
+``east_ack``, ``east_rdata``                           east corner, between pair 1 and the ``csr``
+                                                       pins of partitions 2 and 3
+``u_regs.east_ack_q``, ``u_regs.east_rdata_q``         west corner, in the register port
+``g_relay[p].*``                                       beside the ``win`` and ``csr`` pins of
+                                                       partition ``p``
+``u_merge_*.offer_*``, ``u_merge_*.skid_*``            fabric band, by the stream's pins, with
+                                                       ``offer_full``, ``skid_full``, ``offer_last``
+                                                       and ``u_offer_gate`` at its ``ready`` pin
+=====================================================  =============================================
+
+The OR of the two pairs' verdicts for port ``p`` is placed at partition
+``p``'s ``win_rsp`` pins.
 
 ========  ====================  =====================================
 Level     Signal layers         Supply
