@@ -103,6 +103,11 @@ is high, it stays high, with data, port and ``fab_wd_last`` unchanged, until
 the transfer. A core reset is the only exception. ``valid`` never waits for
 ``ready``, so your ``ready`` may depend on ``valid`` in the same cycle.
 
+Every ``fab_*`` output except ``valid`` and ``fab_flush`` comes straight from
+a register. ``fab_wd_last`` has a meaning only while ``fab_wd_valid`` is high;
+it is low while nothing is offered, except in the first reset cycle, where it
+still holds its value from before the reset.
+
 A write of ``n`` data slots is sent as its header on ``fab_wh`` and one burst
 of ``ceil(n/8)`` beats on ``fab_wd``, the last beat with ``fab_wd_last``. No
 beat of another burst comes between the beats of a burst. Headers and bursts
@@ -274,7 +279,7 @@ Port                       During the reset                    After the reset
                                                                after the table was initialised is ready
 ``fab_*_ready``            ignored                             used as usual
 ``fab_*_data``, ``_port``  no meaning                          no meaning until ``valid`` rises
-``fab_wd_last``            low                                 low until ``fab_wd_valid`` rises
+``fab_wd_last``            low from the second reset cycle     low until ``fab_wd_valid`` rises
 ``fab_flush``              high in every reset cycle           high in the first cycle after the reset,
                                                                low from the second
 ``reg_*``                  an access ends with ``reg_err``     as during the reset until the core-reset
