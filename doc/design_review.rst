@@ -91,3 +91,62 @@ I3    high      Stations 1 and 2 clocked at the mean need about        Stations 
                                                                        the top routes with violations: open, see
                                                                        signoff/pending.
 ====  ========  =====================================================  ==============================================  ==========================
+
+Review of the corner-crossing plan
+----------------------------------
+
+The plan of the wires between the corners and the clock budget was reviewed
+on worked cases: wire counts per cut against the tracks, the timing of each
+crossing at SS with OCV, the window round trip against the 18-cycle bound and
+the hold of the MAC words. The findings follow, with ``A`` the clock's arrival
+at the partition pins.
+
+====  ========  =====================================================  ==============================================  ==========================
+ID    Severity  Failing case                                           Fix                                             Covered by
+====  ========  =====================================================  ==============================================  ==========================
+N1    high      The channel over the MAC has 207 to 233 usable         Move 50 to 76 wires (scan chains, register      Open: no layout of the
+                horizontal tracks for 283 crossing wires. M2 cannot    groups) into the fabric band, or leave the      plan has been routed
+                carry a bare run of 170 um (slew 314 to 340 ps at      rail via stacks out of the station rows. The    (tr14a stopped at
+                SS), M6 is taken by the rails' via stacks to M7 and    register-to-register crossings bring the count  placement).
+                M7 by the MAC's pin drops, and the halo has 129 M2     to 273 (specification, floorplan section).
+                tracks, not 138.
+N2    high      The window request from partition 3 to the west copy   The port buffers load whenever a slot is open,  ``latency`` (18 cycles on
+                runs 330 um or more, 170 um of it bare: -59 ps at the  so the request meets no enable, and the far     the new RTL); timing open
+                clock gate's enable and -13 ps at D, at SS with OCV.   copy decodes the row after its register. Cut    until a layout.
+                The 18-cycle bound leaves no cycle for another         the partition's share of the request to about
+                register.                                              120 ps, and place the far copy's port buffers
+                                                                       at the channel end.
+N3    high      The verdict from the east pair to partition 0 misses   Each pair registers its verdict once a port     ``latency``; timing open
+                by 12 to 28 ps at SS with OCV.                         with no logic after it, and the port ORs the    until a layout.
+                                                                       two pairs. Clock the verdict registers early
+                                                                       and cut the partition's share of ``win_rsp``.
+N4    medium    MAC words into a station clocked 101 ps after the MAC  Two delay cells a bit in the station rows,      Open.
+                pin need about 50 ps of hold delay, because the MAC    counted in the channel's cell budget.
+                view's 10% derate brings the earliest output to 81
+                ps.
+N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Open: the partition's tree
+                ps or later. The partition's flops span A + 251 to A   the clock budget.                               is unchanged in pr8.
+                + 349 ps, 126 ps in all (pr7).
+N6    medium    The insertion cap needs the trunk's arrival A at 263   Specify a trunk that reaches 250 ps, with wide  Open (tr14a trunk report).
+                ps or less, and a realistic trunk gives 260 to 300 ps  wires and large buffers, or move the MAC's
+                (tr14a: 320 ps to partition 3's pin before padding).   lead in the budget.
+N7    medium    Wires of the halo strip meet the upper window banks    Keep the strip's wires in the band at the       Open.
+                (y 42 to 84 um) at the channel ends, where 96% of the  channel ends, or move the upper banks' pins.
+                via tracks are taken.
+N8    medium    The channel rule (stations and their clock leaves      Admit those buffers to the region by name,      Open.
+                only) leaves no room for the stations' scan-enable     with their count in the floorplan section.
+                buffers (about 561 fF a station) or the MAC's clock
+                chain.
+N9    low       About 360 crossings at x = 200 um are not counted:     Add them to the floorplan section's table of    Open.
+                the MAC configuration (75 wires), station 1's reset    cuts.
+                and scan, the MAC reset and the east scan chains.
+N10   low       A bare wire of 172 um takes 82 to 118 ps with a slew   Budget 110 to 150 ps for each bare crossing.    Open.
+                of 121 to 192 ps, more than the plan allows.
+N11   low       The feedthrough budget is stale: it shows -11 ps,      Derive it again from pr2's paths.               Open.
+                while pr2 left 110 ps spare.
+====  ========  =====================================================  ==============================================  ==========================
+
+The review found these parts of the plan sound: the relays and answers
+(40 ps to spare), the MAC words into the stations at setup (over 400 ps),
+hold at FF on flop-to-flop crossings (+26 ps), the FF column of the clock
+budget, the fabric neighbours' stand-ins and scan shift.

@@ -833,6 +833,15 @@ port has one access outstanding at a time and waits for the acknowledge. At
 free horizontal tracks. The first global route of this plan confirms the
 counts and the channel's overflow, which must be none.
 
+The review of this plan (Design review, section Review of the corner-crossing
+plan, N1) counts only 207 to 233 usable tracks. M2 cannot carry a bare run of
+170 um within the slew limit, the rails' via stacks to M7 take much of M6
+above the station rows, and the halo strip has 129 M2 tracks. The plan's
+figure of 429 does not hold, and 50 to 76 wires (the scan chains and some
+register groups) must move to the fabric band, or the station rows must lose
+their rail via stacks. This is open, and no layout of the plan has been
+routed yet.
+
 Two other paths were set aside. A feedthrough inside partitions 1 and 2
 would need inputs on a partition's east or west edge, where the
 partitions take none, or would return to the channel over the MAC between
@@ -960,6 +969,15 @@ maximum skew so that they fall between A + 265 and A + 370 ps. The
 fabric neighbours are balanced to 640 ps from their clock pins, and the
 fabric budgets count the block's mean register arrival of about 570 ps
 (Constraints and budgets, section Top-level budgets).
+
+Two figures of this budget are open (Design review, section Review of the
+corner-crossing plan, N5 and N6). The partition's tree clocks its flops
+between A + 251 and A + 349 ps today (run pr7), wider than the A + 260 to
+A + 335 ps assumed above, so it needs a spread target of its own. A trunk
+with realistic wires reaches the partition pins at 260 to 300 ps, and the
+attempt tr14a measured 320 ps to partition 3 before padding, above the
+263 ps that the 640 ps cap allows. The trunk must reach about 250 ps, or the
+MAC's lead in the budget must change.
 
 Power grid and IR drop
 ----------------------
