@@ -35,6 +35,7 @@ tr11    top        cts      41,911      -143.9    -141.9      -0.3 / -46.4   596
 tr12    top        route    41,911      -517.0    -391.3      -250 / -210    638       14,494  top-route, global-route parasitics, 8149854
 tr12    top        final    63,091      -317.0    -162.3      -58.9 / -50.4  638       14,494  top-route, flow extraction, 1887bfa
 tr13    top        final    60,706      -278.5    -130.0      -24.6 / -8.1   see text  13,729  top-route, flow extraction, e64bd9b
+tr14a   top        place    tr13 RTL    -878.8    n/a         not run        not run   n/a     top-route, trunk and region, not kept, 9c9fb61
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed

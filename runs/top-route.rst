@@ -204,3 +204,49 @@ cells, 1,630 setup buffers and 259 slew buffers on the wires that cross it,
 are what the next runs take out of it (Top clock tree and global route,
 section tr12).
 
+
+tr14a: designed clock trunk and an exclusive channel, not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr14a (scripts of 9c9fb61, RTL and partition views of tr13) tried the
+channel plan of the specification's floorplan section: a placed clock trunk
+from the west edge, delay cells beside the station registers, an exclusive
+region over the MAC channel that keeps other cells out, and repeaters at the
+channel's mouths for the 422 wires between the corners. It ran to the clock
+tree and was not taken further. The flow went back to tr13's scripts in
+62a6244.
+
+Placement. The first try placed with the region in force during global
+placement, and the placer stopped with an internal error, because every cell
+of the region was fixed. A try without the mouth repeaters placed the wires'
+buffers inside the band: evicting other cells from the exclusive region
+moved them to y = 330 um, and the worst placed slack fell to -1,734 ps. With
+the repeaters, placed WNS was -878.8 ps, on the window request from
+partition 0 to the east copy, because timing-driven placement moved the
+repeaters of the bare segment over the MAC. The 422 crossing wires took 749
+mouth repeaters, which crowded the channel's ends. The stations' 1,062
+delay cells (HB2xp67 at a pitch of 1.944 um) fitted in their rows.
+
+Clock tree. The stock tree for the top's registers alone gave 762 to 810 ps
+of insertion (24 to 28 stages), far over the budget. The trunk reached
+partition 3's clock pin at 320 ps before padding, against the 263 to 272 ps
+that the budget allows for A. After repair the legalizer moved trunk and tap
+buffers out of the window banks' boxes (x 135 to 177 um and 383 to 425 um,
+y 0 to 90 um, which behave as exclusive), into the band, and the partition
+pins' arrivals spread over 463 to 1,468 ps.
+
+========================================  ===============  ================
+Figure                                    tr13             tr14a
+========================================  ===============  ================
+placed WNS at SS                          -105.4 ps        -878.8 ps
+top registers' insertion at SS            509 to 682 ps    762 to 810 ps
+partition clock pins at SS                73 ps apart      463 to 1,468 ps
+========================================  ===============  ================
+
+The causes, which the review of the plan confirmed (Design review, section
+Review of the corner-crossing plan): too few usable tracks over the MAC for
+the crossing wires (N1), no slack for a bare crossing from partition 3 to
+the west copy (N2), and a trunk that cannot reach the partition pins within
+the cap (N6). The RTL now registers every crossing at both ends (4187ee4),
+which is the first part of the fix. No global or detailed route of tr14a
+was run.
