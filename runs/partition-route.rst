@@ -73,3 +73,32 @@ repair passes constant nets by. Every port now gets a buffer at its pin, and
 placement repairs the scan enable once with its case analysis lifted. The
 ECO stage repairs the remaining misses on the extracted route and routes only
 the touched nets again.
+
+pr8: clock port driving cell and a hold margin of 12 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+pr8 is pr7 rebuilt from synthesis at 68ec01a on a new machine, with two
+changes: ``core_clk`` now has the BUFx4 driving cell of the other inputs, for
+the sign-off's SDC audit, and hold repair keeps 12 ps in place of 6 ps,
+because pr7's sign-off read input-port hold 8 ps worse at FF than the flow.
+The flow took 8 minutes from synthesis to the views at 8 threads.
+
+==========================================  ===============  ===============
+Final, flow extraction                      pr7              pr8
+==========================================  ===============  ===============
+setup WNS at SS                             -1.3 ps          +4.6 ps
+hold WNS at SS                              +10.9 ps         +7.0 ps
+hold WNS at FF                              +3.5 ps          -10.7 ps
+router violations after the ECO             0                0
+==========================================  ===============  ===============
+
+Hold at FF is worse, not better. The worst path is ``core_rst_n`` to
+``rst_n``, whose flop is clocked at 203.6 ps, 20 ps after the registers' mean
+of 183.1 ps at FF, while the port's budget is placed at the mean. The driver
+on ``core_clk`` now delays every clock path by 5 to 14 ps as well. Hold
+repair stops on 10 endpoints whose hold would take setup slack (the repair
+reports this), so the cause is the spread of the port registers' clocks, the
+same as the port skew miss, and a larger margin cannot mend it. The fix is a
+spread target for the partition's tree (Design review, N5). The sign-off of
+pr8 was started with ``--record``; its result is in the sign-off records if
+it finished.
