@@ -67,6 +67,19 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   grid's M2 to M7 vias break V6 spacing all over the die (63,114 markers);
   a cut pitch of 0.078 um on that connection gives 46 nm spacing on the
   tr13 floorplan, and waits for the next layout.
+- **Top RTL not yet laid out.** Since 4187ee4 every window and register
+  crossing between the corners runs register to register, and every fabric
+  output leaves a register (bench: all tests pass, latency 18 cycles). The
+  tr13 figures above come from the earlier RTL (e64bd9b). The review of the
+  corner-crossing plan (Design review, N1 to N11) found too few tracks over
+  the MAC and a clock trunk that cannot reach the partition pins within the
+  cap; the attempt tr14a was not kept (run record Top clock tree and global
+  route, section tr14a).
+- **Partition, run pr8 (68ec01a).** With the driving cell on `core_clk` and a
+  12 ps hold margin, the flow's final timing is +4.6 ps setup at SS and
+  -10.7 ps hold at FF on `core_rst_n` into `rst_n`, a flop clocked 20 ps
+  after the mean that the port budgets assume (run record Partition route,
+  section pr8). The cause is the spread of the partition's tree.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
   the register-port inputs. Its timing audit, run on its own, passes
   constrained and exceptions, and misses port skew (60.5 ps on 6 port
