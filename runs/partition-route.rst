@@ -100,5 +100,11 @@ repair stops on 10 endpoints whose hold would take setup slack (the repair
 reports this), so the cause is the spread of the port registers' clocks, the
 same as the port skew miss, and a larger margin cannot mend it. The fix is a
 spread target for the partition's tree (Design review, N5). The sign-off of
-pr8 was started with ``--record``; its result is in the sign-off records if
-it finished.
+pr8, started with ``--record``, read the same misses at its slack check
+(31 of 36 items): hold -9.8 ps at FF on 8 endpoints and -2.5 ps at TT, both
+on ``core_rst_n`` into ``rst_n``, and setup -2.3 ps at SS on ``win_rsp_valid``
+into ``u_commit.rsp_valid``. Its lock, size, placement, structure, design,
+grid, coverage, equivalence, crossings, macros, LVS, bench, parasitics,
+electrical, corners and RTL checks passed. The run had not ended when this
+record was written, so its DRC, timing audit, IR and mutant checks are
+not reported here.
