@@ -105,6 +105,9 @@ pr8, started with ``--record``, read the same misses at its slack check
 on ``core_rst_n`` into ``rst_n``, and setup -2.3 ps at SS on ``win_rsp_valid``
 into ``u_commit.rsp_valid``. Its lock, size, placement, structure, design,
 grid, coverage, equivalence, crossings, macros, LVS, bench, parasitics,
-electrical, corners and RTL checks passed. The run had not ended when this
-record was written, so its DRC, timing audit, IR and mutant checks are
-not reported here.
+electrical, corners and RTL checks passed. Gate-level simulation, DRC, power and
+mutants passed too. IR failed: 1.72% on VDD and 1.69% on VSS (limit 1%,
+pr7 0.87% and 0.89%), worst at ``clkbuf_sram_18`` (120.0, 211.1 um), an SRAM
+clock buffer that the tree script places 1.5 um beside its SRAM near the
+partition's east edge. The cause is not yet traced. The timing audit had not
+reported when this record was written.
