@@ -43,23 +43,24 @@ set mgmt [at_mean_arrival mgmt_clk]
 # The fabric neighbours clock their registers at 640 ps at SS, and their trees scale with the
 # corner as the MAC's insertion does (200 ps at SS, 120 ps at FF). Their lead over our mean
 # arrival delays every input beyond the 340 ps budget and must be held on every output.
-# Sign-off times one corner a session and names its role. Before the tree, and in the flow,
-# which loads both corners, our arrival is the clock budget's 570 ps at SS, and setup takes the slow
-# lead while hold takes the fast one.
+# Sign-off times one corner a session, with its parasitics, and names its role. The flow takes the
+# clock budget's 570 ps at SS instead, with the slow lead for setup and the fast one for hold: it
+# loads both corners, and a session that reads this file before its parasitics measured our mean
+# at 350 ps, which put 220 ps too much on every input (run tr15).
 set corner_scale {slow 1.0 typical 0.8 fast 0.6}
-proc neighbour_lead {role} {
+proc neighbour_lead {role measured} {
     set scale [dict get $::corner_scale $role]
-    if {[catch {mean_clock_arrival core_clk} ours] || $ours == 0} {
+    if {!$measured || [catch {mean_clock_arrival core_clk} ours] || $ours == 0} {
         set ours [expr {570 * $scale}]
     }
     expr {max(0, round(640 * $scale - $ours))}
 }
 if {[info exists ::env(SIGNOFF_ROLE)]} {
-    set setup_lead [neighbour_lead $::env(SIGNOFF_ROLE)]
+    set setup_lead [neighbour_lead $::env(SIGNOFF_ROLE) 1]
     set hold_lead $setup_lead
 } else {
-    set setup_lead [neighbour_lead slow]
-    set hold_lead [neighbour_lead fast]
+    set setup_lead [neighbour_lead slow 0]
+    set hold_lead [neighbour_lead fast 0]
 }
 set fabric_inputs [get_ports fab_* -filter "direction == input"]
 set fabric_outputs [get_ports fab_* -filter "direction == output"]

@@ -10,8 +10,45 @@ set_placement_padding -global -left $pad_left -right $pad_right
 # Lay out the receive stations of ports 1 and 2 first
 source [file join [file dirname [info script]] stations.tcl]
 
-# Keep each region's instances in its box
+# Keep other cells out of the channel over the MAC beside stations 1 and 2
+# In tr13 the channel held 6,346 cells, of which 2,272 were station
+# registers and inverters. The rest were repeaters and hold cells of wires
+# between the corners, whose pins and vias took the tracks that those wires
+# need to cross bare. Hard blockages cover the channel's rows on both sides
+# of the stations' span, so that repair puts its buffers in the corners.
 set block [ord::get_db_block]
+set station_boxes [lmap inst $station_cells {
+  set name [string map {\\ ""} [$inst getName]]
+  set early 0
+  foreach station $early_stations {
+    if {[string match "$station.*" $name]} {
+      set early 1
+    }
+  }
+  expr {$early ? [$inst getBBox] : [continue]}
+}]
+set span_low [tcl::mathfunc::min {*}[lmap box $station_boxes {$box xMin}]]
+set span_high [tcl::mathfunc::max {*}[lmap box $station_boxes {$box xMax}]]
+set gap [ord::microns_to_dbu $channel_station_gap]
+lassign [lmap value $mac_channel_box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+foreach {low high} [list $x0 [expr {$span_low - $gap}] [expr {$span_high + $gap}] $x1] {
+  if {$high > $low} {
+    odb::dbBlockage_create $block $low $y0 $high $y1
+    set removed 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getName] eq $tap_master &&
+          [$box xMin] < $high && [$box xMax] > $low && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts [format "channel: placement blockage x %.2f to %.2f um, y %.2f to %.2f um, %d tap cells removed" \
+      [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1] $removed]
+  }
+}
+
+# Keep each region's instances in its box
 foreach entry $place_regions {
   lassign $entry name patterns box
   set region [odb::dbRegion_create $block $name]
@@ -55,6 +92,13 @@ foreach entry $place_regions {
   puts "region $name: $count instances and $followers inverters or buffers they drive in $box"
 }
 
+# Leave the MAC's receive words bare
+# Each runs about 12 um straight up to its station or to the feedthrough pin
+# of partition 1 or 2 above it. Timing-driven placement and repair put buffers on the feedthrough words
+# of ports 0 and 3, which the channel's blockage moved to its ends, so that
+# 532 wires a side ran sideways through the mouths (run tr15b).
+set_dont_touch [get_nets -of_objects [get_pins u_mac/rx*]]
+
 # Place once for wire length, then stitch the scan chains by location
 global_placement -density $place_density
 source $scan_stitch_script
@@ -67,6 +111,68 @@ foreach inst $station_cells {
   $inst setPlacementStatus PLACED
 }
 set_dont_touch [get_nets -of_objects [get_ports serdes_*]]
+
+# Send the scan chains of partitions 2 and 3 round through the fabric band
+# Their pins stand on the west edge and the partitions' scan pins in the
+# east corner, so the router took these 32 wires over the MAC, where the
+# window and register crossings need every track. Shift runs at 200 MHz,
+# which leaves time for the longer way. A repeater at each waypoint pins
+# the path: up the west edge, east along the band, and down over the
+# partition on M7.
+proc detour_net {block port_name waypoints master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set partition_pins [lmap iterm [$net getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}
+  }]
+  if {[llength $partition_pins] != 1} {
+    error "detour: $port_name reaches [llength $partition_pins] pins, not one"
+  }
+  set far [lindex $partition_pins 0]
+  lassign [$far getAvgXY] - far_x -
+  set points [lmap point $waypoints {
+    lassign $point x y
+    if {$x eq "pin"} {
+      set x [ord::dbu_to_microns $far_x]
+    }
+    list $x $y
+  }]
+  if {[$port getIoType] eq "OUTPUT"} {
+    set points [lreverse $points]
+  }
+  $far disconnect
+  set tail [odb::dbNet_create $block "${port_name}_detour"]
+  $far connect $tail
+  if {[$port getIoType] eq "OUTPUT"} {
+    lassign [list $tail $net] from_net to_net
+  } else {
+    lassign [list $net $tail] from_net to_net
+  }
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $master "${port_name}_detour_$index"]
+    [$buffer findITerm A] connect $from_net
+    if {$index == [llength $points] - 1} {
+      set out_net $to_net
+    } else {
+      set out_net [odb::dbNet_create $block "${port_name}_detour_net_$index"]
+    }
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set from_net $out_net
+    incr index
+  }
+}
+set detoured 0
+foreach port [get_ports $detour_ports] {
+  detour_net $block [get_full_name $port] $detour_waypoints $scan_mode_buffer
+  incr detoured
+}
+puts "detour: $detoured scan ports routed through the fabric band"
+
 buffer_ports -inputs -outputs
 
 # Drive scan_mode through a chain of repeaters along the partitions' pins

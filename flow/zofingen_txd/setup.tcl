@@ -165,6 +165,20 @@ set scan_mode_hop 100
 set pad_left 1
 set pad_right 1
 
+# Channel over the MAC: its box, and the room left free of blockage on each
+# side of the span of stations 1 and 2 for their clock leaves
+set mac_channel_box {195 80 365 91.968}
+set channel_station_gap 3.0
+
+# Scan ports of partitions 2 and 3, and the waypoints of their way round
+# through the fabric band, from the west edge; pin stands for the x of the
+# partition's own scan pin
+set detour_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]
+  scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]
+  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]
+  scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}
+set detour_waypoints {{3 90} {3 345} {140 345} {280 345} {pin 345}}
+
 # Placement regions: name, instance patterns and box in microns
 # Each window bank pair keeps its logic beside its banks, on the side that
 # faces its pins.
