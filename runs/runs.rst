@@ -37,6 +37,9 @@ tr12    top        route    41,911      -517.0    -391.3      -250 / -210    638
 tr12    top        final    63,091      -317.0    -162.3      -58.9 / -50.4  638       14,494  top-route, flow extraction, 1887bfa
 tr13    top        final    60,706      -278.5    -130.0      -24.6 / -8.1   see text  13,729  top-route, flow extraction, e64bd9b
 tr14a   top        place    tr13 RTL    -878.8    n/a         not run        not run   n/a     top-route, trunk and region, not kept, 9c9fb61
+tr15a   top        route    4187ee4     -1,449.9  -1,330.7    -386 / -364    24,681    n/a     top-route, global-route parasitics, keep-out and band scan
+tr15d   top        cts      4187ee4     -85.8     -10.5       +3.1 / +2.0    3         n/a     top-route, bare MAC words, 8d65ce7
+tr15d   top        route    4187ee4     -468.6    -310.4      -157 / -101    3         n/a     top-route, global-route parasitics, 8d65ce7
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed

@@ -162,7 +162,7 @@ partitions their FF hold inside the partitions' input stage, where there is
 room.
 
 tr13: rows out of the channels, repeaters on scan_mode
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 tr13 is tr12 with two mends from its sign-off and CI (scripts of e64bd9b,
 same RTL and partition views). The early sign-off on the placed top had
@@ -250,3 +250,79 @@ the west copy (N2), and a trunk that cannot reach the partition pins within
 the cap (N6). The RTL now registers every crossing at both ends (4187ee4),
 which is the first part of the fix. No global or detailed route of tr14a
 was run.
+
+tr15: the new RTL with the channel over the MAC kept clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr15 is the first layout of the RTL that registers every corner crossing at
+both ends (4187ee4), with partition views of a new build of pr8's scripts.
+It ran to global routing in five steps (a to e), each judged there, and was
+not routed in detail.
+
+tr15a added hard placement blockages over the channel's rows beside the span
+of stations 1 and 2 (x 195 to 235 um and 322.5 to 365 um, with their tap
+cells removed), sent the scan chains of partitions 2 and 3 round through the
+fabric band from repeaters at fixed waypoints, and gave the rails' via
+stacks to M7 a cut pitch of 78 nm. Placed WNS was -156.0 ps, but global
+routing left 24,681 gcell edges short, 1,570 congested gcells of them at the
+channel's west mouth. A cut at x = 220 um showed why: 405 of the nets that
+crossed it sideways were the MAC's receive words of port 0 into partition
+1's feedthrough, whose pins stand straight above the MAC's. Timing-driven
+placement had buffered them, and the blockage had moved those buffers to
+x = 190 um, so each word ran from its pin to the corner and back.
+
+=================================================  =====  =====  =====
+Guides crossing x = 220 um at y 80 to 92           tr15b  tr15c  tr15d
+=================================================  =====  =====  =====
+MAC port 0 words into partition 1's feedthrough    405    307    not
+                                                                 counted
+all nets, M2, M4 and M6 added                      822    n/a    319
+=================================================  =====  =====  =====
+
+tr15b placed each pair's two window banks side by side instead of stacked at
+the channel's mouths. The window regions then overflowed (1,948 congested
+gcells in the west region against 1,049), and the banks went back. tr15c set
+the MAC's receive nets dont_touch after global placement, which was too late.
+tr15d sets them dont_touch before it (8d65ce7).
+
+==============================================  =========  =========
+Figure                                          tr15a      tr15d
+==============================================  =========  =========
+placed WNS at SS                                -156.0 ps  -7.0 ps
+setup after the tree, SS                        -117.1 ps  -85.8 ps
+hold after the tree, SS / FF                    -58.9 /    +3.1 /
+                                                -19.1 ps   +2.0 ps
+stations 1 and 2 clocked at SS                  473 to     473 to
+                                                548 ps     485 ps
+gcell edges short at global route               24,681     3
+setup on global-route parasitics, SS            -1,449.9   -468.6 ps
+                                                ps
+==============================================  =========  =========
+
+On the global routes of tr15d, scripts/path_classes.tcl groups the failing
+endpoints by the hierarchy of their start and end points:
+
+=========================================================  ==========  =========
+Class at SS, global-route parasitics                       Endpoints   Worst
+=========================================================  ==========  =========
+window pair logic inside ``u_window.g_pair[].u_pair``      926         -468.6 ps
+partitions' write data to ``u_merge_wd`` input slots       980         -257.4 ps
+partitions' reads to ``u_merge_ra`` input slots            502         -163.8 ps
+partitions' headers to ``u_merge_wh`` input slots          262         -201.2 ps
+window requests, partitions to the far copy's buffers      172         -315.1 ps
+copy arbiters into the pair logic                          111         -137.5 ps
+hold, partition 2's feedthrough into station 3 (SS)        515         -156.9 ps
+hold, station 2 into partition 2 (SS)                      401         -62.1 ps
+=========================================================  ==========  =========
+
+The window pair's logic already missed at synthesis (-145.9 ps at SS, 17
+levels from a port buffer through the lookup and grant to the bank
+address), so its fix is in the RTL. The other classes read far worse on the
+global routes than after the tree (the merges' input slots passed there), as
+in tr12, where setup improved by 200 ps from global-route to extracted
+parasitics.
+
+tr15e tried repair on the global routes with incremental global routing.
+Its first pass of repair_design over the 65,854 nets had not ended after 13
+minutes and was stopped, so the routed layout is to be repaired by the ECO
+stage instead. No detailed route of tr15 was run.

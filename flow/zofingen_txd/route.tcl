@@ -79,11 +79,27 @@ global_route -congestion_report_file $results_dir/congestion_route.rpt -allow_co
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# No repair on the global routes
-# In the congested top a repair pass with incremental global routing ran 17
-# minutes without finishing its first pass over the 71,678 nets (run tr12).
-# The clock tree stage's repair stands, and the misses on the global routes
-# are reported here and listed.
+# Repair on the global routes
+# With the channel over the MAC kept clear, global routing leaves almost no
+# overflow (run tr15d), and the routes' parasitics then read setup and hold
+# far worse than placement's: long wires in the fabric band and to the
+# window banks, and the clock leaves of the stations. Repair runs on them
+# with incremental global routing where ROUTE_REPAIR is 1. It is left out by
+# default: its first pass of repair_design over the 65,854 nets had not ended
+# after 13 minutes (tr15e), as in the congested tr12 after 17. The routed
+# layout is repaired by the ECO stage instead.
+if {[setting ROUTE_REPAIR 0]} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 20
+  set_dont_use $dont_use_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results_dir/congestion_repair.rpt -allow_congestion
+  estimate_parasitics -global_routing
+  report_corners "after repair on the global routes"
+}
 write_db $results_dir/5_1_grt.odb
 
 # Route in detail whatever the setup on the global routes
