@@ -115,6 +115,19 @@ module zofingen_txd (
   logic [1:0]            window_ack;
   logic [1:0][31:0]      window_rdata;
 
+  // register traffic round the fabric band, index 0 at the register port
+  localparam int BAND_STAGES = 3;
+  logic [BAND_STAGES:0][1:0]  band_req;
+  logic [BAND_STAGES:0][2:0]  band_addr;
+  logic [BAND_STAGES:0][9:0]  band_node;
+  logic [BAND_STAGES:0]       band_ack;
+  logic [BAND_STAGES:0][31:0] band_rdata;
+
+  // relay inputs
+  logic [3:0]            relay_req;
+  logic [3:0][2:0]       relay_addr;
+  logic [3:0][9:0]       relay_node;
+
   // partition queue outputs
   logic [3:0]            wh_valid;
   logic [3:0]            wh_ready;
@@ -467,6 +480,43 @@ module zofingen_txd (
     .ft_out            ()
   );
 
+  // The requests of relays 2 and 3 and the east answers go round through the fabric band, because
+  // the channel over the MAC has no tracks to spare. The register port waits for the acknowledge,
+  // so the three cycles each way only lengthen an east access.
+  assign band_req[0] = csr_req[3:2];
+  assign band_addr[0] = csr_addr;
+  assign band_node[0] = node_id;
+  assign band_ack[BAND_STAGES] = east_ack;
+  assign band_rdata[BAND_STAGES] = east_rdata;
+
+  // The stages need no reset. Their sources are idle in reset and empty them within three cycles.
+  for (genvar stage = 0; stage < BAND_STAGES; stage++) begin : g_band_stage
+    logic [1:0]  req_q;
+    logic [2:0]  addr_q;
+    logic [9:0]  node_q;
+    logic        ack_q;
+    logic [31:0] rdata_q;
+
+    always_ff @(posedge core_clk) begin
+      req_q <= band_req[stage];
+      addr_q <= band_addr[stage];
+      node_q <= band_node[stage];
+      ack_q <= band_ack[stage + 1];
+      rdata_q <= band_rdata[stage + 1];
+    end
+
+    assign band_req[stage + 1] = req_q;
+    assign band_addr[stage + 1] = addr_q;
+    assign band_node[stage + 1] = node_q;
+    assign band_ack[stage] = ack_q;
+    assign band_rdata[stage] = rdata_q;
+  end
+
+  // west relays from the register port, east relays from the band
+  assign relay_req = {band_req[BAND_STAGES], csr_req[1:0]};
+  assign relay_addr = {band_addr[BAND_STAGES], band_addr[BAND_STAGES], csr_addr, csr_addr};
+  assign relay_node = {band_node[BAND_STAGES], band_node[BAND_STAGES], node_id, node_id};
+
   // The reset, the register requests, the node ID and the table state reach each partition and
   // its station through registers of its own, beside the partition's pins. The table state comes
   // from the window copy on the partition's side. The answer is registered there as well, zero
@@ -484,9 +534,9 @@ module zofingen_txd (
     always_ff @(posedge core_clk) begin
       reset_q <= core_reset_n;
       init_q <= init_done[port / 2];
-      req_q <= csr_req[port];
-      addr_q <= csr_addr;
-      node_q <= node_id;
+      req_q <= relay_req[port];
+      addr_q <= relay_addr[port];
+      node_q <= relay_node[port];
       ack_q <= port_csr_ack[port];
       rdata_q <= port_csr_ack[port] ? port_csr_rdata[port] : 32'd0;
     end
@@ -505,8 +555,8 @@ module zofingen_txd (
   assign west_rdata = csr_rdata[0] | csr_rdata[1] | window_rdata[0];
 
   // The east corner merges the answers of partitions 2 and 3 and of the east pair into one bus,
-  // registered there, so that one return bus crosses the die. Only one access is outstanding, and
-  // every source is zero while idle.
+  // registered there, so that one return bus runs through the band. Only one access is
+  // outstanding, and every source is zero while idle.
   always_ff @(posedge core_clk) begin
     east_ack <= csr_ack[2] | csr_ack[3] | window_ack[1];
     east_rdata <= csr_rdata[2] | csr_rdata[3] | window_rdata[1];
@@ -515,7 +565,9 @@ module zofingen_txd (
   // the top's own chains are stitched after the floorplan
   assign scan_out[38:32] = 7'd0;
 
-  // source window
+  // The window's register access and reset still reach copy 1 over the MAC. Both copies take
+  // them from one port and must see them in the same cycle, so a delay for the east copy alone
+  // would need a second port on the table.
   window_table u_window (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
@@ -655,8 +707,8 @@ module zofingen_txd (
     .window_wdata (window_wdata),
     .west_ack     (west_ack),
     .west_rdata   (west_rdata),
-    .east_ack     (east_ack),
-    .east_rdata   (east_rdata)
+    .east_ack     (band_ack[0]),
+    .east_rdata   (band_rdata[0])
   );
 
 endmodule
