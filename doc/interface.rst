@@ -163,10 +163,13 @@ that raises ``reg_req`` again in the cycle in which ``reg_ack`` falls gets
 ``reg_err`` on every access after a core reset.
 
 An access crosses into the core domain and back, so it takes a few
-``mgmt_clk`` cycles. An access to ``WINDOW[s]`` also waits until the window
-table is initialised after a core reset, and an access to ``MAC_CFG`` waits
-for the MAC's answer. The port has no time-out. Only one access is in flight
-at a time.
+``mgmt_clk`` cycles. A read of ``PORT2_CNTn`` or ``PORT3_CNTn`` and an
+access to ``WINDOW[s]`` with ``s`` odd take six ``core_clk`` cycles more,
+because their request or answer runs through register stages in the fabric
+band. An access to ``WINDOW[s]`` also waits until the window table is
+initialised after a core reset, and an access to ``MAC_CFG`` waits for the
+MAC's answer. The port has no time-out. Only one access is in flight at a
+time.
 
 ============================================  =======  ==============================
 Access                                        reg_err  reg_rdata

@@ -798,80 +798,129 @@ region keeps every other cell out of it, repair buffers included. Its lower
 Wires between the corners. The top routes sideways only on M2, M4 and M6,
 and the partitions block those layers, so every wire between the west and
 east corners passes either over the MAC or through the fabric band, about
-1,000 um round. The window's round trip and the register relays must close
-in one cycle each, so they pass over the MAC, on tracks that the stations
-leave free: the 5 um halo strip, which has no cells and so no pins or vias
-of theirs (about 138 M2, 104 M4 and 78 M6 tracks), and M6 above the station
-rows (about 109 tracks). The stations' own wires run up on M5 and M7 and
-turn on M2 and M4 within their rows. Each group below leaves a register in
-one corner and reaches a register, or a multiplexer whose select is a local
-register, in the other, and its repeaters stand at the channel's ends in
-the corners, so that the 160 um over the MAC run bare on M4 or M6 (about
-60 to 90 ps from a BUFx4 driver at SS).
+1,000 um round. The window's round trip must close in one cycle, so it
+passes over the MAC, on tracks that the stations leave free: the 5 um halo
+strip, which has no cells and so no pins or vias of theirs, and M6 above the
+station rows. The stations' own wires run up on M5 and M7 and turn on M2 and
+M4 within their rows. Each group over the MAC leaves a register in one
+corner and reaches a register, or a multiplexer whose select is a local
+register, in the other, and its repeaters stand at the channel's ends in the
+corners, so that the 160 um over the MAC run bare on M4 or M6 (about 60 to
+90 ps from a BUFx4 driver at SS).
 
-==========================================  =====  ====================================
-Group                                       Wires  Between
-==========================================  =====  ====================================
-window requests to the far bank pair        124    partitions 0 and 1 to the east pair,
-                                                   2 and 3 to the west pair
-window request readies                      4      each copy to the far partitions
-window verdicts, one register a port        24     each pair to the far partitions
-window register access, east pair           44     register port to the east pair
-register relays to partitions 2 and 3       17     register port to the east relays
-register answers, east side combined        33     east relays and pair to the west
-scan chains of partitions 2 and 3           32     west edge pins to the east corner
-scan enable, scan mode, resets              4      west edge to the east corner
-clock trunk                                 1      root to the east corner (NDR)
-total                                       283    against about 429 tracks
-==========================================  =====  ====================================
+The channel has only 207 to 233 usable horizontal tracks (Design review,
+section Review of the corner-crossing plan, N1). M2 cannot carry a bare run
+of 170 um within the slew limit, the rails' via stacks to M7 take much of M6
+above the station rows, and the halo strip has 129 M2 tracks. The relay
+requests and the register answers of the east corner, which can take extra
+cycles, and the scan chains of partitions 2 and 3 therefore go round
+through the fabric band.
+
+==========================================  ========  ============  ====================================
+Group                                       Over the  Through the   Between
+                                            MAC       band
+==========================================  ========  ============  ====================================
+window requests to the far bank pair        124       0             partitions 0 and 1 to the east pair,
+                                                                    2 and 3 to the west pair
+window request readies                      0         0             driven by the copy on the port's
+                                                                    side
+window verdicts, one register a port        24        0             each pair to the far partitions
+window register access, east pair           44        0             register port to the east pair
+register relays to partitions 2 and 3       0         15            register port to the east relays
+register answers, east side combined        0         33            east relays and pair to the west
+scan chains of partitions 2 and 3           0         32            west edge pins to the east corner
+scan enable, scan mode, resets              4         0             west edge to the east corner
+clock trunk                                 1         0             root to the east corner (NDR)
+total                                       197       80
+==========================================  ========  ============  ====================================
 
 The counts follow the RTL: each crossing wire is counted once, however many
-loads it has in the far corner. The register answers of partitions 2 and 3
-and of the east pair share one registered return bus, since the register
-port has one access outstanding at a time and waits for the acknowledge. At
-283 wires on about 429 tracks the groups take two thirds of the channel's
-free horizontal tracks. The first global route of this plan confirms the
-counts and the channel's overflow, which must be none.
+loads it has in the far corner. The plan put all 283 wires over the MAC,
+counting 4 readies, which the copy on each port's side now drives, and 17
+relay wires, where the RTL has 15. At 197 wires the channel is 85 to 95% full, which leaves 10 to
+36 tracks for the router. The next global route of the top must confirm the
+counts and show no overflow in the channel.
 
-The review of this plan (Design review, section Review of the corner-crossing
-plan, N1) counts only 207 to 233 usable tracks. M2 cannot carry a bare run of
-170 um within the slew limit, the rails' via stacks to M7 take much of M6
-above the station rows, and the halo strip has 129 M2 tracks. The plan's
-figure of 429 does not hold, and 50 to 76 wires (the scan chains and some
-register groups) must move to the fabric band, or the station rows must lose
-their rail via stacks. This is open, and no layout of the plan has been
-routed yet.
+The window's register access (44 wires) and its reset still pass over the
+MAC. Both window copies take them from one port of ``window_table``, and
+they must see them in the same cycle, because each copy runs the arbiters of
+both pairs and a register access holds them off for one cycle. A path
+through the band needs a register access port for each copy, with copy 0's
+access delayed by three registers in the west corner to match copy 1's. The
+channel would then carry 153 wires (66 to 74%).
+
+Register path through the band. The relay requests of partitions 2 and 3
+(``csr_req[3:2]``, ``csr_addr`` and ``node_id``) and the east answer bus
+(``east_ack`` and ``east_rdata``) pass three stages in each direction,
+``g_band_stage[0]`` to ``g_band_stage[2]``. Each stage is a plain register on
+``core_clk`` with no logic, and a strobe travels in the same stages as its
+data. The stages have no reset, because their sources are idle during a
+reset and empty them within three cycles. The register port has one access
+in flight and waits for its acknowledge, so the stages add six cycles to a
+counter read of partitions 2 and 3 and to an access to an odd ``WINDOW``
+entry, and change nothing else. Partitions 2 and 3 take a new ``NODE_ID``
+three cycles after partitions 0 and 1.
+
+A hop between two registers is at most 330 um. At the planning figures
+(Constraints and budgets, section Planning figures), 330 um of repeated wire
+take 429 ps. With the clock-to-output of 65 ps, the setup of 32 ps, the 5%
+derate and the 20 ps uncertainty, the hop takes 572 ps, and the remaining
+108 ps cover the 105 ps spread of the top's registers (section Clock tree).
+The stages stand in the band's lower half (y about 335 um), and the legs run
+vertically on M7 over partitions 0 and 3, which leave M7 free except for the
+top's straps.
+
+=========================================  ====================  ===========
+Hop                                        Ends, x (um)          Length (um)
+=========================================  ====================  ===========
+register port to stage 0                   30, 40                300
+stage 0 to stage 1, stage 1 to stage 2     40, 245, 450          205 each
+stage 2 to relay 2 and to relay 3          450, 377 and 515      320 and 310
+east answer register to stage 2            420, 450              290
+stage 0 to the register port               40, 30                300
+=========================================  ====================  ===========
+
+The band's cuts between the partitions then carry about 985 wires (905 of
+the merges and up to 80 round the corners), which need 36 um of the 40 um band at
+27.3 tracks per um (Floorplan, section Fabric band).
 
 Two other paths were set aside. A feedthrough inside partitions 1 and 2
 would need inputs on a partition's east or west edge, where the
 partitions take none, or would return to the channel over the MAC between
-them. The fabric band carries about 905 wires at each cut between the
-merges, and a corner-to-corner path through it is about 1,000 um, over one
-cycle for the window and the relays.
+them. The window's requests and verdicts cannot take the band, because the
+path is about 1,000 um and their round trip has no cycle to spare under the
+18-cycle bound.
 
 Corner crossings. The wires that run between the west corner (x < 200 um) and
-the east corner (x > 360 um) cross 160 to 350 um, and each of them leaves a
-register and reaches a register, except the scan chains, which only shift
-mode times. The table counts them from the RTL in each direction together.
+the east corner (x > 360 um) cross 160 to 350 um over the MAC, and each of
+them leaves a register and reaches a register, except the scan chains, which
+only shift in test. The table counts them from the RTL in each direction
+together.
 
-==================================================  =====  =========================================
-Group                                               Wires  Registers at the two ends
-==================================================  =====  =========================================
-window requests of every port to the far copy       124    partition request register, far copy's
-                                                           port buffer (31 a port)
-window readies                                      0      driven by the copy on the port's side
-verdicts to the ports on the far side               24     far pair's verdict register of the port
-                                                           (6 a port), partition pin register
-window register access, to the east copy            44     register port, east copy's arrival
-                                                           register
-window register read data                           0      in the east return bus
-relay requests to partitions 2 and 3                15     register port, relay
-register answers of the east corner                 33     east return bus, the register port's
-                                                           arrival register
-resets and ``init_done``                            1      reset synchronizer, reset registers of
-                                                           relays 2 and 3, copy 1 and pair 1
-scan chains of partitions 2 and 3                   32     top port, partition
-==================================================  =====  =========================================
+==================================================  =====  =====  =========================================
+Group                                               Wires  Route  Registers at the two ends
+==================================================  =====  =====  =========================================
+window requests of every port to the far copy       124    MAC    partition request register, far copy's
+                                                                  port buffer (31 a port)
+window readies                                      0             driven by the copy on the port's side
+verdicts to the ports on the far side               24     MAC    far pair's verdict register of the port
+                                                                  (6 a port), partition pin register
+window register access, to the east copy            44     MAC    register port, east copy's arrival
+                                                                  register
+window register read data                           0             in the east return bus
+relay requests to partitions 2 and 3                15     band   register port, ``g_band_stage[0]`` to
+                                                                  ``[2]``, relay
+register answers of the east corner                 33     band   east return bus, ``g_band_stage[2]`` to
+                                                                  ``[0]``, the register port's arrival
+                                                                  register
+resets and ``init_done``                            1      MAC    reset synchronizer, reset registers of
+                                                                  relays 2 and 3, copy 1 and pair 1
+scan chains of partitions 2 and 3                   32     band   top port, partition
+==================================================  =====  =====  =========================================
+
+Over the MAC that leaves 193 register crossings of the 273 that the table
+counted with every group there. The reset of relays 2 and 3 stays with the
+window's, which must reach both copies and both pairs in the same cycle.
 
 The registers of the crossings must be placed as follows:
 
@@ -884,7 +933,13 @@ register access arrival                                west, 1 east)
 ``u_window.g_pair[k].g_verdict[p].*``,
 ``u_window.g_pair[k].answer_*``
 ``east_ack``, ``east_rdata``                           east corner, between pair 1 and the ``csr``
-                                                       pins of partitions 2 and 3
+                                                       pins of partitions 2 and 3 (x about 420 um)
+``g_band_stage[0].*``                                  fabric band, west end, above partition 0
+                                                       (x about 40 um)
+``g_band_stage[1].*``                                  fabric band, above partition 1 (x about
+                                                       245 um)
+``g_band_stage[2].*``                                  fabric band, above the inner end of
+                                                       partition 3 (x about 450 um)
 ``u_regs.east_ack_q``, ``u_regs.east_rdata_q``         west corner, in the register port
 ``g_relay[p].*``                                       beside the ``win`` and ``csr`` pins of
                                                        partition ``p``
