@@ -354,7 +354,10 @@ Open items
 - The MAC channel overflows at both cuts at global route (table above). The
   traffic that crosses it beside the receive half-ports (``cfg``, ``csr``
   and the window requests to the far pair) has to leave the channel, or the
-  repair buffers must be kept out of it.
+  repair buffers must be kept out of it. The relay requests of partitions 2
+  and 3 and the east answers now run through the band in the RTL
+  (Zofingen-TXD specification, section Floorplan), but no placement script
+  holds their stages ``g_band_stage[0]`` to ``[2]`` in the band yet.
 - The fabric band overflows with the present merge RTL, which selects all
   four ports at the centre.
 - Nothing holds each window pair's logic by its banks yet. Fence regions for

@@ -50,6 +50,14 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   partitions 2 and 3). Next: route those wires through the partitions or
   the band, and keep the channel to the stations (run record Top clock tree
   and global route).
+- **Register path through the band (8c3b1b5), not yet laid out.** The relay
+  requests of partitions 2 and 3 and the east answers pass three register
+  stages along the fabric band, which leaves 197 wires over the MAC against
+  207 to 233 usable tracks (specification, section Floorplan). The window's
+  register access (44 wires) still crosses the MAC, because both window
+  copies take it from one port of the table and must see it in the same
+  cycle. No layout script yet keeps the band stages at their places or
+  sends the scan chains of partitions 2 and 3 through the band.
 - **Top timing.** Sign-off setup -250.7 ps at SS (the east window's verdicts
   into partition 1, across the MAC channel), fabric outputs -89.7 ps; hold
   -21.4 ps at SS on the MAC words of port 2 into station 2 and -0.1 ps at
@@ -89,9 +97,10 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 
 ## RTL freeze
 
-The RTL is frozen at 8149854 (`rtl/` has not changed since). A later RTL
-change needs a reason from a report, a review finding or a failing test,
-written in its commit. The top's setup misses (Open items) come from the
+The RTL is frozen at 8149854. A later RTL change needs a reason from a
+report, a review finding or a failing test, written in its commit, as the
+corner crossings (4187ee4) and the register path through the band (8c3b1b5,
+review finding N1) have. The top's setup misses (Open items) come from the
 window's request handshake across the die, the fabric outputs gated in the
 band and the register answers; a change for them would be such a change.
 
