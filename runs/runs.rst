@@ -37,6 +37,8 @@ tr12    top        route    41,911      -517.0    -391.3      -250 / -210    638
 tr12    top        final    63,091      -317.0    -162.3      -58.9 / -50.4  638       14,494  top-route, flow extraction, 1887bfa
 tr13    top        final    60,706      -278.5    -130.0      -24.6 / -8.1   see text  13,729  top-route, flow extraction, e64bd9b
 tr14a   top        place    tr13 RTL    -878.8    n/a         not run        not run   n/a     top-route, trunk and region, not kept, 9c9fb61
+s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
+s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed
