@@ -42,7 +42,11 @@ to meet its budget of 330 um (specification, section Floorplan) in a layout.
 With the change the testbench passes all 11 runs, with the latency at 18
 cycles and the workload 59 cycles longer (14,549 against 14,490), because
 its counter reads of ports 2 and 3 wait six cycles more. Sign-off's design,
-bench and coverage checks pass (lines 99.7%, branches 99.4%).
+bench and coverage checks pass (lines 99.7%, branches 99.4%), and so do its
+mutants, with 26 of 30 and 17 of 20 caught. The seven survivors lie in the
+window rule, the partitions and the header merge, none in the band path,
+and sign-off could not try them for equivalence because its proof ran out
+of memory.
 
-Not checked: mutants, gate-level simulation, equivalence and any layout.
-No placement script holds the band stages in the band yet.
+Not checked: gate-level simulation, equivalence and any layout. No
+placement script holds the band stages in the band yet.
