@@ -890,11 +890,15 @@ register access arrival                                west, 1 east)
                                                        partition ``p``
 ``u_merge_*.offer_*``, ``u_merge_*.skid_*``            fabric band, by the stream's pins, with
                                                        ``offer_full``, ``skid_full``, ``offer_last``
-                                                       and ``u_offer_gate`` at its ``ready`` pin
+                                                       and the ``g_offer[i].u_offer_gate`` at its
+                                                       ``ready`` pin
 =====================================================  =============================================
 
 The OR of the two pairs' verdicts for port ``p`` is placed at partition
-``p``'s ``win_rsp`` pins.
+``p``'s ``win_rsp`` pins. The output register of a merge has one clock gate
+for every 32 bits (``g_offer[i].u_offer_gate``), all on the same enable, and
+each is placed one level above its own registers in the clock tree. The
+fabric's ``ready`` then reaches a gate whose clock pin is not far up the tree.
 
 ========  ====================  =====================================
 Level     Signal layers         Supply

@@ -49,7 +49,6 @@ module merge_arbiter #(
   logic                  offer_full;
   logic                  offer_free;
   logic                  load_offer;
-  logic                  offer_clk;
   logic [WIDTH-1:0]      offer_data;
   logic [1:0]            offer_port;
   logic                  offer_last;
@@ -276,9 +275,9 @@ module merge_arbiter #(
   assign stage_data = stage_port[1] ? pair_data[1] : pair_data[0];
 
   // The fabric output register drives the pins with nothing behind it. The fabric's ready only
-  // decides whether it loads, through one clock gate and the two fill flags, which all stand at the
-  // ready pin. A word that drains while the output register is held waits in the skid register,
-  // so the merge itself never sees ready.
+  // decides whether it loads, through the output register's clock gates and the two fill flags,
+  // which all stand at the ready pin. A word that drains while the output register is held waits
+  // in the skid register, so the merge itself never sees ready.
   assign offer_free = ~offer_full | out_ready;
   assign load_offer = offer_free & (skid_full | drain);
 
@@ -306,17 +305,31 @@ module merge_arbiter #(
     skid_last <= stage_last;
   end
 
-  // output register, from the skid register while it holds a word
-  clock_gate u_offer_gate (
-    .clk         (clk),
-    .enable      (load_offer),
-    .test_enable (scan_en),
-    .gated_clk   (offer_clk)
-  );
+  // Output register, from the skid register while it holds a word. It takes one clock gate for
+  // every 32 bits, so that each gate sits one level above its registers and the late ready meets
+  // a gate without a long clock branch behind it.
+  for (genvar i = 0; i < (WIDTH + 31) / 32; i++) begin : g_offer
+    localparam int LOW = 32 * i;
+    localparam int HIGH = LOW + 31 < WIDTH ? LOW + 31 : WIDTH - 1;
 
-  always_ff @(posedge offer_clk) begin
-    offer_data <= skid_full ? skid_data : stage_data;
-    offer_port <= skid_full ? skid_port : stage_port;
+    logic offer_clk;
+
+    clock_gate u_offer_gate (
+      .clk         (clk),
+      .enable      (load_offer),
+      .test_enable (scan_en),
+      .gated_clk   (offer_clk)
+    );
+
+    always_ff @(posedge offer_clk) begin
+      offer_data[HIGH:LOW] <= skid_full ? skid_data[HIGH:LOW] : stage_data[HIGH:LOW];
+    end
+
+    if (i == 0) begin : g_port
+      always_ff @(posedge offer_clk) begin
+        offer_port <= skid_full ? skid_port : stage_port;
+      end
+    end
   end
 
   // Clear last while nothing is offered, since it has no meaning then.
