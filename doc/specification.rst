@@ -327,7 +327,9 @@ Order and collisions follow these rules:
 
 Each pair decides in three stages: grant, bank read and decide. The grant
 stage takes the register access ahead of the ports and the ports in round
-robin. Only one register access is in flight at a time, so a port loses at
+robin. Each requester's cache hit, location bit and bank pins are formed from
+registers as if it were granted, and the one-hot grant selects one set just
+before the banks. Only one register access is in flight at a time, so a port loses at
 most one grant to each. A verdict leaves the unit three cycles after
 its grant, for a hit and a miss alike, which keeps each port's verdicts in
 request order across the two pairs. A register write returns the entry as it
@@ -345,7 +347,8 @@ reaches a register, with the following rules:
   the valid bit with the request, and counts the request once it is
   registered. A request from the far side therefore passes only the select of
   the buffer's head before its register. Its row is decoded for the location
-  read after that register, where a near copy keeps it decoded.
+  read after that register, from a second register of the row that serves
+  that read alone, where a near copy keeps it decoded.
 - The copy on a port's side drives the port's ready, so ready never crosses.
   Ready is low in the first cycle after the reset.
 - Each pair registers its verdict once for each port, zero unless the
@@ -362,7 +365,11 @@ The cache follows these rules:
 
 - A miss takes the slot under a rotating victim pointer, which skips the
   slots held by the read and decide stages. The cache therefore needs at
-  least 3 slots, and its 8 leave room.
+  least 3 slots, and its 8 leave room. The pointer and the slots of the
+  stages are held one-hot.
+- The row, valid bit and pointer of a miss's slot are written in the read
+  stage, a cycle after the grant. A lookup in that cycle compares the
+  slot's row with the read stage's row instead.
 - A dirty victim is written in the miss's cycle to the bank of the pair that
   the miss does not read. Its location bit is written a cycle later, and a
   lookup in that cycle takes the bit from the pending update.

@@ -39,7 +39,7 @@ module window_pair (
   logic [SLOTS-1:0][7:0]     slot_row;
   logic [SLOTS-1:0][63:0]    slot_data;
   logic [SLOTS-1:0]          slot_clk;
-  logic [2:0]                victim_pointer;
+  logic [SLOTS-1:0]          victim_pointer;
   logic [1:0][255:0]         location;
   logic                      location_update;
   logic [7:0]                location_row;
@@ -54,6 +54,13 @@ module window_pair (
   logic [4:0][15:0]          low_select;
   logic [4:0][15:0]          high_select;
   logic [4:0]                location_match;
+  logic [SLOTS-1:0]          fill;
+  logic [SLOTS-1:0]          slot_live;
+  logic [4:0]                fill_match;
+  logic [4:0]                candidate_any_hit;
+  logic [4:0][1:0]           candidate_ce;
+  logic [4:0][1:0]           candidate_we;
+  logic [4:0][1:0][7:0]      candidate_addr;
   logic [4:0]                select;
   logic [7:0]                row;
   logic                      half;
@@ -61,11 +68,14 @@ module window_pair (
   logic [3:0]                tag;
   logic [SLOTS-1:0]          hit_vector;
   logic                      hit;
-  logic [2:0]                hit_slot;
   logic                      near;
-  logic [1:0]                holds;
-  logic [1:0]                reads;
-  logic [2:0]                victim;
+  logic [SLOTS-1:0]          busy;
+  logic [2:0][SLOTS-1:0]     victim_option;
+  logic [2:0]                victim_free;
+  logic [2:0][7:0]           victim_option_row;
+  logic [2:0][63:0]          victim_option_data;
+  logic [SLOTS-1:0]          victim;
+  logic                      victim_dirty;
   logic                      miss;
   logic                      evict;
   logic [7:0]                victim_row;
@@ -87,7 +97,9 @@ module window_pair (
   logic [3:0]                read_tag;
   logic [15:0]               read_seq;
   logic                      read_half;
-  logic [2:0]                read_slot;
+  logic [7:0]                read_address;
+  logic [SLOTS-1:0]          read_slot;
+  logic                      read_bypass;
   logic                      read_hit;
   logic                      read_near;
   logic [31:0]               read_wdata;
@@ -102,7 +114,9 @@ module window_pair (
   logic [3:0]                decide_tag;
   logic [15:0]               decide_seq;
   logic                      decide_half;
-  logic [2:0]                decide_slot;
+  logic [1:0][3:0]           decide_take_rule;
+  logic [1:0][3:0]           decide_take_wdata;
+  logic [SLOTS-1:0]          decide_slot;
   logic [31:0]               decide_wdata;
   logic [63:0]               decide_row;
   logic [11:0]               seq_high_up;
@@ -126,6 +140,12 @@ module window_pair (
   assign granted = csr_grant || port_grant != 4'd0;
   assign select = {csr_grant, port_grant};
 
+  // The slot of a miss is filled in the read stage, a cycle after its grant, so that no miss
+  // decides a register write in the grant stage. A lookup in that cycle compares with the row
+  // of the read stage for the slot being filled.
+  assign fill = read_valid && !read_hit ? read_slot : '0;
+  assign slot_live = slot_valid & ~fill;
+
   // cache lookup and location for every requester
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -137,8 +157,9 @@ module window_pair (
     low_select[4] = csr_low_select;
     high_select[4] = csr_high_select;
     for (int c = 0; c < 5; c++) begin
+      fill_match[c] = read_address == candidate_row[c];
       for (int k = 0; k < SLOTS; k++) begin
-        candidate_hit[c][k] = slot_valid[k] && slot_row[k] == candidate_row[c];
+        candidate_hit[c][k] = (slot_live[k] && slot_row[k] == candidate_row[c]) || (fill[k] && fill_match[c]);
       end
       location_match[c] = location_update && location_row == candidate_row[c];
     end
@@ -160,15 +181,14 @@ module window_pair (
   always_comb begin
     row = '0;
     hit_vector = '0;
-    holds = '0;
+    near = 1'b0;
     half = csr_grant && csr_entry[0];
     seq = '0;
     tag = '0;
     for (int c = 0; c < 5; c++) begin
       row = row | (select[c] ? candidate_row[c] : 8'd0);
       hit_vector = hit_vector | (select[c] ? candidate_hit[c] : '0);
-      holds[0] = holds[0] | (select[c] && !candidate_near[c]);
-      holds[1] = holds[1] | (select[c] && candidate_near[c]);
+      near = near | (select[c] && candidate_near[c]);
     end
     for (int p = 0; p < 4; p++) begin
       half = half | (select[p] && port_entry[p][0]);
@@ -178,54 +198,77 @@ module window_pair (
   end
 
   assign hit = hit_vector != '0;
-  assign near = holds[1];
-
-  // Each bank takes its own copy of near == b, which halves the load on the latest signal of the
-  // stage. Without a grant both holds bits are low, and bank 0 is set to read as for near low.
-  assign reads[0] = holds[0] || !granted;
-  assign reads[1] = holds[1];
-
-  always_comb begin
-    hit_slot = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      hit_slot = hit_slot | (hit_vector[k] ? 3'(k) : 3'd0);
-    end
-  end
 
   // The victim skips the slots of the read and decide stages, because
   // their checks still write them. The eviction would otherwise carry a
   // stale row, and the later write would land in a slot that is reused.
+  // Slots and the pointer are one-hot, and each of the three options
+  // reads its row and data while the busy test settles.
+  assign busy = (read_valid ? read_slot : '0) | (decide_valid ? decide_slot : '0);
+
   always_comb begin
-    logic [2:0] candidate;
-    logic found;
-    victim = victim_pointer;
-    found = 1'b0;
     for (int i = 0; i < 3; i++) begin
-      candidate = victim_pointer + 3'(i);
-      if (!found && !(read_valid && read_slot == candidate) && !(decide_valid && decide_slot == candidate)) begin
-        victim = candidate;
-        found = 1'b1;
+      victim_option[i] = SLOTS'({victim_pointer, victim_pointer} >> (SLOTS - i));
+      victim_free[i] = (victim_option[i] & busy) == '0;
+      victim_option_row[i] = '0;
+      victim_option_data[i] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        victim_option_row[i] = victim_option_row[i] | (victim_option[i][k] ? slot_row[k] : 8'd0);
+        victim_option_data[i] = victim_option_data[i] | (victim_option[i][k] ? slot_data[k] : 64'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    if (victim_free[0]) begin
+      victim = victim_option[0];
+      victim_row = victim_option_row[0];
+      victim_data = victim_option_data[0];
+    end else if (victim_free[1]) begin
+      victim = victim_option[1];
+      victim_row = victim_option_row[1];
+      victim_data = victim_option_data[1];
+    end else begin
+      victim = victim_option[2];
+      victim_row = victim_option_row[2];
+      victim_data = victim_option_data[2];
+    end
+  end
+
+  assign victim_dirty = (victim & slot_valid & slot_dirty) != '0;
+
+  // Each requester's bank pins are formed as if it were granted, from registers alone, and the
+  // one-hot grant picks one set last. A miss reads the holding bank and writes a dirty victim to
+  // the other one.
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      candidate_any_hit[c] = candidate_hit[c] != '0;
+      for (int b = 0; b < 2; b++) begin
+        if (candidate_near[c] == 1'(b)) begin
+          candidate_ce[c][b] = !candidate_any_hit[c];
+          candidate_we[c][b] = 1'b0;
+          candidate_addr[c][b] = candidate_row[c];
+        end else begin
+          candidate_ce[c][b] = !candidate_any_hit[c] && victim_dirty;
+          candidate_we[c][b] = !candidate_any_hit[c] && victim_dirty;
+          candidate_addr[c][b] = victim_row;
+        end
       end
     end
   end
 
   assign miss = granted && !hit;
-  assign evict = miss && slot_valid[victim] && slot_dirty[victim];
-  assign victim_row = slot_row[victim];
-  assign victim_data = slot_data[victim];
+  assign evict = miss && victim_dirty;
 
-  // Miss read from the holding bank, eviction write to the other one. Each bank's inputs are
-  // formed for both values of near, which selects last because it settles last.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (reads[b]) begin
-        bank_ce[b] = !init_done || miss;
-        bank_we[b] = !init_done;
-        bank_addr[b] = init_done ? row : sweep_row;
-      end else begin
-        bank_ce[b] = !init_done || evict;
-        bank_we[b] = !init_done || evict;
-        bank_addr[b] = init_done ? victim_row : sweep_row;
+      bank_ce[b] = !init_done;
+      bank_we[b] = !init_done;
+      bank_addr[b] = init_done ? 8'd0 : sweep_row;
+      for (int c = 0; c < 5; c++) begin
+        bank_ce[b] = bank_ce[b] | (select[c] && candidate_ce[c][b]);
+        bank_we[b] = bank_we[b] | (select[c] && candidate_we[c][b]);
+        bank_addr[b] = bank_addr[b] | (select[c] ? candidate_addr[c][b] : 8'd0);
       end
       bank_wdata[b] = init_done ? victim_data : 64'd0;
     end
@@ -282,22 +325,28 @@ module window_pair (
     if (!rst_n) begin
       slot_valid <= '0;
       slot_dirty <= '0;
-      victim_pointer <= '0;
+      victim_pointer <= SLOTS'(1);
     end else begin
-      if (miss) begin
-        slot_valid[victim] <= 1'b1;
-        slot_dirty[victim] <= 1'b0;
-        victim_pointer <= victim + 3'd1;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (fill[k]) begin
+          slot_valid[k] <= 1'b1;
+          slot_dirty[k] <= 1'b0;
+        end
+        if (decide_valid && decide_changed && decide_slot[k]) begin
+          slot_dirty[k] <= 1'b1;
+        end
       end
-      if (decide_valid && decide_changed) begin
-        slot_dirty[decide_slot] <= 1'b1;
+      if (fill != '0) begin
+        victim_pointer <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (miss) begin
-      slot_row[victim] <= row;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (fill[k]) begin
+        slot_row[k] <= read_address;
+      end
     end
   end
 
@@ -326,7 +375,8 @@ module window_pair (
     read_tag <= tag;
     read_seq <= seq;
     read_half <= half;
-    read_slot <= hit ? hit_slot : victim;
+    read_address <= row;
+    read_slot <= hit ? hit_vector : victim;
     read_hit <= hit;
     read_near <= near;
     read_wdata <= csr_wdata;
@@ -334,13 +384,17 @@ module window_pair (
 
   // A check of the same slot one stage ahead takes the row from the decide
   // stage, whose write reaches the cache only at the end of this cycle.
+  assign read_bypass = decide_valid && (decide_slot & read_slot) != '0;
+
   always_comb begin
+    read_row = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      read_row = read_row | (read_slot[k] ? slot_data[k] : 64'd0);
+    end
     if (!read_hit) begin
       read_row = bank_rdata[read_near];
-    end else if (decide_valid && decide_slot == read_slot) begin
+    end else if (read_bypass) begin
       read_row = new_row;
-    end else begin
-      read_row = slot_data[read_slot];
     end
   end
 
@@ -361,12 +415,17 @@ module window_pair (
     seq_high_up <= read_seq[15:4] + 12'd1;
     seq_high_down <= read_seq[15:4] - 12'd1;
     decide_half <= read_half;
+    for (int h = 0; h < 2; h++) begin
+      decide_take_rule[h] <= {4{!read_csr && read_half == 1'(h)}};
+      decide_take_wdata[h] <= {4{read_csr && read_we && read_half == 1'(h)}};
+    end
     decide_slot <= read_slot;
     decide_wdata <= read_wdata;
     decide_row <= read_row;
   end
 
-  // decide both halves, so that the half select comes last
+  // Both halves are decided, and each byte of the new row takes its source from a register of its
+  // own, so that no select drives a whole half.
   for (genvar h = 0; h < 2; h++) begin : g_half
     window_rule u_rule (
       .entry         (decide_row[32*h+31:32*h]),
@@ -378,9 +437,17 @@ module window_pair (
       .next_entry    (rule_entry[h])
     );
 
-    assign new_entry[h] = decide_half != 1'(h) ? decide_row[32*h+31:32*h]
-                        : !decide_csr ? rule_entry[h]
-                        : decide_we ? decide_wdata : decide_row[32*h+31:32*h];
+    for (genvar i = 0; i < 4; i++) begin : g_byte
+      always_comb begin
+        if (decide_take_rule[h][i]) begin
+          new_entry[h][8*i +: 8] = rule_entry[h][8*i +: 8];
+        end else if (decide_take_wdata[h][i]) begin
+          new_entry[h][8*i +: 8] = decide_wdata[8*i +: 8];
+        end else begin
+          new_entry[h][8*i +: 8] = decide_row[32*h+8*i +: 8];
+        end
+      end
+    end
   end
 
   assign entry = decide_half ? decide_row[63:32] : decide_row[31:0];
@@ -391,7 +458,7 @@ module window_pair (
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (decide_valid && decide_slot == 3'(k)),
+      .enable      (decide_valid && decide_slot[k]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[k])
     );

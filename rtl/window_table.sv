@@ -78,6 +78,7 @@ module window_table (
     logic [15:0]            csr_high_select_q;
     logic [7:0]             sweep_row_q;
     logic                   init_done_q;
+    logic [1:0]             arbiter_open_q;
 
     // The copy registers the reset for itself, beside its pair. Both copies load it from the
     // synchronizer in the same cycle, so they leave reset together.
@@ -96,6 +97,7 @@ module window_table (
 
       logic                 head_q;
       logic                 second_valid;
+      logic [1:0]           second_take;
       logic                 landing;
       logic                 head_free;
       logic                 head_next;
@@ -137,13 +139,16 @@ module window_table (
         end
       end
 
+      // Copies of second_valid steer the head's load, each for half of it.
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           head_q <= 1'b0;
           second_valid <= 1'b0;
+          second_take <= '0;
         end else begin
           head_q <= head_next;
           second_valid <= second_next;
+          second_take <= {2{second_next}};
         end
       end
 
@@ -162,7 +167,8 @@ module window_table (
       );
 
       always_ff @(posedge first_clk) begin
-        first_held <= second_valid ? second_held : {req_src[p], req_seq[p], req_tag[p]};
+        first_held[14:0] <= second_take[0] ? second_held[14:0] : {req_seq[p][10:0], req_tag[p]};
+        first_held[29:15] <= second_take[1] ? second_held[29:15] : {req_src[p], req_seq[p][15:11]};
       end
 
       always_ff @(posedge second_clk) begin
@@ -174,6 +180,9 @@ module window_table (
       // after its register, because no logic may stand on the wire across the die.
       if (NEAR) begin : g_near
         logic        ready_q;
+        logic [1:0]  select_take;
+        logic [15:0] second_low_select;
+        logic [15:0] second_high_select;
         logic [15:0] first_low_select;
         logic [15:0] first_high_select;
 
@@ -185,18 +194,50 @@ module window_table (
           end
         end
 
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            select_take <= '0;
+          end else begin
+            select_take <= {2{second_next}};
+          end
+        end
+
+        // decode the row as it arrives, for both places
+        always_ff @(posedge second_clk) begin
+          second_low_select <= 16'd1 << req_src[p][5:2];
+          second_high_select <= 16'd1 << req_src[p][9:6];
+        end
+
         always_ff @(posedge first_clk) begin
-          first_low_select <= 16'd1 << (second_valid ? second_held[25:22] : req_src[p][5:2]);
-          first_high_select <= 16'd1 << (second_valid ? second_held[29:26] : req_src[p][9:6]);
+          first_low_select <= select_take[0] ? second_low_select : 16'd1 << req_src[p][5:2];
+          first_high_select <= select_take[1] ? second_high_select : 16'd1 << req_src[p][9:6];
         end
 
         assign copy_ready[k][p] = ready_q;
         assign copy_low_select[p] = first_low_select;
         assign copy_high_select[p] = first_high_select;
       end else begin : g_far
+        logic [1:0] row_take;
+        logic [7:0] first_row;
+
+        // The row is held once more for the location read alone, whose decode would load the
+        // head's own bits too heavily.
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            row_take <= '0;
+          end else begin
+            row_take <= {2{second_next}};
+          end
+        end
+
+        always_ff @(posedge first_clk) begin
+          first_row[3:0] <= row_take[0] ? second_held[25:22] : req_src[p][5:2];
+          first_row[7:4] <= row_take[1] ? second_held[29:26] : req_src[p][9:6];
+        end
+
         assign copy_ready[k][p] = 1'b0;
-        assign copy_low_select[p] = 16'd1 << first_held[25:22];
-        assign copy_high_select[p] = 16'd1 << first_held[29:26];
+        assign copy_low_select[p] = 16'd1 << first_row[3:0];
+        assign copy_high_select[p] = 16'd1 << first_row[7:4];
       end
 
       assign head_valid[p] = head_q;
@@ -218,7 +259,7 @@ module window_table (
         logic found;
         logic [1:0] index;
         for (int p = 0; p < PORTS; p++) begin
-          request[p] = head_valid[p] && copy_src[p][0] == 1'(j) && init_done_q;
+          request[p] = head_valid[p] && copy_src[p][0] == 1'(j) && arbiter_open_q[j];
         end
         pick = '0;
         found = 1'b0;
@@ -231,7 +272,7 @@ module window_table (
         end
       end
 
-      assign csr_go = csr_pending_q[j] && init_done_q;
+      assign csr_go = csr_pending_q[j] && arbiter_open_q[j];
       assign grant = csr_go ? '0 : pick;
 
       always_ff @(posedge clk) begin
@@ -295,14 +336,16 @@ module window_table (
     assign copy_csr_index[k] = csr_index_q;
     assign copy_csr_wdata[k] = csr_wdata_q;
 
-    // sweep of every row after reset
+    // Sweep of every row after reset. Each arbiter takes its own copy of the end of the sweep.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         sweep_row_q <= '0;
         init_done_q <= 1'b0;
+        arbiter_open_q <= '0;
       end else if (!init_done_q) begin
         sweep_row_q <= sweep_row_q + 8'd1;
         init_done_q <= sweep_row_q == 8'd255;
+        arbiter_open_q <= {2{sweep_row_q == 8'd255}};
       end
     end
 
