@@ -348,7 +348,9 @@ reaches a register, with the following rules:
   registered. A request from the far side therefore passes only the select of
   the buffer's head before its register. Its row is decoded for the location
   read after that register, from a second register of the row that serves
-  that read alone, where a near copy keeps it decoded.
+  that read alone, where a near copy keeps it decoded. Every buffer also
+  holds the row once more for the cache lookups, as does the held register
+  access.
 - The copy on a port's side drives the port's ready, so ready never crosses.
   Ready is low in the first cycle after the reset.
 - Each pair registers its verdict once for each port, zero unless the

@@ -8,6 +8,7 @@ module window_pair (
 
   // port requests for this pair, source bits [9:1], and the grant to one of them
   input  logic [3:0][8:0]  port_entry,
+  input  logic [3:0][7:0]  port_compare_row,
   input  logic [3:0][15:0] port_seq,
   input  logic [3:0][3:0]  port_tag,
   input  logic [3:0][15:0] port_low_select,
@@ -17,6 +18,7 @@ module window_pair (
   // register access for this pair, and its grant
   input  logic             csr_we,
   input  logic [8:0]       csr_entry,
+  input  logic [7:0]       csr_compare_row,
   input  logic [31:0]      csr_wdata,
   input  logic [15:0]      csr_low_select,
   input  logic [15:0]      csr_high_select,
@@ -49,6 +51,7 @@ module window_pair (
   logic [1:0]                pick_index;
   logic                      granted;
   logic [4:0][7:0]           candidate_row;
+  logic [4:0][7:0]           compare_row;
   logic [4:0][SLOTS-1:0]     candidate_hit;
   logic [4:0]                candidate_near;
   logic [4:0][15:0]          low_select;
@@ -58,6 +61,7 @@ module window_pair (
   logic [SLOTS-1:0]          slot_live;
   logic [4:0]                fill_match;
   logic [4:0]                candidate_any_hit;
+  logic [4:0][SLOTS-1:0]     candidate_slot;
   logic [4:0][1:0]           candidate_ce;
   logic [4:0][1:0]           candidate_we;
   logic [4:0][1:0][7:0]      candidate_addr;
@@ -66,7 +70,7 @@ module window_pair (
   logic                      half;
   logic [15:0]               seq;
   logic [3:0]                tag;
-  logic [SLOTS-1:0]          hit_vector;
+  logic [SLOTS-1:0]          slot;
   logic                      hit;
   logic                      near;
   logic [SLOTS-1:0]          busy;
@@ -146,22 +150,25 @@ module window_pair (
   assign fill = read_valid && !read_hit ? read_slot : '0;
   assign slot_live = slot_valid & ~fill;
 
-  // cache lookup and location for every requester
+  // Cache lookup and location for every requester. The lookups compare a copy of each row that
+  // serves them alone.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       candidate_row[c] = port_entry[c][8:1];
+      compare_row[c] = port_compare_row[c];
       low_select[c] = port_low_select[c];
       high_select[c] = port_high_select[c];
     end
     candidate_row[4] = csr_entry[8:1];
+    compare_row[4] = csr_compare_row;
     low_select[4] = csr_low_select;
     high_select[4] = csr_high_select;
     for (int c = 0; c < 5; c++) begin
-      fill_match[c] = read_address == candidate_row[c];
+      fill_match[c] = read_address == compare_row[c];
       for (int k = 0; k < SLOTS; k++) begin
-        candidate_hit[c][k] = (slot_live[k] && slot_row[k] == candidate_row[c]) || (fill[k] && fill_match[c]);
+        candidate_hit[c][k] = (slot_live[k] && slot_row[k] == compare_row[c]) || (fill[k] && fill_match[c]);
       end
-      location_match[c] = location_update && location_row == candidate_row[c];
+      location_match[c] = location_update && location_row == compare_row[c];
     end
   end
 
@@ -180,14 +187,18 @@ module window_pair (
   // granted request
   always_comb begin
     row = '0;
-    hit_vector = '0;
+    slot = '0;
+    hit = 1'b0;
+    miss = 1'b0;
     near = 1'b0;
     half = csr_grant && csr_entry[0];
     seq = '0;
     tag = '0;
     for (int c = 0; c < 5; c++) begin
       row = row | (select[c] ? candidate_row[c] : 8'd0);
-      hit_vector = hit_vector | (select[c] ? candidate_hit[c] : '0);
+      slot = slot | (select[c] ? candidate_slot[c] : '0);
+      hit = hit | (select[c] && candidate_any_hit[c]);
+      miss = miss | (select[c] && !candidate_any_hit[c]);
       near = near | (select[c] && candidate_near[c]);
     end
     for (int p = 0; p < 4; p++) begin
@@ -196,8 +207,6 @@ module window_pair (
       tag = tag | (select[p] ? port_tag[p] : 4'd0);
     end
   end
-
-  assign hit = hit_vector != '0;
 
   // The victim skips the slots of the read and decide stages, because
   // their checks still write them. The eviction would otherwise carry a
@@ -243,6 +252,7 @@ module window_pair (
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       candidate_any_hit[c] = candidate_hit[c] != '0;
+      candidate_slot[c] = candidate_any_hit[c] ? candidate_hit[c] : victim;
       for (int b = 0; b < 2; b++) begin
         if (candidate_near[c] == 1'(b)) begin
           candidate_ce[c][b] = !candidate_any_hit[c];
@@ -257,7 +267,6 @@ module window_pair (
     end
   end
 
-  assign miss = granted && !hit;
   assign evict = miss && victim_dirty;
 
   always_comb begin
@@ -376,7 +385,7 @@ module window_pair (
     read_seq <= seq;
     read_half <= half;
     read_address <= row;
-    read_slot <= hit ? hit_vector : victim;
+    read_slot <= slot;
     read_hit <= hit;
     read_near <= near;
     read_wdata <= csr_wdata;
@@ -384,7 +393,8 @@ module window_pair (
 
   // A check of the same slot one stage ahead takes the row from the decide
   // stage, whose write reaches the cache only at the end of this cycle.
-  assign read_bypass = decide_valid && (decide_slot & read_slot) != '0;
+  // That row is selected last, because it settles last.
+  assign read_bypass = read_hit && decide_valid && (decide_slot & read_slot) != '0;
 
   always_comb begin
     read_row = '0;
@@ -393,7 +403,8 @@ module window_pair (
     end
     if (!read_hit) begin
       read_row = bank_rdata[read_near];
-    end else if (read_bypass) begin
+    end
+    if (read_bypass) begin
       read_row = new_row;
     end
   end

@@ -21,6 +21,7 @@ module window_rule (
   logic        offset_free;
   logic [15:0] first_clear;
   logic [15:0][4:0] low_sum;
+  logic [4:0][15:0] low_sum_bit;
   logic [4:0]  low_next;
   logic [15:0] advanced_base;
   logic [14:0] advanced_map;
@@ -47,34 +48,33 @@ module window_rule (
 
   assign offset_free = (map & offset_bit) == 15'd0;
 
-  // run of received numbers above base
+  // run of received numbers above base, each end from its own reduction
   always_comb begin
-    logic all_set;
-    all_set = 1'b1;
     for (int j = 0; j < 15; j++) begin
-      first_clear[j] = all_set && !map[j];
-      all_set = all_set && map[j];
+      first_clear[j] = !map[j] && &(map | ~15'((1 << j) - 1));
     end
-    first_clear[15] = all_set;
+    first_clear[15] = &map;
   end
 
-
+  // Each bit of the shifted map and of the new base is one AND-OR over the run's end, written as
+  // a reduction so that it is built as a tree and not as a chain.
   always_comb begin
-    advanced_map = '0;
     for (int i = 0; i < 15; i++) begin
-      for (int j = 0; j + i + 1 < 15; j++) begin
-        advanced_map[i] = advanced_map[i] | (first_clear[j] && map[i + j + 1]);
-      end
+      advanced_map[i] = |(first_clear[14:0] & 15'(map >> (i + 1)));
     end
   end
 
   // At base, base equals seq, so every new base seq + 1 + j is formed from
   // seq ahead and the run picks one.
   always_comb begin
-    low_next = '0;
     for (int j = 0; j < 16; j++) begin
       low_sum[j] = {1'b0, seq[3:0]} + 5'(j + 1);
-      low_next = low_next | (first_clear[j] ? low_sum[j] : 5'd0);
+      for (int b = 0; b < 5; b++) begin
+        low_sum_bit[b][j] = low_sum[j][b];
+      end
+    end
+    for (int b = 0; b < 5; b++) begin
+      low_next[b] = |(first_clear & low_sum_bit[b]);
     end
   end
 
@@ -83,22 +83,22 @@ module window_rule (
   // verdict and new entry
   assign accept = enable && (at_base || (in_map && offset_free));
 
+  // The map takes the offset's bit whenever the offset is in the window. A duplicate finds that
+  // bit set already, so the new entry needs no wait for offset_free, and only the verdict does.
   always_comb begin
     next_entry = entry;
-    changed = 1'b0;
     if (!enable) begin
       if (!seen) begin
         next_entry[16] = 1'b1;
         next_entry[15:0] = seq;
-        changed = 1'b1;
       end
     end else if (at_base) begin
       next_entry = {1'b1, advanced_map, advanced_base};
-      changed = 1'b1;
-    end else if (in_map && offset_free) begin
+    end else if (in_map) begin
       next_entry[30:16] = map | offset_bit;
-      changed = 1'b1;
     end
   end
+
+  assign changed = enable ? at_base || (in_map && offset_free) : !seen;
 
 endmodule

@@ -64,6 +64,7 @@ module window_table (
     logic [PORTS-1:0][15:0] copy_low_select;
     logic [PORTS-1:0][15:0] copy_high_select;
     logic [PORTS-1:0][3:0]  copy_tag;
+    logic [PORTS-1:0][7:0]  copy_compare_row;
     logic [PORTS-1:0]       port_pop;
     logic                   arrive_req;
     logic                   arrive_we;
@@ -76,6 +77,7 @@ module window_table (
     logic [31:0]            csr_wdata_q;
     logic [15:0]            csr_low_select_q;
     logic [15:0]            csr_high_select_q;
+    logic [7:0]             csr_compare_row_q;
     logic [7:0]             sweep_row_q;
     logic                   init_done_q;
     logic [1:0]             arbiter_open_q;
@@ -98,6 +100,8 @@ module window_table (
       logic                 head_q;
       logic                 second_valid;
       logic [1:0]           second_take;
+      logic [1:0]           compare_take;
+      logic [7:0]           first_compare_row;
       logic                 landing;
       logic                 head_free;
       logic                 head_next;
@@ -145,10 +149,12 @@ module window_table (
           head_q <= 1'b0;
           second_valid <= 1'b0;
           second_take <= '0;
+          compare_take <= '0;
         end else begin
           head_q <= head_next;
           second_valid <= second_next;
           second_take <= {2{second_next}};
+          compare_take <= {2{second_next}};
         end
       end
 
@@ -170,6 +176,14 @@ module window_table (
         first_held[14:0] <= second_take[0] ? second_held[14:0] : {req_seq[p][10:0], req_tag[p]};
         first_held[29:15] <= second_take[1] ? second_held[29:15] : {req_src[p], req_seq[p][15:11]};
       end
+
+      // row once more for the cache lookups
+      always_ff @(posedge first_clk) begin
+        first_compare_row[3:0] <= compare_take[0] ? second_held[25:22] : req_src[p][5:2];
+        first_compare_row[7:4] <= compare_take[1] ? second_held[29:26] : req_src[p][9:6];
+      end
+
+      assign copy_compare_row[p] = first_compare_row;
 
       always_ff @(posedge second_clk) begin
         second_held <= {req_src[p], req_seq[p], req_tag[p]};
@@ -329,6 +343,7 @@ module window_table (
       csr_index_q <= arrive_index;
       csr_low_select_q <= 16'd1 << arrive_index[5:2];
       csr_high_select_q <= 16'd1 << arrive_index[9:6];
+      csr_compare_row_q <= arrive_index[9:2];
       csr_wdata_q <= arrive_wdata;
     end
 
@@ -375,11 +390,13 @@ module window_table (
       .port_entry  ({g_copy[k].copy_src[3][9:1], g_copy[k].copy_src[2][9:1], g_copy[k].copy_src[1][9:1], g_copy[k].copy_src[0][9:1]}),
       .port_seq    (g_copy[k].copy_seq),
       .port_tag    (g_copy[k].copy_tag),
+      .port_compare_row (g_copy[k].copy_compare_row),
       .port_low_select  (g_copy[k].copy_low_select),
       .port_high_select (g_copy[k].copy_high_select),
       .port_grant  (g_copy[k].g_arbiter[k].grant),
       .csr_we      (copy_csr_we[k]),
       .csr_entry   (copy_csr_index[k][9:1]),
+      .csr_compare_row (g_copy[k].csr_compare_row_q),
       .csr_wdata   (copy_csr_wdata[k]),
       .csr_low_select  (g_copy[k].csr_low_select_q),
       .csr_high_select (g_copy[k].csr_high_select_q),
