@@ -75,6 +75,13 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   the MAC and a clock trunk that cannot reach the partition pins within the
   cap; the attempt tr14a was not kept (run record Top clock tree and global
   route, section tr14a).
+- **Window timing at synthesis.** Top synthesis puts the window's worst
+  slack at -40.6 ps at SS (from -145.9 ps at df5f7f3), and 2,331 of its 4,048
+  endpoints have less than the 80 ps that wires and clock skew take after
+  layout. The limits are the cache lookup and slot select of the grant
+  stage and the decide stage's loop through the window rule. The split
+  clock gates of the fabric output registers have not been laid out yet, so
+  their gain at the ready inputs is not measured.
 - **Partition, run pr8 (68ec01a).** With the driving cell on `core_clk` and a
   12 ps hold margin, the flow's final timing is +4.6 ps setup at SS and
   -10.7 ps hold at FF on `core_rst_n` into `rst_n`, a flop clocked 20 ps
