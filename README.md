@@ -96,9 +96,10 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 
 ## RTL freeze
 
-The RTL is frozen at 8149854 (`rtl/` has not changed since). A later RTL
-change needs a reason from a report, a review finding or a failing test,
-written in its commit. The top's setup misses (Open items) come from the
+The RTL was frozen at 8149854. A later RTL change needs a reason from a
+report, a review finding or a failing test, written in its commit, as the
+corner crossings (4187ee4), the fabric output gates and the window's timing
+steps give theirs. The top's setup misses (Open items) come from the
 window's request handshake across the die, the fabric outputs gated in the
 band and the register answers; a change for them would be such a change.
 
