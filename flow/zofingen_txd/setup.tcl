@@ -181,10 +181,15 @@ set detour_waypoints {{3 90} {3 345} {140 345} {280 345} {pin 345}}
 
 # Placement regions: name, instance patterns and box in microns
 # Each window bank pair keeps its logic beside its banks, on the side that
-# faces its pins.
+# faces its pins. The stages of the register path through the band stand at
+# its west end, above partition 1 and above partition 3's inner end, so that
+# no hop is longer than about 330 um.
 set place_regions {
   {window_west {{u_window.g_pair\[0\].*} {u_window.g_copy\[0\].*}} {135 0 177 90}}
   {window_east {{u_window.g_pair\[1\].*} {u_window.g_copy\[1\].*}} {383 0 425 90}}
+  {band_west {{g_band_stage\[0\].*}} {25 331 55 341}}
+  {band_middle {{g_band_stage\[1\].*}} {230 331 260 341}}
+  {band_east {{g_band_stage\[2\].*}} {435 331 465 341}}
 }
 
 # Routing
