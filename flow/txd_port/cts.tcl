@@ -47,10 +47,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 # Build the tree
 # Clock wires are estimated on M5, where the tree is routed, in place of the
 # platform's average over all layers, which is 2.7 times as resistive.
+# Leaves drive 16 registers at most. With up to 64, the timer put the port
+# registers -8 to +40 ps from the mean at SS, where the port budgets allow
+# 34 ps; with 16 they stand at -7 to +28 ps and the mean is 10 ps earlier.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -max_skew 40
+  -max_skew 40 -sink_clustering_size 16
 
 # Time with the built tree
 # The SDC places the port budgets at the registers' mean clock arrival once
@@ -115,6 +118,54 @@ set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set buffer_delay 80.0
 set wire_delay 0.2
 set reach 40
+
+# Core M5 straps, as {supply xMin xMax yMin yMax} in database units
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list $supply [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Find the middle of the nearest VDD and VSS strap pair that crosses height y
+# beside an SRAM edge, clear of its halo, to the west (step -1) or east (1)
+proc strap_pair_beside {edge step y} {
+  global straps sram_halo
+  set clear [expr {$edge + $step * [ord::microns_to_dbu $sram_halo]}]
+  set nearest {}
+  foreach supply {VDD VSS} {
+    set best ""
+    foreach strap $straps {
+      lassign $strap name x_min x_max y_min y_max
+      if {$name ne $supply || $y < $y_min || $y > $y_max} {
+        continue
+      }
+      if {$step * ($x_min - $clear) < 0 || $step * ($x_max - $clear) < 0} {
+        continue
+      }
+      set distance [expr {abs(($x_min + $x_max) / 2 - $edge)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x_min $x_max]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > [ord::microns_to_dbu 8]} {
+      error "cts: no $supply strap within 8 um of the SRAM edge at [ord::dbu_to_microns $edge] um"
+    }
+    lappend nearest {*}[lrange $best 1 2]
+  }
+  expr {([tcl::mathfunc::min {*}$nearest] + [tcl::mathfunc::max {*}$nearest]) / 2}
+}
+
+# Add a buffer for each SRAM clock pin
+# Each buffer stands on the strap pair nearest its pin. The row segments
+# beside an SRAM reach the grid only through the straps in the channel, and a
+# clock buffer at the open end of a segment, 4 um from them, drew its current
+# through the thin rails (1.72% drop in run pr8).
+set buffer_width [$pin_buffer getWidth]
 set buffers {}
 set index 0
 foreach entry $sram_clocks {
@@ -126,13 +177,12 @@ foreach entry $sram_clocks {
   $iterm connect $net
   set sram_box [[$iterm getInst] getBBox]
   set pin_box [$iterm getBBox]
-  set offset [ord::microns_to_dbu 1.5]
   if {[$pin_box xCenter] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xCenter]} {
-    set x [expr {[$sram_box xMin] - $offset}]
+    set middle [strap_pair_beside [$sram_box xMin] -1 [$pin_box yCenter]]
   } else {
-    set x [expr {[$sram_box xMax] + $offset}]
+    set middle [strap_pair_beside [$sram_box xMax] 1 [$pin_box yCenter]]
   }
-  $buffer setLocation $x [$pin_box yCenter]
+  $buffer setLocation [expr {round($middle - $buffer_width / 2.0)}] [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
   lappend buffers [list $buffer $iterm $net_name]
   incr index
@@ -191,6 +241,167 @@ foreach corner {slow fast} {
   puts [format "cts: %s: SRAM clock pins %.1f to %.1f ps from the mean register arrival of %.1f ps" \
     $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [dict get $means $corner]]
 }
+
+# Registers on port paths
+# The port budgets count from the registers' mean clock arrival, and
+# sign-off holds these registers within 34 ps of it at every corner.
+set budget_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_.*|ft_in.*)$}]
+set budget_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^(scan_.*|ft_out.*)$}]
+set port_registers {}
+foreach cell [concat [get_fanout -from [get_ports $budget_inputs] -endpoints_only -only_cells] \
+                [get_fanin -to [get_ports $budget_outputs] -startpoints_only -only_cells]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" &&
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+puts "cts: [dict size $port_registers] registers on port paths"
+
+# Lag of each port register behind the mean arrival at SS, worst first
+proc port_lags {} {
+  global port_registers
+  set mean [mean_clock_arrival core_clk slow]
+  set lags {}
+  dict for {name inst} $port_registers {
+    lappend lags [list [expr {[pin_arrival [pin_of [$inst findITerm CLK]] slow] - $mean}] $inst]
+  }
+  lsort -real -decreasing -index 0 [lmap lag $lags {linsert $lag 0 [expr {abs([lindex $lag 0])}]}]
+}
+
+# Net at the head of a clock domain: the clock port's net or a gate's output
+proc domain_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Find the tree nets of a clock domain within reach of a place, as
+# {error net} for an arrival goal there, best first
+# Only buffers' nets count: a clock gate's output is too weak for more
+# loads. Nets of the SRAM buffers and those in the skip list are left out.
+proc feeds_near {root location goal skip} {
+  global domain_nets rebalance_reach wire_delay
+  set root_name [$root getName]
+  if {![info exists domain_nets($root_name)]} {
+    set domain_nets($root_name) [tree_nets $root]
+  }
+  lassign $location x y
+  set scored {}
+  foreach candidate $domain_nets($root_name) {
+    lassign $candidate net net_location arrival
+    set driver [$net getFirstOutput]
+    if {$net in $skip || [string match clknet_sram_* [$net getName]] ||
+        $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign $net_location net_x net_y
+    set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    if {$distance <= $rebalance_reach} {
+      lappend scored [list [expr {abs($arrival + $wire_delay * $distance - $goal)}] $net]
+    }
+  }
+  lsort -real -index 0 $scored
+}
+
+# Rebalance the port registers that lie off the mean
+# The tree builder balances its own estimate, and the timer put the skid
+# registers of the queue outputs up to 40 ps late at SS, behind leaf
+# buffers fed by overloaded nets. A leaf buffer whose port registers lie
+# more than rebalance_band from the mean is fed from the tree net of the
+# same clock domain that brings them nearest to it. A port register still
+# off the mean then moves to the nearest fitting tree net itself. A net
+# takes few such moves, so that its other loads hardly slow.
+set rebalance_band 12.0
+set rebalance_reach 30
+set moves_per_net 4
+array unset taken
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set mean [mean_clock_arrival core_clk slow]
+  set lags [port_lags]
+  puts [format "cts: rebalance pass %d: port registers %+.1f to %+.1f ps from the mean of %.1f ps at SS" $pass \
+    [tcl::mathfunc::min {*}[lmap lag $lags {lindex $lag 1}]] [tcl::mathfunc::max {*}[lmap lag $lags {lindex $lag 1}]] $mean]
+  array unset domain_nets
+
+  # Gather the lags of each leaf buffer's port registers
+  array unset leaf_lags
+  foreach lag $lags {
+    lassign $lag distance_from_mean offset inst
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaf_lags([[$driver getInst] getName]) $offset
+    }
+  }
+
+  # Feed the leaf buffers afresh
+  set refed 0
+  foreach name [array names leaf_lags] {
+    set latest [tcl::mathfunc::max {*}$leaf_lags($name)]
+    set earliest [tcl::mathfunc::min {*}$leaf_lags($name)]
+    if {abs($latest) <= $rebalance_band && abs($earliest) <= $rebalance_band} {
+      continue
+    }
+    set shift [expr {$latest > $rebalance_band ? min($latest, $earliest + $rebalance_band) :
+                                                 max($earliest, $latest - $rebalance_band)}]
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set goal [expr {[pin_arrival [pin_of $input] slow] - $shift}]
+    set below [lmap entry [tree_nets [[$leaf findITerm Y] getNet]] {lindex $entry 0}]
+    lappend below [$input getNet]
+    set best ""
+    foreach fit [feeds_near [domain_root [$input getNet]] [$leaf getLocation] $goal $below] {
+      if {![info exists taken([lindex $fit 1])] || $taken([lindex $fit 1]) < $moves_per_net} {
+        set best $fit
+        break
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= abs($shift) - 5} {
+      continue
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    incr taken([lindex $best 1])
+    incr refed
+  }
+  estimate_parasitics -placement
+  array unset domain_nets
+
+  # Move the port registers that are still off the mean
+  set moved 0
+  foreach lag [port_lags] {
+    lassign $lag distance_from_mean offset inst
+    if {$distance_from_mean <= $rebalance_band} {
+      break
+    }
+    set clock_pin [$inst findITerm CLK]
+    set best ""
+    foreach fit [feeds_near [domain_root [$clock_pin getNet]] [$inst getLocation] $mean [list [$clock_pin getNet]]] {
+      if {![info exists taken([lindex $fit 1])] || $taken([lindex $fit 1]) < $moves_per_net} {
+        set best $fit
+        break
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= $distance_from_mean - 5} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    incr taken([lindex $best 1])
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: rebalance pass $pass fed $refed leaf buffers afresh and moved $moved port registers"
+  if {$refed + $moved == 0} {
+    break
+  }
+}
+set lags [port_lags]
+puts [format "cts: port registers %+.1f to %+.1f ps from the mean at SS after rebalancing" \
+  [tcl::mathfunc::min {*}[lmap lag $lags {lindex $lag 1}]] [tcl::mathfunc::max {*}[lmap lag $lags {lindex $lag 1}]]]
 
 proc report_corners {title} {
   foreach corner {slow fast} {
