@@ -29,6 +29,8 @@ pr5     partition  final    83,452      -20.4     -0.02       +18.0 / +6.2   0  
 pr6     partition  final    83,452      -17.7     -0.09       +19.4 / +1.7   0         0       partition-route, ports buffered, ECO
 pr7     partition  final    83,452      -1.3      -0.001      +10.9 / +3.5   0         0       partition-route, 41c0f43
 pr8     partition  final    see text    +4.6      0.0         +7.0 / -10.7   0         0       partition-route, 68ec01a
+pr9     partition  final    see text    +1.3      0.0         +21.0 / 0.0    0         0       partition-route, f585d96
+pr10    partition  place    see text    +13.9     0.0         not run        not run   n/a     partition-route, stopped after the tree, not kept
 tr7     top        cts      41,911      -147.0    n/a         +13.1 / 0.0    failed    n/a     top-route, 8149854
 tr8     top        cts      41,911      -108.9    n/a         -8.6 / -36.2   failed    n/a     top-route, 8149854
 tr9     top        cts      41,911      -157.1    -148.3      +1.6 / 0.0     4,773     n/a     top-route, 8149854
