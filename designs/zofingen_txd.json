@@ -74,7 +74,8 @@
       "+test=registers +seed=8",
       "+test=backpressure +seed=9",
       "+test=frame_order +seed=10",
-      "+test=mixed +seed=11"
+      "+test=mixed +seed=11",
+      "+test=meetings +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,7 +34,9 @@ passed=0
 failed=0
 total_start=$(date +%s%N)
 while read -r plusargs; do
-  [ -z "$plusargs" ] && continue
+  case "$plusargs" in
+    '' | '#'*) continue ;;
+  esac
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
   log="$out/$name.log"
   run_start=$(date +%s%N)

@@ -111,12 +111,47 @@ module txd_tb;
   bit one_of_checked [int];
   int prefix_group = -1;
   int prefix_source = -1;
+  bit prefix_per_port = 0;
   int next_group = 0;
   int history_source = -1;
   logic [31:0] history [$];
   // frames of a raced source closed at the MAC pins, by port, with striped sequence numbers
   int race_source = -1;
   int race_closed [4] = '{0, 0, 0, 0};
+  // frames on their way while NODE_ID changes, one switch group a port
+  bit node_race = 0;
+  logic [9:0] node_race_old = '0;
+  logic [9:0] node_race_new = '0;
+  int node_race_group = -1;
+  tracked_frame node_race_records [$];
+
+  // fabric ready, free or waiting for a transfer on the other write stream
+  typedef enum int {
+    LINK_FREE,
+    LINK_DATA_AFTER_HEADER,
+    LINK_HEADER_AFTER_BURST
+  } link_t;
+
+  localparam int LINK_STALL_BOUND = 64;
+  link_t ready_link = LINK_FREE;
+  int headers_taken = 0;
+  int bursts_taken = 0;
+  int link_stall = 0;
+  int link_stall_longest = 0;
+
+  // write data waiting for its headers when a core reset reaches the fabric
+  int flush_beats = 0;
+  int flush_whole_bursts = 0;
+  bit flush_rule_probe = 0;
+
+  // cycles of a register access in which every port has words waiting at the MAC
+  bit saturation_watch = 0;
+  int saturation_cycles = 0;
+  int saturated_cycles = 0;
+
+  // last rise of reg_ack
+  realtime ack_rise_time = 0;
+  int ack_rise_cycle = 0;
 
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -299,6 +334,11 @@ module txd_tb;
         note("first core reset cycle, monitors on");
       monitors_on = 1;
       if (!reset_flushed) begin
+        flush_beats = board.beats.size();
+        flush_whole_bursts = board.whole_bursts_ahead();
+        if (flush_rule_probe && flush_whole_bursts > 0)
+          bench_error($sformatf("core reset with whole bursts ahead of their headers (%0d): a fabric that drops only a header without its data or part of the data keeps them and pairs them with the first headers after the reset",
+                                flush_whole_bursts));
         flush_reference();
         reset_flushed = 1;
         core_resets++;
@@ -363,6 +403,20 @@ module txd_tb;
         stream_busy[2]++;
         board.on_wd(int'(fab_wd_port), fab_wd_data, fab_wd_last, cycle);
       end
+
+      // writes outstanding and none moving, while ready waits for the other stream
+      if (ready_link == LINK_FREE || (fab_wh_valid && fab_wh_ready) || (fab_wd_valid && fab_wd_ready) ||
+          board.writes_outstanding() == 0)
+        link_stall = 0;
+      else begin
+        link_stall++;
+        if (link_stall > link_stall_longest)
+          link_stall_longest = link_stall;
+        if (link_stall == LINK_STALL_BOUND + 1)
+          bench_error($sformatf("%s: no write transfer for %0d cycles with %0d writes outstanding (headers %0d, bursts %0d)",
+                                ready_link.name(), LINK_STALL_BOUND, board.writes_outstanding(), headers_taken,
+                                bursts_taken));
+      end
     end
 
     previous_ra_valid = fab_ra_valid;
@@ -387,9 +441,27 @@ module txd_tb;
   function automatic void close_frame(int port, frame item);
     int key;
     bit accepted;
+    int old_cause;
     tracked_frame record;
 
-    item.judge(node_id);
+    if (node_race) begin
+      item.judge(node_race_old);
+      old_cause = item.cause;
+      item.judge(node_race_new);
+      if ((old_cause == CAUSE_NONE) != (item.cause == CAUSE_NONE)) begin
+        if (old_cause == CAUSE_NONE)
+          item.judge(node_race_old);
+        record = board.add(item, 1, node_race_group + port, GROUP_SWITCH, cycle);
+        record.pass_before = old_cause == CAUSE_NONE;
+        record.local_drop = 1;
+        record.word_span = cycle - sop_cycle[port] + 1;
+        node_race_records.push_back(record);
+        last_record[port] = record;
+        return;
+      end
+    end
+    else
+      item.judge(node_id);
     if (trace_frames)
       note($sformatf("port %0d closes frame %0d (tag %0d): %0d words, cause %0d, source %0d, sequence %0d",
                      port, item.serial, item.slot(1)[63:40], item.words.size(), item.cause, item.source,
@@ -401,7 +473,7 @@ module txd_tb;
 
     key = {6'h0, item.source, item.sequence_number};
     if (prefix_group >= 0 && int'(item.source) == prefix_source) begin
-      record = board.add(item, 0, prefix_group, GROUP_PREFIX, cycle);
+      record = board.add(item, 0, prefix_group + (prefix_per_port ? port : 0), GROUP_PREFIX, cycle);
       prefix_records.push_back(record);
     end
     else if (one_of_group.exists(key)) begin
@@ -459,9 +531,25 @@ module txd_tb;
   int ready_percent [3] = '{100, 100, 100};
 
   always @(posedge core_clk) begin
+    if (!core_sync2) begin
+      headers_taken = 0;
+      bursts_taken = 0;
+    end
+    else begin
+      headers_taken += int'(fab_wh_valid && fab_wh_ready);
+      bursts_taken += int'(fab_wd_valid && fab_wd_ready && fab_wd_last);
+    end
     fab_ra_ready <= random_chance(ready_percent[0]);
-    fab_wh_ready <= random_chance(ready_percent[1]);
-    fab_wd_ready <= random_chance(ready_percent[2]);
+    fab_wh_ready <= random_chance(ready_percent[1]) && (ready_link != LINK_HEADER_AFTER_BURST || bursts_taken >= headers_taken);
+    fab_wd_ready <= random_chance(ready_percent[2]) && (ready_link != LINK_DATA_AFTER_HEADER || headers_taken > bursts_taken);
+  end
+
+  always @(posedge core_clk) begin
+    if (saturation_watch) begin
+      saturation_cycles++;
+      if (mac_queue[0].size() > 0 && mac_queue[1].size() > 0 && mac_queue[2].size() > 0 && mac_queue[3].size() > 0)
+        saturated_cycles++;
+    end
   end
 
   function automatic void set_ready(int ra, int wh, int wd);
@@ -555,6 +643,11 @@ module txd_tb;
     if (completed && !error_flag)
       bench_error($sformatf("register %s of %h completed without reg_err", write ? "write" : "read", address));
   endtask
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_cycle = cycle;
+  end
 
   // register handshake monitor
   logic previous_ack = 1'b0;
@@ -747,6 +840,7 @@ module txd_tb;
     FEED_LONG_WRITES,
     FEED_DENSE,
     FEED_PACKED,
+    FEED_READS,
     FEED_HOSTILE
   } feed_mode_t;
 
@@ -833,6 +927,13 @@ module txd_tb;
         for (int r = random_range(10, 30); r > 0; r--)
           if (random_chance(70))
             frame.add_write(1);
+          else
+            frame.add_random_atomic();
+      end
+      FEED_READS: begin
+        for (int r = random_range(4, 30); r > 0; r--)
+          if (random_chance(60))
+            frame.add_read();
           else
             frame.add_random_atomic();
       end
@@ -2627,6 +2728,631 @@ module txd_tb;
     check_counters();
   endtask
 
+  // wait until no port has taken a word for a number of cycles while words wait at the MAC
+  task automatic wait_input_stall(int cycles, int limit, string label);
+    int previous [4];
+    int still [4];
+    int waited;
+    bit stalled;
+    for (int p = 0; p < 4; p++) begin
+      previous[p] = words_seen[p];
+      still[p] = 0;
+    end
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      stalled = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (words_seen[p] != previous[p] || mac_queue[p].size() == 0)
+          still[p] = 0;
+        else
+          still[p]++;
+        previous[p] = words_seen[p];
+        if (still[p] < cycles)
+          stalled = 0;
+      end
+    end while (!stalled && waited < limit);
+    if (stalled)
+      note($sformatf("%s: every port has taken no word for %0d cycles, %0d cycles in", label, cycles, waited));
+    else
+      bench_error($sformatf("%s: after %0d cycles a port still takes words (idle %0d %0d %0d %0d cycles), so its queue never filled",
+                            label, limit, still[0], still[1], still[2], still[3]));
+  endtask
+
+  // reads and atomics alone, with fab_ra held until every port stops taking words
+  task automatic full_read_queue(int own [$]);
+    note("fab_ra held until the read and atomic queues are full");
+    set_ready(0, 100, 100);
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_READS, PICK_CYCLE, '{own[p]});
+    wait_input_stall(100, 4000, "read queues full");
+    repeat (200) @(posedge core_clk);
+    set_ready(30, 100, 100);
+    repeat (300) @(posedge core_clk);
+    set_ready(0, 100, 100);
+    wait_input_stall(50, 4000, "read queues full again");
+    stop_feeds();
+    set_ready(100, 100, 100);
+    drain("full read queues", 40000);
+    check_counters();
+  endtask
+
+  // a fabric whose ready on one write stream waits for a transfer on the other
+  task automatic linked_ready(int own [$], link_t link);
+    int headers_start;
+    int bursts_start;
+    note($sformatf("fabric ready %s", link.name()));
+    ready_link = link;
+    link_stall_longest = 0;
+    headers_start = headers_taken;
+    bursts_start = bursts_taken;
+    feed(0, FEED_LONG_WRITES, PICK_CYCLE, '{own[0]});
+    feed(1, FEED_PACKED, PICK_CYCLE, '{own[1]});
+    feed(2, FEED_MIX, PICK_CYCLE, '{own[2]});
+    feed(3, FEED_SMALL, PICK_CYCLE, '{own[3]});
+    set_ready(100, 100, 100);
+    repeat (500) @(posedge core_clk);
+    set_ready(80, 40, 90);
+    repeat (500) @(posedge core_clk);
+    set_ready(80, 90, 40);
+    repeat (500) @(posedge core_clk);
+    stop_feeds();
+    set_ready(100, 60, 60);
+    drain($sformatf("fabric ready %s", link.name()), 40000);
+    note($sformatf("%s: %0d headers, %0d bursts, longest wait for a write transfer %0d cycles (bound %0d)",
+                   link.name(), headers_taken - headers_start, bursts_taken - bursts_start, link_stall_longest,
+                   LINK_STALL_BOUND));
+    ready_link = LINK_FREE;
+    set_ready(100, 100, 100);
+    check_counters();
+  endtask
+
+  // A window write while four ports check the same entry through one pair. Every port has frames
+  // waiting at the MAC, and the ports offer four checks a cycle to a pair that decides one, so a
+  // check of the entry waits at the pair in every cycle of the access.
+  task automatic write_meets_checks(int source);
+    int base;
+    logic [31:0] written;
+    logic [31:0] returned;
+    bit error_flag;
+    bit completed;
+    int offsets [$];
+    int accepted_count;
+    int rejected_count;
+    window_table predictor;
+
+    base = random_range(0, 65535);
+    enable_source(source, base);
+    stripe_base = base;
+    prefix_group = next_group;
+    next_group += 4;
+    prefix_source = source;
+    prefix_per_port = 1;
+    prefix_records.delete();
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_SMALL, PICK_STRIPE, '{source});
+    repeat (random_range(120, 160)) @(posedge core_clk);
+
+    // written base far from every number in flight, so that a later check rejects
+    written = window_value(1, 16'(base + 32768), 15'h0);
+    saturation_cycles = 0;
+    saturated_cycles = 0;
+    saturation_watch = 1;
+    register_access(1, ADDR_WINDOW + 16'(source), written, returned, error_flag, completed);
+    saturation_watch = 0;
+    repeat (60) @(posedge core_clk);
+    stop_feeds();
+    drain($sformatf("write meeting checks of WINDOW[%0d]", source));
+    if (!completed || error_flag)
+      bench_error($sformatf("WINDOW[%0d] write meeting checks: completed %0d, reg_err %0d", source, completed, error_flag));
+    if (saturated_cycles != saturation_cycles || saturation_cycles == 0)
+      bench_error($sformatf("WINDOW[%0d] write meeting checks: words waited on every port in only %0d of %0d cycles",
+                            source, saturated_cycles, saturation_cycles));
+
+    // the write returns the entry as the checks granted before it left it
+    accepted_count = 0;
+    rejected_count = 0;
+    foreach (prefix_records[k])
+      if (prefix_records[k].state == FRAME_ACCEPTED) begin
+        offsets.push_back(int'(prefix_records[k].item.sequence_number - 16'(base)));
+        accepted_count++;
+      end
+      else
+        rejected_count++;
+    offsets.sort();
+    predictor = new;
+    predictor.write(source, window_value(1, 16'(base), 15'h0));
+    foreach (offsets[k])
+      if (!predictor.check(source, 16'(base + offsets[k])))
+        bench_error($sformatf("WINDOW[%0d]: accepted number %0d is not accepted in number order", source,
+                              16'(base + offsets[k])));
+    if (completed && returned !== predictor.read(source))
+      bench_error($sformatf("WINDOW[%0d] write meeting checks returns %h, the %0d checks granted before it leave %h",
+                            source, returned, accepted_count, predictor.read(source)));
+    if (accepted_count == 0 || rejected_count == 0)
+      bench_error($sformatf("WINDOW[%0d] write meeting checks: %0d frames accepted and %0d rejected, the write met no check",
+                            source, accepted_count, rejected_count));
+    note($sformatf("WINDOW[%0d] write met checks in %0d cycles: %0d frames accepted before it, %0d rejected after it",
+                   source, saturation_cycles, accepted_count, rejected_count));
+    prefix_group = -1;
+    prefix_source = -1;
+    prefix_per_port = 0;
+    window.write(source, written);
+    check_window(source);
+  endtask
+
+  // one-word frames of a read and a write, or a write alone
+  function automatic frame_builder word_frame(int source, logic [9:0] destination, int sequence_number);
+    frame_builder frame;
+    frame = new(source, destination, sequence_number);
+    if (random_chance(50))
+      frame.add_write(5);
+    else begin
+      frame.add_read();
+      frame.add_write(2);
+    end
+    return frame;
+  endfunction
+
+  // NODE_ID written while every port receives frames addressed to the old value, to the new value and
+  // to a mix of both. Frames to the old value come from one source a port, and those to the new value
+  // from another, at most 15 a port, so that the window accepts whatever the local rule passes.
+  task automatic node_id_meets_frames();
+    logic [9:0] old_id;
+    logic [9:0] new_id;
+    logic [9:0] mixed_id;
+    int old_source [4];
+    int new_source [4];
+    int mixed_source [4];
+    int new_count;
+    int start_words;
+    int write_start;
+    int write_end;
+    int sop;
+    int zone [4];
+    int switched [4];
+    bit early;
+    tracked_frame record;
+
+    old_id = node_id;
+    new_id = ~old_id;
+    mixed_id = {new_id[9:5], old_id[4:0]};
+    for (int p = 0; p < 4; p++) begin
+      old_source[p] = 972 + p;
+      new_source[p] = 976 + p;
+      mixed_source[p] = 980 + p;
+      enable_source(old_source[p], random_range(0, 65535));
+      enable_source(new_source[p], random_range(0, 65535));
+      enable_source(mixed_source[p], random_range(0, 65535));
+    end
+
+    // sixteen frames to the old value, then a mix
+    for (int p = 0; p < 4; p++) begin
+      mac_rate_milli[p] = 500;
+      for (int f = 0; f < 16; f++)
+        push_frame(p, word_frame(old_source[p], old_id, next_sequence[old_source[p]]++));
+      new_count = 0;
+      for (int f = 0; f < 40; f++)
+        case (random_range(0, 5))
+          0, 1: if (new_count < 15) begin
+            push_frame(p, word_frame(new_source[p], new_id, next_sequence[new_source[p]]++));
+            new_count++;
+          end
+          2: push_frame(p, word_frame(mixed_source[p], mixed_id, next_sequence[mixed_source[p]]));
+          default: push_frame(p, word_frame(old_source[p], old_id, next_sequence[old_source[p]]++));
+        endcase
+    end
+    node_race_old = old_id;
+    node_race_new = new_id;
+    node_race_group = next_group;
+    next_group += 4;
+    node_race_records.delete();
+    node_race = 1;
+
+    start_words = words_seen[0];
+    while (words_seen[0] < start_words + 20)
+      @(posedge core_clk);
+    write_start = cycle;
+    register_write(ADDR_NODE_ID, {22'h0, new_id});
+    write_end = ack_rise_cycle;
+    node_id = new_id;
+    configured_node_id = new_id;
+    drain("NODE_ID meeting frames");
+    node_race = 0;
+    for (int p = 0; p < 4; p++)
+      mac_rate_milli[p] = 1000;
+
+    // a frame whose header came before the write sees the old value, after its acknowledge the new one
+    zone = '{0, 0, 0, 0};
+    switched = '{0, 0, 0, 0};
+    foreach (node_race_records[k]) begin
+      record = node_race_records[k];
+      early = (record.state == FRAME_ACCEPTED) == record.pass_before;
+      sop = record.last_word_cycle - record.word_span + 1;
+      if (sop < write_start && !early)
+        bench_error($sformatf("port %0d frame %0d: header in cycle %0d, before the NODE_ID write (cycle %0d), checked against the new value",
+                              record.item.port, record.item.serial, sop, write_start));
+      if (sop > write_end && early)
+        bench_error($sformatf("port %0d frame %0d: header in cycle %0d, after reg_ack rose (cycle %0d), checked against the old value",
+                              record.item.port, record.item.serial, sop, write_end));
+      if (sop >= write_start && sop <= write_end)
+        zone[record.item.port]++;
+      if (!early)
+        switched[record.item.port]++;
+      if (record.state == FRAME_ACCEPTED && !window.check(record.item.source, record.item.sequence_number))
+        bench_error($sformatf("port %0d frame %0d: accepted, but source %0d number %0d is outside its window",
+                              record.item.port, record.item.serial, record.item.source, record.item.sequence_number));
+    end
+    note($sformatf("NODE_ID %0d to %0d in cycles %0d to %0d: frames in that span %0d %0d %0d %0d, checked against the new value %0d %0d %0d %0d",
+                   old_id, new_id, write_start, write_end, zone[0], zone[1], zone[2], zone[3],
+                   switched[0], switched[1], switched[2], switched[3]));
+    for (int p = 0; p < 4; p++)
+      if (zone[p] == 0)
+        bench_error($sformatf("port %0d: no frame header arrived while NODE_ID was written", p));
+    for (int p = 0; p < 4; p++) begin
+      check_window(old_source[p]);
+      check_window(new_source[p]);
+      check_window(mixed_source[p]);
+    end
+    check_counters();
+  endtask
+
+  // core reset while write data stands ahead of its headers, fab_wh held
+  task automatic reset_with_data_ahead(int own [$]);
+    int waited;
+    for (int round = 0; round < 2; round++) begin
+      set_ready(100, 0, 100);
+      for (int p = 0; p < 4; p++)
+        feed(p, FEED_LONG_WRITES, PICK_CYCLE, '{own[p]});
+      waited = 0;
+      while (board.beats.size() < 4 * (round + 1) && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      note($sformatf("core reset with %0d beats ahead of their headers", board.beats.size()));
+      reset_in_traffic(3);
+      if (flush_beats == 0)
+        bench_error("no write data stood ahead of its header when the core reset reached the fabric");
+      note($sformatf("fab_flush with %0d beats ahead of their headers, %0d of them last beats", flush_beats,
+                     flush_whole_bursts));
+      set_ready(100, 100, 100);
+      reinitialise(own);
+      for (int p = 0; p < 4; p++)
+        feed(p, FEED_LONG_WRITES, PICK_CYCLE, '{own[p]});
+      set_ready(100, 30, 100);
+      repeat (300) @(posedge core_clk);
+      set_ready(100, 100, 50);
+      repeat (300) @(posedge core_clk);
+      stop_feeds();
+      set_ready(100, 100, 100);
+      drain("writes after a reset with data ahead");
+      check_counters();
+    end
+  endtask
+
+  // WINDOW accesses that start in the first cycle after a core reset
+  task automatic window_access_after_reset(int own [$]);
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    int ends;
+    string kind;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        kind = "write";
+      else
+        kind = "read";
+      ends = core_reset_ends;
+      fork
+        core_reset_pulse(random_range(2, 6));
+        begin
+          wait_core_reset_end(ends);
+          @(negedge mgmt_clk);
+          register_access(round == 0, ADDR_WINDOW + 16'(own[0]), window_value(1, 16'(random64()), 15'h0),
+                          value, error_flag, completed, 0);
+        end
+      join
+      if (!completed || !error_flag)
+        bench_error($sformatf("WINDOW %s in the first cycle after a core reset: completed %0d, reg_err %0d",
+                              kind, completed, error_flag));
+      else if (value !== 32'h0)
+        bench_error($sformatf("WINDOW %s in the first cycle after a core reset returns %h with reg_err",
+                              kind, value));
+      wait_table_ready();
+      check_window(own[0]);
+      reinitialise(own);
+    end
+  endtask
+
+  // A core reset that reaches the core side after it has finished a write and before the management
+  // side has raised reg_ack. The core side holds the finished access for two to three mgmt_clk
+  // cycles, so resets from 1 to 16 core cycles ahead of the measured reg_ack cover that span.
+  task automatic reset_after_access(int own [$]);
+    logic [15:0] address [3];
+    string name [3];
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    real latency [3];
+    realtime request_time;
+    realtime reset_fall;
+    int ends;
+    int ahead;
+    int overlaps;
+    int refused;
+
+    address = '{ADDR_NODE_ID, ADDR_WINDOW + 16'(own[1]), ADDR_MAC_CFG + 16'h03};
+    name = '{"NODE_ID", "WINDOW", "MAC_CFG[3]"};
+
+    // access time of each kind, from reg_req to reg_ack, in core cycles
+    foreach (address[a]) begin
+      latency[a] = 1.0e9;
+      for (int k = 0; k < 3; k++) begin
+        @(negedge mgmt_clk);
+        request_time = $realtime;
+        register_access(1, address[a], a == 1 ? window.read(own[1]) : 32'h0, value, error_flag, completed, 0);
+        if ((ack_rise_time - request_time) / core_period_ns < latency[a])
+          latency[a] = (ack_rise_time - request_time) / core_period_ns;
+      end
+    end
+    if (node_id != 0)
+      write_node_id(node_id);
+    note($sformatf("write latency in core cycles: NODE_ID %0.1f, WINDOW %0.1f, MAC_CFG %0.1f", latency[0], latency[1],
+                   latency[2]));
+
+    overlaps = 0;
+    refused = 0;
+    for (int trial = 0; trial < 18; trial++) begin
+      int kind;
+      kind = trial % 3;
+      ahead = 1 + 3 * (trial / 3);
+      data = (kind == 1) ? window_value(1, 16'(random64()), 15'h0) : 32'(random64()) | 32'h1;
+      ends = core_reset_ends;
+      fork
+        register_access(1, address[kind], data, value, error_flag, completed);
+        begin
+          @(posedge reg_req);
+          repeat ($rtoi(latency[kind]) - ahead) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          reset_fall = $realtime;
+          repeat (3) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (completed && reset_fall < ack_rise_time) begin
+        overlaps++;
+        refused += int'(error_flag);
+      end
+      wait_core_reset_end(ends);
+      wait_table_ready();
+
+      // nothing of the write survives the reset, and nothing repeats it
+      register_check(ADDR_NODE_ID, 32'h0, $sformatf("NODE_ID after a reset %0d cycles ahead of a %s write's reg_ack",
+                                                    ahead, name[kind]));
+      check_window(own[1]);
+      register_check(ADDR_MAC_CFG + 16'h03, 32'h0, $sformatf("MAC_CFG[3] after a reset %0d cycles ahead of a %s write's reg_ack",
+                                                             ahead, name[kind]));
+    end
+    note($sformatf("18 writes with a core reset 1 to 16 core cycles ahead of reg_ack: %0d overlapped it, %0d of those with reg_err",
+                   overlaps, refused));
+    reinitialise(own);
+  endtask
+
+  task automatic run_meetings();
+    int own [$];
+    watchdog_cycles = 150000;
+    start_run();
+    own = '{960, 961, 962, 963};
+    foreach (own[p])
+      enable_source(own[p], random_range(0, 65535));
+    set_ready(100, 100, 100);
+
+    full_read_queue(own);
+    linked_ready(own, LINK_DATA_AFTER_HEADER);
+    linked_ready(own, LINK_HEADER_AFTER_BURST);
+    for (int round = 0; round < 3; round++)
+      write_meets_checks(964 + 2 * round);
+    node_id_meets_frames();
+    reset_with_data_ahead(own);
+    window_access_after_reset(own);
+    reset_after_access(own);
+    for (int p = 0; p < 4; p++)
+      push_frame(p, small_frame(own[p], next_sequence[own[p]]++, 3));
+    drain("after the meetings");
+    check_counters();
+  endtask
+
+  // A master that starts each access in the cycle in which reg_ack falls, which the specification's
+  // handshake allows, never leaves the port idle, so the reset flag never clears.
+  task automatic back_to_back_after_reset();
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    int ends;
+    int accesses;
+    int errors;
+    note("back-to-back ID reads from a core reset on");
+    ends = core_reset_ends;
+    fork
+      core_reset_pulse(2);
+      begin
+        accesses = 0;
+        errors = 0;
+        do begin
+          register_access(0, ADDR_ID, 0, value, error_flag, completed, accesses == 0);
+          accesses++;
+          errors += int'(error_flag);
+        end while (completed && (core_reset_ends == ends || cycle - core_reset_end_cycle < 1000));
+      end
+    join
+    if (error_flag)
+      bench_error($sformatf("back-to-back accesses after a core reset: %0d of %0d end with reg_err, the last %0d cycles after the reset ended", errors, accesses, cycle - core_reset_end_cycle));
+    else
+      note($sformatf("back-to-back accesses after a core reset: %0d of %0d end with reg_err", errors, accesses));
+
+    // leave the port idle long enough for the flag to clear
+    repeat (8) @(negedge mgmt_clk);
+    wait_table_ready();
+  endtask
+
+  // a WINDOW write whose reg_req stays high through a management reset must be made once
+  task automatic write_held_through_mgmt_reset(int source);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit error_flag;
+    bit acknowledged;
+    int ends;
+    int waited;
+    for (int offset = 1; offset <= 6; offset++) begin
+      old_value = window.read(source);
+      new_value = window_value(1, 16'(random64()), 15'(random64()));
+      @(negedge mgmt_clk);
+      reg_req = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = ADDR_WINDOW + 16'(source);
+      reg_wdata = new_value;
+      acknowledged = 0;
+      repeat (offset) begin
+        @(negedge mgmt_clk);
+        acknowledged |= reg_ack;
+      end
+      if (acknowledged) begin
+        reg_req = 1'b0;
+        while (reg_ack)
+          @(negedge mgmt_clk);
+        window.write(source, new_value);
+        note($sformatf("WINDOW[%0d] write done before the management reset at mgmt cycle %0d", source, offset));
+        continue;
+      end
+
+      // cut by a management reset, with reg_req held
+      ends = mgmt_reset_ends;
+      mgmt_rst_n = 1'b0;
+      repeat (3) @(negedge mgmt_clk);
+      mgmt_rst_n = 1'b1;
+      wait_mgmt_reset_end(ends);
+      waited = 0;
+      while (!reg_ack && waited < REGISTER_TIMEOUT) begin
+        @(negedge mgmt_clk);
+        waited++;
+      end
+      value = reg_rdata;
+      error_flag = reg_err;
+      reg_req = 1'b0;
+      while (reg_ack)
+        @(negedge mgmt_clk);
+      if (waited >= REGISTER_TIMEOUT)
+        bench_error($sformatf("WINDOW[%0d] write held through a management reset is never acknowledged", source));
+      else if (error_flag)
+        bench_error($sformatf("WINDOW[%0d] write held through a management reset ends with reg_err", source));
+      else if (value === new_value && new_value !== old_value)
+        bench_error($sformatf("WINDOW[%0d] write held through a management reset at mgmt cycle %0d is made twice: it returns %h, its own value, not the entry %h from before it",
+                              source, offset, value, old_value));
+      else if (value !== old_value)
+        bench_error($sformatf("WINDOW[%0d] write held through a management reset returns %h, the entry before it was %h",
+                              source, value, old_value));
+      else
+        note($sformatf("WINDOW[%0d] write held through a management reset at mgmt cycle %0d is made once", source, offset));
+      window.write(source, new_value);
+      check_window(source);
+    end
+  endtask
+
+  // accesses with a core reset starting from 0 to 27 core cycles after reg_req rises
+  task automatic access_overlapping_reset();
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    bit write;
+    string name;
+    int ends;
+    int overlaps;
+    int misses;
+    realtime reset_fall;
+    real ahead;
+    overlaps = 0;
+    misses = 0;
+    for (int delay = 0; delay < 28; delay++) begin
+      write = delay % 2 == 0;
+      if (write)
+        name = "NODE_ID write";
+      else
+        name = "ID read";
+      ends = core_reset_ends;
+      fork
+        register_access(write, write ? ADDR_NODE_ID : ADDR_ID, {22'h0, ~node_id}, value, error_flag, completed);
+        begin
+          @(posedge reg_req);
+          repeat (delay) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          reset_fall = $realtime;
+          repeat (3) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (completed && reset_fall < ack_rise_time) begin
+        overlaps++;
+        ahead = (ack_rise_time - reset_fall) / core_period_ns;
+        if (!error_flag) begin
+          misses++;
+          bench_error($sformatf("%s overlapping a core reset ends without reg_err, returning %h: core_rst_n fell %0.1f core cycles before reg_ack rose",
+                                name, value, ahead));
+        end
+        else if (value !== 32'h0)
+          bench_error($sformatf("%s overlapping a core reset returns %h with reg_err", name, value));
+      end
+      wait_core_reset_end(ends);
+      wait_table_ready();
+    end
+    note($sformatf("%0d of 28 accesses overlapped a core reset, %0d of them without reg_err", overlaps, misses));
+  endtask
+
+  // core reset with whole bursts ahead of their headers, against the specification's flush rule
+  task automatic whole_bursts_at_reset(int own [$]);
+    int waited;
+    set_ready(100, 0, 100);
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_LONG_WRITES, PICK_CYCLE, '{own[p]});
+    waited = 0;
+    while (board.whole_bursts_ahead() == 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("core reset with %0d whole bursts ahead of their headers", board.whole_bursts_ahead()));
+    flush_rule_probe = 1;
+    reset_in_traffic(3);
+    flush_rule_probe = 0;
+    if (flush_whole_bursts == 0)
+      note("no whole burst stood ahead of its header at the reset");
+    set_ready(100, 100, 100);
+  endtask
+
+  // each probe in a run of its own, because the simulator stops at the first failed check
+  task automatic run_probe(string name);
+    int own [$];
+    watchdog_cycles = 100000;
+    start_run();
+    own = '{984, 985, 986, 987};
+    foreach (own[p])
+      enable_source(own[p], random_range(0, 65535));
+    set_ready(100, 100, 100);
+
+    case (name)
+      "probe_back_to_back": back_to_back_after_reset();
+      "probe_held_write": write_held_through_mgmt_reset(own[0]);
+      "probe_overlap": access_overlapping_reset();
+      default: whole_bursts_at_reset(own);
+    endcase
+    reinitialise(own);
+    for (int p = 0; p < 4; p++)
+      push_frame(p, small_frame(own[p], next_sequence[own[p]]++, 3));
+    drain("after the probe");
+    check_counters();
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 2, " ns", 10);
@@ -2650,6 +3376,8 @@ module txd_tb;
       "backpressure": run_backpressure();
       "frame_order": run_frame_order();
       "mixed": run_mixed();
+      "meetings": run_meetings();
+      "probe_back_to_back", "probe_held_write", "probe_overlap", "probe_flush_rule": run_probe(test_name);
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 

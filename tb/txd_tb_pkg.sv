@@ -226,7 +226,8 @@ package txd_tb_pkg;
 
   typedef enum int {
     GROUP_ONE_OF,
-    GROUP_PREFIX
+    GROUP_PREFIX,
+    GROUP_SWITCH
   } group_kind_t;
 
   int bench_errors = 0;
@@ -248,6 +249,8 @@ package txd_tb_pkg;
     int done_cycle;
     int last_request_done;
     bit probe;
+    bit pass_before;
+    bit local_drop;
   endclass
 
   class expected_transfer;
@@ -342,6 +345,8 @@ package txd_tb_pkg;
       record.done_cycle = -1;
       record.last_request_done = 0;
       record.probe = 0;
+      record.pass_before = 0;
+      record.local_drop = 0;
 
       if (group >= 0) begin
         record.state = FRAME_MAYBE;
@@ -397,9 +402,17 @@ package txd_tb_pkg;
       end
       else begin
         record.state = FRAME_REJECTED;
-        counters[record.item.port].value[COUNT_WINDOW_REJECTS]++;
+        if (record.local_drop)
+          counters[record.item.port].local_drop(CAUSE_HEADER);
+        else
+          counters[record.item.port].value[COUNT_WINDOW_REJECTS]++;
         drop_entries(record);
       end
+    endfunction
+
+    // A switch member lies before the switch when its outcome is the one that the old value gives.
+    function void set_side(tracked_frame record, bit early);
+      set_state(record, early == record.pass_before);
     endfunction
 
     // settle a maybe frame and what its group implies for the others
@@ -440,7 +453,7 @@ package txd_tb_pkg;
           end
         end
       end
-      else begin
+      else if (group.kind == GROUP_PREFIX) begin
         if (accepted) begin
           for (int m = 0; m < position; m++)
             set_state(group.members[m], 1);
@@ -448,6 +461,16 @@ package txd_tb_pkg;
         else begin
           for (int m = position + 1; m < group.members.size(); m++)
             set_state(group.members[m], 0);
+        end
+      end
+      else begin
+        if (accepted == record.pass_before) begin
+          for (int m = 0; m < position; m++)
+            set_side(group.members[m], 1);
+        end
+        else begin
+          for (int m = position + 1; m < group.members.size(); m++)
+            set_side(group.members[m], 0);
         end
       end
     endfunction
@@ -575,6 +598,26 @@ package txd_tb_pkg;
       if (wh_expect[port].size() > 0)
         return wh_expect[port][0].item.beats();
       return 0;
+    endfunction
+
+    // writes that must still move on fab_wh or fab_wd
+    function int writes_outstanding();
+      int count;
+      count = bursts.size() + beats.size();
+      for (int p = 0; p < 4; p++)
+        foreach (wh_expect[p][k])
+          if (wh_expect[p][k].owner.state != FRAME_MAYBE)
+            count++;
+      return count;
+    endfunction
+
+    // whole bursts that wait for their headers
+    function int whole_bursts_ahead();
+      int count;
+      count = 0;
+      foreach (beats[k])
+        count += int'(beats[k].last);
+      return count;
     endfunction
 
     // settle what never came as rejected, then check each group
