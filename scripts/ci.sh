@@ -63,6 +63,7 @@ figures() {
 
 step tools make tools_check
 step test make -k test THREADS=$threads
+step bench make bench
 step mac-views make mac_views
 
 # Each level runs stage by stage as far as the flow goes. The top takes the
