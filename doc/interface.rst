@@ -365,8 +365,15 @@ Where requests meet
 
 The first table gives the outcome where two requests meet on one address or
 resource, and the bench run and case that exercises it. The bench checks the
-outcome in every run named. Where the table says that a meeting is not
+outcome in every run named. A forced meeting is one that the run makes happen
+and then confirms from the pins. Where the table says that a meeting is not
 forced, the run makes it likely but does not check that it happened.
+
+The runs whose names begin with ``probe_`` check the outcomes that the
+specification requires where the present RTL is known to fall short, and they
+fail. Each stops at its first failed check, whose message is quoted in the
+tables as a miss. They are listed with the bench runs but not among the
+sign-off's runs, because those must all pass before mutants are drawn.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +398,12 @@ forced, the run makes it likely but does not check that it happened.
        granted before the write is decided and its verdict stands, but its
        update is overwritten. The write returns the entry with that update. A
        check granted after the write is decided on the written value.
-     - ``registers``, a write racing checks. Not forced to the cycle.
+     - ``meetings``, a write meeting checks: four ports check one entry
+       through its pair during the whole access, so a check waits at the pair
+       in every cycle and one is granted just before the write (forced, on
+       three entries). The write must return the entry that the accepted
+       frames leave, and every later frame must be rejected on the written
+       value. ``registers``, a write racing checks.
    * - Register read of an entry racing checks of it
      - Returns the entry as left by every check granted before the read.
      - ``registers``, a read racing checks, and reads racing checks from
@@ -402,9 +414,11 @@ forced, the run makes it likely but does not check that it happened.
        starts 2 ``mgmt_clk`` cycles or more after that edge is done as usual,
        and a ``WINDOW`` access then waits until the table is initialised.
      - ``core_reset``, access in the first cycle after the reset (an ``ID``
-       read, which ends with ``reg_err``). ``registers``, accesses while the
-       table is still being swept, 60 cycles after the reset. No test starts
-       a ``WINDOW`` access in the first cycle.
+       read, which ends with ``reg_err``). ``meetings``, a ``WINDOW`` write
+       and a ``WINDOW`` read in the first cycle after a reset, each of which
+       must end with ``reg_err`` and leave the entry at zero. ``registers``,
+       accesses while the table is still being swept, 60 cycles after the
+       reset.
    * - Register access in the first cycle after a management reset ends
      - Waits for the four settling cycles and for the core side to be idle,
        then is done as usual.
@@ -415,13 +429,23 @@ forced, the run makes it likely but does not check that it happened.
        reset alone is open.
      - ``core_reset``, an access that overlaps a core reset (a ``NODE_ID``
        write in a 40-cycle reset), and a request already waiting when a
-       two-cycle pulse arrives (a ``WINDOW`` read). No test resets after the
-       core side has finished the access.
+       two-cycle pulse arrives (a ``WINDOW`` read). ``meetings``, a reset
+       after the core side has finished: writes to ``NODE_ID``, ``WINDOW`` and
+       ``MAC_CFG`` with ``core_rst_n`` falling 1 to 16 cycles before the
+       measured ``reg_ack``, after which no write may survive or be repeated
+       (forced by timing; the outcome is checked, ``reg_err`` is not).
+       ``probe_overlap``, resets from 0 to 27 cycles after ``reg_req``
+       rises, and each overlapping access must end with ``reg_err``. Miss:
+       "ID read overlapping a core reset ends without reg_err, returning
+       5a540001: core_rst_n fell 4.0 core cycles before reg_ack rose".
    * - A full queue
      - The partition takes no word from the MAC until room returns, and the
        MAC holds the port's words. No request is lost, the order at the fabric
        is unchanged, and window verdicts never wait for room.
-     - ``workload``, four ports at line rate, and ``backpressure``.
+     - ``meetings``, a full read queue: ``fab_ra`` is held until no port has
+       taken a word for 100 cycles while words wait at the MAC (forced), then
+       released and held once more. ``workload``, four ports at line rate,
+       and ``backpressure``.
    * - Frame received while the table initialises after a core reset
      - No frame reaches the window before the table is initialised, because
        the MAC sends the block no word until then. The frame is then checked
@@ -432,13 +456,44 @@ forced, the run makes it likely but does not check that it happened.
      - Header ``k`` and burst ``k`` pair by order for every ``k``, whichever
        stream is held. Either stream can run ahead of the other.
      - ``backpressure``, random ready, headers held with data ready, and data
-       held with headers ready. ``core_reset``, in the middle of a burst. No
-       test has a fabric whose ``ready`` waits for the other stream.
+       held with headers ready. ``core_reset``, in the middle of a burst.
+       ``meetings``, a fabric whose ``fab_wd_ready`` waits until the header of
+       the next burst has been taken, and one whose ``fab_wh_ready`` waits
+       until the previous burst's last beat has been taken, each with random
+       ``ready`` on top. Pairing is checked for every write, and a deadlock is
+       called after 64 cycles in which writes are outstanding and none moves
+       (longest wait seen 14 cycles).
    * - Core reset during a burst
      - ``fab_flush`` marks the reset, and the fabric drops every write that it
        does not hold whole.
      - ``core_reset``, in the middle of a burst on ``fab_wd``, with data
-       held. No test forces a reset while beats are ahead of their header.
+       held. ``meetings``, a reset while ``fab_wh`` is held and beats stand
+       ahead of their headers (forced, checked at the reset: 7 and 9 beats),
+       then writes paired from the end of the reset on. ``probe_flush_rule``, a
+       reset with whole bursts ahead of their headers, against the
+       specification's rule that the fabric drops a header alone or part of
+       the data. Miss: "core reset with whole bursts ahead of their headers
+       (1): a fabric that drops only a header without its data or part of the
+       data keeps them and pairs them with the first headers after the
+       reset".
+   * - Register request held high through a management reset
+     - Per the specification, an access cut by the reset completes in the
+       core domain at most once. The present RTL takes the held request as a
+       new access (section Management reset alone).
+     - ``probe_held_write``, a ``WINDOW`` write whose ``reg_req`` stays high
+       through a three-cycle reset that starts 1 to 6 ``mgmt_clk`` cycles
+       into the access. Miss: "WINDOW[984] write held through a management
+       reset at mgmt cycle 1 is made twice: it returns 9eec9ed5, its own
+       value, not the entry 8000364a from before it".
+   * - Access started in the cycle in which ``reg_ack`` falls, after a core
+       reset
+     - The specification's handshake allows the next request once
+       ``reg_ack`` is low. The present RTL clears the core-reset flag only at
+       an idle edge, so every such access ends with ``reg_err`` (section
+       Register accesses).
+     - ``probe_back_to_back``, back-to-back ``ID`` reads from a core reset
+       on, for 1,000 cycles after it ends. Miss: "back-to-back accesses after a core reset:
+       84 of 84 end with reg_err, the last 1007 cycles after the reset ended".
 
 The next table gives the order between requests that do not meet on one entry
 or register.
@@ -470,7 +525,12 @@ or register.
      - ``window``, a frame dropped by a local rule. ``malformed``.
    * - ``NODE_ID`` write while frames arrive
      - Each frame on its way is checked against the old or the new value.
-     - None.
+     - ``meetings``, ``NODE_ID`` written to its complement while every port
+       receives one-word frames addressed to the old value, the new value and
+       a mix of their bits. On each port the frames checked against the old
+       value must come first, those before the write must see the old value
+       and those after ``reg_ack`` the new one, and mixed ones are always
+       dropped. Forced: frame headers arrive on every port during the write.
 
 Partition ports
 ---------------

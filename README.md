@@ -55,6 +55,15 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   -21.4 ps at SS on the MAC words of port 2 into station 2 and -0.1 ps at
   FF. Flat timing across both levels agrees (SS -274.9 ps setup, -21.2 ps
   hold; FF hold -0.1 ps).
+- **Bench misses.** Four probe runs fail on the present RTL and are listed
+  with their messages in `tb/runs.txt` and in the interface document,
+  section Where requests meet. Back-to-back register accesses after a core
+  reset all end with `reg_err`. A `WINDOW` write whose `reg_req` is held
+  through a management reset is made twice. An access that a core reset
+  overlaps by less than about five core cycles ends without `reg_err`.
+  Whole bursts can stand ahead of their headers at a core reset, and the
+  specification's flush rule does not drop them. `make bench` runs the
+  probes, and the sign-off's run list holds the twelve runs that pass.
 - **Clock insertion and skew.** The partitions' registers average 591 to
   632 ps at SS, so partition 2's latest flops stand at 692.8 ps (limit 640
   ps), and skew from station 1 to partition 2 is 196.0 ps (limit 120 ps).
