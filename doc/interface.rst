@@ -399,11 +399,13 @@ sign-off's runs, because those must all pass before mutants are drawn.
        update is overwritten. The write returns the entry with that update. A
        check granted after the write is decided on the written value.
      - ``meetings``, a write meeting checks: four ports check one entry
-       through its pair during the whole access, so a check waits at the pair
-       in every cycle and one is granted just before the write (forced, on
-       three entries). The write must return the entry that the accepted
-       frames leave, and every later frame must be rejected on the written
-       value. ``registers``, a write racing checks.
+       through its pair during the whole access, and they offer four checks
+       a cycle to a pair that decides one, so a check waits at the pair in
+       every cycle of the write (forced by load, on three entries). The bench
+       confirms that every port has frames waiting at the MAC throughout the
+       access, not the grant itself. The write must return the entry that
+       the accepted frames leave, and every later frame must be rejected on
+       the written value. ``registers``, a write racing checks.
    * - Register read of an entry racing checks of it
      - Returns the entry as left by every check granted before the read.
      - ``registers``, a read racing checks, and reads racing checks from
@@ -433,7 +435,7 @@ sign-off's runs, because those must all pass before mutants are drawn.
        after the core side has finished: writes to ``NODE_ID``, ``WINDOW`` and
        ``MAC_CFG`` with ``core_rst_n`` falling 1 to 16 cycles before the
        measured ``reg_ack``, after which no write may survive or be repeated
-       (forced by timing; the outcome is checked, ``reg_err`` is not).
+       (forced by timing). This case checks the registers, not ``reg_err``.
        ``probe_overlap``, resets from 0 to 27 cycles after ``reg_req``
        rises, and each overlapping access must end with ``reg_err``. Miss:
        "ID read overlapping a core reset ends without reg_err, returning
@@ -461,15 +463,16 @@ sign-off's runs, because those must all pass before mutants are drawn.
        the next burst has been taken, and one whose ``fab_wh_ready`` waits
        until the previous burst's last beat has been taken, each with random
        ``ready`` on top. Pairing is checked for every write, and a deadlock is
-       called after 64 cycles in which writes are outstanding and none moves
-       (longest wait seen 14 cycles).
+       called after 64 cycles in which writes are outstanding and none moves.
+       The longest wait in ``meetings`` (seed 12) was 14 cycles.
    * - Core reset during a burst
      - ``fab_flush`` marks the reset, and the fabric drops every write that it
        does not hold whole.
      - ``core_reset``, in the middle of a burst on ``fab_wd``, with data
        held. ``meetings``, a reset while ``fab_wh`` is held and beats stand
-       ahead of their headers (forced, checked at the reset: 7 and 9 beats),
-       then writes paired from the end of the reset on. ``probe_flush_rule``, a
+       ahead of their headers (forced, and checked at the reset, where seed
+       12 holds 7 and 9 beats), then writes paired from the end of the reset
+       on. ``probe_flush_rule``, a
        reset with whole bursts ahead of their headers, against the
        specification's rule that the fabric drops a header alone or part of
        the data. Miss: "core reset with whole bursts ahead of their headers
@@ -492,8 +495,9 @@ sign-off's runs, because those must all pass before mutants are drawn.
        an idle edge, so every such access ends with ``reg_err`` (section
        Register accesses).
      - ``probe_back_to_back``, back-to-back ``ID`` reads from a core reset
-       on, for 1,000 cycles after it ends. Miss: "back-to-back accesses after a core reset:
-       84 of 84 end with reg_err, the last 1007 cycles after the reset ended".
+       on, for 1,000 cycles after it ends. Miss: "back-to-back accesses after
+       a core reset: 84 of 84 end with reg_err, the last 1007 cycles after the
+       reset ended".
 
 The next table gives the order between requests that do not meet on one entry
 or register.
