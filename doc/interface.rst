@@ -446,14 +446,20 @@ sign-off's runs, because those must all pass before mutants are drawn.
        is unchanged, and window verdicts never wait for room.
      - ``meetings``, a full read queue: ``fab_ra`` is held until no port has
        taken a word for 100 cycles while words wait at the MAC (forced), then
-       released and held once more. ``workload``, four ports at line rate,
-       and ``backpressure``.
+       released and held once more. ``meetings``, writes of 16 and 8 bytes
+       back to back on every port, which offer ``fab_wh`` up to eight headers
+       a cycle, so that the header queues fill (not confirmed from the pins).
+       ``workload``, four ports at line rate, and ``backpressure``.
    * - Frame received while the table initialises after a core reset
      - No frame reaches the window before the table is initialised, because
        the MAC sends the block no word until then. The frame is then checked
        against the disabled entry and rejected.
      - ``core_reset``, a new frame and the replay of an accepted one waiting
-       at the MAC from the first cycle after the reset.
+       at the MAC from the first cycle after the reset. ``meetings``, a reset
+       while every port has checks of one entry waiting at its pair (forced:
+       frames wait at the MAC on every port), after which the entry must
+       still read zero, so that no check from before the reset reached the
+       new table.
    * - ``fab_wh`` and ``fab_wd`` under backpressure
      - Header ``k`` and burst ``k`` pair by order for every ``k``, whichever
        stream is held. Either stream can run ahead of the other.

@@ -381,9 +381,9 @@ module txd_tb;
       track_stall(1, fab_wh_ready);
       if (trace_fabric) begin
         if (fab_ra_valid && fab_ra_ready)
-          note($sformatf("fab_ra port %0d tag %0d request %0d", fab_ra_port, fab_ra_data[63:40], fab_ra_data[39:32]));
+          note($sformatf("fab_ra port %0d tag %0d request %0d", fab_ra_port, fab_ra_data[55:40], fab_ra_data[39:32]));
         if (fab_wh_valid && fab_wh_ready)
-          note($sformatf("fab_wh port %0d tag %0d request %0d", fab_wh_port, fab_wh_data[63:40], fab_wh_data[39:32]));
+          note($sformatf("fab_wh port %0d tag %0d request %0d", fab_wh_port, fab_wh_data[55:40], fab_wh_data[39:32]));
         if (fab_wd_valid && fab_wd_ready)
           note($sformatf("fab_wd port %0d last %0d", fab_wd_port, fab_wd_last));
       end
@@ -464,7 +464,7 @@ module txd_tb;
       item.judge(node_id);
     if (trace_frames)
       note($sformatf("port %0d closes frame %0d (tag %0d): %0d words, cause %0d, source %0d, sequence %0d",
-                     port, item.serial, item.slot(1)[63:40], item.words.size(), item.cause, item.source,
+                     port, item.serial, item.slot(1)[55:40], item.words.size(), item.cause, item.source,
                      item.sequence_number));
     if (item.cause != CAUSE_NONE) begin
       board.counters[port].local_drop(item.cause);
@@ -2782,15 +2782,18 @@ module txd_tb;
   task automatic linked_ready(int own [$], link_t link);
     int headers_start;
     int bursts_start;
+    int shift;
+    feed_mode_t kinds [4];
+    kinds = '{FEED_LONG_WRITES, FEED_PACKED, FEED_MIX, FEED_SMALL};
     note($sformatf("fabric ready %s", link.name()));
     ready_link = link;
     link_stall_longest = 0;
     headers_start = headers_taken;
     bursts_start = bursts_taken;
-    feed(0, FEED_LONG_WRITES, PICK_CYCLE, '{own[0]});
-    feed(1, FEED_PACKED, PICK_CYCLE, '{own[1]});
-    feed(2, FEED_MIX, PICK_CYCLE, '{own[2]});
-    feed(3, FEED_SMALL, PICK_CYCLE, '{own[3]});
+    // rotate the feeds by one port in the second mode, so that port 0 has the packed writes
+    shift = (link == LINK_HEADER_AFTER_BURST) ? 1 : 0;
+    for (int p = 0; p < 4; p++)
+      feed(p, kinds[(p + shift) % 4], PICK_CYCLE, '{own[p]});
     set_ready(100, 100, 100);
     repeat (500) @(posedge core_clk);
     set_ready(80, 40, 90);
@@ -2880,6 +2883,66 @@ module txd_tb;
     prefix_per_port = 0;
     window.write(source, written);
     check_window(source);
+  endtask
+
+  // A core reset while every port has checks of one entry waiting at its pair. No check from
+  // before the reset may reach the table, so the disabled entry records no number.
+  task automatic reset_with_checks_waiting(int source, int own [$]);
+    enable_source(source, random_range(0, 65535));
+    stripe_base = next_sequence[source];
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_SMALL, PICK_STRIPE, '{source});
+    repeat (random_range(100, 140)) @(posedge core_clk);
+    if (mac_queue[0].size() == 0 || mac_queue[1].size() == 0 || mac_queue[2].size() == 0 || mac_queue[3].size() == 0)
+      bench_error($sformatf("WINDOW[%0d]: a port has no frame waiting at the MAC before the reset", source));
+    note($sformatf("core reset with checks of WINDOW[%0d] waiting on every port", source));
+    reset_in_traffic(random_range(2, 4));
+    set_ready(100, 100, 100);
+    wait_table_ready();
+    check_window(source);
+    reinitialise(own);
+  endtask
+
+  // Writes of 16 bytes back to back, two starts a word, give the packer two rows a word while it
+  // writes one, so its descriptor FIFO fills while the start buffer keeps up. Writes of 8 bytes
+  // follow, with the odd slot count.
+  task automatic short_writes(int own [$]);
+    frame_builder frame;
+    for (int data_slots = 2; data_slots > 0; data_slots--) begin
+      note($sformatf("writes of %0d bytes back to back", 8 * data_slots));
+      set_ready(100, 100, 100);
+      for (int k = 0; k < 8; k++)
+        for (int p = 0; p < 4; p++) begin
+          frame = new(own[p], node_id, next_sequence[own[p]]++);
+          for (int r = 0; r < 240 / (data_slots + 2); r++)
+            frame.add_write(data_slots);
+          push_frame(p, frame);
+        end
+      drain($sformatf("writes of %0d bytes", 8 * data_slots), 40000);
+    end
+
+    // Add reads and atomics for about three starts a word, which fills the start buffer. Half of
+    // the frames then come at 40% of line rate, so that a request crossing into the next word
+    // often waits for that word.
+    note("writes of 16 bytes among reads and atomics");
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < 4; p++) begin
+        frame = new(own[p], node_id, next_sequence[own[p]]++);
+        while (frame.slots.size() < 236)
+          case (random_range(0, 4))
+            0, 1: frame.add_read();
+            2, 3: frame.add_write(2);
+            default: frame.add_atomic(OP_FETCH_ADD);
+          endcase
+        push_frame(p, frame);
+      end
+    repeat (400) @(posedge core_clk);
+    for (int p = 0; p < 4; p++)
+      mac_rate_milli[p] = 400;
+    drain("writes among reads and atomics", 40000);
+    for (int p = 0; p < 4; p++)
+      mac_rate_milli[p] = 1000;
+    check_counters();
   endtask
 
   // one-word frames of a read and a write, or a write alone
@@ -3154,10 +3217,12 @@ module txd_tb;
     linked_ready(own, LINK_HEADER_AFTER_BURST);
     for (int round = 0; round < 3; round++)
       write_meets_checks(964 + 2 * round);
+    short_writes(own);
     node_id_meets_frames();
     reset_with_data_ahead(own);
     window_access_after_reset(own);
     reset_after_access(own);
+    reset_with_checks_waiting(970, own);
     for (int p = 0; p < 4; p++)
       push_frame(p, small_frame(own[p], next_sequence[own[p]]++, 3));
     drain("after the meetings");

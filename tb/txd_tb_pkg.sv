@@ -84,7 +84,8 @@ package txd_tb_pkg;
       command[8:4] = 5'(data_slots - 1);
     command[31:16] = 16'(random64());
     command[39:32] = 8'(index);
-    command[63:40] = 24'(tag);
+    // Fill the top byte from the tag's low byte, so that every attr bit toggles.
+    command[63:40] = {8'(tag) ^ 8'hA5, 16'(tag)};
     return command;
   endfunction
 
@@ -503,7 +504,7 @@ package txd_tb_pkg;
 
     function string describe(logic [511:0] data);
       return $sformatf("tag %0d request %0d opcode %0h (command %h address %h)",
-                       data[63:40], data[39:32], data[3:0], data[63:0], data[127:64]);
+                       data[55:40], data[39:32], data[3:0], data[63:0], data[127:64]);
     endfunction
 
     function void request_done(tracked_frame owner, request item, int cycle);
@@ -563,7 +564,7 @@ package txd_tb_pkg;
       while (bursts.size() > 0 && beats.size() > 0) begin
         burst = bursts[0];
         beat = beats.pop_front();
-        tag = int'(burst.item.slots[0][63:40]);
+        tag = int'(burst.item.slots[0][55:40]);
         paired_beats++;
         if (beat.cycle < burst.header_cycle)
           early_beats++;
