@@ -409,7 +409,7 @@ sign-off's runs, because those must all pass before mutants are drawn.
    * - Register read of an entry racing checks of it
      - Returns the entry as left by every check granted before the read.
      - ``registers``, a read racing checks, and reads racing checks from
-       every port. ``mixed``.
+       every port. ``mixed``. Not forced.
    * - Register access in the first cycle after a core reset ends
      - Ends with ``reg_err``, because the core-reset flag is cleared only at
        an idle ``mgmt_clk`` edge after the reset has ended. An access that
@@ -420,18 +420,20 @@ sign-off's runs, because those must all pass before mutants are drawn.
        and a ``WINDOW`` read in the first cycle after a reset, each of which
        must end with ``reg_err`` and leave the entry at zero. ``registers``,
        accesses while the table is still being swept, 60 cycles after the
-       reset.
+       reset. Forced by timing in each run.
    * - Register access in the first cycle after a management reset ends
      - Waits for the four settling cycles and for the core side to be idle,
        then is done as usual.
-     - ``mgmt_reset``, access in the first cycle after the reset.
+     - ``mgmt_reset``, access in the first cycle after the reset. Forced by
+       timing.
    * - Register access overlapping a core reset
      - Ends with ``reg_err`` and a ``reg_rdata`` of 0, and changes no register
        that the reset does not set anyway. The exception in section Core
        reset alone is open.
      - ``core_reset``, an access that overlaps a core reset (a ``NODE_ID``
        write in a 40-cycle reset), and a request already waiting when a
-       two-cycle pulse arrives (a ``WINDOW`` read). ``meetings``, a reset
+       two-cycle pulse arrives (a ``WINDOW`` read), both forced by timing.
+       ``meetings``, a reset
        after the core side has finished: writes to ``NODE_ID``, ``WINDOW`` and
        ``MAC_CFG`` with ``core_rst_n`` falling 1 to 16 cycles before the
        measured ``reg_ack``, after which no write may survive or be repeated
@@ -449,13 +451,16 @@ sign-off's runs, because those must all pass before mutants are drawn.
        released and held once more. ``meetings``, writes of 16 and 8 bytes
        back to back on every port, which offer ``fab_wh`` up to eight headers
        a cycle, so that the header queues fill (not confirmed from the pins).
-       ``workload``, four ports at line rate, and ``backpressure``.
+       ``workload``, four ports at line rate, and ``backpressure``, not
+       forced.
    * - Frame received while the table initialises after a core reset
      - No frame reaches the window before the table is initialised, because
        the MAC sends the block no word until then. The frame is then checked
        against the disabled entry and rejected.
      - ``core_reset``, a new frame and the replay of an accepted one waiting
-       at the MAC from the first cycle after the reset. ``meetings``, a reset
+       at the MAC from the first cycle after the reset (forced, and the bench
+       checks that the frame's last word came 256 cycles or more after the
+       reset). ``meetings``, a reset
        while every port has checks of one entry waiting at its pair (forced:
        frames wait at the MAC on every port), after which the entry must
        still read zero, so that no check from before the reset reached the
@@ -465,7 +470,7 @@ sign-off's runs, because those must all pass before mutants are drawn.
        stream is held. Either stream can run ahead of the other.
      - ``backpressure``, random ready, headers held with data ready, and data
        held with headers ready. ``core_reset``, in the middle of a burst.
-       ``meetings``, a fabric whose ``fab_wd_ready`` waits until the header of
+       These are forced by the bench's own ``ready``. ``meetings``, a fabric whose ``fab_wd_ready`` waits until the header of
        the next burst has been taken, and one whose ``fab_wh_ready`` waits
        until the previous burst's last beat has been taken, each with random
        ``ready`` on top. Pairing is checked for every write, and a deadlock is
@@ -475,7 +480,8 @@ sign-off's runs, because those must all pass before mutants are drawn.
      - ``fab_flush`` marks the reset, and the fabric drops every write that it
        does not hold whole.
      - ``core_reset``, in the middle of a burst on ``fab_wd``, with data
-       held. ``meetings``, a reset while ``fab_wh`` is held and beats stand
+       held (forced: the reset follows the first beat of a burst of four or
+       more). ``meetings``, a reset while ``fab_wh`` is held and beats stand
        ahead of their headers (forced, and checked at the reset, where seed
        12 holds 7 and 9 beats), then writes paired from the end of the reset
        on. ``probe_flush_rule``, a
