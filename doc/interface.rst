@@ -438,10 +438,16 @@ sign-off's runs, because those must all pass before mutants are drawn.
        ``MAC_CFG`` with ``core_rst_n`` falling 1 to 16 cycles before the
        measured ``reg_ack``, after which no write may survive or be repeated
        (forced by timing). This case checks the registers, not ``reg_err``.
-       ``probe_overlap``, resets from 0 to 27 cycles after ``reg_req``
-       rises, and each overlapping access must end with ``reg_err``. Miss:
+       ``probe_overlap``, resets from 0 cycles after ``reg_req`` rises to 2
+       cycles past the measured ``reg_ack``, and each overlapping access must
+       end with ``reg_err``. The core-reset flag takes up to 4 ``mgmt_clk``
+       cycles to cross, so no design can reflect a reset that falls just
+       before ``reg_ack`` rises, and the specification's rule needs a bound
+       on that margin. A hand copy of the RTL that waits three
+       ``mgmt_clk`` cycles more before ``reg_ack`` still fails, at 4.4
+       cycles. Miss:
        "ID read overlapping a core reset ends without reg_err, returning
-       5a540001: core_rst_n fell 4.0 core cycles before reg_ack rose".
+       5a540001: core_rst_n fell 3.9 core cycles before reg_ack rose".
    * - A full queue
      - The partition takes no word from the MAC until room returns, and the
        MAC holds the port's words. No request is lost, the order at the fabric

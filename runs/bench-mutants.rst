@@ -80,6 +80,33 @@ The writes of 16 and 8 bytes, the dense frames at 40% of line rate and the
 rotated feeds of the linked-ready cases were added for top 11 and partition
 5, 22 and 24, and caught none of them.
 
+The overlap probe
+-----------------
+
+``probe_overlap`` first swept resets from 0 to 27 core cycles after
+``reg_req``. A hand copy of ``reg_port`` that raises ``reg_ack`` only after
+the core side's answer has stood for three ``mgmt_clk`` cycles passed that
+sweep, because its accesses had grown past 27 cycles. The sweep now runs
+from 0 to 2 cycles past the measured ``reg_ack``, and the same copy fails.
+The counts come from the simulator, which goes on after a failed check,
+where Verilator stops at the first.
+
+==================  ==========================  ================================
+RTL                 Overlapping, without        First message
+                    ``reg_err``
+==================  ==========================  ================================
+present             21 of 23, 4                 ID read ... fell 3.9 core cycles
+                                                before reg_ack rose
+hand copy           39 of 41, 5                 NODE_ID write ... fell 4.4 core
+                                                cycles before reg_ack rose
+==================  ==========================  ================================
+
+The core-reset flag takes up to 4 ``mgmt_clk`` cycles to cross, so a reset
+that falls shortly before ``reg_ack`` rises cannot show in that ``reg_ack``
+with any design. This was found by reasoning and by the hand copy, not
+proved. The specification's rule that every overlapping access ends with
+``reg_err`` needs a bound on that margin before the probe can pass.
+
 What was run and what was not
 -----------------------------
 

@@ -3326,7 +3326,7 @@ module txd_tb;
     end
   endtask
 
-  // accesses with a core reset starting from 0 to 27 core cycles after reg_req rises
+  // accesses with a core reset starting from 0 core cycles after reg_req rises to 2 past the measured reg_ack
   task automatic access_overlapping_reset();
     logic [31:0] value;
     bit error_flag;
@@ -3337,10 +3337,24 @@ module txd_tb;
     int overlaps;
     int misses;
     realtime reset_fall;
+    realtime request_time;
     real ahead;
+    int latency;
+    int trials;
+
+    // measure the longer access time of the two kinds, in core cycles
+    latency = 0;
+    for (int k = 0; k < 6; k++) begin
+      @(negedge mgmt_clk);
+      request_time = $realtime;
+      register_access(k % 2 == 0, k % 2 == 0 ? ADDR_NODE_ID : ADDR_ID, {22'h0, node_id}, value, error_flag, completed, 0);
+      if ($rtoi((ack_rise_time - request_time) / core_period_ns) > latency)
+        latency = $rtoi((ack_rise_time - request_time) / core_period_ns);
+    end
+    trials = latency + 3;
     overlaps = 0;
     misses = 0;
-    for (int delay = 0; delay < 28; delay++) begin
+    for (int delay = 0; delay < trials; delay++) begin
       write = delay % 2 == 0;
       if (write)
         name = "NODE_ID write";
@@ -3372,7 +3386,7 @@ module txd_tb;
       wait_core_reset_end(ends);
       wait_table_ready();
     end
-    note($sformatf("%0d of 28 accesses overlapped a core reset, %0d of them without reg_err", overlaps, misses));
+    note($sformatf("%0d of %0d accesses overlapped a core reset, %0d of them without reg_err", overlaps, trials, misses));
   endtask
 
   // core reset with whole bursts ahead of their headers, against the specification's flush rule

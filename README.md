@@ -60,7 +60,9 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   section Where requests meet. Back-to-back register accesses after a core
   reset all end with `reg_err`. A `WINDOW` write whose `reg_req` is held
   through a management reset is made twice. An access that a core reset
-  overlaps by less than about five core cycles ends without `reg_err`.
+  overlaps by less than about five core cycles ends without `reg_err`, and
+  no design can close that window entirely, so the specification's rule
+  needs a bound.
   Whole bursts can stand ahead of their headers at a core reset, and the
   specification's flush rule does not drop them. `make bench` runs the
   probes, and the sign-off's run list holds the twelve runs that pass.
