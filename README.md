@@ -36,7 +36,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
 | Flat timing across both levels | SS and FF, every MAC path | SS: setup -274.9 ps, hold -21.2 ps, MAC output hold -21.2 ps on 897 pins, MAC inputs met; FF: setup -174.0 ps, hold -0.1 ps, every MAC path met | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs; lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught (5005c16), partition 27 of 30 and 19 of 20 (ded0d8c) | function runs |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught, partition 27 of 30 and 19 of 20 | function runs, 8ef1976 (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
 
 ## Open items
@@ -63,6 +63,17 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   -21.4 ps at SS on the MAC words of port 2 into station 2 and -0.1 ps at
   FF. Flat timing across both levels agrees (SS -274.9 ps setup, -21.2 ps
   hold; FF hold -0.1 ps).
+- **Bench misses.** Four probe runs fail on the present RTL and are listed
+  with their messages in `tb/runs.txt` and in the interface document,
+  section Where requests meet. Back-to-back register accesses after a core
+  reset all end with `reg_err`. A `WINDOW` write whose `reg_req` is held
+  through a management reset is made twice. An access that a core reset
+  overlaps by less than about five core cycles ends without `reg_err`, and
+  no design can close that window entirely, so the specification's rule
+  needs a bound.
+  Whole bursts can stand ahead of their headers at a core reset, and the
+  specification's flush rule does not drop them. `make bench` runs the
+  probes, and the sign-off's run list holds the twelve runs that pass.
 - **Clock insertion and skew.** The partitions' registers average 591 to
   632 ps at SS, so partition 2's latest flops stand at 692.8 ps (limit 640
   ps), and skew from station 1 to partition 2 is 196.0 ps (limit 120 ps).
