@@ -118,7 +118,7 @@ if {$slack_floor ne "" && $worst < $slack_floor} {
 # Route in detail
 # The time limit stops a route that does not converge.
 detailed_route -output_drc $results_dir/5_route_drc.rpt \
-  -droute_end_iter 64 -droute_time_limit [setting ROUTE_TIME_LIMIT 5400] -verbose 1
+  -droute_end_iter 64 -droute_time_limit [setting ROUTE_TIME_LIMIT 2700] -verbose 1
 set report [open $results_dir/5_route_drc.rpt]
 set violations [regexp -all {violation type:} [read $report]]
 close $report

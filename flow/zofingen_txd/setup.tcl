@@ -129,18 +129,22 @@ set supply_voltage 0.70
 # and its inverter, with room for the clock and hold cells; the gap left at
 # the MAC clock pin; and each station with its partition, its direction, where
 # it starts (at the MAC clock pin, or at the inner end of the partition's
-# receive pins) and the span of rows it takes. Stations 1 and 2 fill the
-# channel over the MAC; stations 0 and 3 stand in the corner areas under
-# their partitions' receive pins.
+# receive pins), the span of rows it takes and, where it differs, its own
+# column pitch. Stations 1 and 2 fill the channel over the MAC; stations 0
+# and 3 stand in the corner areas under their partitions' receive pins. At
+# the common pitch those two took 13 um beside the channels between the
+# partitions, where the 532 feedthrough words come down, and the router
+# left 16,305 violations, most at those two feet (run tr16). Spread to the
+# width of the receive pins, each word turns and rises where it is read.
 set station_pitch 1.836
 set station_mac u_mac
 set station_clock_pin clk
 set station_split 1.1
 set station_layout {
-  {u_station0 u_port0 -1 pins {70.0 91.968}}
+  {u_station0 u_port0 -1 pins {70.0 91.968} 4.536}
   {u_station1 u_port1 -1 clock {85.0 91.968}}
   {u_station2 u_port2 1 clock {85.0 91.968}}
-  {u_station3 u_port3 1 pins {70.0 91.968}}
+  {u_station3 u_port3 1 pins {70.0 91.968} 4.536}
 }
 
 # Clock: the MAC clock pin's lead on the mean register arrival at SS, and

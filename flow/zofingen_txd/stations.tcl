@@ -128,9 +128,9 @@ proc station_bits {block station mac partition} {
 }
 
 # Lay out one station from a start x towards east (1) or west (-1)
-proc place_station {bits start direction rows} {
+proc place_station {bits start direction rows column_pitch} {
   upvar #0 site_width site_width occupied occupied
-  set pitch [ord::microns_to_dbu $::station_pitch]
+  set pitch [ord::microns_to_dbu $column_pitch]
   set order [expr {$direction > 0 ? "-increasing" : "-decreasing"}]
   set bits [lsort -integer $order -index 0 $bits]
   set column 0
@@ -182,7 +182,10 @@ set mac_inst [$block findInst $station_mac]
 set clock_x [pin_x [$mac_inst findITerm $station_clock_pin]]
 set gap [ord::microns_to_dbu [expr {$station_split / 2.0}]]
 foreach entry $station_layout {
-  lassign $entry station partition direction anchor span
+  lassign $entry station partition direction anchor span column_pitch
+  if {$column_pitch eq ""} {
+    set column_pitch $station_pitch
+  }
   set partition_inst [$block findInst $partition]
   set bits [station_bits $block $station $mac_inst $partition_inst]
   if {$anchor eq "clock"} {
@@ -192,7 +195,7 @@ foreach entry $station_layout {
     set start [expr {$direction < 0 ? [tcl::mathfunc::max {*}$targets] : [tcl::mathfunc::min {*}$targets]}]
   }
   set rows [span_rows $block $span]
-  lassign [place_station $bits $start $direction $rows] low high columns
+  lassign [place_station $bits $start $direction $rows $column_pitch] low high columns
   puts [format "stations: %s, %d registers in %d columns of %d rows from %.2f to %.2f um" \
     $station [llength $bits] $columns [llength $rows] $low $high]
   set followers [llength [lmap bit $bits {expr {[lindex $bit 2] ne "NULL" ? 1 : [continue]}}]]
