@@ -100,7 +100,7 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: tools_check all synth floorplan place cts route final eco views equiv route_drc route_nets slack \
   netlist sdc spef gds handoff picture model \
-  mac_views floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
+  mac_views mac_views_case floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
   slvt_share slvt_share_case xprop xprop_case flat_timing flat_timing_case \
   clock_insertion clock_insertion_case mac_ir mac_ir_case \
   early signoff signoff_run bench test ci clean FORCE
@@ -426,11 +426,24 @@ scan_sim_case: $(CHECK_V) $(CELL_MODELS)
 	$(call expect_failure,scan_sim,$(LOGS)/scan_cut_sim.log,scan: FAIL,\
 	  $(call SIM_NETLIST,scan_tb,$(SCAN_FILES) $(CASES)/scan_cut.v))
 
-# The MAC's views against requirement 1's figures, each corner in a
-# session of its own, and a copy with one arc removed, which must fail
+# The MAC's views against requirement 1's figures: the abstract, the ports
+# of the views and the model, the supply current, and each corner's timing
+# in a session of its own
 mac_views:
 	$(call logged,mac_views,MAC_CHECK_DIR=$(CHECKS)/mac_views sta -no_init -exit views/check_mac_views.tcl,$(CHECKS)/logs)
 	@grep -q "^rx_mac_quad views: all checks passed" $(CHECKS)/logs/mac_views.log || { echo "[make] mac_views: no pass line"; exit 1; }
+
+# Copies of the views with one figure changed each, which must fail
+MAC_CASES := $(CHECKS)/mac_views_case
+mac_case_check = MAC_VIEWS=$(MAC_CASES)/$(1) MAC_CHECK_DIR=$(MAC_CASES)/$(1)/scratch sta -no_init -exit views/check_mac_views.tcl
+
+mac_views_case:
+	$(call logged,mac_views_case_m7,OUT=$(MAC_CASES)/m7_obstruction FIGURE=m7_obstruction tclsh tests/cases/mac_views_changed.tcl,$(CHECKS)/logs)
+	$(call expect_failure,mac_views,$(CHECKS)/logs/mac_views_case_m7_check.log,^FAIL abstract: M7 is not blocked,\
+	  $(call mac_case_check,m7_obstruction))
+	$(call logged,mac_views_case_hold,OUT=$(MAC_CASES)/ff_hold FIGURE=ff_hold tclsh tests/cases/mac_views_changed.tcl,$(CHECKS)/logs)
+	$(call expect_failure,mac_views,$(CHECKS)/logs/mac_views_case_hold_check.log,^FAIL ff input hold,\
+	  $(call mac_case_check,ff_hold))
 
 # Control outputs after reset in four states, on the RTL
 xprop:
@@ -521,6 +534,8 @@ signoff:
 	$(call signoff_step,clock-insertion-case,clock_insertion_case CORNER=ss)
 	$(call signoff_step,mac-ir,mac_ir)
 	$(call signoff_step,mac-ir-case,mac_ir_case)
+	$(call signoff_step,mac-views,mac_views)
+	$(call signoff_step,mac-views-case,mac_views_case)
 	$(call signoff_step,xprop,xprop)
 	$(call signoff_step,xprop-case,xprop_case)
 # checks of each level

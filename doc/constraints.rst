@@ -254,9 +254,24 @@ project's insertion and skew check must add 200 ps (120 ps at FF) to the
 arrival that flat timing gives at ``u_mac/clk``. Whether the router's tree
 builder reads these arcs has not been checked.
 
-``views/check_mac_views.tcl`` checks all five figures of each view in
-OpenSTA on a two-register test netlist, one corner per session. It passed on
-the committed views, and it failed on a copy of the views without the mode
+``make mac_views`` runs ``views/check_mac_views.tcl`` in OpenSTA. It reads
+the abstract for its outline of 160 x 80 um and class BLOCK, an obstruction
+over the whole outline on each of M1 to M7 and none above, VDD and VSS as
+stripes on M8 alone that cross the outline, and signal pins on the north and
+south edges only. It compares the signal pins of the abstract with the ports
+of each timing view and of the behavioural model (``tb/rx_mac_quad_model.sv``),
+bit by bit. The supply current of 140 mA is carried by the power limit
+``macro_mw.rx_mac_quad`` of 98 mW, which sign-off's power and IR runs use,
+and the check divides it by the typical view's 0.70 V. No view carries the
+current itself, because the Liberty has no static current and a leakage
+figure there would be counted beside the limit. Last, it times the five
+figures of each view on a two-register test netlist, one corner per session.
+
+``make mac_views_case`` writes two copies of the views into the build
+folder, one with the M7 obstruction cut to half the outline and one with the
+hold of every input at FF set to 20 ps, and expects the check to fail on
+each with the matching line. Both targets run in ``make signoff``. An earlier
+form of the check also failed on a copy of the views without the mode
 values, in which the latest output read 90 ps.
 
 What is not checked
