@@ -47,6 +47,14 @@ PART_LEF := $(PART_VIEWS)/txd_port.lef
 part_lib = $(PART_VIEWS)/txd_port_$(1).lib
 PART_VIEW_FILES := $(PART_LEF) $(foreach c,$(CORNERS),$(call part_lib,$(c)))
 
+# the top's views for the chip: abstract, and a timing model for each mode
+# and corner
+MODES := func shift
+TOP_VIEWS := $(BUILD)/zofingen_txd/views
+TOP_LEF := $(TOP_VIEWS)/zofingen_txd.lef
+TOP_LIBS := $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(TOP_VIEWS)/zofingen_txd_$(m)_$(c).lib))
+TOP_VIEW_FILES := $(TOP_LEF) $(TOP_LIBS)
+
 # Flat checks link the partition's netlist under the top, so they read the
 # cells, SRAMs and MAC of one corner and never the partition's view.
 flat_libs = $(call lib_set,$(call upper,$(1))) $(SRAM_LIBS) views/rx_mac_quad_$(1).lib
@@ -102,7 +110,7 @@ CHECKS := $(BUILD)/checks
   netlist sdc spef gds handoff picture model \
   mac_views mac_views_case floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
   slvt_share slvt_share_case xprop xprop_case flat_timing flat_timing_case \
-  clock_insertion clock_insertion_case mac_ir mac_ir_case \
+  clock_insertion clock_insertion_case mac_ir mac_ir_case model_check model_check_case \
   early signoff signoff_run bench test ci clean FORCE
 all: place
 
@@ -322,25 +330,56 @@ $(PART_VIEWS)/txd_port_%.lib: $(STAMPS)/views
 	mv -f $@.tmp $@
 endif
 
-# Hand-off views of a level: netlist, SDC, SPEF of each corner and GDS of
-# the final layout. The partition adds its LEF and Liberty (views).
-SPEF_FILES := $(foreach c,$(CORNERS),$(DIR)/6_final_$(c).spef)
+# Top views for the chip, written by flow/zofingen_txd/views.tcl from the
+# final layout and its parasitics: the abstract with supply pins on the M9
+# straps, then each mode and corner's model in a session of its own.
+ifeq ($(B),zofingen_txd)
+views: $(TOP_VIEW_FILES)
+
+$(STAMPS)/views: $(FINAL_DB) $(foreach m,$(MODES),constraints/$(B).$(m).sdc) $(LAYOUT_INPUTS) \
+    $(foreach c,tt ff,views/rx_mac_quad_$(c).lib) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/setup.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),6_final)
+
+$(TOP_LEF): $(STAMPS)/views
+	@mkdir -p $(@D)
+	$(call logged,views_lef,VIEW=lef VIEWS_DIR=$(@D) OUT=$@.tmp $(PNR) $(FLOW_DIR)/views.tcl)
+	mv -f $@.tmp $@
+
+$(TOP_VIEWS)/zofingen_txd_%.lib: $(STAMPS)/views
+	@mkdir -p $(@D)
+	$(call logged,views_$*,MODE=$(word 1,$(subst _, ,$*)) VIEW=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(@D) OUT=$@.tmp \
+	  $(PNR) $(FLOW_DIR)/views.tcl)
+	mv -f $@.tmp $@
+endif
+
+# Hand-off views of a level: netlist, SDC of each mode, SPEF at SS and FF
+# and GDS of the final layout, with the level's views (abstract and timing)
+SPEF_CORNERS := ss ff
+SPEF_FILES := $(foreach c,$(SPEF_CORNERS),$(DIR)/6_final_$(c).spef)
+MODE_SDCS := $(foreach m,$(MODES),$(DIR)/$(B).$(m).sdc)
 
 netlist: $(DIR)/6_final.v
-sdc: $(FINAL_SDC)
+sdc: $(MODE_SDCS)
 spef: $(SPEF_FILES)
 gds: $(DIR)/6_final.gds
+
+$(DIR)/$(B).%.sdc: constraints/$(B).%.sdc
+	cp $< $@
 
 $(SPEF_FILES) &: $(FINAL_DEF)
 	$(call logged,6_final_spef,DEF=$< RC_RULES=$(RC_RULES) OUT_FILES="$(SPEF_FILES)" $(OPENROAD) flow/common/write_spef.tcl)
 	@for file in $(SPEF_FILES); do test -s $$file; done
 
+HANDOFF_FILES := $(foreach b,$(BLOCKS),$(addprefix $(BUILD)/$(b)/,6_final.v 6_final.gds $(b).func.sdc $(b).shift.sdc \
+  $(foreach c,$(SPEF_CORNERS),6_final_$(c).spef))) $(PART_VIEW_FILES) $(TOP_VIEW_FILES)
+
 handoff:
 	$(MAKE) --no-print-directory netlist sdc spef gds views B=txd_port
-	$(MAKE) --no-print-directory netlist sdc spef gds B=zofingen_txd
+	$(MAKE) --no-print-directory netlist sdc spef gds views B=zofingen_txd
 	@echo "[make] hand-off views:"
-	@ls -l $(foreach b,$(BLOCKS),$(addprefix $(BUILD)/$(b)/,6_final.v 6_final.sdc 6_final.gds) \
-	  $(foreach c,$(CORNERS),$(BUILD)/$(b)/6_final_$(c).spef)) $(PART_VIEW_FILES)
+	@ls -l $(HANDOFF_FILES)
+	@sha256sum $(HANDOFF_FILES) > $(BUILD)/handoff.sha256
+	@echo "[make] checksums in $(BUILD)/handoff.sha256"
 
 # layout picture of a stage, drawn by OpenROAD from the DEF, with its
 # longer side in pixels
@@ -486,6 +525,35 @@ mac_ir_case:
 	$(call expect_failure,mac_ir,$(CHECKS)/logs/mac_ir_case.log,^mac_ir: FAIL at the MAC supply pins,\
 	  IR_DIR=tests/cases/mac_ir_drop tclsh scripts/mac_ir.tcl)
 
+# Timing model of a level against flat timing of its routed layout, and at
+# the top of both levels, port group by port group. The case makes one
+# late arc of the model 20 ps slower.
+MODEL_TOLERANCE ?= 5
+ifeq ($(B),zofingen_txd)
+  CHECKED_MODEL = $(TOP_VIEWS)/zofingen_txd_$(MODE)_$(CORNER).lib
+  MODEL_NETLISTS = $(BUILD)/zofingen_txd/6_final.v $(BUILD)/txd_port/6_final.v
+  MODEL_SPEFS = SPEF=$(BUILD)/zofingen_txd/6_final.spef PARTITION_SPEF=$(BUILD)/txd_port/6_final.spef
+  MODEL_CASE_PIN ?= reg_ack
+else
+  CHECKED_MODEL = $(call part_lib,$(CORNER))
+  MODEL_NETLISTS = $(BUILD)/txd_port/6_final.v
+  MODEL_SPEFS = SPEF=$(BUILD)/txd_port/6_final.spef
+  MODEL_CASE_PIN ?= credit
+endif
+MODEL_RUN = $(B).$(MODE).$(CORNER)
+MODEL_ENV = DESIGN=$(B) MODE=$(MODE) CORNER=$(CORNER) LIB_FILES="$(call flat_libs,$(CORNER))" \
+  NETLISTS="$(MODEL_NETLISTS)" $(MODEL_SPEFS) TOLERANCE_PS=$(MODEL_TOLERANCE) THREADS=$(THREADS)
+
+model_check:
+	$(call logged,model_check_$(MODEL_RUN),$(MODEL_ENV) MODEL_LIB=$(CHECKED_MODEL) WORK_DIR=$(CHECKS)/model_check/$(MODEL_RUN) \
+	  $(PNR) scripts/model_check.tcl,$(CHECKS)/logs)
+
+model_check_case:
+	$(call logged,model_case_$(MODEL_RUN),IN=$(CHECKED_MODEL) OUT=$(CHECKS)/model_case/$(MODEL_RUN).lib PIN=$(MODEL_CASE_PIN) DELTA=20 \
+	  tclsh tests/cases/model_arc_changed.tcl,$(CHECKS)/logs)
+	$(call expect_failure,model_check,$(CHECKS)/logs/model_case_$(MODEL_RUN)_check.log,^model_check: .* setup differs by -?2[0-9.]* ps at $(MODEL_CASE_PIN)$$,\
+	  $(MODEL_ENV) MODEL_LIB=$(CHECKS)/model_case/$(MODEL_RUN).lib WORK_DIR=$(CHECKS)/model_case/$(MODEL_RUN) $(PNR) scripts/model_check.tcl)
+
 # constraints and taps on the placed design
 early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(B).toml -j $(THREADS) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/$(B).early
@@ -520,6 +588,7 @@ signoff:
 	$(call signoff_step,txd_port-gds,final B=txd_port)
 	$(call signoff_step,txd_port-views,views B=txd_port,txd_port-gds)
 	$(call signoff_step,zofingen_txd-gds,final B=zofingen_txd,txd_port-views)
+	$(call signoff_step,zofingen_txd-views,views B=zofingen_txd,zofingen_txd-gds)
 # sign-off command, one level at a time
 	$(call signoff_step,txd_port-signoff,signoff_run B=txd_port,txd_port-gds)
 	$(call signoff_step,zofingen_txd-signoff,signoff_run B=zofingen_txd,zofingen_txd-gds)
@@ -534,6 +603,14 @@ signoff:
 	$(call signoff_step,clock-insertion-case,clock_insertion_case CORNER=ss)
 	$(call signoff_step,mac-ir,mac_ir)
 	$(call signoff_step,mac-ir-case,mac_ir_case)
+	$(call signoff_step,txd_port-model-check-ss,model_check B=txd_port MODE=func CORNER=ss,txd_port-views)
+	$(call signoff_step,txd_port-model-check-ff,model_check B=txd_port MODE=func CORNER=ff,txd_port-views)
+	$(call signoff_step,txd_port-model-check-case,model_check_case B=txd_port MODE=func CORNER=ss,txd_port-views)
+	$(call signoff_step,zofingen_txd-model-check-func-ss,model_check B=zofingen_txd MODE=func CORNER=ss,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-func-ff,model_check B=zofingen_txd MODE=func CORNER=ff,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-shift-ss,model_check B=zofingen_txd MODE=shift CORNER=ss,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-shift-ff,model_check B=zofingen_txd MODE=shift CORNER=ff,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-case,model_check_case B=zofingen_txd MODE=func CORNER=ss,zofingen_txd-views)
 	$(call signoff_step,mac-views,mac_views)
 	$(call signoff_step,mac-views-case,mac_views_case)
 	$(call signoff_step,xprop,xprop)
