@@ -374,7 +374,7 @@ if {[llength $failures] > 0} {
   if {[llength $failures] > 20} {
     puts "model_check: and [expr {[llength $failures] - 20}] more"
   }
-  puts "model_check: FAIL, $design in $mode at $corner: [llength $failures] items over $tolerance ps or unmatched"
+  puts "model_check: FAIL, $design in $mode at $corner: [llength $failures] failed, over $tolerance ps or unmatched"
   exit 1
 }
 puts "model_check: PASS, $design in $mode at $corner: every group within $tolerance ps"
