@@ -107,13 +107,28 @@ if {$step eq "flat"} {
 
   # Record each clock's mean register arrival, as the model's views set
   # the largest insertion to it, and its earliest arrival without derates,
-  # as the model's smallest insertion is written
+  # as the model's smallest insertion is written.
+  # The top's model, like its SDC, counts the top's own registers alone.
+  set partition_paths [lmap cell [get_cells -quiet -filter "ref_name == txd_port" *] {get_full_name $cell}]
+  proc own_register {pin} {
+    set instance [get_property $pin instance]
+    if {[get_property $instance is_macro]} {
+      return 0
+    }
+    set name [get_full_name $instance]
+    foreach path $::partition_paths {
+      if {[string first $path/ $name] == 0} {
+        return 0
+      }
+    }
+    return 1
+  }
   set clocks {}
   foreach clock [get_clocks *] {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins -rise_clock $clock] {
-      if {[get_property [get_property $pin instance] is_macro]} {
+      if {![own_register $pin]} {
         continue
       }
       set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
@@ -127,7 +142,7 @@ if {$step eq "flat"} {
   dict for {name figures} $clocks {
     set earliest INF
     foreach pin [all_registers -clock_pins -rise_clock [get_clocks $name]] {
-      if {![get_property [get_property $pin instance] is_macro]} {
+      if {[own_register $pin]} {
         set earliest [expr {$earliest eq "INF" ? [get_property $pin arrival_min_rise] : min($earliest, [get_property $pin arrival_min_rise])}]
       }
     }
