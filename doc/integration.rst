@@ -292,11 +292,13 @@ clock insertion        0.0         0.0         0.0         0.0
 
 All figures are in ps, from the model check on the layout and views of pr8.
 The partition's model passes at FF and fails at SS on one port, ``wd_last``,
-whose late arc is 6.9 ps slower than flat timing. The model marks that pin
-as behind inputs that switch together, and the flat timing reads the same
-path 5.4 ps faster again when such inputs are timed one by one, so the
-model's arc for it is likely built with another choice than the flat
-analysis. The error is pessimistic and is open. At SS the clock's largest
+whose late arc is 6.9 ps slower than flat timing (run record Timing models
+against flat timing). The error is pessimistic and is open. The check feeds
+every input without a driver. With the SDC's BUFx4 drivers in both sessions,
+a trial read the feedthrough 15.4 ps apart at SS, because its wire inside the
+partition is a lumped pin load in the model. The top's own timing of the
+feedthrough, which reads the partition's view, can therefore be that far from
+flat timing. At SS the clock's largest
 insertion is 285.1 ps, the registers' mean, and its smallest 215.6 ps.
 
 The block's model has not been checked yet, because the current top RTL has
