@@ -366,9 +366,14 @@ gds: $(DIR)/6_final.gds
 $(DIR)/$(B).%.sdc: constraints/$(B).%.sdc
 	cp $< $@
 
-$(SPEF_FILES) &: $(FINAL_DEF)
-	$(call logged,6_final_spef,DEF=$< RC_RULES=$(RC_RULES) OUT_FILES="$(SPEF_FILES)" $(OPENROAD) flow/common/write_spef.tcl)
-	@for file in $(SPEF_FILES); do test -s $$file; done
+# The hand-off SPEF is the final stage's extraction, from which the views
+# and models are written. OpenROAD's own extraction of the same partition
+# gave 6.5% less capacitance in all (pr8), so a flat analysis of the chip
+# with it would not match the models. The kit has one set of rules, so both
+# corners get the same file.
+$(SPEF_FILES): $(FINAL_DB)
+	@test -s $(DIR)/6_final.spef
+	cp $(DIR)/6_final.spef $@
 
 HANDOFF_FILES := $(foreach b,$(BLOCKS),$(addprefix $(BUILD)/$(b)/,6_final.v 6_final.gds $(b).func.sdc $(b).shift.sdc \
   $(foreach c,$(SPEF_CORNERS),6_final_$(c).spef))) $(PART_VIEW_FILES) $(TOP_VIEW_FILES)

@@ -38,9 +38,10 @@ MAC abstract, timing, model         MAC        ``views/rx_mac_quad*`` and       
 
 The block's GDS has the partitions' layouts merged in by
 ``scripts/gds_merge.py`` and leaves the MAC as an empty cell named
-``rx_mac_quad``. You merge the MAC's own layout into that cell. The SPEF is
-extracted once with the kit's one set of rules, so the SS and FF files hold the
-same parasitics. The SDC files are the constraints of ``constraints/``. They
+``rx_mac_quad``. You merge the MAC's own layout into that cell. The SPEF is the
+final stage's extraction, from which the views and the timing models are
+written. The kit has one set of extraction rules, so the SS and FF files hold
+the same parasitics. The SDC files are the constraints of ``constraints/``. They
 source the sign-off command's helper ``at_mean_arrival``, which puts each port
 delay at the mean clock arrival of the level's registers, so outside this
 repository you use the block's timing model and the budgets below.

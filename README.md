@@ -108,9 +108,9 @@ band and the register answers; a change for them would be such a change.
 The sign-off command `signoff` is required: it is the project's sign-off, and
 `make test` and `make signoff` run it. The synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose `README.rst` gives their
-versions and the step that each one runs. OpenROAD draws the pictures and
-writes the hand-off SPEF, KLayout merges the GDS, Verilator runs the
-testbench, and Rumur (Debian package `rumur`) runs the window models.
+versions and the step that each one runs. OpenROAD draws the pictures,
+KLayout merges the GDS, Verilator runs the testbench, and Rumur (Debian
+package `rumur`) runs the window models.
 
 | Command | What it does |
 |---|---|
