@@ -134,7 +134,7 @@ power                    157.1 mW at TT in sign-off of tr13, the MAC's
                          98 mW included
 =======================  ==============================================
 
-Use exactly this pattern, or run the IR analysis again with yours. Static IR
+Use this pattern, or run the IR analysis again with yours. Static IR
 drop is at most 3% a rail, counted from the bumps: 2% for the top and 1% for
 each partition. Your package and bump drop comes on top of the 3%. The last
 full analysis read 4.58% on VDD and 4.38% on VSS for the top (tr13) and
@@ -163,8 +163,9 @@ fabric neighbours' registers               640 ps           384 ps
 
 The timing model's largest clock tree path on ``core_clk`` and ``mgmt_clk``
 is set to the mean register arrival, and its smallest to the earliest. A
-tree builder that balances the block by its model therefore puts the block's
-mean arrival level with the neighbours, which keeps every fabric budget.
+tree builder that balances the block by its model therefore clocks the
+block's registers, on average, with the neighbours' registers, which keeps
+every fabric budget.
 Inside the block the insertion to every flop, the MAC's included, is limited
 to 640 ps at SS and the skew across partitions, top and MAC to 120 ps, in
 both modes. Neither is met yet (README, Open items).
