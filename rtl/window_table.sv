@@ -64,6 +64,7 @@ module window_table (
     logic [PORTS-1:0][15:0] copy_low_select;
     logic [PORTS-1:0][15:0] copy_high_select;
     logic [PORTS-1:0][3:0]  copy_tag;
+    logic [PORTS-1:0][7:0]  copy_compare_row;
     logic [PORTS-1:0]       port_pop;
     logic                   arrive_req;
     logic                   arrive_we;
@@ -76,8 +77,10 @@ module window_table (
     logic [31:0]            csr_wdata_q;
     logic [15:0]            csr_low_select_q;
     logic [15:0]            csr_high_select_q;
+    logic [7:0]             csr_compare_row_q;
     logic [7:0]             sweep_row_q;
     logic                   init_done_q;
+    logic [1:0]             arbiter_open_q;
 
     // The copy registers the reset for itself, beside its pair. Both copies load it from the
     // synchronizer in the same cycle, so they leave reset together.
@@ -96,6 +99,9 @@ module window_table (
 
       logic                 head_q;
       logic                 second_valid;
+      logic [1:0]           second_take;
+      logic [1:0]           compare_take;
+      logic [7:0]           first_compare_row;
       logic                 landing;
       logic                 head_free;
       logic                 head_next;
@@ -137,13 +143,18 @@ module window_table (
         end
       end
 
+      // Copies of second_valid steer the head's load, each for half of it.
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           head_q <= 1'b0;
           second_valid <= 1'b0;
+          second_take <= '0;
+          compare_take <= '0;
         end else begin
           head_q <= head_next;
           second_valid <= second_next;
+          second_take <= {2{second_next}};
+          compare_take <= {2{second_next}};
         end
       end
 
@@ -162,8 +173,17 @@ module window_table (
       );
 
       always_ff @(posedge first_clk) begin
-        first_held <= second_valid ? second_held : {req_src[p], req_seq[p], req_tag[p]};
+        first_held[14:0] <= second_take[0] ? second_held[14:0] : {req_seq[p][10:0], req_tag[p]};
+        first_held[29:15] <= second_take[1] ? second_held[29:15] : {req_src[p], req_seq[p][15:11]};
       end
+
+      // row once more for the cache lookups
+      always_ff @(posedge first_clk) begin
+        first_compare_row[3:0] <= compare_take[0] ? second_held[25:22] : req_src[p][5:2];
+        first_compare_row[7:4] <= compare_take[1] ? second_held[29:26] : req_src[p][9:6];
+      end
+
+      assign copy_compare_row[p] = first_compare_row;
 
       always_ff @(posedge second_clk) begin
         second_held <= {req_src[p], req_seq[p], req_tag[p]};
@@ -174,6 +194,9 @@ module window_table (
       // after its register, because no logic may stand on the wire across the die.
       if (NEAR) begin : g_near
         logic        ready_q;
+        logic [1:0]  select_take;
+        logic [15:0] second_low_select;
+        logic [15:0] second_high_select;
         logic [15:0] first_low_select;
         logic [15:0] first_high_select;
 
@@ -185,18 +208,50 @@ module window_table (
           end
         end
 
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            select_take <= '0;
+          end else begin
+            select_take <= {2{second_next}};
+          end
+        end
+
+        // decode the row as it arrives, for both places
+        always_ff @(posedge second_clk) begin
+          second_low_select <= 16'd1 << req_src[p][5:2];
+          second_high_select <= 16'd1 << req_src[p][9:6];
+        end
+
         always_ff @(posedge first_clk) begin
-          first_low_select <= 16'd1 << (second_valid ? second_held[25:22] : req_src[p][5:2]);
-          first_high_select <= 16'd1 << (second_valid ? second_held[29:26] : req_src[p][9:6]);
+          first_low_select <= select_take[0] ? second_low_select : 16'd1 << req_src[p][5:2];
+          first_high_select <= select_take[1] ? second_high_select : 16'd1 << req_src[p][9:6];
         end
 
         assign copy_ready[k][p] = ready_q;
         assign copy_low_select[p] = first_low_select;
         assign copy_high_select[p] = first_high_select;
       end else begin : g_far
+        logic [1:0] row_take;
+        logic [7:0] first_row;
+
+        // The row is held once more for the location read alone, whose decode would load the
+        // head's own bits too heavily.
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            row_take <= '0;
+          end else begin
+            row_take <= {2{second_next}};
+          end
+        end
+
+        always_ff @(posedge first_clk) begin
+          first_row[3:0] <= row_take[0] ? second_held[25:22] : req_src[p][5:2];
+          first_row[7:4] <= row_take[1] ? second_held[29:26] : req_src[p][9:6];
+        end
+
         assign copy_ready[k][p] = 1'b0;
-        assign copy_low_select[p] = 16'd1 << first_held[25:22];
-        assign copy_high_select[p] = 16'd1 << first_held[29:26];
+        assign copy_low_select[p] = 16'd1 << first_row[3:0];
+        assign copy_high_select[p] = 16'd1 << first_row[7:4];
       end
 
       assign head_valid[p] = head_q;
@@ -218,7 +273,7 @@ module window_table (
         logic found;
         logic [1:0] index;
         for (int p = 0; p < PORTS; p++) begin
-          request[p] = head_valid[p] && copy_src[p][0] == 1'(j) && init_done_q;
+          request[p] = head_valid[p] && copy_src[p][0] == 1'(j) && arbiter_open_q[j];
         end
         pick = '0;
         found = 1'b0;
@@ -231,7 +286,7 @@ module window_table (
         end
       end
 
-      assign csr_go = csr_pending_q[j] && init_done_q;
+      assign csr_go = csr_pending_q[j] && arbiter_open_q[j];
       assign grant = csr_go ? '0 : pick;
 
       always_ff @(posedge clk) begin
@@ -288,6 +343,7 @@ module window_table (
       csr_index_q <= arrive_index;
       csr_low_select_q <= 16'd1 << arrive_index[5:2];
       csr_high_select_q <= 16'd1 << arrive_index[9:6];
+      csr_compare_row_q <= arrive_index[9:2];
       csr_wdata_q <= arrive_wdata;
     end
 
@@ -295,14 +351,16 @@ module window_table (
     assign copy_csr_index[k] = csr_index_q;
     assign copy_csr_wdata[k] = csr_wdata_q;
 
-    // sweep of every row after reset
+    // Sweep of every row after reset. Each arbiter takes its own copy of the end of the sweep.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         sweep_row_q <= '0;
         init_done_q <= 1'b0;
+        arbiter_open_q <= '0;
       end else if (!init_done_q) begin
         sweep_row_q <= sweep_row_q + 8'd1;
         init_done_q <= sweep_row_q == 8'd255;
+        arbiter_open_q <= {2{sweep_row_q == 8'd255}};
       end
     end
 
@@ -332,11 +390,13 @@ module window_table (
       .port_entry  ({g_copy[k].copy_src[3][9:1], g_copy[k].copy_src[2][9:1], g_copy[k].copy_src[1][9:1], g_copy[k].copy_src[0][9:1]}),
       .port_seq    (g_copy[k].copy_seq),
       .port_tag    (g_copy[k].copy_tag),
+      .port_compare_row (g_copy[k].copy_compare_row),
       .port_low_select  (g_copy[k].copy_low_select),
       .port_high_select (g_copy[k].copy_high_select),
       .port_grant  (g_copy[k].g_arbiter[k].grant),
       .csr_we      (copy_csr_we[k]),
       .csr_entry   (copy_csr_index[k][9:1]),
+      .csr_compare_row (g_copy[k].csr_compare_row_q),
       .csr_wdata   (copy_csr_wdata[k]),
       .csr_low_select  (g_copy[k].csr_low_select_q),
       .csr_high_select (g_copy[k].csr_high_select_q),

@@ -52,6 +52,14 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   partitions 2 and 3). Next: route those wires through the partitions or
   the band, and keep the channel to the stations (run record Top clock tree
   and global route).
+- **Register path through the band (8c3b1b5), not yet laid out.** The relay
+  requests of partitions 2 and 3 and the east answers pass three register
+  stages along the fabric band, which leaves 197 wires over the MAC against
+  207 to 233 usable tracks (specification, section Floorplan). The window's
+  register access (44 wires) still crosses the MAC, because both window
+  copies take it from one port of the table and must see it in the same
+  cycle. No layout script yet keeps the band stages at their places or
+  sends the scan chains of partitions 2 and 3 through the band.
 - **Top timing.** Sign-off setup -250.7 ps at SS (the east window's verdicts
   into partition 1, across the MAC channel), fabric outputs -89.7 ps; hold
   -21.4 ps at SS on the MAC words of port 2 into station 2 and -0.1 ps at
@@ -77,6 +85,13 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   the MAC and a clock trunk that cannot reach the partition pins within the
   cap; the attempt tr14a was not kept (run record Top clock tree and global
   route, section tr14a).
+- **Window timing at synthesis.** Top synthesis puts the window's worst
+  slack at -40.6 ps at SS (from -145.9 ps at df5f7f3), and 2,331 of its 4,048
+  endpoints have less than the 80 ps that wires and clock skew take after
+  layout. The limits are the cache lookup and slot select of the grant
+  stage and the decide stage's loop through the window rule. The split
+  clock gates of the fabric output registers have not been laid out yet, so
+  their gain at the ready inputs is not measured.
 - **Partition, run pr8 (68ec01a).** With the driving cell on `core_clk` and a
   12 ps hold margin, the flow's final timing is +4.6 ps setup at SS and
   -10.7 ps hold at FF on `core_rst_n` into `rst_n`, a flop clocked 20 ps
@@ -97,9 +112,11 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 
 ## RTL freeze
 
-The RTL is frozen at 8149854 (`rtl/` has not changed since). A later RTL
-change needs a reason from a report, a review finding or a failing test,
-written in its commit. The top's setup misses (Open items) come from the
+The RTL was frozen at 8149854. A later RTL change needs a reason from a
+report, a review finding or a failing test, written in its commit, as the
+corner crossings (4187ee4), the register path through the band (8c3b1b5,
+review finding N1), the fabric output gates and the window's timing steps
+give theirs. The top's setup misses (Open items) come from the
 window's request handshake across the die, the fabric outputs gated in the
 band and the register answers; a change for them would be such a change.
 
