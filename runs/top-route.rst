@@ -326,3 +326,44 @@ tr15e tried repair on the global routes with incremental global routing.
 Its first pass of repair_design over the 65,854 nets had not ended after 13
 minutes and was stopped, so the routed layout is to be repaired by the ECO
 stage instead. No detailed route of tr15 was run.
+
+tr16: the register path through the band and the window's shorter logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr16 lays out the RTL with the relay requests and east answers on three
+register stages along the band (8c3b1b5), the window's grant and decide
+logic shortened (946475f, 1f8235b) and a clock gate for every 32 bits of the
+fabric output registers (8521737), with placement regions for the band
+stages (15a67d9). The window's class fell from -468.6 to -207.5 ps on the
+global routes, and the merges' input slots, which read up to -257.4 ps
+there in tr15d, now miss by at most 85.1 ps.
+
+=========================================  ===========  ===========
+Figure                                     tr15d        tr16
+=========================================  ===========  ===========
+placed WNS at SS                           -7.0 ps      -5.4 ps
+setup after the tree, SS                   -85.8 ps     -74.5 ps
+hold after the tree, SS / FF               +3.1 /       -13.7 /
+                                           +2.0 ps      -0.8 ps
+gcell edges short at global route          3            623
+setup on global-route parasitics, SS       -468.6 ps    -261.9 ps
+hold on global-route parasitics, SS / FF   -156.9 /     -47.6 /
+                                           -101.4 ps    -51.7 ps
+router violations                          not routed   16,305
+=========================================  ===========  ===========
+
+The router stopped by itself after 17 minutes, when its count fell too
+slowly (20,567 to 18,246 in 16 passes). It names its worst places at the
+feet of the channels between the partitions, where the feedthrough words of
+ports 0 and 3 come down and turn into stations 0 and 3::
+
+    183 at ( 423.43 90.72 ) - ( 425.07 92.14 ): more nets than tracks
+    123 at ( 131.22 90.78 ) - ( 132.43 91.93 ): more nets than tracks
+    116 at ( 423.39 89.28 ) - ( 425.02 90.72 ): more nets than tracks
+
+Those stations took 13 um beside each foot at the common column pitch,
+with 532 words turning in, 532 rising to the receive pins and the station's
+own inverters in one place. The next run spreads them across the width of
+the receive pins (cae6013). The largest classes left on the global routes
+are the window pair's logic (879 endpoints, -207.5 ps), the relays into
+partitions 2 and 3 (12, -261.9 ps) and the copies' arbitration.
