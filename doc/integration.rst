@@ -46,11 +46,11 @@ source the sign-off command's helper ``at_mean_arrival``, which puts each port
 delay at the mean clock arrival of the level's registers, so outside this
 repository you use the block's timing model and the budgets below.
 
-The partition's views in this guide were built from its layout of run pr8
-(runs/runs.rst). The current top RTL has no routed layout yet (the last
-attempt stopped at global route), so the block's GDS, abstract, timing models,
-netlist and SPEF are built by the same targets once it has one, and the
-pin figures below come from the placed top of that attempt.
+The views in this guide were built from the partition of run pr8 and the
+top of run tr16, whose route was finished by the final stage (runs/runs.rst).
+The top of tr16 is not clean: the router left 16,305 violations, and setup
+misses by 222.3 ps at SS in the flow's extraction. Its views are therefore
+fit for planning the chip, not for its sign-off.
 
 Placing the block
 -----------------
@@ -72,14 +72,14 @@ Edge   Ports                                                   Pins  Span (um)  
 west   ``core_clk``, ``mgmt_clk``, ``core_rst_n``,             168   y 71.96 to 88.00     M4
        ``mgmt_rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[38:0]``, ``scan_out[38:0]``, ``reg_*``
-north  ``fab_wh_*``, ``fab_wd_*``, ``fab_ra_*``,               910   x 238.76 to 326.02   M5
+north  ``fab_wh_*``, ``fab_wd_*``, ``fab_ra_*``,               910   x 237.80 to 329.96   M5
        ``fab_flush``
 south  ``serdes_rx_p[15:0]``, ``serdes_rx_n[15:0]``            32    x 205.06 to 355.54   M5
 =====  ======================================================  ====  ===================  =====
 
 The fabric handshakes (``valid``, ``ready``, ``last`` and ``fab_flush``) stand
-together at x 276 um, between the data buses of the three streams (write
-headers to the west, read and atomic requests, write data to the east). The
+together at x 280 um. The read and atomic requests and the write headers lie
+to their west, and the write data to their east. The
 abstract gives every pin's shape. The east edge has no pins.
 
 MAC abutment and SerDes pins
@@ -154,12 +154,19 @@ balanced and the block's mean arrival stays at or below 640 ps.
 =========================================  ===============  ===============
 Figure                                     SS               FF
 =========================================  ===============  ===============
-block's mean register arrival behind       not measured     not measured
-``core_clk`` on the routed top             yet              yet
-the same in the clock budget               570 ps           342 ps
+mean arrival at the top's own registers    566.6 ps         344.8 ps
+behind ``core_clk`` (tr16)
+earliest arrival there, without derates    454.0 ps         278.8 ps
+(tr16)
+the mean in the clock budget               570 ps           342 ps
 (specification, section Clock tree)
 fabric neighbours' registers               640 ps           384 ps
 =========================================  ===============  ===============
+
+The figures of tr16 come from the model check, which reads them in flat
+timing of the routed top with the flow's extraction. The partitions'
+registers are not in them, as the top's SDC counts the port budgets from the
+top's own registers. At 566.6 ps the lead of the neighbours is 73 ps at SS.
 
 The timing model's largest clock tree path on ``core_clk`` and ``mgmt_clk``
 is set to the mean register arrival, and its smallest to the earliest. A
@@ -303,8 +310,25 @@ feedthrough, which reads the partition's view, can therefore be that far from
 flat timing. At SS the clock's largest
 insertion is 285.1 ps, the registers' mean, and its smallest 215.6 ps.
 
-The block's model has not been checked yet, because the current top RTL has
-no routed layout. Its figures are open.
+================  ============  ============  ============  ============
+Block port group  func SS       func FF       shift SS      shift FF
+================  ============  ============  ============  ============
+fabric readies    0.0 / -0.1    0.0 / -0.0    0.0 / -0.0    0.0 / -0.0
+fabric outputs    -1.4 / -0.7   -0.9 / -0.4   -1.4 / -0.7   -0.8 / -0.4
+register port     -0.5 / -0.1   -0.3 / -0.1   -0.5 / -0.1   -0.3 / -0.1
+resets            0.0 / 0.0     0.0 / 0.0     0.0 / 0.0     0.0 / 0.0
+scan              **-5.7** /    -3.3 / -1.8   **-5.7** /    -3.3 / -1.8
+                  3.1                         3.1
+clock insertion   0.0           0.0           0.0           0.0
+================  ============  ============  ============  ============
+
+Setup and hold in ps, from the model check on tr16 with the partition of
+pr8. The block's model lies within 1.4 ps of flat timing on the fabric,
+register and reset ports in both modes and at both corners. It fails at SS on
+the scan chains, the only group whose paths run through a partition, where
+``scan_out[15]`` reads 5.7 ps late: the top's model takes the partition's view
+at the slews of the top's wires, and that view's own error adds to it. The
+SerDes lanes are untimed in both. The error is pessimistic and is open.
 
 What you must check on the chip
 -------------------------------

@@ -56,14 +56,55 @@ The case, one late arc of ``credit`` made 20 ps slower, failed as it should::
 
     model_check: credit setup differs by -21.6 ps at credit
 
-Top
----
+Top, tr16
+---------
 
-The current top RTL has no routed layout yet. A trial on the clock-tree stage
-of its first layout attempt, with the top's wires left ideal in the model and
-in the flat session alike, ran the top's path through the check in 24 seconds:
-every group within 0.4 ps but the scan chains, 12.1 ps for setup at
-``scan_out[23]`` and 9.7 ps for hold at ``scan_in[18]``. Both paths run
-through a partition, whose view the top's model reads at the slews that the
-top's wires give its pins, and through a clock gate at its input stage. The
-top's figures on a routed layout are open.
+The top is the route of tr16 (scripts of 15a67d9), finished by the final
+stage in the hand-off build: setup -222.3 ps at SS and hold -18.9 ps at SS
+and -7.2 ps at FF in the flow's extraction, with the router's 16,305
+violations left in. Its extraction leaves 684 drivers without parasitics,
+among them the 32 SerDes lanes, and the model was
+written from the same extraction, so both sessions see the same nets bare.
+Each view took about 30 seconds, and each check about 80 seconds, most of it
+the flat session of 488,520 cells::
+
+    model_check: group               ports  timed   setup ps    hold ps  worst ports
+    model_check: fabric readies          3      3        0.0       -0.1  fab_wd_ready, fab_ra_ready
+    model_check: fabric outputs        907    907       -1.4       -0.7  fab_ra_data[253], fab_ra_data[214]
+    model_check: register port          84     84       -0.5       -0.1  reg_rdata[11], reg_rdata[25]
+    model_check: resets                  2      2        0.0        0.0  core_rst_n, mgmt_rst_n
+    model_check: scan                   80     78       -5.7        3.1  scan_out[15], scan_out[8]
+    model_check: clock core_clk, 17633 registers: largest insertion 566.6 ps against
+      the flat mean 566.6 ps, smallest 454.0 ps against the flat earliest 454.0 ps
+      without derates
+    model_check: FAIL, zofingen_txd in func at SS: 1 failed, over 5 ps or unmatched
+
+==========================  ===========  ===========  ===========  ===========
+Group                       func SS      func FF      shift SS     shift FF
+==========================  ===========  ===========  ===========  ===========
+fabric readies              0.0 / -0.1   0.0 / -0.0   0.0 / -0.0   0.0 / -0.0
+fabric outputs              -1.4 / -0.7  -0.9 / -0.4  -1.4 / -0.7  -0.8 / -0.4
+register port               -0.5 / -0.1  -0.3 / -0.1  -0.5 / -0.1  -0.3 / -0.1
+resets                      0.0 / 0.0    0.0 / 0.0    0.0 / 0.0    0.0 / 0.0
+scan                        -5.7 / 3.1   -3.3 / -1.8  -5.7 / 3.1   -3.3 / -1.8
+clocks                      0.0          0.0          0.0          0.0
+verdict                     FAIL         PASS         FAIL         PASS
+==========================  ===========  ===========  ===========  ===========
+
+Setup and hold, in ps, model slack less flat slack. The scan chains are the
+only group whose paths run through a partition. There the top's model takes
+the partition's view at the slews and loads that the top's wires give its
+pins, and flat timing takes the partition's netlist, so the view's own error
+at those slews adds to the model's: 5.7 ps late at ``scan_out[15]`` at SS. At
+FF it is 3.3 ps. The model's ``core_clk`` insertion is 566.6 ps at SS and
+344.8 ps at FF, the mean of the top's own 17,633 registers; ``mgmt_clk``'s is
+67.6 ps and 42.1 ps.
+
+The case, one late arc of ``reg_ack`` made 20 ps slower, failed as it
+should::
+
+    model_check: register port setup differs by -21.4 ps at reg_ack
+
+A trial before tr16 was routed, on an earlier clock-tree stage of the top
+with the top's wires left ideal in both sessions, had read the scan chains 12.1 ps apart and every other group within
+0.4 ps.

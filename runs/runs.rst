@@ -42,6 +42,7 @@ tr15d   top        cts      4187ee4     -85.8     -10.5       +3.1 / +2.0    3  
 tr15d   top        route    4187ee4     -468.6    -310.4      -157 / -101    3         n/a     top-route, global-route parasitics, 8d65ce7
 tr16    top        cts      cab6285     -74.5     -22.6       -13.7 / -0.8   623       n/a     top-route, band stages and window RTL, 15a67d9
 tr16    top        route    cab6285     -261.9    -56.9       -48 / -52      623       16,305  top-route, global-route parasitics, 15a67d9
+tr16    top        final    63,447      -222.3    -31.2       -18.9 / -7.2   623       16,305  model-check, flow extraction, 15a67d9
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================

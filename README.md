@@ -24,8 +24,8 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
-| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | partition: all built from pr8; top: targets written and the abstract tried on a placed top, timing models not yet written, since the current top RTL has no routed layout | pr8, aa914ba |
-| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic; top not checked yet | own check on pr8, aa914ba |
+| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr8, top from tr16 (route with 16,305 router violations, final stage in the hand-off build) | pr8, tr16 |
+| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic. Top, both modes: FF within 3.3 ps; SS within 1.4 ps but for the scan chains, 5.7 ps pessimistic at `scan_out[15]` | own check on pr8 and tr16 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 13,729 router violations: sign-off setup -250.7 ps at SS on 1,133 endpoints, hold -21.4 ps at SS (MAC words into station 2) and -0.1 ps at FF; flow extraction -278.5, -24.6 and -8.1 ps | tr13, e64bd9b |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 692.8 ps at SS (partition 2), 435.5 ps at FF; MAC flops 649.7 ps at SS | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
@@ -97,12 +97,12 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   -10.7 ps hold at FF on `core_rst_n` into `rst_n`, a flop clocked 20 ps
   after the mean that the port budgets assume (run record Partition route,
   section pr8). The cause is the spread of the partition's tree.
-- **Hand-off.** `make handoff` builds the partition's views from pr8. The
-  top's abstract, timing models, GDS, netlist and SPEF wait for a routed
-  top of the current RTL. The partition's model lies within 0.9 ps of flat
-  timing at FF and within 0.8 ps at SS but for one queue output, `wd_last`,
-  which it reads 6.9 ps late (Zofingen-TXD integration, section Timing
-  model).
+- **Hand-off.** `make handoff` builds every view of both levels, from
+  pr8 and from the route of tr16, which is not clean. The models miss the
+  5 ps of the model check at SS in two places, both pessimistic: the
+  partition's `wd_last` (6.9 ps) and the top's scan chains through the
+  partitions (5.7 ps). Zofingen-TXD integration, section Timing model, has
+  the figures.
 - **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
   the register-port inputs. Its timing audit, run on its own, passes
   constrained and exceptions, and misses port skew (60.5 ps on 6 port
