@@ -307,8 +307,8 @@ every input without a driver. With the SDC's BUFx4 drivers in both sessions,
 a trial read the feedthrough 15.4 ps apart at SS, because its wire inside the
 partition is a lumped pin load in the model. The top's own timing of the
 feedthrough, which reads the partition's view, can therefore be that far from
-flat timing. At SS the clock's largest
-insertion is 285.1 ps, the registers' mean, and its smallest 215.6 ps.
+flat timing. At SS the clock's largest insertion is 285.1 ps, the registers'
+mean, and its smallest 215.6 ps.
 
 ================  ============  ============  ============  ============
 Block port group  func SS       func FF       shift SS      shift FF
@@ -328,7 +328,9 @@ register and reset ports in both modes and at both corners. It fails at SS on
 the scan chains, the only group whose paths run through a partition, where
 ``scan_out[15]`` reads 5.7 ps late: the top's model takes the partition's view
 at the slews of the top's wires, and that view's own error adds to it. The
-SerDes lanes are untimed in both. The error is pessimistic and is open.
+SerDes lanes are untimed in both. The setup error is pessimistic and is
+open. On hold the scan chains read 3.1 ps optimistic at SS, within the 5 ps,
+so keep that much hold margin on ``scan_in`` and ``scan_out`` at the chip.
 
 What you must check on the chip
 -------------------------------
