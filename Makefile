@@ -47,6 +47,14 @@ PART_LEF := $(PART_VIEWS)/txd_port.lef
 part_lib = $(PART_VIEWS)/txd_port_$(1).lib
 PART_VIEW_FILES := $(PART_LEF) $(foreach c,$(CORNERS),$(call part_lib,$(c)))
 
+# the top's views for the chip: abstract, and a timing model for each mode
+# and corner
+MODES := func shift
+TOP_VIEWS := $(BUILD)/zofingen_txd/views
+TOP_LEF := $(TOP_VIEWS)/zofingen_txd.lef
+TOP_LIBS := $(foreach m,$(MODES),$(foreach c,$(CORNERS),$(TOP_VIEWS)/zofingen_txd_$(m)_$(c).lib))
+TOP_VIEW_FILES := $(TOP_LEF) $(TOP_LIBS)
+
 # Flat checks link the partition's netlist under the top, so they read the
 # cells, SRAMs and MAC of one corner and never the partition's view.
 flat_libs = $(call lib_set,$(call upper,$(1))) $(SRAM_LIBS) views/rx_mac_quad_$(1).lib
@@ -100,9 +108,9 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: tools_check all synth floorplan place cts route final eco views equiv route_drc route_nets slack \
   netlist sdc spef gds handoff picture model \
-  mac_views floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
+  mac_views mac_views_case floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
   slvt_share slvt_share_case xprop xprop_case flat_timing flat_timing_case \
-  clock_insertion clock_insertion_case mac_ir mac_ir_case \
+  clock_insertion clock_insertion_case mac_ir mac_ir_case model_check model_check_case \
   early signoff signoff_run bench test ci clean FORCE
 all: place
 
@@ -322,25 +330,61 @@ $(PART_VIEWS)/txd_port_%.lib: $(STAMPS)/views
 	mv -f $@.tmp $@
 endif
 
-# Hand-off views of a level: netlist, SDC, SPEF of each corner and GDS of
-# the final layout. The partition adds its LEF and Liberty (views).
-SPEF_FILES := $(foreach c,$(CORNERS),$(DIR)/6_final_$(c).spef)
+# Top views for the chip, written by flow/zofingen_txd/views.tcl from the
+# final layout and its parasitics: the abstract with supply pins on the M9
+# straps, then each mode and corner's model in a session of its own.
+ifeq ($(B),zofingen_txd)
+views: $(TOP_VIEW_FILES)
+
+$(STAMPS)/views: $(FINAL_DB) $(foreach m,$(MODES),constraints/$(B).$(m).sdc) $(LAYOUT_INPUTS) \
+    $(foreach c,tt ff,views/rx_mac_quad_$(c).lib) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/setup.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),6_final)
+
+$(TOP_LEF): $(STAMPS)/views
+	@mkdir -p $(@D)
+	$(call logged,views_lef,VIEW=lef VIEWS_DIR=$(@D) OUT=$@.tmp $(PNR) $(FLOW_DIR)/views.tcl)
+	mv -f $@.tmp $@
+
+$(TOP_VIEWS)/zofingen_txd_%.lib: $(STAMPS)/views
+	@mkdir -p $(@D)
+	$(call logged,views_$*,MODE=$(word 1,$(subst _, ,$*)) VIEW=$(word 2,$(subst _, ,$*)) VIEWS_DIR=$(@D) OUT=$@.tmp \
+	  $(PNR) $(FLOW_DIR)/views.tcl)
+	mv -f $@.tmp $@
+endif
+
+# Hand-off views of a level: netlist, SDC of each mode, SPEF at SS and FF
+# and GDS of the final layout, with the level's views (abstract and timing)
+SPEF_CORNERS := ss ff
+SPEF_FILES := $(foreach c,$(SPEF_CORNERS),$(DIR)/6_final_$(c).spef)
+MODE_SDCS := $(foreach m,$(MODES),$(DIR)/$(B).$(m).sdc)
 
 netlist: $(DIR)/6_final.v
-sdc: $(FINAL_SDC)
+sdc: $(MODE_SDCS)
 spef: $(SPEF_FILES)
 gds: $(DIR)/6_final.gds
 
-$(SPEF_FILES) &: $(FINAL_DEF)
-	$(call logged,6_final_spef,DEF=$< RC_RULES=$(RC_RULES) OUT_FILES="$(SPEF_FILES)" $(OPENROAD) flow/common/write_spef.tcl)
-	@for file in $(SPEF_FILES); do test -s $$file; done
+$(DIR)/$(B).%.sdc: constraints/$(B).%.sdc
+	cp $< $@
+
+# The hand-off SPEF is the final stage's extraction, from which the views
+# and models are written. OpenROAD's own extraction of the same partition
+# gave 6.5% less capacitance in all (pr8), so a flat analysis of the chip
+# with it would not match the models. The kit has one set of rules, so both
+# corners get the same file.
+$(SPEF_FILES): $(FINAL_DB)
+	@test -s $(DIR)/6_final.spef
+	cp $(DIR)/6_final.spef $@
+
+HANDOFF_FILES := $(foreach b,$(BLOCKS),$(addprefix $(BUILD)/$(b)/,6_final.v 6_final.gds $(b).func.sdc $(b).shift.sdc \
+  $(foreach c,$(SPEF_CORNERS),6_final_$(c).spef))) $(PART_VIEW_FILES) $(TOP_VIEW_FILES)
 
 handoff:
 	$(MAKE) --no-print-directory netlist sdc spef gds views B=txd_port
-	$(MAKE) --no-print-directory netlist sdc spef gds B=zofingen_txd
+	$(MAKE) --no-print-directory netlist sdc spef gds views B=zofingen_txd
 	@echo "[make] hand-off views:"
-	@ls -l $(foreach b,$(BLOCKS),$(addprefix $(BUILD)/$(b)/,6_final.v 6_final.sdc 6_final.gds) \
-	  $(foreach c,$(CORNERS),$(BUILD)/$(b)/6_final_$(c).spef)) $(PART_VIEW_FILES)
+	@ls -l $(HANDOFF_FILES)
+	@sha256sum $(HANDOFF_FILES) > $(BUILD)/handoff.sha256
+	@echo "[make] checksums in $(BUILD)/handoff.sha256"
 
 # layout picture of a stage, drawn by OpenROAD from the DEF, with its
 # longer side in pixels
@@ -426,11 +470,24 @@ scan_sim_case: $(CHECK_V) $(CELL_MODELS)
 	$(call expect_failure,scan_sim,$(LOGS)/scan_cut_sim.log,scan: FAIL,\
 	  $(call SIM_NETLIST,scan_tb,$(SCAN_FILES) $(CASES)/scan_cut.v))
 
-# The MAC's views against requirement 1's figures, each corner in a
-# session of its own, and a copy with one arc removed, which must fail
+# The MAC's views against requirement 1's figures: the abstract, the ports
+# of the views and the model, the supply current, and each corner's timing
+# in a session of its own
 mac_views:
 	$(call logged,mac_views,MAC_CHECK_DIR=$(CHECKS)/mac_views sta -no_init -exit views/check_mac_views.tcl,$(CHECKS)/logs)
 	@grep -q "^rx_mac_quad views: all checks passed" $(CHECKS)/logs/mac_views.log || { echo "[make] mac_views: no pass line"; exit 1; }
+
+# Copies of the views with one figure changed each, which must fail
+MAC_CASES := $(CHECKS)/mac_views_case
+mac_case_check = MAC_VIEWS=$(MAC_CASES)/$(1) MAC_CHECK_DIR=$(MAC_CASES)/$(1)/scratch sta -no_init -exit views/check_mac_views.tcl
+
+mac_views_case:
+	$(call logged,mac_views_case_m7,OUT=$(MAC_CASES)/m7_obstruction FIGURE=m7_obstruction tclsh tests/cases/mac_views_changed.tcl,$(CHECKS)/logs)
+	$(call expect_failure,mac_views,$(CHECKS)/logs/mac_views_case_m7_check.log,^FAIL abstract: M7 is not blocked,\
+	  $(call mac_case_check,m7_obstruction))
+	$(call logged,mac_views_case_hold,OUT=$(MAC_CASES)/ff_hold FIGURE=ff_hold tclsh tests/cases/mac_views_changed.tcl,$(CHECKS)/logs)
+	$(call expect_failure,mac_views,$(CHECKS)/logs/mac_views_case_hold_check.log,^FAIL ff input hold,\
+	  $(call mac_case_check,ff_hold))
 
 # Control outputs after reset in four states, on the RTL
 xprop:
@@ -473,6 +530,35 @@ mac_ir_case:
 	$(call expect_failure,mac_ir,$(CHECKS)/logs/mac_ir_case.log,^mac_ir: FAIL at the MAC supply pins,\
 	  IR_DIR=tests/cases/mac_ir_drop tclsh scripts/mac_ir.tcl)
 
+# Timing model of a level against flat timing of its routed layout, and at
+# the top of both levels, port group by port group. The case makes one
+# late arc of the model 20 ps slower.
+MODEL_TOLERANCE ?= 5
+ifeq ($(B),zofingen_txd)
+  CHECKED_MODEL = $(TOP_VIEWS)/zofingen_txd_$(MODE)_$(CORNER).lib
+  MODEL_NETLISTS = $(BUILD)/zofingen_txd/6_final.v $(BUILD)/txd_port/6_final.v
+  MODEL_SPEFS = SPEF=$(BUILD)/zofingen_txd/6_final.spef PARTITION_SPEF=$(BUILD)/txd_port/6_final.spef
+  MODEL_CASE_PIN ?= reg_ack
+else
+  CHECKED_MODEL = $(call part_lib,$(CORNER))
+  MODEL_NETLISTS = $(BUILD)/txd_port/6_final.v
+  MODEL_SPEFS = SPEF=$(BUILD)/txd_port/6_final.spef
+  MODEL_CASE_PIN ?= credit
+endif
+MODEL_RUN = $(B).$(MODE).$(CORNER)
+MODEL_ENV = DESIGN=$(B) MODE=$(MODE) CORNER=$(CORNER) LIB_FILES="$(call flat_libs,$(CORNER))" \
+  NETLISTS="$(MODEL_NETLISTS)" $(MODEL_SPEFS) TOLERANCE_PS=$(MODEL_TOLERANCE) THREADS=$(THREADS)
+
+model_check:
+	$(call logged,model_check_$(MODEL_RUN),$(MODEL_ENV) MODEL_LIB=$(CHECKED_MODEL) WORK_DIR=$(CHECKS)/model_check/$(MODEL_RUN) \
+	  $(PNR) scripts/model_check.tcl,$(CHECKS)/logs)
+
+model_check_case:
+	$(call logged,model_case_$(MODEL_RUN),IN=$(CHECKED_MODEL) OUT=$(CHECKS)/model_case/$(MODEL_RUN).lib PIN=$(MODEL_CASE_PIN) DELTA=20 \
+	  tclsh tests/cases/model_arc_changed.tcl,$(CHECKS)/logs)
+	$(call expect_failure,model_check,$(CHECKS)/logs/model_case_$(MODEL_RUN)_check.log,^model_check: .* setup differs by -?2[0-9.]* ps at $(MODEL_CASE_PIN)$$,\
+	  $(MODEL_ENV) MODEL_LIB=$(CHECKS)/model_case/$(MODEL_RUN).lib WORK_DIR=$(CHECKS)/model_case/$(MODEL_RUN) $(PNR) scripts/model_check.tcl)
+
 # constraints and taps on the placed design
 early: $(PLACE_DEF)
 	$(SIGNOFF) run signoff/$(B).toml -j $(THREADS) --early $(PLACE_DEF) --out $(SIGNOFF_DIR)/$(B).early
@@ -507,6 +593,7 @@ signoff:
 	$(call signoff_step,txd_port-gds,final B=txd_port)
 	$(call signoff_step,txd_port-views,views B=txd_port,txd_port-gds)
 	$(call signoff_step,zofingen_txd-gds,final B=zofingen_txd,txd_port-views)
+	$(call signoff_step,zofingen_txd-views,views B=zofingen_txd,zofingen_txd-gds)
 # sign-off command, one level at a time
 	$(call signoff_step,txd_port-signoff,signoff_run B=txd_port,txd_port-gds)
 	$(call signoff_step,zofingen_txd-signoff,signoff_run B=zofingen_txd,zofingen_txd-gds)
@@ -521,6 +608,16 @@ signoff:
 	$(call signoff_step,clock-insertion-case,clock_insertion_case CORNER=ss)
 	$(call signoff_step,mac-ir,mac_ir)
 	$(call signoff_step,mac-ir-case,mac_ir_case)
+	$(call signoff_step,txd_port-model-check-ss,model_check B=txd_port MODE=func CORNER=ss,txd_port-views)
+	$(call signoff_step,txd_port-model-check-ff,model_check B=txd_port MODE=func CORNER=ff,txd_port-views)
+	$(call signoff_step,txd_port-model-check-case,model_check_case B=txd_port MODE=func CORNER=ss,txd_port-views)
+	$(call signoff_step,zofingen_txd-model-check-func-ss,model_check B=zofingen_txd MODE=func CORNER=ss,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-func-ff,model_check B=zofingen_txd MODE=func CORNER=ff,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-shift-ss,model_check B=zofingen_txd MODE=shift CORNER=ss,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-shift-ff,model_check B=zofingen_txd MODE=shift CORNER=ff,zofingen_txd-views)
+	$(call signoff_step,zofingen_txd-model-check-case,model_check_case B=zofingen_txd MODE=func CORNER=ss,zofingen_txd-views)
+	$(call signoff_step,mac-views,mac_views)
+	$(call signoff_step,mac-views-case,mac_views_case)
 	$(call signoff_step,xprop,xprop)
 	$(call signoff_step,xprop-case,xprop_case)
 # checks of each level
