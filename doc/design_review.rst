@@ -104,12 +104,15 @@ at the partition pins.
 ====  ========  =====================================================  ==============================================  ==========================
 ID    Severity  Failing case                                           Fix                                             Covered by
 ====  ========  =====================================================  ==============================================  ==========================
-N1    high      The channel over the MAC has 207 to 233 usable         Move 50 to 76 wires (scan chains, register      Open: no layout of the
-                horizontal tracks for 283 crossing wires. M2 cannot    groups) into the fabric band, or leave the      plan has been routed
-                carry a bare run of 170 um (slew 314 to 340 ps at      rail via stacks out of the station rows. The    (tr14a stopped at
-                SS), M6 is taken by the rails' via stacks to M7 and    register-to-register crossings bring the count  placement).
-                M7 by the MAC's pin drops, and the halo has 129 M2     to 273 (specification, floorplan section).
-                tracks, not 138.
+N1    high      The channel over the MAC has 207 to 233 usable         Move 50 to 76 wires (scan chains, register      Partly: scan chains and
+                horizontal tracks for 283 crossing wires. M2 cannot    groups) into the fabric band, or leave the      register relays and
+                carry a bare run of 170 um (slew 314 to 340 ps at      rail via stacks out of the station rows. The    answers go round the band
+                SS), M6 is taken by the rails' via stacks to M7 and    register-to-register crossings bring the count  (8d65ce7, 8c3b1b5), 197
+                M7 by the MAC's pin drops, and the halo has 129 M2     to 273 (specification, floorplan section).      wires over the MAC; the
+                tracks, not 138.                                                                                       channel's cuts route
+                                                                                                                       globally without overflow
+                                                                                                                       (tr15d to tr17). Not yet
+                                                                                                                       routed clean.
 N2    high      The window request from partition 3 to the west copy   The port buffers load whenever a slot is open,  ``latency`` (18 cycles on
                 runs 330 um or more, 170 um of it bare: -59 ps at the  so the request meets no enable, and the far     the new RTL); timing open
                 clock gate's enable and -13 ps at D, at SS with OCV.   copy decodes the row after its register. Cut    until a layout.
@@ -120,19 +123,26 @@ N3    high      The verdict from the east pair to partition 0 misses   Each pair
                 by 12 to 28 ps at SS with OCV.                         with no logic after it, and the port ORs the    until a layout.
                                                                        two pairs. Clock the verdict registers early
                                                                        and cut the partition's share of ``win_rsp``.
-N4    medium    MAC words into a station clocked 101 ps after the MAC  Two delay cells a bit in the station rows,      Open.
-                pin need about 50 ps of hold delay, because the MAC    counted in the channel's cell budget.
-                view's 10% derate brings the earliest output to 81
-                ps.
-N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Open: the partition's tree
-                ps or later. The partition's flops span A + 251 to A   the clock budget.                               is unchanged in pr8.
+N4    medium    MAC words into a station clocked 101 ps after the MAC  Two delay cells a bit in the station rows,      Open. The words stay bare
+
+                pin need about 50 ps of hold delay, because the MAC    counted in the channel's cell budget.           and stations 1 and 2 are
+                view's 10% derate brings the earliest output to 81                                                     clocked 39 to 52 ps after
+                ps.                                                                                                    the MAC pin (tr17): hold
+                                                                                                                       -7.9 ps on the global
+                                                                                                                       routes.
+N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Partly: pr9 rebalances the
+                ps or later. The partition's flops span A + 251 to A   the clock budget.                               port registers to -16.6 to
+                                                                                                                       +20.1 ps of their mean
+                                                                                                                       (f585d96); the whole
+                                                                                                                       spread is not measured.
                 + 349 ps, 126 ps in all (pr7).
 N6    medium    The insertion cap needs the trunk's arrival A at 263   Specify a trunk that reaches 250 ps, with wide  Open (tr14a trunk report).
                 ps or less, and a realistic trunk gives 260 to 300 ps  wires and large buffers, or move the MAC's
                 (tr14a: 320 ps to partition 3's pin before padding).   lead in the budget.
-N7    medium    Wires of the halo strip meet the upper window banks    Keep the strip's wires in the band at the       Open.
-                (y 42 to 84 um) at the channel ends, where 96% of the  channel ends, or move the upper banks' pins.
-                via tracks are taken.
+N7    medium    Wires of the halo strip meet the upper window banks    Keep the strip's wires in the band at the       Open. The banks side by
+
+                (y 42 to 84 um) at the channel ends, where 96% of the  channel ends, or move the upper banks' pins.    side (tr15b) crowded the
+                via tracks are taken.                                                                                  window regions instead.
 N8    medium    The channel rule (stations and their clock leaves      Admit those buffers to the region by name,      Open.
                 only) leaves no room for the stations' scan-enable     with their count in the floorplan section.
                 buffers (about 561 fF a station) or the MAC's clock
