@@ -18,6 +18,12 @@ $(if $(wildcard $(BUILD)/.),,$(shell mkdir -p "$$(readlink -m $(BUILD))"))
 DIR := $(BUILD)/$(B)
 THREADS ?= 4
 
+# Layout runs repeat exactly only at one thread count, so each level's is
+# fixed: the partition's pr9 and the top's tr17 were made with these.
+LAYOUT_THREADS_txd_port := 4
+LAYOUT_THREADS_zofingen_txd := 10
+LAYOUT_THREADS := $(LAYOUT_THREADS_$(B))
+
 # kit, with the slow corner for the flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -175,7 +181,7 @@ export SDC_FILE := $(SYNTH_SDC)
 export FLOW_HOME
 export PLATFORM_DIR
 export VT_FLAVOURS
-export NUM_CORES := $(THREADS)
+export NUM_CORES := $(LAYOUT_THREADS)
 export MACRO_LIBS := $(LAYOUT_LIBS)
 ifeq ($(B),zofingen_txd)
   export PARTITION_LEF := $(PART_LEF)
