@@ -6,7 +6,7 @@ TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 SYNTH = gatesyn tools/synth.tcl
 
 # place and route, in OpenROAD's Tcl
-PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 
 # equivalence
 EQUIV = bash tools/equiv.sh
