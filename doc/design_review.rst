@@ -124,9 +124,12 @@ N4    medium    MAC words into a station clocked 101 ps after the MAC  Two delay
                 pin need about 50 ps of hold delay, because the MAC    counted in the channel's cell budget.
                 view's 10% derate brings the earliest output to 81
                 ps.
-N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Open: the partition's tree
-                ps or later. The partition's flops span A + 251 to A   the clock budget.                               is unchanged in pr8.
-                + 349 ps, 126 ps in all (pr7).
+N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Open: pr9's tree holds the
+                ps or later. The partition's flops span A + 251 to A   the clock budget.                               port registers within -16.6
+                + 349 ps, 126 ps in all (pr7).                                                                         to +20.1 ps of the mean at
+                                                                                                                       SS, but all flops span 241
+                                                                                                                       to 336 ps (flow extraction),
+                                                                                                                       95 ps against 75.
 N6    medium    The insertion cap needs the trunk's arrival A at 263   Specify a trunk that reaches 250 ps, with wide  Open (tr14a trunk report).
                 ps or less, and a realistic trunk gives 260 to 300 ps  wires and large buffers, or move the MAC's
                 (tr14a: 320 ps to partition 3's pin before padding).   lead in the budget.

@@ -79,3 +79,34 @@ The clock paths of the six late port registers are not yet examined. The SDC
 leaves ``core_clk`` without a driving cell, which the timing views once
 needed and no longer do. Both wait for the partition's next layout, which
 the top's views then follow.
+
+Sign-off of pr9
+---------------
+
+``signoff run signoff/txd_port.toml -j 4 --record --out
+build/signoff/txd_port_full`` on the layout of pr9 (f585d96), started after
+the run ``--only slack,clocks,ir`` had passed slack and IR. The complete run
+read these checks as follows when this record was written:
+
+=============  ==============  ===================================================
+Check          Result          Figures and notes
+=============  ==============  ===================================================
+lock           2 of 2
+design         14 of 14
+size           2 of 2
+structure      7 of 7          one unread input listed (``scan_mode``)
+placement      4 of 4
+crossings      2 of 2          shift mode only shifts the chains, not searched
+grid           7 of 7
+lvs            7 of 7          no device extraction on ASAP7; SRAMs as LEF pins
+equiv          6 of 6          with ``scan_en`` at 0
+macros         7 of 7
+parasitics     3 of 3
+electrical     13 of 13
+corners        11 of 11
+slack          36 of 36        setup +0.5 ps at SS (``csr_req`` into
+                               ``u_commit.read_req``), hold +2.2 ps at FF and
+                               +11.4 ps at TT (``core_rst_n`` into ``rst_n``)
+rtl            6 of 6          with ``scan_en`` at 0
+ir             2 of 2          VDD 1.00%, VSS 0.94% (run ``--only``)
+=============  ==============  ===================================================

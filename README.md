@@ -24,7 +24,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes at SS, TT and FF | own check, 01e1f0e |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9 sign-off, f585d96 |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 13,729 router violations: sign-off setup -250.7 ps at SS on 1,133 endpoints, hold -21.4 ps at SS (MAC words into station 2) and -0.1 ps at FF; flow extraction -278.5, -24.6 and -8.1 ps | tr13, e64bd9b |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 692.8 ps at SS (partition 2), 435.5 ps at FF; MAC flops 649.7 ps at SS | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
 | Skew across partitions, top and MAC | at most 120 ps | 196.0 ps at SS, 137.8 ps at FF, in both modes | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
@@ -32,7 +32,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: constrained 19 of 19 and exceptions pass, port skew 60.5 ps at SS on 6 of 6,740 port registers (limit 34 ps), `core_clk` without a driving cell | audit run on the pr7 layout, 0b85745 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top 4.58% on VDD and 4.38% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr7 sign-off, 41c0f43; tr13, e64bd9b |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top 4.58% on VDD and 4.38% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr9 sign-off, f585d96; tr13, e64bd9b |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
 | Flat timing across both levels | SS and FF, every MAC path | SS: setup -274.9 ps, hold -21.2 ps, MAC output hold -21.2 ps on 897 pins, MAC inputs met; FF: setup -174.0 ps, hold -0.1 ps, every MAC path met | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
@@ -75,17 +75,21 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   the MAC and a clock trunk that cannot reach the partition pins within the
   cap; the attempt tr14a was not kept (run record Top clock tree and global
   route, section tr14a).
-- **Partition, run pr8 (68ec01a).** With the driving cell on `core_clk` and a
-  12 ps hold margin, the flow's final timing is +4.6 ps setup at SS and
-  -10.7 ps hold at FF on `core_rst_n` into `rst_n`, a flop clocked 20 ps
-  after the mean that the port budgets assume (run record Partition route,
-  section pr8). The cause is the spread of the partition's tree.
-- **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
-  the register-port inputs. Its timing audit, run on its own, passes
-  constrained and exceptions, and misses port skew (60.5 ps on 6 port
-  registers) and the driving cell of `core_clk`. No single run has judged
-  the whole partition and recorded its figures, so the top's levels check
-  stays open.
+- **Partition, run pr9 (f585d96).** The tree has leaves of 16 registers,
+  and a rebalancing step feeds late leaves from earlier tree nets, so the
+  port registers lie -16.6 to +20.1 ps from the mean at SS and -7.4 to
+  +14.1 ps at FF in the flow's extraction (pr8: -9.5 to +47.9 and -7.6 to
+  +40.0 ps). Sign-off slack and IR pass (run record Partition clock tree
+  and routing, section pr9). Three margins are thin: setup +0.5 ps at SS on
+  the commit stage's register-port inputs, hold +2.2 ps at FF on the reset
+  register, which stands 70 um from its pin, and IR at 1.00% on VDD, now at
+  clock trunk buffers at the open end of a channel's rows beside an SRAM.
+  The rebalancing did not hold on another placement (pr10). All flops span
+  241 to 336 ps at SS, wider than the 75 ps that the clock budget assumes.
+- **Partition sign-off.** The complete run on pr9 with `--record` had
+  passed every check up to slack and RTL when this was written; its timing
+  audit (sdc, clocks, constrained, exceptions) and the function checks were
+  still running (run record Partition sign-off, section Sign-off of pr9).
 
 ## RTL freeze
 
