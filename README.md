@@ -86,10 +86,12 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   clock trunk buffers at the open end of a channel's rows beside an SRAM.
   The rebalancing did not hold on another placement (pr10). All flops span
   241 to 336 ps at SS, wider than the 75 ps that the clock budget assumes.
-- **Partition sign-off.** The complete run on pr9 with `--record` had
-  passed every check up to slack and RTL when this was written; its timing
-  audit (sdc, clocks, constrained, exceptions) and the function checks were
-  still running (run record Partition sign-off, section Sign-off of pr9).
+- **Partition sign-off.** The complete run on pr9 with `--record` passed
+  every check that reported (lock to slack, RTL, coverage and bench), but
+  was ended before its timing audit (sdc, clocks, constrained, exceptions),
+  gate-level simulation, mutants, DRC, IR and power reported, so no run has
+  yet recorded the whole partition and the top's levels check stays open
+  (run record Partition sign-off, section Sign-off of pr9).
 
 ## RTL freeze
 
