@@ -111,10 +111,11 @@ rtl            6 of 6          with ``scan_en`` at 0
 ir             2 of 2          VDD 1.00%, VSS 0.94% (run ``--only``)
 coverage       3 of 3
 bench          14 of 14        tested through the top's bench, all four copies
+power          3 of 3          without glitch power; SRAM power as stated
 =============  ==============  ===================================================
 
 At the end of the session the timing audit (sdc, clocks, constrained,
-exceptions), gate-level simulation, mutants, DRC, IR and power of this run
+exceptions), gate-level simulation, mutants, DRC and IR of this run
 had not reported, and the run was ended unfinished. No row went into
 ``runs/signoff.csv``. IR was judged by the ``--only`` run on the same
 layout. Clocks was not judged on pr9 by either run.

@@ -87,9 +87,9 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   The rebalancing did not hold on another placement (pr10). All flops span
   241 to 336 ps at SS, wider than the 75 ps that the clock budget assumes.
 - **Partition sign-off.** The complete run on pr9 with `--record` passed
-  every check that reported (lock to slack, RTL, coverage and bench), but
-  was ended before its timing audit (sdc, clocks, constrained, exceptions),
-  gate-level simulation, mutants, DRC, IR and power reported, so no run has
+  every check that reported (lock to slack, RTL, coverage, bench and
+  power), but was ended before its timing audit (sdc, clocks, constrained,
+  exceptions), gate-level simulation, mutants, DRC and IR reported, so no run has
   yet recorded the whole partition and the top's levels check stays open
   (run record Partition sign-off, section Sign-off of pr9).
 
