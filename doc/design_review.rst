@@ -124,18 +124,17 @@ N3    high      The verdict from the east pair to partition 0 misses   Each pair
                                                                        two pairs. Clock the verdict registers early
                                                                        and cut the partition's share of ``win_rsp``.
 N4    medium    MAC words into a station clocked 101 ps after the MAC  Two delay cells a bit in the station rows,      Open. The words stay bare
-
                 pin need about 50 ps of hold delay, because the MAC    counted in the channel's cell budget.           and stations 1 and 2 are
                 view's 10% derate brings the earliest output to 81                                                     clocked 39 to 52 ps after
                 ps.                                                                                                    the MAC pin (tr17): hold
                                                                                                                        -7.9 ps on the global
                                                                                                                        routes.
-N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Partly: pr9 rebalances the
-                ps or later. The partition's flops span A + 251 to A   the clock budget.                               port registers to -16.6 to
-                                                                                                                       +20.1 ps of their mean
-                                                                                                                       (f585d96); the whole
-                                                                                                                       spread is not measured.
-                + 349 ps, 126 ps in all (pr7).
+N5    medium    The skew window needs every partition flop at A + 257  Give the partition's tree a spread target from  Open: pr9's tree holds the
+                ps or later. The partition's flops span A + 251 to A   the clock budget.                               port registers within -16.6
+                + 349 ps, 126 ps in all (pr7).                                                                         to +20.1 ps of the mean at
+                                                                                                                       SS, but all flops span 241
+                                                                                                                       to 336 ps (flow extraction),
+                                                                                                                       95 ps against 75.
 N6    medium    The insertion cap needs the trunk's arrival A at 263   Specify a trunk that reaches 250 ps, with wide  Open (tr14a trunk report).
                 ps or less, and a realistic trunk gives 260 to 300 ps  wires and large buffers, or move the MAC's
                 (tr14a: 320 ps to partition 3's pin before padding).   lead in the budget.

@@ -26,7 +26,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr8, top from tr16 (route with 16,305 router violations, final stage in the hand-off build) | pr8, tr16 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic. Top, both modes: FF within 3.3 ps; SS within 1.4 ps but for the scan chains, 5.7 ps pessimistic at `scan_out[15]` | own check on pr8 and tr16 |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup met at every corner; hold met at SS and TT, -2.2 ps at FF on 4 endpoints (`csr_addr` to `u_commit.read_addr`); 0 router violations | pr7 sign-off, 41c0f43 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9 sign-off, f585d96 |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 13,729 router violations: sign-off setup -250.7 ps at SS on 1,133 endpoints, hold -21.4 ps at SS (MAC words into station 2) and -0.1 ps at FF; flow extraction -278.5, -24.6 and -8.1 ps | tr13, e64bd9b |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 692.8 ps at SS (partition 2), 435.5 ps at FF; MAC flops 649.7 ps at SS | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
 | Skew across partitions, top and MAC | at most 120 ps | 196.0 ps at SS, 137.8 ps at FF, in both modes | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
@@ -34,7 +34,7 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: constrained 19 of 19 and exceptions pass, port skew 60.5 ps at SS on 6 of 6,740 port registers (limit 34 ps), `core_clk` without a driving cell | audit run on the pr7 layout, 0b85745 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 0.87% on VDD and 0.89% on VSS; top 4.58% on VDD and 4.38% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr7 sign-off, 41c0f43; tr13, e64bd9b |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top 4.58% on VDD and 4.38% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr9 sign-off, f585d96; tr13, e64bd9b |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
 | Flat timing across both levels | SS and FF, every MAC path | SS: setup -274.9 ps, hold -21.2 ps, MAC output hold -21.2 ps on 897 pins, MAC inputs met; FF: setup -174.0 ps, hold -0.1 ps, every MAC path met | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
@@ -103,23 +103,29 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   stage and the decide stage's loop through the window rule. The split
   clock gates of the fabric output registers have not been laid out yet, so
   their gain at the ready inputs is not measured.
-- **Partition, run pr8 (68ec01a).** With the driving cell on `core_clk` and a
-  12 ps hold margin, the flow's final timing is +4.6 ps setup at SS and
-  -10.7 ps hold at FF on `core_rst_n` into `rst_n`, a flop clocked 20 ps
-  after the mean that the port budgets assume (run record Partition route,
-  section pr8). The cause is the spread of the partition's tree.
 - **Hand-off.** `make handoff` builds every view of both levels, from
   pr8 and from the route of tr16, which is not clean. The models miss the
   5 ps of the model check at SS in two places, both pessimistic: the
   partition's `wd_last` (6.9 ps) and the top's scan chains through the
   partitions (5.7 ps). Zofingen-TXD integration, section Timing model, has
   the figures.
-- **Partition sign-off.** Hold at FF misses by 2.2 ps on 4 endpoints from
-  the register-port inputs. Its timing audit, run on its own, passes
-  constrained and exceptions, and misses port skew (60.5 ps on 6 port
-  registers) and the driving cell of `core_clk`. No single run has judged
-  the whole partition and recorded its figures, so the top's levels check
-  stays open.
+- **Partition, run pr9 (f585d96).** The tree has leaves of 16 registers,
+  and a rebalancing step feeds late leaves from earlier tree nets, so the
+  port registers lie -16.6 to +20.1 ps from the mean at SS and -7.4 to
+  +14.1 ps at FF in the flow's extraction (pr8: -9.5 to +47.9 and -7.6 to
+  +40.0 ps). Sign-off slack and IR pass (run record Partition clock tree
+  and routing, section pr9). Three margins are thin: setup +0.5 ps at SS on
+  the commit stage's register-port inputs, hold +2.2 ps at FF on the reset
+  register, which stands 70 um from its pin, and IR at 1.00% on VDD, now at
+  clock trunk buffers at the open end of a channel's rows beside an SRAM.
+  The rebalancing did not hold on another placement (pr10). All flops span
+  241 to 336 ps at SS, wider than the 75 ps that the clock budget assumes.
+- **Partition sign-off.** The complete run on pr9 with `--record` passed
+  every check that reported (lock to slack, RTL, coverage, bench and
+  power), but was ended before its timing audit (sdc, clocks, constrained,
+  exceptions), gate-level simulation, mutants, DRC and IR reported, so no run has
+  yet recorded the whole partition and the top's levels check stays open
+  (run record Partition sign-off, section Sign-off of pr9).
 
 ## RTL freeze
 
