@@ -52,8 +52,13 @@ foreach {low high} [list $x0 [expr {$span_low - $gap}] [expr {$span_high + $gap}
 foreach entry $place_regions {
   lassign $entry name patterns box
   set region [odb::dbRegion_create $block $name]
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  if {[llength [lindex $box 0]] == 1} {
+    set box [list $box]
+  }
+  foreach part $box {
+    lassign [lmap value $part {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
   set count 0
   set members {}
   foreach inst [$block getInsts] {

@@ -183,14 +183,16 @@ set detour_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] sc
   scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}
 set detour_waypoints {{3 90} {3 345} {140 345} {280 345} {pin 345}}
 
-# Placement regions: name, instance patterns and box in microns
+# Placement regions: name, instance patterns and one box or more in microns
 # Each window bank pair keeps its logic beside its banks, on the side that
-# faces its pins. The stages of the register path through the band stand at
-# its west end, above partition 1 and above partition 3's inner end, so that
-# no hop is longer than about 330 um.
+# faces its pins, and in the corner area below its outer station: in boxes
+# of 42 x 90 um the pairs' logic held 6,974 of the router's 8,094
+# violations (run tr17). The stages of the register path through the band
+# stand at its west end, above partition 1 and above partition 3's inner
+# end, so that no hop is longer than about 330 um.
 set place_regions {
-  {window_west {{u_window.g_pair\[0\].*} {u_window.g_copy\[0\].*}} {135 0 177 90}}
-  {window_east {{u_window.g_pair\[1\].*} {u_window.g_copy\[1\].*}} {383 0 425 90}}
+  {window_west {{u_window.g_pair\[0\].*} {u_window.g_copy\[0\].*}} {{100 0 177 68} {135 68 177 90}}}
+  {window_east {{u_window.g_pair\[1\].*} {u_window.g_copy\[1\].*}} {{383 0 460 68} {383 68 425 90}}}
   {band_west {{g_band_stage\[0\].*}} {25 331 55 341}}
   {band_middle {{g_band_stage\[1\].*}} {230 331 260 341}}
   {band_east {{g_band_stage\[2\].*}} {435 331 465 341}}
