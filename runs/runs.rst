@@ -45,6 +45,8 @@ tr15d   top        route    4187ee4     -468.6    -310.4      -157 / -101    3  
 tr16    top        cts      cab6285     -74.5     -22.6       -13.7 / -0.8   623       n/a     top-route, band stages and window RTL, 15a67d9
 tr16    top        route    cab6285     -261.9    -56.9       -48 / -52      623       16,305  top-route, global-route parasitics, 15a67d9
 tr16    top        final    63,447      -222.3    -31.2       -18.9 / -7.2   623       16,305  model-check, flow extraction, 15a67d9
+tr17    top        cts      1d18c61     -134.9    -14.7       +3.9 / +2.1    667       n/a     top-route, stations 0 and 3 spread, pr9 views, cae6013
+tr17    top        final    1d18c61     -231.1    -26.0       -65.4 / -52.1  667       8,094   top-route, flow extraction, cae6013
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================

@@ -367,3 +367,29 @@ own inverters in one place. The next run spreads them across the width of
 the receive pins (cae6013). The largest classes left on the global routes
 are the window pair's logic (879 endpoints, -207.5 ps), the relays into
 partitions 2 and 3 (12, -261.9 ps) and the copies' arbitration.
+
+tr17: outer stations spread, partition pr9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr17 (cae6013 on 1d18c61) lays stations 0 and 3 across the width of their
+partitions' receive pins and takes the views of partition run pr9, whose
+tree holds the port registers within -16.6 to +20.1 ps of their mean. The
+router ran its 45 minutes and stopped at 8,094 violations, against 16,305 in
+tr16 and 13,729 in tr13. Counted in bins of 40 x 20 um, 6,974 of them lie in
+the two window regions (x 120 to 160 um and 400 to 440 um, y 0 to 100 um),
+and the channel over the MAC holds about 200 a bin:
+
+=====================================  ======  ======
+Router violations                      tr16    tr17
+=====================================  ======  ======
+all                                    16,305  8,094
+window regions, both corners           n/a     6,974
+end-of-line keep-outs                  6,630   3,461
+shorts                                 4,324   1,962
+=====================================  ======  ======
+
+Flow extraction after routing gives setup -231.1 ps at SS (+62.9 ps at FF)
+and hold -65.4 ps at SS and -52.1 ps at FF, with the registers' mean clock
+arrival at 543.2 ps at SS. The window pairs' logic, packed into boxes of 42
+x 90 um beside its banks, is where the router fails, so the next run gives
+each region the corner area below its outer station as well.
