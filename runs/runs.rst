@@ -47,6 +47,9 @@ tr16    top        route    cab6285     -261.9    -56.9       -48 / -52      623
 tr16    top        final    63,447      -222.3    -31.2       -18.9 / -7.2   623       16,305  model-check, flow extraction, 15a67d9
 tr17    top        cts      1d18c61     -134.9    -14.7       +3.9 / +2.1    667       n/a     top-route, stations 0 and 3 spread, pr9 views, cae6013
 tr17    top        final    1d18c61     -231.1    -26.0       -65.4 / -52.1  667       8,094   top-route, flow extraction, cae6013
+tr18    top        cts      1d18c61     -54.1     -6.8        -12.1 / +1.3   0         n/a     top-route, window regions into the corners, 5871a9e
+tr18    top        route    1d18c61     -144.4    -73.8       -25.8 / -17.3  0         n/a     top-route, global-route parasitics, 5871a9e
+tr18    top        final    62,515      -100.9    -30.2       -20.1 / -13.4  0         2,932   top-route, flow extraction, 5871a9e
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================

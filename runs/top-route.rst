@@ -393,3 +393,41 @@ and hold -65.4 ps at SS and -52.1 ps at FF, with the registers' mean clock
 arrival at 543.2 ps at SS. The window pairs' logic, packed into boxes of 42
 x 90 um beside its banks, is where the router fails, so the next run gives
 each region the corner area below its outer station as well.
+
+tr18: window regions into the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr18 (5871a9e) gives each window region a second box under its outer
+station, so that the pair's logic spreads over 77 x 68 um of the corner
+below y = 68 um as well as its strip beside the banks. Global routing then
+leaves no gcell edge over its free tracks (9,968 edges over the adjusted
+capacity, all with free tracks), and the router stopped after 6 rounds at
+2,932 violations, its count falling too slowly (2,264 to 2,245 in 16
+passes). The worst places now lie along the partitions' south edges, where
+their pins are reached::
+
+    80 at ( 347.21 91.83 ) - ( 347.93 91.93 ): more nets than tracks
+    74 at ( 88.01 91.83 ) - ( 88.77 91.93 ): more nets than tracks
+    74 at ( 260.81 91.83 ) - ( 261.61 91.93 ): more nets than tracks
+
+=========================================  ===========  ===========
+Figure                                     tr17         tr18
+=========================================  ===========  ===========
+placed WNS at SS                           -83.2 ps     -1.1 ps
+setup after the tree, SS                   -134.9 ps    -54.1 ps
+gcell edges short of free tracks           667          0
+setup on global-route parasitics, SS       -310.8 ps    -144.4 ps
+router violations                          8,094        2,932
+of them in the window regions' bins        6,974        1,152
+final setup at SS / FF (flow extraction)   -231.1 /     -100.9 /
+                                           +62.9 ps     +84.6 ps
+final hold at SS / FF                      -65.4 /      -20.1 /
+                                           -52.1 ps     -13.4 ps
+registers' mean clock arrival at SS        543.2 ps     566.5 ps
+=========================================  ===========  ===========
+
+The tr18 layout was built in a work tree of its own from the scripts of
+5871a9e (comments aside). No sign-off run has judged it: the last sign-off
+timing of a routed top of this RTL is the --only slack, electrical and
+clocks run on tr17 (section below, where it reports). DRC, LVS and IR with
+the bumps were not run on tr15 to tr18.
