@@ -11,15 +11,19 @@ four times.
 
 ![zofingen_txd routed](runs/pictures/zofingen_txd_6_final.png)
 
-**The design is not signed off.** The open items are listed under Open items
+**The design is not signed off at either level.** The partition `txd_port`
+passes sign-off slack and IR on run pr9, but no complete run has judged it
+to the end. The top routes with 2,932 router violations and misses setup by
+100.9 ps at SS (run tr18); its DRC, LVS and IR have not been run on the
+current RTL. Release 1.0 has not been made. The open items are listed
 below and, with their figures, in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that gave them (table Runs) and the commit of
 their RTL and scripts. Partition figures are for one `txd_port`; the top's
-for `zofingen_txd` with its partitions as views. The RTL is frozen at
-8149854 (section RTL freeze).
+for `zofingen_txd` with its partitions as views. The RTL was frozen at
+8149854 and has changed since for the reasons given in section RTL freeze.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -27,44 +31,31 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr8, top from tr16 (route with 16,305 router violations, final stage in the hand-off build) | pr8, tr16 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic. Top, both modes: FF within 3.3 ps; SS within 1.4 ps but for the scan chains, 5.7 ps pessimistic at `scan_out[15]` | own check on pr8 and tr16 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9 sign-off, f585d96 |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 13,729 router violations: sign-off setup -250.7 ps at SS on 1,133 endpoints, hold -21.4 ps at SS (MAC words into station 2) and -0.1 ps at FF; flow extraction -278.5, -24.6 and -8.1 ps | tr13, e64bd9b |
-| Insertion delay, every flop and the MAC's | at most 640 ps | 692.8 ps at SS (partition 2), 435.5 ps at FF; MAC flops 649.7 ps at SS | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
-| Skew across partitions, top and MAC | at most 120 ps | 196.0 ps at SS, 137.8 ps at FF, in both modes | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 2,932 router violations; flow extraction: setup -100.9 ps at SS, +84.6 ps at FF; hold -20.1 ps at SS and -13.4 ps at FF. Sign-off timing (tr17, `--only`): hold -40.6 ps at FF in func | tr18, 5871a9e; tr17, cae6013 |
+| Insertion delay, every flop and the MAC's | at most 640 ps | not measured on tr17 or tr18; tr13 (older RTL): 692.8 ps at SS | own check, tr13, e64bd9b |
+| Skew across partitions, top and MAC | at most 120 ps | not measured on tr17 or tr18; tr13: 196.0 ps at SS, 137.8 ps at FF | own check, tr13, e64bd9b |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: constrained 19 of 19 and exceptions pass, port skew 60.5 ps at SS on 6 of 6,740 port registers (limit 34 ps), `core_clk` without a driving cell | audit run on the pr7 layout, 0b85745 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top 4.58% on VDD and 4.38% on VSS (share 2%); at the MAC pins 3.52% and 3.90% | pr9 sign-off, f585d96; tr13, e64bd9b |
-| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write, reads 15 | bench, 8149854 |
-| Throughput | one word per cycle (goal 990 per 1,000) | 993 | bench, 8149854 |
-| Flat timing across both levels | SS and FF, every MAC path | SS: setup -274.9 ps, hold -21.2 ps, MAC output hold -21.2 ps on 897 pins, MAC inputs met; FF: setup -174.0 ps, hold -0.1 ps, every MAC path met | own check on the tr13 and pr7 sign-off layouts, e64bd9b |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top not run on the current RTL (tr13: 4.58% on VDD, 4.38% on VSS, share 2%; MAC pins 3.52% and 3.90%) | pr9 sign-off, f585d96; tr13, e64bd9b |
+| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | bench, 1d18c61 |
+| Throughput | one word per cycle (goal 990 per 1,000) | 995 | bench, 1d18c61 |
+| Flat timing across both levels | SS and FF, every MAC path | not run on tr17 or tr18; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 27 of 30 and 18 of 20 caught, partition 27 of 30 and 19 of 20 | function runs, 8ef1976 (run record Bench meetings and mutants) |
-| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 41,911 | s1, s2, 8149854 |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 43,053 at synthesis, 62,515 instances after routing | s1, s2, s4, tr18 |
 
 ## Open items
 
-- **The top routes, but not clean.** Run tr13 reached GDS with 13,729
-  router violations, 9,226 of them in the channel over the MAC and 3,177 in
-  the west corner; sign-off counts 3,353 shorts and no open net. The
-  channel carries the stations of ports 1 and 2 and, beside them, 1,746
-  hold delay cells, 1,630 setup buffers and the wires between the corner
-  areas (window requests and verdicts, register bus, scan chains of
-  partitions 2 and 3). Next: route those wires through the partitions or
-  the band, and keep the channel to the stations (run record Top clock tree
-  and global route).
-- **Register path through the band (8c3b1b5), not yet laid out.** The relay
-  requests of partitions 2 and 3 and the east answers pass three register
-  stages along the fabric band, which leaves 197 wires over the MAC against
-  207 to 233 usable tracks (specification, section Floorplan). The window's
-  register access (44 wires) still crosses the MAC, because both window
-  copies take it from one port of the table and must see it in the same
-  cycle. No layout script yet keeps the band stages at their places or
-  sends the scan chains of partitions 2 and 3 through the band.
-- **Top timing.** Sign-off setup -250.7 ps at SS (the east window's verdicts
-  into partition 1, across the MAC channel), fabric outputs -89.7 ps; hold
-  -21.4 ps at SS on the MAC words of port 2 into station 2 and -0.1 ps at
-  FF. Flat timing across both levels agrees (SS -274.9 ps setup, -21.2 ps
-  hold; FF hold -0.1 ps).
+- **The top routes, but not clean.** Run tr18 (5871a9e) lays out the
+  current RTL with the channel over the MAC kept to stations 1 and 2 and
+  bare wires, the scan chains of partitions 2 and 3 and the register
+  relays and answers round the fabric band, and the window regions grown
+  into the corners. Global routing leaves no gcell edge over its free
+  tracks, and the router stopped at 2,932 violations, most of them in
+  the window regions (tr17 8,094, tr16 16,305, tr13 13,729). The window's
+  register access (44 wires) still crosses the MAC (run record Top clock
+  tree and global route, sections tr15 to tr18).
 - **Bench misses.** Four probe runs fail on the present RTL and are listed
   with their messages in `tb/runs.txt` and in the interface document,
   section Where requests meet. Back-to-back register accesses after a core
@@ -76,26 +67,21 @@ for `zofingen_txd` with its partitions as views. The RTL is frozen at
   Whole bursts can stand ahead of their headers at a core reset, and the
   specification's flush rule does not drop them. `make bench` runs the
   probes, and the sign-off's run list holds the twelve runs that pass.
-- **Clock insertion and skew.** The partitions' registers average 591 to
-  632 ps at SS, so partition 2's latest flops stand at 692.8 ps (limit 640
-  ps), and skew from station 1 to partition 2 is 196.0 ps (limit 120 ps).
-- **Top sign-off.** Its full run on tr13 passes function, equivalence,
-  structure, placement, grid, power, crossings, corners, the SDC audit and
-  the macros; LVS traces every connection on the GDS merged whole and finds
-  the router's 655 shorts; DRC, routing, electrical (the scan_en tree, up to 0.90
-  ns of slew), IR (4.58%), parasitics (the SerDes lanes), levels and slack
-  are listed (run record Top sign-off and `signoff/pending`). The power
-  grid's M2 to M7 vias break V6 spacing all over the die (63,114 markers);
-  a cut pitch of 0.078 um on that connection gives 46 nm spacing on the
-  tr13 floorplan, and waits for the next layout.
-- **Top RTL not yet laid out.** Since 4187ee4 every window and register
-  crossing between the corners runs register to register, and every fabric
-  output leaves a register (bench: all tests pass, latency 18 cycles). The
-  tr13 figures above come from the earlier RTL (e64bd9b). The review of the
-  corner-crossing plan (Design review, N1 to N11) found too few tracks over
-  the MAC and a clock trunk that cannot reach the partition pins within the
-  cap; the attempt tr14a was not kept (run record Top clock tree and global
-  route, section tr14a).
+- **Top timing.** After routing, the flow's extraction of tr18 gives setup
+  -100.9 ps at SS and hold -20.1 ps at SS and -13.4 ps at FF. The largest class is the window
+  pairs' own logic, which misses already at synthesis (below); then the
+  window requests and verdicts across the die, the fabric ready inputs at
+  the output registers' clock gates, and the merges. The sign-off's timing
+  of tr17: hold -40.6 ps at FF in func on `core_rst_n` into the reset synchronizer, whose clock comes late against the mean; its setup at SS had not reported when this was written.
+- **Clock insertion and skew** were last measured on tr13 (692.8 ps at SS,
+  limit 640 ps; skew 196.0 ps, limit 120 ps). On tr17 the partitions' clock
+  pins lie within 17 ps of each other and the MAC pin stands 121 to 133 ps
+  ahead of the top registers' mean, which the flow reports at 543.2 ps at
+  SS; `scripts/clock_insertion.tcl` has not been run on it.
+- **Top sign-off.** No complete run on the current RTL. The last full run
+  (tr13, older RTL) is described in the run record Top sign-off. DRC, LVS,
+  IR with the bumps, and the grid's V6 spacing with the new cut pitch
+  have not been judged on tr15 to tr18.
 - **Window timing at synthesis.** Top synthesis puts the window's worst
   slack at -40.6 ps at SS (from -145.9 ps at df5f7f3), and 2,331 of its 4,048
   endpoints have less than the 80 ps that wires and clock skew take after
@@ -133,9 +119,9 @@ The RTL was frozen at 8149854. A later RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit, as the
 corner crossings (4187ee4), the register path through the band (8c3b1b5,
 review finding N1), the fabric output gates and the window's timing steps
-give theirs. The top's setup misses (Open items) come from the
-window's request handshake across the die, the fabric outputs gated in the
-band and the register answers; a change for them would be such a change.
+give theirs. The top's setup misses (Open items) now come mostly from the
+window pairs' own logic, which misses at synthesis already; a change to
+its cache lookup, grant or decide stage would be such a change.
 
 ## Using the repository
 
