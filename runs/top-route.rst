@@ -431,3 +431,35 @@ The tr18 layout was built in a work tree of its own from the scripts of
 timing of a routed top of this RTL is the --only slack, electrical and
 clocks run on tr17 (section below, where it reports). DRC, LVS and IR with
 the bumps were not run on tr15 to tr18.
+
+Sign-off timing of tr17
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/zofingen_txd.toml --only slack,electrical,clocks`` on
+the routed tr17 with partition pr9 (cae6013) timed the top with its own
+extraction. The clocks item had not reported when this was written.
+
+================================================  ==========================================
+Item                                              tr17
+================================================  ==========================================
+setup at SS, func                                 -221.7 ps on 568 of 38,162 endpoints
+                                                  (window pair 1's ``slot_row`` into its
+                                                  bank's ``ce_in``); tr13: -250.7 ps on 1,133
+setup at TT, func                                 -27.0 ps on 19 (``fab_wd_ready`` into the
+                                                  offer gates' enables)
+hold at SS, TT, FF, both modes                    -51.6, -43.2, -40.6 ps on 2 to 20 endpoints
+                                                  (``core_rst_n`` into the reset
+                                                  synchronizer)
+output hold at TT                                 -13.3 ps on 21 of 980 fabric outputs
+slew                                              405 pins at SS, worst 0.615 ns at the scan
+                                                  enables of ``u_merge_ra``'s pair registers
+capacitance                                       962 pins, worst the MAC's receive outputs
+                                                  at 30 fF against their 20 fF
+slack items                                       27 of 36 pass
+================================================  ==========================================
+
+The capacitance misses at the MAC's outputs follow from leaving its receive
+words bare since tr15d: each drives a station register or a partition pin
+through some 12 um of wire and the pin's load. A buffer beside each MAC pin
+within the stations' rows, or a smaller load, is the next step. The 20 fF
+limit comes from the MAC's Liberty view.

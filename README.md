@@ -31,7 +31,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr8, top from tr16 (route with 16,305 router violations, final stage in the hand-off build) | pr8, tr16 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic. Top, both modes: FF within 3.3 ps; SS within 1.4 ps but for the scan chains, 5.7 ps pessimistic at `scan_out[15]` | own check on pr8 and tr16 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9 sign-off, f585d96 |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | routed with 2,932 router violations; flow extraction: setup -100.9 ps at SS, +84.6 ps at FF; hold -20.1 ps at SS and -13.4 ps at FF. Sign-off timing (tr17, `--only`): hold -40.6 ps at FF in func | tr18, 5871a9e; tr17, cae6013 |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr17: setup -221.7 ps at SS on 568 of 38,162 endpoints (window pair logic into a bank), -27.0 ps at TT (fabric ready); hold -51.6 ps at SS, -40.6 ps at FF (core reset into its synchronizer). tr18, flow extraction: setup -100.9 ps at SS, hold -20.1 ps at SS and -13.4 ps at FF, 2,932 router violations | tr17 sign-off `--only`, cae6013; tr18, 5871a9e |
 | Insertion delay, every flop and the MAC's | at most 640 ps | not measured on tr17 or tr18; tr13 (older RTL): 692.8 ps at SS | own check, tr13, e64bd9b |
 | Skew across partitions, top and MAC | at most 120 ps | not measured on tr17 or tr18; tr13: 196.0 ps at SS, 137.8 ps at FF | own check, tr13, e64bd9b |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
@@ -72,7 +72,11 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   pairs' own logic, which misses already at synthesis (below); then the
   window requests and verdicts across the die, the fabric ready inputs at
   the output registers' clock gates, and the merges. The sign-off's timing
-  of tr17: hold -40.6 ps at FF in func on `core_rst_n` into the reset synchronizer, whose clock comes late against the mean; its setup at SS had not reported when this was written.
+  of tr17 (`--only slack,electrical,clocks`) gives setup -221.7 ps at SS on
+  568 endpoints and hold -51.6 ps at SS on `core_rst_n` into the reset
+  synchronizer. Its electrical check finds the scan-enable slew (0.615 ns)
+  and the MAC's receive outputs over their 20 fF, since the flow leaves
+  those nets bare.
 - **Clock insertion and skew** were last measured on tr13 (692.8 ps at SS,
   limit 640 ps; skew 196.0 ps, limit 120 ps). On tr17 the partitions' clock
   pins lie within 17 ps of each other and the MAC pin stands 121 to 133 ps
