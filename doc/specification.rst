@@ -804,6 +804,16 @@ the MAC takes (section Clock tree) and their clock leaf buffers. A placement
 region keeps every other cell out of it, repair buffers included. Its lower
 5 um is the MAC's halo and holds no rows.
 
+As built (run tr18), hard placement blockages cover the channel's rows on
+both sides of the span of stations 1 and 2, and the words from the MAC stay
+bare, without the delay cell: the stations are clocked 39 to 52 ps after
+the MAC pin instead, and a buffer on those words had pulled 532 wires a side
+sideways through the channel's mouths. Stations 0 and 3 are laid out
+across the width of their partitions' receive pins, and each window pair's
+placement region takes the corner area below its outer station as well as
+the strip beside its banks (x 100 to 177 um and 383 to 460 um below
+y = 68 um). The run records of tr15 to tr18 give the figures.
+
 Wires between the corners. The top routes sideways only on M2, M4 and M6,
 and the partitions block those layers, so every wire between the west and
 east corners passes either over the MAC or through the fabric band, about
