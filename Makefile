@@ -87,7 +87,16 @@ else
 endif
 
 # design sources
-RTL ?= rtl/txd_pkg.sv $(filter-out rtl/txd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition's list holds its own hierarchy only, so that a change in the
+# top's RTL leaves the partition's stages as they are.
+PART_RTL := rtl/txd_pkg.sv $(addprefix rtl/,clock_gate.sv credit_ctrl.sv frame_commit.sv \
+  port_input.sv req_queue.sv request_lane.sv slot_decode.sv sram_1r1w_128x64.sv start_scan.sv \
+  txd_port.sv write_packer.sv)
+ifeq ($(B),txd_port)
+  RTL ?= $(PART_RTL)
+else
+  RTL ?= rtl/txd_pkg.sv $(filter-out rtl/txd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
 FUNC_SDC ?= constraints/$(B).func.sdc
 PARAMETERS ?=
 
