@@ -1670,7 +1670,35 @@ module txd_tb;
     for (int p = 0; p < 4; p++)
       push_good(p);
     drain("malformed mix", 40000);
+    slow_oversize_reads();
     check_counters();
+  endtask
+
+  // Reads from slot 1 end every word with a read at slot 7, which crosses into the next word. Past
+  // word 32 the frame is oversize, and at a quarter of line rate the next word is not yet buffered.
+  task automatic slow_oversize_reads();
+    frame_builder frame;
+    int drops [4];
+    note("oversize frames of crossing reads, MAC at a quarter of line rate");
+    for (int p = 0; p < 4; p++) begin
+      drops[p] = board.counters[p].value[COUNT_LOCAL_DROPS];
+      mac_rate_milli[p] = 250;
+      push_good(p);
+      frame = new(300 + p, node_id, next_sequence[300 + p]);
+      while (frame.slots.size() < 8 * 35 - 2)
+        frame.add_read();
+      push_frame(p, frame);
+      push_good(p);
+    end
+    drain("slow oversize reads", 40000);
+
+    for (int p = 0; p < 4; p++) begin
+      mac_rate_milli[p] = 1000;
+      if (board.counters[p].value[COUNT_LOCAL_DROPS] != drops[p] + 1 ||
+          board.counters[p].value[COUNT_LAST_CAUSE] != CAUSE_OVERSIZE)
+        bench_error($sformatf("bench: reference model disagrees on the slow oversize frame of port %0d (cause %0d)",
+                              p, board.counters[p].value[COUNT_LAST_CAUSE]));
+    end
   endtask
 
   // one frame with a single read from a given source and sequence number
