@@ -4,17 +4,21 @@ Bench meetings and mutants
 The run ``meetings`` (seed 12) was added to the bench as its twelfth sign-off
 run, and four probe runs were added to the bench's own list. The sign-off's
 mutants were then drawn at both levels with ``--only mutants -j 4``, first on
-the bench of 9ca7072 and again on that of 8ef1976. The RTL is unchanged
-throughout (8149854).
+the bench of 9ca7072 and again on that of 8ef1976, with the RTL of 8149854.
+The window's RTL has changed since, which moves the top's draw. The top's
+mutants were drawn again on 734e7b6, and both levels on the bench of 7757cd2
+with ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants,coverage -j 2``, each run alone (output folders
+``build/signoff/mut_top`` and ``build/signoff/mut_part``).
 
-======================  ==============  ==============  ===========================
-Level and draw          9ca7072         8ef1976         Bar
-======================  ==============  ==============  ===========================
-top, all modules        26 of 30        27 of 30        26 of 30
-top, control logic      18 of 20        18 of 20        14 of 20
-partition, all modules  27 of 30        27 of 30        26 of 30
-partition, control      19 of 20        19 of 20        14 of 20
-======================  ==============  ==============  ===========================
+======================  ===========  ===========  ===========  ===========  =====
+Level and draw          9ca7072      8ef1976      734e7b6      7757cd2      Bar
+======================  ===========  ===========  ===========  ===========  =====
+top, all modules        26 of 30     27 of 30     27 of 30     27 of 30     26
+top, control logic      18 of 20     18 of 20     16 of 20     16 of 20     14
+partition, all modules  27 of 30     27 of 30     not drawn    27 of 30     26
+partition, control      19 of 20     19 of 20     not drawn    19 of 20     14
+======================  ===========  ===========  ===========  ===========  =====
 
 A hung run counts as caught. At 9ca7072 one partition mutant was caught by a
 hang; at 8ef1976 a run fails on it. Both levels pass the item in the
@@ -22,9 +26,20 @@ sign-off's words::
 
     PASS  mutants      2 of 2 items passed, 1608 s     (top, 8ef1976)
     PASS  mutants      2 of 2 items passed, 819 s      (partition, 8ef1976)
+    PASS  mutants      2 of 2 items passed, 1626 s     (top, 7757cd2, -j 2)
+    PASS  mutants      2 of 2 items passed, 1311 s     (partition, 7757cd2, -j 2)
 
-Cause and fix
--------------
+The bench of 7757cd2 gives the same figures as the bench before it. Its new
+case reaches the one state in which partition mutant 24 changes its
+signal, and the rest of this record gives the reason why each survivor
+cannot be caught by a legal input.
+
+Cause and fix at 8ef1976
+------------------------
+
+Mutant numbers in this section are those of the draw on the RTL of
+8149854. The window changes renumbered the top's draw, so top mutant 25
+below names another mutant than top mutant 25 further on.
 
 The bench wrote the frame tag alone into the command's attr field, bits 40
 to 63, so bits 57 to 63 never rose and a stuck bit of the ``fab_wh`` output
@@ -40,45 +55,121 @@ because it only removes the reset assignment: ``request_valid`` then clears
 in the second reset cycle through ``request_ready``, and only a one-cycle
 reset, below the specification's minimum of two, would show it.
 
-Survivors left
---------------
+Survivors on the current RTL
+----------------------------
 
-None of these was proved equivalent. The top's proof had not finished after
-its time-out, and the reasons below come from reading the RTL and from
-temporary monitors in a scratch copy of it, which are not part of the
-repository.
+The table lists every survivor of the draws on the bench of 7757cd2, with
+the change as the sign-off describes it. None was proved equivalent. At the
+top the proof's process was killed (``yosys exited with -9``) while other
+sign-off runs shared the machine's memory, and at the partition the proof
+left them undecided. The reasons come from the specification, from reading
+the RTL and from the counts in section Reach of the survivors.
 
-=========  =====================================  ===================================================
-Mutant     Change                                 Why no test catches it
-=========  =====================================  ===================================================
-top 3      ``window_rule`` ``changed`` set for    Marks rows dirty that did not change. An evicted
-           every check of an enabled entry        row is then written back with the same data, so no
-           (pair 0, half 0)                       output differs.
-top 11     start-scan ``upstream_hold`` ignores   ``packer_room`` never fell while a word was
-           ``packer_room`` (port 0)               offered, in ``meetings`` or ``backpressure``. The
-                                                  packer's FIFO never held more than 4 of its 8
-                                                  entries, as many as the start buffer's words.
-top 17     ``started`` of ``credit_ctrl`` not     The second cycle of any legal reset loads the low
-           reset (port 1)                         ``init_done``, so only a one-cycle reset shows it.
-top 90     ``request_valid`` reset removed        As above, cleared in the second reset cycle.
-           (port 2)
-top 95     ``response_now`` ignores the tag       Verdicts return in request order, so a verdict
-           (port 1)                               that arrives while the head waits is the head's.
-part. 5    bit 0 of the packer's FIFO entry 3     Entry 3 takes a new word only while the FIFO
-           set on a load                          holds 4 and a word arrives, which no run reached.
-                                                  With 4 entries the start buffer is full.
-part. 22   packer FIFO entry 6 never takes the    The FIFO never held more than 4 entries in the
-           arriving word                          ``meetings``, ``backpressure``, ``mixed`` and
-                                                  ``latency`` runs.
-part. 24   start-scan ``block_first`` with bit 2  Not reached, also not by the new dense frames at
-           of ``left_first`` inverted             40% of line rate. Open.
-part. 98   read queue holds an event that it      The repeated accept has the end that was already
-           also applied at once                   applied, so it changes no output.
-=========  =====================================  ===================================================
+=========  ==========================================  =====================================================
+Mutant     Change                                      Why no legal input shows it
+=========  ==========================================  =====================================================
+top 11     ``start_scan.sv:224``, ``~packer_room``     ``packer_room`` is low only in the first cycle after
+           stuck at 0 in ``full | ~packer_room``       a reset, when no word can be offered. The packer's
+           (port 0)                                    FIFO never holds more than 4 of its 8 entries.
+top 17     ``credit_ctrl.sv:21``, reset of             The second cycle of a legal reset loads the low
+           ``started`` removed (port 1)                ``init_done``.
+top 25     ``window_pair.sv:397``, ``read_hit`` stuck  The bypass then also serves a miss whose slot is the
+           at 1 in ``read_bypass`` (pair 1)            decide stage's. A miss takes a victim that skips the
+                                                       slots of the read and decide stages, so that slot is
+                                                       never the decide stage's.
+top 90     ``frame_commit.sv:228``, reset of           Cleared in the second reset cycle through
+           ``request_valid`` removed (port 2)          ``request_ready``.
+top 95     ``frame_commit.sv:298``, ``rsp_tag ==       Verdicts return in request order at the partition
+           head_index`` stuck at 1 (port 1)            pins, and a waiting head sent its request before any
+                                                       later record, so a verdict that arrives while the
+                                                       head waits is the head's.
+top 105    ``window_pair.sv:348``, ``fill != '0``      The victim pointer stays on its reset slot, so a
+           stuck at 0 in ``victim_pointer`` (pair 0)   pair's cache uses 3 of its 8 slots. Three is the
+                                                       least that the cache needs, and a hit and a miss
+                                                       take the same three cycles, so no output differs.
+top 109    ``req_queue.sv:893``, reset of              ``skid_shown`` can stay high into the partition's
+           ``skid_shown`` removed (port 0, reads and   second reset cycle only, and the merge ignores a
+           atomics)                                    partition in its reset cycles, because its ready is
+                                                       gated by a registered copy of the reset. Only a
+                                                       one-cycle reset would show it.
+part. 5    ``write_packer.sv:82``, bit 0 of the        See section Partition mutant 5.
+           load of FIFO entry 3 during a pop stuck
+           at 1
+part. 22   ``write_packer.sv:82``, ``push`` stuck at   Entry 7 takes the arriving word during a pop only
+           0 in the load of FIFO entry 7 during a      with all 8 entries held, and the FIFO never holds
+           pop                                         more than 4.
+part. 24   ``start_scan.sv:290``, bit 2 of             The inverted bit changes ``left_first != 0`` only at
+           ``left_first`` inverted in                  0 and 4. At 4, two lanes take two starts either way.
+           ``block_first``                             At 0 with a crossing last start, the word lies past
+                                                       word 32 of an oversize frame, and the extra starts
+                                                       that the mutant dispatches belong to a frame that is
+                                                       dropped whole.
+part. 98   ``req_queue.sv:666``, ``!direct`` stuck at  The held copy carries the end that was already
+           1 in ``event_held`` (reads and atomics),    applied. It only delays the next commit of that
+           so a commit applied at once is also held    queue by up to two cycles, and no rule of the
+                                                       specification bounds that delay.
+=========  ==========================================  =====================================================
 
-The writes of 16 and 8 bytes, the dense frames at 40% of line rate and the
-rotated feeds of the linked-ready cases were added for top 11 and partition
-5, 22 and 24, and caught none of them.
+The packer's FIFO has one entry for each accepted word that starts writes.
+An entry leaves when the packer has emitted the rows of all its writes, and
+the start buffer keeps a word until the packer no longer needs it. Every
+entry but the oldest therefore stands for a different word of the four-word
+start buffer. The oldest outlives its own word only while its last write
+still has data in a later word. If that word starts writes of its own, the
+write ends in it and emits its last row in the cycle in which the old word
+retires, one cycle before a fifth word could be accepted. The FIFO therefore
+holds at most 4 entries. Backpressure does not deepen it, because a held
+queue stops the start buffer and the packer together.
+
+Partition mutant 5
+------------------
+
+A copy of ``write_packer`` made by hand for this record, in which bit 0 of
+entry 3 is set on every load, fails ``meetings`` (``fab_wd port 1: data of beat 0 of tag 129
+request 16 differs``) and ``backpressure`` (``fab_wd port 2 ... tag 581
+request 12``). The drawn mutant sits on the other side of the load. Entry 3
+loads in two places: without a pop it takes the arriving word when 3
+entries are held, and during a pop it takes either the arriving word, when 4
+entries are held, or entry 4. The draw sets bit 0 of the value loaded
+during a pop only (``{value[40:1], value[0] | mutant}`` on the pop branch of
+the flattened netlist). The first place is reached 882 times in ``meetings`` and
+238 times in ``backpressure``. The second needs a pop with 4 entries and
+a word arriving, or 5 entries held, and neither happens, for the reason
+given above. The hand copy is caught and the drawn mutant is not, because
+they change different loads.
+
+Reach of the survivors
+----------------------
+
+The counts come from a scratch copy of the RTL, outside the repository,
+with monitors added to ``write_packer``, ``start_scan``, ``frame_commit``,
+``window_pair`` and ``req_queue``, on the bench of 7757cd2. They are summed
+over the four ports or pairs and the twelve sign-off runs.
+
+=========  ====================================================  ==========
+Mutant     State in which the mutant changes its signal          Cycles
+=========  ====================================================  ==========
+top 11     a word offered while ``packer_room`` is low           0
+top 25     a miss in the read stage on the decide stage's slot   0 (hits:
+                                                                 8,450)
+top 95     a verdict for another record while the head waits     0
+top 109    reads and atomics of port 0 held in the skid          3
+           register as a reset begins
+part. 5    a pop of the packer's FIFO with 4 entries and a       0
+           word arriving, or with 5 entries or more
+part. 22   the packer's FIFO with more than 4 entries            0 (most 4)
+part. 24   ``left_first`` = 0 with a crossing last start, the    8
+           next word missing and the word not the last
+part. 24   ``left_first`` = 4 with the same conditions           144
+=========  ====================================================  ==========
+
+All eight cycles of partition mutant 24 at 0 come from the new case of the
+``malformed`` run. Top 109's state is reached in the ``core_reset`` and
+``meetings`` runs, whose resets last 2 to 8 cycles, and the merge ignores
+what the partition offers in them. The sign-off's mutated netlist of the
+partition was also built with the bench of 7757cd2 and run by hand. Mutant
+5 passes ``meetings`` and ``backpressure`` there, and mutant 24 passes
+``malformed``.
 
 The overlap probe
 -----------------
@@ -110,27 +201,34 @@ proved. The specification's rule that every overlapping access ends with
 What was run and what was not
 -----------------------------
 
-The bench's sixteen runs were run in Verilator by ``make bench`` and in the
-simulator: the twelve sign-off runs pass, and the four probe runs fail with
-the messages listed in ``tb/runs.txt``. Each new case of ``meetings`` was
-seen to fail once on a hand-mutated copy of the RTL (commits 9ca7072 and
-8ef1976). The sign-off's ``bench`` and ``coverage`` items ran on the top
-after these changes (section Sign-off function check below). Gate-level
-simulation of the new run was not made.
+At 7757cd2 the bench's sixteen runs were run by ``tb/run.sh`` in Verilator
+with one build thread. The twelve sign-off runs pass, in 17.6 s together
+(``meetings`` the longest at 4.1 s), and the four probe runs fail with the
+messages listed in ``tb/runs.txt``, unchanged::
+
+    12 passed, 4 failed
+
+The new case's check of the reference model was seen to fail once, on a
+scratch copy of the bench whose frame has 32 words and so is legal
+(``reference model disagrees on the slow oversize frame of port 0``). The
+mutants of both levels were drawn as given above, one level at a time. The
+counts in section Reach of the survivors come from monitors that are not
+part of the repository. Gate-level simulation of the new case was not
+made, and neither level's survivors were proved equivalent, so their
+reasons are argued and counted, not proved.
 
 Sign-off function check
 -----------------------
 
-``signoff run signoff/zofingen_txd.toml --only design,bench,coverage -j 4``
-on 8ef1976 passes all three items:
+The mutant runs of 7757cd2 also ran the ``design``, ``bench`` and
+``coverage`` items, and all pass.
 
-====================  ============================================
-Item                  Result
-====================  ============================================
-design                14 of 14
-bench                 16 of 16, the twelve runs in 16.3 s together
-coverage              3 of 3, lines 99.7%, branches 99.4%
-====================  ============================================
+=========  ============  ================  =============================  ==============================
+Level      design        bench             lines                          branches
+=========  ============  ================  =============================  ==============================
+top        14 of 14      16 of 16          99.685%, 1580 of 1585          99.376%, 637 of 641
+partition  14 of 14      15 of 15          99.897%, 973 of 974            99.760%, 415 of 416
+=========  ============  ================  =============================  ==============================
 
-The partition's ``design`` and ``bench`` items were not run on their own;
-its mutant runs above pass only with every run passing unmutated.
+The partition is judged where it stands, as ``txd_tb.dut.u_port0`` to
+``u_port3`` of the top's bench.
