@@ -42,7 +42,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | bench, 1d18c61 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 995 | bench, 1d18c61 |
 | Flat timing across both levels | SS and FF, every MAC path | not run on tr17 or tr18; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 27 of 30 and 16 of 20 caught on the current RTL (18 of 20 before the window changes, 8ef1976), partition 27 of 30 and 19 of 20 | top: `--only lock,design,bench,coverage,mutants` at 734e7b6; partition: 8ef1976 (run record Bench meetings and mutants) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); top lines 99.7%, branches 99.4%; top 27 of 30 and 16 of 20 caught, partition 27 of 30 and 19 of 20, every survivor listed with its reason | both levels: `--only lock,design,bench,mutants,coverage -j 2` at 7757cd2 (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 43,053 at synthesis, 62,515 instances after routing | s1, s2, s4, tr18 |
 
 ## Open items
