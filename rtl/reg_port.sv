@@ -48,7 +48,6 @@ module reg_port
   typedef enum logic [2:0] {
     FRONT_SETTLE,
     FRONT_IDLE,
-    FRONT_CLEAR,
     FRONT_ACCESS,
     FRONT_ACK
   } front_state_t;
@@ -134,6 +133,9 @@ module reg_port
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
     end else begin
+      // ask for the flag to clear whenever no access is with the core side
+      front_clear <= flag_sync & ~front_req;
+
       case (front_state)
         FRONT_SETTLE: begin
           settle_count <= settle_count + 2'd1;
@@ -143,25 +145,15 @@ module reg_port
         end
 
         // A request that meets the reset flag overlaps a core reset, or follows one too closely to tell,
-        // so it is refused at once. The flag is cleared only while no request waits.
+        // so it is refused at once.
         FRONT_IDLE: begin
           if (reg_req && flag_sync) begin
             reg_ack <= 1'b1;
             reg_err <= 1'b1;
             front_state <= FRONT_ACK;
-          end else if (flag_sync) begin
-            front_clear <= 1'b1;
-            front_state <= FRONT_CLEAR;
           end else if (reg_req && !busy_sync && !done_sync) begin
             front_req <= 1'b1;
             front_state <= FRONT_ACCESS;
-          end
-        end
-
-        FRONT_CLEAR: begin
-          if (!flag_sync || reg_req) begin
-            front_clear <= 1'b0;
-            front_state <= FRONT_IDLE;
           end
         end
 
