@@ -64,6 +64,7 @@ module reg_port
   front_state_t front_state;
   logic [1:0]   settle_count;
   logic         front_req;
+  logic         front_answered;
   logic         front_clear;
   logic         front_we;
   logic [15:0]  front_addr;
@@ -124,14 +125,17 @@ module reg_port
   // management front end
   // After its own reset the front end waits four cycles before it trusts the busy flag, because a request cut
   // short by the reset can still be in the core side's synchronizer and start an access there.
+  // A request still held high is the access that the reset cut, so its sent and answered marks survive the
+  // reset, and after the settling cycles the front end waits for that access or raises its answer again.
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       front_state <= FRONT_SETTLE;
       settle_count <= 2'd0;
-      front_req <= 1'b0;
+      front_req <= front_req & reg_req;
+      front_answered <= front_answered & reg_req;
       front_clear <= 1'b0;
       reg_ack <= 1'b0;
-      reg_err <= 1'b0;
+      reg_err <= reg_err & front_answered & reg_req;
     end else begin
       // ask for the flag to clear whenever no access is with the core side
       front_clear <= flag_sync & ~front_req;
@@ -140,7 +144,14 @@ module reg_port
         FRONT_SETTLE: begin
           settle_count <= settle_count + 2'd1;
           if (settle_count == 2'd3) begin
-            front_state <= FRONT_IDLE;
+            if (front_answered) begin
+              reg_ack <= 1'b1;
+              front_state <= FRONT_ACK;
+            end else if (front_req) begin
+              front_state <= FRONT_ACCESS;
+            end else begin
+              front_state <= FRONT_IDLE;
+            end
           end
         end
 
@@ -150,6 +161,7 @@ module reg_port
           if (reg_req && flag_sync) begin
             reg_ack <= 1'b1;
             reg_err <= 1'b1;
+            front_answered <= 1'b1;
             front_state <= FRONT_ACK;
           end else if (reg_req && !busy_sync && !done_sync) begin
             front_req <= 1'b1;
@@ -162,6 +174,7 @@ module reg_port
             front_req <= 1'b0;
             reg_ack <= 1'b1;
             reg_err <= front_err;
+            front_answered <= 1'b1;
             front_state <= FRONT_ACK;
           end
         end
@@ -169,6 +182,7 @@ module reg_port
         FRONT_ACK: begin
           if (!reg_req) begin
             reg_ack <= 1'b0;
+            front_answered <= 1'b0;
             front_state <= FRONT_IDLE;
           end
         end
