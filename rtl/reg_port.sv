@@ -169,8 +169,9 @@ module reg_port
           end
         end
 
+        // The core side leaves a request that meets its flag unanswered, so the flag ends such an access.
         FRONT_ACCESS: begin
-          if (done_sync) begin
+          if (done_sync || flag_sync) begin
             front_req <= 1'b0;
             reg_ack <= 1'b1;
             reg_err <= front_err;
@@ -207,7 +208,7 @@ module reg_port
   always_ff @(posedge mgmt_clk) begin
     if (front_state == FRONT_IDLE && reg_req && flag_sync) begin
       reg_rdata <= 32'd0;
-    end else if (front_state == FRONT_ACCESS && done_sync) begin
+    end else if (front_state == FRONT_ACCESS && (done_sync || flag_sync)) begin
       reg_rdata <= front_err ? 32'd0 : core_rdata;
     end
   end
@@ -287,15 +288,12 @@ module reg_port
       window_req <= 1'b0;
 
       case (core_state)
+        // A request that meets the flag is left for the front end to refuse, so the result registers
+        // never change while a stale done can still be sampled after a reset.
         CORE_IDLE: begin
-          if (req_sync) begin
+          if (req_sync && !core_flag) begin
             core_busy <= 1'b1;
-            if (core_flag) begin
-              core_done <= 1'b1;
-              core_state <= CORE_DONE;
-            end else begin
-              core_state <= CORE_DECODE;
-            end
+            core_state <= CORE_DECODE;
           end
         end
 
@@ -363,10 +361,7 @@ module reg_port
 
   // result for the front end
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE && req_sync && core_flag) begin
-      core_rdata <= 32'd0;
-      core_err <= 1'b1;
-    end else if (core_state == CORE_DECODE) begin
+    if (core_state == CORE_DECODE) begin
       core_err <= !mapped || (core_we && !writable);
       if (hit_id) begin
         core_rdata <= BLOCK_ID;
