@@ -294,8 +294,10 @@ Port                       During the reset                    After the reset
 
 ``fab_flush`` tells the fabric to drop every write that it does not hold
 whole. Because bursts can run ahead of their headers, this covers a header
-without all of its beats and beats without their header. Requests
-transferred whole before the reset stand.
+without all of its beats and beats without their header, even a whole burst.
+Such a burst must be dropped, because the block pairs headers and bursts
+afresh from the end of the reset, and a kept burst would be paired with the
+first header after it. Requests transferred whole before the reset stand.
 
 The core-reset flag. Every core reset, however short, sets a flag that
 reaches the register port within 4 ``mgmt_clk`` cycles of the start of the
@@ -487,19 +489,15 @@ sign-off's runs, because those must all pass before mutants are drawn.
        The longest wait in ``meetings`` (seed 12) was 14 cycles.
    * - Core reset during a burst
      - ``fab_flush`` marks the reset, and the fabric drops every write that it
-       does not hold whole.
+       does not hold whole, a whole burst without its header included.
      - ``core_reset``, in the middle of a burst on ``fab_wd``, with data
        held (forced: the reset follows the first beat of a burst of four or
        more). ``meetings``, a reset while ``fab_wh`` is held and beats stand
        ahead of their headers (forced, and checked at the reset, where seed
        12 holds 7 and 9 beats), then writes paired from the end of the reset
-       on. ``probe_flush_rule``, a
-       reset with whole bursts ahead of their headers, against the
-       specification's rule that the fabric drops a header alone or part of
-       the data. Miss: "core reset with whole bursts ahead of their headers
-       (1): a fabric that drops only a header without its data or part of the
-       data keeps them and pairs them with the first headers after the
-       reset".
+       on. ``probe_flush_rule``, a reset with whole bursts ahead of their
+       headers (forced, seed 16 holds one), then writes with ``fab_wh``
+       held at times, paired from the end of the reset on.
    * - Register request held high through a management reset
      - Per the specification, an access cut by the reset completes in the
        core domain at most once. The present RTL takes the held request as a

@@ -514,12 +514,16 @@ core side take it a cycle later, and the partitions a cycle after that, each
 through registers of its own. In the window unit, each bank pair and each copy
 has its own reset register. The fabric outputs drop ``valid`` in the first
 reset cycle. ``fab_flush`` is high in every reset cycle and in the first cycle
-after the reset ends, and low from the second. The fabric discards any write
-of which it holds only the header or part of the data. Queued requests are
-lost. The window table initialises as described above, and the partitions
-return their credits afterwards. The stations and the MAC enter reset in the
-same cycle, so the MAC can see a credit in its first reset cycle, which a
-partition returned before the reset reached it. The MAC's reset discards it,
+after the reset ends, and low from the second. The fabric discards every
+write that it does not hold whole: a header without all of its beats, and
+beats without their header, a whole burst among them. A burst can be whole
+before its header leaves while ``fab_wh_ready`` is low, and the block starts
+pairing headers and bursts afresh at the end of the reset, so a whole burst
+kept from before the reset would be paired with the first header after it.
+Queued requests are lost. The window table initialises as described above,
+and the partitions return their credits afterwards. The stations and the MAC
+enter reset in the same cycle, so the MAC can see a credit in its first reset
+cycle, which a partition returned before the reset reached it. The MAC's reset discards it,
 and ``credit`` is low in every later reset cycle.
 
 The core reset reaches the management side as a sticky flag, so a pulse of

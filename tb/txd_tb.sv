@@ -142,7 +142,6 @@ module txd_tb;
   // write data waiting for its headers when a core reset reaches the fabric
   int flush_beats = 0;
   int flush_whole_bursts = 0;
-  bit flush_rule_probe = 0;
 
   // cycles of a register access in which every port has words waiting at the MAC
   bit saturation_watch = 0;
@@ -336,9 +335,6 @@ module txd_tb;
       if (!reset_flushed) begin
         flush_beats = board.beats.size();
         flush_whole_bursts = board.whole_bursts_ahead();
-        if (flush_rule_probe && flush_whole_bursts > 0)
-          bench_error($sformatf("core reset with whole bursts ahead of their headers (%0d): a fabric that drops only a header without its data or part of the data keeps them and pairs them with the first headers after the reset",
-                                flush_whole_bursts));
         flush_reference();
         reset_flushed = 1;
         core_resets++;
@@ -3389,7 +3385,8 @@ module txd_tb;
     note($sformatf("%0d of %0d accesses overlapped a core reset, %0d of them without reg_err", overlaps, trials, misses));
   endtask
 
-  // core reset with whole bursts ahead of their headers, against the specification's flush rule
+  // Core reset with whole bursts ahead of their headers. The fabric drops them with every other write that it
+  // does not hold whole, so the writes after the reset must pair from its end on.
   task automatic whole_bursts_at_reset(int own [$]);
     int waited;
     set_ready(100, 0, 100);
@@ -3401,12 +3398,22 @@ module txd_tb;
       waited++;
     end
     note($sformatf("core reset with %0d whole bursts ahead of their headers", board.whole_bursts_ahead()));
-    flush_rule_probe = 1;
     reset_in_traffic(3);
-    flush_rule_probe = 0;
     if (flush_whole_bursts == 0)
-      note("no whole burst stood ahead of its header at the reset");
+      bench_error("no whole burst stood ahead of its header when the core reset reached the fabric");
+    note($sformatf("fab_flush with %0d beats ahead of their headers, %0d whole bursts", flush_beats, flush_whole_bursts));
+
+    // writes after the reset, with headers held now and then so that bursts run ahead again
     set_ready(100, 100, 100);
+    reinitialise(own);
+    for (int p = 0; p < 4; p++)
+      feed(p, FEED_LONG_WRITES, PICK_CYCLE, '{own[p]});
+    set_ready(100, 30, 100);
+    repeat (300) @(posedge core_clk);
+    stop_feeds();
+    set_ready(100, 100, 100);
+    drain("writes after a reset with whole bursts ahead");
+    check_counters();
   endtask
 
   // each probe in a run of its own, because the simulator stops at the first failed check
