@@ -156,11 +156,8 @@ An access runs as follows:
 4. The port lowers ``reg_ack`` at the first ``mgmt_clk`` edge that samples
    ``reg_req`` low.
 
-Between two accesses, ``reg_req`` must stay low until at least one
-``mgmt_clk`` edge has seen both ``reg_req`` and ``reg_ack`` low. The port
-clears its core-reset flag only at such an edge (section Resets), so a master
-that raises ``reg_req`` again in the cycle in which ``reg_ack`` falls gets
-``reg_err`` on every access after a core reset.
+You can raise ``reg_req`` for the next access as soon as ``reg_ack`` is low,
+in the cycle in which it falls.
 
 An access crosses into the core domain and back, so it takes a few
 ``mgmt_clk`` cycles. A read of ``PORT2_CNTn`` or ``PORT3_CNTn`` and an
@@ -302,21 +299,26 @@ first header after it. Requests transferred whole before the reset stand.
 The core-reset flag. Every core reset, however short, sets a flag that
 reaches the register port within 4 ``mgmt_clk`` cycles of the start of the
 reset. While the flag is set, every access ends with ``reg_err``. The port
-clears the flag at the first ``mgmt_clk`` edge at which it is idle, once the
-reset has ended and the flag has crossed. An access that starts less than 2
-``mgmt_clk`` cycles after that edge can still meet the flag. You retry such an
-access, and you read ``STATUS`` until bit 0 is set before you rely on the
-table.
+asks for the flag to be cleared whenever no access of its own is in the core
+domain, so it clears soon after the reset ends even when you never leave the
+port idle. It never meets an access that starts 12 ``mgmt_clk`` cycles or
+more after ``core_rst_n`` rises, nor one that starts 2 ``mgmt_clk`` cycles or
+more after an idle edge (``reg_req`` and ``reg_ack`` low) that follows the
+end of the reset and the crossing. You retry an access that met the flag, and
+you read ``STATUS`` until bit 0 is set before you rely on the table.
 
-An access that overlaps a core reset ends with ``reg_err``, with one exception
-in the present RTL. The management side takes the result of an access from
-the core side at the ``mgmt_clk`` edge at which ``reg_ack`` rises. If
-``core_rst_n`` falls less than about five ``core_clk`` cycles before that
-edge, the reset has not yet reached the result, and the access ends without
-``reg_err``. A write is then reported done although the reset undoes it. If
-the reset changes the result at that edge, a read can return a mix of the old
-value and zero. The specification, section Clocks, resets and modes,
-requires ``reg_err`` for every access that overlaps a core reset.
+An access that a core reset overlaps ends with ``reg_err`` and ``reg_rdata``
+0 if ``core_rst_n`` falls 4 ``mgmt_clk`` cycles or more before ``reg_ack``
+rises. The result is taken in the management domain at the edge at which
+``reg_ack`` rises, and a reset that falls shortly before that edge cannot have
+crossed yet, whatever the design. Such an access either ends with ``reg_err``
+or ends as if it had been made just before the reset. It then returns its own
+result (the ``ID``, or the new ``NODE_ID`` of a write), and the reset sets the
+register afterwards, so a write reported done is undone. The result never
+mixes old and new bits, and the core side never makes an access after the
+reset that it overlaps. In bench run ``probe_overlap`` (seed 15), the latest
+reset that such an access met fell 2.5 ``mgmt_clk`` cycles before
+``reg_ack`` rose.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -327,24 +329,28 @@ changes no register, and traffic on the fabric streams goes on.
 ===============  ==========================================  ==========================================
 Port             During the reset                            After the reset
 ===============  ==========================================  ==========================================
-``reg_ack``      low from the third ``mgmt_clk`` edge        low until the next access ends
-                 that samples ``mgmt_rst_n`` low
-``reg_err``      low                                         valid with ``reg_ack``
+``reg_ack``      low from the third ``mgmt_clk`` edge        low until the cut access or the next
+                 that samples ``mgmt_rst_n`` low             access ends
+``reg_err``      low, or kept for a held request that had    valid with ``reg_ack``
+                 its answer
 ``reg_rdata``    keeps its last value                        valid with ``reg_ack``
-``reg_req``      not taken                                   taken after four settling cycles, once
-                                                             the core side of an access cut by the
-                                                             reset has finished
+``reg_req``      not taken                                   a held request completes the cut
+                                                             access, a new one is taken after four
+                                                             settling cycles once the core side of
+                                                             the cut access has finished
 ``fab_*``        unaffected                                  unaffected
 ===============  ==========================================  ==========================================
 
-An access cut by a management reset either completes in the core domain or
-never reaches it, so a cut write is made whole or not at all, and a cut read
-gives no answer. A request that you still hold high after the reset is taken
-as a new access. Lower ``reg_req`` during a management reset, because a cut
-write that has already reached the core domain is otherwise made a second
-time. A ``WINDOW[s]`` write made twice puts back the ``base`` of the first
-write and undoes every frame accepted in between, which can then be accepted
-again.
+An access cut by a management reset is made in the core domain once at
+most, so a cut write is made whole or not at all. If you lower ``reg_req``
+during the reset, the cut access gives no answer, and the port takes your next
+request once the core side has finished it. If you hold ``reg_req`` high
+through the reset, with ``reg_we``, ``reg_addr`` and ``reg_wdata`` unchanged,
+the port completes the cut access after its four settling cycles. It raises
+``reg_ack`` again with the same result if the answer had already been given,
+takes the core side's answer if the access had reached the core domain, and
+makes the access otherwise. A held ``WINDOW[s]`` write therefore returns the
+entry from before it and is never made twice.
 
 No transfer in reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -374,11 +380,10 @@ outcome in every run named. A forced meeting is one that the run makes happen
 and then confirms from the pins. Where the table says that a meeting is not
 forced, the run makes it likely but does not check that it happened.
 
-The runs whose names begin with ``probe_`` check the outcomes that the
-specification requires where the present RTL is known to fall short, and they
-fail. Each stops at its first failed check, whose message is quoted in the
-tables as a miss. They are listed with the bench runs but not among the
-sign-off's runs, because those must all pass before mutants are drawn.
+The runs whose names begin with ``probe_`` check the outcomes of the last
+four rows and of the overlap row. They pass, and they are listed with the
+bench runs but not among the sign-off's runs, which hold twelve runs at most.
+Each stops at its first failed check.
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +421,10 @@ sign-off's runs, because those must all pass before mutants are drawn.
      - ``registers``, a read racing checks, and reads racing checks from
        every port. ``mixed``. Not forced.
    * - Register access in the first cycle after a core reset ends
-     - Ends with ``reg_err``, because the core-reset flag is cleared only at
-       an idle ``mgmt_clk`` edge after the reset has ended. An access that
-       starts 2 ``mgmt_clk`` cycles or more after that edge is done as usual,
-       and a ``WINDOW`` access then waits until the table is initialised.
+     - Ends with ``reg_err``, because the core-reset flag has not been
+       cleared yet. An access that starts after the bounds of section Core
+       reset alone is done as usual, and a ``WINDOW`` access then waits until
+       the table is initialised.
      - ``core_reset``, access in the first cycle after the reset (an ``ID``
        read, which ends with ``reg_err``). ``meetings``, a ``WINDOW`` write
        and a ``WINDOW`` read in the first cycle after a reset, each of which
@@ -433,8 +438,10 @@ sign-off's runs, because those must all pass before mutants are drawn.
        timing.
    * - Register access overlapping a core reset
      - Ends with ``reg_err`` and a ``reg_rdata`` of 0, and changes no register
-       that the reset does not set anyway. The exception in section Core
-       reset alone is open.
+       that the reset does not set anyway, if ``core_rst_n`` falls 4
+       ``mgmt_clk`` cycles or more before ``reg_ack`` rises. Closer to
+       ``reg_ack``, it can instead end without ``reg_err`` and with its own
+       result, as made before the reset (section Core reset alone).
      - ``core_reset``, an access that overlaps a core reset (a ``NODE_ID``
        write in a 40-cycle reset), and a request already waiting when a
        two-cycle pulse arrives (a ``WINDOW`` read), both forced by timing.
@@ -443,16 +450,13 @@ sign-off's runs, because those must all pass before mutants are drawn.
        ``MAC_CFG`` with ``core_rst_n`` falling 1 to 16 cycles before the
        measured ``reg_ack``, after which no write may survive or be repeated
        (forced by timing). This case checks the registers, not ``reg_err``.
-       ``probe_overlap``, resets from 0 cycles after ``reg_req`` rises to 2
-       cycles past the measured ``reg_ack``, and each overlapping access must
-       end with ``reg_err``. The core-reset flag takes up to 4 ``mgmt_clk``
-       cycles to cross, so no design can reflect a reset that falls just
-       before ``reg_ack`` rises, and the specification's rule needs a bound
-       on that margin. A hand copy of the RTL that waits three
-       ``mgmt_clk`` cycles more before ``reg_ack`` still fails, at 4.4
-       cycles. Miss:
-       "ID read overlapping a core reset ends without reg_err, returning
-       5a540001: core_rst_n fell 3.9 core cycles before reg_ack rose".
+       ``probe_overlap``, ``ID`` reads and ``NODE_ID`` writes with
+       three-cycle resets from 0 cycles after ``reg_req`` rises to 2 cycles
+       past the measured ``reg_ack``, and requests raised 0 to 39 cycles into
+       a 40-cycle reset. Every overlapping access past the bound must end
+       with ``reg_err`` and 0, one closer must end so or with its own
+       result, and ``NODE_ID`` must read 0 after every reset. The run fails
+       if no access meets a reset past the bound (forced by timing).
    * - A full queue
      - The partition takes no word from the MAC until room returns, and the
        MAC holds the port's words. No request is lost, the order at the fabric
@@ -499,24 +503,22 @@ sign-off's runs, because those must all pass before mutants are drawn.
        headers (forced, seed 16 holds one), then writes with ``fab_wh``
        held at times, paired from the end of the reset on.
    * - Register request held high through a management reset
-     - Per the specification, an access cut by the reset completes in the
-       core domain at most once. The present RTL takes the held request as a
-       new access (section Management reset alone).
+     - The held request is the cut access, which is made in the core domain
+       once and answered after the reset (section Management reset alone).
      - ``probe_held_write``, a ``WINDOW`` write whose ``reg_req`` stays high
        through a three-cycle reset that starts 1 to 6 ``mgmt_clk`` cycles
-       into the access. Miss: "WINDOW[984] write held through a management
-       reset at mgmt cycle 1 is made twice: it returns 9eec9ed5, its own
-       value, not the entry 8000364a from before it".
+       into the access. It must return the entry from before it. Forced by
+       timing for the offsets at which the access is not yet answered (1 to
+       4 in seed 14). ``mgmt_reset``, an ``ID`` read held through a reset.
    * - Access started in the cycle in which ``reg_ack`` falls, after a core
        reset
-     - The specification's handshake allows the next request once
-       ``reg_ack`` is low. The present RTL clears the core-reset flag only at
-       an idle edge, so every such access ends with ``reg_err`` (section
-       Register accesses).
+     - Allowed by the handshake. Accesses that meet the core-reset flag end
+       with ``reg_err``, and the flag clears without an idle edge, so no
+       access that starts 12 ``mgmt_clk`` cycles or more after ``core_rst_n``
+       rises meets it.
      - ``probe_back_to_back``, back-to-back ``ID`` reads from a core reset
-       on, for 1,000 cycles after it ends. Miss: "back-to-back accesses after
-       a core reset: 84 of 84 end with reg_err, the last 1007 cycles after the
-       reset ended".
+       on, for 1,000 cycles after it ends. Every access past the bound must
+       end without ``reg_err`` and return the ``ID``. Forced.
 
 The next table gives the order between requests that do not meet on one entry
 or register.

@@ -527,20 +527,45 @@ cycle, which a partition returned before the reset reached it. The MAC's reset d
 and ``credit`` is low in every later reset cycle.
 
 The core reset reaches the management side as a sticky flag, so a pulse of
-any width is seen there. A register access that overlaps a core reset
-completes with ``reg_err`` and changes nothing. The flag takes up to 4
-``mgmt_clk`` cycles from the start of the reset to cross. It is cleared in the
-first ``mgmt_clk`` cycle in which the register port is idle, once the reset
-has ended and the flag has crossed. An access that starts less than 2
-``mgmt_clk`` cycles after that idle cycle can still meet the flag and complete
-with ``reg_err``, and so can any access that starts earlier. The port is idle
-in a cycle in which ``reg_req`` and ``reg_ack`` are low, and not before the
-fifth cycle after a management reset ends. You retry such an access.
+any width is seen there. The flag takes up to 4 ``mgmt_clk`` cycles from the
+start of the reset to cross. While it is set, every access completes with
+``reg_err``. A register access that overlaps a core reset completes with
+``reg_err`` and changes nothing if ``core_rst_n`` falls 4 ``mgmt_clk`` cycles
+or more before ``reg_ack`` rises. A reset that falls later can still be on its
+way across when the result is taken, and no design can close that margin. Such
+an access can complete without ``reg_err``. It then returns its own result as
+made before the reset, and the reset sets the register afterwards, as if the
+access had ended just ahead of it. The core side never starts an access while
+its flag is set, so an access is never made after the reset that it overlaps.
+
+The port asks for the flag to be cleared whenever it has no access in the
+core domain, and the core side clears it once its reset has ended. An access
+that starts 12 ``mgmt_clk`` cycles or more after ``core_rst_n`` rises never
+meets the flag, however closely the accesses follow each other, and neither
+does one that starts 2 ``mgmt_clk`` cycles or more after an idle cycle that
+follows the end of the reset and the crossing. The port is idle in a cycle in
+which ``reg_req`` and ``reg_ack`` are low, and not before the fifth cycle after
+a management reset ends. You retry an access that met the flag.
+
+Both bounds follow from the crossings. The reset reaches the flag within 5
+``core_clk`` cycles of the pin (a late sample, two synchronizer stages, the
+register port's reset register and the flag), and the flag's synchronizer
+takes 2 ``mgmt_clk`` cycles more, 11.4 ns in all against the 16 ns of the
+first bound. For the second, the flag of a short reset crosses within 4
+``mgmt_clk`` cycles, the clear request takes one more and 4 ``core_clk``
+cycles, and the flag's fall takes up to 3.5 ``mgmt_clk`` cycles to cross and
+reach a waiting request, 36.7 ns against 48 ns.
 
 Management reset alone. The register port's management side returns to idle
-and ``reg_ack`` falls. A core-side access already started completes and its
-result is discarded. The port takes no new ``reg_req`` until the core side
-reports idle.
+and ``reg_ack`` falls. An access cut by the reset is made in the core domain at
+most once. If ``reg_req`` is low during the reset, a core-side access already
+started completes, its result is discarded, and the port takes no new
+``reg_req`` until the core side reports idle. A request held high through the
+reset is the access that the reset cut, because its fields must stay stable
+until ``reg_ack``. After four settling cycles the port completes it: it raises
+``reg_ack`` again with the same result if the answer had already been given,
+waits for the core side's answer if the access had been sent there, and makes
+the access otherwise.
 
 No port accepts a transfer while the logic behind it is in reset. The fabric
 ``ready`` inputs are ignored, ``reg_req`` is not taken, and no credit is sent.

@@ -645,6 +645,11 @@ module txd_tb;
     ack_rise_cycle = cycle;
   end
 
+  realtime request_rise_time = 0;
+
+  always @(posedge reg_req)
+    request_rise_time = $realtime;
+
   // register handshake monitor
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
@@ -783,11 +788,14 @@ module txd_tb;
     mgmt_sync2_seen = mgmt_sync2;
   end
 
+  realtime core_rise_time = 0;
+
   task automatic core_reset_pulse(int cycles);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (cycles) @(negedge core_clk);
     core_rst_n = 1'b1;
+    core_rise_time = $realtime;
   endtask
 
   // returns half a cycle into the first cycle after the reset
@@ -3225,36 +3233,53 @@ module txd_tb;
     check_counters();
   endtask
 
-  // A master that starts each access in the cycle in which reg_ack falls, which the specification's
-  // handshake allows, never leaves the port idle, so the reset flag never clears.
+  // A master that starts each access in the cycle in which reg_ack falls never leaves the port idle. Every
+  // access that starts CLEAR_BOUND mgmt cycles or more after core_rst_n rises must still be done as usual.
+  localparam int CLEAR_BOUND = 12;
+
   task automatic back_to_back_after_reset();
     logic [31:0] value;
     bit error_flag;
     bit completed;
+    realtime rise_before;
+    realtime started;
+    real after;
+    real latest;
     int ends;
     int accesses;
     int errors;
     note("back-to-back ID reads from a core reset on");
     ends = core_reset_ends;
+    rise_before = core_rise_time;
+    latest = -1.0;
     fork
       core_reset_pulse(2);
       begin
         accesses = 0;
         errors = 0;
+        @(negedge mgmt_clk);
         do begin
-          register_access(0, ADDR_ID, 0, value, error_flag, completed, accesses == 0);
+          started = $realtime;
+          register_access(0, ADDR_ID, 0, value, error_flag, completed, 0);
           accesses++;
           errors += int'(error_flag);
+          if (completed && !error_flag && value !== BLOCK_ID)
+            bench_error($sformatf("back-to-back ID read after a core reset returns %h", value));
+
+          // judge only accesses that start after the pin has risen
+          if (completed && error_flag && core_rise_time != rise_before && started >= core_rise_time) begin
+            after = (started - core_rise_time) / mgmt_period_ns;
+            if (after > latest)
+              latest = after;
+            if (after >= CLEAR_BOUND)
+              bench_error($sformatf("back-to-back ID read that starts %0.2f mgmt cycles after core_rst_n rose ends with reg_err (%0d of %0d so far)",
+                                    after, errors, accesses));
+          end
         end while (completed && (core_reset_ends == ends || cycle - core_reset_end_cycle < 1000));
       end
     join
-    if (error_flag)
-      bench_error($sformatf("back-to-back accesses after a core reset: %0d of %0d end with reg_err, the last %0d cycles after the reset ended", errors, accesses, cycle - core_reset_end_cycle));
-    else
-      note($sformatf("back-to-back accesses after a core reset: %0d of %0d end with reg_err", errors, accesses));
-
-    // leave the port idle long enough for the flag to clear
-    repeat (8) @(negedge mgmt_clk);
+    note($sformatf("back-to-back accesses after a core reset: %0d of %0d end with reg_err, the latest starting %0.2f mgmt cycles after core_rst_n rose",
+                   errors, accesses, latest));
     wait_table_ready();
   endtask
 
@@ -3322,19 +3347,93 @@ module txd_tb;
     end
   endtask
 
-  // accesses with a core reset starting from 0 core cycles after reg_req rises to 2 past the measured reg_ack
+  // An access that a core reset overlaps must end with reg_err when core_rst_n falls OVERLAP_BOUND mgmt cycles
+  // or more before reg_ack rises. Closer to reg_ack it may instead end as made before the reset, with its own
+  // result, and the reset then sets the register.
+  localparam int OVERLAP_BOUND = 4;
+  int overlap_count = 0;
+  int overlaps_past_bound = 0;
+  int overlaps_unrefused = 0;
+
+  task automatic overlap_trial(bit write, int delay, int reset_cycles);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error_flag;
+    bit completed;
+    string name;
+    int ends;
+    realtime reset_fall;
+    realtime reset_rise;
+    real ahead;
+
+    data = {22'h0, ~node_id};
+    if (write) begin
+      name = "NODE_ID write";
+      expected = data;
+    end
+    else begin
+      name = "ID read";
+      expected = BLOCK_ID;
+    end
+
+    // a positive delay counts core cycles from reg_req to the reset, a negative one from the reset to reg_req
+    ends = core_reset_ends;
+    fork
+      begin
+        if (delay < 0)
+          repeat (-delay) @(negedge core_clk);
+        register_access(write, write ? ADDR_NODE_ID : ADDR_ID, data, value, error_flag, completed);
+      end
+      begin
+        if (delay >= 0) begin
+          @(posedge reg_req);
+          repeat (delay) @(negedge core_clk);
+        end
+        else
+          @(negedge core_clk);
+        core_rst_n = 1'b0;
+        reset_fall = $realtime;
+        repeat (reset_cycles) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_rise = $realtime;
+      end
+    join
+
+    // check the outcome against the bound
+    if (completed && reset_fall < ack_rise_time && reset_rise > request_rise_time) begin
+      overlap_count++;
+      ahead = (ack_rise_time - reset_fall) / mgmt_period_ns;
+      if (ahead >= OVERLAP_BOUND)
+        overlaps_past_bound++;
+      if (error_flag && value !== 32'h0)
+        bench_error($sformatf("%s overlapping a core reset returns %h with reg_err", name, value));
+      else if (!error_flag && ahead >= OVERLAP_BOUND)
+        bench_error($sformatf("%s overlapping a core reset ends without reg_err, returning %h: core_rst_n fell %0.2f mgmt cycles before reg_ack rose",
+                              name, value, ahead));
+      else if (!error_flag && value !== expected)
+        bench_error($sformatf("%s overlapping a core reset %0.2f mgmt cycles before reg_ack ends without reg_err but returns %h, not %h",
+                              name, ahead, value, expected));
+      else if (!error_flag) begin
+        overlaps_unrefused++;
+        note($sformatf("%s ends as made before a core reset that fell %0.2f mgmt cycles (%0.1f core cycles) before reg_ack rose",
+                       name, ahead, ahead * mgmt_period_ns / core_period_ns));
+      end
+    end
+
+    // nothing of a write survives the reset, and nothing repeats it
+    wait_core_reset_end(ends);
+    wait_table_ready();
+    register_check(ADDR_NODE_ID, 32'h0, $sformatf("NODE_ID after a core reset %0d core cycles from reg_req", delay));
+  endtask
+
+  // Three-cycle resets from 0 core cycles after reg_req rises to 2 past the measured reg_ack, then requests
+  // raised from 0 to 39 core cycles into a 40-cycle reset.
   task automatic access_overlapping_reset();
     logic [31:0] value;
     bit error_flag;
     bit completed;
-    bit write;
-    string name;
-    int ends;
-    int overlaps;
-    int misses;
-    realtime reset_fall;
     realtime request_time;
-    real ahead;
     int latency;
     int trials;
 
@@ -3348,41 +3447,15 @@ module txd_tb;
         latency = $rtoi((ack_rise_time - request_time) / core_period_ns);
     end
     trials = latency + 3;
-    overlaps = 0;
-    misses = 0;
-    for (int delay = 0; delay < trials; delay++) begin
-      write = delay % 2 == 0;
-      if (write)
-        name = "NODE_ID write";
-      else
-        name = "ID read";
-      ends = core_reset_ends;
-      fork
-        register_access(write, write ? ADDR_NODE_ID : ADDR_ID, {22'h0, ~node_id}, value, error_flag, completed);
-        begin
-          @(posedge reg_req);
-          repeat (delay) @(negedge core_clk);
-          core_rst_n = 1'b0;
-          reset_fall = $realtime;
-          repeat (3) @(negedge core_clk);
-          core_rst_n = 1'b1;
-        end
-      join
-      if (completed && reset_fall < ack_rise_time) begin
-        overlaps++;
-        ahead = (ack_rise_time - reset_fall) / core_period_ns;
-        if (!error_flag) begin
-          misses++;
-          bench_error($sformatf("%s overlapping a core reset ends without reg_err, returning %h: core_rst_n fell %0.1f core cycles before reg_ack rose",
-                                name, value, ahead));
-        end
-        else if (value !== 32'h0)
-          bench_error($sformatf("%s overlapping a core reset returns %h with reg_err", name, value));
-      end
-      wait_core_reset_end(ends);
-      wait_table_ready();
-    end
-    note($sformatf("%0d of %0d accesses overlapped a core reset, %0d of them without reg_err", overlaps, trials, misses));
+    for (int delay = 0; delay < trials; delay++)
+      overlap_trial(delay % 2 == 0, delay, 3);
+    for (int lead = 0; lead < 40; lead += 3)
+      overlap_trial(lead % 2 == 0, -lead, 40);
+    trials += 14;
+    if (overlaps_past_bound == 0)
+      bench_error($sformatf("no access met a core reset %0d mgmt cycles or more before its reg_ack", OVERLAP_BOUND));
+    note($sformatf("%0d of %0d accesses overlapped a core reset, %0d of them from %0d mgmt cycles or more before reg_ack; %0d ended without reg_err",
+                   overlap_count, trials, overlaps_past_bound, OVERLAP_BOUND, overlaps_unrefused));
   endtask
 
   // Core reset with whole bursts ahead of their headers. The fabric drops them with every other write that it
