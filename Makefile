@@ -667,7 +667,7 @@ test_%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(TEST_CHECKS) --out $(SIGNOFF_DIR)/ci-$*
 
 bench:
-	bash tb/run.sh
+	THREADS=$(THREADS) bash tb/run.sh
 
 # Murphi models of the source window, outside CI
 model:

@@ -19,9 +19,9 @@ done
 [ "$missing" = 0 ] || exit 1
 
 # build once
-echo "building the testbench in $out/obj"
+echo "building the testbench in $out/obj with ${THREADS:-4} threads"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module txd_tb -f tb/bench.f -Mdir "$out/obj" -o txd_tb > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "build failed, see $out/build.log"
