@@ -90,6 +90,23 @@ I3    high      Stations 1 and 2 clocked at the mean need about        Stations 
                                                                        still overflows (about 640 gcell edges), so
                                                                        the top routes with violations: open, see
                                                                        signoff/pending.
+I4    medium    A master that raises ``reg_req`` in the cycle in       The front end asks for the clear whenever it    ``probe_back_to_back``
+                which ``reg_ack`` falls never left the register port   has no access in the core domain. No access
+                idle after a core reset, so the flag never cleared     that starts 12 ``mgmt_clk`` cycles or more
+                and every access ended with ``reg_err`` (84 of 84      after the reset ends meets the flag.
+                over 1,007 cycles).
+I5    medium    A ``WINDOW`` write held through a management reset     A held request is the cut access. Its marks     ``probe_held_write``,
+                was taken again after it and made twice, which put     survive the reset, and it completes once, with  ``mgmt_reset``
+                back its base and undid the frames accepted in         its answer raised again if it was given.
+                between.
+I6    medium    After a core reset the core side rewrote its result    The core side leaves a flagged request to the   ``probe_overlap``,
+                while the front end could still take it on a stale     front end. The rule holds for resets 4          ``meetings``
+                done, so a read could mix old bits with zero. No       ``mgmt_clk`` cycles or more before
+                design reflects a reset that falls just before         ``reg_ack``, and a closer one ends as made
+                ``reg_ack``.                                           before the reset.
+I7    low       The flush rule let the fabric keep a whole burst that  The fabric drops every write that it does not   ``probe_flush_rule``
+                stood ahead of its header at a core reset, and pair    hold whole, a whole burst without its header
+                it with the first header after the reset.              too.
 ====  ========  =====================================================  ==============================================  ==========================
 
 Review of the corner-crossing plan
