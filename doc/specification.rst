@@ -535,8 +535,9 @@ or more before ``reg_ack`` rises. A reset that falls later can still be on its
 way across when the result is taken, and no design can close that margin. Such
 an access can complete without ``reg_err``. It then returns its own result as
 made before the reset, and the reset sets the register afterwards, as if the
-access had ended just ahead of it. The core side never starts an access while
-its flag is set, so an access is never made after the reset that it overlaps.
+access had ended just ahead of it. An access that a core reset overlaps is
+never made after the reset, so the core side starts no access while its flag
+is set.
 
 The port asks for the flag to be cleared whenever it has no access in the
 core domain, and the core side clears it once its reset has ended. An access

@@ -105,7 +105,8 @@ The core-reset flag takes up to 4 ``mgmt_clk`` cycles to cross, so a reset
 that falls shortly before ``reg_ack`` rises cannot show in that ``reg_ack``
 with any design. This was found by reasoning and by the hand copy, not
 proved. The specification's rule that every overlapping access ends with
-``reg_err`` needs a bound on that margin before the probe can pass.
+``reg_err`` needs a bound on that margin before the probe can pass. The
+bound was set later, in the run record Register port misses.
 
 What was run and what was not
 -----------------------------
