@@ -307,12 +307,6 @@ more after an idle edge (``reg_req`` and ``reg_ack`` low) that follows the
 end of the reset and the crossing. You retry an access that met the flag, and
 you read ``STATUS`` until bit 0 is set before you rely on the table.
 
-One exception is known from reading the RTL and is not tested. A second core
-reset that falls and ends within about one ``mgmt_clk`` cycle after the port
-has seen the flag of an earlier reset clear can be cleared by the clear
-request still on its way. An access that it overlaps is then made after it
-without ``reg_err``.
-
 An access that a core reset overlaps ends with ``reg_err`` and ``reg_rdata``
 0 if ``core_rst_n`` falls 4 ``mgmt_clk`` cycles or more before ``reg_ack``
 rises. The result is taken in the management domain at the edge at which
@@ -321,10 +315,16 @@ crossed yet, whatever the design. Such an access either ends with ``reg_err``
 or ends as if it had been made just before the reset. It then returns its own
 result (the ``ID``, or the new ``NODE_ID`` of a write), and the reset sets the
 register afterwards, so a write reported done is undone. The result never
-mixes old and new bits, and apart from the exception above, the core side
-never makes an access after the reset that it overlaps. In bench run ``probe_overlap`` (seed 15), the latest
-reset that such an access met fell 2.5 ``mgmt_clk`` cycles before
-``reg_ack`` rose.
+mixes old and new bits, and apart from the exception below, the core side
+never makes an access after the reset that it overlaps. In bench run
+``probe_overlap`` (seed 15), accesses ended without ``reg_err`` for resets
+that fell up to 2.5 ``mgmt_clk`` cycles before ``reg_ack`` rose.
+
+One exception is known from reading the RTL and is not tested. A second core
+reset that falls and ends within about one ``mgmt_clk`` cycle after the port
+has seen the flag of an earlier reset clear can be cleared by the clear
+request still on its way. An access that it overlaps is then made after it
+without ``reg_err``.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
