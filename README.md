@@ -56,17 +56,16 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   the window regions (tr17 8,094, tr16 16,305, tr13 13,729). The window's
   register access (44 wires) still crosses the MAC (run record Top clock
   tree and global route, sections tr15 to tr18).
-- **Bench misses.** Four probe runs fail on the present RTL and are listed
-  with their messages in `tb/runs.txt` and in the interface document,
-  section Where requests meet. Back-to-back register accesses after a core
-  reset all end with `reg_err`. A `WINDOW` write whose `reg_req` is held
-  through a management reset is made twice. An access that a core reset
-  overlaps by less than about five core cycles ends without `reg_err`, and
-  no design can close that window entirely, so the specification's rule
-  needs a bound.
-  Whole bursts can stand ahead of their headers at a core reset, and the
-  specification's flush rule does not drop them. `make bench` runs the
-  probes, and the sign-off's run list holds the twelve runs that pass.
+- **Register port weaknesses.** The four probe runs pass since the
+  register port's changes (run record Register port misses). An access that
+  a core reset overlaps now ends with `reg_err` only if the reset falls 4
+  `mgmt_clk` cycles or more before `reg_ack` rises, as the specification
+  states, and a closer one ends as made before the reset. Known by
+  reasoning and not tested, a second core reset within about one `mgmt_clk`
+  cycle of the first one's flag clearing can be missed by an access that it
+  overlaps. The answer raised again for a held access that
+  a management reset cut after `reg_ack` rose is reached only by a probe
+  run, outside the sign-off's runs, so its mutants cannot be caught there.
 - **Top timing.** After routing, the flow's extraction of tr18 gives setup
   -100.9 ps at SS and hold -20.1 ps at SS and -13.4 ps at FF. The largest class is the window
   pairs' own logic, which misses already at synthesis (below); then the
