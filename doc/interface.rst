@@ -515,7 +515,10 @@ Each stops at its first failed check.
        through a three-cycle reset that starts 1 to 6 ``mgmt_clk`` cycles
        into the access. It must return the entry from before it. Forced by
        timing for the offsets at which the access is not yet answered (1 to
-       4 in seed 14). ``mgmt_reset``, an ``ID`` read held through a reset.
+       4 in seed 14). ``mgmt_reset``, an ``ID`` read held through a reset,
+       and a ``WINDOW`` write held through a reset that starts as its
+       ``reg_ack`` rises, which must be answered again with the entry from
+       before it (forced).
    * - Access started in the cycle in which ``reg_ack`` falls, after a core
        reset
      - Allowed by the handshake. Accesses that meet the core-reset flag end

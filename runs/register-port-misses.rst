@@ -41,7 +41,12 @@ must stay stable until ``reg_ack``. ``front_req`` and a new mark of an
 answered access now keep their values through the reset while ``reg_req``
 stays high, and the front end completes the access once after its settling
 cycles. In seed 14 the reset cuts the access at offsets 1 to 4, and each
-returns the entry from before it.
+returns the entry from before it. A temporary print in a scratch copy of the
+RTL showed that offsets 3 and 4 take the path that raises the answer again,
+which no sign-off run reached, so the sign-off's coverage listed it
+(``rtl/reg_port.sv:147``). The ``mgmt_reset`` run now starts a reset as the
+``reg_ack`` of a held ``WINDOW`` write rises and checks the answer given
+again after it.
 
 Overlap with a core reset
 -------------------------
@@ -150,9 +155,4 @@ that falls and ends within about one ``mgmt_clk`` cycle after the front end
 has seen the flag of an earlier reset clear can itself be cleared by the
 clear request still on its way, and an access that it overlaps is then made
 after it without ``reg_err``. It needs two resets a few ``mgmt_clk`` cycles
-apart and was already possible before. The path that raises an answer
-again after a management reset that cut an answered, held access is reached
-only by ``probe_held_write`` (offsets 3 and 4 of seed 14, seen with a
-temporary print in a scratch copy of the RTL), which is not among the
-sign-off's runs. The sign-off's coverage lists that branch as not reached,
-and a mutant there cannot be caught.
+apart and was already possible before.

@@ -2259,6 +2259,46 @@ module txd_tb;
       @(negedge mgmt_clk);
     while (reg_ack);
 
+    // a WINDOW write whose reg_ack rises as a management reset starts, with reg_req held, is answered
+    // again after the reset and made once
+    old_value = window.read(612);
+    new_value = window_value(1, 16'(random_range(0, 65535)), 15'(random_range(0, 32767)));
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_WINDOW + 16'd612;
+    reg_wdata = new_value;
+    waited = 0;
+    do begin
+      @(negedge mgmt_clk);
+      waited++;
+    end while (!reg_ack && waited < REGISTER_TIMEOUT);
+    ends = mgmt_reset_ends;
+    mgmt_rst_n = 1'b0;
+    repeat (3) @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    wait_mgmt_reset_end(ends);
+    if (reg_ack)
+      bench_error("reg_ack of a held WINDOW write still high after a management reset");
+    waited = 0;
+    do begin
+      @(negedge mgmt_clk);
+      waited++;
+    end while (!reg_ack && waited < REGISTER_TIMEOUT);
+    if (!reg_ack)
+      bench_error("WINDOW write answered as a management reset started is not answered again after it");
+    else if (reg_err || reg_rdata !== old_value)
+      bench_error($sformatf("WINDOW write answered as a management reset started returns %h, reg_err %0d, the entry before it was %h",
+                            reg_rdata, reg_err, old_value));
+    else
+      note("WINDOW write answered as a management reset started is answered again after it");
+    reg_req = 1'b0;
+    do
+      @(negedge mgmt_clk);
+    while (reg_ack);
+    window.write(612, new_value);
+    check_window(612);
+
     stop_feeds();
     set_ready(100, 100, 100);
     drain("traffic through management resets", 40000);

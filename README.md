@@ -63,9 +63,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   states, and a closer one ends as made before the reset. Known by
   reasoning and not tested, a second core reset within about one `mgmt_clk`
   cycle of the first one's flag clearing can be missed by an access that it
-  overlaps. The answer raised again for a held access that
-  a management reset cut after `reg_ack` rose is reached only by a probe
-  run, outside the sign-off's runs, so its mutants cannot be caught there.
+  overlaps.
 - **Top timing.** After routing, the flow's extraction of tr18 gives setup
   -100.9 ps at SS and hold -20.1 ps at SS and -13.4 ps at FF. The largest class is the window
   pairs' own logic, which misses already at synthesis (below); then the
