@@ -48,7 +48,6 @@ module reg_port
   typedef enum logic [2:0] {
     FRONT_SETTLE,
     FRONT_IDLE,
-    FRONT_CLEAR,
     FRONT_ACCESS,
     FRONT_ACK
   } front_state_t;
@@ -65,6 +64,7 @@ module reg_port
   front_state_t front_state;
   logic [1:0]   settle_count;
   logic         front_req;
+  logic         front_answered;
   logic         front_clear;
   logic         front_we;
   logic [15:0]  front_addr;
@@ -125,51 +125,57 @@ module reg_port
   // management front end
   // After its own reset the front end waits four cycles before it trusts the busy flag, because a request cut
   // short by the reset can still be in the core side's synchronizer and start an access there.
+  // A request still held high is the access that the reset cut, so its sent and answered marks survive the
+  // reset, and after the settling cycles the front end waits for that access or raises its answer again.
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       front_state <= FRONT_SETTLE;
       settle_count <= 2'd0;
-      front_req <= 1'b0;
+      front_req <= front_req & reg_req;
+      front_answered <= front_answered & reg_req;
       front_clear <= 1'b0;
       reg_ack <= 1'b0;
-      reg_err <= 1'b0;
+      reg_err <= reg_err & front_answered & reg_req;
     end else begin
+      // ask for the flag to clear whenever no access is with the core side
+      front_clear <= flag_sync & ~front_req;
+
       case (front_state)
         FRONT_SETTLE: begin
           settle_count <= settle_count + 2'd1;
           if (settle_count == 2'd3) begin
-            front_state <= FRONT_IDLE;
+            if (front_answered) begin
+              reg_ack <= 1'b1;
+              front_state <= FRONT_ACK;
+            end else if (front_req) begin
+              front_state <= FRONT_ACCESS;
+            end else begin
+              front_state <= FRONT_IDLE;
+            end
           end
         end
 
         // A request that meets the reset flag overlaps a core reset, or follows one too closely to tell,
-        // so it is refused at once. The flag is cleared only while no request waits.
+        // so it is refused at once.
         FRONT_IDLE: begin
           if (reg_req && flag_sync) begin
             reg_ack <= 1'b1;
             reg_err <= 1'b1;
+            front_answered <= 1'b1;
             front_state <= FRONT_ACK;
-          end else if (flag_sync) begin
-            front_clear <= 1'b1;
-            front_state <= FRONT_CLEAR;
           end else if (reg_req && !busy_sync && !done_sync) begin
             front_req <= 1'b1;
             front_state <= FRONT_ACCESS;
           end
         end
 
-        FRONT_CLEAR: begin
-          if (!flag_sync || reg_req) begin
-            front_clear <= 1'b0;
-            front_state <= FRONT_IDLE;
-          end
-        end
-
+        // The core side leaves a request that meets its flag unanswered, so the flag ends such an access.
         FRONT_ACCESS: begin
-          if (done_sync) begin
+          if (done_sync || flag_sync) begin
             front_req <= 1'b0;
             reg_ack <= 1'b1;
             reg_err <= front_err;
+            front_answered <= 1'b1;
             front_state <= FRONT_ACK;
           end
         end
@@ -177,6 +183,7 @@ module reg_port
         FRONT_ACK: begin
           if (!reg_req) begin
             reg_ack <= 1'b0;
+            front_answered <= 1'b0;
             front_state <= FRONT_IDLE;
           end
         end
@@ -201,7 +208,7 @@ module reg_port
   always_ff @(posedge mgmt_clk) begin
     if (front_state == FRONT_IDLE && reg_req && flag_sync) begin
       reg_rdata <= 32'd0;
-    end else if (front_state == FRONT_ACCESS && done_sync) begin
+    end else if (front_state == FRONT_ACCESS && (done_sync || flag_sync)) begin
       reg_rdata <= front_err ? 32'd0 : core_rdata;
     end
   end
@@ -281,15 +288,12 @@ module reg_port
       window_req <= 1'b0;
 
       case (core_state)
+        // A request that meets the flag is left for the front end to refuse, so the result registers
+        // never change while a stale done can still be sampled after a reset.
         CORE_IDLE: begin
-          if (req_sync) begin
+          if (req_sync && !core_flag) begin
             core_busy <= 1'b1;
-            if (core_flag) begin
-              core_done <= 1'b1;
-              core_state <= CORE_DONE;
-            end else begin
-              core_state <= CORE_DECODE;
-            end
+            core_state <= CORE_DECODE;
           end
         end
 
@@ -357,10 +361,7 @@ module reg_port
 
   // result for the front end
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE && req_sync && core_flag) begin
-      core_rdata <= 32'd0;
-      core_err <= 1'b1;
-    end else if (core_state == CORE_DECODE) begin
+    if (core_state == CORE_DECODE) begin
       core_err <= !mapped || (core_we && !writable);
       if (hit_id) begin
         core_rdata <= BLOCK_ID;
