@@ -37,6 +37,7 @@ report_results
 report_results > $reports/results.txt
 report_cell_usage > $reports/cell_usage.txt
 report_checks -path_count 20 > $reports/timing.txt
+report_checks -format end -path_count 1000000 > $reports/endpoints.txt
 report_self_check > $reports/self_check.txt
 report_memories > $reports/memories.txt
 
