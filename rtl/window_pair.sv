@@ -89,7 +89,12 @@ module window_pair (
   logic [1:0]                bank_ce;
   logic [1:0]                bank_we;
   logic [1:0][7:0]           bank_addr;
-  logic [1:0][63:0]          bank_wdata;
+  logic [63:0]               bank_wdata;
+  logic [1:0]                command_ce;
+  logic [1:0]                command_we;
+  logic [1:0][7:0]           command_addr;
+  logic [63:0]               command_wdata;
+  logic                      bank_clk;
   logic [1:0][63:0]          bank_rdata;
 
   // read stage
@@ -107,6 +112,9 @@ module window_pair (
   logic                      read_hit;
   logic                      read_near;
   logic [31:0]               read_wdata;
+  logic [1:0]                read_take_bank;
+  logic                      read_take_cache;
+  logic [63:0]               read_cache_row;
   logic [63:0]               read_row;
 
   // decide stage
@@ -279,25 +287,38 @@ module window_pair (
         bank_we[b] = bank_we[b] | (select[c] && candidate_we[c][b]);
         bank_addr[b] = bank_addr[b] | (select[c] ? candidate_addr[c][b] : 8'd0);
       end
-      bank_wdata[b] = init_done ? victim_data : 64'd0;
     end
   end
 
+  assign bank_wdata = init_done ? victim_data : 64'd0;
+
+  // The bank pins are driven from these registers alone. The banks sample them on the falling
+  // edge, half way through the read stage, so that the registered command costs no cycle and the
+  // read data still reach the decide register at the end of that stage.
+  always_ff @(posedge clk) begin
+    command_ce <= bank_ce;
+    command_we <= bank_we;
+    command_addr <= bank_addr;
+    command_wdata <= bank_wdata;
+  end
+
+  assign bank_clk = !clk;
+
   sram_1p_256x64 u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
+    .clk   (bank_clk),
+    .ce    (command_ce[0]),
+    .we    (command_we[0]),
+    .addr  (command_addr[0]),
+    .wdata (command_wdata),
     .rdata (bank_rdata[0])
   );
 
   sram_1p_256x64 u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
+    .clk   (bank_clk),
+    .ce    (command_ce[1]),
+    .we    (command_we[1]),
+    .addr  (command_addr[1]),
+    .wdata (command_wdata),
     .rdata (bank_rdata[1])
   );
 
@@ -396,17 +417,24 @@ module window_pair (
   // That row is selected last, because it settles last.
   assign read_bypass = read_hit && decide_valid && (decide_slot & read_slot) != '0;
 
+  // The bank data arrive late in the stage, so each source of the row has a select formed from
+  // registers, and the banks' data pass one AND-OR only.
   always_comb begin
-    read_row = '0;
+    read_cache_row = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      read_row = read_row | (read_slot[k] ? slot_data[k] : 64'd0);
+      read_cache_row = read_cache_row | (read_slot[k] ? slot_data[k] : 64'd0);
     end
-    if (!read_hit) begin
-      read_row = bank_rdata[read_near];
-    end
-    if (read_bypass) begin
-      read_row = new_row;
-    end
+  end
+
+  assign read_take_cache = read_hit && !read_bypass;
+  assign read_take_bank[0] = !read_hit && !read_near;
+  assign read_take_bank[1] = !read_hit && read_near;
+
+  always_comb begin
+    read_row = read_bypass ? new_row : 64'd0;
+    read_row = read_row | (read_take_cache ? read_cache_row : 64'd0);
+    read_row = read_row | (read_take_bank[0] ? bank_rdata[0] : 64'd0);
+    read_row = read_row | (read_take_bank[1] ? bank_rdata[1] : 64'd0);
   end
 
   // read to decide register
