@@ -378,11 +378,12 @@ The cache follows these rules:
   slots held by the read, decide and write-back stages. The cache therefore
   needs at least 4 slots, and its 8 leave room. The pointer and the slots of
   the stages are held one-hot.
-- The victim is chosen a cycle ahead, with its row, data and dirty bit, from
-  the pointer and the slots as they stand after that cycle's fill and
+- The victim is chosen a cycle ahead, with its row and dirty bit, from the
+  pointer and the slots as they stand after that cycle's fill and
   write-back. Two choices are held, because the slot that enters the read
   stage is known only at the end of the grant, and the second is taken when
-  the first has entered it.
+  the first has entered it. The grant stage selects the victim's data by the
+  registered choice.
 - The row, valid bit and pointer of a miss's slot are written in the read
   stage, a cycle after the grant. A lookup in that cycle compares the
   slot's row with the read stage's row instead.

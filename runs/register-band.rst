@@ -50,3 +50,119 @@ of memory.
 
 Not checked: gate-level simulation, equivalence and any layout. No
 placement script holds the band stages in the band yet.
+
+Window bank command (s5, s6)
+----------------------------
+
+After routing, the top's largest setup class is the window pairs' own logic
+into their banks: -100.9 ps at SS in the flow's extraction of tr18, on the
+path from ``victim_pointer`` through the busy test and the victim's data to
+``u_bank1`` ``wd_in``, and -221.7 ps in the sign-off timing of tr17, from
+``slot_row`` to a bank's ``ce_in``. The banks' clock pins stand about 95 ps
+ahead of the launching flops, so every path into a bank loses that much.
+
+The grant stage now ends in command registers, which alone drive the bank
+pins, and the banks sample them on the falling clock edge, half way through
+the read stage. Their data pass one select into a register at the end of
+that stage, so the round trip keeps its three cycles and the latency stays
+at 18. The half cycle before the falling edge is the slack that the read
+stage had to spare, because the bank's data leave 218 ps after its clock
+edge (its Liberty view) and pass only a select before the decide register.
+Further changes take load off the grant and decide stages:
+
+- The decide stage registers its new row once, and the slot takes it a cycle
+  later (write-back), so the window rule drives one register and not all
+  eight slots. The victim therefore skips three stages instead of two.
+- The victim is chosen a cycle ahead with its row and dirty bit, and a
+  second choice stands in when the first has just entered the read stage.
+- The decide stage takes its entry from the previous result, the bank or
+  the cache through one select held in registers, and the result has a copy
+  of its own for that select.
+- The location bits are written from the evicted row decoded in halves and
+  from a decoded sweep row that the pair keeps for itself.
+- The fill of a miss has a register of its own.
+
+Runs s5 and s6 synthesize the top before (a1fd3c2, RTL of 2d045d8) and
+after the change (02075d1) with ``make synth B=zofingen_txd THREADS=2``,
+with ideal clocks and no wires. The window's figures count the endpoints
+under ``u_window`` in the synthesis's endpoint list::
+
+    u_window.g_pair[0].u_pair.u_bank1.u_macro/addr_in[4], slack -42.0349, from ...location_row[5]   (s5)
+    u_window.g_pair[0].u_pair.u_bank1.u_macro/addr_in[...], slack 144.1441, from ...command_addr[15] (s6)
+
+=============================================  =================  =================
+Figure at SS                                   s5                 s6
+=============================================  =================  =================
+cells, registers                               44,924, 17,727     45,632, 18,593
+worst slack of the top, ideal wires            -112.2 ps          -78.4 ps
+total negative slack of the top                -26.9 ns           -11.1 ns
+estimate with layout                           22 ps short        27 ps short
+window endpoints under +80 ps                  2,594 of 4,010     1,055 of 4,876
+window's worst slack                           -44.2 ps           -78.4 ps
+bank enable, write enable and address pins     -42.0 ps           +144.1 ps
+bank write data pins                           -6.3 ps            +108.3 ps
+bank read data into the decide registers       not taken          +13.3 ps
+grant stage into the read stage and commands   -44.2 ps           -78.4 ps
+decide stage into the cache or its result      -39.0 ps           -44.0 ps
+decide stage into the verdict registers        +16.9 ps           -15.2 ps
+location bits                                  -29.5 ps           +89.0 ps
+=============================================  =================  =================
+
+The bank pins now start at a register and have half a cycle, which layout
+can spend on the banks' early clocks. The grant stage still misses: its
+worst paths run from a requester's row through the cache lookup, or from the
+arbiter through the one-hot grant, into the bank write enable and the
+location update (``command_we``, ``location_bank``, ``location_value``),
+``command_addr`` and ``read_slot``. The decide stage's loop through the
+window rule misses by 44.0 ps, and its verdict by 15.2 ps, where s5 had
+16.9 ps to spare. Neither stage reaches the +80 ps that wires and skew take
+after layout. The bank data reach the decide stage's register
+13.3 ps before the edge at synthesis, because only half a cycle is left
+after the falling edge, and layout's 95 ps early bank clocks add to that.
+
+The synthesis figures moved by up to 80 ps between runs after edits
+elsewhere in the window (the victim's data moved from -31 to -112 ps and
+back to -40 ps), so a difference of a few tens of picoseconds between two
+runs shows little.
+
+With the change the testbench passes its 12 runs, and the four probes fail
+with their listed messages. The latency is 18 cycles (dense frames 34), the
+workload 14,549 cycles and 995 words per 1,000 cycles, and the window-rate
+run 1,000 and 1,775.
+
+``signoff run signoff/zofingen_txd.toml --only
+lock,design,bench,mutants,coverage -j 2`` on 02075d1 passes all five items
+(SIGNOFF PARTIAL, since the other checks were left out):
+
+====================  ==================================  ==================
+Item                  02075d1                             734e7b6
+====================  ==================================  ==================
+bench                 16 of 16                            pass
+coverage              lines 99.7%, branches 99.4%         99.7%, 99.4%
+mutants, all          26 of 30                            27 of 30
+mutants, control      17 of 20                            16 of 20
+====================  ==================================  ==================
+
+Four survivors were there before (11, 17, 90 and 95, run record Bench
+meetings and mutants). The three new ones lie in the window pair. None was
+proved equivalent by the sign-off, whose proofs did not decide, and the
+reasons below come from reading the RTL:
+
+=========  =====================================  ===================================================
+Mutant     Change                                 Why no test catches it
+=========  =====================================  ===================================================
+25         ``read_bypass`` without ``read_hit``   A miss's slot is the victim, which never holds the
+           (pair 1)                               decide stage's slot, so the term is redundant.
+28         ``slot_dirty`` set on every slot but   Every valid slot becomes dirty, and evictions
+           the one written back (pair 1)          write unchanged rows with the data that their bank
+                                                  holds already. No output differs.
+106        ``victim_pointer`` never moves         A miss then takes one of the four slots after a
+           (pair 0)                               fixed place, still skipping the busy ones. A hit
+                                                  and a miss take the same cycles, so only the
+                                                  choice of slot changes.
+=========  =====================================  ===================================================
+
+Not checked: any layout of this RTL, in particular clock tree synthesis with
+the inverted bank clock and the half-cycle paths into and out of the banks,
+gate-level simulation, equivalence (the pipeline changed) and the Murphi
+pipeline model, which follows the pipeline as it was before this change.

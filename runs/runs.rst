@@ -52,6 +52,8 @@ tr18    top        route    1d18c61     -144.4    -73.8       -25.8 / -17.3  0  
 tr18    top        final    62,515      -100.9    -30.2       -20.1 / -13.4  0         2,932   top-route, flow extraction, 5871a9e
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
+s5      top        synth    44,924      -22       n/a         n/a            n/a       n/a     register-band, before the bank command, a1fd3c2
+s6      top        synth    45,632      -27       n/a         n/a            n/a       n/a     register-band, bank command registers, 02075d1
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed

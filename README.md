@@ -42,8 +42,8 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | bench, 1d18c61 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 995 | bench, 1d18c61 |
 | Flat timing across both levels | SS and FF, every MAC path | not run on tr17 or tr18; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 27 of 30 and 16 of 20 caught on the current RTL (18 of 20 before the window changes, 8ef1976), partition 27 of 30 and 19 of 20 | top: `--only lock,design,bench,coverage,mutants` at 734e7b6; partition: 8ef1976 (run record Bench meetings and mutants) |
-| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 43,053 at synthesis, 62,515 instances after routing | s1, s2, s4, tr18 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 26 of 30 and 17 of 20 caught on the current RTL (27 and 16 at 734e7b6, 18 of 20 before the window changes, 8ef1976), partition 27 of 30 and 19 of 20 | top: `--only lock,design,bench,mutants,coverage` at 02075d1 (run record Register path through the band); partition: 8ef1976 (run record Bench meetings and mutants) |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 45,632 at synthesis, 62,515 instances after routing (tr18, earlier RTL) | s1, s2, s6, tr18 |
 
 ## Open items
 
@@ -86,13 +86,27 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   (tr13, older RTL) is described in the run record Top sign-off. DRC, LVS,
   IR with the bumps, and the grid's V6 spacing with the new cut pitch
   have not been judged on tr15 to tr18.
-- **Window timing at synthesis.** Top synthesis puts the window's worst
-  slack at -40.6 ps at SS (from -145.9 ps at df5f7f3), and 2,331 of its 4,048
-  endpoints have less than the 80 ps that wires and clock skew take after
-  layout. The limits are the cache lookup and slot select of the grant
-  stage and the decide stage's loop through the window rule. The split
-  clock gates of the fabric output registers have not been laid out yet, so
-  their gain at the ready inputs is not measured.
+- **Window timing at synthesis.** The window pairs' bank pins are driven by
+  command registers alone, and the banks sample them on the falling clock
+  edge, so the class that failed after layout (tr17, tr18) now starts at a
+  register with half a cycle to spare. The grant stage's cache lookup,
+  location read and one-hot grant and the decide stage's loop through the
+  window rule still miss at synthesis, and no layout has been run on this
+  RTL. The window's pipeline model still follows the pipeline before this
+  change (specification, section Models of the window), so the new cache
+  hazards are checked by the testbench alone. Top synthesis, run record
+  Register path through the band, section Window bank command:
+
+  | Figure at SS | s5, a1fd3c2 | s6, 02075d1 |
+  |---|---|---|
+  | window's worst slack | -44.2 ps | -78.4 ps |
+  | window endpoints under +80 ps | 2,594 of 4,010 | 1,055 of 4,876 |
+  | bank pins | -42.0 ps | +108.3 ps |
+  | grant stage | -44.2 ps | -78.4 ps |
+  | decide stage | -39.0 ps | -44.0 ps |
+
+  The split clock gates of the fabric output registers have not been laid
+  out yet, so their gain at the ready inputs is not measured.
 - **Hand-off.** `make handoff` builds every view of both levels, from
   pr8 and from the route of tr16, which is not clean. The models miss the
   5 ps of the model check at SS in two places, both pessimistic: the
