@@ -162,6 +162,14 @@ Mutant     Change                                 Why no test catches it
                                                   choice of slot changes.
 =========  =====================================  ===================================================
 
+Two hand-mutated copies of 02075d1, outside the repository, show that the
+bench sees the new cache hazards. A read stage that takes the slot's row
+without the pending write-back fails 10 of the 12 runs (``window``: a
+``fab_ra`` request of tag 708 where 707 was due). A victim without the
+second choice, which can evict the slot that has just entered the read
+stage, fails ``window`` and ``window_rate`` (a request of tag 1030 where
+1029 was due).
+
 Not checked: any layout of this RTL, in particular clock tree synthesis with
 the inverted bank clock and the half-cycle paths into and out of the banks,
 gate-level simulation, equivalence (the pipeline changed) and the Murphi
