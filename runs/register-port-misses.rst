@@ -111,10 +111,10 @@ window rate from 1,775 to 1,741, because register accesses after the first
 reset now end at other times and every later random draw moves with them.
 
 Top synthesis at 680 ps (``make synth B=zofingen_txd THREADS=1``, runs s5 and
-s6), with the paths sorted by where they start and end:
+s7), with the paths sorted by where they start and end:
 
 ============================================  ===============  ===============
-Figure at SS, ideal clocks and wires          s5, 2d045d8      s6, d040949
+Figure at SS, ideal clocks and wires          s5, 2d045d8      s7, d040949
 ============================================  ===============  ===============
 cells, registers                              44,924, 17,727   44,945, 17,728
 worst slack, whole top                        -112.2 ps        -112.4 ps
@@ -135,7 +135,7 @@ The crossing figure is the slack of ``core_err`` into ``reg_err`` against the
 680 ps maximum delay of the constraints, and the held answer adds a term to
 ``reg_err``. The worst slack and the total lie in the window pairs and the
 merges, whose RTL did not change: the worst path of s5 ends in
-``u_merge_wd`` and that of s6 in ``u_window``, both from a reset register,
+``u_merge_wd`` and that of s7 in ``u_window``, both from a reset register,
 and they move with the synthesis of the whole top, as in runs s3 and s4.
 The same synthesis of the two intermediate register port commits (05da328,
 c18c25b) shows the spread. Leaving out paths from reset registers, the
