@@ -13,6 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The rails reach M7 through stacked vias, which leaves M3 to M6 to the signals.
 # The stacks' cuts stand 78 nm apart, since the default arrays put V6 cuts
 # closer than the deck's V6 spacing allows (63,114 markers in tr13).
+# Each stack is two cuts wide. Seven cuts across the strap made pads of
+# 0.5 um on M3 to M6 at every rail, and in tr18 the pads on the last rail
+# under the partitions' south-edge pins, 0.17 um below them, held 1,870 of
+# the router's 2,932 violations.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -20,7 +24,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -68,10 +68,13 @@ set bank_places {
 }
 
 # Halos on the west, south, east and north sides
-# The partitions keep none on their south sides, where the stations stand
-# against their receive pins.
+# The partitions keep two rows clear on their south sides, where their 1,064
+# receive and feedthrough pins stand on M5 at three a four tracks. The last
+# rail lay 0.17 um below them, and its stacked vias to the M7 straps left
+# most of the router's violations there (tr18: 1,870 of 2,932; tr19 with
+# narrower stacks: 674 of 879).
 set mac_halo {5 0 5 5}
-set partition_halo {1 0 1 1}
+set partition_halo {1 0.5 1 1}
 set bank_halo {1 1 1 1}
 
 # Pin sides: ports, edge, and span along the edge in microns

@@ -18,13 +18,15 @@ set block [ord::get_db_block]
 set site_width [ord::microns_to_dbu 0.054]
 set row_height [ord::microns_to_dbu 0.27]
 
-# Rows of a span: those whose whole height lies in it
-proc span_rows {block span} {
+# Rows of a span: those whose whole height lies in it and, where an x is
+# given, that reach it, since the partitions' halos cut the rows under them
+proc span_rows {block span {x ""}} {
   set rows {}
   lassign [lmap value $span {ord::microns_to_dbu $value}] low high
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $low && [$box yMax] <= $high} {
+    if {[$box yMin] >= $low && [$box yMax] <= $high &&
+        ($x eq "" || ([$box xMin] <= $x && [$box xMax] >= $x))} {
       lappend rows [$box yMin]
     }
   }
@@ -188,13 +190,13 @@ foreach entry $station_layout {
   }
   set partition_inst [$block findInst $partition]
   set bits [station_bits $block $station $mac_inst $partition_inst]
+  set targets [concat {*}[lmap bit $bits {lindex $bit 3}]]
   if {$anchor eq "clock"} {
     set start [expr {$clock_x + $direction * $gap}]
   } else {
-    set targets [concat {*}[lmap bit $bits {lindex $bit 3}]]
     set start [expr {$direction < 0 ? [tcl::mathfunc::max {*}$targets] : [tcl::mathfunc::min {*}$targets]}]
   }
-  set rows [span_rows $block $span]
+  set rows [span_rows $block $span [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]]
   lassign [place_station $bits $start $direction $rows $column_pitch] low high columns
   puts [format "stations: %s, %d registers in %d columns of %d rows from %.2f to %.2f um" \
     $station [llength $bits] $columns [llength $rows] $low $high]
