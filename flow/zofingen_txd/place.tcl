@@ -7,7 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $pad_left -right $pad_right
 
-# Lay out the receive stations of ports 1 and 2 first
+# Lay out the receive stations and the feedthrough buffers first
 source [file join [file dirname [info script]] stations.tcl]
 
 # Keep other cells out of the channel over the MAC beside stations 1 and 2
@@ -16,6 +16,9 @@ source [file join [file dirname [info script]] stations.tcl]
 # between the corners, whose pins and vias took the tracks that those wires
 # need to cross bare. Hard blockages cover the channel's rows on both sides
 # of the stations' span, so that repair puts its buffers in the corners.
+# The feedthrough buffers' rows are left out of the blockages, since fixed
+# cells under one count as out of their rows, and an exclusive region holds
+# the buffers there instead.
 set block [ord::get_db_block]
 set station_boxes [lmap inst $station_cells {
   set name [string map {\\ ""} [$inst getName]]
@@ -30,21 +33,68 @@ set station_boxes [lmap inst $station_cells {
 set span_low [tcl::mathfunc::min {*}[lmap box $station_boxes {$box xMin}]]
 set span_high [tcl::mathfunc::max {*}[lmap box $station_boxes {$box xMax}]]
 set gap [ord::microns_to_dbu $channel_station_gap]
+
+# Box of each port's feedthrough buffers, in their own region
+set feed_boxes {}
+foreach entry $feed_ports {
+  set prefix [lindex $entry 0]
+  set members [lmap inst $feed_cells {expr {[string match "feed_${prefix}_*" [$inst getName]] ? $inst : [continue]}}]
+  set box [list [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]] \
+    [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]] \
+    [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] xMax}]] \
+    [tcl::mathfunc::max {*}[lmap inst $members {[$inst getBBox] yMax}]]]
+  set region [odb::dbRegion_create $block feed_$prefix]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  foreach inst $members {
+    $region addInst $inst
+  }
+  lappend feed_boxes $box
+}
+
+# Cut a box by others: the parts of it that none of them covers
+proc cut_box {box holes} {
+  set pieces [list $box]
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    set next {}
+    foreach piece $pieces {
+      lassign $piece px0 py0 px1 py1
+      if {$hx0 >= $px1 || $hx1 <= $px0 || $hy0 >= $py1 || $hy1 <= $py0} {
+        lappend next $piece
+        continue
+      }
+      if {$hx0 > $px0} { lappend next [list $px0 $py0 $hx0 $py1] }
+      if {$hx1 < $px1} { lappend next [list $hx1 $py0 $px1 $py1] }
+      set mx0 [expr {max($px0, $hx0)}]
+      set mx1 [expr {min($px1, $hx1)}]
+      if {$hy0 > $py0} { lappend next [list $mx0 $py0 $mx1 $hy0] }
+      if {$hy1 < $py1} { lappend next [list $mx0 $hy1 $mx1 $py1] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
 lassign [lmap value $mac_channel_box {ord::microns_to_dbu $value}] x0 y0 x1 y1
 foreach {low high} [list $x0 [expr {$span_low - $gap}] [expr {$span_high + $gap}] $x1] {
-  if {$high > $low} {
-    odb::dbBlockage_create $block $low $y0 $high $y1
+  if {$high <= $low} {
+    continue
+  }
+  foreach piece [cut_box [list $low $y0 $high $y1] $feed_boxes] {
+    lassign $piece bx0 by0 bx1 by1
+    odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
     set removed 0
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if {[[$inst getMaster] getName] eq $tap_master &&
-          [$box xMin] < $high && [$box xMax] > $low && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          [$box xMin] < $bx1 && [$box xMax] > $bx0 && [$box yMin] < $by1 && [$box yMax] > $by0} {
         odb::dbInst_destroy $inst
         incr removed
       }
     }
     puts [format "channel: placement blockage x %.2f to %.2f um, y %.2f to %.2f um, %d tap cells removed" \
-      [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1] $removed]
+      [ord::dbu_to_microns $bx0] [ord::dbu_to_microns $bx1] [ord::dbu_to_microns $by0] [ord::dbu_to_microns $by1] $removed]
   }
 }
 
@@ -97,12 +147,17 @@ foreach entry $place_regions {
   puts "region $name: $count instances and $followers inverters or buffers they drive in $box"
 }
 
-# Leave the MAC's receive words bare
-# Each runs about 12 um straight up to its station or to the feedthrough pin
-# of partition 1 or 2 above it. Timing-driven placement and repair put buffers on the feedthrough words
-# of ports 0 and 3, which the channel's blockage moved to its ends, so that
-# 532 wires a side ran sideways through the mouths (run tr15b).
+# Leave the MAC's receive words as laid out
+# Each runs about 12 um straight up to its station or to its feedthrough
+# buffer under partition 1 or 2. Timing-driven placement and repair put
+# buffers of their own on the feedthrough words of ports 0 and 3, which the
+# channel's blockage moved to its ends, so that 532 wires a side ran
+# sideways through the mouths (run tr15b).
 set_dont_touch [get_nets -of_objects [get_pins u_mac/rx*]]
+foreach inst $feed_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
 
 # Place once for wire length, then stitch the scan chains by location
 global_placement -density $place_density
@@ -112,7 +167,7 @@ source $scan_stitch_script
 # and load
 # The SerDes lanes run from the pins straight to the MAC and stay bare.
 global_placement -timing_driven -incremental -density $place_density
-foreach inst $station_cells {
+foreach inst [concat $station_cells $feed_cells] {
   $inst setPlacementStatus PLACED
 }
 set_dont_touch [get_nets -of_objects [get_ports serdes_*]]

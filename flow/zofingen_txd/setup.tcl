@@ -150,6 +150,12 @@ set station_layout {
   {u_station3 u_port3 1 pins {70.0 91.968} 4.536}
 }
 
+# Feedthrough buffers: the MAC outputs of ports 0 and 3 and the partition
+# whose feedthrough takes them, the buffer, and the rows it stands in
+set feed_ports {{rx0 u_port1} {rx3 u_port2}}
+set feed_buffer BUFx2_ASAP7_75t_R
+set feed_rows {85.0 88.0}
+
 # Clock: the MAC clock pin's lead on the mean register arrival at SS, and
 # stations 1 and 2 on a tree of their own, clocked a fixed time after the
 # MAC pin, with leaf buffers of a given fanout and the delay expected of

@@ -203,3 +203,90 @@ foreach entry $station_layout {
   set followers [llength [lmap bit $bits {expr {[lindex $bit 2] ne "NULL" ? 1 : [continue]}}]]
   puts "stations: $station, $followers output inverters beside their registers"
 }
+
+# Buffer the MAC's words into the feedthrough of partitions 1 and 2
+# The partition's feedthrough input carries its own wire to the output
+# buffer at ft_out, 20 to 24 fF, which alone reaches the MAC's limit of
+# 20 fF (tr17 sign-off: 30 fF with the top's wire). Each word gets a buffer
+# in the channel's lower rows, in the column of its MAC pin, laid out like
+# a station. The buffers stay where they are put, so they take the rows'
+# own orientation here.
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set feed_master [[ord::get_db] findMaster $feed_buffer]
+set feed_cells {}
+foreach entry $feed_ports {
+  lassign $entry prefix partition
+  set partition_inst [$block findInst $partition]
+  set words {}
+  foreach iterm [$mac_inst getITerms] {
+    if {![string match "${prefix}_*" [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [$net getITerms] {
+      expr {[$load getInst] eq $partition_inst ? $load : [continue]}
+    }]
+    if {[llength $loads] != 1 || [llength [$net getITerms]] != 2} {
+      error "stations: [$net getName] from the MAC does not reach $partition alone"
+    }
+    lappend words [list [pin_x $iterm] $net [lindex $loads 0]]
+  }
+  set words [lsort -integer -index 0 $words]
+  set rows [span_rows $block $feed_rows [lindex $words 0 0]]
+  set columns [expr {int(ceil([llength $words] / double([llength $rows])))}]
+
+  # Spread the columns over the span of the port's MAC pins, kept 1 um
+  # clear of the station beside it, whose cells an exclusive region of the
+  # buffers would push away
+  set width [$feed_master getWidth]
+  set first [lindex $words 0 0]
+  set last [expr {[lindex $words end 0] - $width}]
+  set clearance [ord::microns_to_dbu 1.0]
+  foreach inst $station_cells {
+    set box [$inst getBBox]
+    if {[$box yMin] > [lindex $rows end] || [$box yMax] < [lindex $rows 0]} {
+      continue
+    }
+    if {[$box xMin] > $first && [$box xMin] - $clearance - $width < $last} {
+      set last [expr {[$box xMin] - $clearance - $width}]
+    }
+    if {[$box xMax] < $last && [$box xMax] + $clearance > $first} {
+      set first [expr {[$box xMax] + $clearance}]
+    }
+  }
+  set pitch [expr {($last - $first) / double(max(1, $columns - 1))}]
+  set index 0
+  set low {}
+  set high {}
+  foreach word $words {
+    lassign $word target net load
+    set column [expr {$index / [llength $rows]}]
+    set y [lindex $rows [expr {$index % [llength $rows]}]]
+    set x [expr {(int($first + $column * $pitch) / $site_width) * $site_width}]
+    set x [free_x $y $x $width]
+    set buffer [odb::dbInst_create $block $feed_master "feed_${prefix}_$index"]
+    set out_net [odb::dbNet_create $block "feed_${prefix}_net_$index"]
+    $load disconnect
+    $load connect $out_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setOrient [dict get $row_orients $y]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend occupied($y) [list $x [expr {$x + $width}]]
+    lappend feed_cells $buffer
+    lappend low $x
+    lappend high [expr {$x + $width}]
+    incr index
+  }
+  puts [format "stations: %d words of %s buffered into %s, in %d columns of %d rows from %.2f to %.2f um" \
+    $index $prefix $partition $columns [llength $rows] [ord::dbu_to_microns [tcl::mathfunc::min {*}$low]] \
+    [ord::dbu_to_microns [tcl::mathfunc::max {*}$high]]]
+}
+
