@@ -68,10 +68,13 @@ set bank_places {
 }
 
 # Halos on the west, south, east and north sides
-# The partitions keep none on their south sides, where the stations stand
-# against their receive pins.
+# The partitions keep two rows clear on their south sides, where their 1,064
+# receive and feedthrough pins stand on M5 at three a four tracks. The last
+# rail lay 0.17 um below them, and its stacked vias to the M7 straps left
+# most of the router's violations there (tr18: 1,870 of 2,932; tr19 with
+# narrower stacks: 674 of 879).
 set mac_halo {5 0 5 5}
-set partition_halo {1 0 1 1}
+set partition_halo {1 0.5 1 1}
 set bank_halo {1 1 1 1}
 
 # Pin sides: ports, edge, and span along the edge in microns
@@ -147,15 +150,25 @@ set station_layout {
   {u_station3 u_port3 1 pins {70.0 91.968} 4.536}
 }
 
+# Feedthrough buffers: the MAC outputs of ports 0 and 3 and the partition
+# whose feedthrough takes them, the buffer, and the rows it stands in
+set feed_ports {{rx0 u_port1} {rx3 u_port2}}
+set feed_buffer BUFx2_ASAP7_75t_R
+set feed_rows {85.0 88.0}
+
 # Clock: the MAC clock pin's lead on the mean register arrival at SS, and
 # stations 1 and 2 on a tree of their own, clocked a fixed time after the
 # MAC pin, with leaf buffers of a given fanout and the delay expected of
 # their root and leaf. Their receive words from the MAC get no hold delay:
-# the clock's aim sets their margin, and a miss is listed.
+# the clock's aim sets their margin, and a miss is listed. With the MAC's
+# 10% derate and the hold time, a word holds at SS only while its register
+# is clocked less than about 52 ps after the MAC pin (tr18: -15.9 ps with
+# registers 56 to 68 ps after it), so the aim leaves 8 ps and the spread of
+# the leaves.
 set mac_clock_lead 120.0
 set early_stations {u_station1 u_station2}
 set station_rows {85.0 91.968}
-set station_clock_after_mac 48.0
+set station_clock_after_mac 38.0
 set station_leaf_buffer BUFx6f_ASAP7_75t_L
 set station_root_buffer BUFx12f_ASAP7_75t_L
 set station_leaf_fanout 32
@@ -168,6 +181,37 @@ set scan_mode_buffer BUFx4f_ASAP7_75t_L
 set scan_mode_hop 100
 set pad_left 1
 set pad_right 1
+
+# Scan enable tree: leaves of at most 24 loads within 30 um, branches of at
+# most 12 leaves of one region within 100 um, and a trunk of repeaters at
+# most 100 um apart. Trunk points: name, x and y, the point it starts from
+# (the port if empty), the region it feeds, and a hop of its own. The band
+# feeds the channel over the MAC by one hop down the middle channel, which
+# holds no cells, and the corners by the strips beside partitions 0 and 3.
+set scan_leaf_box 30
+set scan_leaf_fanout 24
+set scan_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_branch_box 100
+set scan_branch_fanout 12
+set scan_branch_buffer BUFx8_ASAP7_75t_R
+set scan_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_trunk_hop 100
+set scan_trunk {
+  {west_corner 5 50 {} west}
+  {west_edge 5 300 west_corner {}}
+  {band_0 30 345 west_edge band}
+  {band_1 100 345 band_0 band}
+  {band_2 170 345 band_1 band}
+  {band_3 240 345 band_2 band}
+  {band_4 310 345 band_3 band}
+  {band_5 380 345 band_4 band}
+  {band_6 450 345 band_5 band}
+  {band_7 530 345 band_6 band}
+  {channel_top 280 335 band_3 {}}
+  {channel 281 88 channel_top channel 300}
+  {east_edge 555 300 band_7 {}}
+  {east_corner 555 50 east_edge east}
+}
 
 # Channel over the MAC: its box, and the room left free of blockage on each
 # side of the span of stations 1 and 2 for their clock leaves
