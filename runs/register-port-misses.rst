@@ -46,7 +46,11 @@ RTL showed that offsets 3 and 4 take the path that raises the answer again,
 which no sign-off run reached, so the sign-off's coverage listed it
 (``rtl/reg_port.sv:147``). The ``mgmt_reset`` run now starts a reset as the
 ``reg_ack`` of a held ``WINDOW`` write rises and checks the answer given
-again after it.
+again after it. On a scratch copy with the ``reg_port`` of 05da328, before
+the fix, that case fails as it should::
+
+    MISMATCH WINDOW write answered as a management reset started returns
+    9807778f, reg_err 0, the entry before it was 00000000
 
 Overlap with a core reset
 -------------------------
@@ -94,10 +98,10 @@ checks the pairing of writes sent after it with ``fab_wh`` held at times.
 Results
 -------
 
-``tb/run.sh`` with Verilator, all sixteen runs in 17.7 s:
+``tb/run.sh`` with Verilator, all sixteen runs in 20.0 s at e77ff67:
 
 =======================  ===============================  ==========================
-Run                      2d045d8                          aec5d75
+Run                      2d045d8                          e77ff67
 =======================  ===============================  ==========================
 twelve sign-off runs     pass                             pass
 ``probe_back_to_back``   fail, 84 of 84 with ``reg_err``  pass, 2 of 30
@@ -143,14 +147,42 @@ window's worst slack is -42.0, -64.1, -88.9 and -82.6 ps on the four RTL
 states in order, and the total negative slack is -26.9, -18.5, -23.8 and
 -44.2 ns, with the window's RTL the same in all four.
 
+Mutants
+-------
+
+``signoff run signoff/zofingen_txd.toml --only
+lock,design,bench,mutants,coverage -j 1`` ran on 16815a3's bench and RTL,
+and again on e77ff67 with the new ``mgmt_reset`` case. Both draws are the
+same, and the three drawn in ``reg_port`` are caught by ``frame_order``::
+
+    PASS  mutants      2 of 2 items passed, 2993 s     (e77ff67)
+
+==================  ==============  ==============  ==============  ======
+Draw                734e7b6         16815a3         e77ff67         Bar
+==================  ==============  ==============  ==============  ======
+all modules         27 of 30        27 of 30        27 of 30        26
+control logic       16 of 20        17 of 20        17 of 20        14
+lines, branches     99.7%, 99.4%    99.5%, 99.2%    99.7%, 99.5%    90%
+==================  ==============  ==============  ==============  ======
+
+The survivors lie outside the register port: 11 (start scan), 17 (credit
+control), 25 and 106 (window pairs), 90 and 96 (frame commit). 11, 17, 90
+and 96 match survivors listed in the run record Bench meetings and mutants.
+25 and 106 are new in the draw, in the window pairs whose RTL is being
+restructured, and no better test was written for them here. The sign-off
+could not try the survivors for equivalence, because its proof was ended
+by the system (exit -9) in both runs.
+
 What was run and what was not
 -----------------------------
 
-The bench ran in Verilator at each RTL commit's end state only, not between
-the three register port commits. Gate-level simulation, the crossing check,
-equivalence and layout were not run.
+The bench ran in Verilator on the final RTL, not on the two intermediate
+register port commits, which were only linted and synthesized. The
+project's four-state check after reset (``make xprop``) passes on d040949.
+Gate-level simulation, the crossing check, equivalence and layout were not
+run.
 
-Two weaknesses remain, found by reasoning and not by a run. A core reset
+One weakness remains, found by reasoning and not by a run. A core reset
 that falls and ends within about one ``mgmt_clk`` cycle after the front end
 has seen the flag of an earlier reset clear can itself be cleared by the
 clear request still on its way, and an access that it overlaps is then made

@@ -40,9 +40,9 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
 | Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top not run on the current RTL (tr13: 4.58% on VDD, 4.38% on VSS, share 2%; MAC pins 3.52% and 3.90%) | pr9 sign-off, f585d96; tr13, e64bd9b |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | bench, 1d18c61 |
-| Throughput | one word per cycle (goal 990 per 1,000) | 995 | bench, 1d18c61 |
+| Throughput | one word per cycle (goal 990 per 1,000) | 993 (995 before the register port changes, run record Register port misses) | bench, e77ff67 |
 | Flat timing across both levels | SS and FF, every MAC path | not run on tr17 or tr18; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 27 of 30 and 16 of 20 caught on the current RTL (18 of 20 before the window changes, 8ef1976), partition 27 of 30 and 19 of 20 | top: `--only lock,design,bench,coverage,mutants` at 734e7b6; partition: 8ef1976 (run record Bench meetings and mutants) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs, and the four probe runs of `tb/runs.txt` pass; lines 99.7%, branches 99.5%; top 27 of 30 and 17 of 20 caught on the current RTL (16 of 20 at 734e7b6), partition 27 of 30 and 19 of 20 | top: `--only lock,design,bench,mutants,coverage -j 1` at e77ff67 (run record Register port misses); partition: 8ef1976 (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 43,053 at synthesis, 62,515 instances after routing | s1, s2, s4, tr18 |
 
 ## Open items
