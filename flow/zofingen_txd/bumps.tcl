@@ -19,9 +19,13 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Lay out the bumps: each rail on its own square grid, the two rails
-# interleaved by half a pitch, with a finer grid over the MAC, and none
-# closer than half a pitch to the die edge
+# Lay out the bumps
+# Over the logic both rails share rows one pitch apart and alternate along
+# each row at half a pitch, the next row starting with the other rail, so
+# that every row, the top and bottom ones included, holds bumps of both.
+# On separate square grids one rail lost its edge row to the margin below,
+# and the band's north edge lay 49 um from the nearest VSS bump. No bump
+# comes closer than half a pitch to the die edge.
 set mac [lindex [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $mac_master ? $inst : [continue]}
 }] 0]
@@ -35,23 +39,43 @@ set die_x1 [ord::dbu_to_microns [$die_box xMax]]
 set die_y1 [ord::dbu_to_microns [$die_box yMax]]
 
 set bumps {}
-foreach {net_name offset} {VDD 0.5 VSS 1.0} {
-  set step $bump_pitch_logic
-  for {set x [expr {$offset * $step}]} {$x <= $die_x1 - $step / 2} {set x [expr {$x + $step}]} {
-    for {set y [expr {$offset * $step}]} {$y <= $die_y1 - $step / 2} {set y [expr {$y + $step}]} {
-      if {$x > $mac_x0 - $step / 2 && $x < $mac_x1 + $step / 2 && $y < $mac_y1 + $step / 2} {
-        continue
-      }
-      lappend bumps [list $net_name $x $y]
+set step $bump_pitch_logic
+set keep_out [expr {$step / 2}]
+set row 0
+for {set y [expr {$step / 2}]} {$y <= $die_y1 - $step / 2} {set y [expr {$y + $step}]} {
+  set column 0
+  for {set x [expr {$step / 2}]} {$x <= $die_x1 - $step / 2} {set x [expr {$x + $step / 2}]} {
+    set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    incr column
+    if {$x > $mac_x0 - $keep_out && $x < $mac_x1 + $keep_out && $y < $mac_y1 + $keep_out} {
+      continue
     }
+    lappend bumps [list $net_name $x $y]
   }
-  set step $bump_pitch_mac
+  incr row
+}
+
+# Over the MAC each rail has its own square grid, offset by half a pitch
+set step $bump_pitch_mac
+foreach {net_name offset} {VDD 0.5 VSS 1.0} {
   for {set x [expr {$mac_x0 + $offset * $step}]} {$x < $mac_x1} {set x [expr {$x + $step}]} {
     for {set y [expr {$mac_y0 + $offset * $step}]} {$y < $mac_y1} {set y [expr {$y + $step}]} {
       lappend bumps [list $net_name $x $y]
     }
   }
 }
+
+# Report the closest pair of bumps
+set closest inf
+foreach first $bumps {
+  foreach second $bumps {
+    set gap [expr {hypot([lindex $first 1] - [lindex $second 1], [lindex $first 2] - [lindex $second 2])}]
+    if {$gap > 0 && $gap < $closest} {
+      set closest $gap
+    }
+  }
+}
+puts [format "closest bumps %.1f um apart" $closest]
 
 # Feed each bump at every strap of its net under its pad
 set sources [dict create VDD {} VSS {}]
