@@ -102,20 +102,23 @@ set block_channel_max 12
 set scan_chain_count 39
 
 # Power grid
+# M7 straps are narrow and close, so that the rails reach a via stack every
+# 7.2 um and the straps still block no more M7 tracks than before. M8 and M9
+# carry no signals and are drawn at the widest that the deck allows.
 set rail_width 0.018
 set rail_pitch 0.54
-set m7_width 0.544
+set m7_width 0.288
 set m7_spacing 0.512
-set m7_pitch 10.8
+set m7_pitch 7.2
 set m7_offset 2.0
-set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 20.0
+set m8_width 2.0
+set m8_spacing 3.0
+set m8_pitch 10.0
 set m8_offset 4.0
-set m9_width 1.6
-set m9_spacing 4.65
-set m9_pitch 12.5
-set m9_offset 3.125
+set m9_width 2.0
+set m9_spacing 1.125
+set m9_pitch 6.25
+set m9_offset 2.0
 set bank_m5_pitch 2.4
 set bank_m6_pitch 5.4
 
