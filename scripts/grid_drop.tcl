@@ -33,7 +33,8 @@ source $platform_dir/setRC.tcl
 # Give M8 and M9 a resistance
 # The kit's LEF and its RC script give M8 and M9 none, and the drop analysis
 # stops on a layer without one. At 1.0 ohm a square this analysis puts the
-# MAC's VDD pins of the tr13 grid at 25.5 mV, where the sign-off read 24.6 mV.
+# MAC's VDD pins at 25.5 mV under the M8, M9 and bumps of tr13, where the
+# sign-off read 24.6 mV.
 set upper_sheet [env_or UPPER_SHEET_OHM 1.0]
 foreach layer_name {M8 M9} {
   set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
