@@ -1065,9 +1065,24 @@ its supply pins on M6. Each SRAM gets M5 straps of its own down to its supply
 bars on M4. The top has M7 straps, which join the partitions' M6 pins, and M8
 and M9 straps above them. The top's M9 straps cross every one of the MAC's M8
 supply stripes, and the window banks get M5 and M6 straps down to their supply
-bars. The die has no supply pins. Bumps feed each rail on a 40 um grid over
-the logic and a 25 um grid over the MAC, with VDD and VSS interleaved, and
-land on the M9 straps.
+bars. The die has no supply pins. Bumps of 10 x 10 um land on the M9 straps.
+
+=====  ==========  ==========  ========================================================
+Layer  Width (um)  Pitch (um)  Purpose
+=====  ==========  ==========  ========================================================
+M1/M2  0.018       0.54        rails along the rows, to M7 by stacked vias
+M7     0.288       7.2         joins the rails' via stacks and the partitions' M6 pins
+M8     2.0         10          horizontal, over everything but the MAC
+M9     2.0         6.25        vertical, over the whole die and the MAC's M8 stripes
+=====  ==========  ==========  ========================================================
+
+Pitches are for each rail, and VDD and VSS alternate. Over the logic the
+bumps stand in rows 40 um apart, with VDD and VSS alternating every 20 um
+along a row and each row starting with the other rail, so that every rail has
+one bump per 40 x 40 um and both rails reach every edge row. Over the MAC each
+rail has its own 25 um grid, the two offset by half a pitch, and no logic bump
+stands within 20 um of the MAC. No bump stands within 20 um of the die edge,
+and the closest two are 17.7 um apart, over the MAC.
 
 Static IR drop is at most 3% per rail, measured from the bumps, and the levels
 share it because their drops add.
@@ -1093,6 +1108,45 @@ Load                    Each            Count  Total
 
 The MAC's 98 mW is its 140 mA at the typical 0.70 V. Over its 160 x 80 um that
 is 7.7 W/mm2, where the SRAMs of a partition add about 1.0 W/mm2, so the MAC
-pins decide the bump pitch. A 25 um grid gives each bump of a rail about
-625 um2 of the MAC and 6.8 mA, where a 40 um grid would give it 17.5 mA. A
-static IR run with the 140 mA of the MAC comes before the floorplan is frozen.
+pins decide the bump pitch. Its 18 bumps of each rail carry 7.8 mA each. A
+25 um grid is the densest whose bumps of opposite rails stay 17.7 um apart,
+because two interleaved rails whose bumps are s apart give each rail one bump
+per 2s² of area. The drop over the MAC is therefore set by how the current
+spreads from a bump into its 625 um2 share. It spreads along M9 to the MAC's
+own M8 stripes (1.6 um every 10 um, 16% of each rail's area). From a contact
+of radius a to a share of radius b = 14 um, a mesh of sheet resistance R_s
+adds R = R_s ln(b/a) / 2π. At 1.0 ohm a square for M8 and M9 (see below), the
+MAC's stripes give 6.3 ohm/sq and the M9 straps 3.1 ohm/sq at 32% cover,
+4.4 ohm/sq together. With a = 1 um that is 1.8 ohm and 14 mV at 7.8 mA,
+against 3.2 ohm and 25 mV with the former M9 straps of 1.6 um at 12.5 um
+(13% cover, 7.0 ohm/sq together, a = 0.8 um). The drop analysis reads
+10.3 mV at the MAC's VDD pins and 15.8 mV at its VSS pins (run tg2, from
+25.5 and 35.8 mV in tg1). VSS is higher because the MAC's lowest VSS stripe
+lies 17.5 um below the lowest row of VSS bumps, and the lowest VDD stripe
+10 um below its row.
+
+Outside the MAC the four partitions (about 95 mW each), the window banks and
+the top's cells draw about 0.45 W, or 0.65 A a rail over 112 bumps, 5.8 mA a
+bump. M8 and M9 carry no signals, so they are drawn at the deck's widest wire
+of 2.0 um and cover 40% and 64% of the die. The rest of the drop to a cell is
+in the M1 and M2 rails between via stacks. It grows with the square of the
+distance between stacks, and where repair buffers stand closely (21 W/mm2 at
+the foot of partition 1 in tg1) it is the largest part. The M7 straps of
+0.288 um at 7.2 um give each rail a stack every 7.2 um instead of 10.8 um,
+which takes that part to (7.2 / 10.8)² = 44%. Each strap blocks the M7
+tracks within 0.088 um of its edges (the 0.072 um spacing of wide wires and
+half a track), 7.25 of the 0.064 um tracks, so the straps take 21.8 of the
+168.75 tracks in every 10.8 um, where the former 0.544 um straps took 22.5.
+A pitch of 5.4 um would take 29 tracks for about 3 mV less at the worst
+cells.
+
+The flow's drop analysis (``scripts/grid_drop.tcl``) solves both rails of a
+placed top from the bumps that ``flow/zofingen_txd/bumps.tcl`` writes, with
+the loads above and the top's cells at an input activity of 0.1. The kit
+gives M8 and M9 no resistance, so the analysis takes them at 1.0 ohm a
+square, at which the former grid (tg1) reads 25.5 mV at the MAC's VDD pins,
+where the sign-off read 24.6 mV in tr13 with the same M8, M9 and bumps. The partitions have no power figure of their own
+run, so each is taken at its register files' 21.6 mW and its 83,452 cells at
+the top's power per cell in the sign-off of tr13 (157.1 mW less the MAC's
+98 mW and the banks' 6 mW, for 60,706 cells), about 95 mW in all. The run
+record Top grid and static drop has its figures for each region.
