@@ -266,25 +266,28 @@ vias, which leaves M3 to M6 to the signals:
 Layer       Width         Pitch       Use
 ==========  ============  ==========  =========================================
 M1, M2      0.018         0.54        rails along the rows
-M7          0.544         10.8        straps, joined to the partitions' M6 pins
-M8          1.6           20          straps, cut over the MAC
-M9          1.6           12.5        straps over everything
+M7          0.288         7.2         straps, joined to the partitions' M6 pins
+M8          2.0           10          straps, cut over the MAC
+M9          2.0           6.25        straps over everything
 M5, M6      0.12, 0.288   2.4, 5.4    straps over each window bank
 ==========  ============  ==========  =========================================
 
 Vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and from M7 to M8 one
 of 0.078 um, to keep the V6 and V7 spacing of the design rules. Vias from M8
 to M9 use 0.114 um. The MAC's supply pins are M8 stripes across its full
-width, and every M9 strap over the MAC (12 for VDD, 13 for VSS) crosses each
-of them.
+width, and every M9 strap over the MAC (25 for each rail) crosses each
+of them. The widths and pitches are derived in the Zofingen-TXD
+specification, section Power grid and IR drop.
 
-The bumps feed each rail on a square grid, 40 um over the logic and 25 um
-over the MAC, with the two rails interleaved by half a pitch and no bump
-nearer than half a pitch to the die edge. A bump is a 10 um pad, so it feeds
+Over the logic the bumps stand in rows 40 um apart, VDD and VSS alternating
+every 20 um along a row and each row starting with the other rail. Over the
+MAC each rail has a square 25 um grid, the two interleaved by half a pitch.
+No bump is nearer than 20 um to the die edge or, over the logic, to the MAC. A bump is a 10 um pad, so it feeds
 every M9 strap of its net that passes under it. ``bumps.tcl`` writes the
 points as ``[power]`` sources for sign-off (``build/zofingen_txd/bumps.toml``)
 and as source files for the flow's own drop analysis (``bumps_VDD.vsrc`` and
-``bumps_VSS.vsrc``). The present die has 134 VDD and 112 VSS bumps.
+``bumps_VSS.vsrc``), which ``scripts/grid_drop.tcl`` reads. The present die
+has 130 VDD and 129 VSS bumps.
 
 Placement
 ---------
@@ -364,6 +367,7 @@ Open items
   the outer stations, the register port and the pairs were tried once and
   dropped, because the placer left their cells outside the corners.
 - The partition is 235 um high at ``LANES`` = 4, against the plan's 170 um.
-- No static drop analysis has been run on either grid yet, so the bump pitch
-  and strap widths are not yet confirmed against the 2.0% and 1.0% shares.
+- The top's grid was sized with the flow's own drop analysis of a placed
+  top (runs, Top grid and static drop). The sign-off's drop check has not
+  judged it on a routed layout.
 - Clock tree, detailed routing and ECO scripts are not written yet.

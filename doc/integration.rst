@@ -113,8 +113,8 @@ Power
 -----
 
 The block has no supply pins on its edges. Its grid rises from the rails
-through M7 straps (10.8 um pitch) and M8 straps (20 um pitch) to M9 straps of
-1.6 um at a 12.5 um pitch, which cross every M8 stripe of the MAC. Your bumps
+through M7 straps (7.2 um pitch) and M8 straps (10 um pitch) to M9 straps of
+2.0 um at a 6.25 um pitch, which cross every M8 stripe of the MAC. Your bumps
 land on the M9 straps, which the abstract gives as the VDD and VSS pins.
 ``flow/zofingen_txd/bumps.tcl`` lays them out, and
 ``signoff/zofingen_txd.bumps.toml`` holds the points at which sign-off feeds
@@ -125,10 +125,11 @@ Figure                   Value
 =======================  ==============================================
 supply                   0.70 V typical, 0.63 V at SS, 0.77 V at FF
 bump pad                 10 x 10 um, landing on the M9 straps
-bump grid over logic     40 um, VDD and VSS each on its own grid,
-                         offset by half a pitch
+bump grid over logic     rows 40 um apart, VDD and VSS alternating
+                         every 20 um along a row, each row starting
+                         with the other rail
 bump grid over the MAC   25 um, to carry the MAC's 140 mA
-bumps                    134 VDD and 112 VSS, of which 18 of each over
+bumps                    130 VDD and 129 VSS, of which 18 of each over
                          the MAC
 power                    157.1 mW at TT in sign-off of tr13, the MAC's
                          98 mW included
@@ -138,7 +139,9 @@ Use this pattern, or run the IR analysis again with yours. Static IR
 drop is at most 3% a rail, counted from the bumps: 2% for the top and 1% for
 each partition. Your package and bump drop comes on top of the 3%. The last
 full analysis read 4.58% on VDD and 4.38% on VSS for the top (tr13) and
-1.72% on VDD for the partition (pr8), so the block misses both shares today.
+1.72% on VDD for the partition (pr8). The present grid has been analysed by
+the flow's own drop analysis on a placed top only, at 2.93% on VDD and 2.46%
+on VSS (run tg2), so the top still misses its share there.
 
 Clocking
 --------
