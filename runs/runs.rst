@@ -52,6 +52,9 @@ tr18    top        route    1d18c61     -144.4    -73.8       -25.8 / -17.3  0  
 tr18    top        final    62,515      -100.9    -30.2       -20.1 / -13.4  0         2,932   top-route, flow extraction, 5871a9e
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
+tg1     top        place    65,860      -1.1      -0.001      not run        not run   n/a     top-grid, 4 threads, grid of 2d045d8
+tg2     top        place    66,483      -9.1      -0.009      not run        not run   n/a     top-grid, 4 threads, grid of 0c6193b
+tg3     top        final    64,195      -108.8    -21.1       -6.8 / +1.0    0         2,008   top-grid, 4 threads, flow extraction, 0c6193b
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed
