@@ -368,6 +368,7 @@ Open items
   dropped, because the placer left their cells outside the corners.
 - The partition is 235 um high at ``LANES`` = 4, against the plan's 170 um.
 - The top's grid was sized with the flow's own drop analysis of a placed
-  top (runs, Top grid and static drop). The sign-off's drop check has not
-  judged it on a routed layout.
+  top (run record Top grid and static drop). The sign-off's drop check has
+  judged only VDD of a 4-thread routed top with it, at 3.30% at the MAC's
+  pins.
 - Clock tree, detailed routing and ECO scripts are not written yet.

@@ -139,9 +139,10 @@ Use this pattern, or run the IR analysis again with yours. Static IR
 drop is at most 3% a rail, counted from the bumps: 2% for the top and 1% for
 each partition. Your package and bump drop comes on top of the 3%. The last
 full analysis read 4.58% on VDD and 4.38% on VSS for the top (tr13) and
-1.72% on VDD for the partition (pr8). The present grid has been analysed by
-the flow's own drop analysis on a placed top only, at 2.93% on VDD and 2.46%
-on VSS (run tg2), so the top still misses its share there.
+1.72% on VDD for the partition (pr8). The present grid reads 2.93% on VDD and
+2.46% on VSS in the flow's own drop analysis of a placed top (run tg2), and
+3.30% on VDD at the MAC's pins in the sign-off of a routed top at 4 layout
+threads (run tg3, VSS not solved), so the top still misses its share.
 
 Clocking
 --------

@@ -1123,7 +1123,10 @@ against 3.2 ohm and 25 mV with the former M9 straps of 1.6 um at 12.5 um
 10.3 mV at the MAC's VDD pins and 15.8 mV at its VSS pins (run tg2, from
 25.5 and 35.8 mV in tg1). VSS is higher because the MAC's lowest VSS stripe
 lies 17.5 um below the lowest row of VSS bumps, and the lowest VDD stripe
-10 um below its row.
+10 um below its row. The sign-off, however, reads 23.1 mV at the MAC's VDD
+pins of the routed tg3, against 24.6 mV in tr13, so neither this estimate
+nor the analysis describes the sign-off's drop at the MAC, and the MAC's
+pins still miss both the top's share and their own 3%.
 
 Outside the MAC the four partitions (about 95 mW each), the window banks and
 the top's cells draw about 0.45 W, or 0.65 A a rail over 112 bumps, 5.8 mA a
