@@ -55,6 +55,9 @@ s4      top        synth    43,053      -25       n/a         n/a            n/a
 s5      top        synth    44,924      -22       n/a         n/a            n/a       n/a     register-band, register-port-misses, before, 2d045d8
 s6      top        synth    45,632      -27       n/a         n/a            n/a       n/a     register-band, bank command registers, 02075d1
 s7      top        synth    44,945      -36       n/a         n/a            n/a       n/a     register-port-misses, d040949
+tg1     top        place    65,860      -1.1      -0.001      not run        not run   n/a     top-grid, 4 threads, grid of 2d045d8
+tg2     top        place    66,483      -9.1      -0.009      not run        not run   n/a     top-grid, 4 threads, grid of 0c6193b
+tg3     top        final    64,195      -108.8    -21.1       -6.8 / +1.0    0         2,008   top-grid, 4 threads, flow extraction, 0c6193b
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed
