@@ -230,7 +230,7 @@ $(FLOORPLAN_DB): $(STAMPS)/2_floorplan
 
 # placement
 $(STAMPS)/3_place: $(FLOORPLAN_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,place.tcl $(if $(filter zofingen_txd,$(B)),stations.tcl)) \
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,place.tcl $(if $(filter zofingen_txd,$(B)),stations.tcl scan_enable.tcl)) \
 	  flow/common/scan_stitch.tcl flow/common/scan_domains.tcl,)
 
 $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/3_place

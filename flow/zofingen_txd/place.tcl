@@ -172,6 +172,14 @@ foreach inst [concat $station_cells $feed_cells] {
 }
 set_dont_touch [get_nets -of_objects [get_ports serdes_*]]
 
+# Rebuild the scan enable's tree on the loads' final places
+# The stitch groups the loads in stripes before timing-driven placement,
+# and its leaves then spanned up to 126 um of the band (tr18), where global
+# routes gave 0.46 ns of slew at u_merge_ra's pair registers (sign-off of
+# tr17: 0.615 ns). Leaves now stay within 30 um, and the trunk keeps to the
+# band and the strips at the die's west and east edges.
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 # Send the scan chains of partitions 2 and 3 round through the fabric band
 # Their pins stand on the west edge and the partitions' scan pins in the
 # east corner, so the router took these 32 wires over the MAC, where the

@@ -178,6 +178,37 @@ set scan_mode_hop 100
 set pad_left 1
 set pad_right 1
 
+# Scan enable tree: leaves of at most 24 loads within 30 um, branches of at
+# most 12 leaves of one region within 100 um, and a trunk of repeaters at
+# most 100 um apart. Trunk points: name, x and y, the point it starts from
+# (the port if empty), the region it feeds, and a hop of its own. The band
+# feeds the channel over the MAC by one hop down the middle channel, which
+# holds no cells, and the corners by the strips beside partitions 0 and 3.
+set scan_leaf_box 30
+set scan_leaf_fanout 24
+set scan_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_branch_box 100
+set scan_branch_fanout 12
+set scan_branch_buffer BUFx8_ASAP7_75t_R
+set scan_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_trunk_hop 100
+set scan_trunk {
+  {west_corner 5 50 {} west}
+  {west_edge 5 300 west_corner {}}
+  {band_0 30 345 west_edge band}
+  {band_1 100 345 band_0 band}
+  {band_2 170 345 band_1 band}
+  {band_3 240 345 band_2 band}
+  {band_4 310 345 band_3 band}
+  {band_5 380 345 band_4 band}
+  {band_6 450 345 band_5 band}
+  {band_7 530 345 band_6 band}
+  {channel_top 280 335 band_3 {}}
+  {channel 281 88 channel_top channel 300}
+  {east_edge 555 300 band_7 {}}
+  {east_corner 555 50 east_edge east}
+}
+
 # Channel over the MAC: its box, and the room left free of blockage on each
 # side of the span of stations 1 and 2 for their clock leaves
 set mac_channel_box {195 80 365 91.968}
