@@ -97,7 +97,8 @@ proc pin_of {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Nets of the tree ahead of any clock gate, with the arrival at their drivers
+# Nets of the tree ahead of any clock gate, with their pins' places, the
+# arrival at their drivers and the drivers' places
 proc tree_nets {root_net} {
   set nets {}
   set pending [list $root_net]
@@ -106,7 +107,8 @@ proc tree_nets {root_net} {
     set pending [lrange $pending 1 end]
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {
-      lappend nets [list $net [[$driver getInst] getLocation] [pin_arrival [pin_of $driver] slow]]
+      set places [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+      lappend nets [list $net $places [pin_arrival [pin_of $driver] slow] [[$driver getInst] getLocation]]
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -116,6 +118,64 @@ proc tree_nets {root_net} {
     }
   }
   return $nets
+}
+
+# Distance in microns from a point to the nearest of a net's pins
+# The station root taps the net wherever its wire passes, so a net that
+# runs from a far driver to a pin beside the root counts as near. Measured
+# from the driver, the MAC clock pin's own feed, 41 um long, fell beyond
+# the reach, and stations 1 and 2 were clocked 24 ps after their aim
+# (runs tr17 and tr18), which cost their words from the MAC 15 ps of hold.
+proc nearest_pin {places x y} {
+  tcl::mathfunc::min {*}[lmap place $places {
+    lassign $place pin_x pin_y
+    ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  }]
+}
+
+# Bring a clock pin's arrival at SS into a window, in ps
+# An early pin gets a delay buffer ahead of it, about 17 ps at a time; a
+# late one is moved a level up the tree, and a buffer left without loads is
+# removed. Where one step crosses the whole window the pin stays on its
+# late side, since the steps would otherwise undo each other.
+proc steer_pin {iterm low high name} {
+  set pin [pin_of $iterm]
+  set last ""
+  for {set step 0} {$step < 10} {incr step} {
+    set arrival [pin_arrival $pin slow]
+    puts [format "cts: %s at %.1f ps, window %.1f to %.1f ps" [get_full_name $pin] $arrival $low $high]
+    if {$arrival >= $low && $arrival <= $high || ($last eq "delay" && $arrival > $high)} {
+      return
+    }
+    if {$arrival < $low} {
+      set last delay
+      set upstream [[[$iterm getNet] getFirstOutput] getInst]
+      insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -buffer_name ${name}_delay -net_name $name
+
+      # Stand the delay buffer beside the cell that now drives it, in its region
+      set delay [[[$iterm getNet] getFirstOutput] getInst]
+      $delay setLocation {*}[$upstream getLocation]
+      if {[$upstream getRegion] ne "NULL"} {
+        [$upstream getRegion] addInst $delay
+      }
+    } else {
+      set last up
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        error "cts: [get_full_name $pin] is late and its driver [$driver getName] is no buffer"
+      }
+      set upper [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+    estimate_parasitics -placement
+  }
 }
 
 proc connect_feeds {buffers feeds} {
@@ -151,14 +211,26 @@ foreach entry $bank_clocks {
   $iterm connect $net
   set bank_box [[$iterm getInst] getBBox]
   set pin_box [$iterm getBBox]
-  set offset [ord::microns_to_dbu 1.5]
+  lassign [lmap side $bank_halo {ord::microns_to_dbu $side}] west_halo - east_halo
+  set clearance [ord::microns_to_dbu 0.3]
   if {[$pin_box xCenter] - [$bank_box xMin] < [$bank_box xMax] - [$pin_box xCenter]} {
-    set x [expr {[$bank_box xMin] - $offset}]
+    set x [expr {[$bank_box xMin] - $west_halo - $clearance - [$pin_buffer getWidth]}]
   } else {
-    set x [expr {[$bank_box xMax] + $offset}]
+    set x [expr {[$bank_box xMax] + $east_halo + $clearance}]
   }
   $buffer setLocation $x [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
+
+  # Join the window region that the buffer stands in
+  # Outside its region the legalizer took each buffer up to the channel's
+  # foot, 43 um from the lower bank's pin (tr18 and tr19's first tries).
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x && [$box xMax] >= $x && [$box yMin] <= [$pin_box yCenter] && [$box yMax] >= [$pin_box yCenter]} {
+        $region addInst $buffer
+      }
+    }
+  }
   lappend buffers [list $buffer $iterm $net_name]
   incr index
 }
@@ -174,8 +246,8 @@ foreach entry $buffers {
   lassign [$buffer getLocation] buffer_x buffer_y
   set scored {}
   foreach candidate $nets_of($net_name) {
-    lassign $candidate net location arrival
-    lassign $location x y
+    lassign $candidate net places arrival driver_place
+    lassign $driver_place x y
     set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
     set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $mean)}]
     if {$distance > $reach} {
@@ -207,6 +279,14 @@ for {set trial 0} {$trial < 4} {incr trial} {
 connect_feeds $buffers [lmap result $results {lindex [lsort -real -index 0 $result] 0 1}]
 estimate_parasitics -placement
 
+# Steer each bank clock pin to within 6 ps before and 12 ps after the mean
+# The best of the four nets left the banks 38 ps early to 57 ps late in
+# tr19's first tries, and an early bank takes its time from the window
+# pairs' paths into it, the top's largest setup class.
+foreach entry $bank_clocks {
+  steer_pin [lindex $entry 0] [expr {$mean - 6.0}] [expr {$mean + 12.0}] bank_clock
+}
+
 # Report the bank clock arrivals against the registers' mean
 foreach corner {slow fast} {
   dict set means $corner [mean_clock_arrival core_clk $corner]
@@ -220,48 +300,24 @@ foreach corner {slow fast} {
 # Set the MAC clock pin about 120 ps ahead of the mean register arrival
 # The MAC flops then stand 80 ps behind the registers at SS, and its outputs
 # (90 to 230 ps after its pin) reach the stations with most of the cycle
-# left. The lead is kept under 130 ps because the outputs may change 90 ps
+# left. The lead is kept under 140 ps because the outputs may change 90 ps
 # after the pin at SS as well: stations 1 and 2 must then be clocked no later
-# than about 77 ps after the pin for hold, and no earlier than about 60 ps
+# than about 52 ps after the pin for hold, and no earlier than about 60 ps
 # before the mean, since their words reach the partitions a clock-to-output
 # and an inverter later and the partitions hold their inputs from the mean.
 # With the planned 150 ps lead that window closes. The lead grows where the
 # MAC's 200 ps inside would otherwise put its flops past the 640 ps
 # insertion cap, less 8 ps for routing. A pin that the tree reached too
-# early gets delay buffers ahead of it. One reached too late is moved a
-# level up the tree.
+# early gets delay buffers ahead of it, about 17 ps each, so the window is
+# 18 ps wide; at 12 ps the pin went to and fro between two buffers (tr19).
+# One reached too late is moved a level up the tree.
 set mac_pin [get_pins [$mac getName]/clk]
 set mean [dict get $means slow]
 set mac_lead [expr {max($mac_clock_lead, $mean + 200.0 - (640.0 - 8.0))}]
-set mac_tolerance 12
+set mac_tolerance 18
 puts [format "cts: MAC clock lead aimed at %.1f ps" $mac_lead]
-for {set step 0} {$step < 10} {incr step} {
-  set arrival [pin_arrival $mac_pin slow]
-  set lead [expr {$mean - $arrival}]
-  puts [format "cts: MAC clock pin at %.1f ps, mean register arrival %.1f ps, lead %.1f ps" $arrival $mean $lead]
-  if {$lead >= $mac_lead && $lead <= $mac_lead + $mac_tolerance} {
-    break
-  }
-  set iterm [$mac findITerm clk]
-  if {$lead > $mac_lead} {
-    insert_buffer -load_pins [list $mac_pin] -buffer_cell BUFx4f_ASAP7_75t_L \
-      -buffer_name mac_clock_delay -net_name mac_clock
-  } else {
-    set net [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      error "cts: the MAC clock pin is late and its driver [$driver getName] is no buffer"
-    }
-    set upper [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $upper
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-  }
-  estimate_parasitics -placement
-}
+steer_pin [$mac findITerm clk] [expr {$mean - $mac_lead - $mac_tolerance}] [expr {$mean - $mac_lead}] mac_clock
+puts [format "cts: MAC clock lead %.1f ps" [expr {$mean - [pin_arrival $mac_pin slow]}]]
 
 # Clock stations 1 and 2 a fixed time after the MAC clock pin
 # Each station's registers are split by position into groups, each behind a
@@ -325,9 +381,8 @@ set root_input [$station_root findITerm A]
 lassign [$station_root getLocation] root_x root_y
 set scored {}
 foreach candidate [tree_nets [$block findNet [lindex $station_clocks 0 1]]] {
-  lassign $candidate net location arrival
-  lassign $location x y
-  set distance [ord::dbu_to_microns [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+  lassign $candidate net places arrival
+  set distance [nearest_pin $places $root_x $root_y]
   set error [expr {abs($arrival + $station_buffer_delay + $wire_delay * $distance - $station_aim)}]
   if {$distance > $reach} {
     set error [expr {$error + 1000 + $distance}]

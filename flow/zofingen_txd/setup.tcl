@@ -160,11 +160,15 @@ set feed_rows {85.0 88.0}
 # stations 1 and 2 on a tree of their own, clocked a fixed time after the
 # MAC pin, with leaf buffers of a given fanout and the delay expected of
 # their root and leaf. Their receive words from the MAC get no hold delay:
-# the clock's aim sets their margin, and a miss is listed.
+# the clock's aim sets their margin, and a miss is listed. With the MAC's
+# 10% derate and the hold time, a word holds at SS only while its register
+# is clocked less than about 52 ps after the MAC pin (tr18: -15.9 ps with
+# registers 56 to 68 ps after it), so the aim leaves 8 ps and the spread of
+# the leaves.
 set mac_clock_lead 120.0
 set early_stations {u_station1 u_station2}
 set station_rows {85.0 91.968}
-set station_clock_after_mac 48.0
+set station_clock_after_mac 38.0
 set station_leaf_buffer BUFx6f_ASAP7_75t_L
 set station_root_buffer BUFx12f_ASAP7_75t_L
 set station_leaf_fanout 32
