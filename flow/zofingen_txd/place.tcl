@@ -7,6 +7,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $pad_left -right $pad_right
 
+# Give the top's clock gates the LVT cell
+# Each gate is clocked about 80 ps ahead of its registers, so the setup of
+# its enable binds: from the fabric ready inputs, which arrive 410 ps into
+# the cycle (tr18: -50.7 ps at SS from fab_ra_ready), and from the
+# partitions into the merges' input slots. The LVT gate's setup is about
+# 16 ps shorter at SS.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_clock_gate_master]
+    incr swapped
+  }
+}
+puts "place: $swapped clock gates on $fast_clock_gate_master"
+
 # Lay out the receive stations and the feedthrough buffers first
 source [file join [file dirname [info script]] stations.tcl]
 

@@ -176,6 +176,8 @@ set station_buffer_delay 80.0
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set clock_gate_master ICGx1_ASAP7_75t_R
+set fast_clock_gate_master ICGx1_ASAP7_75t_L
 set place_density 0.65
 set scan_mode_buffer BUFx4f_ASAP7_75t_L
 set scan_mode_hop 100
