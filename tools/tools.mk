@@ -23,3 +23,6 @@ SIM_NETLIST = poppy sim --top $(1) --seed $(SIM_SEED) --threads $(THREADS) -nosp
 # Extraction of a layout that the router left with shorts keeps its result,
 # so that a dirty layout can still be timed; the router's report counts them.
 export EXTRACT_OPTIONS := -allow_connection_faults
+
+# The top's ECO repairs and routes with laypnr's own routed repair
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
