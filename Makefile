@@ -206,16 +206,19 @@ final: $(FINAL_DB) $(FINAL_DEF) $(DIR)/6_final.gds $(DIR)/6_final.v
 stage_scripts = $(FLOW_DIR)/setup.tcl $(addprefix $(FLOW_DIR)/,$(1))
 
 # The top asks the partition's own build for its views, layout and
-# netlists, which redoes only what changed there.
+# netlists, which redoes only what changed there. The partition keeps its
+# own ECO setting, since an ECO given for the top would otherwise reach it
+# and redo its final stage.
+PARTITION_ECO ?= 1
 ifeq ($(B),zofingen_txd)
 $(PART_VIEW_FILES) &: FORCE
-	$(MAKE) --no-print-directory views B=txd_port
+	$(MAKE) --no-print-directory views B=txd_port ECO=$(PARTITION_ECO)
 
 $(BUILD)/txd_port/6_final.gds: FORCE
-	$(MAKE) --no-print-directory final B=txd_port
+	$(MAKE) --no-print-directory final B=txd_port ECO=$(PARTITION_ECO)
 
 $(BUILD)/txd_port/%.v: FORCE
-	$(MAKE) --no-print-directory $@ B=txd_port
+	$(MAKE) --no-print-directory $@ B=txd_port ECO=$(PARTITION_ECO)
 endif
 
 # floorplan and power grid
@@ -263,11 +266,11 @@ route_nets: $(ROUTE_DB)
 
 # ECO on the routed database: repair of the last misses on extracted
 # parasitics, with only the touched nets routed again. ECO=0 finishes the
-# route as it is, which the top does for its first full pass.
-ECO ?= $(if $(filter zofingen_txd,$(B)),0,1)
+# route as it is.
+ECO ?= 1
 ECO_DB := $(DIR)/5_eco.odb
 $(STAMPS)/5_eco: $(ROUTE_DB) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,eco.tcl),)
+	$(call stamp,$(filter-out FORCE,$^) $(call stage_scripts,eco.tcl) $(if $(filter zofingen_txd,$(B)),$(ECO_REPAIR_HOOK)),)
 
 $(ECO_DB): $(STAMPS)/5_eco
 	$(call logged,5_eco,ECO_FROM=5_route $(PNR) $(FLOW_DIR)/eco.tcl)
