@@ -119,7 +119,7 @@ if {$hook ne ""} {
   # repair with buffers alone took twice the cells in the partition and left
   # the top's stations 110 ps short at SS.
   unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 5] -max_buffer_percent 40
+  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 20] -max_buffer_percent 40
 
   # Legalize with the unchanged cells locked, so that only new and resized
   # cells move
