@@ -105,9 +105,13 @@ window bank to partition 1     7.968
 =============================  ============
 
 The MAC channel carries the stations of ports 1 and 2, between the MAC halo
-(up to y = 85 um) and the partitions' south edges (y = 91.968 um), which keep
-no halo on that side: 25 rows. Its horizontal capacity at the cuts
-x = 200.064 and 360.064 um (the MAC's west and east edges, y 80 to 91.968 um)
+(up to y = 85 um) and the partitions' south halo of 0.5 um: 23 rows. The
+halo keeps the last rail and its stacked vias to M7 out from under the
+partitions' south-edge pins, which the router cannot otherwise enter (run
+record Top clock tree and global route, section tr19). Under the
+feedthrough pins of partitions 1 and 2 the channel's lower ten rows hold
+one buffer for each MAC output of ports 0 and 3. Its horizontal capacity at
+the cuts x = 200.064 and 360.064 um (the MAC's west and east edges, y 80 to 91.968 um)
 is 311 M2, 249 M4 and 187 M6 tracks. The channels between the partitions
 hold no cells: a placement blockage covers each from the partitions' south
 to their north edges, tap cells included. The outer two carry the 532
@@ -226,7 +230,7 @@ Halos, rows and taps
 Macro                   Halo, west, south, east, north (um)
 ======================  ===================================
 ``rx_mac_quad``         5, 0, 5, 5
-``txd_port``            1, 1, 1, 1
+``txd_port``            1, 0.5, 1, 1 (at the top)
 ``fakeram_256x64``      1, 1, 1, 1
 ``fakeregfile_128x64``  0.5, 0.5, 0.5, 0.5
 ======================  ===================================

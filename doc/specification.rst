@@ -804,11 +804,14 @@ the MAC takes (section Clock tree) and their clock leaf buffers. A placement
 region keeps every other cell out of it, repair buffers included. Its lower
 5 um is the MAC's halo and holds no rows.
 
-As built (run tr18), hard placement blockages cover the channel's rows on
-both sides of the span of stations 1 and 2, and the words from the MAC stay
-bare, without the delay cell: the stations are clocked 39 to 52 ps after
-the MAC pin instead, and a buffer on those words had pulled 532 wires a side
-sideways through the channel's mouths. Stations 0 and 3 are laid out
+As built (run tr19), hard placement blockages cover the channel's rows on
+both sides of the span of stations 1 and 2, and the words from the MAC into
+the stations stay bare, without the delay cell: the stations are clocked
+19 to 32 ps after the MAC pin instead, and a buffer placed by repair on
+those words had pulled 532 wires a side sideways through the channel's
+mouths. The words of ports 0 and 3 into the feedthrough each take one
+buffer, laid out under the feedthrough pins, since the feedthrough input's
+own load reaches the MAC's 20 fF. Stations 0 and 3 are laid out
 across the width of their partitions' receive pins, and each window pair's
 placement region takes the corner area below its outer station as well as
 the strip beside its banks (x 100 to 177 um and 383 to 460 um below
