@@ -224,8 +224,10 @@ proc detour_net {block port_name waypoints master_name} {
   if {[$port getIoType] eq "OUTPUT"} {
     set points [lreverse $points]
   }
+  # Take the bus brackets out of the new names, which a drop analysis cannot read
+  set base [string map {[ _ ] ""} $port_name]
   $far disconnect
-  set tail [odb::dbNet_create $block "${port_name}_detour"]
+  set tail [odb::dbNet_create $block "${base}_detour"]
   $far connect $tail
   if {[$port getIoType] eq "OUTPUT"} {
     lassign [list $tail $net] from_net to_net
@@ -235,12 +237,12 @@ proc detour_net {block port_name waypoints master_name} {
   set index 0
   foreach point $points {
     lassign $point x y
-    set buffer [odb::dbInst_create $block $master "${port_name}_detour_$index"]
+    set buffer [odb::dbInst_create $block $master "${base}_detour_$index"]
     [$buffer findITerm A] connect $from_net
     if {$index == [llength $points] - 1} {
       set out_net $to_net
     } else {
-      set out_net [odb::dbNet_create $block "${port_name}_detour_net_$index"]
+      set out_net [odb::dbNet_create $block "${base}_detour_net_$index"]
     }
     [$buffer findITerm Y] connect $out_net
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
