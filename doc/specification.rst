@@ -181,11 +181,10 @@ Cycle     Stage
 5         offset loop, start buffer and lane select, frame end
 6         lane check and local verdict, window request registered at the
           partition pins, frame close
-7         window grant, bank command registered
-8         window bank read on the falling edge, or cache read
-9         window decide
-10        verdict registers beside the bank pair, one for each port, new
-          row in the write-back register
+7         window grant
+8         window bank or cache read
+9         window decide and update
+10        verdict registers beside the bank pair, one for each port
 11        verdict registered at the partition pins, commit
 12        queue output register
 13        merge register
@@ -328,17 +327,9 @@ Order and collisions follow these rules:
 
 Each pair decides in three stages: grant, bank read and decide. The grant
 stage takes the register access ahead of the ports and the ports in round
-robin. Each requester's cache hit, location bit and bank command are formed
-from registers as if it were granted, and the one-hot grant selects one set
-into the bank command registers at the end of the stage. Those registers
-alone drive the bank pins (enable, write enable, address and write data).
-The banks take their command on the falling clock edge, half way through the
-read stage, and their read data pass one select into a register at the end
-of that stage, so the registered command adds no cycle. The decide stage
-takes its entry from that register, from the cache row read in the read
-stage, or from the previous check's result, each by a select held in
-registers. Its new row is registered once and written to its cache slot a
-cycle later (write-back). Only one register access is in flight at a time, so a port loses at
+robin. Each requester's cache hit, location bit and bank pins are formed from
+registers as if it were granted, and the one-hot grant selects one set just
+before the banks. Only one register access is in flight at a time, so a port loses at
 most one grant to each. A verdict leaves the unit three cycles after
 its grant, for a hit and a miss alike, which keeps each port's verdicts in
 request order across the two pairs. A register write returns the entry as it
@@ -375,26 +366,17 @@ reaches a register, with the following rules:
 The cache follows these rules:
 
 - A miss takes the slot under a rotating victim pointer, which skips the
-  slots held by the read, decide and write-back stages. The cache therefore
-  needs at least 4 slots, and its 8 leave room. The pointer and the slots of
-  the stages are held one-hot.
-- The victim is chosen a cycle ahead, with its row and dirty bit, from the
-  pointer and the slots as they stand after that cycle's fill and
-  write-back. Two choices are held, because the slot that enters the read
-  stage is known only at the end of the grant, and the second is taken when
-  the first has entered it. The grant stage selects the victim's data by the
-  registered choice.
+  slots held by the read and decide stages. The cache therefore needs at
+  least 3 slots, and its 8 leave room. The pointer and the slots of the
+  stages are held one-hot.
 - The row, valid bit and pointer of a miss's slot are written in the read
   stage, a cycle after the grant. A lookup in that cycle compares the
   slot's row with the read stage's row instead.
-- A dirty victim is written in the miss's read stage, from the command
-  registers, to the bank of the pair that the miss does not read. Its
-  location bit is written at the end of that stage, and a lookup in that
-  cycle takes the bit from the pending update.
-- A hit on the slot that the decide stage is updating takes that stage's
-  result in its own decide stage. A hit two stages behind takes the row from
-  the write-back register in its read stage, because the slot is written only
-  at the end of that cycle.
+- A dirty victim is written in the miss's cycle to the bank of the pair that
+  the miss does not read. Its location bit is written a cycle later, and a
+  lookup in that cycle takes the bit from the pending update.
+- A hit on the slot that the decide stage is updating takes the row from the
+  decide stage, because the cache is written only at the end of the cycle.
 
 Models of the window
 ~~~~~~~~~~~~~~~~~~~~
@@ -432,11 +414,7 @@ that the location bit does not name, a slot before its fill or the read data
 of an idle bank stops the verifier. It leaves out the two further ports,
 register accesses to other rows, the values of other sources, the window
 rule itself and a bound on a port's wait for its grant. It has 3 of the 8
-cache slots and 4 of the 256 rows. The model follows the pipeline as it was
-before the bank command registers and the write-back stage (bank pins formed
-in the grant stage, the bypass in the read stage, a victim that skips two
-stages), and it has not been brought up to date with them, so the present
-pipeline's cache hazards are checked by the testbench alone.
+cache slots and 4 of the 256 rows.
 
 The figures come from ``bash model/run.sh --threads 2 --mutants`` with the
 models of commit f2849be, on a shared 15-core machine.

@@ -46,12 +46,6 @@ module window_pair (
   logic                      location_update;
   logic [7:0]                location_row;
   logic                      location_bank;
-  logic [15:0]               location_low;
-  logic [15:0]               location_high;
-  logic [15:0]               location_value;
-  logic [15:0]               sweep_low;
-  logic [15:0]               sweep_high;
-  logic [15:0]               update_low;
 
   // grant stage
   logic [1:0]                pick_index;
@@ -59,8 +53,6 @@ module window_pair (
   logic [4:0][7:0]           candidate_row;
   logic [4:0][7:0]           compare_row;
   logic [4:0][SLOTS-1:0]     candidate_hit;
-  logic [4:0][SLOTS-1:0]     candidate_live_hit;
-  logic                      filling;
   logic [4:0]                candidate_near;
   logic [4:0][15:0]          low_select;
   logic [4:0][15:0]          high_select;
@@ -80,17 +72,12 @@ module window_pair (
   logic [3:0]                tag;
   logic [SLOTS-1:0]          slot;
   logic                      hit;
-  logic [SLOTS-1:0]          next_pointer;
-  logic [SLOTS-1:0]          next_busy;
-  logic [SLOTS-1:0]          next_dirty;
-  logic [SLOTS-1:0][63:0]    next_data;
-  logic [3:0][SLOTS-1:0]     next_option;
-  logic [1:0][SLOTS-1:0]     next_choice;
-  logic [1:0][7:0]           next_choice_row;
-  logic [1:0][SLOTS-1:0]     choice;
-  logic [1:0]                choice_dirty;
-  logic [1:0][7:0]           choice_row;
-  logic                      choice_taken;
+  logic                      near;
+  logic [SLOTS-1:0]          busy;
+  logic [2:0][SLOTS-1:0]     victim_option;
+  logic [2:0]                victim_free;
+  logic [2:0][7:0]           victim_option_row;
+  logic [2:0][63:0]          victim_option_data;
   logic [SLOTS-1:0]          victim;
   logic                      victim_dirty;
   logic                      miss;
@@ -102,12 +89,7 @@ module window_pair (
   logic [1:0]                bank_ce;
   logic [1:0]                bank_we;
   logic [1:0][7:0]           bank_addr;
-  logic [63:0]               bank_wdata;
-  logic [1:0]                command_ce;
-  logic [1:0]                command_we;
-  logic [1:0][7:0]           command_addr;
-  logic [63:0]               command_wdata;
-  logic                      bank_clk;
+  logic [1:0][63:0]          bank_wdata;
   logic [1:0][63:0]          bank_rdata;
 
   // read stage
@@ -123,12 +105,9 @@ module window_pair (
   logic [SLOTS-1:0]          read_slot;
   logic                      read_bypass;
   logic                      read_hit;
-  logic [4:0]                read_select;
-  logic [4:0]                read_candidate_near;
-  logic                      read_from_bank1;
+  logic                      read_near;
   logic [31:0]               read_wdata;
   logic [63:0]               read_row;
-  logic [63:0]               read_bank_row;
 
   // decide stage
   logic                      decide_valid;
@@ -143,12 +122,7 @@ module window_pair (
   logic [1:0][3:0]           decide_take_wdata;
   logic [SLOTS-1:0]          decide_slot;
   logic [31:0]               decide_wdata;
-  logic [7:0]                decide_take_result;
-  logic [7:0]                decide_take_bank;
-  logic [7:0]                decide_take_cache;
   logic [63:0]               decide_row;
-  logic [63:0]               decide_bank_row;
-  logic [63:0]               decide_entry_row;
   logic [11:0]               seq_high_up;
   logic [11:0]               seq_high_down;
   logic [31:0]               entry;
@@ -158,12 +132,6 @@ module window_pair (
   logic [1:0][31:0]          new_entry;
   logic                      decide_changed;
   logic [63:0]               new_row;
-
-  // write-back stage
-  logic [SLOTS-1:0]          result_slot;
-  logic                      result_changed;
-  logic [63:0]               result_row;
-  logic [63:0]               result_entry;
 
   // granted port
   always_comb begin
@@ -178,9 +146,8 @@ module window_pair (
 
   // The slot of a miss is filled in the read stage, a cycle after its grant, so that no miss
   // decides a register write in the grant stage. A lookup in that cycle compares with the row
-  // of the read stage for the slot being filled. The fill has a register of its own (filling), so
-  // that the lookups do not wait for read_valid and read_hit.
-  assign fill = filling ? read_slot : '0;
+  // of the read stage for the slot being filled.
+  assign fill = read_valid && !read_hit ? read_slot : '0;
   assign slot_live = slot_valid & ~fill;
 
   // Cache lookup and location for every requester. The lookups compare a copy of each row that
@@ -199,10 +166,8 @@ module window_pair (
     for (int c = 0; c < 5; c++) begin
       fill_match[c] = read_address == compare_row[c];
       for (int k = 0; k < SLOTS; k++) begin
-        candidate_live_hit[c][k] = slot_live[k] && slot_row[k] == compare_row[c];
-        candidate_hit[c][k] = candidate_live_hit[c][k] || (fill[k] && fill_match[c]);
+        candidate_hit[c][k] = (slot_live[k] && slot_row[k] == compare_row[c]) || (fill[k] && fill_match[c]);
       end
-      candidate_any_hit[c] = candidate_live_hit[c] != '0 || (filling && fill_match[c]);
       location_match[c] = location_update && location_row == compare_row[c];
     end
   end
@@ -225,6 +190,7 @@ module window_pair (
     slot = '0;
     hit = 1'b0;
     miss = 1'b0;
+    near = 1'b0;
     half = csr_grant && csr_entry[0];
     seq = '0;
     tag = '0;
@@ -233,6 +199,7 @@ module window_pair (
       slot = slot | (select[c] ? candidate_slot[c] : '0);
       hit = hit | (select[c] && candidate_any_hit[c]);
       miss = miss | (select[c] && !candidate_any_hit[c]);
+      near = near | (select[c] && candidate_near[c]);
     end
     for (int p = 0; p < 4; p++) begin
       half = half | (select[p] && port_entry[p][0]);
@@ -241,100 +208,50 @@ module window_pair (
     end
   end
 
-  // The victim is chosen a cycle ahead, from the pointer and the slots as they will be after this
-  // cycle's fill and write-back. It skips the slots that will be in the decide and write-back
-  // stages, because their checks still write them: the eviction would otherwise carry a stale
-  // row, and the later write would land in a slot that is reused. Two choices are held, because
-  // the slot that enters the read stage is known only at the end of the grant, and the second
-  // stands in when the first has entered it.
-  assign next_pointer = filling ? {read_slot[SLOTS-2:0], read_slot[SLOTS-1]} : victim_pointer;
-  assign next_busy = (read_valid ? read_slot : '0) | (decide_valid ? decide_slot : '0);
-  assign next_dirty = slot_dirty | (result_changed ? result_slot : '0);
+  // The victim skips the slots of the read and decide stages, because
+  // their checks still write them. The eviction would otherwise carry a
+  // stale row, and the later write would land in a slot that is reused.
+  // Slots and the pointer are one-hot, and each of the three options
+  // reads its row and data while the busy test settles.
+  assign busy = (read_valid ? read_slot : '0) | (decide_valid ? decide_slot : '0);
 
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      next_data[k] = result_slot[k] ? result_row : slot_data[k];
-    end
-  end
-
-  always_comb begin
-    logic found;
-    logic second;
-    next_choice = '0;
-    found = 1'b0;
-    second = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      next_option[i] = SLOTS'({next_pointer, next_pointer} >> (SLOTS - i));
-      if ((next_option[i] & next_busy) == '0) begin
-        if (!found) begin
-          next_choice[0] = next_option[i];
-          found = 1'b1;
-        end else if (!second) begin
-          next_choice[1] = next_option[i];
-          second = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      choice <= {SLOTS'(2), SLOTS'(1)};
-      choice_dirty <= '0;
-    end else begin
-      choice <= next_choice;
-      for (int i = 0; i < 2; i++) begin
-        choice_dirty[i] <= (next_choice[i] & slot_valid & next_dirty) != '0;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      next_choice_row[i] = '0;
+    for (int i = 0; i < 3; i++) begin
+      victim_option[i] = SLOTS'({victim_pointer, victim_pointer} >> (SLOTS - i));
+      victim_free[i] = (victim_option[i] & busy) == '0;
+      victim_option_row[i] = '0;
+      victim_option_data[i] = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        next_choice_row[i] = next_choice_row[i] | (next_choice[i][k] ? slot_row[k] : 8'd0);
+        victim_option_row[i] = victim_option_row[i] | (victim_option[i][k] ? slot_row[k] : 8'd0);
+        victim_option_data[i] = victim_option_data[i] | (victim_option[i][k] ? slot_data[k] : 64'd0);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    choice_row <= next_choice_row;
-  end
-
-  // second choice when the first has entered the read stage
-  assign choice_taken = read_valid && (choice[0] & read_slot) != '0;
-
   always_comb begin
-    if (choice_taken) begin
-      victim = choice[1];
-      victim_row = choice_row[1];
-      victim_dirty = choice_dirty[1];
+    if (victim_free[0]) begin
+      victim = victim_option[0];
+      victim_row = victim_option_row[0];
+      victim_data = victim_option_data[0];
+    end else if (victim_free[1]) begin
+      victim = victim_option[1];
+      victim_row = victim_option_row[1];
+      victim_data = victim_option_data[1];
     end else begin
-      victim = choice[0];
-      victim_row = choice_row[0];
-      victim_dirty = choice_dirty[0];
+      victim = victim_option[2];
+      victim_row = victim_option_row[2];
+      victim_data = victim_option_data[2];
     end
   end
 
-  // The victim's data are final in this cycle, because no stage that writes its slot is left, and
-  // they go to the command register. Each choice selects its data from registers.
-  always_comb begin
-    logic [1:0][63:0] choice_data;
-    for (int i = 0; i < 2; i++) begin
-      choice_data[i] = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        choice_data[i] = choice_data[i] | (choice[i][k] ? slot_data[k] : 64'd0);
-      end
-    end
-    victim_data = choice_taken ? choice_data[1] : choice_data[0];
-  end
+  assign victim_dirty = (victim & slot_valid & slot_dirty) != '0;
 
-  // Each requester's bank command is formed as if it were granted, from registers alone, and the
+  // Each requester's bank pins are formed as if it were granted, from registers alone, and the
   // one-hot grant picks one set last. A miss reads the holding bank and writes a dirty victim to
   // the other one.
   always_comb begin
     for (int c = 0; c < 5; c++) begin
+      candidate_any_hit[c] = candidate_hit[c] != '0;
       candidate_slot[c] = candidate_any_hit[c] ? candidate_hit[c] : victim;
       for (int b = 0; b < 2; b++) begin
         if (candidate_near[c] == 1'(b)) begin
@@ -362,38 +279,25 @@ module window_pair (
         bank_we[b] = bank_we[b] | (select[c] && candidate_we[c][b]);
         bank_addr[b] = bank_addr[b] | (select[c] ? candidate_addr[c][b] : 8'd0);
       end
+      bank_wdata[b] = init_done ? victim_data : 64'd0;
     end
   end
 
-  assign bank_wdata = init_done ? victim_data : 64'd0;
-
-  // The bank pins are driven from these registers alone. The banks sample them on the falling
-  // edge, half way through the read stage, so that the registered command costs no cycle and the
-  // read data still reach the decide register at the end of that stage.
-  always_ff @(posedge clk) begin
-    command_ce <= bank_ce;
-    command_we <= bank_we;
-    command_addr <= bank_addr;
-    command_wdata <= bank_wdata;
-  end
-
-  assign bank_clk = !clk;
-
   sram_1p_256x64 u_bank0 (
-    .clk   (bank_clk),
-    .ce    (command_ce[0]),
-    .we    (command_we[0]),
-    .addr  (command_addr[0]),
-    .wdata (command_wdata),
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata (bank_wdata[0]),
     .rdata (bank_rdata[0])
   );
 
   sram_1p_256x64 u_bank1 (
-    .clk   (bank_clk),
-    .ce    (command_ce[1]),
-    .we    (command_we[1]),
-    .addr  (command_addr[1]),
-    .wdata (command_wdata),
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata (bank_wdata[1]),
     .rdata (bank_rdata[1])
   );
 
@@ -408,47 +312,19 @@ module window_pair (
     end
   end
 
-  // The update also holds its row decoded in halves and its bit once for every 16 rows, so that
-  // each location bit is written through one AND-OR of registers.
   always_ff @(posedge clk) begin
     location_row <= victim_row;
-    location_bank <= bank_we[1];
-    location_low <= 16'd1 << victim_row[3:0];
-    location_high <= 16'd1 << victim_row[7:4];
-    location_value <= {16{bank_we[1]}};
+    location_bank <= !near;
   end
-
-  // The pair follows the sweep with a decoded row of its own. It leaves reset in the same cycle as
-  // the copy's counter and steps with it, and its low half clears after row 255, when the copy
-  // ends the sweep.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_low <= 16'd1;
-      sweep_high <= 16'd1;
-    end else if (sweep_low[15] && sweep_high[15]) begin
-      sweep_low <= 16'd0;
-    end else begin
-      sweep_low <= {sweep_low[14:0], sweep_low[15]};
-      if (sweep_low[15]) begin
-        sweep_high <= {sweep_high[14:0], sweep_high[15]};
-      end
-    end
-  end
-
-  assign update_low = location_update ? location_low : 16'd0;
 
   // Location bits, cleared by the sweep. They are held twice, for ports 0 and 1 and for the rest,
   // which halves the load on each bit of the read.
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
-      for (int i = 0; i < 16; i++) begin
-        for (int j = 0; j < 16; j++) begin
-          if (sweep_high[i] && sweep_low[j]) begin
-            location[copy][16*i+j] <= 1'b0;
-          end else if (location_high[i] && update_low[j]) begin
-            location[copy][16*i+j] <= location_value[i];
-          end
-        end
+      if (!init_done) begin
+        location[copy][sweep_row] <= 1'b0;
+      end else if (location_update) begin
+        location[copy][location_row] <= location_bank;
       end
     end
   end
@@ -465,7 +341,7 @@ module window_pair (
           slot_valid[k] <= 1'b1;
           slot_dirty[k] <= 1'b0;
         end
-        if (result_changed && result_slot[k]) begin
+        if (decide_valid && decide_changed && decide_slot[k]) begin
           slot_dirty[k] <= 1'b1;
         end
       end
@@ -487,11 +363,9 @@ module window_pair (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      filling <= 1'b0;
       decide_valid <= 1'b0;
     end else begin
       read_valid <= granted;
-      filling <= miss;
       decide_valid <= read_valid;
     end
   end
@@ -513,26 +387,27 @@ module window_pair (
     read_address <= row;
     read_slot <= slot;
     read_hit <= hit;
+    read_near <= near;
     read_wdata <= csr_wdata;
-    read_select <= select;
-    read_candidate_near <= candidate_near;
   end
 
-  // A check of the same slot one stage ahead takes its row from the decide stage's result in the
-  // next cycle. A check two stages ahead reads the slot as the write-back leaves it.
+  // A check of the same slot one stage ahead takes the row from the decide
+  // stage, whose write reaches the cache only at the end of this cycle.
+  // That row is selected last, because it settles last.
   assign read_bypass = read_hit && decide_valid && (decide_slot & read_slot) != '0;
 
   always_comb begin
     read_row = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      read_row = read_row | (read_slot[k] ? next_data[k] : 64'd0);
+      read_row = read_row | (read_slot[k] ? slot_data[k] : 64'd0);
+    end
+    if (!read_hit) begin
+      read_row = bank_rdata[read_near];
+    end
+    if (read_bypass) begin
+      read_row = new_row;
     end
   end
-
-  // The bank data arrive late in the stage and pass one select alone. It is formed again from the
-  // grant and every requester's location bit, which keeps it off the grant stage's path.
-  assign read_from_bank1 = (read_select & read_candidate_near) != 5'd0;
-  assign read_bank_row = read_from_bank1 ? bank_rdata[1] : bank_rdata[0];
 
   // read to decide register
   clock_gate u_decide_gate (
@@ -557,29 +432,14 @@ module window_pair (
     end
     decide_slot <= read_slot;
     decide_wdata <= read_wdata;
-    decide_take_result <= {8{read_bypass}};
-    decide_take_bank <= {8{!read_hit}};
-    decide_take_cache <= {8{read_hit && !read_bypass}};
     decide_row <= read_row;
-    decide_bank_row <= read_bank_row;
-  end
-
-  // The entry comes from the previous check's result, the bank or the cache, each byte picked by
-  // registers of its own. The result closes the loop of back-to-back checks of one row through
-  // one select.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      decide_entry_row[8*i +: 8] = decide_take_result[i] ? result_entry[8*i +: 8] : 8'd0;
-      decide_entry_row[8*i +: 8] = decide_entry_row[8*i +: 8] | (decide_take_bank[i] ? decide_bank_row[8*i +: 8] : 8'd0);
-      decide_entry_row[8*i +: 8] = decide_entry_row[8*i +: 8] | (decide_take_cache[i] ? decide_row[8*i +: 8] : 8'd0);
-    end
   end
 
   // Both halves are decided, and each byte of the new row takes its source from a register of its
   // own, so that no select drives a whole half.
   for (genvar h = 0; h < 2; h++) begin : g_half
     window_rule u_rule (
-      .entry         (decide_entry_row[32*h+31:32*h]),
+      .entry         (decide_row[32*h+31:32*h]),
       .seq           (decide_seq),
       .seq_high_up   (seq_high_up),
       .seq_high_down (seq_high_down),
@@ -595,39 +455,21 @@ module window_pair (
         end else if (decide_take_wdata[h][i]) begin
           new_entry[h][8*i +: 8] = decide_wdata[8*i +: 8];
         end else begin
-          new_entry[h][8*i +: 8] = decide_entry_row[32*h+8*i +: 8];
+          new_entry[h][8*i +: 8] = decide_row[32*h+8*i +: 8];
         end
       end
     end
   end
 
-  assign entry = decide_half ? decide_entry_row[63:32] : decide_entry_row[31:0];
+  assign entry = decide_half ? decide_row[63:32] : decide_row[31:0];
   assign decide_changed = decide_csr ? decide_we : rule_changed[decide_half];
   assign new_row = {new_entry[1], new_entry[0]};
-
-  // The decide stage's result is registered once and written to its slot a cycle later, so that
-  // the rule drives one register and not every slot.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_slot <= '0;
-      result_changed <= 1'b0;
-    end else begin
-      result_slot <= decide_valid ? decide_slot : '0;
-      result_changed <= decide_valid && decide_changed;
-    end
-  end
-
-  // The result is held twice, once for the next check's entry alone and once for the slots.
-  always_ff @(posedge clk) begin
-    result_row <= new_row;
-    result_entry <= new_row;
-  end
 
   // cache row write, one gate per slot
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (result_slot[k]),
+      .enable      (decide_valid && decide_slot[k]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[k])
     );
@@ -635,7 +477,7 @@ module window_pair (
     logic [63:0] data;
 
     always_ff @(posedge slot_clk[k]) begin
-      data <= result_row;
+      data <= new_row;
     end
 
     assign slot_data[k] = data;

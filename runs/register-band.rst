@@ -174,3 +174,48 @@ Not checked: any layout of this RTL, in particular clock tree synthesis with
 the inverted bank clock and the half-cycle paths into and out of the banks,
 gate-level simulation, equivalence (the pipeline changed) and the Murphi
 pipeline model, which follows the pipeline as it was before this change.
+
+Layout of the bank command (tr20)
+---------------------------------
+
+tr20 lays out the RTL of 02075d1 together with the register port changes of
+e77ff67, with the top flow of tr19 before its ECO stage (24da24d) and a
+clock tree step that gives each falling-edge bank an inverter of its own,
+aimed 100 ps ahead of the registers' mean at its input. The banks' pins
+then stood 37 to 48 ps ahead of the mean at SS. The router stopped at 124
+violations. The flow's extraction gives::
+
+    final: slow: setup WNS -125.3 TNS -26292.5, hold WNS -30.0 TNS -92.7
+    final: fast: setup WNS 0.3 TNS 0.0, hold WNS -28.1 TNS -473.3
+
+Failing setup endpoints by class at SS (906 in all):
+
+=====================================================  ========  =========
+Class                                                  Worst     Endpoints
+=====================================================  ========  =========
+window copy's arbiter into its port's second clock      -125.3    14
+gate
+window pair's own logic (decide stage into the result)  -96.1     621
+window pair into its verdict registers                  -86.6     10
+fabric ready inputs into the merges and offer gates     -78.2     33
+=====================================================  ========  =========
+
+Half a cycle was not enough on either side of the banks: the command from
+``command_wdata`` to ``wd_in`` misses by 44.2 ps and the read data from
+``rd_out`` into ``decide_bank_row`` by 42.2 ps, so no placement of the bank
+clock closes both. The decide stage, from ``decide_bank_row`` through the
+window rule into ``result_row``, misses by 96.1 ps.
+
+==========================================  =============  =============
+Figure at SS, flow extraction               tr18, 2d045d8  tr20, 02075d1
+==========================================  =============  =============
+setup WNS                                   -100.9 ps      -125.3 ps
+setup TNS                                   -30.2 ns       -26.3 ns
+hold WNS at SS / FF                         -20.1 / -13.4  -30.0 / -28.1
+router violations                           2,932          124
+==========================================  =============  =============
+
+The router's gain comes from the flow of tr19, not from the RTL. The RTL of
+the window went back to 2d045d8, with the register port changes kept, and
+the inverter step of the clock tree went with it. The grant stage's lookup
+and the decide stage's loop through the window rule remain the limits.

@@ -83,27 +83,16 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   (tr13, older RTL) is described in the run record Top sign-off. DRC, LVS,
   IR with the bumps, and the grid's V6 spacing with the new cut pitch
   have not been judged on tr15 to tr18.
-- **Window timing at synthesis.** The window pairs' bank pins are driven by
-  command registers alone, and the banks sample them on the falling clock
-  edge, so the class that failed after layout (tr17, tr18) now starts at a
-  register with half a cycle to spare. The grant stage's cache lookup,
-  location read and one-hot grant and the decide stage's loop through the
-  window rule still miss at synthesis, and no layout has been run on this
-  RTL. The window's pipeline model still follows the pipeline before this
-  change (specification, section Models of the window), so the new cache
-  hazards are checked by the testbench alone. Top synthesis, run record
-  Register path through the band, section Window bank command:
-
-  | Figure at SS | s5, a1fd3c2 | s6, 02075d1 |
-  |---|---|---|
-  | window's worst slack | -44.2 ps | -78.4 ps |
-  | window endpoints under +80 ps | 2,594 of 4,010 | 1,055 of 4,876 |
-  | bank pins | -42.0 ps | +108.3 ps |
-  | grant stage | -44.2 ps | -78.4 ps |
-  | decide stage | -39.0 ps | -44.0 ps |
-
-  The split clock gates of the fabric output registers have not been laid
-  out yet, so their gain at the ready inputs is not measured.
+- **Window timing.** The window pairs' own logic is the top's largest
+  setup class after layout. One attempt drove the bank pins from command
+  registers, with the banks on the falling clock edge and the victim chosen
+  a cycle ahead (02075d1). It met the bank pins at synthesis but routed
+  worse (tr20: setup -125.3 ps at SS, the bank command and read data both
+  short of their half cycle by 42 to 44 ps, the decide stage by 96 ps), so
+  the RTL stayed at the pipeline of 2d045d8. Run record Register path
+  through the band, sections Window bank command and Layout of the bank
+  command. The grant stage's cache lookup and the decide stage's loop
+  through the window rule are the limits on either RTL.
 - **Hand-off.** `make handoff` builds every view of both levels, from
   pr8 and from the route of tr16, which is not clean. The models miss the
   5 ps of the model check at SS in two places, both pessimistic: the
