@@ -35,27 +35,16 @@ set partitions [instances_of $block $partition_master]
 # Take the bank clock pins off the clock
 # The tree builder would put them on a tree of their own, clocked well ahead
 # of the registers. They go back onto the register tree once it is built.
-# A bank whose clock comes through an inverter takes its command on the
-# falling edge. It keeps that polarity from an inverter of its own below, and
-# the inverter that synthesis shared between the banks is removed.
 set bank_clocks {}
-set bank_inverted {}
 foreach inst [instances_of $block $bank_master] {
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
   if {$net ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    set inverted [string match INV* [[$driver getMaster] getName]]
-    lappend bank_clocks [list $iterm [expr {$inverted ? [[[$driver findITerm A] getNet] getName] : [$net getName]}]]
-    lappend bank_inverted $inverted
+    lappend bank_clocks [list $iterm [$net getName]]
     $iterm disconnect
-    if {$inverted && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
   }
 }
-puts "cts: [llength $bank_clocks] bank clock pins taken off the tree, [llength [lsearch -all $bank_inverted 1]] of them on the falling edge"
+puts "cts: [llength $bank_clocks] bank clock pins taken off the tree"
 
 # Take the clock pins of stations 1 and 2 off the tree as well
 # They get a tree of their own ahead of the registers, built below.
@@ -102,16 +91,6 @@ proc pin_arrival {pin corner} {
     error "cts: no core_clk arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
-}
-
-# Arrival at a falling-edge pin, from the clock's falling edge, less half a period
-proc falling_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(core_clk v\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "cts: no falling core_clk arrival at [get_full_name $pin]"
-  }
-  set period [get_property [get_clocks core_clk] period]
-  expr {($early + $late) / 2 - $period / 2}
 }
 
 proc pin_of {iterm} {
@@ -216,36 +195,16 @@ proc connect_feeds {buffers feeds} {
 # tried in turn, and the one measured nearest is kept. Nets that end over
 # 40 um away come last, because the wire to them grows slow quickly. Only
 # buffers are followed, so the polarity is kept.
-#
-# A falling-edge bank gets an inverter instead, whose input is aimed
-# $falling_bank_lead ps ahead of the mean. Its command leaves registers on
-# the rising edge and has half a cycle less the lead, and its read data
-# (about 218 ps after the falling edge at SS) reach the decide register
-# through one select with half a cycle less the access plus the lead. A lead
-# of about 100 ps at the inverter's input (80 ps at the bank pin) leaves
-# both paths well over 100 ps at SS before wires.
 set mean [mean_clock_arrival core_clk slow]
 set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set pin_inverter [[ord::get_db] findMaster INVx11_ASAP7_75t_L]
-set falling_bank_lead 100.0
 set buffer_delay 80.0
 set wire_delay 0.2
 set reach 40
 set buffers {}
 set index 0
-foreach entry $bank_clocks inverted $bank_inverted {
+foreach entry $bank_clocks {
   lassign $entry iterm net_name
-  if {$inverted} {
-    set master $pin_inverter
-    set buffer [odb::dbInst_create $block $master clkinv_bank_$index]
-    set aim [expr {$mean - $falling_bank_lead}]
-    set measured [$buffer findITerm A]
-  } else {
-    set master $pin_buffer
-    set buffer [odb::dbInst_create $block $master clkbuf_bank_$index]
-    set aim $mean
-    set measured $iterm
-  }
+  set buffer [odb::dbInst_create $block $pin_buffer clkbuf_bank_$index]
   set net [odb::dbNet_create $block clknet_bank_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -255,7 +214,7 @@ foreach entry $bank_clocks inverted $bank_inverted {
   lassign [lmap side $bank_halo {ord::microns_to_dbu $side}] west_halo - east_halo
   set clearance [ord::microns_to_dbu 0.3]
   if {[$pin_box xCenter] - [$bank_box xMin] < [$bank_box xMax] - [$pin_box xCenter]} {
-    set x [expr {[$bank_box xMin] - $west_halo - $clearance - [$master getWidth]}]
+    set x [expr {[$bank_box xMin] - $west_halo - $clearance - [$pin_buffer getWidth]}]
   } else {
     set x [expr {[$bank_box xMax] + $east_halo + $clearance}]
   }
@@ -272,7 +231,7 @@ foreach entry $bank_clocks inverted $bank_inverted {
       }
     }
   }
-  lappend buffers [list $buffer $iterm $net_name $aim $measured]
+  lappend buffers [list $buffer $iterm $net_name]
   incr index
 }
 global_connect
@@ -280,8 +239,7 @@ global_connect
 # Rank the nets for each pin by the arrival that they promise
 set ranked {}
 foreach entry $buffers {
-  lassign $entry buffer iterm net_name aim measured
-  set ahead [expr {$measured eq $iterm ? $buffer_delay : 0.0}]
+  lassign $entry buffer iterm net_name
   if {![info exists nets_of($net_name)]} {
     set nets_of($net_name) [tree_nets [$block findNet $net_name]]
   }
@@ -291,7 +249,7 @@ foreach entry $buffers {
     lassign $candidate net places arrival driver_place
     lassign $driver_place x y
     set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
-    set error [expr {abs($arrival + $ahead + $wire_delay * $distance - $aim)}]
+    set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $mean)}]
     if {$distance > $reach} {
       set error [expr {$error + 1000 + $distance}]
     }
@@ -310,9 +268,9 @@ for {set trial 0} {$trial < 4} {incr trial} {
   connect_feeds $buffers $feeds
   estimate_parasitics -placement
   set lags [lmap entry $buffers {
-    expr {[pin_arrival [pin_of [lindex $entry 4]] slow] - [lindex $entry 3]}
+    expr {[pin_arrival [pin_of [lindex $entry 1]] slow] - $mean}
   }]
-  puts [format "cts: trial %d, bank clock pins %.1f to %.1f ps from their aims, mean register arrival %.1f ps at SS" \
+  puts [format "cts: trial %d, bank clock pins %.1f to %.1f ps from the mean register arrival of %.1f ps at SS" \
     [expr {$trial + 1}] [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] $mean]
   set results [lmap result $results lag $lags feed $feeds {
     linsert $result end [list [expr {abs($lag)}] $feed]
@@ -321,22 +279,19 @@ for {set trial 0} {$trial < 4} {incr trial} {
 connect_feeds $buffers [lmap result $results {lindex [lsort -real -index 0 $result] 0 1}]
 estimate_parasitics -placement
 
-# Steer each bank clock pin to within 6 ps before and 12 ps after its aim
+# Steer each bank clock pin to within 6 ps before and 12 ps after the mean
 # The best of the four nets left the banks 38 ps early to 57 ps late in
 # tr19's first tries, and an early bank takes its time from the window
 # pairs' paths into it, the top's largest setup class.
-foreach entry $buffers {
-  lassign $entry - - - aim measured
-  steer_pin $measured [expr {$aim - 6.0}] [expr {$aim + 12.0}] bank_clock
+foreach entry $bank_clocks {
+  steer_pin [lindex $entry 0] [expr {$mean - 6.0}] [expr {$mean + 12.0}] bank_clock
 }
 
 # Report the bank clock arrivals against the registers' mean
 foreach corner {slow fast} {
   dict set means $corner [mean_clock_arrival core_clk $corner]
-  set lags [lmap entry $bank_clocks inverted $bank_inverted {
-    set pin [pin_of [lindex $entry 0]]
-    set arrival [expr {$inverted ? [falling_arrival $pin $corner] : [pin_arrival $pin $corner]}]
-    expr {$arrival - [dict get $means $corner]}
+  set lags [lmap entry $bank_clocks {
+    expr {[pin_arrival [pin_of [lindex $entry 0]] $corner] - [dict get $means $corner]}
   }]
   puts [format "cts: %s: bank clock pins %.1f to %.1f ps from the mean register arrival of %.1f ps" \
     $corner [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags] [dict get $means $corner]]
