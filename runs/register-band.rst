@@ -197,7 +197,7 @@ window copy's arbiter into its port's second clock      -125.3    14
 gate
 window pair's own logic (decide stage into the result)  -96.1     621
 window pair into its verdict registers                  -86.6     10
-fabric ready inputs into the merges and offer gates     -78.2     33
+fabric ready inputs into the merges and offer gates     -78.2     35
 =====================================================  ========  =========
 
 Half a cycle was not enough on either side of the banks: the command from

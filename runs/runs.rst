@@ -50,6 +50,7 @@ tr17    top        final    1d18c61     -231.1    -26.0       -65.4 / -52.1  667
 tr18    top        cts      1d18c61     -54.1     -6.8        -12.1 / +1.3   0         n/a     top-route, window regions into the corners, 5871a9e
 tr18    top        route    1d18c61     -144.4    -73.8       -25.8 / -17.3  0         n/a     top-route, global-route parasitics, 5871a9e
 tr18    top        final    62,515      -100.9    -30.2       -20.1 / -13.4  0         2,932   top-route, flow extraction, 5871a9e
+tr20    top        final    02075d1     -125.3    -26.3       -30.0 / -28.1  not read  124     register-band, bank command laid out, not kept, 0edb47f
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 s5      top        synth    44,924      -22       n/a         n/a            n/a       n/a     register-band, register-port-misses, before, 2d045d8
