@@ -83,10 +83,15 @@ the top's views then follow.
 Sign-off of pr9
 ---------------
 
-``signoff run signoff/txd_port.toml -j 4 --record --out
-build/signoff/txd_port_full`` on the layout of pr9 (f585d96), started after
-the run ``--only slack,clocks,ir`` had passed slack and IR. The complete run
-read these checks as follows when this record was written:
+The layout of pr9 was rebuilt from the scripts of 2d045d8 (``make final
+B=txd_port`` at 4 threads) and came out as before: the flow's extraction
+gives setup +1.3 ps at SS and hold +21.0 ps at SS and 0.0 ps at FF, as in
+pr9. ``signoff run signoff/txd_port.toml -j 4 --record --out
+build/signoff/txd_port`` then ran to its end in 5,286 s and wrote the
+partition's figures to ``runs/signoff.csv``. Two earlier tries ended
+early: one had no GDS, because ``make views`` builds the views without it,
+and one was killed by the kernel when other runs' equivalence proofs took
+the machine's memory.
 
 =============  ==============  ===================================================
 Check          Result          Figures and notes
@@ -108,14 +113,32 @@ slack          36 of 36        setup +0.5 ps at SS (``csr_req`` into
                                ``u_commit.read_req``), hold +2.2 ps at FF and
                                +11.4 ps at TT (``core_rst_n`` into ``rst_n``)
 rtl            6 of 6          with ``scan_en`` at 0
-ir             2 of 2          VDD 1.00%, VSS 0.94% (run ``--only``)
+ir             2 of 2          VDD 1.00% (7.0 mV), VSS 0.94% (6.6 mV), limit 1%
+drc            3 of 3          63 of 312 windows drawn by the deck; 40,736
+                               markers in 12 rules that stock blocks break too,
+                               not judged
+gatesim        24 of 24
+routing        6 of 6
 coverage       3 of 3
-bench          14 of 14        tested through the top's bench, all four copies
-power          3 of 3          without glitch power; SRAM power as stated
+bench          15 of 15        tested through the top's bench, all four copies
+power          3 of 3          195.3 mW, without glitch power
+exceptions     3 of 3
+constrained    19 of 19        1,064 feedthrough inputs timed by
+                               ``set_max_delay`` alone
+clocks         10 of 11        port skew 19.2 ps at SS, 15.9 ps at TT, 13.9 ps
+                               at FF (limit 34 ps), 0 of 6,740 port registers
+                               over; the 11th item is the pending row, under
+                               which nothing fails
+sdc            20 of 21        ``core_clk``'s driving cell holds; the 21st item
+                               is the pending row, under which nothing fails
+mutants        2 of 2          27 of 30 and 19 of 20 caught; survivors 5, 22,
+                               24 and 98 (run record Bench meetings and mutants)
+record         0 of 1          the pending row, under which nothing fails;
+                               21 figures written
 =============  ==============  ===================================================
 
-At the end of the session the timing audit (sdc, clocks, constrained,
-exceptions), gate-level simulation, mutants, DRC and IR of this run
-had not reported, and the run was ended unfinished. No row went into
-``runs/signoff.csv``. IR was judged by the ``--only`` run on the same
-layout. Clocks was not judged on pr9 by either run.
+The verdict was SIGNOFF FAIL on clocks, sdc and record alone, each on a
+pending row that no longer covered a miss. The rows were removed, and a
+second complete run on the same layout judges the partition with the
+register port and testbench changes that came in since (section below,
+where it has reported).
