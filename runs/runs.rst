@@ -50,6 +50,9 @@ tr17    top        final    1d18c61     -231.1    -26.0       -65.4 / -52.1  667
 tr18    top        cts      1d18c61     -54.1     -6.8        -12.1 / +1.3   0         n/a     top-route, window regions into the corners, 5871a9e
 tr18    top        route    1d18c61     -144.4    -73.8       -25.8 / -17.3  0         n/a     top-route, global-route parasitics, 5871a9e
 tr18    top        final    62,515      -100.9    -30.2       -20.1 / -13.4  0         2,932   top-route, flow extraction, 5871a9e
+tr19    top        cts      1d18c61     -57.5     -3.9        +14.9 / +3.3   0         n/a     top-route, pin access, feedthrough buffers, scan enable tree
+tr19    top        route    1d18c61     -117.8    n/a         -25.1 / -21.0  0         4       top-route, global-route parasitics, core_clk group
+tr19    top        final    65,111      -101.1    -14.2       +11.5 / -1.1   0         4       top-route, flow extraction after the ECO, 89a89e7
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================

@@ -463,3 +463,206 @@ words bare since tr15d: each drives a station register or a partition pin
 through some 12 um of wire and the pin's load. A buffer beside each MAC pin
 within the stations' rows, or a smaller load, is the next step. The 20 fF
 limit comes from the MAC's Liberty view.
+
+tr19: pin access under the partitions, feedthrough buffers and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr19 takes the RTL of tr18 and a new build of partition pr9's scripts (same
+views as tr17 and tr18 by content). It was preceded by a rerun of the
+scripts of tr18 on the same build, which gave every tr18 figure again
+(placed WNS -1.1 ps, 2,932 router violations, final setup -100.9 ps at SS),
+so the comparison below is on one machine and one partition build.
+
+Router violations at the partitions' south edges. Of the 2,932 violations
+that tr18 left, 2,046 lie within 1.5 um below the partitions' south edges
+and 1,870 of those within 0.4 um of an M7 strap. The rails reach M7 through
+stacked vias at every crossing, and the stacks were seven cuts wide, with
+pads of 0.5 um on M3 to M6. The last row's rail stood at y = 91.8 um, 0.17
+um below the partitions' M5 pins, which stand at three on every four tracks
+over 68 um of each south edge. The pins on the tracks under a stack had to
+leave them in that strip, which is where the router found more nets than
+tracks, at x = 347, 88, 260 and 304 um (all on straps, 2 + 10.8 k um). The
+fix has two parts: stacks two cuts wide (about 0.1 um on M3 to M6), which
+left 879 violations, 674 still at the pins (tr19a), and a south halo of 0.5
+um on the partitions, which cuts the last two rows and their rail out from
+under them. The cause is not in the partition's pin plan: the MAC's north
+edge, with pins as dense but a 5 um halo, had no violation within 5 um of
+it. The halo costs stations 1 and 2 two rows (23 of 25, 24 columns, 235 to
+323 um), and the stations now take only rows that reach their partition's
+pins, since the first try laid them in rows that the halo had cut and the
+legalizer moved those cells.
+
+MAC outputs over their load. The partitions' feedthrough inputs carry 20 to
+24 fF in their own view (the partition's wire to its output buffer at
+``ft_out``), so the MAC outputs of ports 0 and 3 were over their 20 fF with
+no top wire at all; ports 1 and 2, into the stations, were not. Placement
+now lays 1,064 BUFx2, one a word, in ten rows under the feedthrough pins,
+held by an exclusive region; the blockages beside the stations leave those
+rows out, since fixed cells under a blockage count as out of their rows. The
+global routes and the flow's extraction show no capacitance miss.
+
+Scan enable slew. The stitch groups the loads in stripes before
+timing-driven placement, and on tr18's global routes a leaf of u_merge_ra
+spanned 126 um with 24 loads and reached 461 ps at its clock gates' SE. The
+tree is now built anew after timing-driven placement: 772 leaves of at most
+24 loads within 30 um, 70 branches, and 18 BUFx12f trunk repeaters along the
+band and the strips at the die's west and east edges, with one drop down the
+middle channel to the stations. On tr19's global routes 2 of the 17,832 pins
+miss their slew (381 and 348 ps, clock gates in u_merge_wd).
+
+Hold at SS. tr18's hold class at SS was the MAC's words into stations 1 and
+2 (1,041 endpoints, -15.9 ps), whose registers were clocked 56 to 68 ps
+after the MAC pin against an aim of 48 ps. The station root's candidates
+were measured from their drivers, and the MAC pin's own feed, driven from 41
+um away, fell beyond the reach. The root now taps the nearest pin of a net
+and aims at 38 ps; the words hold with 19.2 ps after the tree. Two placement
+faults of the clock step came to light on the way: the bank clock buffers
+were legalized 43 um away, at the channel's foot, because they were placed
+in the bank halo outside their window region (they now join it), and the MAC
+pin's delay steps (17 ps) went to and fro in a 12 ps window.
+
+Reset synchronizer and typical corner. The flow's extraction of tr18 and
+tr19 has ``core_rst_n`` into ``u_core_reset_sync.meta`` at +27.8 and +142.4
+ps of hold at SS, against tr17's -51.6 ps at sign-off; tr17's layout is
+gone, so the cause of that figure was not found, and only this run's
+sign-off (below) judges it. The fabric leads at the typical corner are the
+largest (on tr19 77.9, 89.3 and 40.2 ps at SS, TT and FF, against the
+constraints' 70 and 42 ps for the flow), and the flow had never timed TT.
+The ECO now loads all three corners and measures the leads.
+
+The ECO stage. The ECO reads the routed layout at SS, TT and FF with one
+extraction, sets the fabric inputs at 340 ps plus the largest lead and the
+outputs' hold at the fast corner's lead, and repairs with the router's
+routed repair from the tool layer (``tools/eco_repair.tcl``), which takes
+back rounds that make things worse. With a hold margin of 5 ps it mended
+hold at every corner in the flow's extraction (+8.2, +8.8 and +0.5 ps at
+SS, TT and FF), but the sign-off extraction read the scan hops out of the
+early stations 15.5 ps worse (below), so the margin is 20 ps. That run left
+setup as it was and two fabric ready inputs 1.1 ps short of hold at FF::
+
+    eco: before, slow: setup WNS -101.1 TNS -15104.3, hold WNS -32.0 TNS -32.0
+    eco: before, fast: setup WNS 50.9 TNS 0.0, hold WNS -18.8 TNS -20.6
+    eco: 4 router violations, listed in build/zofingen_txd/5_eco_drc.rpt
+    eco: after, slow: setup WNS -101.1 TNS -15182.0, hold WNS 11.5 TNS 0.0
+    eco: after, typical: setup WNS -1.3 TNS -2.5, hold WNS 4.2 TNS 0.0
+    eco: after, fast: setup WNS 51.0 TNS 0.0, hold WNS -1.1 TNS -1.9
+    eco: typical, outputs held 89.3 ps: worst output hold 0.8 ps at fab_wd_data[328]
+
+==============================================  ==============  ==============
+Figure                                          tr18            tr19
+==============================================  ==============  ==============
+placed WNS at SS                                -1.1 ps         -11.1 ps
+setup after the tree, SS                        -54.1 ps        -57.5 ps
+hold after the tree, SS / FF                    -12.1 / +1.3    +14.9 / +3.3
+                                                ps              ps
+station words' hold after the tree, SS          -11.9 ps        +19.2 ps
+gcell edges short of free tracks                0               0
+setup on global-route parasitics, SS,           -144.4 ps       -117.8 ps
+core_clk
+router violations                               2,932           4
+of them within 1.5 um of a south edge           2,046           0
+slew misses on global routes, SS, scan          about 1,000;    142; 2 scan
+enable free                                     1,014 MAC       enable, no MAC
+                                                outputs over    output
+                                                load
+final setup at SS / FF, flow extraction         -100.9 /        -101.1 /
+                                                +84.6 ps        +75.6 ps
+final TNS at SS                                 -30.2 ns        -14.2 ns
+final hold at SS / FF                           -20.1 /         +11.5 /
+                                                -13.4 ps        -1.1 ps
+slew / capacitance misses at SS, final          not counted     229 / 0
+cells besides fill and taps                     62,524          65,111
+registers' mean clock arrival at SS             566.5 ps        562.1 ps
+==============================================  ==============  ==============
+
+tr19's final figures are after the ECO. Without it, the route gave hold
+-32.0 ps at SS and -18.8 ps at FF on one scan input and two fabric ready
+paths. On global routes the worst setup (-342.1 ps) was the 3 ns bound on
+``scan_in[28]``'s way round through the band, where repair had strung 24
+buffers; it does not show in the extraction.
+
+The four router violations left are metal spacing and shorts on M4 at the
+pins of the lower banks' top edges beside the upper banks (x = 178.34 and
+381.76 um, y = 42.0 um), where the banks stand back to back with 1 um halos.
+They are not mended.
+
+Sign-off timing of tr19
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/zofingen_txd.toml --only slack,electrical -j 2`` on
+the ECO'd tr19 (scripts of 89a89e7) timed the top with its own extraction.
+A first run, on the ECO with a 5 ps hold margin, lost a timing session to
+the machine's memory, which other work held, and reported neither item;
+the sessions that finished read hold -7.3 ps at SS on the scan hop from
+``u_station2.port_data[73]`` into ``u_merge_ra``, against +8.2 ps in the
+flow's extraction, which set the ECO's margin at 20 ps. The second run
+reported::
+
+    OPEN  electrical   7 of 13 items passed, 1904 s
+            fail slew/func/SS: 102 pins over; worst rebuffer2909/A 0.4031 ns (at most 0.32), ...
+            fail slew/func/TT: 4 pins over; worst _072755_/B2 0.353 ns (at most 0.32), ...
+            fail slew/func/FF: 3 pins over; worst _072755_/B2 0.3426 ns (at most 0.32), ...
+    OPEN  slack        33 of 36 items passed, 1905 s
+            fail setup/func/SS: -0.093703 ns (at least 0), u_window.g_copy[0].g_port[2].g_far.first_row[2]$_DFF_P_/QN
+                 to u_window.g_pair[0].u_pair.u_bank1.u_macro/addr_in[4]; 409 of 38162 endpoints miss, by 7.731 ns in all
+            fail hold/func/FF: -7.5e-05 ns (at least 0), fab_ra_ready to u_merge_ra.skid_full$_DFF_P_/D; 1 of 38157 endpoints miss
+            fail hold/shift/FF: -7.5e-05 ns (at least 0), the same endpoint
+
+The shift-mode slew lines repeat the func ones.
+
+================================================  ===================  ===================
+Item                                              tr17                 tr19
+================================================  ===================  ===================
+slack items passed                                27 of 36             33 of 36
+setup at SS, func                                 -221.7 ps on 568     -93.7 ps on 409
+                                                  endpoints            endpoints (window
+                                                                       copy into a bank)
+setup at TT, func                                 -27.0 ps (fabric     met (+14.2 ps,
+                                                  ready)               fab_ra_ready)
+hold at SS / TT / FF                              -51.6 / -43.2 /      +13.5 / +5.2 /
+                                                  -40.6 ps (reset      -0.1 ps (fab_ra_ready
+                                                  synchronizer)        into skid_full)
+output hold at TT                                 -13.3 ps on 21       met
+electrical items passed                           1 of 13              7 of 13
+slew at SS / TT / FF                              405 / 140 / 137      102 / 4 / 3 pins,
+                                                  pins, worst 0.615    worst 0.403 ns; 2
+                                                  ns (scan enable)     scan enable pins,
+                                                                       0.332 ns
+capacitance                                       962 to 965 pins      none over
+                                                  (MAC outputs)
+================================================  ===================  ===================
+
+The hold figures at SS and TT, and the TT setup, are the worst paths of
+the timing reports that the run wrote, which the items' lines do not
+print. The MAC words into stations 1 and 2 are the worst hold at SS
+(+13.5 ps), and ``core_rst_n`` into its synchronizer no longer appears
+among the misses.
+
+What failed or was not checked:
+
+- The first ECO, with OpenROAD's repair_design on the extracted route,
+  replanned 6,300 buffers in 4,500 nets, touched 50,419 nets and failed
+  global routing (GRT-0232). The routed repair with slew and load repair
+  on mended 60 of 225 slew misses but cost 22 ps of setup at SS, on the
+  partitions' nets into the merges' input slots; it is off.
+- Setup is not closed. The classes at SS after the ECO: the window copies
+  and pairs (-101.1 ps on 49 and -86.8 ps on 398 endpoints, the RTL's),
+  the fabric ready inputs into ``u_merge_wd`` and the offer gates (-70.4 and
+  -66.7 ps), the merges' pair stages (-52.4 ps), the fabric outputs of
+  ``u_merge_ra`` (-45.2 ps on 86). The LVT clock gates' gain at the ready
+  inputs is not measured apart from the change of tree.
+- 229 pins miss their slew at SS in the flow's extraction (225 before the
+  ECO), most on scan hops between flops of the merges and on repair
+  buffers' inputs in the band.
+- The plain ECO sequence, as committed without repair_design, has not run;
+  the hook ran.
+- The flow's hold figures count the station words and their partition
+  inputs; a flat check across both levels was not run. IR drop with the
+  narrower stacks was not run; each stack still feeds one rail crossing
+  every 10.8 um.
+- DRC, LVS and IR at sign-off were not run.
+- Sign-off's timing reads its parasitics without the 160 repeaters of the
+  scan detours round the band, whose names hold brackets
+  (``scan_out[31]_detour_3``); the reader warns that it cannot find them,
+  so those nets were timed without their wires. The names come from
+  placement (tr15) and were not changed here.
