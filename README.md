@@ -13,8 +13,8 @@ four times.
 
 **The design is not signed off at either level.** The partition `txd_port`
 passes sign-off slack and IR on run pr9, but no complete run has judged it
-to the end. The top routes with 2,932 router violations and misses setup by
-100.9 ps at SS (run tr18); its DRC, LVS and IR have not been run on the
+to the end. The top routes with 4 router violations and misses setup by
+93.7 ps at SS at sign-off (run tr19); its DRC, LVS and IR have not been run on the
 current RTL. Release 1.0 has not been made. The open items are listed
 below and, with their figures, in `signoff/pending`.
 
@@ -31,9 +31,9 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr8, top from tr16 (route with 16,305 router violations, final stage in the hand-off build) | pr8, tr16 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic. Top, both modes: FF within 3.3 ps; SS within 1.4 ps but for the scan chains, 5.7 ps pessimistic at `scan_out[15]` | own check on pr8 and tr16 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9 sign-off, f585d96 |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr17: setup -221.7 ps at SS on 568 of 38,162 endpoints (window pair logic into a bank), -27.0 ps at TT (fabric ready); hold -51.6 ps at SS, -40.6 ps at FF (core reset into its synchronizer). tr18, flow extraction: setup -100.9 ps at SS, hold -20.1 ps at SS and -13.4 ps at FF, 2,932 router violations | tr17 sign-off `--only`, cae6013; tr18, 5871a9e |
-| Insertion delay, every flop and the MAC's | at most 640 ps | not measured on tr17 or tr18; tr13 (older RTL): 692.8 ps at SS | own check, tr13, e64bd9b |
-| Skew across partitions, top and MAC | at most 120 ps | not measured on tr17 or tr18; tr13: 196.0 ps at SS, 137.8 ps at FF | own check, tr13, e64bd9b |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr19 (`--only slack,electrical`): setup -93.7 ps at SS on 409 of 38,162 endpoints (window copy into a bank), met at TT and FF; hold +13.5 ps at SS, +5.2 ps at TT, -0.1 ps at FF on one fabric ready input; 33 of 36 slack items; 4 router violations | tr19 sign-off `--only`, 89a89e7 |
+| Insertion delay, every flop and the MAC's | at most 640 ps | not measured on tr17 to tr19; tr13 (older RTL): 692.8 ps at SS | own check, tr13, e64bd9b |
+| Skew across partitions, top and MAC | at most 120 ps | not measured on tr17 to tr19; tr13: 196.0 ps at SS, 137.8 ps at FF | own check, tr13, e64bd9b |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: constrained 19 of 19 and exceptions pass, port skew 60.5 ps at SS on 6 of 6,740 port registers (limit 34 ps), `core_clk` without a driving cell | audit run on the pr7 layout, 0b85745 |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
@@ -41,21 +41,19 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top not run on the current RTL (tr13: 4.58% on VDD, 4.38% on VSS, share 2%; MAC pins 3.52% and 3.90%) | pr9 sign-off, f585d96; tr13, e64bd9b |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | bench, 1d18c61 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 995 | bench, 1d18c61 |
-| Flat timing across both levels | SS and FF, every MAC path | not run on tr17 or tr18; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
+| Flat timing across both levels | SS and FF, every MAC path | not run on tr17 to tr19; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs (four probe runs fail, Open items); lines 99.7%, branches 99.4%; top 27 of 30 and 16 of 20 caught on the current RTL (18 of 20 before the window changes, 8ef1976), partition 27 of 30 and 19 of 20 | top: `--only lock,design,bench,coverage,mutants` at 734e7b6; partition: 8ef1976 (run record Bench meetings and mutants) |
-| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 43,053 at synthesis, 62,515 instances after routing | s1, s2, s4, tr18 |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 43,053 at synthesis, 65,111 cells besides fill and taps after routing and the ECO | s1, s2, s4, tr19 |
 
 ## Open items
 
-- **The top routes, but not clean.** Run tr18 (5871a9e) lays out the
-  current RTL with the channel over the MAC kept to stations 1 and 2 and
-  bare wires, the scan chains of partitions 2 and 3 and the register
-  relays and answers round the fabric band, and the window regions grown
-  into the corners. Global routing leaves no gcell edge over its free
-  tracks, and the router stopped at 2,932 violations, most of them in
-  the window regions (tr17 8,094, tr16 16,305, tr13 13,729). The window's
-  register access (44 wires) still crosses the MAC (run record Top clock
-  tree and global route, sections tr15 to tr18).
+- **The top routes, but not clean.** Run tr19 (89a89e7) lays out the
+  current RTL with the rails' via stacks two cuts wide and the partitions'
+  last two rows taken out from under their south-edge pins, where tr18 had
+  most of its 2,932 router violations. The router leaves 4, at the lower
+  window banks' top pins beside the upper banks (run record Top clock tree
+  and global route, section tr19). The window's register access (44 wires)
+  still crosses the MAC.
 - **Bench misses.** Four probe runs fail on the present RTL and are listed
   with their messages in `tb/runs.txt` and in the interface document,
   section Where requests meet. Back-to-back register accesses after a core
@@ -67,16 +65,15 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   Whole bursts can stand ahead of their headers at a core reset, and the
   specification's flush rule does not drop them. `make bench` runs the
   probes, and the sign-off's run list holds the twelve runs that pass.
-- **Top timing.** After routing, the flow's extraction of tr18 gives setup
-  -100.9 ps at SS and hold -20.1 ps at SS and -13.4 ps at FF. The largest class is the window
-  pairs' own logic, which misses already at synthesis (below); then the
-  window requests and verdicts across the die, the fabric ready inputs at
-  the output registers' clock gates, and the merges. The sign-off's timing
-  of tr17 (`--only slack,electrical,clocks`) gives setup -221.7 ps at SS on
-  568 endpoints and hold -51.6 ps at SS on `core_rst_n` into the reset
-  synchronizer. Its electrical check finds the scan-enable slew (0.615 ns)
-  and the MAC's receive outputs over their 20 fF, since the flow leaves
-  those nets bare.
+- **Top timing.** The sign-off's timing of tr19 after the ECO misses setup
+  by 93.7 ps at SS on 409 endpoints, all but a few in the window pairs' own
+  logic and the copies into the banks, which misses already at synthesis
+  (below); the flow's extraction also has the fabric ready inputs into
+  `u_merge_wd` and the offer gates (-70.4 ps) and the merges' pair stages
+  (-52.4 ps) at SS. Hold misses by 0.1 ps at FF on `fab_ra_ready` into
+  `u_merge_ra.skid_full`. Its electrical check finds 102 pins over the
+  slew limit at SS (worst 0.403 ns, two of them scan enables at 0.332 ns)
+  and none over their load.
 - **Clock insertion and skew** were last measured on tr13 (692.8 ps at SS,
   limit 640 ps; skew 196.0 ps, limit 120 ps). On tr17 the partitions' clock
   pins lie within 17 ps of each other and the MAC pin stands 121 to 133 ps
@@ -85,7 +82,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 - **Top sign-off.** No complete run on the current RTL. The last full run
   (tr13, older RTL) is described in the run record Top sign-off. DRC, LVS,
   IR with the bumps, and the grid's V6 spacing with the new cut pitch
-  have not been judged on tr15 to tr18.
+  have not been judged on tr15 to tr19.
 - **Window timing at synthesis.** Top synthesis puts the window's worst
   slack at -40.6 ps at SS (from -145.9 ps at df5f7f3), and 2,331 of its 4,048
   endpoints have less than the 80 ps that wires and clock skew take after
