@@ -14,8 +14,8 @@ four times.
 **The design is not signed off at either level.** The partition `txd_port`
 passes sign-off slack and IR on run pr9, but no complete run has judged it
 to the end. The top routes with 4 router violations and misses setup by
-93.7 ps at SS at sign-off (run tr19); its DRC, LVS and IR have not been run on the
-current RTL. Release 1.0 has not been made. The open items are listed
+93.7 ps at SS at sign-off (run tr19); its DRC, LVS and IR have not been
+run on the current RTL. Release 1.0 has not been made. The open items are listed
 below and, with their figures, in `signoff/pending`.
 
 ## Targets and results
