@@ -651,6 +651,10 @@ What failed or was not checked:
   -66.7 ps), the merges' pair stages (-52.4 ps), the fabric outputs of
   ``u_merge_ra`` (-45.2 ps on 86). The LVT clock gates' gain at the ready
   inputs is not measured apart from the change of tree.
+- The hold miss at FF sits on the fabric ready inputs, whose paths miss
+  setup at SS by up to 70 ps. The routed repair with hold allowed to take
+  setup slack (``-allow_setup_violations`` in its hold options) gave the
+  same layout, so that option was not kept.
 - 229 pins miss their slew at SS in the flow's extraction (225 before the
   ECO), most on scan hops between flops of the merges and on repair
   buffers' inputs in the band.
