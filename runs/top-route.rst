@@ -561,10 +561,11 @@ setup on global-route parasitics, SS,           -144.4 ps       -117.8 ps
 core_clk
 router violations                               2,932           4
 of them within 1.5 um of a south edge           2,046           0
-slew misses on global routes, SS, scan          about 1,000;    142; 2 scan
-enable free                                     1,014 MAC       enable, no MAC
-                                                outputs over    output
-                                                load
+slew misses on global routes at SS, scan        49, 9 of them  142, 2 of them
+enable free                                     scan enables    scan enables
+                                                (461 ps)        (381 ps)
+load misses on global routes at SS              1,014 (MAC      none
+                                                outputs)
 final setup at SS / FF, flow extraction         -100.9 /        -101.1 /
                                                 +84.6 ps        +75.6 ps
 final TNS at SS                                 -30.2 ns        -14.2 ns
@@ -657,7 +658,8 @@ What failed or was not checked:
   same layout, so that option was not kept.
 - 229 pins miss their slew at SS in the flow's extraction (225 before the
   ECO), most on scan hops between flops of the merges and on repair
-  buffers' inputs in the band.
+  buffers' inputs in the band. On global routes tr19 has more slew misses
+  than tr18 (142 against 49); their cause was not looked into.
 - The plain ECO sequence, as committed without repair_design, has not run;
   the hook ran.
 - The flow's hold figures count the station words and their partition
