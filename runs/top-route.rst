@@ -672,3 +672,83 @@ What failed or was not checked:
   (``scan_out[31]_detour_3``); the reader warns that it cannot find them,
   so those nets were timed without their wires. The names come from
   placement (tr15) and were not changed here.
+
+tr21: the grid of tg3, the register port and the tr19 flow together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tr21 lays out the window RTL of tr18 with the register port changes of
+e77ff67, the flow of tr19 with its ECO stage, the grid and bumps of tg3
+(run record Top grid and static drop) and scan detours named without bus
+brackets, at the pinned 10 threads. The layout is rebuilt by ``make final
+B=zofingen_txd`` from the scripts of the commit that adds this record. The
+flow reports::
+
+    cts: after repair, slow: setup WNS -56.2 TNS -4894.5, hold WNS -4.6 TNS -746.9
+    eco: 4 router violations, listed in build/zofingen_txd/5_eco_drc.rpt
+    final: slow: setup WNS -73.4 TNS -15440.0, hold WNS -9.5 TNS -3760.6
+    final: fast: setup WNS 78.6 TNS 0.0, hold WNS -1.7 TNS -41.1
+
+``signoff run signoff/zofingen_txd.toml --only
+slack,electrical,routing,parasitics,corners -j 3`` on tr21::
+
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/SS: -0.063453 ns, u_window.g_pair[1].u_pair.decide_row[46] to itself; 589 of 38164 endpoints
+            fail hold/func/SS: -0.006924 ns, u_mac/rx2_data[2] to u_station2.port_data[2]; 712 of 38159 endpoints
+            fail hold/func/TT: -0.0051 ns, u_station1.port_data[96] to u_merge_wd...data_q[79]/SI; 1 endpoint
+            fail hold/func/FF: -0.012612 ns, the same path; 7 endpoints
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 9 pins over; worst _069503_/A2 0.4011 ns (at most 0.32)
+            fail slew/func/TT and FF: 1 pin over, the same pin
+    OPEN  parasitics   0 of 3 items passed: the 32 SerDes nets at every corner
+    OPEN  routing      4 of 6 items passed
+            error rules: the rule deck's tile run was killed when the machine ran out of memory
+            fail shorts: 1 short, VSS to _022948_ on M4 at (178.395, 42.060) um
+    PASS  corners      11 of 11 items passed
+
+The shift mode repeats the func lines. The project's own checks on the
+sign-off's parasitics of tr21 and of the partition's run pr9:
+
+=============================================  ====================  ====================
+Own check                                      SS                    FF
+=============================================  ====================  ====================
+flat setup / hold WNS                          -65.9 / -7.0 ps       +77.4 / -25.2 ps
+MAC outputs into the stations, hold            -7.0 ps, 714 of       +17.4 ps
+                                               2,161 pins
+window bank inputs, setup                      -45.9 ps, 105 pins    +244.4 ps
+MAC register inputs, setup                     -6.4 ps, 2 of 47      +263.3 ps
+drivers without parasitics                     721                   721
+clock insertion, latest flop                   685.8 ps (limit 640)  415.5 ps
+skew across partitions, top and MAC            222.2 ps (limit 120)  135.9 ps
+=============================================  ====================  ====================
+
+==========================================  ==============  ==============
+Figure                                      tr19            tr21
+==========================================  ==============  ==============
+router violations                           4               4
+final setup at SS / FF, flow extraction     -101.1 /        -73.4 /
+                                            +75.6 ps        +78.6 ps
+final TNS at SS                             -14.2 ns        -15.4 ns
+final hold at SS / FF                       +11.5 / -1.1    -9.5 / -1.7
+sign-off setup at SS                        -93.7 ps, 409   -63.5 ps, 589
+sign-off hold at SS / FF                    met / -0.1 ps   -6.9 / -12.6 ps
+sign-off slew misses at SS                  102             9
+==========================================  ==============  ==============
+
+The stations' receive words from the MAC get no delay cells by design, and
+their hold rests on the stations' clock aim, 38 ps after the MAC pin. In
+tr21 the nearest of the station root's four tree nets put the stations
+40 to 53 ps after the MAC pin at SS, 14 ps past the aim, and the words
+missed hold by 6.9 ps at sign-off (tr19: +19.2 ps in the flow). The
+worst setup class is the window pairs' decide stage, then the merges'
+pair stages and the fabric ready inputs.
+
+A try, tr22, steered the station root onto the net above, which put the
+stations 5 to 18 ps after the MAC pin and the words at +32.1 ps of hold.
+The stations' words into the partitions then took hold cells of up to
+248 ps at SS, and the flow's final setup at SS fell to -149.9 ps on
+``u_station2.port_data[55]`` into partition 2. The step was not kept, and
+tr21 stands as the top's layout.
+
+Not run on tr21: DRC, IR and LVS at sign-off beyond the routing item
+(section Sign-off checks of tr21 below, where they have reported), the
+clock check of the sign-off, and the full sign-off run.
