@@ -54,6 +54,9 @@ tr19    top        cts      1d18c61     -57.5     -3.9        +14.9 / +3.3   0  
 tr19    top        route    1d18c61     -117.8    n/a         -25.1 / -21.0  0         4       top-route, global-route parasitics, core_clk group
 tr19    top        final    65,111      -101.1    -14.2       +11.5 / -1.1   0         4       top-route, flow extraction after the ECO, 89a89e7
 tr20    top        final    02075d1     -125.3    -26.3       -30.0 / -28.1  not read  124     register-band, bank command laid out, not kept, 0edb47f
+tr21    top        cts      e77ff67     -56.2     -4.9        -4.6 / +0.5    0         n/a     top-route, grid of tg3 with the tr19 flow
+tr21    top        final    e77ff67     -73.4     -15.4       -9.5 / -1.7    0         4       top-route, flow extraction after the ECO
+tr22    top        final    e77ff67     -149.9    -13.7       +0.2 / -26.5   not read  5       top-route, station root steered, not kept
 s3      top        synth    42,861      -38       n/a         n/a            n/a       n/a     register-band, before the band path, df5f7f3
 s4      top        synth    43,053      -25       n/a         n/a            n/a       n/a     register-band, 8c3b1b5
 s5      top        synth    44,924      -22       n/a         n/a            n/a       n/a     register-band, register-port-misses, before, 2d045d8
