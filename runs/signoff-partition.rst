@@ -138,7 +138,31 @@ record         0 of 1          the pending row, under which nothing fails;
 =============  ==============  ===================================================
 
 The verdict was SIGNOFF FAIL on clocks, sdc and record alone, each on a
-pending row that no longer covered a miss. The rows were removed, and a
-second complete run on the same layout judges the partition with the
-register port and testbench changes that came in since (section below,
-where it has reported).
+pending row that no longer covered a miss. The rows were removed.
+
+Second run of pr9
+-----------------
+
+``signoff run signoff/txd_port.toml -j 4 --record --out
+build/signoff/txd_port_pass`` on the same layout, with the register port
+changes of e77ff67 and the testbench of 7757cd2, which the partition's
+bench runs through the top, ended in 4,108 s::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1 % (at most 1), 7 mV at clkbuf_2_0__f_core_clk (53.136, 150.12)
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL txd_port (not signed off): 27 passed; failed: ir
+
+Every other check passed as in the first run, and mutants caught 28 of 30
+(3 set aside by rule) and 19 of 20. The workload's activity moved with the
+register port's timing after reset (993 words per 1,000 cycles, power
+window 7,271 to 8,631 ns), and the VDD drop at the clock trunk buffer
+beside the SRAM at the open end of a channel's rows went from 6.997 to
+7.000 mV, exactly the 1% limit, which the check does not pass. The
+partition's layout did not change, so the margin there was already zero.
+The cause is the one in the run record Partition clock tree and routing,
+section pr9: the trunk buffers stand where the rows end at an SRAM, with
+one strap feeding them from one side. No layout change was made, because
+the top's four placements take pr9's views.
