@@ -163,6 +163,7 @@ beside the SRAM at the open end of a channel's rows went from 6.997 to
 7.000 mV, exactly the 1% limit, which the check does not pass. The
 partition's layout did not change, so the margin there was already zero.
 The cause is the one in the run record Partition clock tree and routing,
-section pr9: the trunk buffers stand where the rows end at an SRAM, with
-one strap feeding them from one side. No layout change was made, because
-the top's four placements take pr9's views.
+section pr9: the trunk buffers stand at the open end of the rails in the
+channel between the lower row's first two SRAM pairs, where no strap pair
+ends the channel. No layout change was made, because the top's four
+placements take pr9's views.
