@@ -12,11 +12,13 @@ four times.
 ![zofingen_txd routed](runs/pictures/zofingen_txd_6_final.png)
 
 **The design is not signed off at either level.** The partition `txd_port`
-passes sign-off slack and IR on run pr9, but no complete run has judged it
-to the end. The top routes with 4 router violations and misses setup by
-93.7 ps at SS at sign-off (run tr19); its DRC, LVS and IR have not been
-run on the current RTL. Release 1.0 has not been made. The open items are listed
-below and, with their figures, in `signoff/pending`.
+passes 27 of the 28 checks of its complete sign-off on run pr9; its VDD
+drop stands exactly at the 1% limit, which the check does not pass. The
+top `zofingen_txd` routes with 4 router violations on run tr21 and misses
+setup by 63.5 ps and hold by 6.9 ps at SS at sign-off, and its clock
+insertion and skew exceed their limits. Release 1.0 has not been made.
+The open items are listed below and, with their figures, in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -30,30 +32,31 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr8, top from tr16 (route with 16,305 router violations, final stage in the hand-off build) | pr8, tr16 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: FF within 0.9 ps; SS within 0.8 ps but for `wd_last`, 6.9 ps pessimistic. Top, both modes: FF within 3.3 ps; SS within 1.4 ps but for the scan chains, 5.7 ps pessimistic at `scan_out[15]` | own check on pr8 and tr16 |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9 sign-off, f585d96 |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr19 (`--only slack,electrical`): setup -93.7 ps at SS on 409 of 38,162 endpoints (window copy into a bank), met at TT and FF; hold +13.5 ps at SS, +5.2 ps at TT, -0.1 ps at FF on one fabric ready input; 33 of 36 slack items; 4 router violations | tr19 sign-off `--only`, 89a89e7 |
-| Insertion delay, every flop and the MAC's | at most 640 ps | not measured on tr17 to tr19; tr13 (older RTL): 692.8 ps at SS | own check, tr13, e64bd9b |
-| Skew across partitions, top and MAC | at most 120 ps | not measured on tr17 to tr19; tr13: 196.0 ps at SS, 137.8 ps at FF | own check, tr13, e64bd9b |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9, complete sign-off runs at 2d045d8 and e77ff67 |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr21: setup -63.5 ps at SS on 589 of 38,164 endpoints (window pair's decide stage), met at TT and FF; hold -6.9 ps at SS on 712 endpoints (MAC words into stations 1 and 2), -5.1 ps at TT, -12.6 ps at FF (scan hops into a merge); 29 of 36 slack items; 4 router violations | tr21 sign-off `--only`, run record Top clock tree and global route, section tr21 |
+| Insertion delay, every flop and the MAC's | at most 640 ps | 685.8 ps at SS, 415.5 ps at FF (deepest leaf of partition 0) | own check on tr21 |
+| Skew across partitions, top and MAC | at most 120 ps | 222.2 ps at SS, 135.9 ps at FF (station 1 to partition 0) | own check on tr21 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: constrained 19 of 19 and exceptions pass, port skew 60.5 ps at SS on 6 of 6,740 port registers (limit 34 ps), `core_clk` without a driving cell | audit run on the pr7 layout, 0b85745 |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 19.2 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr9 complete sign-off |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%) | partition 1.00% on VDD and 0.94% on VSS; top not run on the current RTL (tr13: 4.58% on VDD, 4.38% on VSS, share 2%; MAC pins 3.52% and 3.90%) | pr9 sign-off, f585d96; tr13, e64bd9b |
-| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | bench, 1d18c61 |
-| Throughput | one word per cycle (goal 990 per 1,000) | 993 (995 before the register port changes, run record Register port misses) | bench, e77ff67 |
-| Flat timing across both levels | SS and FF, every MAC path | not run on tr17 to tr21; tr13 (older RTL): SS setup -274.9 ps, hold -21.2 ps | own check, tr13, e64bd9b |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs, and the four probe runs of `tb/runs.txt` pass (e77ff67); top 26 of 30 and 17 of 20 caught on the window RTL of 02075d1, 27 of 30 and 17 of 20 on the register port RTL of e77ff67; partition 27 of 30 and 19 of 20 at 7757cd2, every survivor listed with its reason | `--only lock,design,bench,mutants,coverage`, top at 02075d1 (run record Register path through the band) and at e77ff67 (run record Register port misses), both levels at 7757cd2 (run record Bench meetings and mutants) |
-| Cells | about 70,000 a partition, 30,000 at the top | 83,452 at `LANES` = 2 (102,226 at 4); top 45,632 at synthesis, 62,515 instances after routing (tr18, earlier RTL) | s1, s2, s6, tr18 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 1.00% on VDD (at the limit, fails) and 0.94% on VSS; top: TR21_IR | pr9 sign-off; tr21 |
+| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, e77ff67 |
+| Throughput | one word per cycle (goal 990 per 1,000) | 993 | partition sign-off bench, e77ff67 |
+| Flat timing across both levels | SS and FF, every MAC path | SS setup -65.9 ps, hold -7.0 ps (MAC outputs into stations 1 and 2, 714 of 2,161 pins), window bank inputs -45.9 ps; FF setup +77.4 ps, hold -25.2 ps; 721 drivers without parasitics | own check on tr21 with pr9 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the four probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.8%, 28 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught on the RTL of e77ff67, every survivor listed with its reason | partition: complete sign-off of pr9 on e77ff67 and 7757cd2; top: `--only lock,design,bench,mutants,coverage` at e77ff67 (run record Register port misses) |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,494 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr9 sign-off, s7 |
 
 ## Open items
 
-- **The top routes, but not clean.** Run tr19 (89a89e7) lays out the
-  current RTL with the rails' via stacks two cuts wide and the partitions'
-  last two rows taken out from under their south-edge pins, where tr18 had
-  most of its 2,932 router violations. The router leaves 4, at the lower
-  window banks' top pins beside the upper banks (run record Top clock tree
-  and global route, section tr19). The window's register access (44 wires)
-  still crosses the MAC.
+- **The top routes, but not clean.** Run tr21 lays out the current RTL with
+  the grid and bumps of tg3 and the flow of tr19, whose rails' via stacks
+  are two cuts wide and whose partitions' last two rows are taken out from
+  under their south-edge pins (tr18 had 2,932 router violations there).
+  The router leaves 4, at the lower window banks' top pins beside the upper
+  banks, and the sign-off's routing finds one short there (run record Top
+  clock tree and global route, sections tr19 and tr21). The window's
+  register access (44 wires) still crosses the MAC.
 - **Register port weaknesses.** The four probe runs pass since the
   register port's changes (run record Register port misses). An access that
   a core reset overlaps now ends with `reg_err` only if the reset falls 4
@@ -62,25 +65,25 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   reasoning and not tested, a second core reset within about one `mgmt_clk`
   cycle of the first one's flag clearing can be missed by an access that it
   overlaps.
-- **Top timing.** After routing, the flow's extraction of tr18 gives setup
-  -100.9 ps at SS and hold -20.1 ps at SS and -13.4 ps at FF. The largest class is the window
-  pairs' own logic, which misses already at synthesis (below); then the
-  window requests and verdicts across the die, the fabric ready inputs at
-  the output registers' clock gates, and the merges. The sign-off's timing
-  of tr17 (`--only slack,electrical,clocks`) gives setup -221.7 ps at SS on
-  568 endpoints and hold -51.6 ps at SS on `core_rst_n` into the reset
-  synchronizer. Its electrical check finds the scan-enable slew (0.615 ns)
-  and the MAC's receive outputs over their 20 fF, since the flow leaves
-  those nets bare.
-- **Clock insertion and skew** were last measured on tr13 (692.8 ps at SS,
-  limit 640 ps; skew 196.0 ps, limit 120 ps). On tr17 the partitions' clock
-  pins lie within 17 ps of each other and the MAC pin stands 121 to 133 ps
-  ahead of the top registers' mean, which the flow reports at 543.2 ps at
-  SS; `scripts/clock_insertion.tcl` has not been run on it.
-- **Top sign-off.** No complete run on the current RTL. The last full run
-  (tr13, older RTL) is described in the run record Top sign-off. DRC, LVS,
-  IR with the bumps, and the grid's V6 spacing with the new cut pitch
-  have not been judged on tr15 to tr21.
+- **Top timing.** The sign-off's timing of tr21 gives setup -63.5 ps at SS
+  on 589 endpoints, most in the window pairs' decide stage, then the
+  merges' pair stages and the fabric ready inputs. Hold misses by 6.9 ps at
+  SS on the MAC's receive words into stations 1 and 2, whose clock stands
+  14 ps past its aim; a try that moved the stations earlier (tr22) cost
+  the partitions' receive paths 150 ps of setup through their hold cells
+  and was not kept. Slew misses on 9 pins at SS. The 32 SerDes nets have
+  no parasitics, because their die pins meet the MAC's pins without a wire.
+- **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr21 gives
+  685.8 ps at SS against the 640 ps cap, at the partitions' deepest leaves,
+  and 222.2 ps of skew against 120 ps, from the early stations 1 and 2 to
+  partition 0 (135.9 ps at FF). Partition 0's flops alone span 621.3 to
+  685.8 ps at SS, and the flow clocks the stations about 135 ps ahead of
+  the top registers' mean so that they hold the MAC's words without delay
+  cells.
+- **Top sign-off.** No complete run on the current RTL. The run
+  `--only slack,electrical,routing,parasitics,corners` on tr21 is in the
+  run record, and TR21_PHYS. The last full run (tr13, older RTL) is in
+  the run record Top sign-off.
 - **Window timing.** The window pairs' own logic is the top's largest
   setup class after layout. One attempt drove the bank pins from command
   registers, with the banks on the falling clock edge and the victim chosen
@@ -99,22 +102,21 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   the figures.
 - **Partition, run pr9 (f585d96).** The tree has leaves of 16 registers,
   and a rebalancing step feeds late leaves from earlier tree nets, so the
-  port registers lie -16.6 to +20.1 ps from the mean at SS and -7.4 to
-  +14.1 ps at FF in the flow's extraction (pr8: -9.5 to +47.9 and -7.6 to
-  +40.0 ps). Sign-off slack and IR pass (run record Partition clock tree
-  and routing, section pr9). Three margins are thin: setup +0.5 ps at SS on
-  the commit stage's register-port inputs, hold +2.2 ps at FF on the reset
-  register, which stands 70 um from its pin, and IR at 1.00% on VDD, now at
-  clock trunk buffers at the open end of a channel's rows beside an SRAM.
-  The rebalancing did not hold on another placement (pr10). All flops span
-  241 to 336 ps at SS, wider than the 75 ps that the clock budget assumes.
-- **Partition sign-off.** The complete run on pr9 with `--record` passed
-  every check that reported (lock to slack, RTL, coverage, bench and
-  power), but was ended before its timing audit (sdc, clocks, constrained,
-  exceptions), gate-level simulation, mutants, DRC and IR reported, so no run has
-  yet recorded the whole partition and the top's levels check stays open
-  (run record Partition sign-off, section Sign-off of pr9).
-
+  sign-off puts the 6,740 port registers within 19.2 ps of their mean at
+  SS. Three margins are thin: setup +0.5 ps at SS on the commit stage's
+  register-port inputs, hold +2.2 ps at FF on the reset register, which
+  stands 70 um from its pin, and IR on VDD, now exactly at its 1% at the
+  clock trunk buffers at the open end of the rails in a channel beside an
+  SRAM. The rebalancing did not hold on another placement (pr10). All
+  flops span 241 to 336 ps at SS, wider than the 75 ps that the clock
+  budget assumes. The write packer's FIFO never holds more than 4 of its 8
+  entries under legal input, so entries 4 to 7 carry no function (run
+  record Bench meetings and mutants).
+- **Partition sign-off.** Two complete runs with `--record` judged pr9. The
+  first passed 26 checks and failed three only on pending rows that no
+  longer covered a miss, which were removed. The second, with the register
+  port and testbench changes, passed 27 of 28 and failed IR: the VDD drop
+  reads 7.000 mV, exactly the 1% limit (run record Partition sign-off).
 ## RTL freeze
 
 The RTL was frozen at 8149854. A later RTL change needs a reason from a
