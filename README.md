@@ -31,7 +31,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr9, top from tr21 (4 router violations) | pr9, tr21 |
-| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 0.9 ps but `wd_last`, 13.9 ps fast on its hold side at SS and 7.2 ps slow on setup at FF. Top, both modes: FF within 5 ps; SS within 1.4 ps but for the scan chains, 5.9 ps pessimistic at `scan_out[16]` | own check on pr9 and tr21 |
+| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 0.9 ps but `wd_last`, 13.9 ps pessimistic on hold at SS and 7.2 ps on setup at FF. Top, both modes: FF within 5 ps; SS within 1.4 ps but for the scan chains, 5.9 ps pessimistic at `scan_out[16]` | own check on pr9 and tr21 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9, complete sign-off runs at 2d045d8 and e77ff67 |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr21: setup -63.5 ps at SS on 589 of 38,164 endpoints (window pair's decide stage), met at TT and FF; hold -6.9 ps at SS on 712 endpoints (MAC words into stations 1 and 2), -5.1 ps at TT, -12.6 ps at FF (scan hops into a merge); 29 of 36 slack items; 4 router violations | tr21 sign-off `--only`, run record Top clock tree and global route, section tr21 |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 685.8 ps at SS, 415.5 ps at FF (deepest leaf of partition 0) | own check on tr21 |
@@ -96,10 +96,10 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   through the window rule are the limits on either RTL.
 - **Hand-off.** `make handoff` builds every view of both levels from pr9
   and tr21. The models miss the 5 ps of the model check in two places: the
-  partition's `wd_last`, whose early arc is 13.9 ps fast at SS (the
-  optimistic side for hold, so the top must not rely on it) and whose arcs
-  are 5 to 7 ps off at FF, and the top's scan chains through the
-  partitions, 5.9 ps pessimistic at SS. Zofingen-TXD integration, section
+  partition's `wd_last`, whose hold slack the model gives 13.9 ps smaller
+  than flat timing at SS and whose setup and hold slacks it gives 7.2 and
+  5.3 ps smaller at FF, and the top's scan chains through the partitions,
+  5.9 ps smaller at SS. Every miss is on the pessimistic side. Zofingen-TXD integration, section
   Timing model, has the earlier figures.
 - **Partition, run pr9 (f585d96).** The tree has leaves of 16 registers,
   and a rebalancing step feeds late leaves from earlier tree nets, so the
