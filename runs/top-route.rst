@@ -749,6 +749,24 @@ The stations' words into the partitions then took hold cells of up to
 ``u_station2.port_data[55]`` into partition 2. The step was not kept, and
 tr21 stands as the top's layout.
 
-Not run on tr21: DRC, IR and LVS at sign-off beyond the routing item
-(section Sign-off checks of tr21 below, where they have reported), the
-clock check of the sign-off, and the full sign-off run.
+Sign-off checks of tr21
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/zofingen_txd.toml --only
+grid,ir,drc,lvs,routing,clocks -j 5`` on tr21 had reported these items when
+this record was written::
+
+    PASS  grid         7 of 7 items passed, 974 s
+    OPEN  lvs          6 of 7 items passed, 2012 s
+            fail shorts: 1 shorts: VSS to _022948_
+    OPEN  ir           0 of 2 items passed, 3357 s
+            fail drop/VDD: 3.1637 % (at most 2), 22.1 mV at u_mac (280.064, 37.5)
+            fail drop/VSS: 2.961 % (at most 2), 20.7 mV at u_mac (280.064, 42.5)
+
+The short is the router's, on M4 at the lower window bank's top pins
+(178.395, 42.060 um). The drop is worst at the MAC, which both tools take
+as one node, and the project's MAC check on the same results reads 3.16% on
+VDD (limit 3%, fails) and 2.96% on VSS at its supply pins (tr13: 4.57% and
+4.43% over the top, 3.52% and 3.90% at the MAC). DRC, the routing rules
+and the clock check had not reported, and the full sign-off run was not
+made on tr21.

@@ -40,11 +40,11 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 19.2 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr9 complete sign-off |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 1.00% on VDD (at the limit, fails) and 0.94% on VSS; top: TR21_IR | pr9 sign-off; tr21 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 1.00% on VDD (at the limit, fails) and 0.94% on VSS; top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails); at the MAC's pins 3.16% on VDD against 3% | pr9 sign-off; tr21 sign-off `--only` and own MAC check |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, e77ff67 |
 | Throughput | one word per cycle (goal 990 per 1,000) | 993 | partition sign-off bench, e77ff67 |
 | Flat timing across both levels | SS and FF, every MAC path | SS setup -65.9 ps, hold -7.0 ps (MAC outputs into stations 1 and 2, 714 of 2,161 pins), window bank inputs -45.9 ps; FF setup +77.4 ps, hold -25.2 ps; 721 drivers without parasitics | own check on tr21 with pr9 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the four probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.8%, 28 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught on the RTL of e77ff67, every survivor listed with its reason | partition: complete sign-off of pr9 on e77ff67 and 7757cd2; top: `--only lock,design,bench,mutants,coverage` at e77ff67 (run record Register port misses) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the four probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.8%, 28 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught, survivors 11, 17, 25, 90, 96 and 106, each listed with its reason | `make test` in CI on a clean checkout of b89058c (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,494 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr9 sign-off, s7 |
 
 ## Open items
@@ -81,9 +81,12 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   the top registers' mean so that they hold the MAC's words without delay
   cells.
 - **Top sign-off.** No complete run on the current RTL. The run
-  `--only slack,electrical,routing,parasitics,corners` on tr21 is in the
-  run record, and TR21_PHYS. The last full run (tr13, older RTL) is in
-  the run record Top sign-off.
+  `--only slack,electrical,routing,parasitics,corners` on tr21 and a second
+  with grid, IR, DRC, LVS, routing and clocks are in the run record Top
+  clock tree and global route, section tr21. Grid passes, LVS finds the
+  router's one short, IR reads 3.16% on VDD and 2.96% on VSS at the MAC
+  against the top's 2%, and DRC and the clock check had not reported. The
+  last full run (tr13, older RTL) is in the run record Top sign-off.
 - **Window timing.** The window pairs' own logic is the top's largest
   setup class after layout. One attempt drove the bank pins from command
   registers, with the banks on the falling clock edge and the victim chosen
