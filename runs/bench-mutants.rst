@@ -233,3 +233,15 @@ partition  14 of 14      15 of 15          99.897%, 973 of 974            99.760
 
 The partition is judged where it stands, as ``txd_tb.dut.u_port0`` to
 ``u_port3`` of the top's bench.
+
+Draw on the register port changes
+---------------------------------
+
+``make test`` in CI on a clean checkout of b89058c, whose RTL carries the
+register port changes of e77ff67, caught 27 of 30 and 17 of 20 at the top
+and 28 of 30 and 19 of 20 in the partition. The register port's new lines
+moved the top's numbering: survivors 11, 17, 25 and 90 are the mutants of
+the same names above, 96 is the tag compare of ``response_now`` (95 above)
+and 106 the victim pointer that never moves (105 above). The partition's
+survivors are 5, 24 and 98, each described above. The top's proof of its
+survivors ran out of memory again, so none is proved equivalent.
