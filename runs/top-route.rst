@@ -762,11 +762,13 @@ this record was written::
     OPEN  ir           0 of 2 items passed, 3357 s
             fail drop/VDD: 3.1637 % (at most 2), 22.1 mV at u_mac (280.064, 37.5)
             fail drop/VSS: 2.961 % (at most 2), 20.7 mV at u_mac (280.064, 42.5)
+    PASS  clocks       16 of 16 items passed, 4226 s
 
 The short is the router's, on M4 at the lower window bank's top pins
 (178.395, 42.060 um). The drop is worst at the MAC, which both tools take
 as one node, and the project's MAC check on the same results reads 3.16% on
 VDD (limit 3%, fails) and 2.96% on VSS at its supply pins (tr13: 4.57% and
-4.43% over the top, 3.52% and 3.90% at the MAC). DRC, the routing rules
-and the clock check had not reported, and the full sign-off run was not
-made on tr21.
+4.43% over the top, 3.52% and 3.90% at the MAC). The sign-off's clock item
+passes, while the project's insertion and skew check above fails against
+the specification's 640 ps and 120 ps. DRC and the routing rules had not
+reported, and the full sign-off run was not made on tr21.

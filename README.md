@@ -85,7 +85,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   with grid, IR, DRC, LVS, routing and clocks are in the run record Top
   clock tree and global route, section tr21. Grid passes, LVS finds the
   router's one short, IR reads 3.16% on VDD and 2.96% on VSS at the MAC
-  against the top's 2%, and DRC and the clock check had not reported. The
+  against the top's 2%, the clock item passes, and DRC had not reported. The
   last full run (tr13, older RTL) is in the run record Top sign-off.
 - **Window timing.** The window pairs' own logic is the top's largest
   setup class after layout. One attempt drove the bank pins from command
