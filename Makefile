@@ -124,7 +124,7 @@ CHECKS := $(BUILD)/checks
 .PHONY: tools_check all synth floorplan place cts route final eco views equiv route_drc route_nets slack \
   netlist sdc spef gds handoff picture model \
   mac_views mac_views_case floorplan_check floorplan_check_case scan_check scan_check_case scan_sim scan_sim_case \
-  slvt_share slvt_share_case xprop xprop_case flat_timing flat_timing_case \
+  slvt_share slvt_share_case listed_miss_case xprop xprop_case flat_timing flat_timing_case \
   clock_insertion clock_insertion_case mac_ir mac_ir_case model_check model_check_case \
   early signoff signoff_run bench test ci clean FORCE
 all: place
@@ -506,6 +506,51 @@ mac_views_case:
 	$(call logged,mac_views_case_hold,OUT=$(MAC_CASES)/ff_hold FIGURE=ff_hold tclsh tests/cases/mac_views_changed.tcl,$(CHECKS)/logs)
 	$(call expect_failure,mac_views,$(CHECKS)/logs/mac_views_case_hold_check.log,^FAIL ff input hold,\
 	  $(call mac_case_check,ff_hold))
+
+# A failed CI step against its row in signoff/pending, on constructed router
+# reports, unrouted nets and final logs. Within its bound the step is a
+# listed miss; beyond it, and on a row without a readable bound, it fails.
+LISTED_CASES := $(CHECKS)/listed_miss_case
+listed_miss_check = NAME=$(1) LOG=$(LISTED_CASES)/$(2).log PENDING=$(LISTED_CASES)/pending tclsh scripts/listed_miss.tcl
+
+listed_miss_case:
+	$(call logged,listed_miss_inputs,OUT=$(LISTED_CASES) tclsh tests/cases/listed_miss_inputs.tcl,$(CHECKS)/logs)
+	@for name in drc_within drc_over drc_outside; do \
+	  echo "[make] listed_miss_case: route_drc on $$name"; \
+	  REPORT=$(LISTED_CASES)/$$name.rpt LOG=$(LISTED_CASES)/$$name.route.log tclsh scripts/route_drc.tcl \
+	    > $(LISTED_CASES)/$$name.log || true; \
+	done
+	@for name in nets_within nets_extra; do \
+	  echo "[make] listed_miss_case: route_nets on $$name"; \
+	  TECH_LEF=$(TECH_LEF) IN=$(LISTED_CASES)/$$name.def OUT=$(LISTED_CASES)/$$name.odb $(PNR) tests/cases/def_to_odb.tcl \
+	    > $(LISTED_CASES)/$$name.odb.log; \
+	  IN=$(LISTED_CASES)/$$name.odb $(PNR) scripts/route_nets.tcl > $(LISTED_CASES)/$$name.log || true; \
+	done
+	@for name in slack_within slack_worse slack_unread; do \
+	  echo "[make] listed_miss_case: final_slack on $$name"; \
+	  LOG=$(LISTED_CASES)/$$name.final.log tclsh scripts/final_slack.tcl > $(LISTED_CASES)/$$name.log || true; \
+	done
+	$(call logged,listed_miss_case_drc_within,$(call listed_miss_check,case-route-drc,drc_within),$(CHECKS)/logs)
+	$(call logged,listed_miss_case_nets_within,$(call listed_miss_check,case-route-nets,nets_within),$(CHECKS)/logs)
+	$(call logged,listed_miss_case_slack_within,$(call listed_miss_check,case-slack,slack_within),$(CHECKS)/logs)
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_drc_over.log,^listed_miss: FAIL 5 router violations$(comma) bound 4$$,\
+	  $(call listed_miss_check,case-route-drc,drc_over))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_drc_outside.log,^listed_miss: FAIL .* at .250\.100.* lies outside every box,\
+	  $(call listed_miss_check,case-route-drc,drc_outside))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_nets_extra.log,^listed_miss: FAIL unrouted net _012345_ matches none,\
+	  $(call listed_miss_check,case-route-nets,nets_extra))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_slack_worse.log,^listed_miss: FAIL setup at SS is -300.0 ps,\
+	  $(call listed_miss_check,case-slack,slack_worse))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_slack_unread.log,^listed_miss: final_slack could not run,\
+	  $(call listed_miss_check,case-slack,slack_unread))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_malformed.log,^listed_miss: the bound of malformed-route-drc has a term that cannot be read,\
+	  $(call listed_miss_check,malformed-route-drc,drc_within))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_unbounded.log,^listed_miss: the row of unbounded-slack does not begin with a bound,\
+	  $(call listed_miss_check,unbounded-slack,slack_within))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_stage.log,^listed_miss: case-route has no figure,\
+	  $(call listed_miss_check,case-route,drc_within))
+	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_unlisted.log,^listed_miss: .* has 0 rows for zofingen_txd-slack,\
+	  $(call listed_miss_check,zofingen_txd-slack,slack_within))
 
 # Control outputs after reset in four states, on the RTL
 xprop:

@@ -10,8 +10,8 @@ failed=0
 skipped=0
 failures=()
 
-# A step that fails counts as failed unless signoff/pending lists its name,
-# in which case it is a known miss and counts as skipped, with its reason.
+# A step that fails is a listed miss, and counts as skipped, only when
+# signoff/pending has a row for it whose bound its figures keep to
 listed() {
   grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
@@ -28,31 +28,28 @@ step() {
   fi
   echo "ci: $name FAILED $(date +%T), last lines of $logs/$name.log:"
   tail -n 20 "$logs/$name.log" | sed 's/^/    /'
-  if listed "$name"; then
+  if ! listed "$name"; then
+    failed=$((failed + 1))
+    failures+=("$name")
+  elif NAME=$name LOG=$logs/$name.log tclsh scripts/listed_miss.tcl > "$logs/$name.bound.log" 2>&1; then
     skipped=$((skipped + 1))
-    echo "ci: $name is a listed miss: $(grep -E "^$name[[:space:]]" signoff/pending | sed -E 's/^\S+\s+//')"
+    echo "ci: $name is a listed miss within its bound: $(grep -E "^$name[[:space:]]" signoff/pending | sed -E 's/^\S+\s+//')"
   else
     failed=$((failed + 1))
     failures+=("$name")
+    echo "ci: $name is listed, but its figures are beyond its bound or cannot be read:"
+    sed 's/^/    /' "$logs/$name.bound.log"
   fi
   return 1
 }
 
-# A step that cannot run fails, unless it or the step that stopped it is
-# listed, in which case it counts as skipped.
+# A step that cannot run fails. No stage has a figure that a bound can
+# hold, so no stage is a listed miss, and neither is a step behind one.
 not_run() {
   local name=$1 cause=$2
-  if listed "$name"; then
-    skipped=$((skipped + 1))
-    echo "ci: $name not run, a listed miss"
-  elif [ -n "$cause" ] && listed "$cause"; then
-    skipped=$((skipped + 1))
-    echo "ci: $name not run, behind the listed miss $cause"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name not run, behind ${cause:-a missing stage}"
-  fi
+  failed=$((failed + 1))
+  failures+=("$name")
+  echo "ci: $name not run, behind ${cause:-a missing stage}"
 }
 
 # Print a step's figures, which its check writes on lines of its own name
@@ -65,6 +62,7 @@ step tools make tools_check
 step test make -k test THREADS=$threads
 step bench make bench
 step mac-views make mac_views
+step listed-miss-case make listed_miss_case
 
 # Each level runs stage by stage as far as the flow goes. The top takes the
 # partition's views from the last partition stage that was reached.

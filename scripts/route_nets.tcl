@@ -23,7 +23,10 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-puts "route_nets: [llength $unrouted] of $signal_nets signal nets without a wire [lrange $unrouted 0 4]"
+puts "route_nets: [llength $unrouted] of $signal_nets signal nets without a wire"
+foreach name $unrouted {
+  puts "route_nets net: $name"
+}
 
 # Find supply pins of cells and macros that no net reaches, and supply nets
 # without straps

@@ -1,0 +1,5 @@
+# Database of a DEF
+
+read_lef $::env(TECH_LEF)
+read_def $::env(IN)
+write_db $::env(OUT)

@@ -153,6 +153,22 @@ package `rumur`) runs the window models.
 | `make model` | the Murphi models of the source window (outside CI) |
 | `make ci` | what `.ci/run` runs |
 
+CI runs every stage and check of both levels. A step that fails counts as
+a listed miss only when `signoff/pending` has a row for it whose reason
+begins with a bound in brackets, and the step's figures stay within that
+bound. Any other failure fails CI, and so does every step that a failed
+stage keeps from running. The bound takes these terms:
+
+| Step | Terms | Within the bound |
+|---|---|---|
+| `B-route-drc` | `violations 4`, then one or more boxes such as `M4 177.3 41.0 179.3 43.0` (layer, lower left and upper right corners in um) | at most that many router violations, each inside one of the boxes |
+| `B-route-nets` | `unrouted 32`, `nets serdes_rx_p* serdes_rx_n*` | at most that many signal nets without a wire, each matching a pattern, and every supply connected |
+| `B-slack` | `setup SS -73.4`, `hold FF -1.7` and so on, in ps | worst slack of the final stage at least the figure, and at least 0 where no term names the kind and corner |
+
+A row without a readable bound, a row for a step without such figures and
+a figure that cannot be read are failures. `make listed_miss_case` shows
+the comparison on constructed reports and logs, and CI runs it.
+
 Generated files land in `build/`, which you may make a link to a folder
 outside the checkout. A stage is redone when the content of its inputs
 changes, not their dates. Thread counts are pinned by `THREADS` (default 4),
