@@ -564,9 +564,15 @@ xprop_case:
 
 # Flat timing, clock insertion and the MAC's IR drop read what sign-off
 # leaves for both levels in build/signoff: final netlists, SPEF and drops.
+# Each session names its corner's role as sign-off does, so that the
+# constraints time the fabric ports with that corner's measured lead.
 CORNER ?= ss
 MODE ?= func
-FLAT_ENV = SIGNOFF_DIR=$(SIGNOFF_DIR) CORNER=$(call upper,$(CORNER)) LIB_FILES="$(call flat_libs,$(CORNER))"
+ROLE_ss := slow
+ROLE_tt := typical
+ROLE_ff := fast
+FLAT_ENV = SIGNOFF_DIR=$(SIGNOFF_DIR) CORNER=$(call upper,$(CORNER)) SIGNOFF_ROLE=$(ROLE_$(CORNER)) \
+  LIB_FILES="$(call flat_libs,$(CORNER))"
 TOP_SPEF := $(SIGNOFF_DIR)/zofingen_txd/parasitics/$(call upper,$(CORNER)).spef
 
 flat_timing:

@@ -81,8 +81,10 @@ an output delay of minus the lead for hold. The lead would also relax the
 input minimum and the output maximum, but the specification's bounds (input
 minimum at most 0 ps, output maximum at least 340 ps) are kept there.
 
-Sign-off times one corner in a session, so the SDC takes the lead from the
-measured mean arrival at that corner. The first routed top had its registers
+Sign-off times one corner in a session and names its role (slow, typical or
+fast) in ``SIGNOFF_ROLE``, so the SDC takes the lead from the measured mean
+arrival at that corner. The project's flat timing and clock insertion checks
+name the role in the same way. The first routed top had its registers
 at 591 ps at SS, a lead of 49 ps. Before the clock tree, and in the flow,
 which loads both corners at once, the clock budget's mean arrival of 570 ps
 at SS (342 ps at FF, specification, section Clock tree) stands in, which
