@@ -73,12 +73,14 @@ module reg_port
   logic         done_sync;
   logic         busy_sync;
   logic         flag_sync;
+  logic         cleared_sync;
 
   // core side state
   core_state_t  core_state;
   logic         core_busy;
   logic         core_done;
   logic         core_flag;
+  logic         core_cleared;
   logic         core_we;
   logic [15:0]  core_addr;
   logic [31:0]  core_wdata;
@@ -120,6 +122,12 @@ module reg_port
     .q   (flag_sync)
   );
 
+  sync_cell u_cleared_sync (
+    .clk (mgmt_clk),
+    .d   (core_cleared),
+    .q   (cleared_sync)
+  );
+
   assign front_err = core_err | flag_sync;
 
   // management front end
@@ -137,8 +145,10 @@ module reg_port
       reg_ack <= 1'b0;
       reg_err <= reg_err & front_answered & reg_req;
     end else begin
-      // ask for the flag to clear whenever no access is with the core side
-      front_clear <= flag_sync & ~front_req;
+      // Ask for the flag to clear whenever no access is with the core side, and hold the request until the
+      // core side acknowledges it. The next request waits for that acknowledge to fall. None is raised while
+      // settling, because a request waiting through the settling cycles must still find the flag.
+      front_clear <= ~cleared_sync & (front_clear | (flag_sync & ~front_req & (front_state != FRONT_SETTLE)));
 
       case (front_state)
         FRONT_SETTLE: begin
@@ -227,11 +237,17 @@ module reg_port
   );
 
   // Every core reset sets the flag, and only the front end clears it, so that a reset of any width is seen there.
+  // A clear request clears the flag once and is acknowledged until it falls. The acknowledge is kept through a
+  // reset while the request is still high, so that a request made for an earlier flag cannot clear the new one.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_flag <= 1'b1;
-    end else if (clear_sync && !req_sync) begin
-      core_flag <= 1'b0;
+      core_cleared <= core_cleared & clear_sync;
+    end else begin
+      if (clear_sync && !core_cleared && !req_sync) begin
+        core_flag <= 1'b0;
+      end
+      core_cleared <= clear_sync & (core_cleared | ~req_sync);
     end
   end
 

@@ -52,9 +52,9 @@ reason = "register request and flag clear from mgmt_clk, held level until the co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_done", "u_regs.core_busy", "u_regs.core_flag"]
+from = ["u_regs.core_done", "u_regs.core_busy", "u_regs.core_flag", "u_regs.core_cleared"]
 modes = ["func"]
-reason = "access status and the sticky core reset flag from core_clk, held level until the front end answers"
+reason = "access status, the sticky core reset flag and the acknowledge of its clear request from core_clk, held level until the front end answers"
 
 [[crossing]]
 scheme = "qualified"
