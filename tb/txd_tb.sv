@@ -3557,6 +3557,290 @@ module txd_tb;
     check_counters();
   endtask
 
+  // A NODE_ID write close to a core reset, judged at reg_ack and by reading NODE_ID once the flag has
+  // cleared. An overlapped write that ends without reg_err counts as made before the reset, so NODE_ID
+  // must then read 0, and only a write raised after the reset rose and ending without reg_err may stay.
+  int close_writes = 0;
+  int close_overlapped = 0;
+  int close_past_bound = 0;
+  int close_unrefused = 0;
+  int close_faults = 0;
+  string close_first_fault = "";
+
+  task automatic judge_close_write(string name, logic [31:0] data, logic [31:0] value, bit error_flag,
+                                   bit completed, realtime reset_fall, realtime reset_rise);
+    logic [31:0] node;
+    logic [31:0] expected;
+    bit read_error;
+    bit read_done;
+    bit overlapped;
+    real ahead;
+    int tries;
+    string fault;
+
+    if (!completed)
+      return;
+    close_writes++;
+    overlapped = reset_fall < ack_rise_time && reset_rise > request_rise_time;
+    ahead = (ack_rise_time - reset_fall) / mgmt_period_ns;
+    if (overlapped) begin
+      close_overlapped++;
+      if (ahead >= OVERLAP_BOUND)
+        close_past_bound++;
+      if (!error_flag)
+        close_unrefused++;
+    end
+
+    // read NODE_ID past the flag bound, retrying a read that still meets the flag
+    while ($realtime < reset_rise + CLEAR_BOUND * mgmt_period_ns)
+      @(negedge mgmt_clk);
+    tries = 0;
+    do begin
+      register_access(0, ADDR_NODE_ID, 0, node, read_error, read_done);
+      tries++;
+    end while (read_done && read_error && tries < 8);
+    if (read_error) begin
+      bench_error($sformatf("NODE_ID read %0d mgmt cycles after core_rst_n rose still ends with reg_err (%s)",
+                            CLEAR_BOUND, name));
+      return;
+    end
+
+    expected = (!error_flag && request_rise_time > reset_rise) ? data : 32'h0;
+    fault = "";
+    if (error_flag && value !== 32'h0)
+      fault = $sformatf("reg_err with reg_rdata %h", value);
+    else if (!error_flag && value !== data)
+      fault = $sformatf("no reg_err, but reg_rdata %h, not %h", value, data);
+    else if (overlapped && !error_flag && ahead >= OVERLAP_BOUND)
+      fault = $sformatf("no reg_err, though core_rst_n fell %0.2f mgmt cycles before reg_ack", ahead);
+    else if (node !== expected && error_flag)
+      fault = $sformatf("reg_err, yet NODE_ID reads %0d", node);
+    else if (node !== expected && overlapped)
+      fault = $sformatf("overlapped, yet made after the reset: NODE_ID reads %0d", node);
+    else if (node !== expected)
+      fault = $sformatf("NODE_ID reads %0d, not %0d", node, expected);
+    if (fault != "") begin
+      close_faults++;
+      note($sformatf("broken: %s (%s)", fault, name));
+      if (close_first_fault == "")
+        close_first_fault = $sformatf("%s (%s)", fault, name);
+    end
+  endtask
+
+  function automatic void report_close_writes(string label, string figure);
+    $display("FIGURE %s_writes %0d", figure, close_writes);
+    $display("FIGURE %s_overlapped %0d", figure, close_overlapped);
+    $display("FIGURE %s_faults %0d", figure, close_faults);
+    note($sformatf("%0d NODE_ID writes, %0d overlapped by the core reset (%0d of them from %0d mgmt cycles or more before reg_ack, %0d without reg_err), %0d broke a rule",
+                   close_writes, close_overlapped, close_past_bound, OVERLAP_BOUND, close_unrefused, close_faults));
+    if (close_overlapped == 0)
+      bench_error($sformatf("%s: the core reset overlapped no write", label));
+    else if (close_faults > 0)
+      bench_error($sformatf("%s: %0d of %0d writes broke a rule, first %s", label, close_faults, close_writes,
+                            close_first_fault));
+  endfunction
+
+  // A second core reset of 2 or 3 cycles that falls 19 to 30 core cycles (12.9 to 20.4 ns) after a
+  // 3-cycle reset ends, where the first flag's clear request can still be on its way. The write is raised
+  // from 18 core cycles (12.2 ns) before the second reset falls to 4 (2.7 ns) after it rises.
+  localparam int SECOND_GAP_FIRST = 19;
+  localparam int SECOND_GAP_LAST = 30;
+  localparam int SECOND_LEAD = 18;
+  localparam int SECOND_TRAIL = 4;
+
+  task automatic second_reset_trial(int gap, int reset_cycles, int offset, logic [31:0] data);
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    realtime first_rise;
+    realtime reset_fall;
+    realtime reset_rise;
+    realtime raised;
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    first_rise = $realtime;
+    fork
+      begin
+        repeat (gap) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        reset_fall = $realtime;
+        repeat (reset_cycles) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_rise = $realtime;
+      end
+      begin
+        repeat (gap + offset) @(negedge core_clk);
+        raised = $realtime;
+        register_access(1, ADDR_NODE_ID, data, value, error_flag, completed, 0);
+      end
+    join
+    judge_close_write($sformatf("write %0.2f ns from the fall of a %0.2f ns reset %0.2f ns after the first",
+                                raised - reset_fall, reset_rise - reset_fall, reset_fall - first_rise),
+                      data, value, error_flag, completed, reset_fall, reset_rise);
+  endtask
+
+  task automatic second_reset_after_first();
+    int trial;
+    note("NODE_ID writes around a second core reset close behind the first");
+    watchdog_cycles = cycle + 400000;
+    trial = 0;
+    for (int gap = SECOND_GAP_FIRST; gap <= SECOND_GAP_LAST; gap++)
+      for (int reset_cycles = 2; reset_cycles <= 3; reset_cycles++)
+        for (int offset = -SECOND_LEAD; offset <= reset_cycles + SECOND_TRAIL; offset++) begin
+          second_reset_trial(gap, reset_cycles, offset, 32'(1 + trial % 1023));
+          trial++;
+        end
+    report_close_writes("second core reset", "second_reset");
+  endtask
+
+  // A management reset of 2 to 4 cycles with a core reset of 2 to 40 cycles falling from 4 mgmt cycles
+  // before mgmt_rst_n rises to 0.75 after, and a NODE_ID write raised at the first mgmt edge after the
+  // rise. Both pins move at core_clk falling edges 0 to 1.36 ns after a mgmt_clk rising edge, so the write
+  // goes up at the next falling edge of mgmt_clk, 0.6 to 2 ns after the rise.
+  localparam int SETTLE_RISE_CYCLES = 6;
+  localparam int SETTLE_FALL_FIRST = 12;
+  localparam int SETTLE_FALL_LAST = 39;
+  localparam int SETTLE_WRITE = 177;
+  int settle_core_cycles [$] = '{2, 3, 5, 10, 40};
+
+  task automatic settle_reset_trial(int mgmt_cycles, int fall_cycle, int core_cycles, int phase);
+    logic [31:0] value;
+    bit error_flag;
+    bit completed;
+    realtime mgmt_rise;
+    realtime reset_fall;
+    realtime reset_rise;
+    realtime raised;
+
+    @(posedge mgmt_clk);
+    repeat (phase) @(negedge core_clk);
+    fork
+      begin
+        #((SETTLE_RISE_CYCLES - mgmt_cycles) * mgmt_period_ns);
+        mgmt_rst_n = 1'b0;
+        #(mgmt_cycles * mgmt_period_ns);
+        mgmt_rst_n = 1'b1;
+        mgmt_rise = $realtime;
+        @(negedge mgmt_clk);
+        raised = $realtime;
+        register_access(1, ADDR_NODE_ID, SETTLE_WRITE, value, error_flag, completed, 0);
+      end
+      begin
+        repeat (fall_cycle) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        reset_fall = $realtime;
+        repeat (core_cycles) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_rise = $realtime;
+      end
+    join
+    judge_close_write($sformatf("write %0.2f ns after a %0d-cycle mgmt reset, core_rst_n low %0.2f to %0.2f ns from its end",
+                                raised - mgmt_rise, mgmt_cycles, reset_fall - mgmt_rise, reset_rise - mgmt_rise),
+                      SETTLE_WRITE, value, error_flag, completed, reset_fall, reset_rise);
+  endtask
+
+  task automatic core_reset_in_settling();
+    int trial;
+    note("NODE_ID writes after a management reset with a core reset falling about its end");
+    watchdog_cycles = cycle + 400000;
+    trial = 0;
+    for (int mgmt_cycles = 2; mgmt_cycles <= 4; mgmt_cycles++)
+      foreach (settle_core_cycles[c])
+        for (int fall_cycle = SETTLE_FALL_FIRST; fall_cycle <= SETTLE_FALL_LAST; fall_cycle++) begin
+          settle_reset_trial(mgmt_cycles, fall_cycle, settle_core_cycles[c], 1 + trial % 2);
+          trial++;
+        end
+    report_close_writes("core reset in mgmt settling", "settle_reset");
+  endtask
+
+  // One port at one word per cycle with duplicates among its frames, which the window rejects. The
+  // port must still take 990 words per 1,000 cycles, and the scoreboard checks that every accepted
+  // request comes out and no rejected one does.
+  localparam int REJECT_WARMUP = 500;
+  localparam int REJECT_CYCLES = 5000;
+  localparam int REJECT_GOAL = 990;
+
+  task automatic duplicate_rate(string label, int port, int sources [$], bit mix, int every, int percent,
+                                output int rate);
+    frame_builder frame;
+    int source;
+    int position;
+    int frames;
+    int copies;
+    int start;
+    int rejects_before;
+
+    position = 0;
+    frames = 0;
+    copies = 0;
+    start = words_seen[port];
+    rejects_before = board.counters[port].value[COUNT_WINDOW_REJECTS];
+    for (int t = 0; t < REJECT_WARMUP + REJECT_CYCLES; t++) begin
+      @(posedge core_clk);
+      if (t == REJECT_WARMUP)
+        start = words_seen[port];
+      while (mac_queue[port].size() < FEED_DEPTH) begin
+        source = sources[position];
+        position = (position + 1) % sources.size();
+        frame = new(source, node_id, next_sequence[source]++);
+        if (mix)
+          frame.add_mix(random_range(4, 30));
+        else
+          frame.add_write(random_range(1, 5));
+        push_frame(port, frame);
+        frames++;
+
+        // send the same frame again, so the window rejects the copy as a duplicate
+        if ((every > 0 && frames % every == 0) || random_chance(percent)) begin
+          push_frame(port, frame);
+          copies++;
+        end
+      end
+    end
+    rate = (words_seen[port] - start) * 1000 / REJECT_CYCLES;
+    note($sformatf("%s: %0d words per 1000 cycles, %0d frames and %0d copies sent", label, rate, frames, copies));
+    drain(label);
+    note($sformatf("%s: %0d frames rejected by the window", label,
+                   board.counters[port].value[COUNT_WINDOW_REJECTS] - rejects_before));
+    if (board.counters[port].value[COUNT_WINDOW_REJECTS] == rejects_before)
+      bench_error($sformatf("%s: the window rejected no frame", label));
+  endtask
+
+  task automatic rejected_frames_rate();
+    int sources [$];
+    int rates [3];
+    string failed;
+
+    watchdog_cycles = cycle + 60000;
+    for (int s = 0; s < 8; s++) begin
+      sources.push_back(600 + s);
+      enable_source(600 + s, random_range(0, 65535));
+    end
+
+    // one-word frames of one write of 8 to 40 bytes, then the throughput mix
+    duplicate_rate("every tenth one-word frame twice", 0, sources, 0, 10, 0, rates[0]);
+    duplicate_rate("3% of one-word frames twice", 0, sources, 0, 0, 3, rates[1]);
+    duplicate_rate("throughput mix, every frame twice", 0, sources, 1, 1, 0, rates[2]);
+    check_counters();
+    $display("FIGURE reject_tenth_per_kcycle %0d", rates[0]);
+    $display("FIGURE reject_three_percent_per_kcycle %0d", rates[1]);
+    $display("FIGURE reject_mix_half_per_kcycle %0d", rates[2]);
+
+    failed = "";
+    if (rates[0] < REJECT_GOAL)
+      failed = {failed, $sformatf(" every tenth one-word frame twice %0d,", rates[0])};
+    if (rates[1] < REJECT_GOAL)
+      failed = {failed, $sformatf(" 3%% of one-word frames twice %0d,", rates[1])};
+    if (rates[2] < REJECT_GOAL)
+      failed = {failed, $sformatf(" throughput mix with every frame twice %0d,", rates[2])};
+    if (failed != "")
+      bench_error($sformatf("port 0 takes fewer than %0d words per 1000 cycles with rejected frames:%s", REJECT_GOAL,
+                            failed.substr(0, failed.len() - 2)));
+  endtask
+
   // each probe in a run of its own, because the simulator stops at the first failed check
   task automatic run_probe(string name);
     int own [$];
@@ -3571,6 +3855,9 @@ module txd_tb;
       "probe_back_to_back": back_to_back_after_reset();
       "probe_held_write": write_held_through_mgmt_reset(own[0]);
       "probe_overlap": access_overlapping_reset();
+      "probe_second_reset": second_reset_after_first();
+      "probe_settle_reset": core_reset_in_settling();
+      "probe_reject_rate": rejected_frames_rate();
       default: whole_bursts_at_reset(own);
     endcase
     reinitialise(own);
@@ -3604,7 +3891,8 @@ module txd_tb;
       "frame_order": run_frame_order();
       "mixed": run_mixed();
       "meetings": run_meetings();
-      "probe_back_to_back", "probe_held_write", "probe_overlap", "probe_flush_rule": run_probe(test_name);
+      "probe_back_to_back", "probe_held_write", "probe_overlap", "probe_flush_rule", "probe_second_reset",
+          "probe_settle_reset", "probe_reject_rate": run_probe(test_name);
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 
