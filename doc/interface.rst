@@ -209,8 +209,10 @@ Every other address, including ``0x0100 + 16p + n`` for ``n`` of 6 to 15 and
 ``0x0140`` to ``0x01FF``, is unmapped.
 
 Side effects. ``NODE_ID`` is compared with the ``dst`` field of every frame
-header as the header enters its partition. A frame on its way when you write
-``NODE_ID`` is checked against the old or the new value. An access to
+header as the partition takes the header from its 8-word input FIFO, through
+its input register, into decoding. While the partition stalls, that can be
+many cycles after the frame reached the MAC pins. A frame on its way when you
+write ``NODE_ID`` is checked against the old or the new value. An access to
 ``MAC_CFG`` makes one request on the MAC's configuration port and returns its
 answer, and what the MAC register does is the MAC's. Reading a counter or an
 entry has no side effect.
