@@ -105,7 +105,9 @@ Code   Cause       Condition
 1      mac         ``status`` is not zero on the ``eop`` word
 2      parity      ``par[k]`` differs from the XOR of slot ``k`` in any word
 3      framing     ``mty`` is not a multiple of 8, or a ``sop`` arrives inside a
-                   frame (the open frame is dropped with this cause)
+                   frame, which drops the open frame with this cause unless a
+                   cause of higher priority applies (a cut frame with a parity
+                   error gives 2)
 4      oversize    the frame has more than 32 words
 5      header      ``dst`` differs from ``NODE_ID`` or ``rsvd`` is not zero
 6      request     unknown opcode, nonzero ``rsvd`` in a command slot, or
