@@ -131,7 +131,11 @@ The two write streams run on their own. While ``fab_wh_ready`` is low, whole
 bursts can be transferred on ``fab_wd`` before their headers. While
 ``fab_wd_ready`` is low, headers run ahead of their data, and the block stops
 granting headers while 16 of them wait for their bursts (specification,
-section Requests at the fabric). Your fabric may make the
+section Requests at the fabric). The last beats of 3 more bursts can wait in
+the write-data merge's pair, skid and output registers, so up to 19 headers
+can be transferred at the pins ahead of the last beats of their bursts. A
+fabric that buffers headers ahead of their bursts needs room for 19. Your
+fabric may make the
 ``ready`` of one write stream wait for a transfer on the other, for example
 hold ``fab_wd_ready`` until the header of the next burst has been taken, or
 hold ``fab_wh_ready`` until the previous burst's last beat has been taken. No
