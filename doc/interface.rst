@@ -341,11 +341,16 @@ changes no register, and traffic on the fabric streams goes on.
 ===============  ==========================================  ==========================================
 Port             During the reset                            After the reset
 ===============  ==========================================  ==========================================
-``reg_ack``      low from the third ``mgmt_clk`` edge        low until the cut access or the next
-                 that samples ``mgmt_rst_n`` low             access ends
+``reg_ack``      can rise with the cut access's answer at    low until the cut access or the next
+                 the first two ``mgmt_clk`` edges that       access ends
+                 sample ``mgmt_rst_n`` low, even after you
+                 lower ``reg_req``, and is low from the
+                 third
 ``reg_err``      low, or kept for a held request that had    valid with ``reg_ack``
                  its answer
-``reg_rdata``    keeps its last value                        valid with ``reg_ack``
+``reg_rdata``    can take the cut access's answer up to the  valid with ``reg_ack``
+                 third edge that samples ``mgmt_rst_n``
+                 low, and keeps its value from then on
 ``reg_req``      not taken                                   a held request completes the cut
                                                              access, a new one is taken after four
                                                              settling cycles once the core side of
