@@ -619,3 +619,12 @@ Port                     Dir  Width  Edge   Function
 ``ft_in``                in   532    south  receive word of the outer port, passed through
 ``ft_out``               out  532    west   ``ft_in`` buffered, towards the outer station
 =======================  ===  =====  =====  ===================================================
+
+The ``ra``, ``wh``, ``wd`` and ``win_req`` streams follow the valid/ready rules
+of section Fabric transfers. A word can follow its credit, and a verdict its
+request, from the next cycle on, and verdicts can come in consecutive cycles.
+While ``rx_valid`` is low, the other ``rx_*`` inputs are ignored. With
+``wh_ready`` and ``wd_ready`` high, a write's header and its first beat are
+offered in the same cycle unless earlier bursts still have beats to send, in
+which case the header comes first. The top relies on this to send a header
+and its first beat in the same cycle.
