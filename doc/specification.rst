@@ -631,7 +631,9 @@ transfer of the frame's last request is accepted at a fabric output, with every
 ready high and no other traffic. The bound is 18 cycles. It covers every frame
 that the partition takes at one word per cycle, which is a frame in which:
 
-- no word holds more than ``LANES`` request starts, and
+- no word holds more than ``LANES`` request starts,
+- no word holds the starts of more than two reads and atomics, of reads and
+  atomics of more than 6 slots together, or of more than two writes, and
 - the write data needs no more 512-bit rows than the frame has words, where a
   write of ``n`` data slots takes ``ceil(n/8)`` rows.
 
@@ -642,10 +644,13 @@ testbench classifies frames with that value.
 
 Denser frames are throttled inside the partition by design. The lanes take
 ``LANES`` starts per cycle, and the starts of a word with more wait in the
-start buffer. The write packer writes one row per cycle, and a frame whose
-writes need more rows than the frame has words is held at the write-data
-queue. The requests of one frame that share a stream also leave one per
-cycle, behind each other. Such frames are not held to the bound.
+start buffer. The read-and-atomic queue takes two requests in a cycle only if
+they need at most 6 slots together, and the header queue takes two headers, so
+a run of words with more fills the staging FIFOs and stalls the input. The
+write packer writes one row per cycle, and a frame whose writes need more rows
+than the frame has words is held at the write-data queue. The requests of one
+frame that share a stream also leave one per cycle, behind each other. Such
+frames are not held to the bound.
 
 The latency run sends single frames of many shapes on an idle block. Among
 them are each request type alone and last, a lone 256-byte write, a write that
