@@ -1114,8 +1114,9 @@ module txd_tb;
   endtask
 
   // Frames that the latency bound covers, for the partition's LANES of 2: every word holds at most
-  // LANES request starts, the write data needs no more rows than the frame has words, and no other
-  // request of the frame shares the last request's stream.
+  // LANES request starts, at most two reads and atomics of at most 6 slots together and at most two
+  // writes, the write data needs no more rows than the frame has words, and no other request of the
+  // frame shares the last request's stream.
   localparam int LANES = 2;
 
   function automatic int most_starts(frame_builder frame);
@@ -1130,6 +1131,35 @@ module txd_tb;
         most = starts[frame.commands[c] / 8];
     end
     return most;
+  endfunction
+
+  // A word whose reads and atomics need more than 6 slots, or more than two of them or of the write
+  // headers, fills the staging FIFO, because the read queue takes two requests a cycle only within its
+  // 6 macros and the header queue two headers.
+  function automatic bit queue_dense_word(frame_builder frame);
+    int reads [int];
+    int read_slots [int];
+    int writes [int];
+    int word;
+    logic [3:0] opcode;
+    foreach (frame.commands[c]) begin
+      word = frame.commands[c] / 8;
+      if (!reads.exists(word)) begin
+        reads[word] = 0;
+        read_slots[word] = 0;
+        writes[word] = 0;
+      end
+      opcode = frame.slots[frame.commands[c]][3:0];
+      case (opcode)
+        OP_WRITE: writes[word]++;
+        OP_READ: begin reads[word]++; read_slots[word] += 2; end
+        OP_COMPARE_SWAP: begin reads[word]++; read_slots[word] += 4; end
+        default: begin reads[word]++; read_slots[word] += 3; end
+      endcase
+      if (reads[word] > 2 || read_slots[word] > 6 || writes[word] > 2)
+        return 1;
+    end
+    return 0;
   endfunction
 
   function automatic int data_rows(frame_builder frame);
@@ -1164,7 +1194,7 @@ module txd_tb;
   endfunction
 
   function automatic bit dense_frame(frame_builder frame);
-    return most_starts(frame) > LANES || data_rows(frame) > frame.word_count();
+    return most_starts(frame) > LANES || queue_dense_word(frame) || data_rows(frame) > frame.word_count();
   endfunction
 
   function automatic void add_request(frame_builder frame, int kind, int data_slots);
