@@ -131,7 +131,11 @@ The two write streams run on their own. While ``fab_wh_ready`` is low, whole
 bursts can be transferred on ``fab_wd`` before their headers. While
 ``fab_wd_ready`` is low, headers run ahead of their data, and the block stops
 granting headers while 16 of them wait for their bursts (specification,
-section Requests at the fabric). Your fabric may make the
+section Requests at the fabric). The last beats of 3 more bursts can wait in
+the write-data merge's pair, skid and output registers, so up to 19 headers
+can be transferred at the pins ahead of the last beats of their bursts. A
+fabric that buffers headers ahead of their bursts needs room for 19. Your
+fabric may make the
 ``ready`` of one write stream wait for a transfer on the other, for example
 hold ``fab_wd_ready`` until the header of the next burst has been taken, or
 hold ``fab_wh_ready`` until the previous burst's last beat has been taken. No
@@ -209,8 +213,10 @@ Every other address, including ``0x0100 + 16p + n`` for ``n`` of 6 to 15 and
 ``0x0140`` to ``0x01FF``, is unmapped.
 
 Side effects. ``NODE_ID`` is compared with the ``dst`` field of every frame
-header as the header enters its partition. A frame on its way when you write
-``NODE_ID`` is checked against the old or the new value. An access to
+header as the partition takes the header from its 8-word input FIFO, through
+its input register, into decoding. While the partition stalls, that can be
+many cycles after the frame reached the MAC pins. A frame on its way when you
+write ``NODE_ID`` is checked against the old or the new value. An access to
 ``MAC_CFG`` makes one request on the MAC's configuration port and returns its
 answer, and what the MAC register does is the MAC's. Reading a counter or an
 entry has no side effect.
@@ -335,11 +341,16 @@ changes no register, and traffic on the fabric streams goes on.
 ===============  ==========================================  ==========================================
 Port             During the reset                            After the reset
 ===============  ==========================================  ==========================================
-``reg_ack``      low from the third ``mgmt_clk`` edge        low until the cut access or the next
-                 that samples ``mgmt_rst_n`` low             access ends
+``reg_ack``      can rise with the cut access's answer at    low until the cut access or the next
+                 the first two ``mgmt_clk`` edges that       access ends
+                 sample ``mgmt_rst_n`` low, even after you
+                 lower ``reg_req``, and is low from the
+                 third
 ``reg_err``      low, or kept for a held request that had    valid with ``reg_ack``
                  its answer
-``reg_rdata``    keeps its last value                        valid with ``reg_ack``
+``reg_rdata``    can take the cut access's answer up to the  valid with ``reg_ack``
+                 third edge that samples ``mgmt_rst_n``
+                 low, and keeps its value from then on
 ``reg_req``      not taken                                   a held request completes the cut
                                                              access, a new one is taken after four
                                                              settling cycles once the core side of
@@ -608,3 +619,12 @@ Port                     Dir  Width  Edge   Function
 ``ft_in``                in   532    south  receive word of the outer port, passed through
 ``ft_out``               out  532    west   ``ft_in`` buffered, towards the outer station
 =======================  ===  =====  =====  ===================================================
+
+The ``ra``, ``wh``, ``wd`` and ``win_req`` streams follow the valid/ready rules
+of section Fabric transfers. A word can follow its credit, and a verdict its
+request, from the next cycle on, and verdicts can come in consecutive cycles.
+While ``rx_valid`` is low, the other ``rx_*`` inputs are ignored. With
+``wh_ready`` and ``wd_ready`` high, a write's header and its first beat are
+offered in the same cycle unless earlier bursts still have beats to send, in
+which case the header comes first. The top relies on this to send a header
+and its first beat in the same cycle.
