@@ -66,6 +66,7 @@ module reg_port
   logic         front_req;
   logic         front_answered;
   logic         front_clear;
+  logic         front_flagged;
   logic         front_we;
   logic [15:0]  front_addr;
   logic [31:0]  front_wdata;
@@ -135,6 +136,8 @@ module reg_port
   // short by the reset can still be in the core side's synchronizer and start an access there.
   // A request still held high is the access that the reset cut, so its sent and answered marks survive the
   // reset, and after the settling cycles the front end waits for that access or raises its answer again.
+  // A held request also keeps whether it has met the core reset flag. The reset withdraws a clear request that
+  // the core side can still take as its own reset ends, so the flag can be gone when the request is taken.
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       front_state <= FRONT_SETTLE;
@@ -142,6 +145,7 @@ module reg_port
       front_req <= front_req & reg_req;
       front_answered <= front_answered & reg_req;
       front_clear <= 1'b0;
+      front_flagged <= reg_req & (front_flagged | flag_sync);
       reg_ack <= 1'b0;
       reg_err <= reg_err & front_answered & reg_req;
     end else begin
@@ -149,6 +153,7 @@ module reg_port
       // core side acknowledges it. The next request waits for that acknowledge to fall. None is raised while
       // settling, because a request waiting through the settling cycles must still find the flag.
       front_clear <= ~cleared_sync & (front_clear | (flag_sync & ~front_req & (front_state != FRONT_SETTLE)));
+      front_flagged <= reg_req & (front_flagged | flag_sync);
 
       case (front_state)
         FRONT_SETTLE: begin
@@ -168,7 +173,7 @@ module reg_port
         // A request that meets the reset flag overlaps a core reset, or follows one too closely to tell,
         // so it is refused at once.
         FRONT_IDLE: begin
-          if (reg_req && flag_sync) begin
+          if (reg_req && (flag_sync || front_flagged)) begin
             reg_ack <= 1'b1;
             reg_err <= 1'b1;
             front_answered <= 1'b1;
@@ -207,7 +212,7 @@ module reg_port
 
   // hold the request for the core side
   always_ff @(posedge mgmt_clk) begin
-    if (front_state == FRONT_IDLE && !flag_sync && reg_req && !busy_sync && !done_sync) begin
+    if (front_state == FRONT_IDLE && !flag_sync && !front_flagged && reg_req && !busy_sync && !done_sync) begin
       front_we <= reg_we;
       front_addr <= reg_addr;
       front_wdata <= reg_wdata;
@@ -216,7 +221,7 @@ module reg_port
 
   // take the result while the core side holds it
   always_ff @(posedge mgmt_clk) begin
-    if (front_state == FRONT_IDLE && reg_req && flag_sync) begin
+    if (front_state == FRONT_IDLE && reg_req && (flag_sync || front_flagged)) begin
       reg_rdata <= 32'd0;
     end else if (front_state == FRONT_ACCESS && (done_sync || flag_sync)) begin
       reg_rdata <= front_err ? 32'd0 : core_rdata;
