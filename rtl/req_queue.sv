@@ -87,18 +87,6 @@ module req_queue #(
     return result;
   endfunction
 
-  // buffer slot of a position, one-hot
-  function automatic logic [BUFFER-1:0] slot_of(pos_t pos);
-    logic [BUFFER-1:0] hot;
-    hot = '0;
-    for (int r = 0; r < BUF_ROWS; r++) begin
-      for (int m = 0; m < MACROS; m++) begin
-        hot[r*MACROS+m] = pos.row[BUF_ROW_BITS-1:0] == BUF_ROW_BITS'(r) && pos.mac == MAC_BITS'(m);
-      end
-    end
-    return hot;
-  endfunction
-
   function automatic logic [BUFFER-1:0] rotate(logic [BUFFER-1:0] hot, int count);
     return (hot << count) | (hot >> (BUFFER - count));
   endfunction
@@ -197,7 +185,9 @@ module req_queue #(
   logic                                present;
   logic                                load;
   logic                                transfer;
+  logic                                retire;
   logic                                queue_valid;
+  logic                                queue_drop;
   logic                                queue_ready;
   logic [ENTRY_BITS-1:0]               queue_data;
   logic                                queue_last;
@@ -229,13 +219,18 @@ module req_queue #(
 
   // skips
   logic                                skipping;
+  pos_t                                skip_start;
   pos_t                                skip_end;
-  logic [BUFFER-1:0]                   skip_end_hot;
-  logic                                skip_same_row;
-  logic [BUFFER-1:0]                   segment;
-  logic                                drop;
-  logic [STEP_BITS-1:0]                drop_count;
-  pos_t                                row_start;
+  logic                                skip_inside;
+  logic                                skip_entered;
+  logic                                skip_open;
+  logic                                direct_q;
+  logic                                skip_open_next;
+  logic                                skipping_next;
+  logic                                reject_wait;
+  logic                                skip_done;
+  logic                                next_rejected;
+  logic                                next_accepted;
 
   // wr_ptr counts the entries accepted up to two cycles before, which is when
   // frame_commit takes it for a frame that ended
@@ -638,23 +633,12 @@ module req_queue #(
   assign direct = event_new && commit_accept && commit_empty;
   assign head_end = commit_end[commit_read];
   assign pop_accept = commit_count != '0 && commit_kind[commit_read];
-  // A rejected frame at the head is skipped a cycle after the read side has
-  // reached it. Nothing but the skip itself can change the condition in
-  // between: the oldest commit waits for it, no entry is valid, and head_pos
-  // moves only with a transfer.
-  logic reject_ready;
-  logic reject_armed;
 
-  assign reject_ready = commit_count != '0 && !commit_kind[commit_read] && !skipping && head_pos == limit && !queue_valid;
-  assign reject_apply = reject_armed;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reject_armed <= 1'b0;
-    end else begin
-      reject_armed <= reject_ready && !reject_apply;
-    end
-  end
+  // Take the oldest reject as the skip region as soon as the previous skip is
+  // done, so that the accepts behind it retire at once. The region starts at
+  // limit, because every commit before it has moved limit. A reject that
+  // follows the region with no accept between extends it instead.
+  assign reject_apply = commit_count != '0 && !commit_kind[commit_read] && !reject_wait;
   assign pop = pop_accept || reject_apply;
   assign merge = event_held && commit_count > (COMMIT_BITS + 1)'(1) && tail_kind == held_kind;
   assign push_event = event_held && !merge;
@@ -672,7 +656,7 @@ module req_queue #(
     held_end <= commit_pos;
   end
 
-  assign load = (!out_loaded || transfer) && !skipping && !reject_apply && present;
+  assign load = (!out_loaded || retire) && present;
 
   always_ff @(posedge clk) begin
     if (push_event) begin
@@ -714,63 +698,81 @@ module req_queue #(
     end
   end
 
-  // Skip a rejected frame one row segment at a time. A segment is checked in
-  // one cycle and dropped in the next, which keeps the compares off the
-  // pointer updates.
-  logic              segment_present;
-  logic [BUFFER-1:0] segment_next;
-  logic              same_row_next;
-  logic [STEP_BITS-1:0] drop_count_next;
+  // Skip region
+  // An entry is rejected when it starts the region, or when next_pos lies
+  // past the region's start and short of its end. skip_inside tells the
+  // second case from an entry ahead of the region: it holds once the first
+  // entry of the region has been in the output register. The compares only
+  // load the entry's flags, so no pointer waits for them.
+  assign skip_entered = skip_inside || (out_loaded && head_pos == skip_start);
+  assign next_rejected = (skipping && (next_pos == skip_start || (skip_entered && next_pos != skip_end)))
+                         || (reject_apply && next_pos == limit);
+  assign next_accepted = !next_rejected && (next_pos != limit || direct || pop_accept);
+  assign skip_done = skipping && next_pos == skip_end;
 
-  assign row_start = '{row: head_pos.row + 1'b1, mac: '0};
-
+  // region state, with the wait for the next reject registered
   always_comb begin
-    logic [MAC_BITS:0] end_mac;
-    same_row_next = head_pos.row == skip_end.row;
-    end_mac = same_row_next ? (MAC_BITS + 1)'(skip_end.mac) : (MAC_BITS + 1)'(MACROS);
-    segment_next = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      segment_next[(head_pos.row[BUF_ROW_BITS-1:0] * MACROS) + m] = MAC_BITS'(m) >= head_pos.mac && (MAC_BITS + 1)'(m) < end_mac;
+    skipping_next = skipping;
+    skip_open_next = skip_open;
+    if (reject_apply) begin
+      skipping_next = 1'b1;
+      skip_open_next = 1'b1;
+    end else begin
+      if (skip_done) begin
+        skipping_next = 1'b0;
+      end
+      if (pop_accept || direct_q) begin
+        skip_open_next = 1'b0;
+      end
     end
-    segment_present = (segment_next & ~buffer_valid) == '0;
-    drop_count_next = STEP_BITS'(end_mac) - STEP_BITS'(head_pos.mac);
   end
 
+  // A direct accept clears skip_open a cycle late. No reject can reach the
+  // FIFO head before then, because the FIFO was empty for the direct one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop <= 1'b0;
+      direct_q <= 1'b0;
+      skipping <= 1'b0;
+      skip_open <= 1'b0;
+      reject_wait <= 1'b0;
+      skip_inside <= 1'b0;
     end else begin
-      drop <= skipping && !drop && !reject_apply && segment_present;
+      direct_q <= direct;
+      skipping <= skipping_next;
+      skip_open <= skip_open_next;
+      reject_wait <= skipping_next && !skip_open_next;
+      skip_inside <= skipping && !skip_done && skip_entered;
     end
   end
 
+  // A reject that extends a region which ends at next_pos starts a new one
+  // there instead, so that skip_inside can clear.
   always_ff @(posedge clk) begin
-    segment <= segment_next;
-    skip_same_row <= same_row_next;
-    drop_count <= drop_count_next;
-    skip_end_hot <= slot_of(skip_end);
+    if (reject_apply && (!skipping || skip_done)) begin
+      skip_start <= limit;
+    end
+    if (reject_apply) begin
+      skip_end <= head_end;
+    end
   end
 
-  // slots leaving the buffer
+  // slots leaving the buffer, sent or dropped
+  assign retire = transfer || queue_drop;
+
   always_comb begin
     buffer_free = '0;
-    if (transfer) begin
+    if (retire) begin
       for (int k = 0; k < ENTRY_SLOTS; k++) begin
         if (LEN_BITS'(k) < out_length) begin
           buffer_free = buffer_free | rotate(head_hot, k);
         end
       end
     end
-    if (drop) begin
-      buffer_free = segment;
-    end
   end
 
   // read side state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skipping <= 1'b0;
-      skip_end <= '0;
       head_pos <= '0;
       head_hot <= BUFFER'(1);
       next_pos <= '0;
@@ -780,79 +782,60 @@ module req_queue #(
       consumed_q <= '0;
     end else begin
       consumed_q <= '0;
-      if (transfer) begin
+      if (retire) begin
         consumed_q <= STEP_BITS'(out_length);
-      end
-      if (drop) begin
-        consumed_q <= drop_count;
-      end
-
-      if (reject_apply) begin
-        skipping <= 1'b1;
-        skip_end <= head_end;
-      end else if (drop && skip_same_row) begin
-        skipping <= 1'b0;
+        head_pos <= next_pos;
+        head_hot <= next_hot;
       end
 
-      if (reject_apply) begin
-        next_pos <= head_pos;
-        next_hot <= head_hot;
-      end else if (drop) begin
-        head_pos <= skip_same_row ? skip_end : row_start;
-        head_hot <= skip_same_row ? skip_end_hot : slot_of(row_start);
-        next_pos <= skip_same_row ? skip_end : row_start;
-        next_hot <= skip_same_row ? skip_end_hot : slot_of(row_start);
-      end else begin
-        if (transfer) begin
-          head_pos <= next_pos;
-          head_hot <= next_hot;
-        end
-        if (load) begin
-          next_pos <= step(next_pos, STEP_BITS'(next_length));
-          for (int n = 2; n <= ENTRY_SLOTS; n++) begin
-            if (next_length == LEN_BITS'(n)) begin
-              next_hot <= rotate(next_hot, n);
-            end
+      if (load) begin
+        next_pos <= step(next_pos, STEP_BITS'(next_length));
+        for (int n = 2; n <= ENTRY_SLOTS; n++) begin
+          if (next_length == LEN_BITS'(n)) begin
+            next_hot <= rotate(next_hot, n);
           end
         end
       end
 
-      if (reject_apply) begin
-        out_loaded <= 1'b0;
-        out_length <= '0;
-      end else if (load) begin
+      if (load) begin
         out_loaded <= 1'b1;
         out_length <= next_length;
-      end else if (transfer) begin
+      end else if (retire) begin
         out_loaded <= 1'b0;
         out_length <= '0;
       end
     end
   end
 
-  // Output valid, with a copy that drives only the pin
+  // Output flags, with a copy of valid that drives only the pin
+  // A rejected entry is dropped in the cycle after its flag is set, whatever
+  // the merge does.
   logic queue_valid_next;
+  logic queue_drop_next;
   logic queue_shown;
 
   always_comb begin
     queue_valid_next = queue_valid;
-    if (reject_apply) begin
-      queue_valid_next = 1'b0;
-    end else if (load) begin
-      queue_valid_next = next_pos != limit || direct;
-    end else if (transfer) begin
+    queue_drop_next = 1'b0;
+    if (load) begin
+      queue_valid_next = next_accepted;
+      queue_drop_next = next_rejected;
+    end else if (retire) begin
       queue_valid_next = 1'b0;
     end else if (out_loaded) begin
-      queue_valid_next = queue_valid || head_pos != limit || direct;
+      queue_valid_next = queue_valid || head_pos != limit || direct || pop_accept;
+      queue_drop_next = reject_apply && head_pos == limit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= 1'b0;
+      queue_drop <= 1'b0;
       queue_shown <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
+      queue_drop <= queue_drop_next;
       queue_shown <= queue_valid_next;
     end
   end
