@@ -533,9 +533,6 @@ listed_miss_case:
 	$(call logged,listed_miss_case_drc_within,$(call listed_miss_check,case-route-drc,drc_within),$(CHECKS)/logs)
 	$(call logged,listed_miss_case_nets_within,$(call listed_miss_check,case-route-nets,nets_within),$(CHECKS)/logs)
 	$(call logged,listed_miss_case_slack_within,$(call listed_miss_check,case-slack,slack_within),$(CHECKS)/logs)
-	$(call logged,listed_miss_case_bench_within,$(call listed_miss_check,bench,bench_within),$(CHECKS)/logs)
-	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_bench_other.log,^listed_miss: FAIL run test=window$(comma)seed=4 failed,\
-	  $(call listed_miss_check,bench,bench_other))
 	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_drc_over.log,^listed_miss: FAIL 5 router violations$(comma) bound 4$$,\
 	  $(call listed_miss_check,case-route-drc,drc_over))
 	$(call expect_failure,listed_miss,$(CHECKS)/logs/listed_miss_case_drc_outside.log,^listed_miss: FAIL .* at .250\.100.* lies outside every box,\

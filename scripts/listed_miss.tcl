@@ -101,20 +101,6 @@ switch -glob -- $name {
       }
     }
   }
-  bench {
-    set check bench
-    set runs {}
-    foreach term $terms {
-      if {[regexp {^runs (\S.*)$} $term -> list] && [llength $runs] == 0} {
-        set runs [regexp -all -inline {\S+} $list]
-      } else {
-        malformed $term
-      }
-    }
-    if {[llength $runs] == 0} {
-      give_up "the bound of $name needs the names of the runs that may fail"
-    }
-  }
   default {
     give_up "$name has no figure that a bound can hold, so it cannot be a listed miss"
   }
@@ -127,7 +113,7 @@ if {![file readable $::env(LOG)]} {
 set stream [open $::env(LOG)]
 set log [split [read $stream] \n]
 close $stream
-if {$check ne "bench" && [lsearch -regexp $log "^$check: FAIL, the check could not run"] >= 0} {
+if {[lsearch -regexp $log "^$check: FAIL, the check could not run"] >= 0} {
   give_up "$check could not run"
 }
 proc figure_line {pattern} {
@@ -208,25 +194,6 @@ switch $check {
       }
     }
     puts "listed_miss: $unrouted unrouted nets, $outside of them outside the patterns"
-  }
-  bench {
-    regexp {^([0-9]+) passed, ([0-9]+) failed$} [figure_line {^[0-9]+ passed, [0-9]+ failed$}] -> passed failed
-    set failed_runs [lmap line [lsearch -all -inline -regexp $log {^FAIL }] {lindex $line 1}]
-    if {[llength $failed_runs] != $failed} {
-      give_up "$::env(LOG) names [llength $failed_runs] of $failed failed runs"
-    }
-    if {$passed == 0} {
-      give_up "$::env(LOG) has no passed run"
-    }
-    foreach run $failed_runs {
-      if {![regexp {(?:^|,)test=([^,]+)} $run -> test]} {
-        give_up "the failed run $run has no test name"
-      }
-      if {$test ni $runs} {
-        fail "run $run failed, and the bound names only $runs"
-      }
-    }
-    puts "listed_miss: $failed of [expr {$passed + $failed}] runs failed, the bound names $runs"
   }
   final_slack {
     foreach {corner role} {SS slow FF fast} {

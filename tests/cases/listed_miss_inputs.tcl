@@ -18,7 +18,6 @@ write_file pending [join {
   "malformed-route-drc  \[violations four, M4 177.3 41.0 179.3 43.0\] a count in words"
   "unbounded-slack      hold -9.5 ps at SS, with no bound"
   "case-route           \[violations 4\] a stage, which prints no figure"
-  "bench                \[runs latency\] the latency run's stage-table check"
 } \n]\n
 
 # Write router reports and route logs: within the bound, one violation over
@@ -75,11 +74,3 @@ set fast "final: fast: setup WNS 78.6 TNS 0.0, hold WNS -1.7 TNS -41.1\n"
 write_file slack_within.final.log $slow$fast
 write_file slack_worse.final.log [string map {-73.4 -300.0} $slow]$fast
 write_file slack_unread.final.log $slow
-
-# Write bench logs: the listed run fails, and another run fails with it
-set bench_lines {
-  "PASS test=workload,seed=1           8120 ms  words_per_1000_cycles=990"
-  "FAIL test=latency,seed=2            4410 ms  MISMATCH port 0: last transfer in cycle 16, the stage table gives cycle 15"
-}
-write_file bench_within.log "[join $bench_lines \n]\n1 passed, 1 failed\n"
-write_file bench_other.log "[join $bench_lines \n]\nFAIL test=window,seed=4              2010 ms  MISMATCH verdict\n1 passed, 2 failed\n"

@@ -164,7 +164,6 @@ stage keeps from running. The bound takes these terms:
 | `B-route-drc` | `violations 4`, then one or more boxes such as `M4 177.3 41.0 179.3 43.0` (layer, lower left and upper right corners in um) | at most that many router violations, each inside one of the boxes |
 | `B-route-nets` | `unrouted 32`, `nets serdes_rx_p* serdes_rx_n*` | at most that many signal nets without a wire, each matching a pattern, and every supply connected |
 | `B-slack` | `setup SS -73.4`, `hold FF -1.7` and so on, in ps | worst slack of the final stage at least the figure, and at least 0 where no term names the kind and corner |
-| `bench` | `runs latency` and so on, the tests of `tb/runs.txt` | every failed run is one of the named tests |
 
 A row without a readable bound, a row for a step without such figures and
 a figure that cannot be read are failures. `make listed_miss_case` shows
