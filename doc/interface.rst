@@ -307,10 +307,13 @@ reaches the register port within 4 ``mgmt_clk`` cycles of the start of the
 reset. While the flag is set, every access ends with ``reg_err``. The port
 asks for the flag to be cleared whenever no access of its own is in the core
 domain, so it clears soon after the reset ends even when you never leave the
-port idle. It never meets an access that starts 12 ``mgmt_clk`` cycles or
-more after ``core_rst_n`` rises, nor one that starts 2 ``mgmt_clk`` cycles or
-more after an idle edge (``reg_req`` and ``reg_ack`` low) that follows the
-end of the reset and the crossing. You retry an access that met the flag, and
+port idle. It does not ask during a management reset and its four settling
+cycles, so the first access after a management reset meets the flag of a
+core reset during it. The flag never meets an access that starts 12
+``mgmt_clk`` cycles or more after both ``core_rst_n`` and ``mgmt_rst_n`` have
+risen, nor one that starts 2 ``mgmt_clk`` cycles or more after an idle edge
+(``reg_req`` and ``reg_ack`` low) that follows the end of the reset and the
+crossing. You retry an access that met the flag, and
 you read ``STATUS`` until bit 0 is set before you rely on the table.
 
 An access that a core reset overlaps ends with ``reg_err`` and ``reg_rdata``
@@ -321,16 +324,11 @@ crossed yet, whatever the design. Such an access either ends with ``reg_err``
 or ends as if it had been made just before the reset. It then returns its own
 result (the ``ID``, or the new ``NODE_ID`` of a write), and the reset sets the
 register afterwards, so a write reported done is undone. The result never
-mixes old and new bits, and apart from the exception below, the core side
-never makes an access after the reset that it overlaps. In bench run
+mixes old and new bits, and the core side never makes an access after the
+reset that it overlaps. This holds also for a request held through a
+management reset. In bench run
 ``probe_overlap`` (seed 15), accesses ended without ``reg_err`` for resets
 that fell up to 2.5 ``mgmt_clk`` cycles before ``reg_ack`` rose.
-
-One exception is known from reading the RTL and is not tested. A second core
-reset that falls and ends within about one ``mgmt_clk`` cycle after the port
-has seen the flag of an earlier reset clear can be cleared by the clear
-request still on its way. An access that it overlaps is then made after it
-without ``reg_err``.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -398,9 +396,11 @@ and then confirms from the pins. Where the table says that a meeting is not
 forced, the run makes it likely but does not check that it happened.
 
 The runs whose names begin with ``probe_`` check the outcomes of the last
-four rows and of the overlap row. They pass, and they are listed with the
-bench runs but not among the sign-off's runs, which hold twelve runs at most.
-Each stops at its first failed check.
+four rows, of the overlap row and of the management reset row. They are
+listed with the bench runs but not among the sign-off's runs, which hold
+twelve runs at most. Each stops at its first failed check, but
+``probe_second_reset`` and ``probe_settle_reset`` run their whole sweep and
+then report every broken write at once.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +452,11 @@ Each stops at its first failed check.
      - Waits for the four settling cycles and for the core side to be idle,
        then is done as usual.
      - ``mgmt_reset``, access in the first cycle after the reset. Forced by
-       timing.
+       timing. ``probe_settle_reset``, ``NODE_ID`` writes raised at the first
+       edge after management resets of 2 to 4 cycles, with core resets of 2
+       to 40 cycles falling from 4 cycles before the management reset ends
+       to 0.75 cycles after it. Every write must end with ``reg_err`` and 0
+       and leave ``NODE_ID`` at 0.
    * - Register access overlapping a core reset
      - Ends with ``reg_err`` and a ``reg_rdata`` of 0, and changes no register
        that the reset does not set anyway, if ``core_rst_n`` falls 4
@@ -474,6 +478,9 @@ Each stops at its first failed check.
        with ``reg_err`` and 0, one closer must end so or with its own
        result, and ``NODE_ID`` must read 0 after every reset. The run fails
        if no access meets a reset past the bound (forced by timing).
+       ``probe_second_reset``, ``NODE_ID`` writes around a second core reset
+       of 2 or 3 cycles that falls 12.9 to 20.4 ns after a first one ends,
+       with the same rules.
    * - A full queue
      - The partition takes no word from the MAC until room returns, and the
        MAC holds the port's words. No request is lost, the order at the fabric

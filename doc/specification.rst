@@ -263,7 +263,10 @@ unit, whose verdict returns with the same tag. Records retire strictly in
 frame order. Only the oldest record, once decided, moves the committed
 pointers to its ends (accepted) or marks its entries for the read side to
 skip (rejected). A later frame can be written behind a rejected one. A frame
-with no request of a type leaves that queue's pointer unchanged.
+with no request of a type leaves that queue's pointer unchanged. The read side
+passes over a rejected frame's entries one a cycle, as it reads accepted ones,
+and without waiting for its output register to empty, so rejected frames do
+not hold up the commits behind them or the input.
 
 A queue's write pointer includes the entries that it took up to two cycles
 before, so a record takes the three pointers two cycles after its frame
@@ -678,6 +681,12 @@ The mix averages about 7.9 slots per request and 0.97 starts per word. Offered
 one word per cycle on one port, with the other ports idle and every fabric
 ready high, each port must take at least 990 words per 1,000 cycles and drop
 no frame.
+
+Frames that the window rejects do not lower this. Bench run
+``probe_reject_rate`` offers one port one-word write frames with every tenth
+frame sent twice, then with 3% sent twice, and the throughput mix with every
+frame sent twice. The window rejects each copy, and the port must take at
+least 990 words per 1,000 cycles in each case.
 
 Capacity
 --------
