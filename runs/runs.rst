@@ -65,6 +65,9 @@ s7      top        synth    44,945      -36       n/a         n/a            n/a
 tg1     top        place    65,860      -1.1      -0.001      not run        not run   n/a     top-grid, 4 threads, grid of 2d045d8
 tg2     top        place    66,483      -9.1      -0.009      not run        not run   n/a     top-grid, 4 threads, grid of 0c6193b
 tg3     top        final    64,195      -108.8    -21.1       -6.8 / +1.0    0         2,008   top-grid, 4 threads, flow extraction, 0c6193b
+pr11    partition  final    83,540      +2.5      0.0         +16.1 / +2.0   0         0       reset-flag-and-rejects, channel strap pairs, df27dad
+pr12    partition  final    df27dad     -2.8      -0.003      +16.4 / +4.4   0         0       reset-flag-and-rejects, port nets kept, not kept
+tr23    top        final    df27dad     -87.7     -8.2        -4.1 / -9.0    0         4       reset-flag-and-rejects, flow extraction after the ECO, pr11 views
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed

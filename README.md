@@ -32,20 +32,20 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr9, top from tr21 (4 router violations) | pr9, tr21 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 0.9 ps but `wd_last`, 13.9 ps pessimistic on hold at SS and 7.2 ps on setup at FF. Top, both modes: FF within 5 ps; SS within 1.4 ps but for the scan chains, 5.9 ps pessimistic at `scan_out[16]` | own check on pr9 and tr21 |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +0.5 ps at SS (`csr_req` into `u_commit.read_req`), hold +2.2 ps at FF and +11.4 ps at TT (`core_rst_n` into `rst_n`), 36 of 36 slack items; 0 router violations | pr9, complete sign-off runs at 2d045d8 and e77ff67 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +3.9 ps at SS, hold +12.0 ps at SS and +4.7 ps at TT, hold -1.0 ps at FF on 1 of 49,095 endpoints (`win_req_ready` into `u_commit.skid_valid`), 34 of 36 slack items; 0 router violations | pr11, complete sign-off run at df27dad |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr21: setup -63.5 ps at SS on 589 of 38,164 endpoints (window pair's decide stage), met at TT and FF; hold -6.9 ps at SS on 712 endpoints (MAC words into stations 1 and 2), -5.1 ps at TT, -12.6 ps at FF (scan hops into a merge); 29 of 36 slack items; 4 router violations | tr21 sign-off `--only`, run record Top clock tree and global route, section tr21 |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 685.8 ps at SS, 415.5 ps at FF (deepest leaf of partition 0) | own check on tr21 |
 | Skew across partitions, top and MAC | at most 120 ps | 222.2 ps at SS, 135.9 ps at FF (station 1 to partition 0) | own check on tr21 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 19.2 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr9 complete sign-off |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 30.6 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr11 complete sign-off |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 1.00% on VDD (at the limit, fails) and 0.94% on VSS; top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails); at the MAC's pins 3.16% on VDD against 3% | pr9 sign-off; tr21 sign-off `--only` and own MAC check |
-| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, e77ff67 |
-| Throughput | one word per cycle (goal 990 per 1,000) | 993 | partition sign-off bench, e77ff67 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 0.52% on VDD and 0.53% on VSS; top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails); at the MAC's pins 3.16% on VDD against 3% | pr11 sign-off; tr21 sign-off `--only` and own MAC check |
+| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, df27dad |
+| Throughput | one word per cycle (goal 990 per 1,000) | 990 on the throughput mix; 999, 999 and 994 with rejected duplicates (`probe_reject_rate`) | partition sign-off bench and `tb/run.sh`, df27dad |
 | Flat timing across both levels | SS and FF, every MAC path | SS setup -65.9 ps, hold -7.0 ps (MAC outputs into stations 1 and 2, 714 of 2,161 pins), window bank inputs -45.9 ps; FF setup +77.4 ps, hold -25.2 ps; 721 drivers without parasitics | own check on tr21 with pr9 |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the four probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.8%, 28 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught, survivors 11, 17, 25, 90, 96 and 106, each listed with its reason | `make test` in CI on a clean checkout of b89058c (run record Bench meetings and mutants) |
-| Cells | about 70,000 a partition, 30,000 at the top | 83,494 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr9 sign-off, s7 |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,540 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr11 sign-off, s7 |
 
 ## Open items
 
@@ -57,14 +57,12 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   banks, and the sign-off's routing finds one short there (run record Top
   clock tree and global route, sections tr19 and tr21). The window's
   register access (44 wires) still crosses the MAC.
-- **Register port weaknesses.** The four probe runs pass since the
-  register port's changes (run record Register port misses). An access that
-  a core reset overlaps now ends with `reg_err` only if the reset falls 4
-  `mgmt_clk` cycles or more before `reg_ack` rises, as the specification
-  states, and a closer one ends as made before the reset. Known by
-  reasoning and not tested, a second core reset within about one `mgmt_clk`
-  cycle of the first one's flag clearing can be missed by an access that it
-  overlaps.
+- **Register port.** The seven probe runs of `tb/runs.txt` pass (run
+  records Register port misses and Core-reset flag and rejected frames).
+  Because the core-reset flag waits through a management reset, the first
+  access after a long management reset meets the flag of a core reset that
+  ended early in it, and the interface's 12-cycle bound counts from the
+  later of the two resets' ends.
 - **Top timing.** The sign-off's timing of tr21 gives setup -63.5 ps at SS
   on 589 endpoints, most in the window pairs' decide stage, then the
   merges' pair stages and the fabric ready inputs. Hold misses by 6.9 ps at
@@ -104,23 +102,20 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   5.3 ps smaller at FF, and the top's scan chains through the partitions,
   5.9 ps smaller at SS. Every miss is on the pessimistic side. Zofingen-TXD integration, section
   Timing model, has the earlier figures.
-- **Partition, run pr9 (f585d96).** The tree has leaves of 16 registers,
-  and a rebalancing step feeds late leaves from earlier tree nets, so the
-  sign-off puts the 6,740 port registers within 19.2 ps of their mean at
-  SS. Three margins are thin: setup +0.5 ps at SS on the commit stage's
-  register-port inputs, hold +2.2 ps at FF on the reset register, which
-  stands 70 um from its pin, and IR on VDD, now exactly at its 1% at the
-  clock trunk buffers at the open end of the rails in a channel beside an
-  SRAM. The rebalancing did not hold on another placement (pr10). All
-  flops span 241 to 336 ps at SS, wider than the 75 ps that the clock
-  budget assumes. The write packer's FIFO never holds more than 4 of its 8
+- **Partition, run pr11 (df27dad).** The complete sign-off run with
+  `--record` passes 25 checks and fails three. IR failed only on its pending
+  row, which no longer covered a miss and is removed. Hold misses
+  by 1.0 ps at FF on one input-port path (`win_req_ready` into
+  `u_commit.skid_valid`), where the flow's hold repair stopped 10 ps short
+  of its margin. `wd_ready` meets a NOR gate without a port buffer, because
+  setup repair rebuilt the logic behind the buffer. A run that kept every
+  port net untouched from placement on (pr12) kept the buffers but read
+  setup -2.8 ps at SS in the flow, and was not kept. The grid's strap pairs
+  at the SRAM channels' edges (c95a554) take the VDD drop from 1.00% on
+  pr9 to 0.52%. The port registers lie within 30.6 ps of their mean at SS
+  (limit 34 ps). The write packer's FIFO never holds more than 4 of its 8
   entries under legal input, so entries 4 to 7 carry no function (run
   record Bench meetings and mutants).
-- **Partition sign-off.** Two complete runs with `--record` judged pr9. The
-  first passed 26 checks and failed three only on pending rows that no
-  longer covered a miss, which were removed. The second, with the register
-  port and testbench changes, passed 27 of 28 and failed IR: the VDD drop
-  reads 7.000 mV, exactly the 1% limit (run record Partition sign-off).
 ## RTL freeze
 
 The RTL was frozen at 8149854. A later RTL change needs a reason from a
