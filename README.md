@@ -30,8 +30,8 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
-| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr9, top from tr21 (4 router violations) | pr9, tr21 |
-| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 0.9 ps but `wd_last`, 13.9 ps pessimistic on hold at SS and 7.2 ps on setup at FF. Top, both modes: FF within 5 ps; SS within 1.4 ps but for the scan chains, 5.9 ps pessimistic at `scan_out[16]` | own check on pr9 and tr21 |
+| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr11, top from tr23 (4 router violations) | pr11, tr23 |
+| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 3.3 ps at SS and 2.3 ps at FF (`wd_last`). Top, both modes: FF within 5 ps; SS within 1.5 ps but for the scan chains, 6.3 ps pessimistic at `scan_out[21]` | own check on pr11 and tr23 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +3.9 ps at SS, hold +12.0 ps at SS and +4.7 ps at TT, hold -1.0 ps at FF on 1 of 49,095 endpoints (`win_req_ready` into `u_commit.skid_valid`), 34 of 36 slack items; 0 router violations | pr11, complete sign-off run at df27dad |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr21: setup -63.5 ps at SS on 589 of 38,164 endpoints (window pair's decide stage), met at TT and FF; hold -6.9 ps at SS on 712 endpoints (MAC words into stations 1 and 2), -5.1 ps at TT, -12.6 ps at FF (scan hops into a merge); 29 of 36 slack items; 4 router violations | tr21 sign-off `--only`, run record Top clock tree and global route, section tr21 |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 685.8 ps at SS, 415.5 ps at FF (deepest leaf of partition 0) | own check on tr21 |
@@ -95,13 +95,20 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   through the band, sections Window bank command and Layout of the bank
   command. The grant stage's cache lookup and the decide stage's loop
   through the window rule are the limits on either RTL.
-- **Hand-off.** `make handoff` builds every view of both levels from pr9
-  and tr21. The models miss the 5 ps of the model check in two places: the
-  partition's `wd_last`, whose hold slack the model gives 13.9 ps smaller
-  than flat timing at SS and whose setup and hold slacks it gives 7.2 and
-  5.3 ps smaller at FF, and the top's scan chains through the partitions,
-  5.9 ps smaller at SS. Every miss is on the pessimistic side. Zofingen-TXD integration, section
-  Timing model, has the earlier figures.
+- **Hand-off.** `make handoff` builds every view of both levels from pr11
+  and tr23. The partition's model is within 3.3 ps of flat timing in every
+  port group. The top's model gives the scan chains through the partitions
+  6.3 ps less setup slack than flat timing at SS (tolerance 5 ps), on the
+  pessimistic side. Zofingen-TXD integration, section Timing model, has the
+  earlier figures.
+- **Latency run's stage table.** The latency run checks that each frame
+  under the bound ends in the cycle that the specification's stage table
+  gives. On other seeds than the run's own, that check fails: on ed37632,
+  21 of seeds 1 to 40 had such a frame end 1 or 2 cycles later than the
+  table, and none above the 18-cycle bound. The table describes lone
+  requests. The likely cause, not confirmed, is that a frame whose first
+  word completes no data row is packed one cycle later. Seed 2, which the
+  bench runs, passes.
 - **Partition, run pr11 (df27dad).** The complete sign-off run with
   `--record` passes 25 checks and fails three. IR failed only on its pending
   row, which no longer covered a miss and is removed. Hold misses
