@@ -58,12 +58,23 @@ reset, below the specification's minimum of two, would show it.
 Survivors on the current RTL
 ----------------------------
 
-The table lists every survivor of the draws on the bench of 7757cd2, with
-the change as the sign-off describes it. None was proved equivalent. At the
-top the proof's process was killed (``yosys exited with -9``) while other
-sign-off runs shared the machine's memory, and at the partition the proof
-left them undecided. The reasons come from the specification, from reading
-the RTL and from the counts in section Reach of the survivors.
+The partition's rows come from its complete sign-off run on layout pr11,
+with the RTL of df27dad, in which no item was left unrun. Its mutants item
+passes with 27 of 30 caught in the draw of all modules (2 set aside) and 19
+of 20 in the control draw, where the sign-off proved mutant 107 equivalent.
+The run as a whole fails on the ``ir``, ``slack`` and ``electrical`` items,
+which this record does not cover. The change of the earlier survivor 98
+(``!direct`` stuck at 1 in ``event_held``) is mutant 99 of this draw and is
+caught by ``frame_order``. The top's rows are still those of the draws on
+the bench of 7757cd2, because the top's run on the new RTL has not finished.
+Each change is given as the sign-off describes it.
+
+The sign-off proved none of the survivors equivalent. At the top its proof
+was killed (``yosys exited with -9``) while other sign-off runs shared the
+machine's memory. The reasons come from the specification, from reading the
+RTL and from the counts in section Reach of the survivors. Partition mutant
+106 was also proved equivalent at the RTL by a scratch formal check outside
+the repository, described in section Partition mutant 106.
 
 =========  ==========================================  =====================================================
 Mutant     Change                                      Why no legal input shows it
@@ -104,10 +115,12 @@ part. 24   ``start_scan.sv:290``, bit 2 of             The inverted bit changes 
                                                        word 32 of an oversize frame, and the extra starts
                                                        that the mutant dispatches belong to a frame that is
                                                        dropped whole.
-part. 98   ``req_queue.sv:666``, ``!direct`` stuck at  The held copy carries the end that was already
-           1 in ``event_held`` (reads and atomics),    applied. It only delays the next commit of that
-           so a commit applied at once is also held    queue by up to two cycles, and no rule of the
-                                                       specification bounds that delay.
+part. 106  ``req_queue.sv:826``, ``head_pos !=         An entry is loaded unflagged only at ``limit``, and
+           limit`` stuck at 0 in ``queue_valid_next``  ``limit`` moves only with ``direct``,
+           while an entry waits in the output          ``pop_accept`` or ``reject_apply``. The first two
+           register (reads and atomics)                flag the entry in the same cycle and the third
+                                                       drops it, so a waiting entry always sits at
+                                                       ``limit`` and the term is 0 wherever it is read.
 =========  ==========================================  =====================================================
 
 The packer's FIFO has one entry for each accepted word that starts writes.
@@ -137,6 +150,70 @@ the flattened netlist). The first place is reached 882 times in ``meetings`` and
 a word arriving, or 5 entries held, and neither happens, for the reason
 given above. The hand copy is caught and the drawn mutant is not, because
 they change different loads.
+
+Partition mutant 106
+--------------------
+
+The output register of the read queue holds one entry. ``queue_valid``
+offers it to the merge and ``queue_drop`` drops it. An entry that has
+neither flag waits for its frame's commit. A load away from ``limit`` is
+accepted or rejected at once, so a waiting entry was loaded at ``limit``,
+and ``head_pos`` keeps that position until the entry retires. ``limit``
+moves only on a commit. ``direct`` and ``pop_accept`` set ``queue_valid``
+in the same cycle through their own terms, and ``reject_apply`` at
+``head_pos == limit`` sets ``queue_drop``. The mutated term is therefore 0
+in every cycle in which it decides ``queue_valid``, and the mutant changes
+no register.
+
+The claim was proved on a scratch copy of ``req_queue`` with the read
+queue's parameters (6 macros, 2 lanes, entries of up to 4 slots) and the
+assertions below, by k-induction in SymbiYosys with Yices. The copy computes
+the mutated ``queue_valid_next`` beside the real one. After one reset
+cycle every input is free, reset included, so the proof does not depend on
+legal input. ``present`` and ``next_length``, which come from the slot
+buffer, were made free inputs, and the macros and clock gates were cut out.
+The model therefore allows more than the queue can do, and every register
+left in the fan-in of the assertions is clocked by ``clk``.
+
+=================  ==========================================================
+Assertion          Holds in every reachable state
+=================  ==========================================================
+``valid_loaded``   ``queue_valid`` only with ``out_loaded``
+``drop_loaded``    ``queue_drop`` only with ``out_loaded``
+``empty_at_next``  ``head_pos == next_pos`` while the register is empty
+``wait_at_limit``  ``head_pos == limit`` while a loaded entry has no flag
+``same_next``      the mutated ``queue_valid_next`` equals the real one
+=================  ==========================================================
+
+::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+
+The base case ran to 24 cycles and the induction closed in one step, in 2 s.
+A control copy that drops ``direct`` from the same line fails ``same_next``
+at cycle 2, and covers of a waiting entry that meets ``direct``,
+``pop_accept`` or ``reject_apply`` are reached by cycle 5.
+
+A hand copy of the RTL with the term stuck at 0 in the read queues, and
+with a monitor in every queue, passes all 19 runs of ``tb/run.sh`` (the
+twelve sign-off runs and the seven probes), and so does the real RTL. The
+monitor counts the cycles in which a loaded entry waits unflagged and those
+in which a stuck term would also change ``queue_valid``.
+
+=================================  ====================  ====================
+Queue, over the 12 sign-off runs   Cycles waiting        Cycles changed
+and four ports                     unflagged
+=================================  ====================  ====================
+reads and atomics                  66,880                0
+headers                            38,275                0
+data                               30,314                0
+=================================  ====================  ====================
+
+The proof covers the RTL as the formal frontend reads it, not the
+sign-off's mutated netlist, and that netlist of mutant 106 was not run by
+hand. The proof's scripts are not part of the repository.
 
 Reach of the survivors
 ----------------------
