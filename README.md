@@ -34,8 +34,8 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 3.3 ps at SS and 2.3 ps at FF (`wd_last`). Top, both modes: FF within 5 ps; SS within 1.5 ps but for the scan chains, 6.3 ps pessimistic at `scan_out[21]` | own check on pr11 and tr23 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +3.9 ps at SS, hold +12.0 ps at SS and +4.7 ps at TT, hold -1.0 ps at FF on 1 of 49,095 endpoints (`win_req_ready` into `u_commit.skid_valid`), 34 of 36 slack items; 0 router violations | pr11, complete sign-off run at df27dad |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr21: setup -63.5 ps at SS on 589 of 38,164 endpoints (window pair's decide stage), met at TT and FF; hold -6.9 ps at SS on 712 endpoints (MAC words into stations 1 and 2), -5.1 ps at TT, -12.6 ps at FF (scan hops into a merge); 29 of 36 slack items; 4 router violations | tr21 sign-off `--only`, run record Top clock tree and global route, section tr21 |
-| Insertion delay, every flop and the MAC's | at most 640 ps | 685.8 ps at SS, 415.5 ps at FF (deepest leaf of partition 0) | own check on tr21 |
-| Skew across partitions, top and MAC | at most 120 ps | 222.2 ps at SS, 135.9 ps at FF (station 1 to partition 0) | own check on tr21 |
+| Insertion delay, every flop and the MAC's | at most 640 ps | 662.0 ps at SS, 416.1 ps at FF (a leaf of partition 0) | own check on tr23 with pr11 |
+| Skew across partitions, top and MAC | at most 120 ps | 208.6 ps at SS, 134.2 ps at FF (station 1 to partition 0) | own check on tr23 with pr11 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 30.6 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr11 complete sign-off |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
@@ -43,7 +43,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 0.52% on VDD and 0.53% on VSS; top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails); at the MAC's pins 3.16% on VDD against 3% | pr11 sign-off; tr21 sign-off `--only` and own MAC check |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, df27dad |
 | Throughput | one word per cycle (goal 990 per 1,000) | 990 on the throughput mix; 999, 999 and 994 with rejected duplicates (`probe_reject_rate`) | partition sign-off bench and `tb/run.sh`, df27dad |
-| Flat timing across both levels | SS and FF, every MAC path | SS setup -65.9 ps, hold -7.0 ps (MAC outputs into stations 1 and 2, 714 of 2,161 pins), window bank inputs -45.9 ps; FF setup +77.4 ps, hold -25.2 ps; 721 drivers without parasitics | own check on tr21 with pr9 |
+| Flat timing across both levels | SS and FF, every MAC path | each corner with its own fabric lead: SS setup -94.9 ps, hold -21.1 ps; FF setup +108.5 ps, hold -15.1 ps; the worst hold at both corners is the scan hop from station 1 into the write-data merge; MAC paths met (outputs hold +12.7 ps at SS); window bank inputs setup -40.6 ps on 67 pins; 726 drivers without parasitics | own check on tr23 with pr11 |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the four probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.8%, 28 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught, survivors 11, 17, 25, 90, 96 and 106, each listed with its reason | `make test` in CI on a clean checkout of b89058c (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,540 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr11 sign-off, s7 |
 
@@ -71,13 +71,13 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   the partitions' receive paths 150 ps of setup through their hold cells
   and was not kept. Slew misses on 9 pins at SS. The 32 SerDes nets have
   no parasitics, because their die pins meet the MAC's pins without a wire.
-- **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr21 gives
-  685.8 ps at SS against the 640 ps cap, at the partitions' deepest leaves,
-  and 222.2 ps of skew against 120 ps, from the early stations 1 and 2 to
-  partition 0 (135.9 ps at FF). Partition 0's flops alone span 621.3 to
-  685.8 ps at SS, and the flow clocks the stations about 135 ps ahead of
-  the top registers' mean so that they hold the MAC's words without delay
-  cells.
+- **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr23 with
+  pr11 gives 662.0 ps at SS against the 640 ps cap, at a leaf of partition
+  0, and 208.6 ps of skew against 120 ps, from the early station 1 to
+  partition 0 (134.2 ps at FF). The flow clocks the stations about 135 ps
+  ahead of the top registers' mean so that they hold the MAC's words
+  without delay cells. Both checks now time the fabric ports with the lead
+  of the corner that they time.
 - **Top sign-off.** No complete run on the current RTL. The run
   `--only slack,electrical,routing,parasitics,corners` on tr21 and a second
   with grid, IR, DRC, LVS, routing and clocks are in the run record Top
