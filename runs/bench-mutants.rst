@@ -65,9 +65,13 @@ of 20 in the control draw, where the sign-off proved mutant 107 equivalent.
 The run as a whole fails on the ``ir``, ``slack`` and ``electrical`` items,
 which this record does not cover. The change of the earlier survivor 98
 (``!direct`` stuck at 1 in ``event_held``) is mutant 99 of this draw and is
-caught by ``frame_order``. The top's rows are still those of the draws on
-the bench of 7757cd2, because the top's run on the new RTL has not finished.
-Each change is given as the sign-off describes it.
+caught by ``frame_order``. The top's rows come from its complete sign-off
+run on layout tr23 with the same RTL. Its mutants item passes with 27 of 30
+caught in the draw of all modules, where the sign-off proved mutant 9
+equivalent, and 17 of 20 in the control draw. Its survivors are 11, 17, 26,
+90, 95 and 105. Mutant 26 is the change that was 25 in the earlier draw,
+and 109 is now caught by ``core_reset``. Each change is given as the
+sign-off describes it.
 
 The sign-off proved none of the survivors equivalent. At the top its proof
 was killed (``yosys exited with -9``) while other sign-off runs shared the
@@ -84,7 +88,7 @@ top 11     ``start_scan.sv:224``, ``~packer_room``     ``packer_room`` is low on
            (port 0)                                    FIFO never holds more than 4 of its 8 entries.
 top 17     ``credit_ctrl.sv:21``, reset of             The second cycle of a legal reset loads the low
            ``started`` removed (port 1)                ``init_done``.
-top 25     ``window_pair.sv:397``, ``read_hit`` stuck  The bypass then also serves a miss whose slot is the
+top 26     ``window_pair.sv:397``, ``read_hit`` stuck  The bypass then also serves a miss whose slot is the
            at 1 in ``read_bypass`` (pair 1)            decide stage's. A miss takes a victim that skips the
                                                        slots of the read and decide stages, so that slot is
                                                        never the decide stage's.
@@ -98,11 +102,6 @@ top 105    ``window_pair.sv:348``, ``fill != '0``      The victim pointer stays 
            stuck at 0 in ``victim_pointer`` (pair 0)   pair's cache uses 3 of its 8 slots. Three is the
                                                        least that the cache needs, and a hit and a miss
                                                        take the same three cycles, so no output differs.
-top 109    ``req_queue.sv:893``, reset of              ``skid_shown`` can stay high into the partition's
-           ``skid_shown`` removed (port 0, reads and   second reset cycle only, and the merge ignores a
-           atomics)                                    partition in its reset cycles, because its ready is
-                                                       gated by a registered copy of the reset. Only a
-                                                       one-cycle reset would show it.
 part. 5    ``write_packer.sv:82``, bit 0 of the        See section Partition mutant 5.
            load of FIFO entry 3 during a pop stuck
            at 1
@@ -227,11 +226,9 @@ over the four ports or pairs and the twelve sign-off runs.
 Mutant     State in which the mutant changes its signal          Cycles
 =========  ====================================================  ==========
 top 11     a word offered while ``packer_room`` is low           0
-top 25     a miss in the read stage on the decide stage's slot   0 (hits:
+top 26     a miss in the read stage on the decide stage's slot   0 (hits:
                                                                  8,450)
 top 95     a verdict for another record while the head waits     0
-top 109    reads and atomics of port 0 held in the skid          3
-           register as a reset begins
 part. 5    a pop of the packer's FIFO with 4 entries and a       0
            word arriving, or with 5 entries or more
 part. 22   the packer's FIFO with more than 4 entries            0 (most 4)
@@ -241,9 +238,7 @@ part. 24   ``left_first`` = 4 with the same conditions           144
 =========  ====================================================  ==========
 
 All eight cycles of partition mutant 24 at 0 come from the new case of the
-``malformed`` run. Top 109's state is reached in the ``core_reset`` and
-``meetings`` runs, whose resets last 2 to 8 cycles, and the merge ignores
-what the partition offers in them. The sign-off's mutated netlist of the
+``malformed`` run. The sign-off's mutated netlist of the
 partition was also built with the bench of 7757cd2 and run by hand. Mutant
 5 passes ``meetings`` and ``backpressure`` there, and mutant 24 passes
 ``malformed``.
