@@ -12,13 +12,13 @@ four times.
 ![zofingen_txd routed](runs/pictures/zofingen_txd_6_final.png)
 
 **The design is not signed off at either level.** The partition `txd_port`
-passes 27 of the 28 checks of its complete sign-off on run pr9; its VDD
-drop stands exactly at the 1% limit, which the check does not pass. The
-top `zofingen_txd` routes with 4 router violations on run tr21 and misses
-setup by 63.5 ps and hold by 6.9 ps at SS at sign-off, and its clock
-insertion and skew exceed their limits. Release 1.0 has not been made.
-The open items are listed below and, with their figures, in
-`signoff/pending`.
+passes 25 of the 28 checks of its complete sign-off on run pr11. It misses
+hold by 1.0 ps at FF on one input-port path, and one port meets logic
+without a buffer. The top `zofingen_txd` routes with 4 router violations
+on run tr23 and misses setup by 91.5 ps and hold by 21.3 ps at SS at
+sign-off. Its static drop and its clock insertion and skew exceed their
+limits. Release 1.0 has not been made. The open items are listed below
+and, with their figures, in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,44 +33,45 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr11, top from tr23 (4 router violations) | pr11, tr23 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 3.3 ps at SS and 2.3 ps at FF (`wd_last`). Top, both modes: FF within 5 ps; SS within 1.5 ps but for the scan chains, 6.3 ps pessimistic at `scan_out[21]` | own check on pr11 and tr23 |
 | Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +3.9 ps at SS, hold +12.0 ps at SS and +4.7 ps at TT, hold -1.0 ps at FF on 1 of 49,095 endpoints (`win_req_ready` into `u_commit.skid_valid`), 34 of 36 slack items; 0 router violations | pr11, complete sign-off run at df27dad |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off timing of tr21: setup -63.5 ps at SS on 589 of 38,164 endpoints (window pair's decide stage), met at TT and FF; hold -6.9 ps at SS on 712 endpoints (MAC words into stations 1 and 2), -5.1 ps at TT, -12.6 ps at FF (scan hops into a merge); 29 of 36 slack items; 4 router violations | tr21 sign-off `--only`, run record Top clock tree and global route, section tr21 |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off of tr23: setup -91.5 ps at SS on 303 of 38,172 endpoints (fabric ready inputs into the merges' offer gates), met at TT and FF; hold -21.3 ps at SS, -15.9 ps at TT and -15.1 ps at FF (the scan hop from station 1 into the write-data merge); 29 of 36 slack items; 4 router violations | tr23, complete sign-off run at df27dad |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 662.0 ps at SS, 416.1 ps at FF (a leaf of partition 0) | own check on tr23 with pr11 |
 | Skew across partitions, top and MAC | at most 120 ps | 208.6 ps at SS, 134.2 ps at FF (station 1 to partition 0) | own check on tr23 with pr11 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
 | Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 30.6 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr11 complete sign-off |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 0.52% on VDD and 0.53% on VSS; top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails); at the MAC's pins 3.16% on VDD against 3% | pr11 sign-off; tr21 sign-off `--only` and own MAC check |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 0.52% on VDD and 0.53% on VSS; top 4.64% on VDD and 4.90% on VSS at partition 3 (share 2%, fails); at the MAC's pins 3.17% on VDD against 3% | pr11 and tr23 sign-off; own MAC check on tr23 |
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, df27dad |
 | Throughput | one word per cycle (goal 990 per 1,000) | 990 on the throughput mix; 999, 999 and 994 with rejected duplicates (`probe_reject_rate`) | partition sign-off bench and `tb/run.sh`, df27dad |
 | Flat timing across both levels | SS and FF, every MAC path | each corner with its own fabric lead: SS setup -94.9 ps, hold -21.1 ps; FF setup +108.5 ps, hold -15.1 ps; the worst hold at both corners is the scan hop from station 1 into the write-data merge; MAC paths met (outputs hold +12.7 ps at SS); window bank inputs setup -40.6 ps on 67 pins; 726 drivers without parasitics | own check on tr23 with pr11 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the four probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.8%, 28 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught, survivors 11, 17, 25, 90, 96 and 106, each listed with its reason | `make test` in CI on a clean checkout of b89058c (run record Bench meetings and mutants) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the seven probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.75%, 27 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught; every survivor listed with its reason | complete sign-off runs on pr11 and tr23 at df27dad, `tb/run.sh` (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,540 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr11 sign-off, s7 |
 
 ## Open items
 
-- **The top routes, but not clean.** Run tr21 lays out the current RTL with
+- **The top routes, but not clean.** Run tr23 lays out the current RTL with
   the grid and bumps of tg3 and the flow of tr19, whose rails' via stacks
   are two cuts wide and whose partitions' last two rows are taken out from
-  under their south-edge pins (tr18 had 2,932 router violations there).
-  The router leaves 4, at the lower window banks' top pins beside the upper
-  banks, and the sign-off's routing finds one short there (run record Top
-  clock tree and global route, sections tr19 and tr21). The window's
-  register access (44 wires) still crosses the MAC.
+  under their south-edge pins. The router leaves 4 violations, at the lower
+  window banks' top pins beside the upper banks, and the sign-off's LVS
+  finds one short there (run records Top clock tree and global route and
+  Core-reset flag and rejected frames). The window's register access (44
+  wires) still crosses the MAC.
 - **Register port.** The seven probe runs of `tb/runs.txt` pass (run
   records Register port misses and Core-reset flag and rejected frames).
   Because the core-reset flag waits through a management reset, the first
   access after a long management reset meets the flag of a core reset that
   ended early in it, and the interface's 12-cycle bound counts from the
   later of the two resets' ends.
-- **Top timing.** The sign-off's timing of tr21 gives setup -63.5 ps at SS
-  on 589 endpoints, most in the window pairs' decide stage, then the
-  merges' pair stages and the fabric ready inputs. Hold misses by 6.9 ps at
-  SS on the MAC's receive words into stations 1 and 2, whose clock stands
-  14 ps past its aim; a try that moved the stations earlier (tr22) cost
-  the partitions' receive paths 150 ps of setup through their hold cells
-  and was not kept. Slew misses on 9 pins at SS. The 32 SerDes nets have
-  no parasitics, because their die pins meet the MAC's pins without a wire.
+- **Top timing.** The complete sign-off run on tr23 gives setup -91.5 ps
+  at SS on 303 endpoints: the fabric ready inputs into the merges' offer
+  gates, then the window pairs' decide stage and the merges' pair stages.
+  Hold misses by 21.3 ps at SS and 15.1 ps at FF on the scan hop from the
+  early station 1 into the write-data merge. Slew misses on 4 pins at SS.
+  The 32 SerDes nets have no parasitics, because their die pins meet the
+  MAC's pins without a wire. A try that moved the stations' clock earlier
+  (tr22) cost the partitions' receive paths 150 ps of setup through their
+  hold cells and was not kept.
 - **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr23 with
   pr11 gives 662.0 ps at SS against the 640 ps cap, at a leaf of partition
   0, and 208.6 ps of skew against 120 ps, from the early station 1 to
@@ -78,13 +79,15 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   ahead of the top registers' mean so that they hold the MAC's words
   without delay cells. Both checks now time the fabric ports with the lead
   of the corner that they time.
-- **Top sign-off.** No complete run on the current RTL. The run
-  `--only slack,electrical,routing,parasitics,corners` on tr21 and a second
-  with grid, IR, DRC, LVS, routing and clocks are in the run record Top
-  clock tree and global route, section tr21. Grid passes, LVS finds the
-  router's one short, IR reads 3.16% on VDD and 2.96% on VSS at the MAC
-  against the top's 2%, the clock item passes, and DRC had not reported. The
-  last full run (tr13, older RTL) is in the run record Top sign-off.
+- **Top sign-off.** The complete run with `--record` on tr23 (run record
+  Core-reset flag and rejected frames) passes the bench, mutants,
+  equivalence, gate-level simulation, grid, crossings, macros, corners and
+  DRC on the 415 windows that it draws. It leaves open slack, electrical,
+  parasitics, LVS (the router's one short) and IR. IR reads 4.64% on VDD
+  and 4.90% on VSS at partition 3, against the top's 2%. The analysis takes
+  each partition as one node at its centre and now draws each one's
+  194.6 mW from its complete run, where tr21's drew almost none. At the
+  MAC's pins the drop is 3.17% on VDD against 3%.
 - **Window timing.** The window pairs' own logic is the top's largest
   setup class after layout. One attempt drove the bank pins from command
   registers, with the banks on the falling clock edge and the victim chosen
