@@ -44,7 +44,7 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, df27dad |
 | Throughput | one word per cycle (goal 990 per 1,000) | 990 on the throughput mix; 999, 999 and 994 with rejected duplicates (`probe_reject_rate`) | partition sign-off bench and `tb/run.sh`, df27dad |
 | Flat timing across both levels | SS and FF, every MAC path | each corner with its own fabric lead: SS setup -94.9 ps, hold -21.1 ps; FF setup +108.5 ps, hold -15.1 ps; the worst hold at both corners is the scan hop from station 1 into the write-data merge; MAC paths met (outputs hold +12.7 ps at SS); window bank inputs setup -40.6 ps on 67 pins; 726 drivers without parasitics | own check on tr23 with pr11 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the seven probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.75%, 27 of 30 and 19 of 20 caught; top 27 of 30 and 17 of 20 caught; every survivor listed with its reason | complete sign-off runs on pr11 and tr23 at df27dad, `tb/run.sh` (run record Bench meetings and mutants) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the seven probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.75%, 27 of 30 and 19 of 20 caught; top lines 99.7%, branches 99.5%, 27 of 30 and 17 of 20 caught; every survivor listed with its reason | complete sign-off runs on pr11 and tr23 at df27dad, `tb/run.sh` (run record Bench meetings and mutants) |
 | Cells | about 70,000 a partition, 30,000 at the top | 83,540 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr11 sign-off, s7 |
 
 ## Open items
@@ -82,8 +82,9 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 - **Top sign-off.** The complete run with `--record` on tr23 (run record
   Core-reset flag and rejected frames) passes the bench, mutants,
   equivalence, gate-level simulation, grid, crossings, macros, corners and
-  DRC on the 415 windows that it draws. It leaves open slack, electrical,
-  parasitics, LVS (the router's one short) and IR. IR reads 4.64% on VDD
+  DRC on the 415 windows that it draws. It ends SIGNOFF FAIL, with slack,
+  electrical, parasitics, routing and LVS (the router's 4 violations and
+  one short), IR and levels (the partition's own FAIL) open. IR reads 4.64% on VDD
   and 4.90% on VSS at partition 3, against the top's 2%. The analysis takes
   each partition as one node at its centre and now draws each one's
   194.6 mW from its complete run, where tr21's drew almost none. At the
