@@ -132,8 +132,10 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 The RTL was frozen at 8149854. A later RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit, as the
 corner crossings (4187ee4), the register path through the band (8c3b1b5,
-review finding N1), the fabric output gates and the window's timing steps
-give theirs. The top's setup misses (Open items) now come mostly from the
+review finding N1), the fabric output gates, the window's timing steps, the
+core-reset flag's clear handshake (6494b2a, d72ab1b, probes
+`probe_second_reset` and `probe_settle_reset`) and the queues' skip of
+rejected frames (d90a5fb, probe `probe_reject_rate`) give theirs. The top's setup misses (Open items) now come mostly from the
 window pairs' own logic, which misses at synthesis already; a change to
 its cache lookup, grant or decide stage would be such a change.
 
