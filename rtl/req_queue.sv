@@ -704,8 +704,13 @@ module req_queue #(
   // second case from an entry ahead of the region: it holds once the first
   // entry of the region has been in the output register. The compares only
   // load the entry's flags, so no pointer waits for them.
+  // A region that later rejects extend can grow past a whole ring while the
+  // read side drops it, so skip_start is compared only until the region is
+  // entered. After that, skip_end is the only position that the read side
+  // meets, and it is never a ring or more ahead.
   assign skip_entered = skip_inside || (out_loaded && head_pos == skip_start);
-  assign next_rejected = (skipping && (next_pos == skip_start || (skip_entered && next_pos != skip_end)))
+  assign next_rejected = (skipping && ((!skip_inside && next_pos == skip_start)
+                                       || (skip_entered && next_pos != skip_end)))
                          || (reject_apply && next_pos == limit);
   assign next_accepted = !next_rejected && (next_pos != limit || direct || pop_accept);
   assign skip_done = skipping && next_pos == skip_end;
