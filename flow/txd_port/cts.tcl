@@ -229,8 +229,88 @@ for {set trial 0} {$trial < 4} {incr trial} {
     linsert $result end [list [expr {abs($lag)}] $feed]
   }]
 }
-connect_feeds $buffers [lmap result $results {lindex [lsort -real -index 0 $result] 0 1}]
+set feeds [lmap result $results {lindex [lsort -real -index 0 $result] 0 1}]
+connect_feeds $buffers $feeds
 estimate_parasitics -placement
+
+# Measure the SRAM clock lags of one set of feeds
+proc sram_lags {buffers feeds} {
+  global mean
+  connect_feeds $buffers $feeds
+  estimate_parasitics -placement
+  lmap entry $buffers {
+    expr {[pin_arrival [pin_of [lindex $entry 1]] slow] - $mean}
+  }
+}
+
+proc worst_lag {lags} {
+  tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]
+}
+
+# Compare two sets of lags by the worst, then by the sum
+proc lags_better {lags than} {
+  set worst [worst_lag $lags]
+  set than_worst [worst_lag $than]
+  if {abs($worst - $than_worst) > 0.5} {
+    return [expr {$worst < $than_worst}]
+  }
+  set sum [tcl::mathop::+ {*}[lmap lag $lags {expr {abs($lag)}}]]
+  set than_sum [tcl::mathop::+ {*}[lmap lag $than {expr {abs($lag)}}]]
+  expr {$sum < $than_sum - 0.5}
+}
+
+# Refine the mixed choice against its own measurement
+# Pins that picked the same net in different trials load it together, so the
+# mix can come out later than any one trial. Move the pin farthest from the
+# mean to whichever of its nets measures best with the others in place, and
+# go on to the next pin when no net helps, until every pin is within 25 ps.
+set lags [sram_lags $buffers $feeds]
+set worst [worst_lag $lags]
+puts [format "cts: mixed choice, SRAM clock pins %.1f to %.1f ps from the mean" \
+  [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
+set settled {}
+for {set move 0} {$move < 24 && $worst > 25.0} {incr move} {
+  set order {}
+  set index 0
+  foreach lag $lags {
+    lappend order [list [expr {abs($lag)}] $index]
+    incr index
+  }
+  set order [lsort -real -decreasing -index 0 $order]
+  set pin -1
+  foreach item $order {
+    if {[lindex $item 1] ni $settled} {
+      set pin [lindex $item 1]
+      break
+    }
+  }
+  if {$pin < 0} {
+    break
+  }
+  set best_feeds $feeds
+  set best_lags $lags
+  foreach candidate [lindex $ranked $pin] {
+    if {$candidate eq [lindex $feeds $pin]} {
+      continue
+    }
+    set trial_feeds [lreplace $feeds $pin $pin $candidate]
+    set trial_lags [sram_lags $buffers $trial_feeds]
+    if {[lags_better $trial_lags $best_lags]} {
+      set best_feeds $trial_feeds
+      set best_lags $trial_lags
+    }
+  }
+  if {$best_feeds eq $feeds} {
+    lappend settled $pin
+  }
+  set feeds $best_feeds
+  set lags $best_lags
+  set worst [worst_lag $lags]
+}
+connect_feeds $buffers $feeds
+estimate_parasitics -placement
+puts [format "cts: refined choice, SRAM clock pins %.1f to %.1f ps from the mean" \
+  [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
 
 # Report the SRAM clock arrivals against the registers' mean
 foreach corner {slow fast} {
@@ -402,6 +482,59 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 set lags [port_lags]
 puts [format "cts: port registers %+.1f to %+.1f ps from the mean at SS after rebalancing" \
   [tcl::mathfunc::min {*}[lmap lag $lags {lindex $lag 1}]] [tcl::mathfunc::max {*}[lmap lag $lags {lindex $lag 1}]]]
+
+# Pull the late launch registers of the queues' slot-buffer gates to the mean
+# These clock gates sit about 110 ps ahead of the leaves, so each picosecond
+# that a register in their enable cone lags comes off the enable path. The
+# write-data queue's fetch position was 95 ps late at SS after the tree and
+# led every setup miss at global route (run pr13).
+set gate_enables [get_pins {u_*_queue.g_buffer_row*.u_icg/ENA}]
+if {[llength $gate_enables] == 0} {
+  error "cts: no slot-buffer gate enables found"
+}
+set launch_registers {}
+foreach cell [get_fanin -to $gate_enables -startpoints_only -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" &&
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend launch_registers $inst
+  }
+}
+set mean [mean_clock_arrival core_clk slow]
+set launch_lags [lmap inst $launch_registers {
+  expr {[pin_arrival [pin_of [$inst findITerm CLK]] slow] - $mean}
+}]
+puts [format "cts: %d launch registers of the slot-buffer gates, %+.1f to %+.1f ps from the mean at SS" \
+  [llength $launch_registers] [tcl::mathfunc::min {*}$launch_lags] [tcl::mathfunc::max {*}$launch_lags]]
+array unset domain_nets
+set pulled 0
+foreach inst $launch_registers lag $launch_lags {
+  if {$lag <= $rebalance_band} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set best ""
+  foreach fit [feeds_near [domain_root [$clock_pin getNet]] [$inst getLocation] $mean [list [$clock_pin getNet]]] {
+    if {![info exists taken([lindex $fit 1])] || $taken([lindex $fit 1]) < $moves_per_net} {
+      set best $fit
+      break
+    }
+  }
+  if {$best eq "" || [lindex $best 0] >= $lag - 5} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  incr taken([lindex $best 1])
+  incr pulled
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+set launch_lags [lmap inst $launch_registers {
+  expr {[pin_arrival [pin_of [$inst findITerm CLK]] slow] - $mean}
+}]
+puts [format "cts: pulled %d of them, now %+.1f to %+.1f ps from the mean at SS" \
+  $pulled [tcl::mathfunc::min {*}$launch_lags] [tcl::mathfunc::max {*}$launch_lags]]
 
 proc report_corners {title} {
   foreach corner {slow fast} {
