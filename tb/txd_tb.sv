@@ -1909,6 +1909,9 @@ module txd_tb;
     foreach (sources[s])
       check_window(sources[s]);
     check_counters();
+
+    // rejected runs of whole queue rings
+    rejected_ring_runs();
   endtask
 
   // window rate of 64-byte frames against the one check per cycle of each pair
@@ -3869,6 +3872,158 @@ module txd_tb;
     if (failed != "")
       bench_error($sformatf("port 0 takes fewer than %0d words per 1000 cycles with rejected frames:%s", REJECT_GOAL,
                             failed.substr(0, failed.len() - 2)));
+  endtask
+
+  // Runs of rejected frames that fill whole rings of a queue. The read side drops a run's entries
+  // while later rejects extend it, so a run can grow past the ring, and the accepted frames on
+  // either side of it must still come out whole, in order and paired. Every case is on port 3.
+  localparam int RING_PORT = 3;
+  localparam int RING_HOLD = 30;
+  localparam int RING_NEW_FRAMES = 8;
+  localparam int RING_LEAD_REQUESTS = 8;
+
+  typedef enum int {
+    RING_READS,
+    RING_SINGLE_READS,
+    RING_HEADERS,
+    RING_DATA,
+    RING_DATA_ROWS
+  } ring_queue_t;
+
+  // frames of a run that fill one ring: 768 read slots, 512 header slots or 128 data rows
+  function automatic int ring_frames(ring_queue_t queue);
+    case (queue)
+      RING_READS: return 128;
+      RING_SINGLE_READS: return 384;
+      RING_HEADERS: return 256;
+      RING_DATA: return 128;
+      default: return 64;
+    endcase
+  endfunction
+
+  function automatic string ring_label(ring_queue_t queue);
+    case (queue)
+      RING_READS: return "three-read frames";
+      RING_SINGLE_READS: return "one-read frames behind held reads";
+      RING_HEADERS: return "one-write frames behind held headers";
+      RING_DATA: return "one-write frames behind held data";
+      default: return "two-row write frames behind held data";
+    endcase
+  endfunction
+
+  // One-word frame of three reads, one read or one 8-byte write, or a two-word frame of one 72-byte
+  // write. The two rows of the longer write fill the data ring with half a ring of headers, so that
+  // the header queue's own run cannot hide the data queue's.
+  function automatic frame_builder ring_frame(ring_queue_t queue, int source);
+    frame_builder frame;
+    frame = new(source, node_id, next_sequence[source]++);
+    case (queue)
+      RING_READS: repeat (3) frame.add_read();
+      RING_SINGLE_READS: frame.add_read();
+      RING_DATA_ROWS: frame.add_write(9);
+      default: frame.add_write(1);
+    endcase
+    return frame;
+  endfunction
+
+  function automatic bit stream_valid(int stream);
+    case (stream)
+      0: return fab_ra_valid;
+      1: return fab_wh_valid;
+      default: return fab_wd_valid;
+    endcase
+  endfunction
+
+  // Send the frames and drain, then replay them behind an accepted lead frame and follow them with
+  // new frames. Except for the three-read frames, the lead's stream is held for 30 cycles from its
+  // first offer. The lead carries eight reads or eight 128-byte writes, because the top holds about
+  // five requests or beats between a partition's queue and the pins, and the queue's read side must
+  // wait behind the lead for the run to stay one region while it grows.
+  task automatic ring_run(ring_queue_t queue, int source, int count);
+    frame_builder originals [$];
+    frame_builder lead;
+    int held;
+    int rejects;
+    int waited;
+    string label;
+
+    label = $sformatf("%0d %s", count, ring_label(queue));
+    for (int f = 0; f < count; f++) begin
+      originals.push_back(ring_frame(queue, source));
+      push_frame(RING_PORT, originals[f]);
+    end
+    drain($sformatf("%s, first sent", label), 40000);
+
+    // lead frame with its stream held
+    case (queue)
+      RING_READS: held = -1;
+      RING_SINGLE_READS: held = 0;
+      RING_HEADERS: held = 1;
+      default: held = 2;
+    endcase
+    if (held >= 0) begin
+      ready_percent[held] = 0;
+      lead = new(source, node_id, next_sequence[source]++);
+      repeat (RING_LEAD_REQUESTS)
+        if (held == 0)
+          lead.add_read();
+        else
+          lead.add_write(16);
+      push_frame(RING_PORT, lead);
+    end
+
+    // replay, then new frames
+    rejects = board.counters[RING_PORT].value[COUNT_WINDOW_REJECTS];
+    foreach (originals[f])
+      push_frame(RING_PORT, originals[f]);
+    for (int f = 0; f < RING_NEW_FRAMES; f++)
+      push_frame(RING_PORT, ring_frame(queue, source));
+
+    // release the stream 30 cycles after the lead's first offer
+    if (held >= 0) begin
+      waited = 0;
+      while (!stream_valid(held) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!stream_valid(held))
+        bench_error($sformatf("%s: the lead frame is never offered while its stream is held", label));
+      repeat (RING_HOLD) @(posedge core_clk);
+      ready_percent[held] = 100;
+    end
+    drain(label, 40000);
+
+    rejects = board.counters[RING_PORT].value[COUNT_WINDOW_REJECTS] - rejects;
+    if (rejects != count)
+      bench_error($sformatf("bench: %s: the window rejects %0d of %0d replayed frames", label, rejects, count));
+    check_window(source);
+  endtask
+
+  // Each queue with a run of one ring, one frame shorter, one longer and two rings. With +ring_case=N
+  // only case N runs, numbered four to a queue in the order below, so that each case can be recorded.
+  task automatic rejected_ring_runs();
+    ring_queue_t queues [5];
+    int count;
+    int source;
+    int only;
+    queues = '{RING_READS, RING_SINGLE_READS, RING_HEADERS, RING_DATA, RING_DATA_ROWS};
+    if (!$value$plusargs("ring_case=%d", only))
+      only = -1;
+    watchdog_cycles = cycle + 100000;
+    set_ready(100, 100, 100);
+    foreach (queues[q]) begin
+      source = 720 + q;
+      enable_source(source, random_range(0, 65535));
+      for (int k = 0; k < 4; k++) begin
+        count = (k == 3) ? 2 * ring_frames(queues[q]) : ring_frames(queues[q]) + k - 1;
+        if (only >= 0 && only != 4 * q + k)
+          continue;
+        note($sformatf("case %0d, port %0d, source %0d: %0d %s replayed", 4 * q + k, RING_PORT, source, count,
+                       ring_label(queues[q])));
+        ring_run(queues[q], source, count);
+      end
+    end
+    check_counters();
   endtask
 
   // each probe in a run of its own, because the simulator stops at the first failed check
