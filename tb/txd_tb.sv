@@ -4026,6 +4026,158 @@ module txd_tb;
     check_counters();
   endtask
 
+  // Random traffic in phases. Each phase takes one to four ports, a frame shape for each port or a
+  // new one for every frame, a share of duplicates from 0 to 100%, malformed and erroring frames, and
+  // a fabric ready, and ends with a drain. Duplicates replay frames that their port sent before, from
+  // sources of its own, so the window rejects every one.
+  localparam int PHASE_SHAPES = 11;
+  localparam int PHASE_HISTORY = 2048;
+
+  feed_mode_t phase_modes [8] = '{FEED_MIX, FEED_SMALL, FEED_SINGLE, FEED_MIXED_SHORT, FEED_LONG_WRITES,
+                                  FEED_DENSE, FEED_READS, FEED_PACKED};
+  ring_queue_t phase_rings [3] = '{RING_READS, RING_SINGLE_READS, RING_HEADERS};
+  int phase_duplicates [8] = '{0, 5, 20, 50, 80, 95, 100, 100};
+  frame_builder phase_history [4][$];
+
+  // shapes 0 to 7 are the feeders' frames, 8 to 10 the one-word frames of the ring runs, and 11 draws
+  // one of those for every frame
+  function automatic string shape_name(int shape);
+    case (shape)
+      8: return "three reads";
+      9: return "one read";
+      10: return "one write";
+      11: return "any";
+      default: return phase_modes[shape].name();
+    endcase
+  endfunction
+
+  function automatic frame_builder shaped_frame(int port, int shape);
+    if (shape < 8)
+      return next_frame(port, phase_modes[shape]);
+    return ring_frame(phase_rings[shape - 8], feed_sources[port][random_range(0, feed_sources[port].size() - 1)]);
+  endfunction
+
+  function automatic void push_phase_frame(int port, int shape, int duplicates, int malformed);
+    frame_builder frame;
+    mac_word_t words[$];
+    int intended;
+    if (random_chance(malformed)) begin
+      void'(malformed_case(random_range(0, MALFORMED_KINDS - 1), port, words, intended));
+      push_words(port, words);
+      return;
+    end
+    if (phase_history[port].size() > 0 && random_chance(duplicates)) begin
+      push_frame(port, phase_history[port][random_range(0, phase_history[port].size() - 1)]);
+      return;
+    end
+    frame = shaped_frame(port, shape < PHASE_SHAPES ? shape : random_range(0, PHASE_SHAPES - 1));
+    push_frame(port, frame);
+    phase_history[port].push_back(frame);
+    if (phase_history[port].size() > PHASE_HISTORY)
+      void'(phase_history[port].pop_front());
+  endfunction
+
+  task automatic reject_phase(int index, int length);
+    bit active [4];
+    int port;
+    int shape [4];
+    int duplicates;
+    int malformed;
+    int ready [3];
+    int hold_left;
+    int rejects;
+    int drops;
+    string ports;
+
+    // draw the phase
+    active = '{0, 0, 0, 0};
+    for (int k = random_range(1, 4); k > 0; ) begin
+      port = random_range(0, 3);
+      if (!active[port]) begin
+        active[port] = 1;
+        k--;
+      end
+    end
+    ports = "";
+    for (int p = 0; p < 4; p++) begin
+      shape[p] = random_range(0, PHASE_SHAPES);
+      if (active[p])
+        ports = {ports, $sformatf(" %0d (%s)", p, shape_name(shape[p]))};
+    end
+    duplicates = phase_duplicates[random_range(0, 7)];
+    malformed = random_chance(50) ? 0 : random_range(1, 8);
+    for (int s = 0; s < 3; s++)
+      ready[s] = random_chance(50) ? 100 : random_range(40, 100);
+    note($sformatf("phase %0d, %0d cycles: ports%s, %0d%% duplicates, %0d%% malformed, ready %0d %0d %0d",
+                   index, length, ports, duplicates, malformed, ready[0], ready[1], ready[2]));
+    rejects = 0;
+    drops = 0;
+    for (int p = 0; p < 4; p++) begin
+      rejects -= board.counters[p].value[COUNT_WINDOW_REJECTS];
+      drops -= board.counters[p].value[COUNT_LOCAL_DROPS];
+    end
+
+    // Hold one stream now and then for 20 to 60 cycles, so that a read side falls behind its queue.
+    set_ready(ready[0], ready[1], ready[2]);
+    hold_left = 0;
+    for (int t = 0; t < length; t++) begin
+      @(posedge core_clk);
+      if (hold_left > 0) begin
+        hold_left--;
+        if (hold_left == 0)
+          set_ready(ready[0], ready[1], ready[2]);
+      end
+      else if (random_chance(1)) begin
+        hold_left = random_range(20, 60);
+        ready_percent[random_range(0, 2)] = 0;
+      end
+      for (int p = 0; p < 4; p++)
+        while (active[p] && mac_queue[p].size() < FEED_DEPTH)
+          push_phase_frame(p, shape[p], duplicates, malformed);
+    end
+    set_ready(100, 100, 100);
+    drain($sformatf("phase %0d", index), 60000);
+    board.done_frames.delete();
+    for (int p = 0; p < 4; p++) begin
+      rejects += board.counters[p].value[COUNT_WINDOW_REJECTS];
+      drops += board.counters[p].value[COUNT_LOCAL_DROPS];
+    end
+    note($sformatf("phase %0d: %0d frames rejected by the window, %0d dropped by a local rule", index, rejects, drops));
+  endtask
+
+  // The ring runs, then the random phases. +phases=N sets the number of phases, and +phases_only
+  // leaves out the ring runs.
+  localparam int LAP_PHASES = 72;
+
+  task automatic rejected_runs_in_traffic();
+    int phases;
+    int length;
+    if (!$value$plusargs("phases=%d", phases))
+      phases = LAP_PHASES;
+    if (!$test$plusargs("phases_only"))
+      rejected_ring_runs();
+    for (int p = 0; p < 4; p++) begin
+      feed_sources[p].delete();
+      for (int s = 0; s < 8; s++) begin
+        feed_sources[p].push_back(500 + 8 * p + s);
+        enable_source(500 + 8 * p + s, random_range(0, 65535));
+      end
+      feed_pick[p] = PICK_RANDOM;
+      enable_source(300 + p, random_range(0, 65535));
+    end
+    for (int index = 0; index < phases; index++) begin
+      length = random_range(2000, 20000);
+      watchdog_cycles = cycle + length + 100000;
+      reject_phase(index, length);
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_window(300 + p);
+      foreach (feed_sources[p][s])
+        check_window(feed_sources[p][s]);
+    end
+    check_counters();
+  endtask
+
   // each probe in a run of its own, because the simulator stops at the first failed check
   task automatic run_probe(string name);
     int own [$];
@@ -4043,6 +4195,7 @@ module txd_tb;
       "probe_second_reset": second_reset_after_first();
       "probe_settle_reset": core_reset_in_settling();
       "probe_reject_rate": rejected_frames_rate();
+      "probe_reject_lap": rejected_runs_in_traffic();
       default: whole_bursts_at_reset(own);
     endcase
     reinitialise(own);
@@ -4077,7 +4230,7 @@ module txd_tb;
       "mixed": run_mixed();
       "meetings": run_meetings();
       "probe_back_to_back", "probe_held_write", "probe_overlap", "probe_flush_rule", "probe_second_reset",
-          "probe_settle_reset", "probe_reject_rate": run_probe(test_name);
+          "probe_settle_reset", "probe_reject_rate", "probe_reject_lap": run_probe(test_name);
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 
