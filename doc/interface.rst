@@ -396,7 +396,8 @@ and then confirms from the pins. Where the table says that a meeting is not
 forced, the run makes it likely but does not check that it happened.
 
 The runs whose names begin with ``probe_`` check the outcomes of the last
-four rows, of the overlap row and of the management reset row. They are
+four rows, of the overlap row and of the management reset row, and
+``probe_reject_lap`` that of rejected runs in the second table. They are
 listed with the bench runs but not among the sign-off's runs, which hold
 twelve runs at most. Each stops at its first failed check, but
 ``probe_second_reset`` and ``probe_settle_reset`` run their whole sweep and
@@ -575,6 +576,24 @@ or register.
      - Skipped. The frames behind it are unaffected, and its sequence number
        is not used up.
      - ``window``, a frame dropped by a local rule. ``malformed``.
+   * - Rejected frames, with no accepted frame between them, whose entries
+       fill one or more whole rings of a queue
+     - Skipped whole, like a single rejected frame. The accepted frames
+       before and after the run leave in frame order, and their headers and
+       bursts pair.
+     - ``window``, on port 3, replays of accepted frames that fill one ring,
+       each followed by eight new frames: 128 one-word frames of three reads
+       with every ``ready`` high, 384 of one read behind a frame of eight
+       reads with ``fab_ra`` held, 256 of one 8-byte write behind eight
+       128-byte writes with ``fab_wh`` held, and 128 of one 8-byte write or
+       64 of one 72-byte write behind eight 128-byte writes with
+       ``fab_wd`` held. Each hold lasts 30 cycles from the lead frame's first
+       offer. Every run is also sent one frame shorter, one frame longer and
+       two rings long. The lengths are forced, but that the queue's read side
+       falls behind the run is not confirmed from the pins.
+       ``probe_reject_lap``, the same runs, then 72 phases of random frames
+       on one to four ports with malformed and erroring frames and 0 to 100%
+       duplicates (not forced).
    * - ``NODE_ID`` write while frames arrive
      - Each frame on its way is checked against the old or the new value.
      - ``meetings``, ``NODE_ID`` written to its complement while every port
