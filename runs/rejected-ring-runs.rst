@@ -1,0 +1,134 @@
+Rejected runs of a whole queue ring
+===================================
+
+A run of rejected frames with no accepted frame between them forms one skip
+region in each queue that it has entries in. The read side drops the
+region's entries one a cycle while later rejects extend its end, so the
+region can grow past the ring (768 read slots, 512 header slots or 128 data
+rows). When its length was a whole number of rings, its end equalled its
+start, and in the cycle in which the read side reached the end the start
+compare still held. The entry behind the region was dropped as well. An
+accepted request was then lost, and where that entry was not yet committed,
+later requests left before their frame's verdict. The mend (d0f2309)
+compares the start only until the read side has entered the region.
+
+Bench
+-----
+
+The window run (seed 4) now ends with 20 cases on port 3. Each sends a run
+of frames once and drains, then replays it, so that the window rejects every
+copy as a duplicate, and sends eight new frames behind it. Runs fill one
+ring of a queue, are one frame shorter or longer, or fill two rings:
+
+========  ==========================================  ======================  ===========
+Cases     Frames of the run                           Lead frame              Stream held
+========  ==========================================  ======================  ===========
+0 to 3    one word, three reads (128 a ring)          none                    none
+4 to 7    one word, one read (384 a ring)             eight reads             ``fab_ra``
+8 to 11   one word, one 8-byte write (256 a ring)     eight 128-byte writes   ``fab_wh``
+12 to 15  one word, one 8-byte write (128 a ring)     eight 128-byte writes   ``fab_wd``
+16 to 19  two words, one 72-byte write (64 a ring)    eight 128-byte writes   ``fab_wd``
+========  ==========================================  ======================  ===========
+
+The held stream is released 30 cycles after the lead frame's first offer,
+which keeps the queue's read side behind the run while it grows. The lead
+must carry more than the top holds between a partition's queue and the
+pins. On af7bdee, case 5 passed with a lead of three reads and failed with
+four, case 9 passed with five 8-byte writes and failed with six, and case 13
+passed with one 128-byte write (the lead of the fault's report at the
+partition's pins), one 256-byte write or five 8-byte writes, and failed with
+three 128-byte writes. Eight requests leave a margin. ``+ring_case=N`` runs
+case N alone.
+
+The new probe run ``probe_reject_lap`` (seed 20) runs the same 20 cases,
+then 72 phases of 2,000 to 20,000 cycles. Each phase draws one to four
+ports, a frame shape for each port (the bench's feeds, the one-word frames
+above, or a new shape for every frame), 0 to 100% duplicates of the port's
+earlier frames, and for 0 or 1 to 8% of the frames one of the malformed
+run's 28 cases (malformed and erroring frames, stray words and the largest
+legal frame). It also draws a ready share of 40 to 100% for each stream and
+holds of 20 to 60 cycles, and each phase ends with a drain.
+``+phases_only`` leaves out the 20 cases.
+
+Results
+-------
+
+``tb/run.sh`` on af7bdee with this bench, then with the branch rebased on
+main, whose RTL differs from af7bdee only by the mend of d0f2309:
+
+::
+
+    FAIL test=window,seed=4              897 ms  [8934.18 ns] MISMATCH fab_ra port 3: got tag
+         1728 request 1 opcode 1 (command 6506c0018ed40001 ...), expected tag 1728 request 0
+    FAIL test=probe_reject_lap,seed=20    187 ms  [1646.62 ns] MISMATCH fab_ra port 3: got tag
+         264 request 1 ..., expected tag 264 request 0 ...
+    18 passed, 2 failed
+
+    PASS test=window,seed=4             2148 ms
+    PASS test=probe_reject_lap,seed=20  62323 ms
+    all runs: 90035 ms
+    20 passed, 0 failed
+
+Every case run alone with ``+ring_case`` (window run, seed 4):
+
+=====  ==========================================  ==================================================  =======
+Case   Run                                         af7bdee, first mismatch                             d0f2309
+=====  ==========================================  ==================================================  =======
+0      127 three-read frames                       pass                                                pass
+1      128 three-read frames                       ``fab_ra``: request 1 of the first new frame in     pass
+                                                   place of request 0
+2      129 three-read frames                       pass                                                pass
+3      256 three-read frames                       as case 1                                           pass
+4      383 one-read frames                         pass                                                pass
+5      384 one-read frames                         ``fab_ra``: the second new frame's read in place    pass
+                                                   of the first's
+6      385 one-read frames                         pass                                                pass
+7      768 one-read frames                         as case 5                                           pass
+8      255 one-write frames, ``fab_wh`` held       pass                                                pass
+9      256 one-write frames, ``fab_wh`` held       ``fab_wh``: the second new frame's header in        pass
+                                                   place of the first's
+10     257 one-write frames, ``fab_wh`` held       pass                                                pass
+11     512 one-write frames, ``fab_wh`` held       as case 9                                           pass
+12     127 one-write frames, ``fab_wd`` held       pass                                                pass
+13     128 one-write frames, ``fab_wd`` held       ``fab_wd``: data of beat 0 of the first new         pass
+                                                   frame differs
+14     129 one-write frames, ``fab_wd`` held       pass                                                pass
+15     256 one-write frames, ``fab_wd`` held       as case 9 (the header ring fails first)             pass
+16     63 two-row write frames                     pass                                                pass
+17     64 two-row write frames                     as case 13                                          pass
+18     65 two-row write frames                     pass                                                pass
+19     128 two-row write frames                    as case 13                                          pass
+=====  ==========================================  ==================================================  =======
+
+The random phases alone (``+phases_only``) on af7bdee stopped at a fault on
+every seed tried. On d0f2309 the whole probe passed on each:
+
+====  ===============================================================  ============================
+Seed  af7bdee, phases only                                             d0f2309, whole probe
+====  ===============================================================  ============================
+20    phase 16, port 0 takes no word, 53 words waiting at the MAC      803,702 cycles, 62 s
+21    phase 6, cycle 69,109, ``fab_wd`` port 1 beat 0 differs          859,802 cycles, 67 s
+22    phase 22, cycle 232,855, ``fab_wd`` port 3 beat 0 differs        842,102 cycles, 66 s
+23    phase 31, cycle 300,423, ``fab_wd`` port 1 beat 0 differs        790,802 cycles, 61 s
+24    not run                                                          866,149 cycles, 67 s
+====  ===============================================================  ============================
+
+Seed 20's run moved 1,015,466 words. Of its 72 phases, 22 used one port, 13
+two, 22 three and 15 four, and 16 sent only duplicates. Over the whole run,
+the window rejected 256,076 frames and the local rules dropped 9,992. The
+times of the twelve sign-off runs add up to 15.4 s (window 2.1 s, against
+1.0 s before these cases).
+
+Not checked
+-----------
+
+That a queue's read side falls behind the run is not seen at the pins. The
+hold cases depend on the lead outgrowing the top's buffering, so a deeper
+merge at the top would let them pass without reaching the fault, and the
+lead would have to grow with it. Case 15 fails at the header queue first,
+because its 256 frames also fill the header ring, so cases 16 to 19 check
+the data queue alone. On af7bdee, seed 20's phases end with a port that
+takes no word and a drain that times out after 60,000 cycles, which names
+no queue. Duplicates in the phases replay frames of their own
+port, so no run crosses ports. The partition was not simulated at its own
+pins, and the sign-off command was not run.

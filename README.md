@@ -134,8 +134,11 @@ report, a review finding or a failing test, written in its commit, as the
 corner crossings (4187ee4), the register path through the band (8c3b1b5,
 review finding N1), the fabric output gates, the window's timing steps, the
 core-reset flag's clear handshake (6494b2a, d72ab1b, probes
-`probe_second_reset` and `probe_settle_reset`) and the queues' skip of
-rejected frames (d90a5fb, probe `probe_reject_rate`) give theirs. The top's setup misses (Open items) now come mostly from the
+`probe_second_reset` and `probe_settle_reset`), the queues' skip of
+rejected frames (d90a5fb, probe `probe_reject_rate`) and their skip of
+rejected runs that fill whole rings (d0f2309, run `window` and probe
+`probe_reject_lap`, run record Rejected runs of a whole queue ring) give
+theirs. The top's setup misses (Open items) now come mostly from the
 window pairs' own logic, which misses at synthesis already; a change to
 its cache lookup, grant or decide stage would be such a change.
 
