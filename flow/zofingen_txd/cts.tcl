@@ -287,6 +287,61 @@ foreach entry $bank_clocks {
   steer_pin [lindex $entry 0] [expr {$mean - 6.0}] [expr {$mean + 12.0}] bank_clock
 }
 
+# Pull the late launch registers of the banks' inputs up the tree
+# The bank pins sit at the mean, so a register that lags it takes its lag
+# from the window pairs' paths into the banks, 15 logic levels long. In tr24
+# the worst setup path of the top started at a location register 59 ps late
+# at SS. A register more than 20 ps late moves a level up the tree, at most
+# four to a net so that the net's other loads hardly slow.
+set bank_inputs {}
+foreach entry $bank_clocks {
+  foreach iterm [[[lindex $entry 0] getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $iterm ne [lindex $entry 0]} {
+      lappend bank_inputs [pin_of $iterm]
+    }
+  }
+}
+set launch_registers {}
+foreach cell [get_fanin -to $bank_inputs -startpoints_only -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" &&
+      ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend launch_registers $inst
+  }
+}
+proc launch_lags {registers mean} {
+  lmap inst $registers {expr {[pin_arrival [pin_of [$inst findITerm CLK]] slow] - $mean}}
+}
+set lags [launch_lags $launch_registers $mean]
+puts [format "cts: %d launch registers of the bank inputs, %+.1f to %+.1f ps from the mean at SS" \
+  [llength $launch_registers] [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
+array unset pulled_to
+set pulled 0
+foreach inst $launch_registers lag $lags {
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {$lag <= 20.0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set upper [[$driver findITerm A] getNet]
+  if {[info exists pulled_to([$upper getName])] && $pulled_to([$upper getName]) >= 4} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  incr pulled_to([$upper getName])
+  incr pulled
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
+set lags [launch_lags $launch_registers $mean]
+puts [format "cts: moved %d of them a level up, now %+.1f to %+.1f ps from the mean at SS" \
+  $pulled [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
+
 # Report the bank clock arrivals against the registers' mean
 foreach corner {slow fast} {
   dict set means $corner [mean_clock_arrival core_clk $corner]
