@@ -266,7 +266,11 @@ skip (rejected). A later frame can be written behind a rejected one. A frame
 with no request of a type leaves that queue's pointer unchanged. The read side
 passes over a rejected frame's entries one a cycle, as it reads accepted ones,
 and without waiting for its output register to empty, so rejected frames do
-not hold up the commits behind them or the input.
+not hold up the commits behind them or the input. Rejected frames with no
+accepted frame between them are passed over as one run. The run can hold
+more entries than the queue's ring, because the read side frees them while
+later frames are written, and the entry that follows it is read as its own
+frame's verdict says, whatever the run's length.
 
 A queue's write pointer includes the entries that it took up to two cycles
 before, so a record takes the three pointers two cycles after its frame
