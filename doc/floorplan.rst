@@ -76,17 +76,17 @@ scan swap, taps left out) over the core less the SRAMs:
 =================================  ============
 Quantity                           Value
 =================================  ============
-cells after the scan swap          15,470 um2
+cells after the scan swap          15,473 um2
 18 ``fakeregfile_128x64``          5,056 um2
 core width                         125.928 um
-core height at 63%                 235.17 um (871 rows)
-die                                126.144 x 235.710 um
+core height at 63%                 235.44 um (872 rows)
+die                                126.144 x 235.980 um
 =================================  ============
 
 ``floorplan.tcl`` computes this on every run, so the partition and with it the
 top follow the netlist. The plan's 126 x 170 um held 70,000 cells. The
-present netlist has 83,540 cells and 23,843 registers at ``LANES`` = 2 (run
-pr11), and at 170 um it would start at about 96%. A change of ``LANES`` changes the
+present netlist has 83,598 cells and 23,843 registers at ``LANES`` = 2 (run
+pr13), and at 170 um it would start at about 96%. A change of ``LANES`` changes the
 height without any change to the scripts.
 
 Channels

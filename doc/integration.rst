@@ -46,10 +46,10 @@ source the sign-off command's helper ``at_mean_arrival``, which puts each port
 delay at the mean clock arrival of the level's registers, so outside this
 repository you use the block's timing model and the budgets below.
 
-The views in this guide were built from the partition of run pr11 and the
-top of run tr23 (runs/runs.rst). The top of tr23 is not clean: the router
-left 4 violations, and setup misses by SETUP_SS ps and hold by HOLD_SS ps at SS at
-sign-off. Its views are therefore fit for planning the chip, not for its
+The views in this guide were built from the partition of run pr13 and the
+top of run tr25 (runs/runs.rst). The top of tr25 is not clean: the router
+left 4 violations, and setup misses by 110.3 ps at SS in the flow's own
+timing. Its views are therefore fit for planning the chip, not for its
 sign-off.
 
 Placing the block
@@ -158,19 +158,19 @@ balanced and the block's mean arrival stays at or below 640 ps.
 =========================================  ===============  ===============
 Figure                                     SS               FF
 =========================================  ===============  ===============
-mean arrival at the top's own registers    536.3 ps         333.8 ps
-behind ``core_clk`` (tr23)
-earliest arrival there, without derates    421.4 ps         266.1 ps
-(tr23)
+mean arrival at the top's own registers    534.5 ps         334.2 ps
+behind ``core_clk`` (tr25)
+earliest arrival there, without derates    403.9 ps         260.6 ps
+(tr25)
 the mean in the clock budget               570 ps           342 ps
 (specification, section Clock tree)
 fabric neighbours' registers               640 ps           384 ps
 =========================================  ===============  ===============
 
-The figures of tr23 come from the model check, which reads them in flat
+The figures of tr25 come from the model check, which reads them in flat
 timing of the routed top with the flow's extraction. The partitions'
 registers are not in them, as the top's SDC counts the port budgets from the
-top's own registers. At 536.3 ps the lead of the neighbours is 104 ps at SS.
+top's own registers. At 534.5 ps the lead of the neighbours is 105.5 ps at SS.
 
 The timing model's largest clock tree path on ``core_clk`` and ``mgmt_clk``
 is set to the mean register arrival, and its smallest to the earliest. A
@@ -288,55 +288,56 @@ slack, so a negative figure is a pessimistic model.
 =====================  ==========  ==========  ==========  ==========
 Partition port group   SS setup    SS hold     FF setup    FF hold
 =====================  ==========  ==========  ==========  ==========
-receive words          -0.1        -0.0        -0.1        0.0
-credit                 -0.5        -0.0        -0.4        -0.2
-window requests        -0.9        -0.3        -0.5        -0.1
-window answers         -0.0        0.0         -0.0        0.0
-register requests      0.0         0.0         -0.0        0.0
-node ID                0.0         -0.0        -0.0        -0.0
-register answers       -0.5        -0.4        -0.4        -0.2
-queue readies          -0.0        0.0         -0.0        0.0
-queue outputs          -3.3        -0.8        -2.3        -0.4
-reset                  -0.0        -0.0        -0.0        -0.0
-scan                   -0.8        -0.3        -0.5        -0.2
-feedthrough            -0.1        -0.1        0.1         -0.1
+receive words          -0.7        0.0         -0.4        0.0
+credit                 -0.8        -0.1        -0.5        -0.1
+window requests        -0.9        -0.3        -0.5        -0.2
+window answers         0.0         -0.0        -0.0        -0.0
+register requests      0.0         -0.0        0.0         0.0
+node ID                -0.0        -0.0        -0.0        -0.0
+register answers       -0.8        -0.4        -0.3        -0.2
+queue readies          0.0         -0.0        -0.0        0.0
+queue outputs          -1.1        -0.4        -0.6        -0.3
+reset                  0.0         0.0         -0.0        0.0
+scan                   -0.8        -0.2        -0.5        -0.2
+feedthrough            -0.1        -0.1        -0.1        -0.1
 clock insertion        0.0         0.0         0.0         0.0
 =====================  ==========  ==========  ==========  ==========
 
-All figures are in ps, from the model check on the layout and views of pr11.
-The partition's model lies within 5 ps of flat timing at both corners. Its
-largest error is on ``wd_last``, whose setup slack it gives 3.3 ps smaller
-than flat timing at SS and 2.3 ps smaller at FF. The model marks the
-pin as behind inputs that switch together. The error is pessimistic and
-passes the check. The check feeds
+All figures are in ps, from the model check on the layout and views of pr13,
+in mode func. Mode shift gives the same figures. The partition's model lies
+within 5 ps of flat timing at both corners. Its largest error is on the
+queue outputs, whose setup slack it gives 1.1 ps smaller than flat timing at
+SS (``wh_data[77]``) and 0.6 ps smaller at FF (``ra_data[64]``). The error
+is pessimistic and passes the check. The check feeds
 every input without a driver. With the SDC's BUFx4 drivers in both sessions,
 a trial read the feedthrough 15.4 ps apart at SS, because its wire inside the
 partition is a lumped pin load in the model. The top's own timing of the
 feedthrough, which reads the partition's view, can therefore be that far from
-flat timing. At SS the clock's largest insertion is 287.6 ps, the registers'
-mean, and its smallest 228.6 ps.
+flat timing. At SS the clock's largest insertion is 287.2 ps, the registers'
+mean, and its smallest 196.6 ps.
 
 ================  ============  ============  ============  ============
 Block port group  func SS       func FF       shift SS      shift FF
 ================  ============  ============  ============  ============
-fabric readies    0.0 / -0.0    -0.0 / 0.0    0.0 / -0.0    -0.0 / 0.0
-fabric outputs    -1.5 / -0.6   -0.9 / -0.4   -1.4 / -0.7   -0.8 / -0.4
-register port     -0.5 / -0.1   -0.2 / -0.1   -0.5 / -0.1   -0.2 / -0.1
-resets            0.0 / 0.0     0.0 / -0.0    0.0 / 0.0     0.0 / -0.0
-scan              **-6.3** /    -3.0 / -1.9   **-6.3** /    -3.0 / -1.9
-                  2.7                         2.7
+fabric readies    0.0 / 0.0     0.0 / -0.0    0.0 / 0.0     0.0 / -0.0
+fabric outputs    -1.4 / -0.7   -0.8 / -0.4   -1.4 / -0.7   -0.7 / -0.4
+register port     -0.4 / -0.1   -0.2 / -0.1   -0.4 / -0.1   -0.2 / -0.1
+resets            0.0 / 0.0     0.0 / 0.0     0.0 / 0.0     0.0 / 0.0
+scan              **-7.0** /    -3.3 / -2.0   **-7.0** /    -3.3 / -2.0
+                  3.7                         3.7
 clock insertion   0.0           0.0           0.0           0.0
 ================  ============  ============  ============  ============
 
-Setup and hold in ps, from the model check on tr23 with the partition of
-pr11. The block's model lies within 1.5 ps of flat timing on the fabric,
+Setup and hold in ps, from the model check on tr25 with the partition of
+pr13. The block's model lies within 1.4 ps of flat timing on the fabric,
 register and reset ports in both modes and at both corners. It fails at SS on
 the scan chains, the only group whose paths run through a partition, where
-``scan_out[21]`` reads 6.3 ps late: the top's model takes the partition's view
+``scan_out[18]`` reads 7.0 ps late: the top's model takes the partition's view
 at the slews of the top's wires, and that view's own error adds to it. The
 SerDes lanes are untimed in both. The setup error is pessimistic and is
-open. On hold the scan chains read 2.7 ps optimistic at SS, within the 5 ps,
-so keep that much hold margin on ``scan_in`` and ``scan_out`` at the chip.
+open. On hold the scan chains read 3.7 ps optimistic at SS (``scan_out[14]``),
+within the 5 ps, so keep that much hold margin on ``scan_in`` and
+``scan_out`` at the chip.
 
 What you must check on the chip
 -------------------------------

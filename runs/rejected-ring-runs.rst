@@ -119,6 +119,68 @@ the window rejected 256,076 frames and the local rules dropped 9,992. The
 times of the twelve sign-off runs add up to 15.4 s (window 2.1 s, against
 1.0 s before these cases).
 
+Layout of both levels
+---------------------
+
+The mend changes only ``req_queue``, inside the partition, but the partition
+is resynthesized (83,598 cells against 83,540 on pr11), its height follows the
+netlist (235.98 um against 235.71 um) and its pins move, so both levels were
+laid out again. No ECO script or metal patch of an earlier layout was
+needed for this, so none is carried.
+
+The first partition run (pr13a) stopped at global route with setup at
+-83.2 ps at SS. The log showed two causes in the clock tree:
+
+- Each SRAM clock pin took the feed net that measured best for it in one of
+  four trials, but pins that picked the same net in different trials loaded
+  it together. The mix came out at -57.9 to +90.7 ps from the registers'
+  mean, later than any single trial, and hold repair then put 561 delay
+  cells on the write-data SRAM inputs and gave back the setup just gained.
+  The mix is now measured and its farthest pin moved to whichever of its
+  nets measures best with the others in place (pr13b, -85.1 to +62.1 ps).
+  That run still stopped, at -67.7 ps.
+- The worst paths ran from the write-data queue's fetch position, 95 ps
+  late on the tree, into the enables of the slot-buffer clock gates, which
+  sit about 110 ps ahead of the leaves. Late registers in those enable cones
+  now move to a tree net near the mean (78 of 217). After the tree's repair
+  setup read +2.1 ps at SS (pr13a: -27.2 ps).
+
+::
+
+    cts: 217 launch registers of the slot-buffer gates, -39.2 to +77.7 ps from the mean at SS
+    cts: pulled 78 of them, now -44.6 to +72.0 ps from the mean at SS
+    eco: after, slow: setup WNS -5.4 TNS -12.2, hold WNS 30.2 TNS 0.0
+    final: fast: setup WNS 86.7 TNS 0.0, hold WNS 11.6 TNS 0.0
+
+The top took the views of pr13. Its first run (tr24) routed with 34 router
+violations after its ECO and missed hold by 19.3 ps at SS. Its worst setup
+path ran from a window location register 59 ps late into a bank address pin,
+so registers in the fan-in of the bank inputs that lag the mean by more than
+20 ps now move a level up the tree. Only 7 of 2,724 lagged that far at the
+tree, so the lag builds up later and the step moves little. The run with it
+(tr25) routes with the 4 violations of tr23, at the lower window banks' top
+pins, and meets hold in the flow.
+
+======================================  ========  ========  ========  ========
+Flow figure (SS unless named)           pr11      pr13      tr23      tr25
+======================================  ========  ========  ========  ========
+setup WNS (ps)                          +2.5      -5.4      -87.7     -110.3
+setup TNS (ns)                          0.0       -0.012    -8.2      -24.3
+hold WNS at SS / FF (ps)                +16.1 /   +30.2 /   -4.1 /    +12.3 /
+                                        +2.0      +11.6     -9.0      +0.4
+router violations                       0         0         4         4
+======================================  ========  ========  ========  ========
+
+The partition's worst setup path is now ``rx_valid`` into an input-entry
+clock gate, at the receive budget. The top's is the window pair's decide
+stage (``read_hit`` to ``decide_row``), whose routed repair gained nothing
+in three rounds ("the wires are crowded"). A further run (tr26) repaired
+setup and hold on the global routes, which the flow leaves out by default,
+with slew and load repair left out because it had not ended after 10
+minutes. It took setup on the global routes from -167.9 to -123.3 ps, but
+read -135.8 ps after detailed routing (tr25: -109.6 ps at the same point),
+so it was stopped before its ECO and not kept.
+
 Not checked
 -----------
 

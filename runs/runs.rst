@@ -68,6 +68,12 @@ tg3     top        final    64,195      -108.8    -21.1       -6.8 / +1.0    0  
 pr11    partition  final    83,540      +2.5      0.0         +16.1 / +2.0   0         0       reset-flag-and-rejects, channel strap pairs, df27dad
 pr12    partition  final    df27dad     -2.8      -0.003      +16.4 / +4.4   0         0       reset-flag-and-rejects, port nets kept, not kept
 tr23    top        final    df27dad     -87.7     -8.2        -4.1 / -9.0    0         4       reset-flag-and-rejects, flow extraction after the ECO, pr11 views
+pr13a   partition  route    83,598      -83.2     -3.239      +27.3 / +10.4  0         n/a     rejected-ring-runs, stopped at global route, not kept, d0f2309
+pr13b   partition  route    83,598      -67.7     -2.081      +27.8 / +12.0  0         n/a     rejected-ring-runs, SRAM feeds measured, stopped at global route
+pr13    partition  final    83,598      -5.4      -0.012      +30.2 / +11.6  0         0       rejected-ring-runs, launch registers pulled, 739b027
+tr24    top        final    44,928      -108.5    -28.077     -19.3 / -5.4   0         34      rejected-ring-runs, flow extraction after the ECO, pr13 views, not kept
+tr25    top        final    44,928      -110.3    -24.260     +12.3 / +0.4   0         4       rejected-ring-runs, flow extraction after the ECO, pr13 views, 8725a50
+tr26    top        route    44,928      -135.8    -28.887     +11.8 / +3.2   0         4       rejected-ring-runs, setup and hold repair on the global routes, before the ECO, not kept
 ======  =========  =======  ==========  ========  ==========  =============  ========  ======  ===========================================
 
 Synthesis figures are the synthesis tool's estimates at 680 ps. Placed
