@@ -48,8 +48,8 @@ repository you use the block's timing model and the budgets below.
 
 The views in this guide were built from the partition of run pr13 and the
 top of run tr25 (runs/runs.rst). The top of tr25 is not clean: the router
-left 4 violations, and setup misses by 110.3 ps at SS in the flow's own
-timing. Its views are therefore fit for planning the chip, not for its
+left 4 violations, and at sign-off setup misses by 92.3 ps at SS and hold
+by 0.9 ps at FF. Its views are therefore fit for planning the chip, not for its
 sign-off.
 
 Placing the block

@@ -181,6 +181,69 @@ minutes. It took setup on the global routes from -167.9 to -123.3 ps, but
 read -135.8 ps after detailed routing (tr25: -109.6 ps at the same point),
 so it was stopped before its ECO and not kept.
 
+Sign-off
+--------
+
+The top's complete run with ``--record`` on tr25 (f45ba77, 6,586 s) ends
+SIGNOFF OPEN with 22 checks passed, among them bench (16 of 16 items),
+mutants (27 of 30 and 17 of 20 caught, the survivors of tr23), coverage,
+equivalence, gate-level simulation, DRC and the timing audit (sdc 21 of
+21, clocks 16 of 16, constrained, exceptions):
+
+::
+
+    OPEN  slack        32 of 36 items passed
+          fail setup/func/SS: -0.09226 ns, u_window.g_pair[0].u_pair.read_hit to
+               u_window.g_pair[0].u_pair.decide_row[11]; 499 of 38172 endpoints miss
+          fail min_period/func/SS: -0.002956 ns, u_port0/core_clk
+          fail hold/func/FF: -0.000916 ns, u_station1.port_data[421] to u_port1/rx_data[421]
+    OPEN  electrical   7 of 13 items passed   (slew on 20 pins at SS, 2 at TT and FF)
+    OPEN  ir           drop/VDD 3.1644 %, drop/VSS 2.9616 % at u_mac (at most 2)
+    OPEN  routing, lvs (the 4 router violations and 1 short of tr23), parasitics (32 SerDes nets)
+    OPEN  levels       txd_port: no run of its own has judged this GDS
+    SIGNOFF OPEN zofingen_txd (not signed off): 22 passed
+
+The partition's complete run with ``--record`` on pr13 was started first,
+and the top's run was started beside it after 60 minutes. The top's
+mutant proofs took 18.6 GB at once, and the machine's memory ran out: the
+partition's run was killed after 68 minutes, with 24 checks reported and
+only its timing audit still running. It left no report, so the top's run
+counted no partition current in its power and IR (160.2 mW in all, against
+938.9 mW on tr23) and could not judge the levels. The partition's checks
+that had reported:
+
+::
+
+    PASS  bench 15 of 15, coverage, mutants (28 of 30 and 20 of 20 caught),
+          gatesim 24 of 24, equiv, rtl, lvs, drc, routing, ir, grid, power, corners ...
+    FAIL  electrical   fail pending/*: nothing fails under the pending row txd_port:electrical
+    OPEN  slack        fail setup/func/SS: -0.001 ns, u_wd_queue.fetch_row_up[0] to
+                       u_wd_queue.g_buffer_row[1].g_buffer_slot[5].u_gate.u_icg/ENA
+
+Its timing audit, run alone afterwards (``--only sdc,clocks,constrained,exceptions``):
+
+::
+
+    PASS  exceptions 3 of 3, constrained 19 of 19, sdc 20 of 20
+    FAIL  clocks       6 of 10 items passed
+          fail port_skew/func/SS/core_clk: 0.040276 ns (at most 0.034), u_wh_queue.skid_shown
+          fail slew/func/TT: 79.935 ps (at most 60), u_wd_queue.flight_row[0]; 4 of 23843 pins over
+
+The project's own checks on tr25 with pr13:
+
+==========================  ==============================================================
+Check                       Result
+==========================  ==============================================================
+flat timing, SS             setup -97.2 ps, hold +7.9 ps, window bank inputs -71.0 ps on 62
+                            pins, MAC paths met
+flat timing, FF             setup +123.0 ps, hold -0.9 ps (station 1 into partition 1)
+clock insertion             682.3 ps at SS, 433.2 ps at FF (limit 640 ps)
+skew                        238.1 ps at SS, 152.0 ps at FF (limit 120 ps)
+MAC IR                      3.16% on VDD, 2.96% on VSS (no partition current, see above)
+model check, partition      within 1.1 ps at SS and 0.6 ps at FF, both modes
+model check, top            scan chains 7.0 ps pessimistic at SS, the rest within 1.4 ps
+==========================  ==============================================================
+
 Not checked
 -----------
 
@@ -193,4 +256,6 @@ the data queue alone. On af7bdee, seed 20's phases end with a port that
 takes no word and a drain that times out after 60,000 cycles, which names
 no queue. Duplicates in the phases replay frames of their own
 port, so no run crosses ports. The partition was not simulated at its own
-pins, and the sign-off command was not run.
+pins. The partition has no complete sign-off report of pr13, so the top's
+IR drop without partition current and its levels check stand open on
+that.

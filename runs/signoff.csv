@@ -28,16 +28,16 @@ zofingen_txd,bench_power_from_ns,7257
 zofingen_txd,bench_power_to_ns,8617
 zofingen_txd,bench_window_shared_per_kcycle,1775
 zofingen_txd,bench_window_striped_per_kcycle,1000
-zofingen_txd,cell_area_um2,10792.2
-zofingen_txd,core_area_um2,205776
-zofingen_txd,die_area_um2,205900
+zofingen_txd,cell_area_um2,10756
+zofingen_txd,core_area_um2,205927
+zofingen_txd,die_area_um2,206051
 zofingen_txd,excepted_endpoints,434
 zofingen_txd,exceptions,15
-zofingen_txd,hold_slack_ns,-0.021274
+zofingen_txd,hold_slack_ns,-0.000916
 zofingen_txd,max_delays_ns,18.04
 zofingen_txd,period_ns,0.68
-zofingen_txd,power_mw,938.846
-zofingen_txd,setup_slack_ns,-0.091521
+zofingen_txd,power_mw,160.194
+zofingen_txd,setup_slack_ns,-0.09226
 zofingen_txd,synth_cells,44919
 zofingen_txd,timed_endpoints,78304
-zofingen_txd,wire_length_um,1.39978e+06
+zofingen_txd,wire_length_um,1.34272e+06

@@ -12,13 +12,13 @@ four times.
 ![zofingen_txd routed](runs/pictures/zofingen_txd_6_final.png)
 
 **The design is not signed off at either level.** The partition `txd_port`
-passes 25 of the 28 checks of its complete sign-off on run pr11. It misses
-hold by 1.0 ps at FF on one input-port path, and one port meets logic
-without a buffer. The top `zofingen_txd` routes with 4 router violations
-on run tr23 and misses setup by 91.5 ps and hold by 21.3 ps at SS at
-sign-off. Its static drop and its clock insertion and skew exceed their
-limits. Release 1.0 has not been made. The open items are listed below
-and, with their figures, in `signoff/pending`.
+(run pr13) misses setup by 1.0 ps at SS on one clock-gate enable at
+sign-off, and port skew and clock slew on 4 pins each. The top
+`zofingen_txd` (run tr25) routes with 4 router violations and misses setup
+by 92.3 ps at SS and hold by 0.9 ps at FF at sign-off. Its static drop and
+its clock insertion and skew exceed their limits. Release 1.0 has not been
+made. The open items are listed below and, with their figures, in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -30,65 +30,67 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
-| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr11, top from tr23 (4 router violations) | pr11, tr23 |
-| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 3.3 ps at SS and 2.3 ps at FF (`wd_last`). Top, both modes: FF within 5 ps; SS within 1.5 ps but for the scan chains, 6.3 ps pessimistic at `scan_out[21]` | own check on pr11 and tr23 |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup +3.9 ps at SS, hold +12.0 ps at SS and +4.7 ps at TT, hold -1.0 ps at FF on 1 of 49,095 endpoints (`win_req_ready` into `u_commit.skid_valid`), 34 of 36 slack items; 0 router violations | pr11, complete sign-off run at df27dad |
-| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off of tr23: setup -91.5 ps at SS on 303 of 38,172 endpoints (fabric ready inputs into the merges' offer gates), met at TT and FF; hold -21.3 ps at SS, -15.9 ps at TT and -15.1 ps at FF (the scan hop from station 1 into the write-data merge); 29 of 36 slack items; 4 router violations | tr23, complete sign-off run at df27dad |
-| Insertion delay, every flop and the MAC's | at most 640 ps | 662.0 ps at SS, 416.1 ps at FF (a leaf of partition 0) | own check on tr23 with pr11 |
-| Skew across partitions, top and MAC | at most 120 ps | 208.6 ps at SS, 134.2 ps at FF (station 1 to partition 0) | own check on tr23 with pr11 |
+| Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr13, top from tr25 (4 router violations) | pr13, tr25 |
+| Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 1.1 ps at SS and 0.6 ps at FF (queue outputs). Top, both modes: FF within 5 ps; SS within 1.4 ps but for the scan chains, 7.0 ps pessimistic at `scan_out[18]` | own check on pr13 and tr25 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup -1.0 ps at SS on 1 of 49,095 endpoints (`u_wd_queue.fetch_row_up[0]` into a slot-buffer clock gate's enable), met at TT and FF; hold +17.0 ps at SS, +9.4 ps at TT and +3.5 ps at FF; 35 of 36 slack items; 0 router violations | pr13, sign-off run at f45ba77 |
+| Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off of tr25: setup -92.3 ps at SS on 499 of 38,172 endpoints (window pair 0's decide stage), met at TT and FF; the partitions' own minimum period 3.0 ps short at SS; hold +14.5 ps at SS and +7.2 ps at TT, -0.9 ps at FF on 2 endpoints (a receive word from station 1 into partition 1); 32 of 36 slack items; 4 router violations | tr25, complete sign-off run at f45ba77 |
+| Insertion delay, every flop and the MAC's | at most 640 ps | 682.3 ps at SS, 433.2 ps at FF (a leaf of partitions 2 and 3) | own check on tr25 with pr13 |
+| Skew across partitions, top and MAC | at most 120 ps | 238.1 ps at SS, 152.0 ps at FF (station 1 to partitions 2 and 3) | own check on tr25 with pr13 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, port skew 30.6 ps at SS (limit 34 ps), 0 of 6,740 port registers over | pr11 complete sign-off |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; clocks 6 of 10, port skew 40.3 ps at SS (limit 34 ps) on 4 of 6,740 port registers and clock slew 79.9 ps at TT on 4 pins | pr13, timing audit run alone |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
-| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition 0.52% on VDD and 0.53% on VSS; top 4.64% on VDD and 4.90% on VSS at partition 3 (share 2%, fails); at the MAC's pins 3.17% on VDD against 3% | pr11 and tr23 sign-off; own MAC check on tr23 |
-| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | partition sign-off bench, df27dad |
-| Throughput | one word per cycle (goal 990 per 1,000) | 990 on the throughput mix; 999, 999 and 994 with rejected duplicates (`probe_reject_rate`) | partition sign-off bench and `tb/run.sh`, df27dad |
-| Flat timing across both levels | SS and FF, every MAC path | each corner with its own fabric lead: SS setup -94.9 ps, hold -21.1 ps; FF setup +108.5 ps, hold -15.1 ps; the worst hold at both corners is the scan hop from station 1 into the write-data merge; MAC paths met (outputs hold +12.7 ps at SS); window bank inputs setup -40.6 ps on 67 pins; 726 drivers without parasitics | own check on tr23 with pr11 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the seven probe runs of `tb/runs.txt` pass; partition lines 99.9%, branches 99.75%, 27 of 30 and 19 of 20 caught; top lines 99.7%, branches 99.5%, 27 of 30 and 17 of 20 caught; every survivor listed with its reason | complete sign-off runs on pr11 and tr23 at df27dad, `tb/run.sh` (run record Bench meetings and mutants) |
-| Cells | about 70,000 a partition, 30,000 at the top | 83,540 at `LANES` = 2 (102,226 at 4); top 44,945 at synthesis | s1, pr11 sign-off, s7 |
+| Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition passes (0.59% on VDD and 0.52% on VSS, read from its voltage map); top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails) in a run that drew no partition current, so understated (tr23 with it: 4.64% and 4.90% at partition 3); at the MAC's pins 3.16% on VDD against 3% | pr13 and tr25 sign-off; own MAC check on tr25 |
+| Latency | at most 18 cycles | 18 cycles on a lone 256-byte write (dense frames 34) | sign-off bench of both levels, f45ba77 |
+| Throughput | one word per cycle (goal 990 per 1,000) | 990 on the throughput mix; 999, 999 and 994 with rejected duplicates (`probe_reject_rate`) | sign-off bench and `tb/run.sh`, d0f2309 |
+| Flat timing across both levels | SS and FF, every MAC path | each corner with its own fabric lead: SS setup -97.2 ps, hold +7.9 ps; FF setup +123.0 ps, hold -0.9 ps (a receive word from station 1 into partition 1); MAC paths met (outputs hold +7.9 ps at SS); window bank inputs setup -71.0 ps on 62 pins; 770 drivers without full parasitics | own check on tr25 with pr13 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 sign-off runs and the eight probe runs of `tb/runs.txt` pass; coverage passes at both levels; partition 28 of 30 and 20 of 20 caught; top 27 of 30 and 17 of 20 caught; every survivor listed with its reason | sign-off runs on pr13 and tr25 at f45ba77, `tb/run.sh` (run records Bench meetings and mutants, Rejected runs of a whole queue ring) |
+| Cells | about 70,000 a partition, 30,000 at the top | 83,598 at `LANES` = 2 (102,226 at 4); top 44,928 at synthesis | s1, pr13, tr25 |
 
 ## Open items
 
-- **The top routes, but not clean.** Run tr23 lays out the current RTL with
+- **The top routes, but not clean.** Run tr25 lays out the current RTL with
   the grid and bumps of tg3 and the flow of tr19, whose rails' via stacks
   are two cuts wide and whose partitions' last two rows are taken out from
   under their south-edge pins. The router leaves 4 violations, at the lower
   window banks' top pins beside the upper banks, and the sign-off's LVS
   finds one short there (run records Top clock tree and global route and
-  Core-reset flag and rejected frames). The window's register access (44
+  Rejected runs of a whole queue ring). The window's register access (44
   wires) still crosses the MAC.
-- **Register port.** The seven probe runs of `tb/runs.txt` pass (run
+- **Register port.** The probe runs of `tb/runs.txt` pass (run
   records Register port misses and Core-reset flag and rejected frames).
   Because the core-reset flag waits through a management reset, the first
   access after a long management reset meets the flag of a core reset that
   ended early in it, and the interface's 12-cycle bound counts from the
   later of the two resets' ends.
-- **Top timing.** The complete sign-off run on tr23 gives setup -91.5 ps
-  at SS on 303 endpoints: the fabric ready inputs into the merges' offer
-  gates, then the window pairs' decide stage and the merges' pair stages.
-  Hold misses by 21.3 ps at SS and 15.1 ps at FF on the scan hop from the
-  early station 1 into the write-data merge. Slew misses on 4 pins at SS.
-  The 32 SerDes nets have no parasitics, because their die pins meet the
-  MAC's pins without a wire. A try that moved the stations' clock earlier
-  (tr22) cost the partitions' receive paths 150 ps of setup through their
-  hold cells and was not kept.
-- **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr23 with
-  pr11 gives 662.0 ps at SS against the 640 ps cap, at a leaf of partition
-  0, and 208.6 ps of skew against 120 ps, from the early station 1 to
-  partition 0 (134.2 ps at FF). The flow clocks the stations about 135 ps
-  ahead of the top registers' mean so that they hold the MAC's words
-  without delay cells. Both checks now time the fabric ports with the lead
-  of the corner that they time.
-- **Top sign-off.** The complete run with `--record` on tr23 (run record
-  Core-reset flag and rejected frames) passes the bench, mutants,
-  equivalence, gate-level simulation, grid, crossings, macros, corners and
-  DRC on the 415 windows that it draws. It ends SIGNOFF FAIL, with slack,
+- **Top timing.** The complete sign-off run on tr25 gives setup -92.3 ps
+  at SS on 499 endpoints, led by window pair 0's decide stage (`read_hit`
+  into `decide_row`), then the merges' pair stages and the fabric ready
+  inputs. The partitions' views give their own minimum period 3.0 ps short
+  at SS. Hold is met at SS and TT and misses by 0.9 ps at FF on 2
+  receive words from station 1 into partition 1. Slew misses on 20 pins at
+  SS and 2 at TT and FF. The 32 SerDes nets have no parasitics, because
+  their die pins meet the MAC's pins without a wire. tr23, on the partition
+  before the queue mend, read setup -91.5 ps and hold -21.3 ps at SS; the
+  layout of tr25 is a new run of the same scripts on the new partition, and
+  its routed repair gained nothing on the decide stage.
+- **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr25 with
+  pr13 gives 682.3 ps at SS against the 640 ps cap, at the write-header
+  queue's `fetch_row_up` registers of partition 2, and 238.1 ps of skew
+  against 120 ps, from the early station 1 (152.0 ps at FF). The flow
+  clocks the stations about 135 ps ahead of the top registers' mean so
+  that they hold the MAC's words without delay cells.
+- **Top sign-off.** The complete run with `--record` on tr25 (run record
+  Rejected runs of a whole queue ring) passes the bench, mutants,
+  equivalence, gate-level simulation, grid, crossings, macros, corners,
+  power and DRC on the windows that it draws. It ends SIGNOFF OPEN: 22 checks pass, and slack,
   electrical, parasitics, routing and LVS (the router's 4 violations and
-  one short), IR and levels (the partition's own FAIL) open. IR reads 4.64% on VDD
-  and 4.90% on VSS at partition 3, against the top's 2%. The analysis takes
-  each partition as one node at its centre and now draws each one's
-  194.6 mW from its complete run, where tr21's drew almost none. At the
-  MAC's pins the drop is 3.17% on VDD against 3%.
+  one short), IR and levels are open. IR reads 3.16% on VDD and 2.96% on
+  VSS at the MAC against the top's 2%, but this run drew no partition
+  current, because the partition's own complete run had been stopped (item
+  below) and left no report. With each partition's 194.6 mW, tr23 read
+  4.64% and 4.90% at partition 3. Levels fails for the same missing
+  report.
 - **Window timing.** The window pairs' own logic is the top's largest
   setup class after layout. One attempt drove the bank pins from command
   registers, with the banks on the falling clock edge and the victim chosen
@@ -99,12 +101,12 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   through the band, sections Window bank command and Layout of the bank
   command. The grant stage's cache lookup and the decide stage's loop
   through the window rule are the limits on either RTL.
-- **Hand-off.** `make handoff` builds every view of both levels from pr11
-  and tr23. The partition's model is within 3.3 ps of flat timing in every
+- **Hand-off.** `make handoff` builds every view of both levels from pr13
+  and tr25. The partition's model is within 1.1 ps of flat timing in every
   port group. The top's model gives the scan chains through the partitions
-  6.3 ps less setup slack than flat timing at SS (tolerance 5 ps), on the
+  7.0 ps less setup slack than flat timing at SS (tolerance 5 ps), on the
   pessimistic side. Zofingen-TXD integration, section Timing model, has the
-  earlier figures.
+  figures.
 - **Latency run's stage table.** The latency run checks that each frame
   under the bound ends in the cycle that the specification's stage table
   gives. On other seeds than the run's own, that check fails: on ed37632,
@@ -113,20 +115,28 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   requests. The likely cause, not confirmed, is that a frame whose first
   word completes no data row is packed one cycle later. Seed 2, which the
   bench runs, passes.
-- **Partition, run pr11 (df27dad).** The complete sign-off run with
-  `--record` passes 25 checks and fails three. IR failed only on its pending
-  row, which no longer covered a miss and is removed. Hold misses
-  by 1.0 ps at FF on one input-port path (`win_req_ready` into
-  `u_commit.skid_valid`), where the flow's hold repair stopped 10 ps short
-  of its margin. `wd_ready` meets a NOR gate without a port buffer, because
-  setup repair rebuilt the logic behind the buffer. A run that kept every
-  port net untouched from placement on (pr12) kept the buffers but read
-  setup -2.8 ps at SS in the flow, and was not kept. The grid's strap pairs
-  at the SRAM channels' edges (c95a554) take the VDD drop from 1.00% on
-  pr9 to 0.52%. The port registers lie within 30.6 ps of their mean at SS
-  (limit 34 ps). The write packer's FIFO never holds more than 4 of its 8
-  entries under legal input, so entries 4 to 7 carry no function (run
-  record Bench meetings and mutants).
+- **Partition, run pr13 (d0f2309, flow of 739b027).** The queue mend
+  changed the netlist, and with it the partition's height (235.98 um) and
+  pins, so both levels were laid out again. The first runs stopped at
+  global route. Two clock-tree steps let the third through: the SRAM clock
+  feeds are chosen on a measurement of all of them together, and late
+  registers in the enable cones of the queues' slot-buffer clock gates
+  move to tree nets near the mean. The flow reads setup -5.4 ps at SS
+  (`rx_valid` into an input-entry clock gate) and 0 router violations.
+  Sign-off reads setup -1.0 ps at SS on one slot-buffer gate enable, and
+  the port buffer of `wd_ready` is back, so electrical passes but for its
+  pending row, which is removed. Its complete sign-off run with `--record` was
+  stopped by the machine running out of memory after 68 minutes, when the
+  top's run was started beside it. By then 24 checks had reported: 22
+  pass, among them bench, coverage, mutants (28 of 30 and 20 of 20
+  caught), gate-level simulation, equivalence, LVS, DRC, routing and IR;
+  electrical failed only on its stale pending row and slack is open on the
+  1.0 ps. The timing audit, run alone, passes sdc, constrained and
+  exceptions and fails clocks: port skew reads 40.3 ps at SS on 4 of 6,740
+  port registers (limit 34 ps) and clock slew 79.9 ps at TT on 4 pins
+  (limit 60 ps). No complete report of pr13 exists yet. The write packer's FIFO never
+  holds more than 4 of its 8 entries under legal input, so entries 4 to 7
+  carry no function (run record Bench meetings and mutants).
 ## RTL freeze
 
 The RTL was frozen at 8149854. A later RTL change needs a reason from a
