@@ -72,8 +72,9 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   SS and 2 at TT and FF. The 32 SerDes nets have no parasitics, because
   their die pins meet the MAC's pins without a wire. tr23, on the partition
   before the queue mend, read setup -91.5 ps and hold -21.3 ps at SS; the
-  layout of tr25 is a new run of the same scripts on the new partition, and
-  its routed repair gained nothing on the decide stage.
+  layout of tr25 is a new run of the top's scripts, with one small
+  clock-tree step added (8725a50), on the new partition, and its routed
+  repair gained nothing on the decide stage.
 - **Clock insertion and skew.** `scripts/clock_insertion.tcl` on tr25 with
   pr13 gives 682.3 ps at SS against the 640 ps cap, at the write-header
   queue's `fetch_row_up` registers of partition 2, and 238.1 ps of skew
@@ -83,8 +84,8 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 - **Top sign-off.** The complete run with `--record` on tr25 (run record
   Rejected runs of a whole queue ring) passes the bench, mutants,
   equivalence, gate-level simulation, grid, crossings, macros, corners,
-  power and DRC on the windows that it draws. It ends SIGNOFF OPEN: 22 checks pass, and slack,
-  electrical, parasitics, routing and LVS (the router's 4 violations and
+  power and DRC on the windows that it draws. It ends SIGNOFF OPEN: 22
+  checks pass, and slack, electrical, parasitics, routing and LVS (the router's 4 violations and
   one short), IR and levels are open. IR reads 3.16% on VDD and 2.96% on
   VSS at the MAC against the top's 2%, but this run drew no partition
   current, because the partition's own complete run had been stopped (item
@@ -117,7 +118,8 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   bench runs, passes.
 - **Partition, run pr13 (d0f2309, flow of 739b027).** The queue mend
   changed the netlist, and with it the partition's height (235.98 um) and
-  pins, so both levels were laid out again. The first runs stopped at
+  pins, so both levels were laid out again. Neither level carried an ECO
+  script or metal patch of its own, so none is left behind. The first runs stopped at
   global route. Two clock-tree steps let the third through: the SRAM clock
   feeds are chosen on a measurement of all of them together, and late
   registers in the enable cones of the queues' slot-buffer clock gates
