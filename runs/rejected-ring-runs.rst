@@ -229,6 +229,18 @@ Its timing audit, run alone afterwards (``--only sdc,clocks,constrained,exceptio
           fail port_skew/func/SS/core_clk: 0.040276 ns (at most 0.034), u_wh_queue.skid_shown
           fail slew/func/TT: 79.935 ps (at most 60), u_wd_queue.flight_row[0]; 4 of 23843 pins over
 
+The partition's complete run was then repeated alone with ``--record``
+(b77384b, 3,515 s) and gave the same figures:
+
+::
+
+    OPEN  slack        35 of 36 items passed   (setup/func/SS -0.001 ns, as above)
+    OPEN  clocks       6 of 10 items passed    (port skew and clock slew, as above)
+    SIGNOFF OPEN txd_port (not signed off): 26 passed; open: slack, clocks
+
+With that report in place, the top's levels check run alone (``--only
+levels``) reads the partition's OPEN.
+
 The project's own checks on tr25 with pr13:
 
 ==========================  ==============================================================
@@ -256,6 +268,5 @@ the data queue alone. On af7bdee, seed 20's phases end with a port that
 takes no word and a drain that times out after 60,000 cycles, which names
 no queue. Duplicates in the phases replay frames of their own
 port, so no run crosses ports. The partition was not simulated at its own
-pins. The partition has no complete sign-off report of pr13, so the top's
-IR drop without partition current and its levels check stand open on
-that.
+pins. The top's complete run came before the partition's report
+existed, so its IR drop counts no partition current.

@@ -7,19 +7,19 @@ txd_port,bench_power_from_ns,7257
 txd_port,bench_power_to_ns,8617
 txd_port,bench_window_shared_per_kcycle,1775
 txd_port,bench_window_striped_per_kcycle,1000
-txd_port,cell_area_um2,17465.5
-txd_port,core_area_um2,29614.5
-txd_port,die_area_um2,29733.4
+txd_port,cell_area_um2,17492.1
+txd_port,core_area_um2,29648.5
+txd_port,die_area_um2,29767.5
 txd_port,excepted_endpoints,2144
 txd_port,exceptions,8
-txd_port,hold_slack_ns,-0.001012
+txd_port,hold_slack_ns,0.003465
 txd_port,max_delays_ns,3.25
 txd_port,period_ns,0.68
-txd_port,power_mw,194.555
-txd_port,setup_slack_ns,0.003898
-txd_port,synth_cells,83540
+txd_port,power_mw,194.618
+txd_port,setup_slack_ns,-0.001
+txd_port,synth_cells,83580
 txd_port,timed_endpoints,101200
-txd_port,wire_length_um,934287
+txd_port,wire_length_um,937079
 zofingen_txd,bench_cycles,14549
 zofingen_txd,bench_latency_cycles,18
 zofingen_txd,bench_latency_dense_cycles,34

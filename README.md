@@ -32,12 +32,12 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
 | MAC views from requirement 1 | 160 x 80 um, M1 to M7 blocked, M8 supply stripes, 140 mA, 200 ps (120 ps at FF) inside, outputs 90 to 230 ps, inputs 70 ps setup and 25 ps hold | `make mac_views` passes on the abstract, the ports of the views and the model, the current and the timing at SS, TT and FF; `make mac_views_case` fails as it should | own check, b92f868 |
 | Hand-off views of both levels | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode, from `make handoff` | all built: partition from pr13, top from tr25 (4 router violations) | pr13, tr25 |
 | Timing models against flat timing | every port group within 5 ps at SS and FF | partition: every group within 1.1 ps at SS and 0.6 ps at FF (queue outputs). Top, both modes: FF within 5 ps; SS within 1.4 ps but for the scan chains, 7.0 ps pessimistic at `scan_out[18]` | own check on pr13 and tr25 |
-| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup -1.0 ps at SS on 1 of 49,095 endpoints (`u_wd_queue.fetch_row_up[0]` into a slot-buffer clock gate's enable), met at TT and FF; hold +17.0 ps at SS, +9.4 ps at TT and +3.5 ps at FF; 35 of 36 slack items; 0 router violations | pr13, sign-off run at f45ba77 |
+| Partition setup at SS, hold at SS and FF | 680 ps, no miss | sign-off: setup -1.0 ps at SS on 1 of 49,095 endpoints (`u_wd_queue.fetch_row_up[0]` into a slot-buffer clock gate's enable), met at TT and FF; hold +17.0 ps at SS, +9.4 ps at TT and +3.5 ps at FF; 35 of 36 slack items; 0 router violations | pr13, complete sign-off run at b77384b |
 | Top setup at SS, hold at SS and FF | 680 ps, no miss | sign-off of tr25: setup -92.3 ps at SS on 499 of 38,172 endpoints (window pair 0's decide stage), met at TT and FF; the partitions' own minimum period 3.0 ps short at SS; hold +14.5 ps at SS and +7.2 ps at TT, -0.9 ps at FF on 2 endpoints (a receive word from station 1 into partition 1); 32 of 36 slack items; 4 router violations | tr25, complete sign-off run at f45ba77 |
 | Insertion delay, every flop and the MAC's | at most 640 ps | 682.3 ps at SS, 433.2 ps at FF (a leaf of partitions 2 and 3) | own check on tr25 with pr13 |
 | Skew across partitions, top and MAC | at most 120 ps | 238.1 ps at SS, 152.0 ps at FF (station 1 to partitions 2 and 3) | own check on tr25 with pr13 |
 | Fabric and register port budgets | 340 ps, 1.6 ns | early run on the placed top and routed top: sdc 21 of 21, constrained and exceptions pass; the fabric outputs miss setup by 89.7 ps at SS on 303 of 980 | tr13, e64bd9b |
-| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; clocks 6 of 10, port skew 40.3 ps at SS (limit 34 ps) on 4 of 6,740 port registers and clock slew 79.9 ps at TT on 4 pins | pr13, timing audit run alone |
+| Partition budgets, one constraint set | all four placements | 12 port groups in `signoff/txd_port.toml`; timing audit of the routed partition: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; clocks 6 of 10, port skew 40.3 ps at SS (limit 34 ps) on 4 of 6,740 port registers and clock slew 79.9 ps at TT on 4 pins | pr13, complete sign-off run at b77384b |
 | Starting utilization, channels, layers | 63%, at most 12 um, M1 to M6 and M1 to M7 | floorplan check 7 of 7 at both levels: top channels 11.82 to 11.97 um | pr6, tr13 |
 | SLVT share | at most 32% | 0.0% at both levels (top: 60,706 cells) | pr6, tr13 |
 | Static IR drop | at most 3% a rail, with the MAC's pins (partition share 1%, top 2%) | partition passes (0.59% on VDD and 0.52% on VSS, read from its voltage map); top 3.16% on VDD and 2.96% on VSS at the MAC (share 2%, fails) in a run that drew no partition current, so understated (tr23 with it: 4.64% and 4.90% at partition 3); at the MAC's pins 3.16% on VDD against 3% | pr13 and tr25 sign-off; own MAC check on tr25 |
@@ -88,10 +88,11 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   checks pass, and slack, electrical, parasitics, routing and LVS (the router's 4 violations and
   one short), IR and levels are open. IR reads 3.16% on VDD and 2.96% on
   VSS at the MAC against the top's 2%, but this run drew no partition
-  current, because the partition's own complete run had been stopped (item
-  below) and left no report. With each partition's 194.6 mW, tr23 read
-  4.64% and 4.90% at partition 3. Levels fails for the same missing
-  report.
+  current, because the partition's own first complete run had been
+  stopped (item below) and left no report. With each partition's 194.6 mW,
+  tr23 read 4.64% and 4.90% at partition 3. Levels could not judge for the
+  same reason. Run alone after the partition's second complete run
+  (`--only levels`), it reads the partition's SIGNOFF OPEN.
 - **Window timing.** The window pairs' own logic is the top's largest
   setup class after layout. One attempt drove the bank pins from command
   registers, with the banks on the falling clock edge and the victim chosen
@@ -127,16 +128,14 @@ for `zofingen_txd` with its partitions as views. The RTL was frozen at
   (`rx_valid` into an input-entry clock gate) and 0 router violations.
   Sign-off reads setup -1.0 ps at SS on one slot-buffer gate enable, and
   the port buffer of `wd_ready` is back, so electrical passes but for its
-  pending row, which is removed. Its complete sign-off run with `--record` was
-  stopped by the machine running out of memory after 68 minutes, when the
-  top's run was started beside it. By then 24 checks had reported: 22
-  pass, among them bench, coverage, mutants (28 of 30 and 20 of 20
-  caught), gate-level simulation, equivalence, LVS, DRC, routing and IR;
-  electrical failed only on its stale pending row and slack is open on the
-  1.0 ps. The timing audit, run alone, passes sdc, constrained and
-  exceptions and fails clocks: port skew reads 40.3 ps at SS on 4 of 6,740
-  port registers (limit 34 ps) and clock slew 79.9 ps at TT on 4 pins
-  (limit 60 ps). No complete report of pr13 exists yet. The write packer's FIFO never
+  pending row, which is removed. Its first complete sign-off run was
+  stopped by the machine running out of memory when the top's run was
+  started beside it. The second, run alone with `--record`, ends SIGNOFF
+  OPEN with 26 checks passed, among them bench, coverage, mutants (28 of
+  30 and 20 of 20 caught), gate-level simulation, equivalence, electrical,
+  LVS, DRC, routing and IR. Slack is open on the 1.0 ps, and clocks on port
+  skew, 40.3 ps at SS on 4 of 6,740 port registers (limit 34 ps), and clock
+  slew, 79.9 ps at TT on 4 pins (limit 60 ps). The write packer's FIFO never
   holds more than 4 of its 8 entries under legal input, so entries 4 to 7
   carry no function (run record Bench meetings and mutants).
 ## RTL freeze
